@@ -1,0 +1,223 @@
+Rubavu-SDD specification
+========================
+
+Rubavu-SDD finds surface defects in height maps from the laser-profile front end. Each 64x64 tile of 16-bit heights is fitted with a quadratic reference surface by iteratively reweighted least squares. The residual against that surface is then thresholded with hysteresis and labeled into connected defect regions, and the block streams a label for every pixel followed by the tile's region records. The block is one flat level in IHP SG13G2, named ``rubavu_sdd``. It is signed off at 145 MHz (6.896 ns) and then raised to 150 MHz (6.666 ns) by timing ECO on the routed database, so the RTL is pipelined for 6.666 ns from the start.
+
+What is seen at the ports and registers is specified in the interface specification (Rubavu-SDD interface). This document covers the data flow, the arithmetic that the reference model and the RTL share bit for bit, the units and their interfaces, memories, clocks, resets, modes, schedule and floorplan.
+
+Data flow
+---------
+
+A tile arrives on the west stream as 1024 beats of four samples. The tile loader writes each beat as one 64-bit word into the tile-buffer set that is loading, while the other set is processed. Processing takes four passes over the buffer, each reading ``LANES`` samples a cycle:
+
+#. Pass 1 fits the surface with every weight equal to one.
+#. Passes 2 and 3 fit it again, weighting each pixel with a Tukey biweight of its residual against the previous pass's surface.
+#. Pass 4, the final pass, subtracts the pass-3 surface, classifies every pixel and hands the classes to the labeler.
+
+In a fit pass the lanes form per-pixel moments, the moment reducer sums them over a row into one 320-bit row record and writes it to the partial-sum memories, and the solver folds each row record into the normal equations while the pass is still running. After the last row the solver factorizes and solves the 6x6 system and broadcasts the coefficients. In the final pass the labeler streams eight provisional labels a beat out of the east port, and after the pass it emits the tile's trailer: a label map from provisional to final labels, the records of the reported regions, and a summary beat.
+
+``LANES`` is 8 or 4 (a 64-sample row must split evenly, and the bank pairing assumes a power of two). Everything below is written for any of the two values. A pass takes ``P = 4096 / LANES`` issue cycles.
+
+Arithmetic
+----------
+
+This section is the contract between the reference model (``model/``) and the RTL. Every quantity is an integer, and every operation is exact unless a rounding is stated.
+
+Pixels and coordinates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sample ``h(x, y)`` is an unsigned 16-bit height, with ``x`` the column and ``y`` the row, both 0 to 63. Beat ``b`` of a tile (0 to 1023) carries row ``y = b / 16`` and columns ``x = 4 (b mod 16) + i`` for sample ``i`` in bits ``16i+15:16i``.
+
+Coordinates are centered and odd: ``xc = 2x - 63`` and ``yc = 2y - 63``, both in -63 to 63. Odd moments of the unweighted fit then vanish, which keeps the normal matrix well conditioned.
+
+In each cycle of a pass the lanes take one group of ``LANES`` consecutive pixels of one row. Lane ``l`` of group ``g`` takes column ``x = LANES g + l``. Rows are taken in order 0 to 63 and groups in order within a row.
+
+Surface and residual
+~~~~~~~~~~~~~~~~~~~~
+
+The surface is ``z = c0 + c1 xc + c2 yc + c3 xc^2 + c4 xc yc + c5 yc^2`` in height units. The lanes use the coefficients in fixed point, ``C_k``, which are 40-bit two's complement numbers with 20 fractional bits (Q19.20). The solver's conversion from its floating format to ``C_k`` rounds toward zero and saturates to -2^39 and 2^39 - 1.
+
+Per row the shared row-surface stage forms
+
+- ``A0(y) = C0 + C2 yc + C5 yc^2``
+- ``A1(y) = C1 + C4 yc``
+- ``A2 = C3``
+
+and lane pixels use ``zq = A0 + A1 xc + A2 xc^2``, exact (it needs at most 54 bits). The residual is ``rq = h 2^20 - zq``, and its integer part is ``r = floor(rq / 2^20)``, saturated to the 18-bit range -131072 to 131071. Everything after this point uses ``r``.
+
+Before the first fit of a tile the coefficients are all zero, so pass 1 sees ``r = h``. Pass 1 ignores the residual anyway.
+
+Weights
+~~~~~~~
+
+Weights are in Q1.10, from 0 to 1024. In pass 1 every weight is 1024. In passes 2 and 3, with the tile's snapshot of the Tukey cutoff ``c`` (16 bits):
+
+- if ``|r| >= c`` the weight is 0 (so a cutoff of 0 gives every pixel weight 0),
+- otherwise, with ``K = floor(2^26 / c)`` computed once per tile, ``t = floor(|r| K / 2^16)`` (which is below 1024), ``u = floor(t^2 / 2^10)`` and ``w = floor((1024 - u)^2 / 2^10)``.
+
+This is ``w = 1024 (1 - (r/c)^2)^2`` with truncation at each step.
+
+Row moments and the row record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For row ``y`` the lanes and the reducer form eight sums over its 64 pixels:
+
+========= ========================= ======= ===========
+Field     Sum over x                Width   Bits
+========= ========================= ======= ===========
+S0        ``w``                     17, unsigned  16:0
+S1        ``w xc``                  23      39:17
+S2        ``w xc^2``                28      67:40
+S3        ``w xc^3``                35      102:68
+S4        ``w xc^4``                40      142:103
+T0        ``w h``                   33      175:143
+T1        ``w h xc``                39      214:176
+T2        ``w h xc^2``              45      259:215
+========= ========================= ======= ===========
+
+All fields but S0 are two's complement. Bits 319:260 are zero. The widths hold the full-scale extremes (w = 1024 and h = 65535 everywhere), which the model checks. Partial-sum memory ``k`` (PS0 to PS4) holds record bits ``64k+63:64k`` of row ``y`` at address ``y``.
+
+Folded sums and the normal equations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solver folds each row record into 21 signed 64-bit accumulators, cleared at the start of each fit pass:
+
+- ``M(a, b) = sum over y of yc^b S_a(y)`` for ``a + b <= 4`` (15 sums),
+- ``R(a, b) = sum over y of yc^b T_a(y)`` for ``a + b <= 2`` (6 sums).
+
+None needs more than 51 bits, which the model checks on full-scale tiles. With the basis exponents ``(a, b)`` of ``phi0 = 1`` (0,0), ``phi1 = xc`` (1,0), ``phi2 = yc`` (0,1), ``phi3 = xc^2`` (2,0), ``phi4 = xc yc`` (1,1) and ``phi5 = yc^2`` (0,2), the normal equations are ``N c = v`` with ``N_ij = M(a_i + a_j, b_i + b_j)`` and ``v_i = R(a_i, b_i)``. The weights' scale of 1024 cancels.
+
+The solver's floating format, its LDL^T factorization, substitution and conversion are specified in the section on the solver below, and the model implements them bit for bit.
+
+Singular systems
+~~~~~~~~~~~~~~~~
+
+A pass whose normal matrix is singular or nearly so keeps the previous pass's coefficients. The test is a relative pivot threshold, defined in the solver section: a pivot ``D_j`` that is not positive, or is below ``2^-20 N_jj``, marks the pass as fallen back. The solve then takes the same number of cycles, its coefficients are not used, and the tile's fit-fallback flag is set (it appears in the summary beat, and raises the fit-fallback event). Examples are a cutoff that excludes every pixel (N is all zero) and a step edge whose weighted pixels lie in two columns of equal ``|xc|`` (N has rank 5). Pass 1 always sees the same nonsingular unweighted matrix.
+
+Classification
+~~~~~~~~~~~~~~
+
+In the final pass each pixel is classified against the tile's snapshot of four 16-bit thresholds:
+
+- pit weak ``-r >= DEPTH_WEAK``, pit strong ``-r >= DEPTH_STRONG``,
+- bump weak ``r >= HEIGHT_WEAK``, bump strong ``r >= HEIGHT_STRONG``.
+
+A pixel is a defect pixel if any of the four holds, and strong if either strong test holds.
+
+Provisional labels
+~~~~~~~~~~~~~~~~~~
+
+Provisional labels are assigned in raster order (rows in order, columns left to right), each from what has been seen so far, and are 8 bits. A label counter starts at 0 for each tile. For a defect pixel at ``(x, y)``:
+
+#. if ``x > 0`` and ``(x-1, y)`` is a defect pixel, it takes the label of ``(x-1, y)``,
+#. otherwise, if ``y > 0``, ``(x, y-1)`` is a defect pixel and its label is not 0, it takes that label,
+#. otherwise, if the counter is below 255, the counter is incremented and the pixel takes the new value,
+#. otherwise the pixel takes label 0 and the tile's label-overflow flag is set.
+
+A pixel that is not a defect pixel has label 0. Labels are never reused within a tile. Two labels are equivalent when some defect pixel with a nonzero label lies directly below a defect pixel with another nonzero label, and equivalence is transitive. Regions are the resulting classes of labels (4-connected). Pixels with label 0 belong to no region.
+
+Region statistics and records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each region keeps its area (pixel count), bounding box, a pit flag (some pixel is pit weak or pit strong), a bump flag, a strong flag and its peak: the value of ``r`` with the largest magnitude over its pixels, the positive one where two have equal magnitude. A region is reported only if it is strong. Reported regions get final labels 1 to N in the order of their smallest provisional label. The label map gives, for each provisional label 1 to 255, the final label of its region, or 0 if the label was never used or its region is not reported.
+
+The formats of the label beats, the trailer and the summary beat are in the interface specification.
+
+Units
+-----
+
+============================ ========================================================== ===================
+Module                       Function                                                   Macros
+============================ ========================================================== ===================
+``sdd_tile_loader``          stream framing, one 64-bit word a beat, tile hand-over
+``sdd_tile_store``           two sets of four tile buffers, capture registers, bank mux TB x8
+``sdd_row_surface``          ``A0``, ``A1``, ``A2`` for the row being read
+``sdd_lane`` x LANES         residual, Tukey weight, moments, final classification
+``sdd_moment_reduce``        sum over lanes and over a row, row-record write and read   PS x5
+``sdd_solver``               fold, LDL^T factorization, substitution, conversion
+``sdd_sequencer``            passes, buffer swap, configuration snapshot, read issue
+``sdd_labeler``              runs, open regions, union-find, region statistics, trailer EQ x2, RS x4
+``sdd_output``               east stream register slice and label-beat count
+``sdd_axil_regs``            AXI4-Lite slave, registers, sticky events, interrupt
+``sdd_clock_divider``        axi_clk from core_clk through a clock gate
+``sdd_reset_sync``           reset synchronizer with test bypass
+``sdd_clock_gate``           wrapper around ``sg13g2_slgcp_1``
+``sdd_sram_*``               wrappers around the four kit SRAM types
+============================ ========================================================== ===================
+
+Shared constants and the pass tag live in the package ``sdd_pkg``. The top instance names are ``u_clock_divider``, ``u_core_reset_sync``, ``u_control_reset_sync``, ``u_loader``, ``u_tile_store``, ``u_row_surface``, ``g_lane[i].u_lane``, ``u_reduce``, ``u_solver``, ``u_sequencer``, ``u_labeler``, ``u_output`` and ``u_regs``. Inside ``sdd_clock_divider`` the gate is ``u_gate`` and its kit cell ``u_icg``, so the generated clock ``axi_clk`` is created on ``u_clock_divider/u_gate/u_icg/GCLK``.
+
+Each unit gates its own clock with an ``sdd_clock_gate`` while it is idle, and every register bank with an enable is written so that synthesis can gate it. The test enable of every gate is ``test_mode`` or ``scan_en``.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All units but ``sdd_axil_regs`` run on ``core_clk`` and take the synchronized core reset ``core_rst_n_sync``. The pass tag that travels with every group of pixels is ``sdd_pkg::pixel_tag_t``: the pass (1 to 4), the row ``y``, the group ``g`` within the row, and flags for the last group of a row and the last group of a pass.
+
+Loader to sequencer. The loader raises ``tile_waiting`` once beats 0 to 1022 of a tile are stored and holds the last beat back (``s_axis_tready`` low). The sequencer raises ``engine_free`` when the engine can take a tile. The loader then accepts the last beat, and if it carries ``tlast`` it pulses ``tile_loaded`` with the set it wrote. The sequencer drops ``engine_free`` on ``tile_loaded``.
+
+Sequencer to tile store. The sequencer issues one read a cycle with ``read_valid``, ``read_set`` and ``read_tag``. After ``sdd_pkg::TB_READ_LATENCY`` cycles the tile store presents ``pixel_valid``, ``pixel_tag`` and ``pixel_data`` (``LANES`` samples, lane ``l`` in bits ``16l+15:16l``). ``sdd_row_surface`` sees the same issue and presents ``A0``, ``A1`` and ``A2`` for ``pixel_tag.y`` in the same cycle as ``pixel_valid``.
+
+Lanes to reducer and labeler. Every lane has the same fixed latency. In passes 1 to 3 each lane presents its pixel's eight moment terms with the tag. In pass 4 it presents the pixel's class (defect, strong, pit, bump) and ``r``.
+
+Reducer to solver. After writing row ``y`` the reducer pulses ``row_written`` with ``y``. The solver reads row records back through the reducer's read port (``ps_read``, ``ps_read_row``; ``ps_read_valid`` and ``ps_read_record`` answer) and folds them. The reducer gives its own writes priority and answers a delayed read one cycle later.
+
+Solver to lanes. The solver takes ``pass_start`` with the pass number and raises ``solve_done`` for one cycle when ``C0`` to ``C5`` are updated (or kept, on a fallback). It also reports ``fallback`` for that pass and ``solve_cycles``, the cycles from the pass's last ``row_written`` to ``solve_done``.
+
+Labeler. The labeler takes pass-4 classes with their tag and raises ``final_ready`` while it can take the sequencer's pipeline depth of further groups, and the sequencer issues final-pass reads only then. It gets ``tile_begin`` with the tile's number and its fit-fallback flag, and sends label and trailer beats to ``sdd_output`` over a valid and ready pair with ``tdata``, ``tuser`` and ``tlast``.
+
+Output to sequencer. ``sdd_output`` pulses ``labels_done`` when the last label beat of a tile is accepted at the port. That pulse frees the engine.
+
+Memories
+--------
+
+==================== =================================== ===== ================= ==================================================
+Group                Kit macro                           Count Size (um)         Use
+==================== =================================== ===== ================= ==================================================
+Tile buffers (TB)    RM_IHPSG13_1P_256x64_c2_bm_bist     8     784.48 x 118.78   two sets of four banks; word ``w`` of row ``r`` in bank ``w mod 4`` at address ``4r + w/4``
+Row partial sums     RM_IHPSG13_1P_64x64_c2_bm_bist      5     784.48 x 64.36    one 320-bit row record per row, all five at one address
+Equivalence (EQ)     RM_IHPSG13_1P_256x16_c2_bm_bist     2     236.80 x 118.78   union-find parent and flags per label, one table per tile in flight
+Region stats (RS)    RM_IHPSG13_1P_256x48_c2_bm_bist     4     596.48 x 118.78   two sets of two banks, one 96-bit record per label, ping-ponged
+==================== =================================== ===== ================= ==================================================
+
+At eight lanes a cycle reads words ``2j`` and ``2j+1`` of a row, from banks {0, 1} or {2, 3}. At four lanes it reads one word. Every macro's read data is captured in a register next to it, with no logic in between, because the slow corner's clock-to-output is 5.2 to 5.6 ns of the 6.666 ns cycle. ``A_DLY`` is tied high, the BIST inputs are tied off and the bit masks are all ones.
+
+Clocks, resets and modes
+------------------------
+
+=============== ============================================= ============ ============
+Clock           Source                                        func         shift
+=============== ============================================= ============ ============
+``core_clk``    port ``core_clk``                             6.896 ns     20 ns
+``axi_clk``     divide by 2, on ``u_clock_divider/u_gate/u_icg/GCLK``  13.792 ns    not defined
+``axi_clk_fwd`` output port ``s_axil_aclk``, from ``axi_clk`` 13.792 ns    not defined
+=============== ============================================= ============ ============
+
+The divider is a clock gate whose enable toggles every core_clk cycle, so axi_clk shares the core tree and is synchronous to it. Its toggle flop has no reset, because the divider must run through every reset: the AXI4-Lite master's reset is released on ``s_axil_aclk``, so stopping that clock while both resets are asserted could keep both asserted forever. Either phase is valid. In ``shift`` mode the gate's test enable passes core_clk.
+
+Both resets are active low and asserted and released synchronously. Each goes through a two-flop ``sdd_reset_sync`` on its own clock, whose output drives the reset pins of that domain's flops. A change at the pin therefore reaches the domain's flops just after a clock edge of that domain, never inside another domain's capture window (an asynchronous assertion of the core reset would otherwise clear core flops that the control domain samples, at any point of its cycle). The minimum lengths are 4 core_clk cycles for ``core_rst_n`` and 4 axi_clk cycles (8 core_clk cycles) for ``s_axil_aresetn``. What each reset does alone is in the interface specification. In ``test_mode`` the synchronizers are bypassed.
+
+Events from the core (tile done, malformed tile, label overflow, fit fallback) set sticky bits in the core domain, which the control domain reads and clears with a one-shot command that core_clk edge-detects once. Register bits that the core samples are reset on an axi_clk edge, and no tile starts while the control reset is asserted.
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1, resets held inactive). Every flop is a scan flop on one of 16 chains of near-equal length, stitched by placement, beginning and ending within about 1 mm of the south test pins. No chain ends on a synchronizer's first stage.
+
+Schedule and budgets
+--------------------
+
+With ``P = 4096 / LANES`` issue cycles a pass, the latency from a tile's last accepted beat to its first output beat is
+
+    latency = T_start + 3 (P + D_fit) + 3 S + D_out
+
+with ``T_start`` the buffer swap, ``D_fit`` the time from a pass's last read issue to its last row record, ``S`` the solve slot (last row record to coefficients in every lane) and ``D_out`` the time from the final pass's first read to the first output beat. In sustained operation a tile starts only once the previous tile's last label beat is accepted, so the interval is ``4 P + 3 (D_fit + S) + D_out + T_start``. The limits are ``12288 / LANES + 814`` cycles of latency and ``16384 / LANES + 802`` of interval (2,350 and 2,850 at eight lanes), and each solve must finish within 240 cycles. The interval limit is the tighter of the two for the solver: with ``D_fit`` = 24, ``T_start`` = 4 and ``D_out`` = 24 it allows ``S`` up to 234 cycles, so we budget 220.
+
+The offset is the same for every tile. The loader holds a tile's last beat until the engine is free, the engine then runs a fixed schedule whose solve takes the same number of cycles whatever the data, and the first label beat is presented a fixed number of cycles after the final pass starts. Output back-pressure stalls the final pass and the labeler, and moves only the tiles behind it.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long edges north and south, with the core sized to 62% utilization from the synthesized cell area (scan flops included) plus the macros' 1.338 mm2. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a 120 um channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
+
+Power grid
+----------
+
+Standard-cell rails run on Metal1. TopMetal1 stripes run north-south over the whole core and are the block's supply pins. Over each SRAM, Metal5 straps cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and are stitched to TopMetal1. Nothing is drawn on TopMetal2, which belongs to the chip. The static drop is at most 3% on each rail.
