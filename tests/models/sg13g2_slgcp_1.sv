@@ -1,0 +1,21 @@
+// Behavioural model of the kit's scan clock gate for Verilator, which cannot
+// read the kit's own cell model
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Latch open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
