@@ -1,0 +1,105 @@
+Rubavu-SDD design review
+========================
+
+The plan was reviewed before design work against the requirements alone, and a second set of cases was worked through the plan later. Each finding below is a concrete case that breaks the plan as first written. The table keeps the case, its severity, what the design does about it, and the test or run that covers it. Test names are the testbench runs listed in the verification plan (Rubavu-SDD verification).
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every run that continues a region reads and writes its 96-bit statistics record in one single-port RS pair, so only four continuing runs fit an 8-cycle row. Two full-height grooves with a burr on each side need 762 accesses in a 512-cycle pass.
+     - high
+     - Regions open in the previous or current row are kept in registers (at most 32 each). EQ and RS are written through short queues only on creation, merge and closing, and a full queue stalls the final pass with a stated bound.
+     - ``labels`` run (groove and burr, 5 and 32 stripes, worst merge map) against the model and the interval limit
+   * - R2
+     - Tile N+1's first fit pass entered the lanes while N's last final-pass beats were still there. A 10-cycle tready drop then moved N+1's first output beat, and N+1's snapshot reclassified the end of N's last row.
+     - high
+     - The loader accepts N+1's last beat only after N's last label beat is accepted, the lanes never hold two tiles, and each tile's snapshot travels with it.
+     - ``backpressure`` run (drops in each of the last 24 label beats, threshold change between tiles, offsets and labels checked)
+   * - R3
+     - With ``core_rst_n`` low the divider was held, so axi_clk stopped and an AXI4-Lite write never got its response.
+     - medium
+     - The divider runs through every reset, all software-visible registers are in the axi_clk domain, and ``STATUS.CORE_RESET`` shows the core held in reset.
+     - ``reset_core`` run (AXI4-Lite traffic with the core reset held)
+   * - R4
+     - A placed WNS of -0.30 ns at 6.666 ns passed a 5% gate yet is still negative at 6.896 ns, so every endpoint with under 0.23 ns of slack would fail after the raise, which may touch only 4% of instances.
+     - medium
+     - The RTL is frozen only with non-negative setup slack at 6.666 ns after the clock tree, and the 145 MHz base is built with a 0.23 ns setup margin.
+     - freeze run at 6.666 ns, and a count of endpoints under 0.23 ns on the first routed base
+   * - R5
+     - About 270 nets leave the PS0/PS1 channel and 290 the RS/EQ channel through their west mouths, against about 256 usable tracks in 80 um.
+     - medium
+     - 120 um channels in the east column, the EQ pair in its own sandwich, the labeler west of the RS block.
+     - global-route overflow per GCell at each channel mouth on the placed layout
+   * - R6
+     - At the slow corner the SRAMs need about 1.0 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR``, so about 1,200 input pins driven from adjacent flops miss hold. An early SRAM clock makes it worse and costs control-pin setup.
+     - low
+     - Hold is budgeted per SRAM input pin at both corners, and any early SRAM clock is counted against control-pin setup.
+     - post-tree report of hold at every SRAM input pin, slow and fast
+   * - R7
+     - The scan ports keep 5.0 ns in func mode, which leaves 1.47 ns at 6.666 ns, so a chain ending 1.5 mm from the south pins passes at 145 MHz and fails after the raise.
+     - low
+     - Chains begin and end within about 1 mm of the south test pins.
+     - func-mode paths to ``scan_out`` and from ``scan_in`` at 6.666 ns on the placed layout, and the floorplan check
+   * - R8
+     - A one-cycle tile-done pulse launched on a core_clk edge where axi_clk also rises is gone before the next axi_clk edge, and a one-cycle control command lasts two core cycles and acts twice.
+     - low
+     - Core events are sticky bits in the core domain that a one-shot command clears, edge-detected once on core_clk.
+     - ``events`` run (tiles ending on both core_clk phases, interrupts and counters)
+   * - R9
+     - ``s_axil_aresetn`` falling just before the core_clk edge that takes a tile's snapshot changes register bits inside the snapshot flops' setup window.
+     - low
+     - The control reset is synchronized on axi_clk and resets the register bits on an axi_clk edge, and no tile starts while it is asserted.
+     - ``reset_control`` run (control reset asserted in each cycle around a tile start, from a random start state)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A height step weighted only in the two columns ``xc = +-43`` gives a normal matrix of rank 5, and a cutoff that excludes every pixel gives an all-zero matrix. The plan defined no outcome.
+     - high
+     - A relative pivot threshold (a pivot not positive or below ``2^-20`` of its diagonal entry) keeps the previous pass's coefficients, sets the tile's fit-fallback flag and event, and takes the same number of cycles.
+     - ``fallback`` run (step edge, cutoff 0), the model's singular cases
+   * - S2
+     - An asynchronous assertion of ``core_rst_n`` clears the sticky tile-done bit at any point of an axi_clk cycle, inside the setup window of the flops behind status, read data and irq. Stream outputs change the same way towards running neighbours.
+     - high
+     - Both resets are asserted and released synchronously, through a two-flop synchronizer on their own clock, so every flop that another domain or a port samples changes just after a clock edge.
+     - reset runs at every core_clk phase, static timing of the reset network (recovery and removal)
+   * - S3
+     - With the divider held while both resets are low, ``s_axil_aclk`` stops, so the chip's synchronizer for ``s_axil_aresetn`` never releases it, and the core reset may also wait for software.
+     - high
+     - The divider's toggle flop has no reset and runs through every reset. Either phase is valid.
+     - reset runs (both resets together, ``s_axil_aclk`` counted during reset)
+   * - S4
+     - A tile that needs more than 255 labels wraps or saturates an 8-bit counter, which hides a defect or joins unrelated regions.
+     - medium
+     - Once 255 labels exist, a run that takes no label from a neighbour gets label 0, labels are never reused, and the summary beat and the label-overflow event report it.
+     - ``labels`` run (255 isolated pixels then a strong scratch)
+   * - S5
+     - Three rows repeated eight times (32 isolated pixels, a solid row, a blank row) make 255 labels and 247 merges in 192 cycles. With every creation and merge writing EQ through a 16-entry queue, the final pass stalls about 290 cycles and the interval exceeds 2,850.
+     - medium
+     - New labels are marked in register bits, so only merges write EQ, and the queues are sized for the worst map within 255 labels. The bound is derived in the labeler section of the specification.
+     - ``labels`` run (the worst merge map, interval checked)
+   * - S6
+     - A core reset alone in mid-tile restarts the loader at beat 0 while the source continues the old tile, which misaligns every later tile if the loader counts beats and processes stale data if it follows tlast.
+     - medium
+     - A tile is taken only if tlast arrives on beat 1024. An early tlast discards the beats and restarts the count, a missing tlast discards through the next tlast, and both raise the malformed event.
+     - ``malformed`` run (early, late and missing tlast, core reset in mid-tile)
