@@ -1,0 +1,58 @@
+# Rubavu-SDD build
+
+ROOT := $(abspath .)
+FLOW_DIR := $(ROOT)/build/flow
+RESULTS := $(FLOW_DIR)/results
+FLOOR := $(FLOW_DIR)/floorplan
+
+RTL_LIST ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
+SDC = constraints/rubavu_sdd.sdc
+FLOW_TCL = $(wildcard flow/*.tcl)
+SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
+
+.PHONY: all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow
+
+all: gds
+
+include tools/flow.mk
+
+# build/ may be a link to a cache that is gone, or missing in a clean checkout.
+$(FLOW_DIR):
+	if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi
+	mkdir -p $@
+
+synth: $(RESULTS)/1_synth.odb
+
+$(FLOOR)/floorplan.mk: $(RESULTS)/1_2_yosys.v flow/floorplan.py
+	python3 flow/floorplan.py --netlist $< --lef $(TECH_LEF) --lef $(SC_LEF) \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --out $(FLOOR)
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(RESULTS)/3_place.def
+
+cts: $(RESULTS)/4_cts.odb
+
+route: $(RESULTS)/5_route.odb
+
+gds: $(RESULTS)/6_final.gds
+
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/early
+
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --floorplan $(FLOOR)/floorplan.json --config flow/config.mk \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff
+
+bench:
+	bash scripts/run_bench.sh
+
+lint:
+	bash scripts/lint.sh
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,67 @@
+# Layout flow settings for rubavu_sdd
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+export FLOOR_DIR ?= $(PROJECT_ROOT)/build/flow/floorplan
+
+export DESIGN_NAME = rubavu_sdd
+export DESIGN_NICKNAME = rubavu_sdd
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(PROJECT_ROOT)/rtl/files.f 2>/dev/null))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rubavu_sdd.sdc
+# The constraints are read again after the clock tree, under a name that the flow keeps.
+export SDD_SDC_FILE = $(SDC_FILE)
+
+# SRAM macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Cells
+# Scan flops come in by the scan swap alone, the clock gates by synthesis and the RTL.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                        sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 \
+                        sg13g2_ebufn_* sg13g2_einvn_*
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Floorplan
+-include $(FLOOR_DIR)/floorplan.mk
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(FLOOR_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOOR_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export CHANNEL_DENSITY = 50
+export REMOVE_ABC_BUFFERS = 1
+
+# Placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Reports
+export SKIP_REPORT_METRICS = 1

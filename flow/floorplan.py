@@ -1,0 +1,441 @@
+#!/usr/bin/env python3
+"""Outline, macro places, keep-outs and pins of rubavu_sdd, from the netlist and the LEF views."""
+
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+UTILIZATION = 0.62
+ASPECT = 2.0
+CORE_MARGIN = 15.0
+
+# Gaps in um
+HALO = 20.0
+TB_CHANNEL = 100.0
+EAST_CHANNEL = 120.0
+COLUMN_GAP = 120.0
+WINDOW_MARGIN = 40.0
+
+# Track pitches of the floorplan's tracks
+PIN_PITCH_X = 0.48
+PIN_PITCH_Y = 0.42
+
+# The macro placer moves a macro by up to a track to line its pins up, so
+# macros on the east edge keep that much room.
+TRACK_SLACK = 2 * PIN_PITCH_X
+
+# Macros that stand back to back, with no pins between them, are one row apart.
+BACK_GAP_ROWS = 1
+
+
+# The layout swaps every flop for its scan twin, so the outline is sized with the twin's area.
+SCAN_TWIN = {
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
+    "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
+    "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+}
+
+MACRO_GROUPS = {
+    "RM_IHPSG13_1P_256x64_c2_bm_bist": "TB",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist": "PS",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist": "EQ",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist": "RS",
+}
+GROUP_COUNTS = {"TB": 8, "PS": 5, "EQ": 2, "RS": 4}
+
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
+
+
+def read_lefs(paths):
+    """Size, class and pins of every MACRO and the size of each SITE."""
+    macros = {}
+    sites = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            macros[match.group(1)] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1) if kind else "CORE",
+            }
+    return macros, sites
+
+
+def read_netlist(path, top):
+    """Ports with widths and the instances with their masters, of the top module."""
+    text = Path(path).read_text()
+    start = re.search(r"^module\s+%s\b" % re.escape(top), text, re.M)
+    if not start:
+        raise SystemExit(f"module {top} not found in {path}")
+    end = text.find("\nendmodule", start.end())
+    body = text[start.end():end]
+
+    ports = {}
+    for match in re.finditer(r"^\s*(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        direction, high, low, names = match.groups()
+        for name in names.split(","):
+            name = name.strip()
+            if not name:
+                continue
+            if high is None:
+                ports[name] = (direction, [name])
+            else:
+                step = 1 if int(high) >= int(low) else -1
+                bits = range(int(low), int(high) + step, step) if step == 1 else range(int(low), int(high) - 1, -1)
+                ports[name] = (direction, [f"{name}[{bit}]" for bit in sorted(bits)])
+
+    instances = []
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M):
+        master, name = match.groups()
+        if master in KEYWORDS:
+            continue
+        instances.append((master, name.lstrip("\\")))
+    return ports, instances
+
+
+def snap(value, grid, up=False):
+    steps = value / grid
+    steps = math.ceil(steps - 1e-9) if up else math.floor(steps + 1e-9)
+    return round(steps * grid, 4)
+
+
+def index_key(name):
+    return [int(number) for number in re.findall(r"\d+", name)], name
+
+
+def place_macros(groups, sizes, core_width, core_height, row_height):
+    """Lower-left corners in core coordinates, with orientations, by the plan's floorplan table."""
+    tb = sizes["TB"]
+    ps = sizes["PS"]
+    eq = sizes["EQ"]
+    rs = sizes["RS"]
+    places = {}
+
+    def put(name, x, y, orient, pins):
+        places[name] = {"x": x, "y": y, "orient": orient, "pins": pins}
+
+    def top(height):
+        return snap(core_height - height, row_height)
+
+    # Tile buffers, set A in the south-west and set B as its mirror in the north-west
+    tb_set_a = groups["TB"][:4]
+    tb_set_b = groups["TB"][4:]
+    east_column_x = snap(tb["width"] + COLUMN_GAP, PIN_PITCH_X, up=True)
+    inner_low = snap(tb["height"] + TB_CHANNEL, row_height, up=True)
+    inner_high = snap(core_height - 2 * tb["height"] - TB_CHANNEL, row_height)
+    put(tb_set_a[0], 0.0, 0.0, "MX", "N")
+    put(tb_set_a[1], east_column_x, 0.0, "MX", "N")
+    put(tb_set_a[2], 0.0, inner_low, "R0", "S")
+    put(tb_set_a[3], east_column_x, inner_low, "R0", "S")
+    put(tb_set_b[0], 0.0, top(tb["height"]), "R0", "S")
+    put(tb_set_b[1], east_column_x, top(tb["height"]), "R0", "S")
+    put(tb_set_b[2], 0.0, inner_high, "MX", "N")
+    put(tb_set_b[3], east_column_x, inner_high, "MX", "N")
+
+    # Partial sums down the north-east column: two sandwiches, then PS4 facing the center
+    back_gap = BACK_GAP_ROWS * row_height
+    ps_x = snap(core_width - ps["width"] - TRACK_SLACK, PIN_PITCH_X)
+    y = top(ps["height"])
+    put(groups["PS"][0], ps_x, y, "R0", "S")
+    y = snap(y - EAST_CHANNEL - ps["height"], row_height)
+    put(groups["PS"][1], ps_x, y, "MX", "N")
+    y = snap(y - back_gap - ps["height"], row_height)
+    put(groups["PS"][2], ps_x, y, "R0", "S")
+    y = snap(y - EAST_CHANNEL - ps["height"], row_height)
+    put(groups["PS"][3], ps_x, y, "MX", "N")
+    y = snap(y - back_gap - ps["height"], row_height)
+    put(groups["PS"][4], ps_x, y, "R0", "S")
+    ps_bottom = y
+
+    # Region statistics in the south-east, set A on the edge and set B above it
+    rs_x = snap(core_width - rs["width"] - TRACK_SLACK, PIN_PITCH_X)
+    put(groups["RS"][0], rs_x, 0.0, "MX", "N")
+    y = snap(rs["height"] + EAST_CHANNEL, row_height, up=True)
+    put(groups["RS"][1], rs_x, y, "R0", "S")
+    y = snap(y + rs["height"] + back_gap, row_height, up=True)
+    put(groups["RS"][2], rs_x, y, "MX", "N")
+    y = snap(y + rs["height"] + EAST_CHANNEL, row_height, up=True)
+    put(groups["RS"][3], rs_x, y, "R0", "S")
+    rs_top = y + rs["height"]
+
+    # Equivalence tables west of RS set A, their channel in line with RS set A's
+    eq_x = snap(rs_x - COLUMN_GAP - eq["width"], PIN_PITCH_X)
+    put(groups["EQ"][0], eq_x, 0.0, "MX", "N")
+    put(groups["EQ"][1], eq_x, places[groups["RS"][1]]["y"], "R0", "S")
+
+    outline = {
+        "tb_east": east_column_x + tb["width"],
+        "tb_south_top": inner_low + tb["height"],
+        "tb_north_bottom": inner_high,
+        "ps_west": ps_x,
+        "ps_bottom": ps_bottom,
+        "rs_top": rs_top,
+        "eq_west": eq_x,
+    }
+    return places, outline
+
+
+def halo_blockages(places, sizes_by_name, core_width, core_height):
+    """Hard keep-outs on the sides of each macro that carry no pins."""
+    boxes = []
+    for name, place in places.items():
+        width, height = sizes_by_name[name]
+        x1, y1 = place["x"], place["y"]
+        x2, y2 = x1 + width, y1 + height
+        sides = {"W": (x1 - HALO, y1, x1, y2), "E": (x2, y1, x2 + HALO, y2)}
+        if place["pins"] == "S":
+            sides["N"] = (x1 - HALO, y2, x2 + HALO, y2 + HALO)
+        else:
+            sides["S"] = (x1 - HALO, y1 - HALO, x2 + HALO, y1)
+        for side, (a, b, c, d) in sides.items():
+            a, b = max(a, 0.0), max(b, 0.0)
+            c, d = min(c, core_width), min(d, core_height)
+            if c - a > 0.01 and d - b > 0.01:
+                boxes.append({"macro": name, "side": side, "box": [round(a, 3), round(b, 3), round(c, 3), round(d, 3)]})
+    return boxes
+
+
+def channel_regions(places, sizes_by_name, groups, outline, core_width):
+    """Pin channels between facing macros, which get a density limit instead of a keep-out."""
+    channels = []
+
+    def between(name, low, high, x1, x2):
+        y1 = places[low]["y"] + sizes_by_name[low][1]
+        y2 = places[high]["y"]
+        channels.append({"name": name, "box": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)]})
+
+    tb = groups["TB"]
+    between("tb_south", tb[0], tb[2], 0.0, outline["tb_east"])
+    between("tb_north", tb[6], tb[4], 0.0, outline["tb_east"])
+    ps = groups["PS"]
+    between("ps01", ps[1], ps[0], outline["ps_west"], core_width)
+    between("ps23", ps[3], ps[2], outline["ps_west"], core_width)
+    rs = groups["RS"]
+    between("rs_a", rs[0], rs[1], places[rs[0]]["x"], core_width)
+    between("rs_b", rs[2], rs[3], places[rs[2]]["x"], core_width)
+    eq = groups["EQ"]
+    between("eq", eq[0], eq[1], places[eq[0]]["x"], places[eq[0]]["x"] + sizes_by_name[eq[0]][0])
+    return channels
+
+
+def spread(names, low, high, pitch_options, track):
+    """Centres along one edge, evenly around the middle of [low, high], on the track grid."""
+    count = len(names)
+    middle = (low + high) / 2
+    for pitch in pitch_options:
+        if count * pitch <= high - low:
+            break
+    else:
+        raise SystemExit(f"{count} pins do not fit in a window of {high - low:.1f} um")
+    first = middle - (count - 1) * pitch / 2
+    return {name: snap(first + index * pitch, track) for index, name in enumerate(names)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="rubavu_sdd")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--site", default="CoreSite")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    masters, sites = read_lefs(args.lef)
+    site_width, row_height = sites[args.site]
+    ports, instances = read_netlist(args.netlist, args.top)
+
+    # Cell and macro area by query of the netlist
+    cell_area = 0.0
+    flops = 0
+    groups = {group: [] for group in GROUP_COUNTS}
+    sizes_by_name = {}
+    for master, name in instances:
+        if master not in masters:
+            raise SystemExit(f"no LEF view of {master} ({name})")
+        view = masters[master]
+        if view["class"] == "BLOCK":
+            group = MACRO_GROUPS.get(master)
+            if group is None:
+                raise SystemExit(f"macro {name} of {master} has no place in the floorplan")
+            groups[group].append(name)
+            sizes_by_name[name] = (view["width"], view["height"])
+            continue
+        if master in SCAN_TWIN:
+            flops += 1
+            view = masters[SCAN_TWIN[master]]
+        cell_area += view["width"] * view["height"]
+    for group, count in GROUP_COUNTS.items():
+        if len(groups[group]) != count:
+            raise SystemExit(f"expected {count} {group} macros, found {len(groups[group])}")
+        groups[group].sort(key=index_key)
+    macro_area = sum(width * height for width, height in sizes_by_name.values())
+
+    # Outline
+    core_area = (cell_area + macro_area) / UTILIZATION
+    core_width = snap(math.sqrt(core_area * ASPECT), site_width, up=True)
+    core_height = snap(core_width / ASPECT, row_height, up=True)
+    margin_x = snap(CORE_MARGIN, site_width, up=True)
+    margin_y = snap(CORE_MARGIN, row_height, up=True)
+    die_width = round(core_width + 2 * margin_x, 3)
+    die_height = round(core_height + 2 * margin_y, 3)
+
+    sizes = {group: masters[master] for master, group in MACRO_GROUPS.items()}
+    places, outline = place_macros(groups, sizes, core_width, core_height, row_height)
+
+    # The output window between the PS column and the RS block must hold the east pins.
+    east_window = (outline["rs_top"] + WINDOW_MARGIN, outline["ps_bottom"] - WINDOW_MARGIN)
+    if outline["ps_west"] < outline["tb_east"] + 200 or outline["eq_west"] < outline["tb_east"] + 200:
+        raise SystemExit(f"core of {core_width} um is too narrow for the macro columns")
+    if outline["tb_north_bottom"] - outline["tb_south_top"] < 200:
+        raise SystemExit(f"core of {core_height} um is too low for the lane array")
+
+    # Pins by edge, in die coordinates
+    def bits(*names):
+        found = []
+        for name in names:
+            found.extend(ports[name][1])
+        return found
+
+    known = set()
+    for names in ports.values():
+        known.update(names[1])
+    axis_in = [name for name in ports if name.startswith("s_axis_")]
+    axis_out = [name for name in ports if name.startswith("m_axis_")]
+    control = [name for name in ports if name.startswith("s_axil_") and name not in ("s_axil_aclk", "s_axil_aresetn")]
+    west = bits(*axis_in)
+    east = bits(*axis_out)
+    north_control = bits(*control, "irq")
+    half = len(north_control) // 2
+    north = north_control[:half] + bits("s_axil_aresetn", "core_rst_n", "core_clk", "s_axil_aclk") + north_control[half:]
+    south = []
+    scan_in = bits("scan_in")
+    scan_out = bits("scan_out")
+    for index in range(len(scan_in) // 2):
+        south += [scan_in[index], scan_out[index]]
+    south += bits("test_mode", "scan_en")
+    for index in range(len(scan_in) // 2, len(scan_in)):
+        south += [scan_in[index], scan_out[index]]
+    placed = set(west + east + north + south)
+    if placed != known:
+        raise SystemExit(f"ports without a side: {sorted(known - placed)}")
+
+    def offset_x(value):
+        return value + margin_x
+
+    def offset_y(value):
+        return value + margin_y
+
+    windows = {
+        "W": (offset_y(outline["tb_south_top"] + WINDOW_MARGIN), offset_y(outline["tb_north_bottom"] - WINDOW_MARGIN)),
+        "E": (offset_y(east_window[0]), offset_y(east_window[1])),
+        "N": (offset_x(outline["tb_east"] + WINDOW_MARGIN), offset_x(outline["ps_west"] - WINDOW_MARGIN)),
+        "S": (offset_x(outline["tb_east"] + WINDOW_MARGIN), offset_x(outline["eq_west"] - WINDOW_MARGIN)),
+    }
+    pins = {}
+    for side, names, pitches, track in (
+        ("W", west, (2.52, 1.68, 0.84), PIN_PITCH_Y),
+        ("E", east, (2.52, 1.68, 0.84), PIN_PITCH_Y),
+        ("N", north, (4.8, 3.84, 2.88, 1.92), PIN_PITCH_X),
+        ("S", south, (4.8, 3.84, 2.88, 1.92), PIN_PITCH_X),
+    ):
+        low, high = windows[side]
+        for name, along in spread(names, low, high, pitches, track).items():
+            pins[name] = {"side": side, "along": along}
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # Flow settings
+    core_box = [margin_x, margin_y, round(margin_x + core_width, 3), round(margin_y + core_height, 3)]
+    (out / "floorplan.mk").write_text(
+        f"export DIE_AREA = 0 0 {die_width} {die_height}\n"
+        f"export CORE_AREA = {' '.join(str(value) for value in core_box)}\n"
+    )
+
+    # Macros and keep-outs
+    lines = ["# Generated by flow/floorplan.py", "set block [ord::get_db_block]", "set dbu [$block getDbUnitsPerMicron]", ""]
+    for name in sorted(places, key=index_key):
+        place = places[name]
+        x = round(place["x"] + margin_x, 3)
+        y = round(place["y"] + margin_y, 3)
+        lines.append(f"place_macro -macro_name {{{name}}} -location {{{x} {y}}} -orientation {place['orient']}")
+    lines.append("")
+    blockages = halo_blockages(places, sizes_by_name, core_width, core_height)
+    for blockage in blockages:
+        a, b, c, d = blockage["box"]
+        lines.append(f"odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}")
+    channels = channel_regions(places, sizes_by_name, groups, outline, core_width)
+    lines.append("")
+    for channel in channels:
+        a, b, c, d = channel["box"]
+        lines.append(f"set channel [odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}]")
+        lines.append("$channel setMaxDensity $::env(CHANNEL_DENSITY)")
+    (out / "macros.tcl").write_text("\n".join(lines) + "\n")
+
+    # Pins, north and south on Metal2 and east and west on Metal3
+    lines = ["# Generated by flow/floorplan.py"]
+    for name, pin in pins.items():
+        side = pin["side"]
+        if side in "NS":
+            layer, size = "Metal2", "0.2 0.8"
+            x = pin["along"]
+            y = die_height - 0.4 if side == "N" else 0.4
+        else:
+            layer, size = "Metal3", "0.8 0.2"
+            y = pin["along"]
+            x = die_width - 0.4 if side == "E" else 0.4
+        lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{round(x, 3)} {round(y, 3)}}} -pin_size {{{size}}}")
+    (out / "pins.tcl").write_text("\n".join(lines) + "\n")
+
+    # Targets for the floorplan check
+    record = {
+        "utilization": UTILIZATION,
+        "cell_area_um2": round(cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "flops": flops,
+        "die": [0.0, 0.0, die_width, die_height],
+        "core": core_box,
+        "halo_um": HALO,
+        "macros": {
+            name: {
+                "group": group,
+                "x": round(places[name]["x"] + margin_x, 3),
+                "y": round(places[name]["y"] + margin_y, 3),
+                "orient": places[name]["orient"],
+                "pins": places[name]["pins"],
+            }
+            for group, names in groups.items()
+            for name in names
+        },
+        "keep_outs": [
+            {**blockage, "box": shift(blockage["box"], margin_x, margin_y)} for blockage in blockages
+        ],
+        "channels": [{**channel, "box": shift(channel["box"], margin_x, margin_y)} for channel in channels],
+        "pin_windows": {side: [round(low, 3), round(high, 3)] for side, (low, high) in windows.items()},
+        "pins": {name: pin["side"] for name, pin in pins.items()},
+    }
+    (out / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
+
+    print(f"cells {cell_area / 1e6:.3f} mm2 ({flops} flops as scan flops), macros {macro_area / 1e6:.3f} mm2")
+    print(f"core {core_width} x {core_height} um ({core_width * core_height / 1e6:.3f} mm2), die {die_width} x {die_height} um")
+
+
+def to_dbu(value):
+    return f"[expr {{round({value:.3f} * $dbu)}}]"
+
+
+def shift(box, dx, dy):
+    return [round(box[0] + dx, 3), round(box[1] + dy, 3), round(box[2] + dx, 3), round(box[3] + dy, 3)]
+
+
+if __name__ == "__main__":
+    main()
