@@ -1,0 +1,65 @@
+# Synthesis by gatesyn, layout by laypnr in OpenROAD-flow-scripts
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SYNTH_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+       WORK_HOME=$(FLOW_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(FLOW_DIR)/logs \
+       REPORTS_DIR=$(FLOW_DIR)/reports OBJECTS_DIR=$(FLOW_DIR)/objects \
+       FLOOR_DIR=$(FLOOR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# Synthesis, with the netlist copied under the names that the flow and sign-off read
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(RTL_LIST) $(SDC) tools/synth.tcl | $(FLOW_DIR)
+	mkdir -p $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	DESIGN_NAME=rubavu_sdd SYNTH_RESULTS=$(RESULTS) NUM_CORES=$(THREADS) \
+	SYNTH_FILE_LIST=$(RTL_LIST) SDC_FILE=$(SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	$(GATESYN) tools/synth.tcl > $(FLOW_DIR)/logs/1_2_synth.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/1_2_synth.log; exit 1; }
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $@ $(RESULTS)/1_synth.v
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
+	$(ORFS) do-1_synth
+
+# Layout stages
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOOR)/floorplan.mk $(FLOW_TCL) flow/config.mk
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# DEF for sign-off and the floorplan check
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_DIR)/logs/$*_def.log 2>&1
+
+# Pictures, by OpenROAD, which reads the layout's DEF
+LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
+               openroad -exit scripts/layout_image.tcl
