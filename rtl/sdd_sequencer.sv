@@ -164,7 +164,8 @@ module sdd_sequencer
   assign engine_free_next = state_next == STATE_IDLE && !control_reset_active;
 
   // Unit clock gate
-  assign unit_active = state != STATE_IDLE || tile_loaded || engine_free != engine_free_next || read_valid || pass_start || divide_active;
+  // While idle the only change is engine_free following the control reset.
+  assign unit_active = state != STATE_IDLE || tile_loaded || engine_free == control_reset_active;
 
   sdd_clock_gate u_unit_gate (
     .clk(clk),

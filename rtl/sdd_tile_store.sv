@@ -38,8 +38,8 @@ module sdd_tile_store
 
   logic bank_enable [SETS][BANKS];
   logic bank_write [SETS][BANKS];
-  logic [7:0] bank_address [SETS][BANKS];
-  logic [63:0] bank_write_data [SETS][BANKS];
+  logic [7:0] set_address [SETS];
+  logic [63:0] set_write_data [SETS];
   logic [63:0] bank_read_data [SETS][BANKS];
 
   logic [2:0] stage_valid;
@@ -93,24 +93,17 @@ module sdd_tile_store
     end
   end
 
+  // One address and one write word serve the four banks of a set, because
+  // a set takes either one read or one write a cycle.
   always_ff @(posedge gated_clk) begin
     for (int set = 0; set < SETS; set++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (read_valid && read_set == set[0]) begin
-          bank_address[set][bank] <= read_address;
-        end else if (write_valid && write_set == set[0]) begin
-          bank_address[set][bank] <= {write_beat[9:4], write_beat[3:2]};
-        end
+      if (read_valid && read_set == set[0]) begin
+        set_address[set] <= read_address;
+      end else if (write_valid && write_set == set[0]) begin
+        set_address[set] <= {write_beat[9:4], write_beat[3:2]};
       end
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    for (int set = 0; set < SETS; set++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (write_valid && write_set == set[0] && write_beat[1:0] == bank[1:0]) begin
-          bank_write_data[set][bank] <= write_data;
-        end
+      if (write_valid && write_set == set[0]) begin
+        set_write_data[set] <= write_data;
       end
     end
   end
@@ -120,8 +113,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[0][0]),
     .write(bank_write[0][0]),
-    .address(bank_address[0][0]),
-    .write_data(bank_write_data[0][0]),
+    .address(set_address[0]),
+    .write_data(set_write_data[0]),
     .read_data(bank_read_data[0][0])
   );
 
@@ -129,8 +122,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[0][1]),
     .write(bank_write[0][1]),
-    .address(bank_address[0][1]),
-    .write_data(bank_write_data[0][1]),
+    .address(set_address[0]),
+    .write_data(set_write_data[0]),
     .read_data(bank_read_data[0][1])
   );
 
@@ -138,8 +131,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[0][2]),
     .write(bank_write[0][2]),
-    .address(bank_address[0][2]),
-    .write_data(bank_write_data[0][2]),
+    .address(set_address[0]),
+    .write_data(set_write_data[0]),
     .read_data(bank_read_data[0][2])
   );
 
@@ -147,8 +140,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[0][3]),
     .write(bank_write[0][3]),
-    .address(bank_address[0][3]),
-    .write_data(bank_write_data[0][3]),
+    .address(set_address[0]),
+    .write_data(set_write_data[0]),
     .read_data(bank_read_data[0][3])
   );
 
@@ -156,8 +149,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[1][0]),
     .write(bank_write[1][0]),
-    .address(bank_address[1][0]),
-    .write_data(bank_write_data[1][0]),
+    .address(set_address[1]),
+    .write_data(set_write_data[1]),
     .read_data(bank_read_data[1][0])
   );
 
@@ -165,8 +158,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[1][1]),
     .write(bank_write[1][1]),
-    .address(bank_address[1][1]),
-    .write_data(bank_write_data[1][1]),
+    .address(set_address[1]),
+    .write_data(set_write_data[1]),
     .read_data(bank_read_data[1][1])
   );
 
@@ -174,8 +167,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[1][2]),
     .write(bank_write[1][2]),
-    .address(bank_address[1][2]),
-    .write_data(bank_write_data[1][2]),
+    .address(set_address[1]),
+    .write_data(set_write_data[1]),
     .read_data(bank_read_data[1][2])
   );
 
@@ -183,8 +176,8 @@ module sdd_tile_store
     .clk(clk),
     .enable(bank_enable[1][3]),
     .write(bank_write[1][3]),
-    .address(bank_address[1][3]),
-    .write_data(bank_write_data[1][3]),
+    .address(set_address[1]),
+    .write_data(set_write_data[1]),
     .read_data(bank_read_data[1][3])
   );
 
