@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Verilator lint of the whole RTL at both lane counts, with the kit's SRAM models
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD_DIR:-$root/build/lint}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+cd "$root"
+
+mapfile -t files < <(sed -e 's|//.*||' -e 's|#.*||' -e '/^[[:space:]]*$/d' rtl/files.f)
+for file in "${files[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL lint: $file is listed in rtl/files.f but missing"
+    exit 1
+  fi
+done
+
+# Kit models are not held to the project's lint rules
+cat > "$build/kit.vlt" <<EOF
+\`verilator_config
+lint_off -file "$sram/*"
+lint_off -file "$root/tests/models/*"
+EOF
+
+# The kit's cell model uses unnamed primitive instances, which Verilator
+# rejects, so the clock gate is linted against the behavioural model.
+macros=()
+for size in 256x64 64x64 256x16 256x48; do
+  macros+=("$sram/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
+done
+macros+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/models/sg13g2_slgcp_1.sv)
+
+status=0
+for lanes in 8 4; do
+  package=rtl/sdd_pkg.sv
+  list=("${files[@]}")
+  if [ "$lanes" != 8 ]; then
+    package=$build/sdd_pkg_lanes$lanes.sv
+    sed -E "s/(localparam int LANES = )[0-9]+;/\\1$lanes;/" rtl/sdd_pkg.sv > "$package"
+    grep -q "LANES = $lanes;" "$package"
+    list=("${list[@]/#rtl\/sdd_pkg.sv/$package}")
+  fi
+  log=$build/lint_lanes$lanes.log
+  if verilator --lint-only -Wall +define+FUNCTIONAL --top-module rubavu_sdd \
+      "$build/kit.vlt" "${list[@]}" "${macros[@]}" > "$log" 2>&1; then
+    echo "PASS lint at $lanes lanes"
+  else
+    echo "FAIL lint at $lanes lanes (see $log)"
+    grep -E "^%(Warning|Error)" "$log" | head -n 40 || true
+    status=1
+  fi
+done
+exit $status
