@@ -11,7 +11,7 @@ SDC = constraints/rubavu_sdd.sdc
 FLOW_TCL = $(wildcard flow/*.tcl)
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 
-.PHONY: all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow
+.PHONY: all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow timing clock-report
 
 all: gds
 
