@@ -63,3 +63,23 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 # Pictures, by OpenROAD, which reads the layout's DEF
 LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(MACRO_LEFS)" \
                openroad -exit scripts/layout_image.tcl
+
+# Timing of a saved stage by unit: make timing STAGE=3_place PERIOD=6.666
+STAGE ?= 3_place
+PERIOD ?= 6.896
+TIMING_MODE ?= func
+timing: $(RESULTS)/$(STAGE).odb
+	SLOW_LIBS="$(SYNTH_LIBS)" \
+	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+	TIMING_ODB=$< CLOCK_TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CORE_PERIOD=$(PERIOD) MODE=$(TIMING_MODE) \
+	$(LAYPNR) -exit scripts/timing_by_unit.tcl > $(FLOW_DIR)/reports/timing_$(STAGE)_$(TIMING_MODE)_$(PERIOD).txt 2>&1
+	sed -n '/^period/,/^Startpoint/p' $(FLOW_DIR)/reports/timing_$(STAGE)_$(TIMING_MODE)_$(PERIOD).txt
+
+# Clock arrival and SRAM input hold after the tree: make clock-report STAGE=4_cts
+clock-report: $(RESULTS)/$(STAGE).odb
+	SLOW_LIBS="$(SYNTH_LIBS)" \
+	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+	TIMING_ODB=$< TIMING_SPEF=$(RESULTS)/$(STAGE).spef SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(PERIOD) MODE=func \
+	$(LAYPNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/reports/clock_$(STAGE).txt 2>&1; \
+	status=$$?; sed -n '/^parasitics/,$$p' $(FLOW_DIR)/reports/clock_$(STAGE).txt; exit $$status
