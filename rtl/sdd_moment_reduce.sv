@@ -27,6 +27,7 @@ module sdd_moment_reduce
 
   logic unit_clk;
   logic clock_enable;
+  logic input_valid;
   logic sum_valid;
   logic term_valid;
   logic write_request;
@@ -35,7 +36,7 @@ module sdd_moment_reduce
   logic read_capture;
 
   // Unit clock gate
-  assign clock_enable = moment_valid | sum_valid | term_valid | write_request | row_written
+  assign clock_enable = moment_valid | input_valid | sum_valid | term_valid | write_request | row_written
                       | ps_read | read_pending | read_capture | ps_read_valid;
 
   sdd_clock_gate u_clock_gate (
@@ -44,6 +45,21 @@ module sdd_moment_reduce
     .test_enable(test_enable),
     .gated_clk(unit_clk)
   );
+
+  // Input registers
+  // The lanes sit far from the reducer, so their words are registered here
+  // before the lane sums, which leaves the whole cycle to the wires.
+  logic [LANES*MOMENT_BITS-1:0] lane_terms;
+  logic [3:0] input_group;
+  logic [5:0] input_row;
+  logic input_row_last;
+
+  always_ff @(posedge unit_clk) begin
+    lane_terms <= moment_terms;
+    input_group <= moment_tag.group;
+    input_row <= moment_tag.y;
+    input_row_last <= moment_tag.row_last;
+  end
 
   // Lane sums with powers of the lane offset
   logic [Z0_BITS-1:0] z0_next;
@@ -79,8 +95,8 @@ module sdd_moment_reduce
     y1_next = '0;
     y2_next = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      weight = moment_terms[MOMENT_BITS*lane +: W_BITS];
-      weighted_height = moment_terms[MOMENT_BITS*lane+W_BITS +: WH_BITS];
+      weight = lane_terms[MOMENT_BITS*lane +: W_BITS];
+      weighted_height = lane_terms[MOMENT_BITS*lane+W_BITS +: WH_BITS];
       z0_next = z0_next + Z0_BITS'(weight);
       z1_next = z1_next + Z1_BITS'(weight) * Z1_BITS'(lane_offset(lane));
       z2_next = z2_next + Z2_BITS'(weight) * Z2_BITS'(power(lane_offset(lane), 2));
@@ -113,9 +129,9 @@ module sdd_moment_reduce
     y0 <= y0_next;
     y1 <= y1_next;
     y2 <= y2_next;
-    sum_group <= moment_tag.group;
-    sum_row <= moment_tag.y;
-    sum_row_last <= moment_tag.row_last;
+    sum_group <= input_group;
+    sum_row <= input_row;
+    sum_row_last <= input_row_last;
   end
 
   // Powers of the group center m, with the binomial factors they meet
@@ -241,13 +257,15 @@ module sdd_moment_reduce
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      input_valid <= 1'b0;
       sum_valid <= 1'b0;
       term_valid <= 1'b0;
       write_request <= 1'b0;
       row_written <= 1'b0;
       row_written_y <= '0;
     end else begin
-      sum_valid <= moment_valid;
+      input_valid <= moment_valid;
+      sum_valid <= input_valid;
       term_valid <= sum_valid;
       write_request <= term_valid & term_row_last;
       row_written <= write_request;
