@@ -9,7 +9,7 @@ module tb_lanes;
 
   localparam int JOB_WORDS = 16;
   localparam int ISSUES = 4096 / LANES;
-  localparam int D_FIT = 15;
+  localparam int D_FIT = 16;
   localparam int CLASS_LATENCY = 3;
   localparam int MOMENT_LATENCY = 7;
   localparam int RESET_CYCLES = 4;
