@@ -79,13 +79,19 @@ module sdd_moment_reduce
     return result;
   endfunction
 
-  function automatic int lane_offset(int lane);
-    return 2 * lane - (LANES - 1);
-  endfunction
+  // Lanes at offsets d and -d are paired first, so every power of d is
+  // applied once to their sum (even powers) or difference (odd powers).
+  localparam int PAIRS = LANES / 2;
 
   always_comb begin
-    logic [W_BITS-1:0] weight;
-    logic [WH_BITS-1:0] weighted_height;
+    logic [W_BITS-1:0] upper_weight;
+    logic [W_BITS-1:0] lower_weight;
+    logic [WH_BITS-1:0] upper_height;
+    logic [WH_BITS-1:0] lower_height;
+    logic [W_BITS:0] weight_sum;
+    logic signed [W_BITS:0] weight_difference;
+    logic [WH_BITS:0] height_sum;
+    logic signed [WH_BITS:0] height_difference;
     z0_next = '0;
     z1_next = '0;
     z2_next = '0;
@@ -94,17 +100,23 @@ module sdd_moment_reduce
     y0_next = '0;
     y1_next = '0;
     y2_next = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      weight = lane_terms[MOMENT_BITS*lane +: W_BITS];
-      weighted_height = lane_terms[MOMENT_BITS*lane+W_BITS +: WH_BITS];
-      z0_next = z0_next + Z0_BITS'(weight);
-      z1_next = z1_next + Z1_BITS'(weight) * Z1_BITS'(lane_offset(lane));
-      z2_next = z2_next + Z2_BITS'(weight) * Z2_BITS'(power(lane_offset(lane), 2));
-      z3_next = z3_next + Z3_BITS'(weight) * Z3_BITS'(power(lane_offset(lane), 3));
-      z4_next = z4_next + Z4_BITS'(weight) * Z4_BITS'(power(lane_offset(lane), 4));
-      y0_next = y0_next + Y0_BITS'(weighted_height);
-      y1_next = y1_next + Y1_BITS'(weighted_height) * Y1_BITS'(lane_offset(lane));
-      y2_next = y2_next + Y2_BITS'(weighted_height) * Y2_BITS'(power(lane_offset(lane), 2));
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      upper_weight = lane_terms[MOMENT_BITS*(PAIRS+pair) +: W_BITS];
+      lower_weight = lane_terms[MOMENT_BITS*(PAIRS-1-pair) +: W_BITS];
+      upper_height = lane_terms[MOMENT_BITS*(PAIRS+pair)+W_BITS +: WH_BITS];
+      lower_height = lane_terms[MOMENT_BITS*(PAIRS-1-pair)+W_BITS +: WH_BITS];
+      weight_sum = (W_BITS+1)'(upper_weight) + (W_BITS+1)'(lower_weight);
+      weight_difference = $signed((W_BITS+1)'(upper_weight) - (W_BITS+1)'(lower_weight));
+      height_sum = (WH_BITS+1)'(upper_height) + (WH_BITS+1)'(lower_height);
+      height_difference = $signed((WH_BITS+1)'(upper_height) - (WH_BITS+1)'(lower_height));
+      z0_next = z0_next + Z0_BITS'(weight_sum);
+      z1_next = z1_next + Z1_BITS'(weight_difference) * Z1_BITS'(2 * pair + 1);
+      z2_next = z2_next + Z2_BITS'(weight_sum) * Z2_BITS'(power(2 * pair + 1, 2));
+      z3_next = z3_next + Z3_BITS'(weight_difference) * Z3_BITS'(power(2 * pair + 1, 3));
+      z4_next = z4_next + Z4_BITS'(weight_sum) * Z4_BITS'(power(2 * pair + 1, 4));
+      y0_next = y0_next + Y0_BITS'(height_sum);
+      y1_next = y1_next + Y1_BITS'(height_difference) * Y1_BITS'(2 * pair + 1);
+      y2_next = y2_next + Y2_BITS'(height_sum) * Y2_BITS'(power(2 * pair + 1, 2));
     end
   end
 
