@@ -23,14 +23,11 @@ if {[info exists ::env(TIMING_SPEF)] && [file exists $::env(TIMING_SPEF)]} {
 }
 puts "parasitics: $parasitics, period core_clk [get_property [get_clocks core_clk] period] ns"
 
-# Latency of the rising edge at a clock pin, midway between early and late
+# Clock and latency of the rising edge at a clock pin, midway between early and late
 proc arrival {pin corner} {
-  with_output_to_variable report [list report_arrival -corner $corner -digits 4 $pin]
-  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  if {[regexp {\(axi_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
-    return [expr {($early + $late) / 2}]
+  with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
+  if {[regexp {\((\w+) \^\) r ([-0-9.]+):([-0-9.]+)} $report -> clock early late]} {
+    return [list $clock [expr {($early + $late) / 2}]]
   }
   return ""
 }
@@ -40,12 +37,12 @@ foreach corner {slow fast} {
   set groups {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [get_property $pin instance]
-    set master [get_property [get_property $inst liberty_cell] name]
-    set time [arrival $pin $corner]
-    if {$time eq ""} {
+    set master [get_property $inst ref_name]
+    set found [arrival $pin $corner]
+    if {$found eq ""} {
       continue
     }
-    set clock [expr {[llength [get_clocks -quiet -of_objects $pin]] ? [get_name [lindex [get_clocks -of_objects $pin] 0]] : "none"}]
+    lassign $found clock time
     set kind [expr {[string match RM_IHPSG13_* $master] ? "SRAM" : "flops"}]
     dict lappend groups "$clock $kind" $time
   }

@@ -14,7 +14,15 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)] && [file exists $::env(TIMING_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TIMING_SPEF)
+  }
+  puts "parasitics: extracted"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate"
+}
 
 puts "period core_clk [get_property [get_clocks core_clk] period] ns, mode $::env(MODE)"
 foreach corner {slow fast} {
