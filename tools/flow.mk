@@ -71,10 +71,10 @@ TIMING_MODE ?= func
 timing: $(RESULTS)/$(STAGE).odb
 	SLOW_LIBS="$(SYNTH_LIBS)" \
 	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
-	TIMING_ODB=$< CLOCK_TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TIMING_ODB=$< TIMING_SPEF=$(RESULTS)/$(STAGE).spef CLOCK_TREE_BUILT=$(if $(filter 3_% 2_%,$(STAGE)),0,1) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	CORE_PERIOD=$(PERIOD) MODE=$(TIMING_MODE) \
 	$(LAYPNR) -exit scripts/timing_by_unit.tcl > $(FLOW_DIR)/reports/timing_$(STAGE)_$(TIMING_MODE)_$(PERIOD).txt 2>&1
-	sed -n '/^period/,/^Startpoint/p' $(FLOW_DIR)/reports/timing_$(STAGE)_$(TIMING_MODE)_$(PERIOD).txt
+	sed -n '/^parasitics/,/^Startpoint/p' $(FLOW_DIR)/reports/timing_$(STAGE)_$(TIMING_MODE)_$(PERIOD).txt
 
 # Clock arrival and SRAM input hold after the tree: make clock-report STAGE=4_cts
 clock-report: $(RESULTS)/$(STAGE).odb
