@@ -109,7 +109,8 @@ def snap(value, grid, up=False):
 
 
 def index_key(name):
-    return [int(number) for number in re.findall(r"\d+", name)], name
+    """Natural order, so that u_tb_a2 comes before u_tb_a10 and set a before set b."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
 def place_macros(groups, sizes, core_width, core_height, row_height):
