@@ -11,7 +11,7 @@ SDC = constraints/rubavu_sdd.sdc
 FLOW_TCL = $(wildcard flow/*.tcl)
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 
-.PHONY: all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow timing clock-report
+.PHONY: all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow timing clock-report mouths
 
 all: gds
 
@@ -44,6 +44,10 @@ early: $(RESULTS)/3_place.def
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(FLOOR)/floorplan.json --config flow/config.mk \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+mouths: $(RESULTS)/5_route.odb
+	python3 scripts/channel_mouths.py --floorplan $(FLOOR)/floorplan.json \
+	  --guides $(RESULTS)/route.guide --congestion $(FLOW_DIR)/reports/congestion.rpt
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff
