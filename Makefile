@@ -1,6 +1,7 @@
 # Rubavu-SDD build
 
 ROOT := $(abspath .)
+PYTHON_EXE ?= python3
 FLOW_DIR := $(ROOT)/build/flow
 RESULTS := $(FLOW_DIR)/results
 FLOOR := $(FLOW_DIR)/floorplan
@@ -49,8 +50,14 @@ mouths: $(RESULTS)/5_route.odb
 	python3 scripts/channel_mouths.py --floorplan $(FLOOR)/floorplan.json \
 	  --guides $(RESULTS)/route.guide --congestion $(FLOW_DIR)/reports/congestion.rpt
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff
+# Sign-off, then the checks of our own that it does not make
+signoff: gds $(RESULTS)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff; status=$$?; \
+	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --floorplan $(FLOOR)/floorplan.json --config flow/config.mk \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds || status=1; \
+	$(MAKE) clock-report STAGE=6_final || status=1; \
+	exit $$status
 
 bench:
 	bash scripts/run_bench.sh
