@@ -50,10 +50,22 @@ set_design_rules -same_polarity
 # insertion ties to scan_en.
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 16
 
+# Units kept apart, for a count of cells by unit only
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+  set_keep_hierarchy -across {
+    sdd_tile_loader sdd_tile_store sdd_sequencer sdd_row_surface sdd_lane sdd_moment_reduce
+    sdd_solver sdd_labeler sdd_output sdd_axil_regs sdd_clock_divider sdd_reset_sync
+  }
+}
+
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $results/synth_stages
 
 write_netlist $results/1_2_yosys.v
-report_cell_usage -flat
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS)} {
+  report_cell_usage
+} else {
+  report_cell_usage -flat
+}
 report_results
