@@ -1,7 +1,7 @@
 # SRAM read capture next to the pins
 
 # The read data takes most of the cycle inside the macro, so each capture
-# flop, and any buffer before it, goes into the channel right at its A_DOUT
+# flop, and any buffer or inverter before it, goes into the channel right at its A_DOUT
 # pin. Detailed placement then legalizes them there.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -34,9 +34,13 @@ foreach macro [$block getInsts] {
         if {[string match sg13g2_sdfrbp* $master] && [[$load getMTerm] getName] eq "D"} {
           $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
           incr moved
-        } elseif {[string match sg13g2_buf_* $master]} {
+        } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
           $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
-          lappend pending [[$inst findITerm X] getNet]
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
         }
       }
     }

@@ -11,7 +11,8 @@ from pathlib import Path
 
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
-PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)")
+OUTPUT_PIN = {"buf": "X", "dlygate": "X", "inv": "Y"}
 RESET_PORTS = ("core_rst_n", "s_axil_aresetn")
 CHAIN_COUNT = 16
 CHAIN_REACH_UM = 1000.0
@@ -234,25 +235,27 @@ def main():
     port_net = {name: pin["net"] for name, pin in layout["pins"].items()}
 
     def next_in_chain(net):
-        """The SCD pins and scan outputs that a net reaches through buffers."""
+        """The SCD pins and scan outputs that a net reaches through buffers, with the inversions on the way."""
         found = []
         seen = set()
-        pending = [net]
+        pending = [(net, 0)]
         while pending:
-            current = pending.pop()
+            current, inverted = pending.pop()
             if current in seen or current is None:
                 continue
             seen.add(current)
             for instance, pin in layout["nets"].get(current, []):
                 if instance == "PIN":
                     if pin.startswith("scan_out"):
-                        found.append(("PIN", pin))
+                        found.append(("PIN", pin, inverted))
                     continue
                 master = layout["components"][instance][0]
+                through = PASS_THROUGH.match(master)
                 if pin == "SCD" and instance in scan_flops:
-                    found.append((instance, pin))
-                elif PASS_THROUGH.match(master) and pin == "A":
-                    pending.append(driver_net.get((instance, "X")))
+                    found.append((instance, pin, inverted))
+                elif through and pin == "A":
+                    kind = through.group(1)
+                    pending.append((driver_net.get((instance, OUTPUT_PIN[kind])), inverted ^ (kind == "inv")))
         return found
 
     def reset_driven(flop):
@@ -263,7 +266,7 @@ def main():
             if any(instance == "PIN" and pin in RESET_PORTS for instance, pin in layout["nets"].get(net, [])):
                 return True
             sources = [(instance, pin) for instance, pin in layout["nets"][net]
-                       if instance != "PIN" and PASS_THROUGH.match(layout["components"][instance][0]) and pin == "X"]
+                       if instance != "PIN" and PASS_THROUGH.match(layout["components"][instance][0]) and pin in ("X", "Y")]
             if not sources:
                 return False
             net = driver_net.get((sources[0][0], "A"))
@@ -288,7 +291,9 @@ def main():
             if len(reached) != 1:
                 problems.append(f"chain {index} forks or breaks after {len(chain)} flops ({len(reached)} successors)")
                 break
-            instance, pin = reached[0]
+            instance, pin, inverted = reached[0]
+            if inverted:
+                problems.append(f"chain {index} inverted after {len(chain)} flops")
             if instance == "PIN":
                 if pin != f"scan_out[{index}]":
                     problems.append(f"chain {index} ends at {pin}")
