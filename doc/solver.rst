@@ -31,18 +31,18 @@ All outputs are registered. ``coefficients`` are all zero after reset and change
 Operation
 ---------
 
-``pass_start`` clears the 21 sums and the row count and takes ``pass``. Every ``row_written`` sends one read of that row (``ps_read`` in the next cycle), and the record that answers it is folded. The 64th ``row_written`` after ``pass_start`` starts the solve program in the next cycle, and ``solve_done`` follows the 64th ``row_written`` by exactly **S = 168 cycles**, with ``solve_cycles`` = 168. The sequencer gives ``pass_start`` only while the solver is idle, that is before the first pass and after each ``solve_done``.
+``pass_start`` resets the row count and takes ``pass``, and the first row of the pass replaces the 21 sums instead of adding to them. Every ``row_written`` sends one read of that row (``ps_read`` in the next cycle), and the record that answers it is folded. The 64th ``row_written`` after ``pass_start`` starts the solve program in the next cycle, and ``solve_done`` follows the 64th ``row_written`` by exactly **S = 168 cycles**, with ``solve_cycles`` = 168. The sequencer gives ``pass_start`` only while the solver is idle, that is before the first pass and after each ``solve_done``.
 
 When the pass falls back, ``coefficients`` keep their previous values, except in ``PASS_FIT1``, where they become zero (the previous pass's coefficients are zero before pass 1). Pass 1 sees the same unweighted matrix on every tile and never falls back, so this case is reached only from a unit testbench.
 
-The fold relies on two properties of the reducer's read port: consecutive ``row_written`` pulses are at least 8 cycles apart (64/``LANES`` in a fit pass), and ``ps_read_valid`` comes 2 cycles after ``ps_read``, or 3 when the read meets one of the reducer's own writes. The solve program assumes the worst case of 3, so a record may arrive as late as 4 cycles after its ``row_written``.
+The fold relies on two properties of the reducer's read port: consecutive ``row_written`` pulses are at least 8 cycles apart (64/``LANES`` in a fit pass), and ``ps_read_valid`` comes 2 cycles after ``ps_read``, or 3 when the read meets one of the reducer's own writes. Records therefore arrive at least 7 cycles apart and at most 4 cycles after their ``row_written``. The solve program assumes that latest arrival.
 
 The unit's clock gate runs the clock from ``pass_start``, ``row_written`` or a read answer until the fold and the program are idle again, and stops it between rows, between passes and during the final pass.
 
 Fold
 ----
 
-We fold digit-serially, seven bits a cycle, over eight cycles a row. A record is loaded into eight field shift registers when it arrives, and each register then gives one 7-bit digit a cycle, low digit first and sign-extended. Each field runs through a chain of digit multipliers by the row's ``yc``, one per power, so chain level ``b`` carries the digits of ``S_a yc^b`` or ``T_a yc^b`` one cycle behind level ``b-1``. A digit multiplier forms ``d yc + carry`` (``d`` from 0 to 127, ``yc`` from -63 to 63) and passes the low seven bits on and the rest as the next carry. All words are taken modulo 2^56, which is exact because no product or sum reaches 2^55.
+We fold digit-serially, seven bits a cycle, over eight cycles a row. A record is loaded into eight field shift registers when it arrives, and each register then gives one 7-bit digit a cycle, low digit first and sign-extended. The eighth digit is always the field's sign, which is kept aside, so a record that arrives 7 cycles after the previous one waits one cycle in the field registers while that digit goes out. Each field runs through a chain of digit multipliers by the row's ``yc``, one per power, so chain level ``b`` carries the digits of ``S_a yc^b`` or ``T_a yc^b`` one cycle behind level ``b-1``. A digit multiplier forms ``d |yc| + carry`` and passes the low seven bits on and the rest as the next carry. For a negative ``yc`` it takes the complemented digits and starts with ``|yc|`` as the carry, because ``-X = ~X + 1``, so its array stays unsigned. All words are taken modulo 2^56, which is exact because no product or sum reaches 2^55.
 
 Each of the 21 sums lives in a ring of 7-bit digits that rotates by one digit each time it adds one, and is back in place after its last digit. A ring holds only as many digits as its sum needs at full scale (every weight 1024, every height 65535):
 
@@ -77,8 +77,10 @@ Floating format
 A value is a sign ``s``, a 12-bit two's complement exponent ``e`` and a 32-bit mantissa ``m`` with an explicit leading one, and stands for ``(-1)^s m 2^(e-31)``. Zero has ``m`` = 0, ``s`` = 0 and ``e`` = 0. Every operation returns its exact result rounded toward zero to 32 significant bits:
 
 - conversion of a fold sum,
-- multiplication,
+- multiplication, except that the multiplier leaves out the products of the low 12 bits of its first mantissa with the low 16 bits of the second (below 2^28 against a product of at least 2^62, see below),
 - addition and subtraction, where the smaller operand is aligned with one guard bit and a sticky bit, which is enough for an exact truncation.
+
+The mantissa product of ``a`` and ``b`` is ``2^16 a b_h + 2^12 a_h b_l``, with ``b_h`` and ``b_l`` the high and low 16 bits of ``b`` and ``a_h`` the high 20 bits of ``a``. The result is its top 32 bits from the leading one, with the exponent ``e_a + e_b`` or one more.
 
 Exponents never leave the 12-bit range in a solve that does not fall back. The model's checks see -56 to 80, on full-scale tiles and on passes with only a few weighted pixels. In a solve that falls back, values after the failing pivot are not used, so their exponents may wrap.
 
@@ -91,10 +93,12 @@ The reciprocal of a pivot ``D = (-1)^s m 2^(e-31)`` is ``(-1)^s x 2^((-e-1)-31)`
 
 which lies at or below ``2^63 / m`` for every mantissa of its interval. One step of fourth order then gives ``x``, with every product truncated:
 
-#. ``t`` = the normalized mantissa of ``m x0``, and ``u`` = the bitwise complement of ``t`` in 32 bits,
-#. ``x1 = x0 + floor(x0 u / 2^32)``,
-#. ``u2 = floor(u u / 2^32)``,
-#. ``x = x1 + floor(x1 u2 / 2^32)``.
+#. ``t`` = the normalized mantissa of the product of ``m`` and ``x0``, and ``u`` = the bitwise complement of ``t`` in 32 bits,
+#. ``x1 = x0 + floor(P(x0, u) / 2^32)``,
+#. ``u2 = floor(P(u, u) / 2^32)``,
+#. ``x = x1 + floor(P(x1, u2) / 2^32)``,
+
+where ``P`` is the multiplier's mantissa product above.
 
 This is ``x0 (1 + e)(1 + e^2)`` with ``e = 1 - m x0 / 2^63``, and its relative error is below 2^-29 (the model checks 2^-28 over 21,000 mantissas). The reciprocal of a pivot on the write bus in cycle ``w`` is usable in cycle ``w + 11``.
 
@@ -116,7 +120,7 @@ The next pivot's update uses ``W^2 r`` rather than ``L W``. This takes one multi
 Solve program
 -------------
 
-The datapath is one 32x32 multiplier (three cycles from issue to result, operands included), one adder (three more cycles), the reciprocal's registers, a converter from the fold's rings and one to Q19.20 (two cycles each), and a store of 27 values (the lower triangle and ``V``) with one write bus. A program word a cycle selects the operation and its operands. The program is scheduled by ``model/sdd_solver.py``, which also writes ``rtl/sdd_solver_program.sv`` and runs the program cycle by cycle against the algorithm above. An adder operand read from the store is forwarded from the write bus until the adder takes it, so an update of a value can issue three cycles after the previous update of the same value.
+The datapath is one 32x32 multiplier (three cycles from issue to result, operands included), one adder (three more cycles), the reciprocal's registers, a converter from the fold's rings and one to Q19.20 (two cycles each), and a store of 27 values (the lower triangle and ``V``) with one write bus. A program word a cycle selects the operation and its operands. The program is scheduled by ``model/sdd_solver.py``, which also writes ``rtl/sdd_solver_program.sv`` and runs the program cycle by cycle against the algorithm above. An adder operand read from the store is refreshed from the write bus for two cycles after its issue, so an update of a value can issue four cycles after the previous update of the same value.
 
 The longest chain runs from the conversion of ``N_00`` through the six reciprocals and pivot updates (19 cycles a pivot) and the back substitution (6 cycles a coefficient). The multiplier does 115 operations and is nearly saturated during the first three columns, which costs about 20 cycles over the chain alone. From the 64th ``row_written``:
 
@@ -131,6 +135,24 @@ conversion of ``c_0`` and its store write                3
 copy to ``coefficients`` and ``solve_done``              1
 **S**                                                   **168**
 ======================================================= =======
+
+Modules
+-------
+
+================================ ===================================================================
+Module                           Contents
+================================ ===================================================================
+``sdd_solver``                   row reads, program sequence, store, column and lower buffers, operand selection, write bus, pivot test, outputs, unit clock gate
+``sdd_solver_fold``              field registers, digit engine control, 13 chain links, 21 rings, readout
+``sdd_solver_digit_multiplier``  one chain link
+``sdd_solver_ring``              one sum
+``sdd_solver_reciprocal``        seed table, the registers of the reciprocal's step, two reciprocal registers
+``sdd_solver_program``           the program, generated by ``model/sdd_solver.py``
+``sdd_float_multiplier``         two-stage product
+``sdd_float_adder``              three-stage sum
+``sdd_float_from_integer``       two-stage conversion of a sum
+``sdd_float_to_fixed``           two-stage conversion to Q19.20
+================================ ===================================================================
 
 Checks
 ------

@@ -95,9 +95,21 @@ def negate(value):
     return Float(1 - value.sign, value.exponent, value.mantissa)
 
 
+# The multiplier leaves out the products of the low LOW_DROP bits of its first
+# mantissa with the low half of the second, which never reach 2^28 against a
+# product of at least 2^62.
+LOW_DROP = 12
+
+
+def mantissa_product(a, b):
+    high = a * (b >> (MANTISSA_BITS // 2))
+    low = (a >> LOW_DROP) * (b & ((1 << (MANTISSA_BITS // 2)) - 1))
+    return (high << (MANTISSA_BITS // 2)) + (low << LOW_DROP)
+
+
 def multiply(a, b):
-    """Exact product truncated toward zero, for normalized operands."""
-    product = a.mantissa * b.mantissa
+    """Product of normalized operands, truncated toward zero."""
+    product = mantissa_product(a.mantissa, b.mantissa)
     if product == 0:
         return ZERO
     exponent = a.exponent + b.exponent
@@ -159,9 +171,9 @@ def reciprocal_mantissa(mantissa):
     x = seed_mantissa(mantissa)
     t = multiply(Float(0, 0, mantissa), Float(0, -1, x)).mantissa
     error = ~t & MANTISSA_MASK
-    x = (x + ((x * error) >> MANTISSA_BITS)) & MANTISSA_MASK
-    square = (error * error) >> MANTISSA_BITS
-    return (x + ((x * square) >> MANTISSA_BITS)) & MANTISSA_MASK
+    x = (x + (mantissa_product(x, error) >> MANTISSA_BITS)) & MANTISSA_MASK
+    square = mantissa_product(error, error) >> MANTISSA_BITS
+    return (x + (mantissa_product(x, square) >> MANTISSA_BITS)) & MANTISSA_MASK
 
 
 def reciprocal(value):
@@ -323,6 +335,9 @@ def solve_float64(m_sums, r_sums):
 
 PRODUCT_LATENCY = 3
 ADD_LATENCY = 3
+# An adder operand read at issue is refreshed from the write bus for two
+# more cycles, so it sees every write up to issue + 2.
+FORWARD_OFFSET = PRODUCT_LATENCY - 1
 BUS_DELAY = PRODUCT_LATENCY + ADD_LATENCY
 CONVERT_DELAY = 2
 FIX_DELAY = 2
@@ -429,7 +444,7 @@ def build_operations():
             pivot = new(f"pivot {j + 1}", "PIVOT", read_m=slot(j + 1, j + 1), pivot=j + 1, step=j)
             reads(pivot, ("square",))
             reads(pivot, ("reciprocal", j % 2), "bypass")
-            reads(pivot, store(j + 1, j + 1), "forward", PRODUCT_LATENCY)
+            reads(pivot, store(j + 1, j + 1), "forward", FORWARD_OFFSET)
             writes(pivot, store(j + 1, j + 1), BUS_DELAY)
             pivot.bus = BUS_DELAY
 
@@ -449,7 +464,7 @@ def build_operations():
                 update = new(f"update {i},{k} step {j}", "UPDATE", read_m=slot(i, k), column=k, row=i)
                 reads(update, ("lower", i))
                 reads(update, ("column", k))
-                reads(update, store(i, k), "forward", PRODUCT_LATENCY)
+                reads(update, store(i, k), "forward", FORWARD_OFFSET)
                 writes(update, store(i, k), BUS_DELAY)
                 update.bus = BUS_DELAY
 
@@ -463,7 +478,7 @@ def build_operations():
             update = new(f"update y{k} step {j}", "UPDATE_V", read_v=k, column=k, row=6)
             reads(update, ("lower", 6))
             reads(update, ("column", k))
-            reads(update, vector(k), "forward", PRODUCT_LATENCY)
+            reads(update, vector(k), "forward", FORWARD_OFFSET)
             writes(update, vector(k), BUS_DELAY)
             update.bus = BUS_DELAY
         if j < 5:
@@ -479,7 +494,7 @@ def build_operations():
             back = new(f"back {k},{i}", "BACK", read_m=slot(k, i), read_v=i, final=(i == k - 1))
             reads(back, store(k, i))
             reads(back, ("c",), "bypass")
-            reads(back, vector(i), "forward", PRODUCT_LATENCY)
+            reads(back, vector(i), "forward", FORWARD_OFFSET)
             writes(back, vector(i), BUS_DELAY)
             back.bus = BUS_DELAY
             if i == k - 1:
@@ -662,14 +677,15 @@ def build_schedule():
 
 ProgramWord = namedtuple(
     "ProgramWord",
-    "op read_m read_v column final reciprocal_bypass reciprocal_select c_bypass convert source target")
+    "last op read_m read_v column final reciprocal_bypass reciprocal_select c_bypass convert source target")
 
 
 def build_program():
     """The program words, one per cycle, and the cycle of the end."""
     operations, table = build_schedule()
     end = next(op for op in operations if op.kind == "END").time
-    words = [ProgramWord(0, NO_READ_M, NO_READ_V, 0, 0, 0, 0, 0, 0, 0, 0) for _ in range(end + 1)]
+    words = [ProgramWord(0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0) for _ in range(end + 1)]
+    words[end] = words[end]._replace(last=1)
     reciprocal_ready = {}
     c_ready = {}
     for operation in operations:
@@ -696,7 +712,9 @@ def build_program():
                     reciprocal_bypass = 1
             if location == ("c",) and c_ready[number] == t:
                 c_bypass = 1
-        words[t] = word._replace(op=OP_CODE[operation.kind], read_m=operation.read_m, read_v=operation.read_v,
+        words[t] = word._replace(op=OP_CODE[operation.kind],
+                                 read_m=0 if operation.read_m == NO_READ_M else operation.read_m,
+                                 read_v=0 if operation.read_v == NO_READ_V else operation.read_v,
                                  column=operation.column, final=int(operation.final),
                                  reciprocal_bypass=reciprocal_bypass, reciprocal_select=reciprocal_select,
                                  c_bypass=c_bypass)
@@ -731,8 +749,8 @@ NO_SLOT = 31
 DIAGONAL = tuple(slot(j, j) for j in range(6))
 
 
-def execute_program(words, end, m_sums, r_sums, previous, pass_first=False):
-    """Run the program as the RTL does, register by register."""
+def execute_program(words, end, m_sums, r_sums, previous, pass_first=False, trace=None):
+    """Run the program as the RTL does, register by register; trace collects the bus writes."""
     rings = fold_accumulators(m_sums, r_sums)
     store = [ZERO] * 27
     threshold = [ZERO] * 6
@@ -775,8 +793,8 @@ def execute_program(words, end, m_sums, r_sums, previous, pass_first=False):
         reciprocal_now = Float(newton["s"], -newton["e"] - 1, newton_sum)
 
         # Issue
-        read_m = store[word.read_m] if word.read_m != NO_READ_M else ZERO
-        read_v = store[21 + word.read_v] if word.read_v != NO_READ_V else ZERO
+        read_m = store[word.read_m]
+        read_v = store[21 + word.read_v]
         r_operand = reciprocal_now if word.reciprocal_bypass else rcur[word.reciprocal_select]
         c_operand = add_out["value"] if word.c_bypass else ccur
         operands = None
@@ -820,14 +838,14 @@ def execute_program(words, end, m_sums, r_sums, previous, pass_first=False):
         new_product = None
         if operands is not None:
             a, b = operands
-            new_product = {"op": op, "value": multiply(a, b), "raw": (a.mantissa * b.mantissa) >> MANTISSA_BITS,
+            new_product = {"op": op, "value": multiply(a, b),
+                           "raw": mantissa_product(a.mantissa, b.mantissa) >> MANTISSA_BITS,
                            "final": word.final, "target": target}
 
         # Adder input: the product in its result register and the forwarded X
         new_add = None
         if product_op in ("PIVOT", "LOWER", "LOWER_V", "UPDATE", "UPDATE_V", "BACK"):
             x_value, x_slot = x_pipe[-1]
-            x_value = forwarded(x_value, x_slot)
             p = product["value"]
             if product_op not in ("LOWER", "LOWER_V"):
                 p = negate(p)
@@ -846,6 +864,8 @@ def execute_program(words, end, m_sums, r_sums, previous, pass_first=False):
 
         # End of the cycle
         if bus is not None:
+            if trace is not None:
+                trace.append((t, bus_slot, bus["value"]))
             store[bus_slot] = bus["value"]
             if bus["op"] == "CONVERT" and bus_slot in DIAGONAL:
                 threshold[DIAGONAL.index(bus_slot)] = pivot_threshold(bus["value"])
@@ -904,7 +924,7 @@ def _row_of(index):
 
 # Program file -------------------------------------------------------------------
 
-PROGRAM_FIELDS = (("op", 4), ("read_m", 5), ("read_v", 3), ("column", 3), ("final", 1),
+PROGRAM_FIELDS = (("last", 1), ("op", 4), ("read_m", 5), ("read_v", 3), ("column", 3), ("final", 1),
                   ("reciprocal_bypass", 1), ("reciprocal_select", 1), ("c_bypass", 1), ("convert", 1), ("source", 5), ("target", 5))
 
 
