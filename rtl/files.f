@@ -14,6 +14,15 @@ rtl/sdd_sequencer.sv
 rtl/sdd_row_surface.sv
 rtl/sdd_lane.sv
 rtl/sdd_moment_reduce.sv
+rtl/sdd_float_multiplier.sv
+rtl/sdd_float_adder.sv
+rtl/sdd_float_from_integer.sv
+rtl/sdd_float_to_fixed.sv
+rtl/sdd_solver_digit_multiplier.sv
+rtl/sdd_solver_ring.sv
+rtl/sdd_solver_fold.sv
+rtl/sdd_solver_reciprocal.sv
+rtl/sdd_solver_program.sv
 rtl/sdd_solver.sv
 rtl/sdd_labeler.sv
 rtl/sdd_output.sv
