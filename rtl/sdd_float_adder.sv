@@ -1,7 +1,9 @@
 // Sum of two solver floats, exact and then truncated toward zero, in three stages
-// The smaller magnitude is aligned to the larger with one guard bit and a sticky
-// bit. An addition then truncates correctly without the sticky bit, and a
-// subtraction takes it as a borrow, which gives the exact truncated difference.
+// The operand with the larger exponent is taken as the larger one, and the other
+// is aligned to it with one guard bit and a sticky bit. An addition then
+// truncates correctly without the sticky bit, and a subtraction takes it as a
+// borrow. Only with equal exponents can the difference come out negative, and
+// then nothing was shifted out, so the reverse difference is exact.
 module sdd_float_adder (
   input  logic clk,
   input  logic rst_n,
@@ -11,10 +13,15 @@ module sdd_float_adder (
   output logic [44:0] sum
 );
 
-  // Stage 1: order by magnitude and align
-  logic x_larger;
+  // Stage 1: order by exponent and align
+  logic x_zero;
+  logic p_zero;
+  logic x_first;
   logic [44:0] larger;
-  logic [44:0] smaller;
+  logic smaller_sign;
+  logic [31:0] smaller_mantissa;
+  logic [12:0] x_minus_p;
+  logic [12:0] p_minus_x;
   logic [12:0] distance;
   logic [5:0] shift;
   logic [32:0] smaller_guarded;
@@ -22,13 +29,17 @@ module sdd_float_adder (
   logic [32:0] lost_mask;
   logic sticky;
 
-  // Exponents compare as offset binary, and zero below every nonzero value
-  assign x_larger = {x[31:0] != '0, ~x[43], x[42:32], x[31:0]} >= {p[31:0] != '0, ~p[43], p[42:32], p[31:0]};
-  assign larger = x_larger ? x : p;
-  assign smaller = x_larger ? p : x;
-  assign distance = {larger[43], larger[43:32]} - {smaller[43], smaller[43:32]};
+  assign x_zero = x[31:0] == '0;
+  assign p_zero = p[31:0] == '0;
+  assign x_minus_p = {x[43], x[43:32]} - {p[43], p[43:32]};
+  assign p_minus_x = {p[43], p[43:32]} - {x[43], x[43:32]};
+  assign x_first = p_zero | (~x_zero & ~x_minus_p[12]);
+  assign larger = x_first ? x : p;
+  assign smaller_sign = x_first ? p[44] : x[44];
+  assign smaller_mantissa = x_first ? p[31:0] : x[31:0];
+  assign distance = x_first ? x_minus_p : p_minus_x;
   assign shift = (distance > 13'd33) ? 6'd34 : distance[5:0];
-  assign smaller_guarded = {smaller[31:0], 1'b0};
+  assign smaller_guarded = {smaller_mantissa, 1'b0};
   assign aligned = (shift > 6'd32) ? '0 : smaller_guarded >> shift;
   assign lost_mask = (shift > 6'd32) ? '1 : ~({33{1'b1}} << shift);
   assign sticky = |(smaller_guarded & lost_mask);
@@ -58,7 +69,7 @@ module sdd_float_adder (
       align_smaller <= '0;
       align_sticky <= 1'b0;
     end else if (valid) begin
-      align_subtract <= larger[44] ^ smaller[44];
+      align_subtract <= larger[44] ^ smaller_sign;
       align_sign <= larger[44];
       align_exponent <= larger[43:32];
       align_larger <= {larger[31:0], 1'b0};
@@ -68,11 +79,17 @@ module sdd_float_adder (
   end
 
   // Stage 2: add or subtract
+  logic [33:0] forward;
+  logic [33:0] reverse;
   logic [33:0] raw_sum;
+  logic flip;
 
-  assign raw_sum = align_subtract
+  assign forward = align_subtract
                  ? {1'b0, align_larger} - {1'b0, align_smaller} - {33'd0, align_sticky}
                  : {1'b0, align_larger} + {1'b0, align_smaller};
+  assign reverse = {1'b0, align_smaller} - {1'b0, align_larger};
+  assign flip = align_subtract & forward[33];
+  assign raw_sum = flip ? reverse : forward;
 
   logic total_valid;
   logic total_sign;
@@ -93,7 +110,7 @@ module sdd_float_adder (
       total_exponent <= '0;
       total <= '0;
     end else if (align_valid) begin
-      total_sign <= align_sign;
+      total_sign <= align_sign ^ flip;
       total_exponent <= align_exponent;
       total <= raw_sum;
     end

@@ -44,6 +44,7 @@ module sdd_solver_fold
   logic [3:0] negative;
   logic [5:0] magnitude [4];
   logic waiting;
+  logic last_digit;
   logic begin_row;
   logic pass_begins;
 
@@ -53,11 +54,13 @@ module sdd_solver_fold
     if (!rst_n) begin
       active[0] <= 1'b0;
       first[0] <= 1'b0;
+      last_digit <= 1'b0;
       index[0] <= '0;
       waiting <= 1'b0;
     end else if (load | active[0] | waiting) begin
       active[0] <= begin_row | (active[0] & (index[0] != 3'd7));
       first[0] <= begin_row;
+      last_digit <= ~begin_row & (index[0] == 3'd6);
       index[0] <= begin_row ? 3'd0 : index[0] + 3'd1;
       waiting <= load & ~begin_row;
     end
@@ -137,7 +140,7 @@ module sdd_solver_fold
 
     // S0 is unsigned, the others two's complement
     assign fill = (field != 0) & value[WIDTH-1];
-    assign field_digit[field] = (index[0] == 3'd7) ? {7{last_fill}} : value[6:0];
+    assign field_digit[field] = last_digit ? {7{last_fill}} : value[6:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
