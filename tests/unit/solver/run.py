@@ -128,16 +128,10 @@ def run_verilator(folder, threads):
     return subprocess.run([str(build / "Vtb_solver"), "+verilator+quiet"], cwd=folder).returncode
 
 
-def run_poppy(folder, seed):
-    listing = folder / "files.f"
-    listing.write_text("\n".join(str(ROOT / source) for source in SOURCES) + "\n")
-    return subprocess.run(["poppy", "sim", "-f", str(listing), "--top", "tb_solver", "--seed", str(seed)],
-                          cwd=folder).returncode
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--vectors-only", action="store_true",
+                        help="write the vectors and the file list for another simulator, and stop")
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--tiles", type=int, default=10, help="random surfaces, three passes each")
     parser.add_argument("--threads", type=int, default=2)
@@ -146,18 +140,22 @@ def main():
 
     if not lint():
         return 1
-    folder = arguments.build / arguments.simulator
+    folder = arguments.build
     if folder.exists():
         shutil.rmtree(folder)
     entries = build_passes(arguments.seed, arguments.tiles)
     write_vectors(entries, folder)
-    if arguments.simulator == "verilator":
-        status = run_verilator(folder, arguments.threads)
-    else:
-        status = run_poppy(folder, arguments.seed)
+    # The testbench reads its vectors from the folder it runs in
+    (folder / "files.f").write_text("\n".join(str(ROOT / source) for source in SOURCES) + "\n")
+    if arguments.vectors_only:
+        print(f"vectors and files.f in {folder}")
+        return 0
+    status = run_verilator(folder, arguments.threads)
     if status != 0:
-        print(f"FAIL solver unit test ({arguments.simulator}, exit {status})")
-    return 1 if status else 0
+        print(f"FAIL solver unit test (exit {status})")
+        return 1
+    print("solver unit test passed")
+    return 0
 
 
 if __name__ == "__main__":
