@@ -47,7 +47,7 @@ We fold digit-serially, seven bits a cycle, over eight cycles a row. A record is
 Each of the 21 sums lives in a ring of 7-bit digits that rotates by one digit each time it adds one, and is back in place after its last digit. A ring holds only as many digits as its sum needs at full scale (every weight 1024, every height 65535):
 
 ============================== ============ ======= ===========
-Sums                           Chain level  Digits  Ready after
+Sums                           Chain level  Digits  Final in
 ============================== ============ ======= ===========
 M(0,0)                         0            4       8
 M(1,0), M(2,0)                 0            5       9
@@ -69,7 +69,7 @@ R(2,0)                         0            8       12
 R(0,2)                         2            8       14
 ============================== ============ ======= ===========
 
-The last column is the first program cycle in which the sum is final, counting program cycle 0 as the cycle after the 64th ``row_written``. It takes the latest record arrival and a one-cycle wait for the previous row in the digit engine into account. The widest sum, ``R(2,0)`` or ``R(0,2)`` at up to 3.75e14, needs 50 bits.
+The last column is the first program cycle in which the sum holds its final value, counting program cycle 0 as the cycle after the 64th ``row_written``. It takes the latest record arrival and a one-cycle wait for the previous row in the digit engine into account. The widest sum, ``R(2,0)`` or ``R(0,2)`` at up to 3.75e14, needs 50 bits.
 
 Floating format
 ---------------
