@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+"""Build and run the labeler testbench at eight and four lanes."""
+
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+RTL = ROOT / "rtl"
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(HERE))
+
+import maps  # noqa: E402
+import sdd_labeler as model  # noqa: E402
+
+DESIGN = [
+    "sdd_labeler_pkg.sv",
+    "sdd_clock_gate.sv",
+    "sdd_sram_256x16.sv",
+    "sdd_sram_256x48.sv",
+    "sdd_labeler_input.sv",
+    "sdd_labeler_label.sv",
+    "sdd_labeler_queue.sv",
+    "sdd_labeler_scan.sv",
+    "sdd_labeler_engine.sv",
+    "sdd_labeler_trailer.sv",
+    "sdd_labeler.sv",
+    "sdd_output.sv",
+]
+KIT_MODELS = [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist.v",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+THREADS = "2"
+
+# Output ready patterns
+READY_HIGH = 0
+READY_RANDOM = 1
+READY_MOSTLY = 2
+
+
+def tile_list(seed):
+    rng = random.Random(seed)
+    return [
+        ("random sparse", maps.random_sparse(rng), READY_HIGH, False),
+        ("groove and burr", maps.groove_and_burr(), READY_HIGH, True),
+        ("5 stripes", maps.stripes(5), READY_HIGH, False),
+        ("32 stripes", maps.stripes(32), READY_HIGH, False),
+        ("255 pixels and a scratch", maps.exhaustion(), READY_HIGH, False),
+        ("worst merge map", maps.worst_merge(), READY_HIGH, False),
+        ("random blobs", maps.random_blobs(rng), READY_RANDOM, False),
+        ("checkerboard", maps.checkerboard(), READY_HIGH, False),
+        ("combs", maps.combs(), READY_HIGH, False),
+        ("nested arches", maps.nested_arches(), READY_HIGH, False),
+        ("forks", maps.forks(rng), READY_HIGH, True),
+        ("scratches", maps.scratches(rng), READY_MOSTLY, False),
+        ("full tile", maps.full(), READY_HIGH, False),
+        ("empty tile", maps.empty_map(), READY_HIGH, False),
+        ("random sparse, back-pressure", maps.random_sparse(rng, 0.15), READY_RANDOM, False),
+    ]
+
+
+def class_word(pixel):
+    present, strong, pit, bump, r = pixel
+    if not present:
+        return 0
+    return 1 << 21 | int(strong) << 20 | int(pit) << 19 | int(bump) << 18 | (r & 0x3FFFF)
+
+
+def write_cases(lanes, folder, seed):
+    folder.mkdir(parents=True, exist_ok=True)
+    tiles = tile_list(seed)
+    group_lines, beat_lines, tile_lines = [], [], []
+    digits = (10 + 22 * lanes + 3) // 4
+    for number, (name, classes, ready, fallback) in enumerate(tiles):
+        tile_number = 0xFFF0 + number
+        labels, label_map, records, overflow = model.label_tile(classes)
+        beats = model.label_beats(labels)
+        trailer = model.trailer_beats(label_map, records, overflow, fallback, tile_number)
+        for y in range(64):
+            for group in range(64 // lanes):
+                word = y << 4 | group
+                for lane in range(lanes):
+                    word = word << 22 | class_word(classes[y][group * lanes + lanes - 1 - lane])
+                group_lines.append(f"{word:0{digits}x}")
+        for beat in beats:
+            beat_lines.append(f"{beat:017x}")
+        for index, beat in enumerate(trailer):
+            last = index == len(trailer) - 1
+            beat_lines.append(f"{(int(last) << 65 | 1 << 64 | beat):017x}")
+        count = len(beats) + len(trailer)
+        tile_lines.append(f"{ready << 33 | int(fallback) << 32 | tile_number << 16 | count:010x}")
+        print(f"  tile {number}: {name}, {len(records)} records, overflow {int(overflow)}")
+    tile_lines.append(f"{0xF << 36:010x}")
+    (folder / "groups.hex").write_text("\n".join(group_lines) + "\n")
+    (folder / "beats.hex").write_text("\n".join(beat_lines) + "\n")
+    (folder / "tiles.hex").write_text("\n".join(tile_lines) + "\n")
+    return [name for name, *_ in tiles]
+
+
+def package_for(lanes, folder):
+    source = RTL / "sdd_pkg.sv"
+    if lanes == 8:
+        return source
+    text, count = re.subn(r"(localparam int LANES = )\d+;", rf"\g<1>{lanes};", source.read_text())
+    if count != 1:
+        raise SystemExit(f"LANES not found in {source}")
+    copy = folder / "sdd_pkg.sv"
+    copy.write_text(text)
+    return copy
+
+
+def sources(lanes, folder):
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        raise SystemExit("PDK_ROOT is not set, so the SRAM models cannot be found")
+    kit = Path(pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+    files = [package_for(lanes, folder)]
+    files += [RTL / name for name in DESIGN]
+    files += [ROOT / "tests" / "models" / "sg13g2_slgcp_1.sv"]
+    files += [kit / name for name in KIT_MODELS]
+    missing = [str(path) for path in files if not path.is_file()]
+    if missing:
+        raise SystemExit("missing: " + ", ".join(missing))
+    return files
+
+
+def run(command, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    return result.returncode, Path(log).read_text()
+
+
+def lint(lanes, folder):
+    files = sources(lanes, folder)
+    clean = True
+    for top in ("sdd_labeler", "sdd_output"):
+        command = ["verilator", "--lint-only", "-Wall", "+define+FUNCTIONAL", "--top-module", top,
+                   str(HERE / "lint.vlt"), *map(str, files)]
+        code, text = run(command, folder / f"lint_{top}.log")
+        if code != 0:
+            print(f"  lint of {top} at {lanes} lanes failed")
+            print(text[-3000:])
+            clean = False
+    return clean
+
+
+def simulate(lanes, simulator, folder, seed):
+    files = sources(lanes, folder) + [HERE / "tb_labeler.sv"]
+    cases = folder / "cases"
+    if simulator == "verilator":
+        build = [
+            "verilator", "--binary", "--timing", "-j", THREADS, "--assert", "-Wno-fatal",
+            "+define+FUNCTIONAL", "--top-module", "tb_labeler",
+            "--Mdir", str(folder / "obj"), "-o", "tb_labeler",
+            str(HERE / "lint.vlt"), *map(str, files),
+        ]
+        code, text = run(build, folder / "build.log")
+        if code != 0:
+            print(text[-3000:])
+            return False
+        command = [str(folder / "obj" / "tb_labeler"), f"+cases={cases}", f"+verilator+seed+{seed}"]
+    else:
+        # The four-state simulator's command comes from the environment, as
+        # for the top-level bench
+        simulator_command = os.environ.get("BENCH_SIMULATOR", "").split()
+        if not simulator_command:
+            print("  no four-state simulator command in BENCH_SIMULATOR")
+            return False
+        listing = folder / "files.f"
+        listing.write_text("\n".join(map(str, files)) + "\n")
+        command = [*simulator_command, "-f", str(listing), "--top", "tb_labeler", "--seed", str(seed),
+                   "+define+FUNCTIONAL", f"+cases={cases}"]
+    code, text = run(command, folder / "run.log")
+    summary = re.search(rf"tb_labeler {lanes} lanes: (\d+) tiles, (\d+) failures", text)
+    for line in text.splitlines():
+        if line.startswith(("FAIL", "tile ", "tb_labeler")) or "rror" in line:
+            print(f"  {line}")
+    if code != 0 or summary is None or int(summary.group(2)) != 0:
+        print(f"  exit code {code}, log in {folder / 'run.log'}")
+        return False
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
+    parser.add_argument("--lanes", type=int, choices=(4, 8), action="append")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--build", type=Path, default=ROOT / "build" / "labeler" / "unit")
+    arguments = parser.parse_args()
+    passed = True
+    for lanes in arguments.lanes or [8, 4]:
+        folder = arguments.build / f"{arguments.simulator}_{lanes}"
+        folder.mkdir(parents=True, exist_ok=True)
+        print(f"{lanes} lanes, {arguments.simulator}")
+        write_cases(lanes, folder / "cases", arguments.seed)
+        if not lint(lanes, folder):
+            passed = False
+            continue
+        if not simulate(lanes, arguments.simulator, folder, arguments.seed):
+            passed = False
+    print("PASS" if passed else "FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
