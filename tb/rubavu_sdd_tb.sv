@@ -155,6 +155,7 @@ module rubavu_sdd_tb;
 
   // Run state
   string test_name;
+  bit trace;
   int failures;
   real period_ns;
   real half_period_ns;
@@ -169,11 +170,20 @@ module rubavu_sdd_tb;
   logic [351:0] tile_table[TILE_DEPTH];
   int tile_count;
 
-  // Failure report
-  task automatic fail(input string message);
+  // Failure report, with output mismatches limited apart so that they
+  // cannot hide other failures
+  int reported_failures;
+  int reported_mismatches;
+
+  task automatic fail(input string message, input bit mismatch = 1'b0);
     failures = failures + 1;
-    if (failures <= 40) begin
+    if (mismatch ? reported_mismatches < 12 : reported_failures < 40) begin
       $display("ERROR %0.3f ns, core cycle %0d, %s: %s", $realtime, core_cycle, test_name, message);
+    end
+    if (mismatch) begin
+      reported_mismatches = reported_mismatches + 1;
+    end else begin
+      reported_failures = reported_failures + 1;
     end
   endtask
 
@@ -250,7 +260,6 @@ module rubavu_sdd_tb;
   longint core_reset_count;
   longint control_reset_count;
   int axi_edges_in_reset;
-  bit both_in_reset;
 
   wire core_held = !core_pin_history[1] || !core_pin_history[2];
   wire core_clears = !core_pin_history[0];
@@ -290,11 +299,15 @@ module rubavu_sdd_tb;
   int source_gap_percent;
   longint source_last_release;
 
+  // The source drives and samples on the falling edge of core_clk. Verilator
+  // lets a clocked block see a task's non-blocking update made at the same
+  // rising edge, so inputs driven there would be taken one edge early.
   task automatic run_source(input int first, input int last);
     tile_entry_t entry;
     logic [64:0] word;
+    bit taken;
     source_busy = 1'b1;
-    @(posedge core_clk);
+    @(negedge core_clk);
     for (int index = first; index <= last && !source_abort; index++) begin
       entry = tile(index);
       for (int beat = 0; beat < int'(entry.input_count) && !source_abort; beat++) begin
@@ -302,16 +315,16 @@ module rubavu_sdd_tb;
 
         // Gaps
         while (source_gap_percent > 0 && random_below(100) < source_gap_percent && !source_abort) begin
-          s_axis_tvalid <= 1'b0;
-          @(posedge core_clk);
+          s_axis_tvalid = 1'b0;
+          @(negedge core_clk);
         end
 
         // Last beat waits for its configuration and any planned release
         if (beat == int'(entry.input_count) - 1) begin
           source_waiting_last = 1'b1;
           while ((configured_through < index || core_cycle < source_last_release) && !source_abort) begin
-            s_axis_tvalid <= 1'b0;
-            @(posedge core_clk);
+            s_axis_tvalid = 1'b0;
+            @(negedge core_clk);
           end
           source_waiting_last = 1'b0;
         end
@@ -319,22 +332,23 @@ module rubavu_sdd_tb;
           break;
         end
 
-        s_axis_tvalid <= 1'b1;
-        s_axis_tdata <= word[63:0];
-        s_axis_tlast <= word[64];
-        source_tile <= index;
-        source_beat <= beat;
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = word[63:0];
+        s_axis_tlast = word[64];
+        source_tile = index;
+        source_beat = beat;
         do begin
-          @(posedge core_clk);
-        end while (!(s_axis_tready === 1'b1) && !source_abort);
-        s_axis_tvalid <= 1'b0;
+          taken = (s_axis_tready === 1'b1);
+          @(negedge core_clk);
+        end while (!taken && !source_abort);
+        s_axis_tvalid = 1'b0;
       end
       if (!source_abort) begin
         source_done_through = index;
       end
     end
-    s_axis_tvalid <= 1'b0;
-    s_axis_tlast <= 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
     source_abort = 1'b0;
     source_busy = 1'b0;
   endtask
@@ -430,11 +444,18 @@ module rubavu_sdd_tb;
       expected_tail = expected_tail + 1;
     end
     tile_number = tile_number + 1;
+    if (trace) begin
+      $display("trace %0d: entry %0d accepted as tile %0d, %0d output beats expected", core_cycle, index, order, count);
+    end
   endtask
 
   // Accepted input beat, with the framing rules of the interface
   task automatic input_beat(input logic last);
     tile_entry_t entry;
+    if (trace && (last || frame_beats == 0 || frame_beats == TILE_BEATS - 1)) begin
+      $display("trace %0d: input beat %0d of the frame, source entry %0d beat %0d, tlast %0b%s", core_cycle,
+               frame_beats, source_tile, source_beat, last, frame_discarding ? ", discarding" : "");
+    end
     accepted_beats = accepted_beats + 1;
     last_input_accept_cycle = core_cycle;
     if (input_blocked && core_cycle > control_effect_cycle + 4) begin
@@ -478,7 +499,7 @@ module rubavu_sdd_tb;
     int order;
     actual = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
     if (fifo_level() == 0) begin
-      fail($sformatf("unexpected output beat %017h with no tile pending", actual));
+      fail($sformatf("unexpected output beat %017h with no tile pending", actual), 1'b1);
       mismatches = mismatches + 1;
       return;
     end
@@ -487,11 +508,13 @@ module rubavu_sdd_tb;
     order = int'(expected.order);
     output_beats_checked = output_beats_checked + 1;
     if (actual !== expected.word) begin
+      string configuration;
+      configuration = sequence_alternate[order] ? ", second configuration" : "";
       mismatches = mismatches + 1;
       fail($sformatf("tile %0d (entry %0d%s) output beat %0d: expected tlast %0b tuser %0b data %016h, got tlast %0b tuser %0b data %016h",
-                     order, sequence_entry[order], sequence_alternate[order] ? ", second configuration" : "",
+                     order, sequence_entry[order], configuration,
                      expected.beat, expected.word[65], expected.word[64], expected.word[63:0],
-                     actual[65], actual[64], actual[63:0]));
+                     actual[65], actual[64], actual[63:0]), 1'b1);
     end
     if (int'(expected.beat) == LABEL_BEATS - 1) begin
       sequence_last_label_cycle[order] = core_cycle;
@@ -548,10 +571,10 @@ module rubavu_sdd_tb;
         return 1'b1;
       end
       SINK_RANDOM: begin
-        return random_below(100) < 60;
+        return !sequence_presented[order] || (random_below(100) < 60);
       end
       SINK_RANDOM_LABELS: begin
-        return (beat >= LABEL_BEATS) || (random_below(100) < 60);
+        return !sequence_presented[order] || (beat >= LABEL_BEATS) || (random_below(100) < 60);
       end
       SINK_SUMMARY_PHASE: begin
         if (head.word[65]) begin
@@ -566,6 +589,10 @@ module rubavu_sdd_tb;
   endfunction
 
   task automatic clear_stream_state();
+    if (trace && (fifo_level() != 0 || frame_beats != 0)) begin
+      $display("trace %0d: core reset drops %0d expected beats and a frame of %0d beats", core_cycle, fifo_level(),
+               frame_beats);
+    end
     expected_head = expected_tail;
     frame_beats = 0;
     frame_discarding = 1'b0;
@@ -893,9 +920,13 @@ module rubavu_sdd_tb;
 
   // Sends entries first to last and writes each one's configuration after the
   // previous tile has started, so a running tile always sees a later change
+  int stream_generation;
+
   task automatic stream_tiles(input int first, input int last);
-    int started;
+    int generation;
     stop_source();
+    stream_generation = stream_generation + 1;
+    generation = stream_generation;
     configured_through = first - 1;
     source_done_through = first - 1;
     fork
@@ -908,7 +939,7 @@ module rubavu_sdd_tb;
         end
         repeat (24) @(posedge core_clk);
       end
-      if (!source_busy && source_done_through < index - 1) begin
+      if (generation != stream_generation || (!source_busy && source_done_through < index - 1)) begin
         break;
       end
       write_config(tile(index).settings);
@@ -952,11 +983,13 @@ module rubavu_sdd_tb;
     return 3 * longint'(16384 / (lanes > 0 ? lanes : 4) + 802);
   endfunction
 
-  // Core edge of the requested phase, 1 where axi_clk rises with it
+  // Falling edge before a rising edge of the requested phase (1 where
+  // axi_clk rises with it), so that an input changed here is first sampled
+  // by that rising edge
   task automatic wait_core_phase(input bit with_axi);
     do begin
-      @(posedge core_clk);
-    end while (core_edge_with_axi == with_axi);
+      @(negedge core_clk);
+    end while ((!core_edge_with_axi) != with_axi);
   endtask
 
   // ---------------------------------------------------------------------
@@ -964,9 +997,9 @@ module rubavu_sdd_tb;
   // ---------------------------------------------------------------------
 
   task automatic idle_inputs();
-    s_axis_tvalid <= 1'b0;
-    s_axis_tdata <= 64'h0;
-    s_axis_tlast <= 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 64'h0;
+    s_axis_tlast = 1'b0;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     s_axil_arvalid = 1'b0;
@@ -985,11 +1018,11 @@ module rubavu_sdd_tb;
     sink_random_start = 1'b1;
     fork
       repeat (cycles) begin
-        @(posedge core_clk);
-        s_axis_tvalid <= random_word() % 2 == 1;
-        s_axis_tdata <= {random_word(), random_word()};
-        s_axis_tlast <= random_word() % 2 == 1;
-        scan_in <= 16'(random_word());
+        @(negedge core_clk);
+        s_axis_tvalid = random_word() % 2 == 1;
+        s_axis_tdata = {random_word(), random_word()};
+        s_axis_tlast = random_word() % 2 == 1;
+        scan_in = 16'(random_word());
       end
       repeat (cycles / 2) begin
         @(negedge axi_clk);
@@ -1006,8 +1039,8 @@ module rubavu_sdd_tb;
         s_axil_arprot = 3'(random_word());
       end
     join
-    @(posedge core_clk);
-    scan_in <= 16'h0;
+    @(negedge core_clk);
+    scan_in = 16'h0;
     sink_random_start = 1'b0;
     @(negedge axi_clk);
     idle_inputs();
@@ -1021,27 +1054,27 @@ module rubavu_sdd_tb;
   // Both resets from an edge of the requested phase, for axi_cycles axi_clk periods
   task automatic pulse_both_resets(input int axi_cycles, input bit with_axi);
     wait_core_phase(with_axi);
-    core_rst_n <= 1'b0;
-    s_axil_aresetn <= 1'b0;
-    repeat (2 * axi_cycles) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    s_axil_aresetn <= 1'b1;
+    core_rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    repeat (2 * axi_cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
     control_reset_done();
   endtask
 
   task automatic pulse_core_reset(input int cycles, input bit with_axi);
     wait_core_phase(with_axi);
-    core_rst_n <= 1'b0;
-    repeat (cycles) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
   endtask
 
   // Control reset driven on the falling edge of s_axil_aclk, like the master
   task automatic pulse_control_reset(input int axi_cycles);
     @(negedge axi_clk);
-    s_axil_aresetn <= 1'b0;
+    s_axil_aresetn = 1'b0;
     repeat (axi_cycles) @(negedge axi_clk);
-    s_axil_aresetn <= 1'b1;
+    s_axil_aresetn = 1'b1;
     control_reset_done();
   endtask
 
@@ -1049,16 +1082,16 @@ module rubavu_sdd_tb;
   task automatic start_up(input bit random_start);
     idle_inputs();
     if (random_start) begin
-      core_rst_n <= 1'b1;
-      s_axil_aresetn <= 1'b1;
+      core_rst_n = 1'b1;
+      s_axil_aresetn = 1'b1;
       random_inputs(64);
       pulse_both_resets(4, 1'b0);
     end else begin
-      core_rst_n <= 1'b0;
-      s_axil_aresetn <= 1'b0;
-      repeat (8) @(posedge core_clk);
-      core_rst_n <= 1'b1;
-      s_axil_aresetn <= 1'b1;
+      core_rst_n = 1'b0;
+      s_axil_aresetn = 1'b0;
+      repeat (8) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      s_axil_aresetn = 1'b1;
       control_reset_done();
     end
     wait_axi(4);
@@ -1164,8 +1197,8 @@ module rubavu_sdd_tb;
   endtask
 
   task automatic finish_run();
-    $display("%s: %0d output beats checked, %0d tiles completed, %0d input beats accepted",
-             test_name, output_beats_checked, tiles_completed, accepted_beats);
+    $display("%s: %0d output beats checked, %0d mismatched, %0d tiles completed, %0d input beats accepted",
+             test_name, output_beats_checked, mismatches, tiles_completed, accepted_beats);
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -1648,24 +1681,43 @@ module rubavu_sdd_tb;
   // Resets in traffic
   // ---------------------------------------------------------------------
 
-  // Core reset of the given length from an edge of the given phase. The
-  // source drops its tile and offers the next entry's first beat while the
-  // reset is held, and a read is issued in the first axi_clk cycle after.
+  // Core reset from an edge of the given phase. The source drops its tile and
+  // offers the next entry's first beat while the reset is held, and a read
+  // is issued in the first axi_clk cycle after the release.
+  longint core_reset_start;
+
+  task automatic core_reset_enter(input bit with_axi, input int first, input int last);
+    wait_core_phase(with_axi);
+    core_rst_n = 1'b0;
+    core_reset_start = core_cycle;
+    source_abort = 1'b1;
+    // The new tile's first beat is offered once the reset has acted, since
+    // the loader may still take a beat in the two edges before
+    fork
+      begin
+        wait (!source_busy);
+        source_abort = 1'b0;
+        while (!core_held) begin
+          @(negedge core_clk);
+        end
+        stream_tiles(first, last);
+      end
+    join_none
+  endtask
+
   task automatic core_reset_restart(input int cycles, input bit with_axi, input int first, input int last);
+    core_reset_enter(with_axi, first, last);
+    core_reset_leave(cycles);
+  endtask
+
+  task automatic core_reset_leave(input int cycles);
     logic [31:0] data;
     longint release_cycle;
     longint beats;
-    wait_core_phase(with_axi);
-    core_rst_n <= 1'b0;
-    source_abort = 1'b1;
-    @(posedge core_clk);
-    wait (!source_busy);
-    source_abort = 1'b0;
-    fork
-      stream_tiles(first, last);
-    join_none
-    repeat (cycles - 1) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    do begin
+      @(negedge core_clk);
+    end while (core_cycle < core_reset_start + cycles);
+    core_rst_n = 1'b1;
     release_cycle = core_cycle;
     beats = accepted_beats;
     read_register(ADDRESS_STATUS, data);
@@ -1714,8 +1766,7 @@ module rubavu_sdd_tb;
     check_quiet_state("after a core reset in a trailer");
 
     // Core reset held: the control port keeps answering
-    wait_core_phase(1'b1);
-    core_rst_n <= 1'b0;
+    core_reset_enter(1'b1, 5, 5);
     wait_core(8);
     start = axi_cycle;
     check_register(ADDRESS_STATUS, STATUS_CORE_RESET, "STATUS with the core reset held", STATUS_CORE_RESET);
@@ -1732,7 +1783,7 @@ module rubavu_sdd_tb;
     if (edges < 100) begin
       fail($sformatf("s_axil_aclk rose %0d times in %0d core cycles of core reset", edges, 2 * edges));
     end
-    core_reset_restart(1, 1'b1, 5, 5);
+    core_reset_leave(4);
     wait_tiles(tiles_completed + 1, tile_limit());
     wait_source(1000);
     check_quiet_state("after a long core reset");
@@ -1751,9 +1802,10 @@ module rubavu_sdd_tb;
             @(posedge core_clk);
           end while (!(s_axil_awvalid && s_axil_awready === 1'b1 && !core_edge_with_axi));
           repeat (offset) @(posedge core_clk);
-          core_rst_n <= 1'b0;
-          repeat (4) @(posedge core_clk);
-          core_rst_n <= 1'b1;
+          @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (4) @(negedge core_clk);
+          core_rst_n = 1'b1;
         end
       join
       wait_core(16);
@@ -1789,14 +1841,10 @@ module rubavu_sdd_tb;
       @(posedge core_clk);
     end
 
-    // Registers return to their reset values, events and counters stay
-    fork
-      pulse_control_reset(4);
-      begin
-        wait_axi(1);
-        read_register(ADDRESS_ID, data);
-      end
-    join
+    // Registers return to their reset values, events and counters stay. A
+    // read is issued in the first axi_clk cycle after the release.
+    pulse_control_reset(4);
+    read_register(ADDRESS_ID, data);
     check_reset_values("after a control reset", 1'b0);
     check_register(ADDRESS_TILES_DONE, 32'd1, "TILES_DONE after a control reset");
     check_register(ADDRESS_EVENTS, {28'b0, EVENT_TILE_DONE}, "TILE_DONE after a control reset",
@@ -1818,7 +1866,7 @@ module rubavu_sdd_tb;
     // Snapshot sweep
     for (int index = 3; index < tile_count; index++) begin
       int offset;
-      longint effect_limit;
+      string which;
       offset = index - 6;
       write_config(tile(index).settings);
       if (input_blocked) begin
@@ -1837,11 +1885,11 @@ module rubavu_sdd_tb;
       start = core_cycle + 8;
       source_last_release = start + longint'(offset);
       while (core_cycle < start) begin
-        @(posedge core_clk);
+        @(negedge core_clk);
       end
-      s_axil_aresetn <= 1'b0;
-      repeat (8) @(posedge core_clk);
-      s_axil_aresetn <= 1'b1;
+      s_axil_aresetn = 1'b0;
+      repeat (8) @(negedge core_clk);
+      s_axil_aresetn = 1'b1;
       control_reset_done();
       wait_axi(2);
       write_config(tile(index).alt_settings);
@@ -1851,9 +1899,9 @@ module rubavu_sdd_tb;
       wait_tiles(tiles_completed + 1, 2 * tile_limit());
       alternate_live = 1'b0;
       order = sequence_count - 1;
+      which = sequence_alternate[order] ? "second" : "first";
       $display("%s: control reset at cycle %0d, acted at %0d, tile started at %0d with the %s configuration",
-               test_name, start, control_effect_cycle, sequence_accept_cycle[order],
-               sequence_alternate[order] ? "second" : "first");
+               test_name, start, control_effect_cycle, sequence_accept_cycle[order], which);
     end
     source_last_release = 0;
     check_quiet_state("after the snapshot sweep");
@@ -1913,17 +1961,17 @@ module rubavu_sdd_tb;
     // Releases apart: core first, then control first
     for (int order = 0; order < 2; order++) begin
       wait_core_phase(order[0]);
-      core_rst_n <= 1'b0;
-      s_axil_aresetn <= 1'b0;
-      wait_core(8);
+      core_rst_n = 1'b0;
+      s_axil_aresetn = 1'b0;
+      repeat (8) @(negedge core_clk);
       if (order == 0) begin
-        core_rst_n <= 1'b1;
-        wait_core(7);
-        s_axil_aresetn <= 1'b1;
+        core_rst_n = 1'b1;
+        repeat (7) @(negedge core_clk);
+        s_axil_aresetn = 1'b1;
       end else begin
-        s_axil_aresetn <= 1'b1;
-        wait_core(7);
-        core_rst_n <= 1'b1;
+        s_axil_aresetn = 1'b1;
+        repeat (7) @(negedge core_clk);
+        core_rst_n = 1'b1;
       end
       control_reset_done();
       wait_core(8);
@@ -1945,9 +1993,10 @@ module rubavu_sdd_tb;
             @(posedge core_clk);
           end while (!(s_axil_awvalid && s_axil_awready === 1'b1 && !core_edge_with_axi));
           repeat (offset) @(posedge core_clk);
-          s_axil_aresetn <= 1'b0;
-          repeat (8) @(posedge core_clk);
-          s_axil_aresetn <= 1'b1;
+          @(negedge core_clk);
+          s_axil_aresetn = 1'b0;
+          repeat (8) @(negedge core_clk);
+          s_axil_aresetn = 1'b1;
           control_reset_done();
         end
       join
@@ -1978,6 +2027,8 @@ module rubavu_sdd_tb;
   initial begin
     int seed;
     failures = 0;
+    reported_failures = 0;
+    reported_mismatches = 0;
     core_cycle = 0;
     axi_cycle = 0;
     lanes = 0;
@@ -1993,7 +2044,6 @@ module rubavu_sdd_tb;
     core_reset_count = 0;
     control_reset_count = 0;
     axi_edges_in_reset = 0;
-    both_in_reset = 1'b0;
     core_edge_with_axi = 1'b0;
     source_tile = 0;
     source_beat = 0;
@@ -2015,6 +2065,7 @@ module rubavu_sdd_tb;
       sequence_alternate[order] = 1'b0;
     end
     accepted_beats = 0;
+    stream_generation = 0;
     last_input_accept_cycle = 0;
     last_summary_cycle = 0;
     tiles_completed = 0;
@@ -2044,10 +2095,11 @@ module rubavu_sdd_tb;
     idle_inputs();
     test_mode = 1'b0;
     scan_en = 1'b0;
-    scan_in <= 16'h0;
-    core_rst_n <= 1'b0;
-    s_axil_aresetn <= 1'b0;
+    scan_in = 16'h0;
+    core_rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
 
+    trace = $test$plusargs("trace");
     test_name = "workload";
     if ($value$plusargs("test=%s", test_name)) begin
     end
