@@ -30,8 +30,6 @@ module sdd_labeler
   output logic busy
 );
 
-  localparam int RS_WORD = 8 + $bits(region_record_t);
-
   // Unit clock gate
   logic gated_clk;
   logic clock_enable;
@@ -126,9 +124,9 @@ module sdd_labeler
   logic [PAIRS-1:0] eq_push;
   logic [PAIRS*16-1:0] eq_push_data;
   logic eq_room;
-  logic [PAIRS:0] rs_push;
-  logic [(PAIRS+1)*RS_WORD-1:0] rs_push_data;
-  logic rs_room;
+  logic engine_rs_write;
+  logic [7:0] engine_rs_root;
+  region_record_t engine_rs_record;
   logic engine_done;
 
   sdd_labeler_engine u_engine (
@@ -148,9 +146,9 @@ module sdd_labeler
     .eq_push(eq_push),
     .eq_push_data(eq_push_data),
     .eq_room(eq_room),
-    .rs_push(rs_push),
-    .rs_push_data(rs_push_data),
-    .rs_room(rs_room),
+    .rs_write(engine_rs_write),
+    .rs_write_root(engine_rs_root),
+    .rs_write_record(engine_rs_record),
     .done(engine_done)
   );
 
@@ -158,10 +156,6 @@ module sdd_labeler
   logic [15:0] eq_head;
   logic eq_pop;
   logic eq_empty;
-  logic rs_head_valid;
-  logic [RS_WORD-1:0] rs_head;
-  logic rs_pop;
-  logic rs_empty;
 
   sdd_labeler_queue #(
     .WIDTH(16),
@@ -179,21 +173,6 @@ module sdd_labeler
     .empty(eq_empty)
   );
 
-  sdd_labeler_queue #(
-    .WIDTH(RS_WORD),
-    .DEPTH(RS_DEPTH),
-    .PUSHES(PAIRS + 1)
-  ) u_rs_queue (
-    .clk(gated_clk),
-    .rst_n(rst_n),
-    .push(rs_push),
-    .push_data(rs_push_data),
-    .room(rs_room),
-    .head_valid(rs_head_valid),
-    .head_data(rs_head),
-    .pop(rs_pop),
-    .empty(rs_empty)
-  );
 
   // ---------------------------------------------------------------------
   // Tile state. The next tile's groups are held off from the arrival of a
@@ -254,7 +233,7 @@ module sdd_labeler
   end
 
   assign allow = !((closing || (class_valid && class_tag.pass == PASS_FINAL && class_tag.pass_last)) && !summary_taken);
-  assign trailer_start = trailer_waiting && eq_empty && rs_empty && !eq_write_pending && !rs_write_pending;
+  assign trailer_start = trailer_waiting && eq_empty && !eq_write_pending && !rs_write_pending;
 
   // ---------------------------------------------------------------------
   // Memory requests, registered in front of the memories
@@ -276,11 +255,8 @@ module sdd_labeler
   logic [7:0] rs_address;
   logic [47:0] rs_write_low;
   logic [47:0] rs_write_high;
-  region_record_t rs_head_record;
 
   assign eq_pop = eq_head_valid && !trailer_active;
-  assign rs_pop = rs_head_valid && !trailer_active;
-  assign rs_head_record = rs_head[$bits(region_record_t)-1:0];
   assign eq_write_pending = eq_enable != '0 && eq_write;
   assign rs_write_pending = rs_enable != '0 && rs_write;
 
@@ -302,8 +278,8 @@ module sdd_labeler
       end else begin
         eq_enable[set] <= eq_pop;
         eq_write <= 1'b1;
-        rs_enable[2 * int'(set)] <= rs_pop;
-        rs_enable[2 * int'(set) + 1] <= rs_pop;
+        rs_enable[2 * int'(set)] <= engine_rs_write;
+        rs_enable[2 * int'(set) + 1] <= engine_rs_write;
         rs_write <= 1'b1;
       end
     end
@@ -317,9 +293,9 @@ module sdd_labeler
     end else begin
       eq_address <= eq_head[15:8];
       eq_write_data <= {8'd0, eq_head[7:0]};
-      rs_address <= rs_head[RS_WORD-1 -: 8];
-      rs_write_low <= rs_head_record.record[47:0];
-      rs_write_high <= {31'd0, rs_head_record.strong_flag, rs_head_record.record[63:48]};
+      rs_address <= engine_rs_root;
+      rs_write_low <= engine_rs_record.record[47:0];
+      rs_write_high <= {31'd0, engine_rs_record.strong_flag, engine_rs_record.record[63:48]};
     end
   end
 

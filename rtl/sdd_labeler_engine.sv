@@ -29,9 +29,9 @@ module sdd_labeler_engine
   output logic [PAIRS*16-1:0] eq_push_data,
   input  logic eq_room,
 
-  output logic [PAIRS:0] rs_push,
-  output logic [(PAIRS+1)*(8+$bits(region_record_t))-1:0] rs_push_data,
-  input  logic rs_room,
+  output logic rs_write,
+  output logic [7:0] rs_write_root,
+  output region_record_t rs_write_record,
 
   output logic done
 );
@@ -39,8 +39,6 @@ module sdd_labeler_engine
   localparam int N = LANES;
   localparam int P = PAIRS;
   localparam int ITEMS = P + 1;
-  localparam int ORPHAN_BITS = $clog2(ORPHAN_DEPTH);
-  localparam int RS_WORD = 8 + $bits(region_record_t);
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
 
   // ---------------------------------------------------------------------
@@ -128,8 +126,11 @@ module sdd_labeler_engine
   logic [N-1:0] block_end;
   logic [N-1:0] seg_start;
   logic [N-1:0] blk_start;
-  bundle_t [N-1:0] pixel_items;
-  bundle_t [N-1:0] pixel_sums;
+  bundle_t [P-1:0] pixel_items;
+  logic [P-1:0] pixel_present;
+  logic [P-1:0] pixel_odd;
+  logic [P-1:0] deposit_odd;
+  bundle_t [P:0] pixel_sums;
   logic [P-1:0] item_present;
   logic [P-1:0] item_straddle;
   logic [P*SLOT_BITS-1:0] item_slot;
@@ -200,32 +201,38 @@ module sdd_labeler_engine
     end
   end
 
-  // Pixel items, one per pair at its first labeled column
+  // Pixel items, one per pair at its first labeled column, and the sums at
+  // each pair's deposit column (where its run ends) and at the right edge
+  always_comb begin
+    for (int k = 0; k < P; k++) begin
+      pixel_present[k] = c[2 * k] || c[2 * k + 1];
+      pixel_odd[k] = !c[2 * k];
+      deposit_odd[k] = !c_end[2 * k];
+      pixel_items[k].area = 13'(c[2 * k]) + 13'(c[2 * k + 1]);
+      pixel_items[k].x_min = first_column + 6'(c[2 * k] ? 2 * k : 2 * k + 1);
+      pixel_items[k].x_max = first_column + 6'(c[2 * k + 1] ? 2 * k + 1 : 2 * k);
+      pixel_items[k].y_min = e_y;
+      pixel_items[k].pit = e_pairs[k].pit;
+      pixel_items[k].bump = e_pairs[k].bump;
+      pixel_items[k].strong_flag = e_pairs[k].strong_flag;
+      pixel_items[k].peak = e_pairs[k].peak;
+    end
+  end
+
+  logic [N-1:0] restart_after;
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      pixel_items[i] = BUNDLE_EMPTY;
-    end
-    for (int k = 0; k < P; k++) begin
-      bundle_t pixel;
-      int column;
-      column = c[2 * k] ? 2 * k : 2 * k + 1;
-      pixel.area = 13'(c[2 * k]) + 13'(c[2 * k + 1]);
-      pixel.x_min = first_column + 6'(column);
-      pixel.x_max = first_column + 6'(c[2 * k + 1] ? 2 * k + 1 : 2 * k);
-      pixel.y_min = e_y;
-      pixel.pit = e_pairs[k].pit;
-      pixel.bump = e_pairs[k].bump;
-      pixel.strong_flag = e_pairs[k].strong_flag;
-      pixel.peak = e_pairs[k].peak;
-      if (c[2 * k] || c[2 * k + 1]) begin
-        pixel_items[column] = pixel;
-      end
+      restart_after[i] = c_end[i] || block_end[i];
     end
   end
 
   sdd_labeler_scan u_pixel_scan (
     .items(pixel_items),
-    .segment_start(seg_start),
+    .present(pixel_present),
+    .odd(pixel_odd),
+    .restart_after(restart_after),
+    .output_odd(deposit_odd),
     .sums(pixel_sums)
   );
 
@@ -239,7 +246,7 @@ module sdd_labeler_engine
   logic [N-1:0] r1_blk_start;
   logic [N-1:0] r1_new;
   logic [N*8-1:0] r1_labels;
-  bundle_t [N-1:0] r1_pixel_sums;
+  bundle_t [P:0] r1_pixel_sums;
   logic [P-1:0] r1_item_present;
   logic [P-1:0] r1_item_odd;
   logic [P-1:0] r1_item_straddle;
@@ -291,12 +298,13 @@ module sdd_labeler_engine
 
   // ---------------------------------------------------------------------
   // Stage two: entry read and upper scan
-  bundle_t [N-1:0] upper_items;
-  bundle_t [N-1:0] upper_sums;
+  bundle_t [P-1:0] upper_items;
+  bundle_t [P:0] upper_sums;
   logic [P*8-1:0] item_root_read;
   logic [SLOT_BITS-1:0] random_slot;
   bundle_t random_bundle;
-  logic stage_o;
+  logic o_busy;
+  logic o_acting;
 
   logic [SLOT_BITS-1:0] r1_straddle_slot;
 
@@ -313,7 +321,7 @@ module sdd_labeler_engine
 
   // The read port for a random slot serves the straddling run in stage two
   // and the orphan step, which never run in the same cycle
-  assign random_slot = stage_o ? o_slot : r1_straddle_slot;
+  assign random_slot = o_acting ? o_slot : r1_straddle_slot;
   assign random_bundle = slot_bundle[random_slot];
 
   // The group's own slots come through one mux per pair position
@@ -328,24 +336,32 @@ module sdd_labeler_engine
   end
 
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      upper_items[i] = BUNDLE_EMPTY;
-    end
     for (int k = 0; k < P; k++) begin
-      bundle_t entry;
       logic [1:0] offset;
       offset = r1_item_offset[2 * k +: 2];
-      entry = r1_item_straddle[k] ? random_bundle : group_bundle[offset];
+      upper_items[k] = r1_item_straddle[k] ? random_bundle : group_bundle[offset];
       item_root_read[8 * k +: 8] = r1_item_straddle[k] ? slot_root[random_slot] : group_root[8 * offset +: 8];
-      if (r1_item_present[k]) begin
-        upper_items[2 * k + int'(r1_item_odd[k])] = entry;
-      end
+    end
+  end
+
+  logic [N-1:0] r1_restart_after;
+  logic [P-1:0] r1_deposit_odd;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      r1_restart_after[i] = i == N - 1 ? r1_c_end[i] || r1_block_end[i] : r1_seg_start[i + 1];
+    end
+    for (int k = 0; k < P; k++) begin
+      r1_deposit_odd[k] = !r1_c_end[2 * k];
     end
   end
 
   sdd_labeler_scan u_upper_scan (
     .items(upper_items),
-    .segment_start(r1_seg_start),
+    .present(r1_item_present),
+    .odd(r1_item_odd),
+    .restart_after(r1_restart_after),
+    .output_odd(r1_deposit_odd),
     .sums(upper_sums)
   );
 
@@ -359,8 +375,9 @@ module sdd_labeler_engine
   logic [N-1:0] r2_blk_start;
   logic [N-1:0] r2_new;
   logic [N*8-1:0] r2_labels;
-  bundle_t [N-1:0] r2_pixel_sums;
-  bundle_t [N-1:0] r2_upper_sums;
+  bundle_t [P:0] r2_pixel_sums;
+  bundle_t [P:0] r2_upper_sums;
+  bundle_t [P-1:0] r2_upper_raw;
   logic [P-1:0] r2_item_present;
   logic [P-1:0] r2_item_odd;
   logic [P-1:0] r2_item_straddle;
@@ -375,7 +392,7 @@ module sdd_labeler_engine
   logic [P*8-1:0] item_root_renamed;
 
   assign r2_free = !r2_valid || l_take;
-  assign r2_load = r1_valid && r2_free && !r1_hazard && !stage_o;
+  assign r2_load = r1_valid && r2_free && !r1_hazard && !o_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,7 +415,6 @@ module sdd_labeler_engine
       r2_new <= r1_new;
       r2_labels <= r1_labels;
       r2_pixel_sums <= r1_pixel_sums;
-      r2_upper_sums <= upper_sums;
       r2_item_present <= r1_item_present;
       r2_item_odd <= r1_item_odd;
       r2_item_straddle <= r1_item_straddle;
@@ -417,6 +433,30 @@ module sdd_labeler_engine
     end
   end
 
+  // The orphan step adds to an entry that stage two has already read by
+  // adding to the item and to the sum that holds it
+  logic o_patch;
+  logic [P:0] patch_sums;
+  logic [P-1:0] patch_items;
+  bundle_t o_bundle;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m <= P; m++) begin
+      if (r2_load) begin
+        r2_upper_sums[m] <= upper_sums[m];
+      end else if (o_patch && patch_sums[m]) begin
+        r2_upper_sums[m] <= combine(r2_upper_sums[m], o_bundle);
+      end
+    end
+    for (int k = 0; k < P; k++) begin
+      if (r2_load) begin
+        r2_upper_raw[k] <= upper_items[k];
+      end else if (o_patch && patch_items[k]) begin
+        r2_upper_raw[k] <= combine(r2_upper_raw[k], o_bundle);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Carry: the block that is open at the right edge of the last group
   logic carry_open;
@@ -424,45 +464,24 @@ module sdd_labeler_engine
   logic [7:0] carry_root;
   bundle_t carry_sum;
 
-  // Orphan stage, arm and list
-  logic [P-1:0] os_valid;
-  logic [P*8-1:0] os_root;
-  bundle_t [P-1:0] os_bundle;
-  logic [P*6-1:0] os_y;
-
+  // Arm and orphan stage
   logic arm_valid;
   logic [7:0] arm_root;
   bundle_t arm_bundle;
   logic [5:0] arm_y;
 
-  logic [ORPHAN_DEPTH-1:0] list_valid;
-  logic [7:0] list_root [ORPHAN_DEPTH];
-  bundle_t list_bundle [ORPHAN_DEPTH];
-  logic [5:0] list_y [ORPHAN_DEPTH];
-  logic [ORPHAN_BITS-1:0] list_head;
-  logic [ORPHAN_BITS-1:0] list_tail;
-  logic [ORPHAN_BITS-1:0] list_tail_next;
-  logic [ORPHAN_BITS:0] list_count;
-
-  // Orphan step
-  logic [7:0] o_root;
-  bundle_t o_bundle;
-  logic [5:0] o_y;
-  logic o_slot_hit;
-  logic o_window;
-  logic o_carry;
-  logic o_arm;
-  logic o_list_hit;
-  logic [ORPHAN_BITS-1:0] o_list_index;
-  logic o_list_merge;
-  logic o_closes;
-  logic o_rotate;
-  logic pipeline_empty;
+  logic [ITEMS-1:0] os_valid;
+  logic [ITEMS*8-1:0] os_root;
+  bundle_t [ITEMS-1:0] os_bundle;
+  logic [5:0] os_y;
 
   // ---------------------------------------------------------------------
   // Stage three: sums, roots and writes
-  bundle_t [N-1:0] value;
+  // Sums at each pair's deposit column and at the right edge, with the
+  // carry in the group's first segment
+  bundle_t [P:0] value;
   logic [N*4-1:0] blk;
+  logic [N-1:0] first_segment;
 
   always_comb begin
     logic open_segment;
@@ -477,7 +496,12 @@ module sdd_labeler_engine
         index = index + 4'd1;
       end
       blk[4 * i +: 4] = index;
-      value[i] = combine(combine(r2_pixel_sums[i], r2_upper_sums[i]), open_segment ? carry_sum : BUNDLE_EMPTY);
+      first_segment[i] = open_segment;
+    end
+    for (int k = 0; k <= P; k++) begin
+      logic [$clog2(N)-1:0] column;
+      column = k == P ? $clog2(N)'(N - 1) : $clog2(N)'(2 * k + int'(!r2_c_end[2 * k]));
+      value[k] = combine(combine(r2_pixel_sums[k], r2_upper_sums[k]), first_segment[column] ? carry_sum : BUNDLE_EMPTY);
     end
   end
 
@@ -485,6 +509,7 @@ module sdd_labeler_engine
   logic [ITEMS-1:0] item_valid;
   logic [ITEMS*8-1:0] item_root;
   logic [ITEMS*4-1:0] item_blk;
+  logic [ITEMS*3-1:0] item_column;
   logic [ITEMS-1:0] reach [ITEMS];
   logic [ITEMS*8-1:0] item_min;
   logic [ITEMS-1:0] item_loser;
@@ -493,10 +518,12 @@ module sdd_labeler_engine
     for (int k = 0; k < P; k++) begin
       item_valid[k] = r2_item_present[k];
       item_root[8 * k +: 8] = r2_item_root[8 * k +: 8];
+      item_column[3 * k +: 3] = 3'(2 * k + int'(r2_item_odd[k]));
       item_blk[4 * k +: 4] = blk[4 * (2 * k + int'(r2_item_odd[k])) +: 4];
     end
     item_valid[P] = carry_open;
     item_root[8 * P +: 8] = carry_root;
+    item_column[3 * P +: 3] = '0;
     item_blk[4 * P +: 4] = '0;
   end
 
@@ -593,61 +620,100 @@ module sdd_labeler_engine
     end
   end
 
-  // Current pixels per block, with the carry's in the first block
+  // Current pixels per block, with the carry's in the first block, spread
+  // back over the block's columns
   always_comb begin
     logic seen;
-    logic [N-1:0] reverse;
+    logic [N-1:0] forward;
     seen = carry_open && carry_current;
     for (int i = 0; i < N; i++) begin
       if (r2_blk_start[i] && i != 0) begin
         seen = 1'b0;
       end
       seen = seen || r2_c[i];
-      reverse[i] = seen;
+      forward[i] = seen;
     end
-    // Spread each block's total back over its columns
     seen = 1'b0;
     for (int i = N - 1; i >= 0; i--) begin
       if (r2_block_end[i] || i == N - 1) begin
-        seen = reverse[i];
+        seen = forward[i];
       end
       block_current[i] = seen;
     end
   end
 
-  // EQ writes: losing items and new labels that are not their block's winner
-  logic [ITEMS+N-1:0] loser_flag;
-  logic [(ITEMS+N)*16-1:0] loser_pair;
+  // EQ writes: losing items, and new labels that are not their block's
+  // winner (a pair starts at most one run)
+  localparam int CANDIDATES = ITEMS + P;
+  logic [CANDIDATES-1:0] loser_flag;
+  logic [CANDIDATES*16-1:0] loser_pair;
 
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
       loser_flag[j] = item_loser[j];
       loser_pair[16 * j +: 16] = {item_root[8 * j +: 8], item_min[8 * j +: 8]};
     end
-    for (int i = 0; i < N; i++) begin
-      loser_flag[ITEMS + i] = r2_new[i] && r2_labels[8 * i +: 8] != winner[8 * i +: 8];
-      loser_pair[16 * (ITEMS + i) +: 16] = {r2_labels[8 * i +: 8], winner[8 * i +: 8]};
+    for (int k = 0; k < P; k++) begin
+      int column;
+      column = r2_new[2 * k] ? 2 * k : 2 * k + 1;
+      loser_flag[ITEMS + k] = (r2_new[2 * k] || r2_new[2 * k + 1]) && r2_labels[8 * column +: 8] != winner[8 * column +: 8];
+      loser_pair[16 * (ITEMS + k) +: 16] = {r2_labels[8 * column +: 8], winner[8 * column +: 8]};
+    end
+  end
+
+  // The candidates are registered first and packed into the queue's ports
+  // in the next cycle, because the roots take most of this one
+  logic [CANDIDATES-1:0] eq_flag;
+  logic [CANDIDATES*16-1:0] eq_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_flag <= '0;
+    end else begin
+      eq_flag <= l_take ? loser_flag : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l_take) begin
+      eq_pair <= loser_pair;
     end
   end
 
   always_comb begin
     logic [3:0] count;
     count = '0;
-    eq_push = '0;
     eq_push_data = '0;
-    for (int j = 0; j < ITEMS + N; j++) begin
-      if (loser_flag[j] && count < 4'(P)) begin
-        eq_push_data[16 * int'(count) +: 16] = loser_pair[16 * j +: 16];
-        count = count + 4'd1;
+    for (int j = 0; j < CANDIDATES; j++) begin
+      if (eq_flag[j] && count < 4'(P)) begin
+        eq_push_data[16 * int'(count) +: 16] = eq_pair[16 * j +: 16];
       end
+      count = count + 4'(eq_flag[j]);
     end
     for (int p = 0; p < P; p++) begin
-      eq_push[p] = l_take && 4'(p) < count;
+      eq_push[p] = 4'(p) < count;
     end
   end
 
-  // Renames of this cycle, applied to every root register
-  function automatic logic [7:0] renamed(logic [7:0] root, logic [ITEMS-1:0] losers, logic [ITEMS*8-1:0] roots, logic [ITEMS*8-1:0] mins);
+  // Root compares of every slot against the items, the arm and the orphan
+  // step, shared by the renames and the searches
+  logic [SLOTS-1:0] slot_is_item [ITEMS];
+  logic [SLOTS-1:0] slot_is_arm;
+  logic [SLOTS-1:0] slot_is_orphan;
+  logic [7:0] o_root;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int j = 0; j < ITEMS; j++) begin
+        slot_is_item[j][s] = slot_valid[s] && slot_root[s] == item_root[8 * j +: 8];
+      end
+      slot_is_arm[s] = slot_valid[s] && slot_root[s] == arm_root;
+      slot_is_orphan[s] = slot_valid[s] && slot_root[s] == o_root;
+    end
+  end
+
+  function automatic logic [7:0] renamed(logic [7:0] root, logic [ITEMS-1:0] losers, logic [ITEMS*8-1:0] roots,
+                                         logic [ITEMS*8-1:0] mins);
     logic [7:0] result;
     result = root;
     for (int j = 0; j < ITEMS; j++) begin
@@ -658,8 +724,9 @@ module sdd_labeler_engine
     return result;
   endfunction
 
+  logic l_rename;
   logic [ITEMS-1:0] rename_active;
-  assign rename_active = l_take ? item_loser : '0;
+  assign rename_active = l_rename ? item_loser : '0;
 
   always_comb begin
     for (int k = 0; k < P; k++) begin
@@ -667,15 +734,15 @@ module sdd_labeler_engine
     end
   end
 
-  // Orphans: blocks that end here without current pixels
-  logic [N-1:0] orphan_column;
-  logic [N-1:0] orphan_alive;
+  // Orphans, one per item whose block ends here without current pixels
   logic [5:0] close_y;
   logic [SLOTS-1:0] group_slots;
+  logic [SLOTS-1:0] read_slots;
+  logic [ITEMS-1:0] orphan;
+  logic [ITEMS-1:0] alive;
+  bundle_t [ITEMS-1:0] orphan_bundle;
 
   assign close_y = r2_blank ? 6'd63 : r2_y - 6'd1;
-
-  logic [SLOTS-1:0] read_slots;
 
   always_comb begin
     group_slots = '0;
@@ -688,100 +755,38 @@ module sdd_labeler_engine
     end
   end
 
-  // Whether a root lives on anywhere outside the group being consumed
-  function automatic logic held_elsewhere(logic [7:0] root, logic [SLOTS-1:0] exclude);
-    logic held;
-    held = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_valid[s] && !exclude[s] && slot_root[s] == root) begin
-        held = 1'b1;
-      end
-    end
-    for (int p = 0; p < P; p++) begin
-      if (os_valid[p] && os_root[8 * p +: 8] == root) begin
-        held = 1'b1;
-      end
-    end
-    for (int q = 0; q < ORPHAN_DEPTH; q++) begin
-      if (list_valid[q] && list_root[q] == root) begin
-        held = 1'b1;
-      end
-    end
-    if (arm_valid && arm_root == root) begin
-      held = 1'b1;
-    end
-    return held;
-  endfunction
-
   always_comb begin
-    for (int i = 0; i < N; i++) begin
+    for (int j = 0; j < ITEMS; j++) begin
+      logic ends_here;
       logic other_block;
-      logic [7:0] own_root;
-      int own_item;
-      orphan_column[i] = r2_block_end[i] && !block_current[i];
-      own_item = P;
-      for (int j = ITEMS - 1; j >= 0; j--) begin
-        if (item_valid[j] && item_blk[4 * j +: 4] == blk[4 * i +: 4]) begin
-          own_item = j;
-        end
-      end
-      own_root = item_root[8 * own_item +: 8];
+      logic held;
+      logic [3:0] own;
+      own = item_blk[4 * j +: 4];
+      ends_here = !(r2_linked[N-1] && own == blk[4 * (N - 1) +: 4]);
+      orphan[j] = item_valid[j] && ends_here && !block_current[$clog2(N)'(item_column[3 * j +: 3])];
       other_block = 1'b0;
       for (int k = 0; k < ITEMS; k++) begin
-        if (reach[own_item][k] && item_blk[4 * k +: 4] != blk[4 * i +: 4]) begin
+        if (reach[j][k] && item_blk[4 * k +: 4] != own) begin
           other_block = 1'b1;
         end
       end
-      orphan_alive[i] = other_block || held_elsewhere(own_root, read_slots);
-    end
-  end
-
-  // Closing orphans go to the RS queue, living ones to the orphan stage
-  logic [P-1:0] close_push;
-  logic [P*RS_WORD-1:0] close_data;
-  logic [P-1:0] spill_valid;
-  logic [P*8-1:0] spill_root;
-  bundle_t [P-1:0] spill_bundle;
-
-  always_comb begin
-    logic [3:0] closes;
-    logic [3:0] spills;
-    closes = '0;
-    spills = '0;
-    close_push = '0;
-    close_data = '0;
-    spill_valid = '0;
-    spill_root = '0;
-    for (int p = 0; p < P; p++) begin
-      spill_bundle[p] = BUNDLE_EMPTY;
-    end
-    for (int i = 0; i < N; i++) begin
-      if (orphan_column[i]) begin
-        if (!orphan_alive[i]) begin
-          if (closes < 4'(P)) begin
-            close_push[closes[$clog2(P)-1:0]] = 1'b1;
-            close_data[RS_WORD * int'(closes) +: RS_WORD] = {winner[8 * i +: 8], make_record(value[i], close_y)};
-          end
-          closes = closes + 4'd1;
-        end else begin
-          if (spills < 4'(P)) begin
-            spill_valid[spills[$clog2(P)-1:0]] = 1'b1;
-            spill_root[8 * int'(spills) +: 8] = winner[8 * i +: 8];
-            spill_bundle[spills[$clog2(P)-1:0]] = value[i];
-          end
-          spills = spills + 4'd1;
-        end
+      held = (slot_is_item[j] & ~read_slots) != '0;
+      held = held || (arm_valid && arm_root == item_root[8 * j +: 8]);
+      for (int q = 0; q < ITEMS; q++) begin
+        held = held || (os_valid[q] && os_root[8 * q +: 8] == item_root[8 * j +: 8]);
       end
+      alive[j] = other_block || held;
+      // An orphan block holds its one upper run and nothing else
+      orphan_bundle[j] = j == P ? carry_sum : r2_upper_raw[j];
     end
   end
 
   // ---------------------------------------------------------------------
   // Stage three control
-  logic list_room;
-  logic o_busy;
+  logic os_clear;
 
-  assign list_room = list_count <= (ORPHAN_BITS + 1)'(ORPHAN_DEPTH - 2 * P);
-  assign l_take = r2_valid && !stage_o && eq_room && rs_room && list_room;
+  assign l_take = r2_valid && !o_busy && eq_room && os_clear;
+  assign l_rename = l_take;
 
   // A straddling run whose entry the third stage writes in this cycle is
   // read one cycle later
@@ -797,6 +802,8 @@ module sdd_labeler_engine
   end
 
   // Carry
+  logic o_carry;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_open <= 1'b0;
@@ -807,57 +814,282 @@ module sdd_labeler_engine
       carry_open <= r2_linked[N-1];
       carry_current <= r2_linked[N-1] && block_current[N-1];
       carry_root <= winner[8 * (N - 1) +: 8];
-      carry_sum <= r2_linked[N-1] && !r2_c_end[N-1] ? value[N-1] : BUNDLE_EMPTY;
+      carry_sum <= r2_linked[N-1] && !r2_c_end[N-1] ? value[P] : BUNDLE_EMPTY;
     end else if (o_carry) begin
       carry_sum <= combine(carry_sum, o_bundle);
     end
   end
 
   // ---------------------------------------------------------------------
-  // Orphan step
-
-  assign o_root = list_root[list_head];
-  assign o_bundle = list_bundle[list_head];
-  assign o_y = list_y[list_head];
-  assign pipeline_empty = !r1_valid && !r2_valid;
-  assign o_busy = list_count != '0 && os_valid == '0 && (r2_valid || pipeline_empty) && rs_room;
+  // Orphan stage. A closing orphan leaves for RS, one a cycle. The arm takes
+  // the arm ends of one region, however many, and closes the region once
+  // nothing else of it is left. An arm end of another region waits for the
+  // orphan step, which adds it to another entry of its region in two cycles
+  // while the stages wait.
+  logic [ITEMS-1:0] os_close;
+  logic [ITEMS-1:0] os_spill;
+  logic [ITEMS-1:0] os_close_pick;
+  logic [ITEMS-1:0] os_to_arm;
+  logic rs_port_busy;
 
   always_comb begin
-    o_slot = '0;
-    o_slot_hit = 1'b0;
-    o_window = 1'b0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s] && slot_root[s] == o_root) begin
-        if (r2_valid && read_slots[s]) begin
-          o_window = 1'b1;
-        end else begin
-          o_slot = SLOT_BITS'(s);
-          o_slot_hit = 1'b1;
-        end
+    logic found;
+    found = 1'b0;
+    for (int q = 0; q < ITEMS; q++) begin
+      os_close_pick[q] = !found && os_valid[q] && os_close[q];
+      found = found || (os_valid[q] && os_close[q]);
+    end
+    rs_port_busy = found;
+  end
+
+  // Arm
+  logic [7:0] arm_target;
+  bundle_t arm_sum;
+  logic arm_alive;
+  logic arm_close;
+
+  always_comb begin
+    logic taken;
+    arm_target = arm_root;
+    taken = arm_valid;
+    for (int q = 0; q < ITEMS; q++) begin
+      if (os_valid[q] && os_spill[q] && !taken) begin
+        taken = 1'b1;
+        arm_target = os_root[8 * q +: 8];
       end
     end
-    o_list_hit = 1'b0;
-    o_list_index = '0;
-    for (int q = ORPHAN_DEPTH - 1; q >= 0; q--) begin
-      if (list_valid[q] && ORPHAN_BITS'(q) != list_head && list_root[q] == o_root) begin
-        o_list_hit = 1'b1;
-        o_list_index = ORPHAN_BITS'(q);
+    for (int q = 0; q < ITEMS; q++) begin
+      os_to_arm[q] = os_valid[q] && os_spill[q] && os_root[8 * q +: 8] == arm_target;
+    end
+  end
+
+  always_comb begin
+    bundle_t [ITEMS-1:0] level;
+    for (int q = 0; q < ITEMS; q++) begin
+      level[q] = os_to_arm[q] ? os_bundle[q] : BUNDLE_EMPTY;
+    end
+    arm_sum = arm_valid ? arm_bundle : BUNDLE_EMPTY;
+    for (int q = 0; q + 1 < ITEMS; q += 2) begin
+      arm_sum = combine(arm_sum, combine(level[q], level[q + 1]));
+    end
+    if (ITEMS % 2 == 1) begin
+      arm_sum = combine(arm_sum, level[ITEMS - 1]);
+    end
+  end
+
+  always_comb begin
+    arm_alive = (slot_is_arm != '0) || (carry_open && carry_root == arm_root);
+    for (int q = 0; q < ITEMS; q++) begin
+      arm_alive = arm_alive || (os_valid[q] && os_root[8 * q +: 8] == arm_root);
+    end
+  end
+
+  assign arm_close = arm_valid && !arm_alive && !rs_port_busy && step == STEP_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_valid <= 1'b0;
+      arm_root <= '0;
+      arm_y <= '0;
+      arm_bundle <= BUNDLE_EMPTY;
+    end else if (arm_close) begin
+      arm_valid <= 1'b0;
+    end else if (os_to_arm != '0) begin
+      arm_valid <= 1'b1;
+      arm_root <= arm_target;
+      arm_bundle <= arm_sum;
+      arm_y <= os_y;
+    end else if (arm_valid) begin
+      arm_root <= renamed(arm_root, rename_active, item_root, item_min);
+    end
+  end
+
+  // Orphan step: decide in one cycle, act in the next
+  typedef enum logic [1:0] {
+    STEP_IDLE,
+    STEP_DECIDE,
+    STEP_ACT
+  } step_t;
+
+  step_t step;
+  logic [$clog2(ITEMS)-1:0] o_index;
+  logic [5:0] o_y;
+  logic o_slot_hit;
+  logic o_window;
+  logic o_other_hit;
+  logic [$clog2(ITEMS)-1:0] o_other;
+  logic [SLOT_BITS-1:0] o_slot_search;
+  logic o_slot_write;
+  logic o_merge;
+  logic o_close;
+  logic [N-1:0] r2_restart_after;
+  logic [P-1:0] r2_column_odd;
+  logic [P-1:0] r2_element_start;
+  logic [P:0] window_sums;
+  logic [P-1:0] window_items;
+  logic step_pending;
+
+  // Decision registers
+  logic [SLOT_BITS-1:0] d_slot;
+  logic d_slot_hit;
+  logic d_carry;
+  logic d_other_hit;
+  logic [$clog2(ITEMS)-1:0] d_other;
+  logic d_window;
+  logic [P:0] d_sums;
+  logic [P-1:0] d_items;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    o_index = '0;
+    for (int q = 0; q < ITEMS; q++) begin
+      if (!found && os_valid[q] && os_spill[q] && !os_to_arm[q]) begin
+        found = 1'b1;
+        o_index = $clog2(ITEMS)'(q);
+      end
+    end
+    step_pending = found;
+  end
+
+  logic [$clog2(ITEMS)-1:0] d_index;
+
+  logic [7:0] act_root;
+
+  // The search looks at the entry picked now, the act at the one decided on
+  assign o_acting = step == STEP_ACT;
+  assign o_root = os_root[8 * int'(o_index) +: 8];
+  assign act_root = os_root[8 * int'(d_index) +: 8];
+  assign o_bundle = os_bundle[d_index];
+  assign o_y = os_y;
+
+  always_comb begin
+    logic [SLOTS-1:0] outside;
+    outside = slot_is_orphan & ~(r2_valid ? read_slots : '0);
+    o_slot_search = '0;
+    o_slot_hit = outside != '0;
+    o_window = r2_valid && (slot_is_orphan & read_slots) != '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (outside[s]) begin
+        o_slot_search = SLOT_BITS'(s);
+      end
+    end
+    o_other_hit = 1'b0;
+    o_other = '0;
+    for (int q = ITEMS - 1; q >= 0; q--) begin
+      if (os_valid[q] && os_spill[q] && $clog2(ITEMS)'(q) != o_index && os_root[8 * q +: 8] == o_root) begin
+        o_other_hit = 1'b1;
+        o_other = $clog2(ITEMS)'(q);
+      end
+    end
+    // A window slot is read by one item of the group in stage two. The sums
+    // that hold that item are those whose last pair is the item's pair or a
+    // later one of the same segment.
+    window_items = '0;
+    for (int k = 0; k < P; k++) begin
+      window_items[k] = r2_item_present[k] && slot_is_orphan[r2_item_slot[SLOT_BITS * k +: SLOT_BITS]];
+    end
+    for (int m = 0; m <= P; m++) begin
+      logic own_first;
+      logic usable;
+      int last;
+      logic covered;
+      // Which pair's sum feeds output m, as in the scan
+      if (m == P) begin
+        last = P - 1;
+        usable = !(r2_column_odd[P-1] == 1'b0 && r2_restart_after[N-2]);
+      end else begin
+        own_first = !r2_c_end[2 * m] || !r2_column_odd[m];
+        last = own_first ? m : m - 1;
+        if (own_first) begin
+          usable = !(!r2_c_end[2 * m] && !r2_column_odd[m] && r2_restart_after[2 * m]);
+        end else if (m > 0) begin
+          usable = !(r2_restart_after[2 * m - 1] || (!r2_column_odd[m - 1] && r2_restart_after[2 * m - 2]));
+        end else begin
+          usable = 1'b0;
+        end
+      end
+      covered = 1'b0;
+      for (int k = 0; k < P; k++) begin
+        logic joined;
+        joined = 1'b1;
+        for (int j = k + 1; j < P; j++) begin
+          if (j <= last && r2_element_start[j]) begin
+            joined = 1'b0;
+          end
+        end
+        if (window_items[k] && k <= last && joined) begin
+          covered = 1'b1;
+        end
+      end
+      window_sums[m] = usable && covered;
+    end
+  end
+
+  // Pair positions and segment starts of the upper items, as the scan had them
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      r2_restart_after[i] = r2_c_end[i] || r2_block_end[i];
+    end
+    for (int k = 0; k < P; k++) begin
+      r2_column_odd[k] = !r2_item_present[k] || r2_item_odd[k];
+    end
+    for (int k = 0; k < P; k++) begin
+      if (k == 0) begin
+        r2_element_start[k] = 1'b1;
+      end else begin
+        r2_element_start[k] = r2_restart_after[2 * k - 1] || (!r2_column_odd[k - 1] && r2_restart_after[2 * k - 2])
+          || (r2_column_odd[k] && r2_restart_after[2 * k]);
       end
     end
   end
 
-  logic o_carry_match;
-  logic o_arm_free;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_IDLE;
+    end else begin
+      case (step)
+        STEP_IDLE: begin
+          if (step_pending) begin
+            step <= STEP_DECIDE;
+          end
+        end
+        STEP_DECIDE: begin
+          step <= STEP_ACT;
+        end
+        default: begin
+          if (!o_close || !rs_port_busy) begin
+            step <= STEP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
 
-  assign o_carry_match = carry_open && carry_root == o_root;
-  assign o_arm_free = !arm_valid || arm_root == o_root;
-  assign o_carry = o_busy && o_slot_hit == 1'b0 && o_carry_match;
-  assign o_arm = o_busy && !o_slot_hit && !o_carry_match && o_arm_free;
-  assign o_list_merge = o_busy && !o_slot_hit && !o_carry_match && !o_arm_free && o_list_hit;
-  assign o_rotate = o_busy && !o_slot_hit && !o_carry_match && !o_arm_free && !o_list_hit && o_window;
-  assign o_closes = o_busy && !o_slot_hit && !o_carry_match && !o_arm_free && !o_list_hit && !o_window;
-  // The step freezes the stages only when it changes a bundle
-  assign stage_o = o_busy && !o_rotate;
+  always_ff @(posedge clk) begin
+    if (step == STEP_DECIDE) begin
+      d_index <= o_index;
+      d_slot <= o_slot_search;
+      d_slot_hit <= o_slot_hit;
+      d_carry <= carry_open && carry_root == o_root;
+      d_other_hit <= o_other_hit;
+      d_other <= o_other;
+      d_window <= o_window;
+      d_sums <= window_sums;
+      d_items <= window_items;
+    end
+  end
+
+  // The stages wait from the cycle in which an arm end needs the step
+  assign o_busy = step_pending || step != STEP_IDLE;
+  assign o_slot_write = step == STEP_ACT && d_slot_hit;
+  assign o_carry = step == STEP_ACT && !d_slot_hit && d_carry;
+  assign o_merge = step == STEP_ACT && !d_slot_hit && !d_carry && d_other_hit;
+  assign o_patch = step == STEP_ACT && !d_slot_hit && !d_carry && !d_other_hit && d_window;
+  assign o_close = step == STEP_ACT && !d_slot_hit && !d_carry && !d_other_hit && !d_window;
+  assign patch_sums = d_sums;
+  assign patch_items = d_items;
+  assign o_slot = d_slot;
 
   // ---------------------------------------------------------------------
   // Line writes
@@ -868,9 +1100,7 @@ module sdd_labeler_engine
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      logic deposit_odd;
-      deposit_odd = r2_c_end[2 * p + 1];
-      position_bundle[p] = stage_o ? o_sum : value[2 * p + int'(deposit_odd)];
+      position_bundle[p] = o_acting ? o_sum : value[p];
     end
   end
 
@@ -902,7 +1132,7 @@ module sdd_labeler_engine
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if ((l_take && group_slots[s] && (r2_c_end[2 * (s % P)] || r2_c_end[2 * (s % P) + 1]))
-          || (stage_o && o_slot_hit && o_slot == SLOT_BITS'(s))) begin
+          || (o_slot_write && o_slot == SLOT_BITS'(s))) begin
         slot_bundle[s] <= position_bundle[s % P];
       end
     end
@@ -910,209 +1140,94 @@ module sdd_labeler_engine
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
+      logic [7:0] root;
+      root = slot_root[s];
+      for (int j = 0; j < ITEMS; j++) begin
+        if (rename_active[j] && slot_is_item[j][s]) begin
+          root = item_min[8 * j +: 8];
+        end
+      end
       if (l_take && group_slots[s] && (r2_c_end[2 * (s % P)] || r2_c_end[2 * (s % P) + 1])) begin
         slot_root[s] <= winner[8 * (2 * (s % P) + int'(r2_c_end[2 * (s % P) + 1])) +: 8];
       end else if (l_take) begin
-        slot_root[s] <= renamed(slot_root[s], rename_active, item_root, item_min);
+        slot_root[s] <= root;
       end
     end
   end
 
-  // ---------------------------------------------------------------------
   // Orphan stage register
+  assign os_clear = (os_valid & ~os_close_pick & ~os_to_arm) == '0 && step == STEP_IDLE;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       os_valid <= '0;
+    end else if (l_take) begin
+      os_valid <= orphan;
     end else begin
-      os_valid <= l_take ? spill_valid : '0;
+      for (int q = 0; q < ITEMS; q++) begin
+        if (os_close_pick[q] || os_to_arm[q] || (o_acting && !(o_close && rs_port_busy) && $clog2(ITEMS)'(q) == d_index)) begin
+          os_valid[q] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (l_take) begin
-      for (int p = 0; p < P; p++) begin
-        os_root[8 * p +: 8] <= renamed(spill_root[8 * p +: 8], rename_active, item_root, item_min);
+      for (int j = 0; j < ITEMS; j++) begin
+        os_root[8 * j +: 8] <= item_min[8 * j +: 8];
       end
-      os_bundle <= spill_bundle;
-      os_y <= {P{close_y}};
+      os_close <= orphan & ~alive;
+      os_spill <= orphan & alive;
+      os_bundle <= orphan_bundle;
+      os_y <= close_y;
+    end else if (o_merge) begin
+      os_bundle[d_other] <= combine(os_bundle[d_other], o_bundle);
     end
   end
 
-  // Arm: takes the spills of one region and closes it once nothing else of
-  // the region is left
-  logic [P-1:0] os_to_arm;
-  logic [7:0] arm_target;
-  logic arm_target_valid;
-  bundle_t arm_sum;
-  logic arm_alive;
-  logic arm_close;
+  // ---------------------------------------------------------------------
+  // Memory writes, registered: one RS record and up to P EQ entries a cycle
+  logic rs_next;
+  logic [7:0] rs_next_root;
+  bundle_t rs_next_bundle;
+  logic [5:0] rs_next_y;
 
   always_comb begin
-    arm_target_valid = arm_valid;
-    arm_target = arm_root;
-    for (int p = 0; p < P; p++) begin
-      if (os_valid[p] && !arm_target_valid) begin
-        arm_target_valid = 1'b1;
-        arm_target = os_root[8 * p +: 8];
-      end
-    end
-    arm_sum = arm_valid ? arm_bundle : BUNDLE_EMPTY;
-    for (int p = 0; p < P; p++) begin
-      os_to_arm[p] = os_valid[p] && os_root[8 * p +: 8] == arm_target;
-      if (os_to_arm[p]) begin
-        arm_sum = combine(arm_sum, os_bundle[p]);
-      end
-    end
-  end
-
-  assign arm_alive = held_elsewhere_arm(arm_root);
-  assign arm_close = arm_valid && !arm_alive && os_to_arm == '0 && !o_arm && rs_room;
-
-  function automatic logic held_elsewhere_arm(logic [7:0] root);
-    logic held;
-    held = carry_open && carry_root == root;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_valid[s] && slot_root[s] == root) begin
-        held = 1'b1;
-      end
-    end
-    for (int q = 0; q < ORPHAN_DEPTH; q++) begin
-      if (list_valid[q] && list_root[q] == root) begin
-        held = 1'b1;
-      end
-    end
-    return held;
-  endfunction
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      arm_valid <= 1'b0;
-      arm_root <= '0;
-      arm_y <= '0;
-      arm_bundle <= BUNDLE_EMPTY;
-    end else begin
-      if (arm_close) begin
-        arm_valid <= 1'b0;
-      end else if (os_to_arm != '0) begin
-        arm_valid <= 1'b1;
-        arm_root <= renamed(arm_target, rename_active, item_root, item_min);
-        arm_bundle <= arm_sum;
-        arm_y <= os_y[5:0];
-      end else if (o_arm) begin
-        arm_valid <= 1'b1;
-        arm_root <= o_root;
-        arm_bundle <= combine(arm_valid ? arm_bundle : BUNDLE_EMPTY, o_bundle);
-        if (!arm_valid || o_y > arm_y) begin
-          arm_y <= o_y;
+    rs_next = 1'b1;
+    rs_next_root = arm_root;
+    rs_next_bundle = arm_bundle;
+    rs_next_y = arm_y;
+    if (rs_port_busy) begin
+      for (int q = 0; q < ITEMS; q++) begin
+        if (os_close_pick[q]) begin
+          rs_next_root = os_root[8 * q +: 8];
+          rs_next_bundle = os_bundle[q];
         end
-      end else if (arm_valid) begin
-        arm_root <= renamed(arm_root, rename_active, item_root, item_min);
       end
+      rs_next_y = os_y;
+    end else if (o_close) begin
+      rs_next_root = act_root;
+      rs_next_bundle = o_bundle;
+      rs_next_y = o_y;
+    end else if (!arm_close) begin
+      rs_next = 1'b0;
     end
-  end
-
-  // List of orphans of other regions
-  logic [P-1:0] os_to_list;
-
-  always_comb begin
-    for (int p = 0; p < P; p++) begin
-      os_to_list[p] = os_valid[p] && !os_to_arm[p];
-    end
-  end
-
-  // Slots taken by this cycle's pushes, in push order behind the tail
-  logic [ORPHAN_BITS-1:0] push_slot [P+1];
-  logic [ORPHAN_BITS:0] list_count_next;
-
-  always_comb begin
-    logic [ORPHAN_BITS-1:0] tail;
-    logic [ORPHAN_BITS:0] count;
-    tail = list_tail;
-    count = list_count;
-    if (stage_o || o_rotate) begin
-      count = count - (ORPHAN_BITS + 1)'(1);
-    end
-    push_slot[P] = tail;
-    if (o_rotate) begin
-      tail = tail + ORPHAN_BITS'(1);
-      count = count + (ORPHAN_BITS + 1)'(1);
-    end
-    for (int p = 0; p < P; p++) begin
-      push_slot[p] = tail;
-      if (os_to_list[p]) begin
-        tail = tail + ORPHAN_BITS'(1);
-        count = count + (ORPHAN_BITS + 1)'(1);
-      end
-    end
-    list_tail_next = tail;
-    list_count_next = count;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_valid <= '0;
-      list_head <= '0;
-      list_tail <= '0;
-      list_count <= '0;
+      rs_write <= 1'b0;
     end else begin
-      if (stage_o || o_rotate) begin
-        list_valid[list_head] <= 1'b0;
-        list_head <= list_head + ORPHAN_BITS'(1);
-      end
-      if (o_rotate) begin
-        list_valid[push_slot[P]] <= 1'b1;
-      end
-      for (int p = 0; p < P; p++) begin
-        if (os_to_list[p]) begin
-          list_valid[push_slot[p]] <= 1'b1;
-        end
-      end
-      list_tail <= list_tail_next;
-      list_count <= list_count_next;
+      rs_write <= rs_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < ORPHAN_DEPTH; q++) begin
-      if (l_take) begin
-        list_root[q] <= renamed(list_root[q], rename_active, item_root, item_min);
-      end
+    if (rs_next) begin
+      rs_write_root <= rs_next_root;
+      rs_write_record <= make_record(rs_next_bundle, rs_next_y);
     end
-    if (o_list_merge) begin
-      list_bundle[o_list_index] <= combine(list_bundle[o_list_index], o_bundle);
-      if (o_y > list_y[o_list_index]) begin
-        list_y[o_list_index] <= o_y;
-      end
-    end
-    if (o_rotate) begin
-      list_root[push_slot[P]] <= o_root;
-      list_bundle[push_slot[P]] <= o_bundle;
-      list_y[push_slot[P]] <= o_y;
-    end
-    for (int p = 0; p < P; p++) begin
-      if (os_to_list[p]) begin
-        list_root[push_slot[p]] <= renamed(os_root[8 * p +: 8], rename_active, item_root, item_min);
-        list_bundle[push_slot[p]] <= os_bundle[p];
-        list_y[push_slot[p]] <= os_y[6 * p +: 6];
-      end
-    end
-  end
-
-  // RS pushes: the third stage's closes, the orphan step's close and the arm's
-
-  always_comb begin
-    rs_push = '0;
-    rs_push_data = '0;
-    for (int p = 0; p < P; p++) begin
-      rs_push[p] = l_take && close_push[p];
-      rs_push_data[RS_WORD * p +: RS_WORD] = close_data[RS_WORD * p +: RS_WORD];
-    end
-    if (o_closes) begin
-      rs_push[0] = 1'b1;
-      rs_push_data[RS_WORD-1:0] = {o_root, make_record(o_bundle, o_y)};
-    end
-    rs_push[P] = arm_close;
-    rs_push_data[RS_WORD * P +: RS_WORD] = {arm_root, make_record(arm_bundle, arm_y)};
   end
 
   // ---------------------------------------------------------------------
@@ -1129,6 +1244,6 @@ module sdd_labeler_engine
     end
   end
 
-  assign done = blank_finished && os_valid == '0 && list_count == '0 && !arm_valid;
+  assign done = blank_finished && os_valid == '0 && !arm_valid && !rs_write && eq_flag == '0 && step == STEP_IDLE;
 
 endmodule

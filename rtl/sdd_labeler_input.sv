@@ -31,21 +31,45 @@ module sdd_labeler_input
   localparam int MARGIN = 17;
   localparam int ENTRY_BITS = LANES + PAIRS * PAIR_STATS_BITS + 6 + GROUP_BITS + 1;
 
+  // Input register, because the lanes are far away
+  logic arrived;
+  logic [5:0] arrived_y;
+  logic [GROUP_BITS-1:0] arrived_group;
+  logic arrived_last;
+  logic [LANES*22-1:0] arrived_classes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= class_valid && class_tag.pass == PASS_FINAL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (class_valid) begin
+      arrived_y <= class_tag.y;
+      arrived_group <= GROUP_BITS'(class_tag.group);
+      arrived_last <= class_tag.pass_last;
+      arrived_classes <= classes;
+    end
+  end
+
   // Pair reduction
   logic [LANES-1:0] defect;
   pair_stats_t [PAIRS-1:0] pairs;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      defect[l] = classes[22 * l + 21];
+      defect[l] = arrived_classes[22 * l + 21];
     end
     for (int k = 0; k < PAIRS; k++) begin
       logic [21:0] left;
       logic [21:0] right;
       logic [PEAK_BITS-1:0] left_key;
       logic [PEAK_BITS-1:0] right_key;
-      left = classes[22 * (2 * k) +: 22];
-      right = classes[22 * (2 * k + 1) +: 22];
+      left = arrived_classes[22 * (2 * k) +: 22];
+      right = arrived_classes[22 * (2 * k + 1) +: 22];
       left_key = left[21] ? peak_key(left[17:0]) : '0;
       right_key = right[21] ? peak_key(right[17:0]) : '0;
       pairs[k].strong_flag = (left[21] & left[20]) | (right[21] & right[20]);
@@ -64,12 +88,12 @@ module sdd_labeler_input
   logic push;
   logic pop;
 
-  assign push = class_valid && class_tag.pass == PASS_FINAL;
+  assign push = arrived;
   assign pop = head_valid && head_take;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      storage[write_pointer] <= {defect, pairs, class_tag.y, GROUP_BITS'(class_tag.group), class_tag.pass_last};
+      storage[write_pointer] <= {defect, pairs, arrived_y, arrived_group, arrived_last};
     end
   end
 

@@ -6,15 +6,15 @@ package sdd_labeler_pkg;
   localparam int PAIRS = LANES / 2;
   localparam int SLOTS = 32;
   localparam int SLOT_BITS = 5;
-  localparam int PEAK_BITS = 19;
+  localparam int PEAK_BITS = 18;
 
   // Queue depths
   localparam int EQ_DEPTH = 32;
-  localparam int RS_DEPTH = 8;
-  localparam int ORPHAN_DEPTH = 4 * PAIRS;
 
-  // The peak is kept as a key, |r| above the inverted sign, so that the
-  // larger key is the larger magnitude and a positive value wins a tie.
+  // The peak is kept as a key, the low 17 bits of r (inverted when r is
+  // negative, which gives |r| - 1) above the sign. The larger key is the
+  // larger magnitude, a positive value wins a tie, and no carry chain is
+  // needed either way.
   typedef struct packed {
     logic [12:0] area;
     logic [5:0] x_min;
@@ -68,15 +68,11 @@ package sdd_labeler_pkg;
   endfunction
 
   function automatic logic [PEAK_BITS-1:0] peak_key(logic [17:0] r);
-    logic [17:0] magnitude;
-    magnitude = r[17] ? 18'(-r) : r;
-    return {magnitude, ~r[17]};
+    return {r[16:0] ^ {17{r[17]}}, r[17]};
   endfunction
 
   function automatic logic [17:0] peak_value(logic [PEAK_BITS-1:0] key);
-    logic [17:0] magnitude;
-    magnitude = key[PEAK_BITS-1:1];
-    return key[0] ? magnitude : 18'(-magnitude);
+    return {key[0], key[17:1] ^ {17{key[0]}}};
   endfunction
 
   function automatic region_record_t make_record(bundle_t b, logic [5:0] y_max);

@@ -61,8 +61,9 @@ module sdd_labeler_queue #(
         read_pointer <= read_pointer + POINTER_BITS'(1);
       end
       count <= count_next;
-      // Room for a full cycle of pushes, judged on the count after this cycle
-      room <= count_next <= (POINTER_BITS + 1)'(DEPTH - PUSHES);
+      // Room for two full cycles of pushes, judged on the count after this
+      // cycle, because the pushes are registered on their way in
+      room <= count_next <= (POINTER_BITS + 1)'(DEPTH - 2 * PUSHES);
     end
   end
 
