@@ -269,7 +269,9 @@ module sdd_axil_regs
   assign event_set = {event_fit_fallback, event_label_overflow, event_malformed, event_tile_done};
 
   // Core-side clock gate
-  assign core_active = (clear_command ^ clear_seen) | (|event_set) | solve_done;
+  // Open in reset, so that a simulation whose reset is low from time 0 still
+  // clears the flops on a clock edge
+  assign core_active = ~rst_n | (clear_command ^ clear_seen) | (|event_set) | solve_done;
 
   sdd_clock_gate u_core_gate (
     .clk(clk),

@@ -73,8 +73,10 @@ module sdd_tile_loader
 
   // Unit clock gate
   // Nothing changes while no beat is offered, no pulse is pending and tready
-  // keeps its value.
-  assign unit_active = s_axis_tvalid | write_valid | tile_loaded | malformed | (tready_next ^ s_axis_tready);
+  // keeps its value. The gate is also open in reset, so that a simulation
+  // whose reset is low from time 0, with no falling edge, still clears the
+  // flops on a clock edge.
+  assign unit_active = ~rst_n | s_axis_tvalid | write_valid | tile_loaded | malformed | (tready_next ^ s_axis_tready);
 
   sdd_clock_gate u_unit_gate (
     .clk(clk),

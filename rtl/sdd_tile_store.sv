@@ -53,7 +53,9 @@ module sdd_tile_store
   assign read_address = {read_tag.y, first_word[3:2]};
 
   // Unit clock gate
-  assign unit_active = write_valid | read_valid | (|stage_valid) | pixel_valid;
+  // Open in reset, so that a simulation whose reset is low from time 0 still
+  // clears the flops on a clock edge
+  assign unit_active = ~rst_n | write_valid | read_valid | (|stage_valid) | pixel_valid;
 
   sdd_clock_gate u_unit_gate (
     .clk(clk),
