@@ -1,6 +1,7 @@
 // Rubavu-SDD RTL in compile order, paths from the repository root
 rtl/sdd_pkg.sv
 rtl/sdd_lane_pkg.sv
+rtl/sdd_labeler_pkg.sv
 rtl/sdd_clock_gate.sv
 rtl/sdd_reset_sync.sv
 rtl/sdd_clock_divider.sv
@@ -24,6 +25,12 @@ rtl/sdd_solver_fold.sv
 rtl/sdd_solver_reciprocal.sv
 rtl/sdd_solver_program.sv
 rtl/sdd_solver.sv
+rtl/sdd_labeler_input.sv
+rtl/sdd_labeler_label.sv
+rtl/sdd_labeler_queue.sv
+rtl/sdd_labeler_scan.sv
+rtl/sdd_labeler_engine.sv
+rtl/sdd_labeler_trailer.sv
 rtl/sdd_labeler.sv
 rtl/sdd_output.sv
 rtl/sdd_axil_regs.sv

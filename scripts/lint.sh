@@ -16,11 +16,16 @@ for file in "${files[@]}"; do
   fi
 done
 
-# Kit models are not held to the project's lint rules
-cat > "$build/kit.vlt" <<EOF
+# Waivers, each with its reason
+cat > "$build/waivers.vlt" <<EOF
 \`verilator_config
+// Kit models are read as they ship, and the cell model is a stand-in
 lint_off -file "$sram/*"
-lint_off -file "$root/tests/models/*"
+lint_off -file "*/tests/models/*"
+// The fraction width names the coefficient format, which the lanes apply by position
+lint_off -rule UNUSEDPARAM -file "*/sdd_pkg.sv" -match "*COEF_FRACTION*"
+// The labeler counts rows and groups itself and has no use for row_last
+lint_off -rule UNUSEDSIGNAL -file "*/sdd_labeler_input.sv" -match "*class_tag*"
 EOF
 
 # The kit's cell model uses unnamed primitive instances, which Verilator
@@ -36,14 +41,15 @@ for lanes in 8 4; do
   package=rtl/sdd_pkg.sv
   list=("${files[@]}")
   if [ "$lanes" != 8 ]; then
-    package=$build/sdd_pkg_lanes$lanes.sv
+    mkdir -p "$build/lanes$lanes"
+    package=$build/lanes$lanes/sdd_pkg.sv
     sed -E "s/(localparam int LANES = )[0-9]+;/\\1$lanes;/" rtl/sdd_pkg.sv > "$package"
     grep -q "LANES = $lanes;" "$package"
     list=("${list[@]/#rtl\/sdd_pkg.sv/$package}")
   fi
   log=$build/lint_lanes$lanes.log
   if verilator --lint-only -Wall +define+FUNCTIONAL --top-module rubavu_sdd \
-      "$build/kit.vlt" "${list[@]}" "${macros[@]}" > "$log" 2>&1; then
+      "$build/waivers.vlt" "${list[@]}" "${macros[@]}" > "$log" 2>&1; then
     echo "PASS lint at $lanes lanes"
   else
     echo "FAIL lint at $lanes lanes (see $log)"
