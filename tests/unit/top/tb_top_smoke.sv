@@ -83,6 +83,7 @@ module tb_top_smoke;
 
   int errors = 0;
   longint cycle = 0;
+  logic running = 1'b0;
 
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -146,7 +147,7 @@ module tb_top_smoke;
 
   always @(posedge core_clk) begin
     transfer_seen <= s_axis_tvalid && s_axis_tready;
-    if (s_axis_tvalid && s_axis_tready && s_axis_tlast) begin
+    if (running && s_axis_tvalid && s_axis_tready && s_axis_tlast) begin
       last_accepted[tiles_sent] <= cycle;
       tiles_sent <= tiles_sent + 1;
     end
@@ -173,12 +174,12 @@ module tb_top_smoke;
   int trailer_beats [TILES];
 
   always @(posedge core_clk) begin
-    if (m_axis_tvalid && beats == 0 && tile_out < TILES && !$isunknown(m_axis_tvalid)) begin
+    if (running && m_axis_tvalid && beats == 0 && tile_out < TILES) begin
       if (first_output[tile_out] == 0) begin
         first_output[tile_out] <= cycle;
       end
     end
-    if (m_axis_tvalid && m_axis_tready && tile_out < TILES) begin
+    if (running && m_axis_tvalid && m_axis_tready && tile_out < TILES) begin
       beats <= beats + 1;
       if (!m_axis_tuser) begin
         label_beats[tile_out] <= label_beats[tile_out] + 1;
@@ -216,6 +217,7 @@ module tb_top_smoke;
     repeat (10) @(negedge core_clk);
     core_rst_n = 1'b1;
     s_axil_aresetn = 1'b1;
+    running = 1'b1;
     repeat (4) @(negedge axi_clk);
     read_register(12'h000, data);
     $display("ID %h", data);
