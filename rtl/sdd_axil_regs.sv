@@ -102,6 +102,9 @@ module sdd_axil_regs
   logic core_active;
   logic clear_now;
   logic [3:0] event_set;
+  logic [3:0] event_arrived;
+  logic solve_arrived;
+  logic [8:0] solve_cycles_arrived;
 
   // Read channel
   // The register value is taken at the address handshake, so a write that
@@ -265,13 +268,15 @@ module sdd_axil_regs
   end
 
   // Core-side events and counters
+  // The event pulses come from units across the die, so they are registered
+  // here before they reach the counters' carry chains.
   assign clear_now = clear_command & ~clear_seen;
   assign event_set = {event_fit_fallback, event_label_overflow, event_malformed, event_tile_done};
 
   // Core-side clock gate
   // Open in reset, so that a simulation whose reset is low from time 0 still
   // clears the flops on a clock edge
-  assign core_active = ~rst_n | (clear_command ^ clear_seen) | (|event_set) | solve_done;
+  assign core_active = ~rst_n | (clear_command ^ clear_seen) | (|event_set) | (|event_arrived) | solve_done | solve_arrived;
 
   sdd_clock_gate u_core_gate (
     .clk(clk),
@@ -279,6 +284,22 @@ module sdd_axil_regs
     .test_enable(test_enable),
     .gated_clk(core_gated_clk)
   );
+
+  always_ff @(posedge core_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_arrived <= '0;
+      solve_arrived <= 1'b0;
+    end else begin
+      event_arrived <= event_set;
+      solve_arrived <= solve_done;
+    end
+  end
+
+  always_ff @(posedge core_gated_clk) begin
+    if (solve_done) begin
+      solve_cycles_arrived <= solve_cycles;
+    end
+  end
 
   always_ff @(posedge core_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,18 +312,18 @@ module sdd_axil_regs
       clear_seen <= clear_command;
 
       // A new event wins over a clear in the same cycle
-      if (clear_now || (|event_set)) begin
-        events <= (events & ~(clear_mask & {4{clear_now}})) | event_set;
+      if (clear_now || (|event_arrived)) begin
+        events <= (events & ~(clear_mask & {4{clear_now}})) | event_arrived;
       end
 
-      if (event_tile_done) begin
+      if (event_arrived[0]) begin
         tiles_done <= tiles_done + 32'd1;
       end
-      if (event_malformed) begin
+      if (event_arrived[1]) begin
         tiles_dropped <= tiles_dropped + 32'd1;
       end
-      if (solve_done && solve_cycles > solve_cycles_max) begin
-        solve_cycles_max <= solve_cycles;
+      if (solve_arrived && solve_cycles_arrived > solve_cycles_max) begin
+        solve_cycles_max <= solve_cycles_arrived;
       end
     end
   end
