@@ -135,6 +135,14 @@ module tb_axil_regs;
     end
   end
 
+  logic collided = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dut.clear_now && dut.event_arrived[3]) begin
+      collided <= 1'b1;
+    end
+  end
+
   // Bus tasks, driven on the falling edge of axi_clk
   task automatic start_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     awaddr = address;
@@ -313,17 +321,24 @@ module tb_axil_regs;
     join
     check_register(12'h00C, 32'h4, "EVENTS after an event just behind a clear");
 
-    // An event in the clearing cycle stays set
+    // An event in the clearing cycle stays set. The event is raised in the
+    // core cycle that ends on the axi_clk edge taking the clear command, so
+    // that its registered copy meets the clear.
+    collided = 1'b0;
     fork
       write_register(12'h00C, 32'hF);
       begin
-        @(negedge core_clk iff (dut.clear_command && !dut.clear_seen));
+        @(negedge core_clk iff (dut.write_commit && u_divider.phase));
         event_fit_fallback = 1'b1;
         @(negedge core_clk);
         event_fit_fallback = 1'b0;
       end
     join
     check_register(12'h00C, 32'h8, "EVENTS after an event in the clearing cycle");
+    if (!collided) begin
+      $error("the event did not meet the clear");
+      errors++;
+    end
 
     // Solve maximum
     solve_cycles = 9'd100;
