@@ -382,6 +382,7 @@ module rubavu_sdd_tb;
   bit sequence_done[SEQUENCE_DEPTH];
   bit sequence_summary_phase[SEQUENCE_DEPTH];
   int sink_pattern[SEQUENCE_DEPTH];
+  int sequence_mismatches[SEQUENCE_DEPTH];
 
   // Framing as the interface specification states it
   int frame_beats;
@@ -492,11 +493,16 @@ module rubavu_sdd_tb;
     end
   endtask
 
-  // Accepted output beat against the head of the expected queue
+  // Accepted output beat against the head of the expected queue. A trailer
+  // of the wrong length is reported once and the queue is brought back to
+  // the tile boundary, so that the tiles behind it are still compared.
+  bit trailer_overrun;
+
   task automatic output_beat();
     expected_beat_t expected;
     logic [65:0] actual;
     int order;
+    string configuration;
     actual = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
     if (fifo_level() == 0) begin
       fail($sformatf("unexpected output beat %017h with no tile pending", actual), 1'b1);
@@ -504,13 +510,39 @@ module rubavu_sdd_tb;
       return;
     end
     expected = expected_fifo[expected_head % FIFO_DEPTH];
-    expected_head = expected_head + 1;
     order = int'(expected.order);
+    configuration = sequence_alternate[order] ? ", second configuration" : "";
     output_beats_checked = output_beats_checked + 1;
-    if (actual !== expected.word) begin
-      string configuration;
-      configuration = sequence_alternate[order] ? ", second configuration" : "";
+
+    // Trailer longer than expected: hold the summary until tlast
+    if (expected.word[65] && !actual[65]) begin
+      if (!trailer_overrun) begin
+        mismatches = mismatches + 1;
+        sequence_mismatches[order] = sequence_mismatches[order] + 1;
+        fail($sformatf("tile %0d (entry %0d%s): trailer continues past its expected length of %0d beats",
+                       order, sequence_entry[order], configuration, expected.beat + 1), 1'b1);
+      end
+      trailer_overrun = 1'b1;
+      return;
+    end
+    trailer_overrun = 1'b0;
+
+    // Trailer shorter than expected: skip to the summary
+    if (actual[65] && !expected.word[65]) begin
       mismatches = mismatches + 1;
+      sequence_mismatches[order] = sequence_mismatches[order] + 1;
+      fail($sformatf("tile %0d (entry %0d%s): tlast on output beat %0d, expected on beat %0d",
+                     order, sequence_entry[order], configuration, expected.beat, summary_beat(order)), 1'b1);
+      while (!expected_fifo[expected_head % FIFO_DEPTH].word[65]) begin
+        expected_head = expected_head + 1;
+      end
+      expected = expected_fifo[expected_head % FIFO_DEPTH];
+    end
+    expected_head = expected_head + 1;
+
+    if (actual !== expected.word) begin
+      mismatches = mismatches + 1;
+      sequence_mismatches[order] = sequence_mismatches[order] + 1;
       fail($sformatf("tile %0d (entry %0d%s) output beat %0d: expected tlast %0b tuser %0b data %016h, got tlast %0b tuser %0b data %016h",
                      order, sequence_entry[order], configuration,
                      expected.beat, expected.word[65], expected.word[64], expected.word[63:0],
@@ -536,6 +568,16 @@ module rubavu_sdd_tb;
       end
     end
   endtask
+
+  // Index of a tile's summary beat in its expected output
+  function automatic int summary_beat(input int order);
+    for (int index = expected_head; index < expected_tail; index++) begin
+      if (int'(expected_fifo[index % FIFO_DEPTH].order) == order && expected_fifo[index % FIFO_DEPTH].word[65]) begin
+        return int'(expected_fifo[index % FIFO_DEPTH].beat);
+      end
+    end
+    return -1;
+  endfunction
 
   // Output ready for the next cycle
   function automatic logic sink_ready();
@@ -602,6 +644,7 @@ module rubavu_sdd_tb;
     expected_events = 4'b0000;
     drop_remaining = 0;
     ready_clean = 1'b1;
+    trailer_overrun = 1'b0;
   endtask
 
   always @(posedge core_clk) begin
@@ -1199,6 +1242,12 @@ module rubavu_sdd_tb;
   task automatic finish_run();
     $display("%s: %0d output beats checked, %0d mismatched, %0d tiles completed, %0d input beats accepted",
              test_name, output_beats_checked, mismatches, tiles_completed, accepted_beats);
+    for (int order = 0; order < sequence_count; order++) begin
+      if (sequence_mismatches[order] != 0) begin
+        $display("%s: tile %0d (entry %0d) has %0d mismatched output beats", test_name, order, sequence_entry[order],
+                 sequence_mismatches[order]);
+      end
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -2059,6 +2108,7 @@ module rubavu_sdd_tb;
     sequence_count = 0;
     for (int order = 0; order < SEQUENCE_DEPTH; order++) begin
       sink_pattern[order] = SINK_READY;
+      sequence_mismatches[order] = 0;
       sequence_presented[order] = 1'b0;
       sequence_done[order] = 1'b0;
       sequence_latency_valid[order] = 1'b0;
