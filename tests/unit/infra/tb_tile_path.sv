@@ -8,6 +8,8 @@ module tb_tile_path;
   localparam int SOLVE_DELAY = 37;
   localparam int DRAIN_DELAY = 25;
   localparam int TILES = 4;
+  localparam int DEFERRED_TILE = 2;
+  localparam int HELD_TILE = 3;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -52,6 +54,9 @@ module tb_tile_path;
   logic busy;
 
   logic [15:0] cutoff = 16'h0100;
+  logic control_reset_active = 1'b0;
+  logic control_reset_before = 1'b0;
+  longint control_release_cycle = -1;
 
   always #5 clk = ~clk;
 
@@ -95,7 +100,7 @@ module tb_tile_path;
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(1'b0),
-    .control_reset_active(1'b0),
+    .control_reset_active(control_reset_active),
     .tukey_cutoff(cutoff),
     .depth_weak(cutoff + 16'd1),
     .depth_strong(cutoff + 16'd2),
@@ -152,15 +157,34 @@ module tb_tile_path;
   logic final_ready_before = 1'b1;
   logic [1:0] expected_pass = PASS_FIT1;
 
+  // A tile whose last beat slipped in as the control reset rose starts one
+  // cycle after the release, and any other tile two cycles after its last beat
   always @(posedge clk) begin
     final_ready_before <= final_ready;
+    control_reset_before <= control_reset_active;
+    if (control_reset_before && !control_reset_active) begin
+      control_release_cycle <= cycle;
+    end
+    if (control_reset_before && engine_free) begin
+      $error("engine_free high in the control reset");
+      errors++;
+    end
     if (s_axis_tvalid && s_axis_tready && s_axis_tlast) begin
       last_beat_cycle <= cycle;
     end
     if (read_valid) begin
       if (issue_count == 0 && expected_pass == PASS_FIT1) begin
         $display("tile %0d: first read %0d cycles after the last beat", tiles_started, cycle - last_beat_cycle);
-        if (cycle - last_beat_cycle != 2) begin
+        if (control_reset_before) begin
+          $error("tile started in the control reset");
+          errors++;
+        end
+        if (tiles_started == DEFERRED_TILE) begin
+          if (cycle - control_release_cycle != 1) begin
+            $error("deferred tile started %0d cycles after the release", cycle - control_release_cycle);
+            errors++;
+          end
+        end else if (cycle - last_beat_cycle != 2) begin
           $error("T_start is %0d", cycle - last_beat_cycle);
           errors++;
         end
@@ -306,7 +330,32 @@ module tb_tile_path;
     rst_n = 1'b1;
     @(negedge clk);
     for (int tile = 0; tile < TILES; tile++) begin
-      send_tile(tile);
+      fork
+        send_tile(tile);
+        // Control reset rising in the cycle in which the last beat is taken
+        if (tile == DEFERRED_TILE) begin
+          @(negedge clk iff (tile_waiting && s_axis_tready));
+          control_reset_active = 1'b1;
+          repeat (50) @(negedge clk);
+          if (busy && u_sequencer.state != u_sequencer.STATE_PENDING) begin
+            $error("deferred tile not pending");
+            errors++;
+          end
+          control_reset_active = 1'b0;
+        end
+        // Control reset over the end of the previous tile, last beat held
+        if (tile == HELD_TILE) begin
+          wait (drain_timer == 5);
+          @(negedge clk);
+          control_reset_active = 1'b1;
+          repeat (100) @(negedge clk);
+          if (busy || !tile_waiting || s_axis_tready) begin
+            $error("held tile not waiting");
+            errors++;
+          end
+          control_reset_active = 1'b0;
+        end
+      join
       case (tile)
         0: cutoff = 16'd1;
         1: cutoff = 16'd0;
