@@ -45,7 +45,9 @@ module sdd_lane
   logic [15:0] stage_height [STAGES];
 
   // Unit clock gate
-  assign clock_enable = pixel_valid | (|stage_valid);
+  // The gate stays open in reset, because a reset that is low from power-up
+  // has no falling edge and would otherwise never reach the gated flops.
+  assign clock_enable = !rst_n | pixel_valid | (|stage_valid);
 
   sdd_clock_gate u_clock_gate (
     .clk(clk),

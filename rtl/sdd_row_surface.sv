@@ -29,7 +29,9 @@ module sdd_row_surface
   logic [DELAY+2:1] stage_valid;
 
   // Unit clock gate
-  assign clock_enable = read_valid | (|stage_valid);
+  // The gate stays open in reset, because a reset that is low from power-up
+  // has no falling edge and would otherwise never reach the gated flops.
+  assign clock_enable = !rst_n | read_valid | (|stage_valid);
 
   sdd_clock_gate u_clock_gate (
     .clk(clk),

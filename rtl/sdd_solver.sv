@@ -80,7 +80,9 @@ module sdd_solver
   logic running;
 
   // Unit clock gate
-  assign clock_enable = pass_start | row_written | ps_read | ps_read_valid | fold_busy | running | solve_done;
+  // The gate stays open in reset, because a reset that is low from power-up
+  // has no falling edge and would otherwise never reach the gated flops.
+  assign clock_enable = !rst_n | pass_start | row_written | ps_read | ps_read_valid | fold_busy | running | solve_done;
 
   sdd_clock_gate u_clock_gate (
     .clk(clk),
