@@ -9,13 +9,16 @@ from pathlib import Path
 
 UTILIZATION = 0.62
 ASPECT = 2.0
-CORE_MARGIN = 15.0
+# The die margins east and west are routing corridors that link the channels
+# of a macro column, since Metal2 and Metal4 cannot cross the macros.
+CORE_MARGIN_X = 30.0
+CORE_MARGIN_Y = 15.0
 
 # Gaps in um
 HALO = 20.0
 TB_CHANNEL = 100.0
 EAST_CHANNEL = 120.0
-COLUMN_GAP = 120.0
+COLUMN_GAP = 180.0
 WINDOW_MARGIN = 40.0
 
 # Track pitches of the floorplan's tracks
@@ -284,8 +287,8 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
     core_width = snap(math.sqrt(core_area * ASPECT), site_width, up=True)
     core_height = snap(core_width / ASPECT, row_height, up=True)
-    margin_x = snap(CORE_MARGIN, site_width, up=True)
-    margin_y = snap(CORE_MARGIN, row_height, up=True)
+    margin_x = snap(CORE_MARGIN_X, site_width, up=True)
+    margin_y = snap(CORE_MARGIN_Y, row_height, up=True)
     die_width = round(core_width + 2 * margin_x, 3)
     die_height = round(core_height + 2 * margin_y, 3)
 
