@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Landing checks: sign-off's source checks, the flow at full size, early sign-off and the floorplan targets
+set -u
+cd "$(dirname "$0")/.."
+
+if [ ! -e build ]; then
+  mkdir build
+fi
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# A signoff run passes only with the verdict that its scope allows.
+signoff_partial() {
+  local out=$1
+  shift
+  signoff run signoff/rubavu_sdd.toml --out "$out" "$@" | tee "$out.log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -q '^SIGNOFF PARTIAL'
+}
+
+mkdir -p build/ci
+
+# Sources
+step signoff-sources signoff_partial build/ci/sources --only lock,design,bench
+
+# Layout flow at full size
+step flow make place
+
+# Constraints on the placed layout
+step signoff-early signoff_partial build/ci/early --early build/flow/results/3_place.def
+
+# Floorplan and scan targets
+step floorplan-targets python3 scripts/check_floorplan.py
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
