@@ -232,10 +232,14 @@ module rubavu_sdd_tb;
   // Sampled just after each core edge, because the divided clock rises a
   // few delta cycles after core_clk.
   logic core_edge_with_axi;
+  bit axi_phase_known;
 
   always @(posedge core_clk) begin
     #(0.001);
     core_edge_with_axi = (axi_clk === 1'b1);
+    if (core_edge_with_axi) begin
+      axi_phase_known = 1'b1;
+    end
   end
 
   // Read at a core edge, this names the phase of the following edge
@@ -266,10 +270,12 @@ module rubavu_sdd_tb;
   wire control_held = !control_pin_history[1] || !control_pin_history[2];
 
   // The control pin is followed on the core edges where axi_clk rises, so
-  // that the cycle numbers match the stream monitor's
+  // that the cycle numbers match the stream monitor's. Nothing is followed
+  // before axi_clk has been seen to rise, since the divider's phase is
+  // arbitrary at power-on.
   always @(posedge core_clk) begin
     core_pin_history <= {core_pin_history[1:0], core_rst_n};
-    if (!core_edge_with_axi) begin
+    if (axi_phase_known && !core_edge_with_axi) begin
       control_pin_history <= {control_pin_history[1:0], s_axil_aresetn};
       if (!control_pin_history[0] && control_pin_history[1]) begin
         control_effect_cycle = core_cycle;
@@ -2094,6 +2100,7 @@ module rubavu_sdd_tb;
     control_reset_count = 0;
     axi_edges_in_reset = 0;
     core_edge_with_axi = 1'b0;
+    axi_phase_known = 1'b0;
     source_tile = 0;
     source_beat = 0;
     source_done_through = -1;
