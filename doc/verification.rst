@@ -1,0 +1,140 @@
+Rubavu-SDD verification
+=======================
+
+The block is checked at its ports by one self-checking testbench, ``rubavu_sdd_tb``, written from the interface specification (Rubavu-SDD interface) and the specification (Rubavu-SDD specification) without reference to the RTL's internals. Every label beat, map beat, region record and summary beat that leaves the east port is compared with the output of the reference model, and the registers, interrupts, resets and timing rules are checked as the interface specification states them. The testbench runs in Verilator and in the team's four-state simulator, and each of its runs is selected by a plusarg (``+test=NAME``).
+
+Testbench
+---------
+
+The testbench drives ``core_clk`` from ``+period_ns`` (6.896 ns when it is absent) and clocks its AXI4-Lite master from the block's own ``s_axil_aclk`` output. Every input that the testbench drives changes on a falling edge, of ``s_axil_aclk`` for the AXI4-Lite master and of ``core_clk`` for the stream and the resets. We do this because Verilator lets a clocked block see a non-blocking update that a task made at the same rising edge, so inputs driven on the rising edge reached the design one edge early there. The read and write channels are used independently, which lets a run start a read and a write in the same cycle.
+
+The stream source sends the input beats of the run's case table, with optional random gaps. It holds each tile's last beat until the configuration for that tile has been written, and in some runs until a planned cycle. The sink drives ``m_axis_tready`` from a pattern chosen per tile: always high, random, a drop at given label beats, or a hold that moves the summary beat to a chosen phase of ``axi_clk``.
+
+A monitor applies the framing rules of the interface specification to every accepted input beat. Each complete tile appends its expected output to a queue, with the tile number counted since the last core reset, and each malformed tile counts as dropped. Every accepted output beat is compared with the head of that queue, and a mismatch is reported with the run, the time, the tile, the beat index and both words. A trailer that ends early or late is reported once, and the queue is brought back to the tile boundary, so that the tiles behind it are still compared. A core reset empties the queue and the counters from the edge at which it acts, because a tile in flight is lost.
+
+The testbench follows each reset pin as the design's synchronizers see it. The control pin is followed only on core_clk edges where axi_clk rises, and only after axi_clk has been seen to rise once, because the divider's phase is arbitrary at power-on. Nothing is judged before a reset has acted, so every run also works from a random or all-ones start state.
+
+The testbench carries its own expected values of ``TILES_DONE``, ``TILES_DROPPED`` and ``EVENTS``, and compares them with the registers whenever the stream is quiet. Its random numbers come from its own generator, so a run is the same in every simulator.
+
+Checks
+~~~~~~
+
+=========================== ===============================================================================================
+Check                       Rule
+=========================== ===============================================================================================
+output data                 every output beat equals the model's, including ``tuser`` and ``tlast``
+no missing output           every expected beat has arrived once the stream is quiet
+offset                      the first label beat of every tile comes the same number of cycles after its last input beat, for every tile whose output was not back-pressured after the previous tile's last label beat
+interval                    in the ``labels`` run, the interval between consecutive tiles is at most 16384/LANES + 802 cycles
+output stability            ``m_axis_tvalid`` and the beat hold until the beat is taken
+core reset window           ``s_axis_tready`` and ``m_axis_tvalid`` are low after every core_clk edge j at which the pin samples at edges j-1 or j-2 show the reset asserted
+control reset window        ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low under the same rule on axi_clk edges, and ``irq`` is low once the reset has held ``IRQ_ENABLE`` at 0
+AXI4-Lite responses         every read and write is answered OKAY within 64 axi_clk cycles, and ``bvalid``, ``rvalid`` and their data hold until taken
+unknown values              no ready, valid or ``irq`` output is unknown after reset, and no data is unknown while its valid is high
+registers                   reset values, widths, byte strobes, W1C, read-only and unmapped addresses as listed in the register table
+counters and events         ``TILES_DONE``, ``TILES_DROPPED`` and ``EVENTS`` equal the testbench's own counts
+tile starts                 no input beat is accepted more than 4 core_clk cycles after a control reset has acted, and no tile starts after it, until ``CTRL.ENABLE`` is written again
+watchdog                    a run that has not finished after 200,000 core_clk cycles fails
+=========================== ===============================================================================================
+
+A run ends with ``BENCH PASS`` only when none of these checks failed. Otherwise it prints the first 40 failures and the first 12 mismatched beats, the number of mismatched beats of each failing tile, ``BENCH FAIL``, and raises an error.
+
+Reference model and cases
+-------------------------
+
+The reference model computes the output of a tile from its heights and its configuration, with the fit passes, the solver, the classification and the labeler taken bit for bit from the specification. ``tests/gen_cases.py`` draws the tiles from a fixed seed and writes, for every run, three files into ``tests/cases/NAME/``: the input beats, the expected output beats and a table with one entry per tile (its input beats, its kind, its configuration, its expected output, and for the snapshot sweep a second configuration with its own output). The files are regenerated whenever the model changes, and are committed with the generator.
+
+The tiles are tilted and curved surfaces over the 16-bit range with sensor noise, a slight waviness, and pits, bumps and scratches. Diagonal scratches one pixel wide break into many 4-connected regions, which makes region closing frequent. The special tiles are listed with the runs that use them. For every special tile the generator checks that the model produces the intended defect map (six runs in every row for the grooves with burrs, five and 32 runs for the stripes, the exact worst merge map, the 255 isolated pixels), so that a model or threshold change cannot quietly weaken a case.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Five realistic tiles back to back with the reset configuration, no gaps and no back-pressure. Prints the lane count from ``ID``, the longest tile interval, the output offset (checked to be the same for every tile) and ``SOLVE_CYCLES_MAX``. Its activity is the one used for power.
+     - throughput and latency limits, solve budget
+   * - ``backpressure``
+     - Six tiles with random input gaps and a new configuration for every tile, written while the previous tile runs. The output drops tready once before each of the last 24 label beats of tile 0, for 10 cycles at label beat 488 of tile 1 and at label beat 511 of tile 2, randomly during tile 3's label beats, randomly throughout tile 4, and again before each of the last 24 label beats of tile 5. Tiles include full-scale bowls and defects in the last rows with thresholds near their depth.
+     - R2, snapshot per tile
+   * - ``registers``
+     - Reset values, the width of every field (all ones, zero, a pattern), each byte strobe alone and no strobe, writes to read-only registers, ten unmapped addresses, data before address and address before data, delayed ``bready`` and ``rready``, a read and a write of one register in the same cycle, ``CTRL.ENABLE`` cleared in mid-tile, ``STATUS.BUSY`` during a tile, ``irq`` masking, W1C with zero, with bits not set and without its strobe, and a malformed tile's event.
+     - register table, rules where requests meet
+   * - ``malformed``
+     - A good tile, an early ``tlast`` on beat 99, a one-beat tile, a good tile, a late ``tlast`` 37 beats after beat 1023, a missing ``tlast`` followed by a full tile, a good tile, then a core reset while beat 500 of a tile loads, the source carrying on with the old tile, and a good tile.
+     - framing rules, S6
+   * - ``labels``
+     - A realistic tile, two full-height grooves with a burr on each side, five stripes, 32 stripes, the worst merge map within 255 labels, 255 isolated weak pixels (every 64th strong) followed by a strong scratch, and a realistic tile. Every tile's interval is checked against the limit.
+     - R1, S4, S5
+   * - ``fallback``
+     - A step edge (columns 0 to 31 at 0, 32 to 63 at 40000) with cutoff 500, a realistic tile with cutoff 0, a full-scale checkerboard, between realistic tiles. The summary flags, ``EVENTS.FIT_FALLBACK`` and an unchanged offset are checked.
+     - S1
+   * - ``events``
+     - Four tiles whose summary beats are accepted on alternate core_clk phases against axi_clk, each interrupt served and cleared before the next, counted against ``TILES_DONE``. Then a malformed tile ending in each core_clk cycle from 20 cycles before to 8 cycles after a W1C clear of ``MALFORMED``. An event after the clear's response must stay set, an event well before the clear must be cleared, and every event raises exactly one interrupt.
+     - R8
+   * - ``reset_core``
+     - From a random start state: a core reset of 4 cycles while one tile's labels leave and the next loads, on the edge where axi_clk rises; one of 5 cycles in a trailer, on the other edge; the core reset held for 200 cycles with AXI4-Lite reads and writes, ``STATUS.CORE_RESET`` and the counters read; and a core reset in each core_clk cycle of a W1C command's crossing. After each, a beat offered during the reset must be accepted within 32 cycles and a read is issued in the first axi_clk cycle.
+     - R3, S2, S3, core reset rules
+   * - ``reset_control``
+     - From a random start state: a control reset of 4 axi_clk cycles while a tile runs and the next loads, with a read held during it. Registers return to their reset values, events and counters stay, the input pauses, and the running tile ends with its snapshot. Then the snapshot sweep: the control reset asserted on each of eight core_clk cycles around a tile start, on both phases, with a second configuration written after it. A tile that started before the reset acted must use the first configuration, one that starts after ``CTRL.ENABLE`` is written again the second.
+     - R9, control reset rules
+   * - ``reset_both``
+     - From a random start state: both resets at their minimum length with ``s_axil_aclk`` counted, both in mid-traffic on each phase with a read in the first axi_clk cycle after, releases apart in both orders, and a control reset in each core_clk cycle of a W1C command's crossing, after which a new event must stick.
+     - S3, reset rules
+
+Running
+-------
+
+``scripts/run_bench.sh`` builds the testbench in Verilator (about two minutes) and runs every run listed in ``design.json``, or one run with ``--only NAME``. With ``--simulator`` it also runs each in the four-state simulator, whose command it takes from ``BENCH_SIMULATOR``. It prints one line per run and closes with the number passed and failed. The cases are rewritten with ``python3 tests/gen_cases.py``, which takes a few seconds. A run can be repeated with ``+trace`` to print every tile boundary, framing decision and reset clear.
+
+Results
+-------
+
+The figures and results below are from the RTL as committed with the complete file list, at eight lanes, in Verilator and in the four-state simulator. All ten runs take 1.3 s of simulation in Verilator and 4.7 s in the four-state simulator.
+
+=================== ========== ========== =========================================================================
+Run                 Verilator  four-state Note
+=================== ========== ========== =========================================================================
+``workload``        fail       pass       first tile's offset 2105 cycles from an all-zero start, 2103 otherwise
+``backpressure``    fail       fail       tile 0 takes the configuration written for tile 1
+``registers``       pass       pass
+``malformed``       pass       pass
+``labels``          fail       fail       tile 0 takes the strong thresholds written for tile 1
+``fallback``        fail       fail       tile 0 takes the cutoff written for tile 1
+``events``          pass       pass
+``reset_core``      pass       pass
+``reset_control``   fail       fail       a tile starts one cycle after the control reset has acted
+``reset_both``      pass       pass
+=================== ========== ========== =========================================================================
+
+The workload run prints 8 lanes, a tile interval of 2,619 cycles (2,617 in the four-state simulator), an output offset of 2,103 cycles for every tile behind the first and ``SOLVE_CYCLES_MAX`` of 168. In the labels run every pathological map gives the model's labels and records, and no interval exceeds 2,850 cycles.
+
+Each failure was traced to the design from the ports:
+
+- In the fallback run, tile 0's region peaks (-1234, 518 and -271) are exactly those that the model gives with the cutoff of 500 that was written for tile 1 about 30 cycles after tile 0 started. In the labels run, tile 0's trailer is the model's under the strong thresholds written for tile 1, while its label beats are its own. Only the first tile after a reset is affected, and only when the next tile loads while it runs. The same tile sent alone keeps its snapshot.
+- In the snapshot sweep of the reset_control run, the tiles whose last beat was offered 3 and 4 cycles after the control reset pin fell (one cycle after the reset acted, on each phase) were started, and their labels are the model's under the register reset values.
+- The offset of the first tile in Verilator depends on the start state. From an all-zero start it is 2105 cycles, from random and all-ones starts and in the four-state simulator it is 2103, like every later tile. Some state that the reset does not set therefore reaches the tile start.
+
+These misses are listed in ``tb/pending``. Every kind of check was also seen to fail once on a deliberately corrupted copy of the expected files (a label, a map entry, a record, the summary's fallback flag with the ``EVENTS`` check, ``tuser``, a trailer one record shorter, an expected beat that never comes, a good tile marked malformed, another cutoff in the table). The checks that no expected file feeds (interval, AXI4-Lite response, watchdog, reset windows, output stability and unknown values) were seen to fail in a scratch copy of the testbench that tightened each rule. Neither the corrupted files nor the scratch copy are kept. Coverage and mutants were not run here.
+
+Assumptions
+-----------
+
+Where the specifications are silent, the testbench assumes what an integrator would expect:
+
+- Bits outside the listed fields read 0 and ignore writes, and ``STATUS`` reads 0 with the core idle and out of reset.
+- A read issued after a write's response returns the written value, including a W1C clear of ``EVENTS``.
+- ``irq`` follows ``EVENTS & IRQ_ENABLE`` within 4 axi_clk cycles of a write's response and within 8 of a summary beat.
+- ``MALFORMED`` is set within 16 core_clk cycles of the beat that ends a malformed tile.
+- A late or missing ``tlast`` counts as one dropped tile, with the beats discarded after it.
+- The summary's tile number counts complete tiles only.
+- A tile starts when its last beat is accepted, and its snapshot is taken then. The testbench writes the next tile's configuration 24 core_clk cycles later.
+- After ``CTRL.ENABLE`` is cleared, no beat is accepted later than 8 core_clk cycles after the write's response. After a control reset has acted, no beat is accepted later than 4 core_clk cycles and no tile starts at all.
+- The fixed output offset applies to the first tile after a reset as well.
+
+Unaligned AXI4-Lite addresses and requests raised while the control reset is asserted (which AXI4-Lite forbids) are not tested.
