@@ -12,7 +12,7 @@ SDC = constraints/rubavu_sdd.sdc
 FLOW_TCL = $(wildcard flow/*.tcl)
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 
-.PHONY: all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow timing clock-report mouths
+.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow timing clock-report mouths image
 
 all: gds
 
@@ -24,6 +24,13 @@ $(FLOW_DIR):
 	mkdir -p $@
 
 synth: $(RESULTS)/1_synth.odb
+
+# The source list in use, renewed only when it changes, so that another
+# list on the command line starts a new synthesis.
+$(FLOW_DIR)/rtl_files.txt: FORCE | $(FLOW_DIR)
+	echo "$(RTL_LIST) $(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_LIST) $(RTL_FILES)" > $@
+
+FORCE:
 
 $(FLOOR)/floorplan.mk: $(RESULTS)/1_2_yosys.v flow/floorplan.py
 	python3 flow/floorplan.py --netlist $< --lef $(TECH_LEF) --lef $(SC_LEF) \
@@ -45,6 +52,15 @@ early: $(RESULTS)/3_place.def
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --floorplan $(FLOOR)/floorplan.json --config flow/config.mk \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+# Picture of a stage: make image STAGE=3_place IMAGE=runs/placed.png
+IMAGE ?= $(FLOW_DIR)/reports/$(STAGE).png
+# Cells are drawn only at a scale of about a pixel a micron, so the picture
+# is rendered large and then scaled down.
+image: $(RESULTS)/$(STAGE).def
+	IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/reports/$(STAGE)_full.png IMAGE_WIDTH=3000 IMAGE_SIGNALS=0 \
+	  $(LAYOUT_IMAGE) > $(FLOW_DIR)/logs/image_$(STAGE).log 2>&1
+	convert $(FLOW_DIR)/reports/$(STAGE)_full.png -resize 900x -colors 32 $(abspath $(IMAGE))
 
 mouths: $(RESULTS)/5_route.odb
 	python3 scripts/channel_mouths.py --floorplan $(FLOOR)/floorplan.json \

@@ -1,4 +1,4 @@
-# Picture of a layout from its DEF
+# Picture of a layout from its DEF, with cells and macros and without the grid
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -7,8 +7,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Signal" visible [expr {$::env(IMAGE_SIGNALS) ? true : false}]
-gui::set_display_controls "Nets/Clock" visible [expr {$::env(IMAGE_SIGNALS) ? true : false}]
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+set signals [expr {$::env(IMAGE_SIGNALS) ? "true" : "false"}]
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list Nets/Signal $signals] -display_option [list Nets/Clock $signals] \
+  $::env(IMAGE_PNG)
