@@ -40,6 +40,9 @@ export IO_CONSTRAINTS = $(FLOOR_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export CHANNEL_DENSITY = 50
+# The floorplan's own keep-outs stand for the halos, so that the pin sides
+# stay open for the capture flops.
+export MACRO_PLACE_HALO = 0 0
 export REMOVE_ABC_BUFFERS = 1
 
 # Placement
@@ -56,8 +59,11 @@ export SCAN_CHAINS = 16
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25 -max_sink_slew 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Hold into the SRAMs needs margin at the slow corner. The setup margin is
+# the step from 6.896 to 6.666 ns, so that the raise repairs only what
+# routing adds.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.23
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -11,7 +11,7 @@ UTILIZATION = 0.62
 ASPECT = 2.0
 # The die margins east and west are routing corridors that link the channels
 # of a macro column, since Metal2 and Metal4 cannot cross the macros.
-CORE_MARGIN_X = 30.0
+CORE_MARGIN_X = 40.0
 CORE_MARGIN_Y = 15.0
 
 # Gaps in um

@@ -9,7 +9,7 @@ from pathlib import Path
 
 # Tracks that cross a west or east mouth, with their pitch in um and the
 # share that global routing leaves after its layer adjustment
-HORIZONTAL = {"Metal3": (0.42, 0.5), "Metal5": (0.42, 0.85)}
+HORIZONTAL = {"Metal3": (0.42, 0.6), "Metal5": (0.42, 0.85)}
 
 
 def mouths(channel, core):
