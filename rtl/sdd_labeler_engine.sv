@@ -139,14 +139,18 @@ module sdd_labeler_engine
   logic [SLOT_BITS-1:0] straddle_slot;
   logic [5:0] first_column;
 
+  // The row mask with a blank column on either side
+  logic [65:0] upper_padded;
+
+  assign upper_padded = {1'b0, upper_mask, 1'b0};
   assign row_zero = e_y == 6'd0 && !e_blank;
   assign first_column = 6'(N * int'(e_group));
 
   always_comb begin
     u = row_zero ? '0 : upper_mask[N * int'(e_group) +: N];
     c = e_current;
-    u_before = !row_zero && e_group != '0 && upper_mask[N * int'(e_group) - 1];
-    u_after = !row_zero && e_group != LAST_GROUP && upper_mask[N * int'(e_group) + N];
+    u_before = !row_zero && upper_padded[N * int'(e_group)];
+    u_after = !row_zero && upper_padded[N * int'(e_group) + N + 1];
     c_after = c[N-1] && e_next_defect;
     for (int i = 0; i < N; i++) begin
       logic u_left;
@@ -820,6 +824,15 @@ module sdd_labeler_engine
     end
   end
 
+  // Orphan step state
+  typedef enum logic [1:0] {
+    STEP_IDLE,
+    STEP_DECIDE,
+    STEP_ACT
+  } step_t;
+
+  step_t step;
+
   // ---------------------------------------------------------------------
   // Orphan stage. A closing orphan leaves for RS, one a cycle. The arm takes
   // the arm ends of one region, however many, and closes the region once
@@ -905,13 +918,6 @@ module sdd_labeler_engine
   end
 
   // Orphan step: decide in one cycle, act in the next
-  typedef enum logic [1:0] {
-    STEP_IDLE,
-    STEP_DECIDE,
-    STEP_ACT
-  } step_t;
-
-  step_t step;
   logic [$clog2(ITEMS)-1:0] o_index;
   logic [5:0] o_y;
   logic o_slot_hit;
@@ -958,9 +964,20 @@ module sdd_labeler_engine
 
   // The search looks at the entry picked now, the act at the one decided on
   assign o_acting = step == STEP_ACT;
-  assign o_root = os_root[8 * int'(o_index) +: 8];
-  assign act_root = os_root[8 * int'(d_index) +: 8];
-  assign o_bundle = os_bundle[d_index];
+  always_comb begin
+    o_root = '0;
+    act_root = '0;
+    o_bundle = BUNDLE_EMPTY;
+    for (int q = 0; q < ITEMS; q++) begin
+      if (o_index == $clog2(ITEMS)'(q)) begin
+        o_root = os_root[8 * q +: 8];
+      end
+      if (d_index == $clog2(ITEMS)'(q)) begin
+        act_root = os_root[8 * q +: 8];
+        o_bundle = os_bundle[q];
+      end
+    end
+  end
   assign o_y = os_y;
 
   always_comb begin
@@ -1182,7 +1199,11 @@ module sdd_labeler_engine
       os_bundle <= orphan_bundle;
       os_y <= close_y;
     end else if (o_merge) begin
-      os_bundle[d_other] <= combine(os_bundle[d_other], o_bundle);
+      for (int q = 0; q < ITEMS; q++) begin
+        if (d_other == $clog2(ITEMS)'(q)) begin
+          os_bundle[q] <= combine(os_bundle[q], o_bundle);
+        end
+      end
     end
   end
 
