@@ -1,9 +1,10 @@
 // Labeler: provisional labels of the final pass, region statistics in EQ and
 // RS, and the tile's trailer. Groups enter a FIFO, the label stage sends their
-// label beats at once and hands them to the region engine, whose merges and
-// closes reach the memories through two queues. Once the engine has taken a
-// blank row after the tile and the queues are empty, the trailer walks the
-// labels and sends the map, the records and the summary beat.
+// label beats at once and hands them to the region engine, whose merges reach
+// EQ through a queue and whose closing regions are written to RS one a cycle.
+// Once the engine has taken a blank row after the tile and the queue is
+// empty, the trailer walks the labels and sends the map, the records and the
+// summary beat.
 module sdd_labeler
   import sdd_pkg::*;
   import sdd_labeler_pkg::*;
@@ -120,7 +121,7 @@ module sdd_labeler
   );
 
   // ---------------------------------------------------------------------
-  // Region engine and its queues
+  // Region engine and the EQ queue
   logic [PAIRS-1:0] eq_push;
   logic [PAIRS*16-1:0] eq_push_data;
   logic eq_room;

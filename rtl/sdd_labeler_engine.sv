@@ -3,9 +3,10 @@
 // slots: the root label of the run's region and the statistics bundle collected
 // for that run. Each group walks the blocks of overlapping runs in three stages
 // (pixel scan, entry read and scan, then carry, roots and writes). Merges go to
-// the EQ queue and closing regions to the RS queue. An orphan run whose region
-// lives on elsewhere hands its bundle to the arm register, or to a list that a
-// one-cycle step adds to another entry of the region while the engine waits.
+// the EQ queue and closing regions to RS, one a cycle. An orphan run whose
+// region lives on elsewhere hands its bundle to the arm register, or to a
+// two-cycle step that adds it to another entry of the region while the
+// engine waits.
 module sdd_labeler_engine
   import sdd_pkg::*;
   import sdd_labeler_pkg::*;
