@@ -29,7 +29,7 @@ Port                Dir   Width            Function
 
 ``sdd_output`` has the same ``clk``, ``rst_n`` and ``test_enable``, takes ``in_valid``, ``in_ready``, ``in_data``, ``in_user`` and ``in_last`` from the labeler, and drives the ``m_axis_*`` port and three pulses (see Output formatter below). All outputs of both units are registered.
 
-Groups arrive in raster order, one a cycle at most, and only in the final pass. ``final_ready`` is high while the input FIFO (32 groups) has at least 29 free entries, so that 12 groups in flight from the tile store and 16 more issued after ``final_ready`` falls always fit. It is low from the arrival of a tile's last group until that tile's summary beat has been handed to ``sdd_output``, so that one tile's trailer never meets the next tile's labels.
+Groups arrive in raster order, one a cycle at most, and only in the final pass. They pass an input register and enter a FIFO of 32 groups. ``final_ready`` promises room for every read issued in the last 12 cycles and 16 more (see Stalls), so a read that reaches the labeler up to 12 cycles after its issue always fits. It is low from the arrival of a tile's last group until that tile's summary beat has been handed to ``sdd_output``, so that one tile's trailer never meets the next tile's labels. ``tile_number`` and ``tile_fallback`` take effect with the tile's first group, because the next tile's ``tile_begin`` may come while a trailer runs.
 
 Label stage
 -----------
@@ -54,59 +54,75 @@ Within a row pair the runs of the upper and the current row form blocks, the con
 
 Every upper run of a block overlaps a current run of the block, so it starts before the block's last current run ends, and nothing is left over at the end of a block that has current runs. The region's total stays split across its runs, and no part is counted twice. For example, an upper run over columns 0 to 20 above current runs 0 to 3 and 10 to 12 gives the first current run the upper bundle and its own four pixels, and the second current run its three pixels.
 
-Inside a group the sums are a segmented scan over the group's columns, and only the block that is still open at the group's right edge (the carry) passes state to the next group. The engine is pipelined in three stages. The first stage scans the group's current pixels, the second reads the upper entries from the line and scans them, and the third adds the carry, writes the group's entries and handles roots, merges and closes. Only the carry and the line are updated from one group to the next.
+Inside a group the sums are a segmented scan, and only the block that is still open at the group's right edge (the carry) passes state to the next group. A column pair holds at most one upper bundle and one pair of current pixels, so the scan runs over the pairs and yields a sum only where it is needed, at each pair's deposit column and at the right edge. The engine is pipelined in three stages. The first stage scans the group's current pixels, the second reads the upper entries from the line and scans them, and the third adds the carry, writes the group's entries and handles roots, merges and orphans. Only the carry and the line are updated from one group to the next. A group waits one cycle before the first stage for the next group of its row, whose first defect bit tells whether a run ends at the group's right edge.
 
 Roots and merges
 ~~~~~~~~~~~~~~~~
 
-Each region is named by its root, the smallest provisional label in it. The roots in a block are those of its upper runs and the new labels of its current runs. Blocks of one group that share a root belong to one region as well, so the third stage joins them before taking the minimum. Every other root of the block loses to the minimum and is written to EQ as ``EQ[loser] = winner``, so a parent is always smaller than its child. The losers are renamed to the winner in every line entry in the same cycle. New labels need no EQ write, because a register bit per label marks the labels that have an EQ entry, so EQ is written only on merges (254 at most in a tile). A group gives at most ``LANES/2`` EQ writes, and they go through a queue of 32 that drains one write a cycle.
+Each region is named by its root, the smallest provisional label in it. The roots in a block are those of its upper runs and the new labels of its current runs. Blocks of one group that share a root belong to one region as well, so the third stage joins them before taking the minimum. Every other root of the block loses to the minimum and is written to EQ as ``EQ[loser] = winner``, so a parent is always smaller than its child. The losers are renamed to the winner in every line entry in the same cycle. New labels need no EQ write, because a register bit per label marks the labels that have an EQ entry, so EQ is written only on merges (254 at most in a tile). A group gives at most ``LANES/2`` EQ writes. They are registered, packed into the ports of a queue of 32 in the next cycle, and written one a cycle.
 
 Closing and arm ends
 ~~~~~~~~~~~~~~~~~~~~
 
-A block without current runs is a single upper run that ends the region there (an orphan). If the orphan's root has no other entry in the line, is not in the carry and is not held anywhere else, the region closes. Its record, with ``y_max`` the row above, goes through a queue of 8 into RS at the root's address, which drains one write a cycle. A group gives at most ``LANES/2`` closes.
+A block without current runs is a single upper run that ends its region there (an orphan). Its bundle is the upper run's own entry. The orphan closes the region when its root is held by no other entry of the line outside the group being consumed, by no other block of the group through a shared root, by the carry, the arm register or a waiting orphan. Orphans wait in the orphan stage, one register per item, and a closing orphan leaves from there for RS, one a cycle, with ``y_max`` the row above. The record goes to the root's address. The third stage takes the next group only once the orphan stage will be empty after the cycle, so a group with more than one close costs a cycle for each close beyond the first.
 
-If the region still has another run, the orphan only ends one of its arms, and its bundle must be added to the region elsewhere. The engine keeps one arm register for this. It takes the bundles of ended arms of one region, however many there are, and closes the region itself once no entry of that root is left. An ended arm of a second region, while the arm register is busy, goes to a list of 8 orphans that a one-cycle step adds to another entry of the same region while the rest of the engine waits. The step waits for the next group instead when the only other entry is the one the second stage has just read. Two orphans of one region in the same group go to the list as well.
+If the region still has another entry, the orphan only ends one of its arms, and its bundle must be added to the region elsewhere. The arm register takes the arm ends of one region, however many come in one cycle, and writes the region's record itself once no entry of that root is left. An arm end of another region, while the arm register holds one, waits for the orphan step. The step decides in one cycle where the bundle goes and adds it in the next, while the stages wait. The bundle goes to another entry of the region in the line, to the carry, to another waiting orphan of the region, or, when the only other entry is one that stage two has already read, to the item and the sum in the stage-two register that hold it. With none of these the region closes.
 
 The statistics
 ~~~~~~~~~~~~~~
 
-A bundle is 53 bits: area (13), ``x_min``, ``x_max`` and ``y_min`` (6 each), the pit, bump and strong flags, and the peak as a 19-bit key. The key is ``|r|`` followed by the inverted sign, so that the larger key is the peak of the specification (the positive value wins a tie), and the peak is recovered from the key when the record is written. ``y_max`` is not carried, because a region closes in the row after its last pixels.
+A bundle is 52 bits: area (13), ``x_min``, ``x_max`` and ``y_min`` (6 each), the pit, bump and strong flags, and the peak as an 18-bit key. The key is the sign below the low 17 bits of ``r``, inverted when ``r`` is negative (which gives ``|r| - 1``), so that the larger key is the peak of the specification (the positive value wins a tie) and neither the key nor its inverse needs a carry chain. ``y_max`` is not carried, because a region closes in the row after its last pixels, or at the blank row after row 63.
 
 Stalls
 ------
 
 The label stage takes one group a cycle unless one of these holds it:
 
-- the EQ queue has no room for the group's merges,
-- the RS queue has no room for the group's closes,
-- an orphan waits for the list step (one cycle each),
-- the second stage would read an entry that the third writes in the same cycle (one cycle, only where a run of 33 columns or more ends in a row's last group),
+- the EQ queue has no room for the merges of the group and of the one before it,
+- the orphan stage still holds a close from the group before, or an arm end for the orphan step (two cycles each),
+- stage two would read an entry that the third stage writes in the same cycle (one cycle, only where a run of 49 columns or more ends in a row's last group),
 - output back-pressure.
 
-A map never stalls the final pass when no region ends an arm while it stays open, and when, over every span of the pass, the merges outnumber the span's cycles by at most 32 and the closes by at most 8. Stripes and grooves of any width, maps whose regions merge and close at one a cycle or less, and full or empty tiles are all of this kind.
+``final_ready`` is high while the FIFO count, plus the cycles with ``final_ready`` high among the last 12, plus 17, is at most 32. A single bubble in the label stage therefore costs at most one issue cycle, not a wait for the reads in flight.
 
-For the worst map that the merges alone can make within 255 labels, eight times three rows (32 single pixels at even columns, a solid row and a blank row, with 31 pixels in the last group of the last time), the 247 merges come in 24 rows, that is 192 cycles at eight lanes. The queue holds 32 of the 55 writes that exceed one a cycle, and each solid row adds its 31 writes in 8 cycles, so the pass stalls by about 40 cycles at eight lanes and not at all at four.
+A map never stalls the final pass when no group holds two closes, no region ends an arm while the arm register holds another region, no full-width run ends a row, and the merges outnumber the cycles of any span of the pass by at most 32. Stripes and grooves of any width, blobs that close one at a time, and full or empty tiles are all of this kind.
 
-Closes can come faster still. A tile with 255 single pixels in a checkerboard of eight rows closes 255 regions in 72 cycles, and one RS write a cycle then stalls the pass by about 180 cycles. This is the worst case of closes, because every label closes at most once. Arm ends are not bounded by the label count. A region that forks into arms and loses one in every other row costs a list step for each arm end of a region other than the one in the arm register, and eight such regions side by side stall the pass by about 210 cycles.
+For the worst map that the merges alone can make within 255 labels, eight times three rows (32 single pixels at even columns, a solid row and a blank row, with 31 pixels in the last group of the last time), the 247 merges come in 24 rows, 192 cycles at eight lanes. The EQ queue holds 32 of the 55 writes that exceed one a cycle, and each solid row adds 31 writes in 8 cycles, so the pass stalls by 48 cycles at eight lanes and by 6 at four.
 
-The figures above come from a group-level model of the engine's schedule. The unit testbench measures the stalls of the RTL on these maps (see Verification).
+Closes can come faster. A checkerboard of eight rows holds 255 single pixels, and with one RS write a cycle they stall the pass by 190 cycles at eight lanes. Every label closes at most once, so no map stalls more on closes. Arm ends are not bounded by the label count: a band of eight regions that fork and lose an arm in every other row costs a two-cycle step for each arm end that the arm register cannot take, 609 cycles at eight lanes. Full-width runs in every row cost one cycle a row, 59 for a full tile.
+
+The unit testbench measures these figures on the RTL:
+
+======================================== ========= =========
+Map (output always ready)                 8 lanes   4 lanes
+======================================== ========= =========
+random sparse pixels, 8%                  38        11
+two grooves with burrs                    0         0
+5 stripes, 32 stripes, empty tile         0         0
+255 single pixels, then a scratch         190       126
+worst merge map                           48        6
+checkerboard of eight rows                190       126
+combs                                     19        20
+nested arches                             3         0
+forking bands                             609       625
+full tile                                 59        60
+======================================== ========= =========
 
 Trailer
 -------
 
-After the tile's last group the engine runs one blank row through its stages, so that every entry of row 63 closes or ends an arm as above. When the EQ and RS queues are empty, the trailer starts.
+After the tile's last group the engine runs one blank row through its stages, so that every entry of row 63 closes or ends an arm as above. When the EQ queue is empty and the last RS record is written, the trailer starts.
 
 Map phase. The labels 1 to 255 are walked in order, one every three cycles. A label with no EQ entry is a root, and one read of RS tells whether its region is strong. A strong root gets the next final label, any other root gets 0. A label with an EQ entry reads its parent ``p`` (smaller than itself), then ``EQ[p]``, which by then holds ``p``'s final label. Every label's final label is written back into its own EQ entry, and every eight labels form a map beat. Labels above the counter are never used and map to 0 without any access.
 
 Record phase. The labels are walked again, one a cycle, reading their final labels from EQ. A label whose final label is one more than the last reported one is the root of the next region, and its record is read from RS. The summary beat follows the last record.
 
-At eight lanes the trailer takes at most about 1,100 cycles from the last group: 48 for the blank row and the queues, 770 for the map phase and 260 for the record phase. The next tile's final pass starts at least three fit passes later, so the trailer never delays the next tile's first label beat while ``m_axis_tready`` stays high.
+The map phase takes 770 cycles whatever the map, and the record phase one cycle a label up to the counter. From the arrival of a tile's last group to the acceptance of its summary beat the testbench measures 797 to 1,082 cycles, at either lane count. The next tile's final pass starts at least three fit passes later, so the trailer never delays the next tile's first label beat while ``m_axis_tready`` stays high.
 
 Memories
 --------
 
-The labeler alternates between the two EQ tables and the two RS sets from tile to tile. Because the trailer finishes before the next final pass begins, the second set is not needed for overlap by this design. It keeps each tile's tables apart when a trailer is held up by back-pressure.
+The labeler alternates between the two EQ tables and the two RS sets from tile to tile. Because a tile's trailer must leave before the next tile's labels, and the next final pass begins only after the trailer, the labeler never uses both sets at once.
 
 =========== ========= =========================================================================
 Memory      Address   Word
@@ -138,7 +154,7 @@ Timing
 ================================================================ ======= =======
 Figure                                                           8 lanes 4 lanes
 ================================================================ ======= =======
-``class_valid`` of a group to ``out_valid`` of its label beat    3       4
+``class_valid`` of a group to ``out_valid`` of its label beat    4       5
 ``in_valid`` to ``m_axis_tvalid`` through an empty slice         1       1
 ================================================================ ======= =======
 
@@ -147,4 +163,6 @@ Both units stop their clocks while they are idle. The labeler's clock runs while
 Verification
 ------------
 
-The unit testbench in ``tests/unit/labeler`` drives maps from the reference model into ``sdd_labeler`` and ``sdd_output`` and compares every beat with the model's. Its maps, the stalls it measures and its results are listed in its own run record.
+The unit testbench in ``tests/unit/labeler`` drives the fifteen maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset and the trailer length. It runs in Verilator and in the four-state simulator. The orphan step's close (an arm end whose region is found finished when the step acts) does not occur in these maps.
+
+Synthesis of ``sdd_labeler`` alone at 6.666 ns, at the slow corner and with the layout estimate of synthesis, gives 69,960 cells (10,409 registers) with enables as multiplexers, and 52,236 cells with the register enables turned into clock gates as in the block's flow. The estimate meets the clock with 0.03 ns and 0.002 ns to spare. ``sdd_output`` takes 581 cells. These are unit-level estimates, not placed timing.
