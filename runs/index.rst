@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run was made with ``make`` from the commit named, at eight threads. Slack is in ns at the slow corner, placed at 6.666 ns with placement estimates, routed at 6.896 ns with the flow's extraction. Hold is the worst of the slow and fast corners after the tree. Area is the die. The eight-lane rows build the RTL as committed, the four-lane rows the same RTL with ``LANES`` = 4 in a copy of the package.
+
+========================= ===== ========= =============== ================ ====== ======== === ======= ================
+Run                       Lanes Stage     WNS             TNS              Hold   Overflow DRC Die mm2 Record
+========================= ===== ========= =============== ================ ====== ======== === ======= ================
+first synthesis           8     synthesis -1.98           \-               \-     \-       \-  7.02    lane count
+first synthesis           4     synthesis -0.45           \-               \-     \-       \-  5.96    lane count
+first layout              8     routed    -2.108 (placed) -1331.5 (placed) +0.074 57       0   7.02    first layout
+30 um corridors           4     GDS       +0.274          0                +0.010 14       0   5.96    four-lane layout
+40 um corridors           4     GDS       +0.202          0                +0.048 9        0   5.99    four-lane layout
+keep-outs for macro halos 4     GDS       +0.161          0                +0.046 7        0   5.99    four-lane layout
+setup margin 0.23 ns      4     GDS       +0.305          0                +0.062 8        0   5.99    four-lane layout
+Metal3 adjustment 0.4     4     GDS       +0.363          0                +0.055 6        0   5.99    four-lane layout
+========================= ===== ========= =============== ================ ====== ======== === ======= ================
+
+The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
