@@ -158,7 +158,7 @@ Figure                                                           8 lanes 4 lanes
 ``in_valid`` to ``m_axis_tvalid`` through an empty slice         1       1
 ================================================================ ======= =======
 
-Both units stop their clocks while they are idle. The labeler's clock runs while ``busy``, ``class_valid`` or ``tile_begin`` is high, and that of ``sdd_output`` while it holds a beat, sees ``in_valid`` or has a pulse to give.
+Both units stop their clocks while they are idle. The labeler's clock runs while a tile is open, a final-pass group or ``tile_begin`` arrives, a beat waits at its output or ``final_ready`` is low, and that of ``sdd_output`` while it holds a beat, sees ``in_valid`` or has a pulse to give.
 
 Verification
 ------------

@@ -37,7 +37,10 @@ module sdd_labeler
   logic tile_open;
   logic head_valid;
 
-  assign clock_enable = tile_open || class_valid || tile_begin || head_valid || out_valid;
+  // The clock also runs while final_ready is low, so that it rises again
+  // whenever the labeler is idle
+  assign clock_enable = tile_open || (class_valid && class_tag.pass == PASS_FINAL) || tile_begin || head_valid
+    || out_valid || !final_ready;
 
   sdd_clock_gate u_clock_gate (
     .clk(clk),
@@ -212,7 +215,7 @@ module sdd_labeler
         number <= tile_begin ? tile_number : next_number;
         fallback <= tile_begin ? tile_fallback : next_fallback;
       end
-      if (tile_begin || class_valid) begin
+      if (tile_begin || (class_valid && class_tag.pass == PASS_FINAL)) begin
         tile_open <= 1'b1;
       end else if (summary_taken) begin
         tile_open <= 1'b0;
