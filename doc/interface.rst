@@ -123,7 +123,7 @@ Offset  Name                 Access Reset        Fields
 
 Where requests meet:
 
-- Writes to TUKEY_CUTOFF and the thresholds take effect at the next tile start. A running tile keeps the snapshot taken at its start.
+- Writes to TUKEY_CUTOFF and the thresholds take effect for the next tile whose last beat is accepted. The snapshot is taken in the cycle after that acceptance, and the tile keeps it to its end.
 - An event set in the same core_clk cycle as a write of 1 that clears it stays set.
 - The slave serves one read and one write at a time. A write needs both its address and data, and is answered once both have arrived. When a read and a write arrive in the same cycle the read is served first, so it returns the value from before the write.
 - A write to a read-only register is accepted and ignored.
@@ -131,7 +131,7 @@ Where requests meet:
 Resets
 ------
 
-Both resets are active low. Each is synchronized on its own clock, so a change at the pin acts at that domain's second clock edge after it.
+Both resets are active low. Each is synchronized on its own clock, so a change at the pin acts at that domain's third clock edge after it. The core sees the control reset one axi_clk cycle before it acts, and from then until its release no tile's last beat is accepted and no tile starts.
 
 ============================ ============== ============================================================================
 Reset                        Minimum length What it does

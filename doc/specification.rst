@@ -195,7 +195,7 @@ Clock           Source                                        func         shift
 
 The divider is a clock gate whose enable toggles every core_clk cycle, so axi_clk shares the core tree and is synchronous to it. Its toggle flop has no reset, because the divider must run through every reset: the AXI4-Lite master's reset is released on ``s_axil_aclk``, so stopping that clock while both resets are asserted could keep both asserted forever. Either phase is valid. In ``shift`` mode the gate's test enable passes core_clk.
 
-Both resets are active low and asserted and released synchronously. Each goes through a two-flop ``sdd_reset_sync`` on its own clock, whose output drives the reset pins of that domain's flops. A change at the pin therefore reaches the domain's flops just after a clock edge of that domain, never inside another domain's capture window (an asynchronous assertion of the core reset would otherwise clear core flops that the control domain samples, at any point of its cycle). The minimum lengths are 4 core_clk cycles for ``core_rst_n`` and 4 axi_clk cycles (8 core_clk cycles) for ``s_axil_aresetn``. What each reset does alone is in the interface specification. In ``test_mode`` the synchronizers are bypassed.
+Both resets are active low and asserted and released synchronously. Each goes through ``sdd_reset_sync`` on its own clock, a two-flop synchronizer and one more flop, whose output drives the reset pins of that domain's flops. The synchronizer's own output (``rst_n_ahead``) leads the domain's reset by one cycle, so the core sees a control reset coming and refuses a tile's last beat before the registers return to their reset values. A change at the pin therefore reaches the domain's flops just after a clock edge of that domain, never inside another domain's capture window (an asynchronous assertion of the core reset would otherwise clear core flops that the control domain samples, at any point of its cycle). The minimum lengths are 4 core_clk cycles for ``core_rst_n`` and 4 axi_clk cycles (8 core_clk cycles) for ``s_axil_aresetn``. What each reset does alone is in the interface specification. In ``test_mode`` the synchronizers are bypassed.
 
 Events from the core (tile done, malformed tile, label overflow, fit fallback) set sticky bits in the core domain, which the control domain reads and clears with a one-shot command that core_clk edge-detects once. Register bits that the core samples are reset on an axi_clk edge, and no tile starts while the control reset is asserted.
 

@@ -53,6 +53,8 @@ module rubavu_sdd
   logic axi_clk;
   logic core_rst_n_sync;
   logic axi_rst_n_sync;
+  logic axi_rst_n_ahead;
+  logic accept_enable;
 
   // Control
   logic ctrl_enable;
@@ -148,6 +150,7 @@ module rubavu_sdd
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
+    .rst_n_ahead(),
     .rst_n_out(core_rst_n_sync)
   );
 
@@ -155,8 +158,16 @@ module rubavu_sdd
     .clk(axi_clk),
     .rst_n_in(s_axil_aresetn),
     .test_mode(test_mode),
+    .rst_n_ahead(axi_rst_n_ahead),
     .rst_n_out(axi_rst_n_sync)
   );
+
+  // Control reset seen by the core
+  // It rises a control cycle before the registers reset and falls with
+  // their release, so the loader refuses the last beat of a tile before
+  // CTRL.ENABLE and the configuration return to their reset values.
+  assign control_reset_active = ~axi_rst_n_ahead | ~axi_rst_n_sync;
+  assign accept_enable = ctrl_enable & ~control_reset_active;
 
   // Input
   sdd_tile_loader u_loader (
@@ -167,7 +178,7 @@ module rubavu_sdd
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tlast(s_axis_tlast),
     .s_axis_tready(s_axis_tready),
-    .accept_enable(ctrl_enable),
+    .accept_enable(accept_enable),
     .write_valid(write_valid),
     .write_set(write_set),
     .write_beat(write_beat),
@@ -379,7 +390,6 @@ module rubavu_sdd
     .depth_strong(depth_strong),
     .height_weak(height_weak),
     .height_strong(height_strong),
-    .control_reset_active(control_reset_active),
     .event_tile_done(event_tile_done),
     .event_malformed(malformed),
     .event_label_overflow(event_label_overflow),

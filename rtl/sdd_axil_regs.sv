@@ -47,7 +47,6 @@ module sdd_axil_regs
   output logic [15:0] depth_strong,
   output logic [15:0] height_weak,
   output logic [15:0] height_strong,
-  output logic control_reset_active,
 
   input  logic event_tile_done,
   input  logic event_malformed,
@@ -259,10 +258,8 @@ module sdd_axil_regs
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
-      control_reset_active <= 1'b1;
       irq <= 1'b0;
     end else begin
-      control_reset_active <= 1'b0;
       irq <= |(events & irq_enable);
     end
   end

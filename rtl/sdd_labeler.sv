@@ -39,7 +39,9 @@ module sdd_labeler
 
   // The clock also runs while final_ready is low, so that it rises again
   // whenever the labeler is idle
-  assign clock_enable = tile_open || (class_valid && class_tag.pass == PASS_FINAL) || tile_begin || head_valid
+  // The gate stays open in reset, because a reset that is low from power-up
+  // has no falling edge and would otherwise never reach the gated flops.
+  assign clock_enable = !rst_n || tile_open || (class_valid && class_tag.pass == PASS_FINAL) || tile_begin || head_valid
     || out_valid || !final_ready;
 
   sdd_clock_gate u_clock_gate (

@@ -29,7 +29,9 @@ module sdd_output (
   logic clock_enable;
 
   assign pulse_pending = labels_done || event_tile_done || event_label_overflow || event_fit_fallback;
-  assign clock_enable = in_valid || m_axis_tvalid || spare_valid || pulse_pending;
+  // The gate stays open in reset, because a reset that is low from power-up
+  // has no falling edge and would otherwise never reach the gated flops.
+  assign clock_enable = !rst_n || in_valid || m_axis_tvalid || spare_valid || pulse_pending;
 
   sdd_clock_gate u_clock_gate (
     .clk(clk),

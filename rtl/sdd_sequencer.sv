@@ -249,8 +249,11 @@ module sdd_sequencer
   end
 
   // Configuration snapshot
+  // Taken when the last beat is accepted, also for a tile that then waits
+  // for the control reset to end, so a tile never runs on the reset values
+  // that the reset puts into the registers while it waits.
   always_ff @(posedge gated_clk) begin
-    if (start_tile) begin
+    if (tile_loaded) begin
       read_set <= tile_set;
       snapshot_cutoff <= tukey_cutoff;
       snapshot_depth_weak <= depth_weak;

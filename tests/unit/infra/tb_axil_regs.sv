@@ -37,6 +37,8 @@ module tb_axil_regs;
   logic [15:0] height_strong;
   logic control_reset_active;
 
+  assign control_reset_active = ~axi_rst_n;
+
   logic event_tile_done = 1'b0;
   logic event_malformed = 1'b0;
   logic event_label_overflow = 1'b0;
@@ -57,6 +59,7 @@ module tb_axil_regs;
     .clk(core_clk),
     .rst_n_in(core_rst_n_pin),
     .test_mode(1'b0),
+    .rst_n_ahead(),
     .rst_n_out(core_rst_n)
   );
 
@@ -64,6 +67,7 @@ module tb_axil_regs;
     .clk(axi_clk),
     .rst_n_in(axi_rst_n_pin),
     .test_mode(1'b0),
+    .rst_n_ahead(),
     .rst_n_out(axi_rst_n)
   );
 
@@ -99,7 +103,6 @@ module tb_axil_regs;
     .depth_strong(depth_strong),
     .height_weak(height_weak),
     .height_strong(height_strong),
-    .control_reset_active(control_reset_active),
     .event_tile_done(event_tile_done),
     .event_malformed(event_malformed),
     .event_label_overflow(event_label_overflow),

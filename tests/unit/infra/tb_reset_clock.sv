@@ -22,6 +22,7 @@ module tb_reset_clock;
     .clk(core_clk),
     .rst_n_in(core_rst_n_pin),
     .test_mode(test_mode),
+    .rst_n_ahead(),
     .rst_n_out(core_rst_n)
   );
 
@@ -29,6 +30,7 @@ module tb_reset_clock;
     .clk(axi_clk),
     .rst_n_in(axi_rst_n_pin),
     .test_mode(test_mode),
+    .rst_n_ahead(),
     .rst_n_out(axi_rst_n)
   );
 
@@ -97,13 +99,13 @@ module tb_reset_clock;
     repeat (3) @(negedge core_clk);
     count_edges(20, 10);
 
-    // Release and assertion take two edges of their own clock
-    core_sync_delay(1'b1, 2);
-    core_sync_delay(1'b0, 2);
-    core_sync_delay(1'b1, 2);
-    axi_sync_delay(1'b1, 2);
-    axi_sync_delay(1'b0, 2);
-    axi_sync_delay(1'b1, 2);
+    // Release and assertion take three edges of their own clock
+    core_sync_delay(1'b1, 3);
+    core_sync_delay(1'b0, 3);
+    core_sync_delay(1'b1, 3);
+    axi_sync_delay(1'b1, 3);
+    axi_sync_delay(1'b0, 3);
+    axi_sync_delay(1'b1, 3);
     count_edges(20, 10);
 
     // Test bypass
