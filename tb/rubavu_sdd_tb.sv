@@ -251,12 +251,12 @@ module rubavu_sdd_tb;
   // Reset tracking
   // ---------------------------------------------------------------------
 
-  // A pin change acts at its domain's second edge, so the outputs after
-  // edge j must be low while either of the pin samples at edges j-1 and j-2
+  // A pin change acts at its domain's third edge, so the outputs after
+  // edge j must be low while either of the pin samples at edges j-2 and j-3
   // is low. Histories start high, as if the pins had been released long
   // before time zero.
-  logic [2:0] core_pin_history;
-  logic [2:0] control_pin_history;
+  logic [3:0] core_pin_history;
+  logic [3:0] control_pin_history;
   bit core_judging;
   bit control_judging;
   longint control_effect_cycle;
@@ -265,19 +265,19 @@ module rubavu_sdd_tb;
   longint control_reset_count;
   int axi_edges_in_reset;
 
-  wire core_held = !core_pin_history[1] || !core_pin_history[2];
-  wire core_clears = !core_pin_history[0];
-  wire control_held = !control_pin_history[1] || !control_pin_history[2];
+  wire core_held = !core_pin_history[2] || !core_pin_history[3];
+  wire core_clears = !core_pin_history[1];
+  wire control_held = !control_pin_history[2] || !control_pin_history[3];
 
   // The control pin is followed on the core edges where axi_clk rises, so
   // that the cycle numbers match the stream monitor's. Nothing is followed
   // before axi_clk has been seen to rise, since the divider's phase is
   // arbitrary at power-on.
   always @(posedge core_clk) begin
-    core_pin_history <= {core_pin_history[1:0], core_rst_n};
+    core_pin_history <= {core_pin_history[2:0], core_rst_n};
     if (axi_phase_known && !core_edge_with_axi) begin
-      control_pin_history <= {control_pin_history[1:0], s_axil_aresetn};
-      if (!control_pin_history[0] && control_pin_history[1]) begin
+      control_pin_history <= {control_pin_history[2:0], s_axil_aresetn};
+      if (!control_pin_history[1] && control_pin_history[2]) begin
         control_effect_cycle = core_cycle;
         control_reset_count = control_reset_count + 1;
         input_blocked = 1'b1;
@@ -697,7 +697,7 @@ module rubavu_sdd_tb;
 
       // A core reset clears everything after this edge
       if (core_clears) begin
-        if (core_pin_history[1]) begin
+        if (core_pin_history[2]) begin
           core_reset_count = core_reset_count + 1;
         end
         clear_stream_state();
@@ -924,7 +924,7 @@ module rubavu_sdd_tb;
           fail($sformatf("control reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b must be low",
                          s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
         end
-        if (control_pin_history == 3'b000 && irq !== 1'b0) begin
+        if (control_pin_history[3:1] == 3'b000 && irq !== 1'b0) begin
           fail("irq is high while the control reset holds IRQ_ENABLE at 0");
         end
       end else begin
@@ -978,6 +978,9 @@ module rubavu_sdd_tb;
     generation = stream_generation;
     configured_through = first - 1;
     source_done_through = first - 1;
+    // Busy before the fork, so the loop below cannot see an idle source
+    // and configure the next tile while this one is still being sent
+    source_busy = 1'b1;
     fork
       run_source(first, last);
     join_none
@@ -2091,8 +2094,8 @@ module rubavu_sdd_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     random_state = 32'h2545F491 ^ seed;
-    core_pin_history = 3'b111;
-    control_pin_history = 3'b111;
+    core_pin_history = 4'b1111;
+    control_pin_history = 4'b1111;
     core_judging = 1'b0;
     control_judging = 1'b0;
     control_effect_cycle = 0;
