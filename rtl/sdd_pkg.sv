@@ -2,7 +2,7 @@
 package sdd_pkg;
 
   // Lane count, 4 or 8
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int GROUPS = 64 / LANES;
   localparam int GROUP_BITS = $clog2(GROUPS);
 

@@ -40,15 +40,11 @@ macros+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/models/sg13g2_slg
 
 status=0
 for lanes in 8 4; do
-  package=rtl/sdd_pkg.sv
-  list=("${files[@]}")
-  if [ "$lanes" != 8 ]; then
-    mkdir -p "$build/lanes$lanes"
-    package=$build/lanes$lanes/sdd_pkg.sv
-    sed -E "s/(localparam int LANES = )[0-9]+;/\\1$lanes;/" rtl/sdd_pkg.sv > "$package"
-    grep -q "LANES = $lanes;" "$package"
-    list=("${list[@]/#rtl\/sdd_pkg.sv/$package}")
-  fi
+  mkdir -p "$build/lanes$lanes"
+  package=$build/lanes$lanes/sdd_pkg.sv
+  sed -E "s/(localparam int LANES = )[0-9]+;/\\1$lanes;/" rtl/sdd_pkg.sv > "$package"
+  grep -q "LANES = $lanes;" "$package"
+  list=("${files[@]/#rtl\/sdd_pkg.sv/$package}")
   log=$build/lint_lanes$lanes.log
   if verilator --lint-only -Wall +define+FUNCTIONAL --top-module rubavu_sdd \
       "$build/waivers.vlt" "${list[@]}" "${macros[@]}" > "$log" 2>&1; then
