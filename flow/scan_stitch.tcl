@@ -193,8 +193,17 @@ foreach chain $chains {
   if {$kind eq "iterm"} {
     ::scan_reconnect $sink $net
   } else {
+    # Port buffering passed over the tied scan outputs, and every port
+    # switches through a buffer of its own.
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
+    set box [$sink getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
     $sink disconnect
+    set net [odb::dbNet_create $block "scan_out_$index"]
     $sink connect $net
+    [$buffer findITerm X] connect $net
   }
   if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
     foreach iterm [$old getITerms] {
