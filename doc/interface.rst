@@ -94,7 +94,7 @@ The first label beat of a tile is presented (``m_axis_tvalid`` rises) a fixed nu
 Labeler stalls
 --------------
 
-The labeler writes its equivalence and statistics tables through short queues, and when a queue is full it stalls the final pass, which lengthens the tile's interval. Maps whose regions never merge and never close faster than one a cycle never stall. The worst map within 255 labels, and the stall it causes, are given in the specification's section on the labeler.
+The labeler writes its equivalence and statistics tables only when labels merge or regions close, and when it cannot keep up it stalls the final pass, which lengthens that tile's interval. Labels and records never change. The maps that never stall, and the stalls measured for the worst maps, are given in the specification's labeler section. At four lanes the interval has 233 cycles of margin for stalls, which the worst merge map within 255 labels (6 cycles) and a checkerboard of 255 single pixels (126 cycles) stay inside. Maps with many regions that fork and lose an arm are not bounded by the label count and can exceed it (625 cycles for eight forking bands), so the interval limit holds for them only on average over the tiles around them.
 
 Registers
 ---------

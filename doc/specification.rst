@@ -14,9 +14,9 @@ A tile arrives on the west stream as 1024 beats of four samples. The tile loader
 #. Passes 2 and 3 fit it again, weighting each pixel with a Tukey biweight of its residual against the previous pass's surface.
 #. Pass 4, the final pass, subtracts the pass-3 surface, classifies every pixel and hands the classes to the labeler.
 
-In a fit pass the lanes form per-pixel moments, the moment reducer sums them over a row into one 320-bit row record and writes it to the partial-sum memories, and the solver folds each row record into the normal equations while the pass is still running. After the last row the solver factorizes and solves the 6x6 system and broadcasts the coefficients. In the final pass the labeler streams eight provisional labels a beat out of the east port, and after the pass it emits the tile's trailer: a label map from provisional to final labels, the records of the reported regions, and a summary beat.
+In a fit pass each lane forms its pixel's weight ``w`` and weighted height ``w h``, the moment reducer forms the row moments from them into one 320-bit row record and writes it to the partial-sum memories, and the solver folds each row record into the normal equations while the pass is still running. After the last row the solver factorizes and solves the 6x6 system and broadcasts the coefficients. In the final pass the labeler streams eight provisional labels a beat out of the east port, and after the pass it emits the tile's trailer: a label map from provisional to final labels, the records of the reported regions, and a summary beat.
 
-``LANES`` is 8 or 4 (a 64-sample row must split evenly, and the bank pairing assumes a power of two). Everything below is written for any of the two values. A pass takes ``P = 4096 / LANES`` issue cycles.
+``LANES`` is 8 or 4 (a 64-sample row must split evenly, and the bank pairing assumes a power of two), and the RTL works at either. It is set to 4. The first synthesis gave 173,000 cells at eight lanes and 130,000 at four, against a planned 105,000, because the labeler came out at 67,000 cells where the plan had 17,000. Four lanes come nearer the plan and give a 6.0 mm2 die, where eight lanes would need 7.0 mm2 and missed the clock by about 2 ns after placement. A pass takes ``P = 4096 / LANES`` issue cycles, 1,024 at four lanes.
 
 Arithmetic
 ----------
@@ -87,7 +87,7 @@ The solver folds each row record into 21 signed 64-bit accumulators, cleared at 
 
 None needs more than 51 bits, which the model checks on full-scale tiles. With the basis exponents ``(a, b)`` of ``phi0 = 1`` (0,0), ``phi1 = xc`` (1,0), ``phi2 = yc`` (0,1), ``phi3 = xc^2`` (2,0), ``phi4 = xc yc`` (1,1) and ``phi5 = yc^2`` (0,2), the normal equations are ``N c = v`` with ``N_ij = M(a_i + a_j, b_i + b_j)`` and ``v_i = R(a_i, b_i)``. The weights' scale of 1024 cancels.
 
-The solver's floating format, its LDL^T factorization, substitution and conversion are specified in the section on the solver below, and the model implements them bit for bit.
+The solver's floating format, its LDL^T factorization, substitution and conversion are specified in the solver's own section (Rubavu-SDD specification, Solver), and the model implements them bit for bit. The 21 sums are exact and need at most 50 bits.
 
 Singular systems
 ~~~~~~~~~~~~~~~~
@@ -158,13 +158,13 @@ Loader to sequencer. The loader raises ``tile_waiting`` once beats 0 to 1022 of 
 
 Sequencer to tile store. The sequencer issues one read a cycle with ``read_valid``, ``read_set`` and ``read_tag``. After ``sdd_pkg::TB_READ_LATENCY`` cycles the tile store presents ``pixel_valid``, ``pixel_tag`` and ``pixel_data`` (``LANES`` samples, lane ``l`` in bits ``16l+15:16l``). ``sdd_row_surface`` sees the same issue and presents ``A0``, ``A1`` and ``A2`` for ``pixel_tag.y`` in the same cycle as ``pixel_valid``.
 
-Lanes to reducer and labeler. Every lane has the same fixed latency. In passes 1 to 3 each lane presents its pixel's eight moment terms with the tag. In pass 4 it presents the pixel's class (defect, strong, pit, bump) and ``r``.
+Lanes to reducer and labeler. Every lane has the same fixed latency. In passes 1 to 3 each lane presents ``w`` and ``w h`` with the tag, 7 cycles after ``pixel_valid``. The reducer sums the lanes with powers of each lane's offset from its group's centre and shifts the result to the centered column. In pass 4 each lane presents the pixel's class (defect, strong, pit, bump) and ``r``, 3 cycles after ``pixel_valid``.
 
-Reducer to solver. After writing row ``y`` the reducer pulses ``row_written`` with ``y``. The solver reads row records back through the reducer's read port (``ps_read``, ``ps_read_row``; ``ps_read_valid`` and ``ps_read_record`` answer) and folds them. The reducer gives its own writes priority and answers a delayed read one cycle later.
+Reducer to solver. After writing row ``y`` the reducer pulses ``row_written`` with ``y``, at least 8 cycles after the previous one. The solver reads row records back through the reducer's read port (``ps_read``, ``ps_read_row``; ``ps_read_valid`` and ``ps_read_record`` answer) and folds them. ``ps_read_valid`` comes 2 cycles after ``ps_read``, or 3 when the read meets one of the reducer's own writes, which have priority. The solver never issues reads in consecutive cycles.
 
-Solver to lanes. The solver takes ``pass_start`` with the pass number and raises ``solve_done`` for one cycle when ``C0`` to ``C5`` are updated (or kept, on a fallback). It also reports ``fallback`` for that pass and ``solve_cycles``, the cycles from the pass's last ``row_written`` to ``solve_done``.
+Solver to lanes. The solver takes ``pass_start`` with the pass number, only while it is idle, and raises ``solve_done`` for one cycle, exactly 168 cycles after the pass's 64th ``row_written``, when ``C0`` to ``C5`` are updated (or kept, on a fallback). It also reports ``fallback`` for that pass and ``solve_cycles``. The row-surface stage presents ``A0``, ``A1`` and ``A2`` 4 cycles after the read issue, with the tile store's data.
 
-Labeler. The labeler takes pass-4 classes with their tag and raises ``final_ready`` while it can take the sequencer's pipeline depth of further groups, and the sequencer issues final-pass reads only then. It gets ``tile_begin`` with the tile's number and its fit-fallback flag, and sends label and trailer beats to ``sdd_output`` over a valid and ready pair with ``tdata``, ``tuser`` and ``tlast``.
+Labeler. The labeler takes pass-4 classes with their tag and raises ``final_ready`` while it can take every read issued in the last 12 cycles and 16 more, and the sequencer issues a final-pass read only in the cycle after ``final_ready`` was high. It gets ``tile_begin`` with the tile's number and its fit-fallback flag, which take effect with the tile's first group, and sends label and trailer beats to ``sdd_output`` over a valid and ready pair with ``tdata``, ``tuser`` and ``tlast``. Its design, its stalls and its trailer are in the labeler's own section (Rubavu-SDD specification, Labeler).
 
 Output to sequencer. ``sdd_output`` pulses ``labels_done`` when the last label beat of a tile is accepted at the port. That pulse frees the engine.
 
@@ -208,7 +208,19 @@ With ``P = 4096 / LANES`` issue cycles a pass, the latency from a tile's last ac
 
     latency = T_start + 3 (P + D_fit) + 3 S + D_out
 
-with ``T_start`` the buffer swap, ``D_fit`` the time from a pass's last read issue to its last row record, ``S`` the solve slot (last row record to coefficients in every lane) and ``D_out`` the time from the final pass's first read to the first output beat. In sustained operation a tile starts only once the previous tile's last label beat is accepted, so the interval is ``4 P + 3 (D_fit + S) + D_out + T_start``. The limits are ``12288 / LANES + 814`` cycles of latency and ``16384 / LANES + 802`` of interval (2,350 and 2,850 at eight lanes), and each solve must finish within 240 cycles. The interval limit is the tighter of the two for the solver: with ``D_fit`` = 24, ``T_start`` = 4 and ``D_out`` = 24 it allows ``S`` up to 234 cycles, so we budget 220.
+with ``T_start`` the buffer swap, ``D_fit`` the time from a pass's last read issue to its last row record, ``S`` the solve slot (last row record to coefficients in every lane) and ``D_out`` the time from the final pass's first read to the first output beat. In sustained operation a tile starts only once the previous tile's last label beat is accepted, so the interval is ``4 P + 3 (D_fit + S) + D_out + T_start``. The limits are ``12288 / LANES + 814`` cycles of latency and ``16384 / LANES + 802`` of interval (2,350 and 2,850 at eight lanes), and each solve must finish within 240 cycles. The interval limit is the tighter of the two for the solver: with ``D_fit`` = 24, ``T_start`` = 4 and ``D_out`` = 24 it allows ``S`` up to 234 cycles at eight lanes, so we budgeted 220.
+
+The RTL has ``T_start`` = 2 (the last beat is accepted in cycle ``t``, and the first read and ``pass_start`` come in ``t+2``), ``D_fit`` = 16 and ``S`` = 168. The testbench measures at the ports:
+
+=============================== ============ ============ ============
+Figure (cycles)                 4 lanes      limit        8 lanes
+=============================== ============ ============ ============
+output offset (latency)         3,640        3,886        2,103
+tile interval                   4,665        4,898        2,617
+solve                           168          240          168
+=============================== ============ ============ ============
+
+Labeler stalls add to the interval of the tile that causes them (see the labeler section). At four lanes the margin is 233 cycles.
 
 The offset is the same for every tile. The loader holds a tile's last beat until the engine is free, the engine then runs a fixed schedule whose solve takes the same number of cycles whatever the data, and the first label beat is presented a fixed number of cycles after the final pass starts. Output back-pressure stalls the final pass and the labeler, and moves only the tiles behind it.
 
