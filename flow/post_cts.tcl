@@ -7,6 +7,24 @@ source $::env(SDD_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches, and timing repair
+# may take one out, so the buffers that port buffering and the scan stitch
+# put there stay from here on.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Port buffers kept: $kept"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
