@@ -102,6 +102,7 @@ for plusargs in "${runs[@]}"; do
 
   # The four-state simulator's command lives with the other tool settings
   if [ "$simulator" -eq 1 ]; then
+    BENCH_SIMULATOR=${BENCH_SIMULATOR:-tools/four_state.sh}
     if [ -z "${BENCH_SIMULATOR:-}" ]; then
       printf "FAIL  %-34s no simulator command in BENCH_SIMULATOR\n" "$name (four-state)"
       failed=$((failed + 1))

@@ -169,7 +169,7 @@ def simulate(lanes, simulator, folder, seed):
     else:
         # The four-state simulator's command comes from the environment, as
         # for the top-level bench
-        simulator_command = os.environ.get("BENCH_SIMULATOR", "").split()
+        simulator_command = os.environ.get("BENCH_SIMULATOR", str(ROOT / "tools" / "four_state.sh")).split()
         if not simulator_command:
             print("  no four-state simulator command in BENCH_SIMULATOR")
             return False

@@ -93,7 +93,8 @@ def simulate(lanes, simulator, vectors, jobs, folder, seed):
         command = [str(folder / "obj" / "tb_lanes"), f"+vectors={vectors}", f"+verilator+seed+{seed}"]
     else:
         command = [
-            "poppy", "sim", "--top", "tb_lanes", "--threads", THREADS, "--seed", str(seed),
+            *os.environ.get("BENCH_SIMULATOR", str(ROOT / "tools" / "four_state.sh")).split(),
+            "--top", "tb_lanes", "--seed", str(seed),
             "+define+FUNCTIONAL", f"-GJOB_COUNT={jobs}", *map(str, files), f"+vectors={vectors}",
         ]
     code, text = run(command, folder / "run.log")
@@ -110,7 +111,7 @@ def simulate(lanes, simulator, vectors, jobs, folder, seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, choices=(4, 8), action="append")
-    parser.add_argument("--simulator", choices=("verilator", "poppy"), default="verilator")
+    parser.add_argument("--simulator", choices=("verilator", "four-state"), default="verilator")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "lanes" / "unit")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
