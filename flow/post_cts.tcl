@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # Port buffers
 # Sign-off wants a buffer at every port that switches, and timing repair
-# may take one out, so the buffers that port buffering and the scan stitch
+# may take one out, so the buffers or inverters that placement and the scan stitch
 # put there stay from here on.
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
@@ -18,7 +18,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  if {[llength $iterms] == 1 && [regexp {^sg13g2_(buf|inv)_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     [[lindex $iterms 0] getInst] setDoNotTouch 1
     incr kept
   }
