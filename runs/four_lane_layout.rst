@@ -86,7 +86,41 @@ Checks of the layout
 
 ``scripts/check_topmetal2.py`` found no shape on TopMetal2 in the merged GDS, and failed on a test layout with one TopMetal2 box.
 
+Sign-off timing
+---------------
+
+``signoff run --only slack,electrical,clocks`` on the last layout (its own extraction, every mode and corner, configuration as in the repository but with the file list of the four-lane build) passed slack and clocks and failed electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 308 s
+           fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], ...
+   PASS  slack        36 of 36 items passed, 310 s
+   PASS  clocks       13 of 13 items passed, 637 s
+   figures: period_ns=6.896 setup_slack_ns=0.22752 hold_slack_ns=0.018738
+
+================= ======== ======== ========
+Sign-off, ns      slow     typical  fast
+================= ======== ======== ========
+func setup        0.228    0.961    1.219
+func hold         0.160    0.077    0.040
+shift setup       4.708    4.747    4.765
+shift hold        0.136    0.058    0.019
+================= ======== ======== ========
+
+The tree's latency is 2.13 ns, its skew 165 ps and the clock slew 56 ps at the typical corner. Sign-off's extraction reads setup 0.135 ns worse than the flow's, so the 0.23 ns margin over 6.896 ns is short by 2 ps there.
+
+The scan outputs had been stitched straight to the last flop of each chain, so the stitching script now gives each its own buffer. The next sign-off found ``s_axis_tvalid`` without one: placement had turned its port buffer into an inverter, and timing repair after the tree had then removed that. The post-tree hook now keeps every buffer or inverter that stands alone on a port net. The rebuilt layout passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 250 s
+   PASS  slack        36 of 36 items passed, 251 s
+   figures: period_ns=6.896 setup_slack_ns=0.14308 hold_slack_ns=0.008282
+
+It routed at +0.338 ns by the flow's extraction, with 6 tracks of global-route overflow and no router violation. Sign-off read 0.143 ns, so this layout falls 0.087 ns short of the 0.23 ns margin that the raise to 150 MHz needs, against 0.002 ns for the run before.
+
 Open
 ----
 
-Global routing keeps 6 tracks of overflow, 3 of them at the east mouth of the south tile-buffer channel. Placed timing is 0.011 ns outside its target. Sign-off timing, DRC, LVS, antennas, IR drop and the scan shift simulation were not run on this layout, and the eight-lane RTL in the repository does not close (first-layout record).
+Global routing keeps between 6 and 26 tracks of overflow from run to run, in a few GCells at the east mouth of the south tile-buffer channel and above the EQ pair. Placed timing is 0.011 ns outside its target, and the sign-off setup margin at 6.896 ns moves between 0.143 and 0.228 ns from run to run, below the 0.23 ns that the raise needs. DRC, LVS, antennas, IR drop and the scan shift simulation were not run on this layout, and the eight-lane RTL in the repository does not close (first-layout record).

@@ -14,6 +14,11 @@ first layout              8     routed    -2.108 (placed) -1331.5 (placed) +0.07
 keep-outs for macro halos 4     GDS       +0.161          0                +0.046 7        0   5.99    four-lane layout
 setup margin 0.23 ns      4     GDS       +0.305          0                +0.062 8        0   5.99    four-lane layout
 Metal3 adjustment 0.4     4     GDS       +0.363          0                +0.055 6        0   5.99    four-lane layout
+same, sign-off timing     4     sign-off  +0.228          0                +0.019 \-       \-  5.99    four-lane layout
+scan output buffers       4     GDS       +0.315          0                +0.061 21       0   5.99    four-lane layout
+port buffers kept         4     GDS       +0.338          0                +0.050 6        0   5.99    four-lane layout
+same, sign-off timing     4     sign-off  +0.143          0                +0.008 \-       \-  5.99    four-lane layout
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
+
