@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 from collections import defaultdict
@@ -117,12 +118,22 @@ def unescape(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--def", dest="def_file", default="build/flow/results/3_place.def")
+    parser.add_argument("--floorplan", default="build/flow/floorplan/floorplan.json")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--lef", action="append", help="default: the kit's technology, cell and SRAM views")
     parser.add_argument("--max-utilization", type=float, default=0.80)
     args = parser.parse_args()
+    if not args.lef:
+        platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef"
+        srams = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
+        args.lef = [str(platform / "sg13g2_tech.lef"), str(platform / "sg13g2_stdcell.lef")]
+        args.lef += [str(srams / f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef") for size in ("256x64", "64x64", "256x16", "256x48")]
+    for path in [args.def_file, args.floorplan, args.config] + args.lef:
+        if not Path(path).exists():
+            print(f"FAIL  {path} is missing")
+            print("0 passed, 1 failed")
+            return 1
 
     result = Result()
     plan = json.loads(Path(args.floorplan).read_text())
