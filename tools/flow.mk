@@ -45,6 +45,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOOR)/floorplan.mk $(FLOW_
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
+	ODB_FILE=$@ DEF_FILE=$(RESULTS)/3_place.def $(LAYPNR) -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOW_DIR)/logs/3_place_def.log 2>&1
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
