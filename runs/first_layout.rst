@@ -1,7 +1,7 @@
 First layout of the eight-lane RTL
 ==================================
 
-The RTL as committed (``LANES`` = 8) was synthesized, floorplanned, placed, given its clock tree and routed with the flow of that time: 30 um routing corridors, a 180 um gap between the tile-buffer columns and no setup margin in repair. Synthesis gave 178,521 cells, of which 21,871 flops, and the 62% outline came to 3747 x 1875 um, a die of 7.02 mm2.
+The RTL as first committed (``LANES`` = 8) was synthesized, floorplanned, placed, given its clock tree and routed with the flow of that time: 30 um routing corridors, a 180 um gap between the tile-buffer columns and no setup margin in repair. Synthesis gave 178,521 cells, of which 21,871 flops, and the 62% outline came to 3747 x 1875 um, a die of 7.02 mm2.
 
 It does not close. Placed and timed at 6.666 ns at the slow corner, with scan flops, clock gates, OCV and uncertainty, the layout missed by 2.108 ns with a TNS of -1331.5 ns, against a target of -0.33 ns. The worst path of each unit:
 

@@ -123,4 +123,4 @@ It routed at +0.338 ns by the flow's extraction, with 6 tracks of global-route o
 Open
 ----
 
-Global routing keeps between 6 and 26 tracks of overflow from run to run, in a few GCells at the east mouth of the south tile-buffer channel and above the EQ pair. Placed timing is 0.011 ns outside its target, and the sign-off setup margin at 6.896 ns moves between 0.143 and 0.228 ns from run to run, below the 0.23 ns that the raise needs. DRC, LVS, antennas, IR drop and the scan shift simulation were not run on this layout, and the eight-lane RTL in the repository does not close (first-layout record).
+Global routing keeps between 6 and 26 tracks of overflow from run to run, in a few GCells at the east mouth of the south tile-buffer channel and above the EQ pair. Placed timing is 0.011 ns outside its target, and the sign-off setup margin at 6.896 ns moves between 0.143 and 0.228 ns from run to run, below the 0.23 ns that the raise needs. DRC, LVS, antennas, IR drop and the scan shift simulation were not run on this layout, and eight lanes did not close (first-layout record).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run was made with ``make`` from the commit named, at eight threads. Slack is in ns at the slow corner, placed at 6.666 ns with placement estimates, routed at 6.896 ns with the flow's extraction. Hold is the worst of the slow and fast corners after the tree. Area is the die. The eight-lane rows build the RTL as committed, the four-lane rows the same RTL with ``LANES`` = 4 in a copy of the package.
+Every run was made with ``make`` from the commit named, at eight threads. Slack is in ns at the slow corner, placed at 6.666 ns with placement estimates, routed at 6.896 ns with the flow's extraction. Hold is the worst of the slow and fast corners after the tree. Area is the die. The eight-lane rows build the RTL before ``LANES`` was set to 4, the four-lane rows the same RTL with ``LANES`` = 4 in a copy of the package, which the RTL has since taken over.
 
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 Run                       Lanes Stage     WNS             TNS              Hold   Overflow DRC Die mm2 Record

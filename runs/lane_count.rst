@@ -25,4 +25,4 @@ The flat netlists hold 178,521 cells at eight lanes and 136,683 at four, of whic
 
 Other figures point the same way. Sized at 62% utilization, the eight-lane core is 3686 x 1845 um and its die 7.02 mm2, over the 7 mm2 allotment, while the four-lane die is 3452 x 1727 um (5.96 mm2). Synthesis estimates the eight-lane clock missed by 1.98 ns at 6.896 ns, on the labeler's merge loop (``u_labeler.u_engine.r2_blk_start`` to ``slot_root``), and the four-lane one by 0.45 ns, on the reducer's group sums. The eight-lane layout placed at 6.666 ns gave a setup WNS of -2.108 ns and a TNS of -1331 ns at the slow corner (``build/flow/reports/timing_3_place_func_6.666.txt``), against the target of -0.33 ns.
 
-The recommendation is four lanes. ``LANES`` stays 8 in ``rtl/sdd_pkg.sv`` until the RTL owners change it, so the flow in the repository still builds eight lanes.
+The recommendation was four lanes, and ``LANES`` has been 4 in ``rtl/sdd_pkg.sv`` since.
