@@ -251,6 +251,9 @@ module sdd_labeler
   logic [7:0] trailer_rs_address;
   logic [15:0] eq_read_data [2];
   logic [47:0] rs_read_data [4];
+  logic [7:0] eq_read_selected;
+  logic [47:0] rs_read_low;
+  logic [16:0] rs_read_high;
 
   logic [1:0] eq_enable;
   logic eq_write;
@@ -273,19 +276,15 @@ module sdd_labeler
       eq_write <= 1'b0;
       rs_write <= 1'b0;
     end else begin
-      eq_enable <= '0;
-      rs_enable <= '0;
       if (trailer_active) begin
-        eq_enable[set] <= trailer_eq_issue;
+        eq_enable <= set ? {trailer_eq_issue, 1'b0} : {1'b0, trailer_eq_issue};
         eq_write <= trailer_eq_write;
-        rs_enable[2 * int'(set)] <= trailer_rs_issue;
-        rs_enable[2 * int'(set) + 1] <= trailer_rs_issue;
+        rs_enable <= set ? {{2{trailer_rs_issue}}, 2'b00} : {2'b00, {2{trailer_rs_issue}}};
         rs_write <= 1'b0;
       end else begin
-        eq_enable[set] <= eq_pop;
+        eq_enable <= set ? {eq_pop, 1'b0} : {1'b0, eq_pop};
         eq_write <= 1'b1;
-        rs_enable[2 * int'(set)] <= engine_rs_write;
-        rs_enable[2 * int'(set) + 1] <= engine_rs_write;
+        rs_enable <= set ? {{2{engine_rs_write}}, 2'b00} : {2'b00, {2{engine_rs_write}}};
         rs_write <= 1'b1;
       end
     end
@@ -327,6 +326,11 @@ module sdd_labeler
     );
   end
 
+  // Read data of the tile's set
+  assign eq_read_selected = set ? eq_read_data[1][7:0] : eq_read_data[0][7:0];
+  assign rs_read_low = set ? rs_read_data[2] : rs_read_data[0];
+  assign rs_read_high = set ? rs_read_data[3][16:0] : rs_read_data[1][16:0];
+
   // ---------------------------------------------------------------------
   // Trailer
   logic trailer_beat_valid;
@@ -351,11 +355,11 @@ module sdd_labeler
     .eq_write(trailer_eq_write),
     .eq_address(trailer_eq_address),
     .eq_data(trailer_eq_data),
-    .eq_read_data(eq_read_data[set][7:0]),
+    .eq_read_data(eq_read_selected),
     .rs_issue(trailer_rs_issue),
     .rs_address(trailer_rs_address),
-    .rs_read_low(rs_read_data[2 * int'(set)]),
-    .rs_read_high(rs_read_data[2 * int'(set) + 1][16:0]),
+    .rs_read_low(rs_read_low),
+    .rs_read_high(rs_read_high),
     .beat_valid(trailer_beat_valid),
     .beat_ready(trailer_beat_ready),
     .beat_data(trailer_beat_data),

@@ -106,8 +106,6 @@ def write_cases(lanes, folder, seed):
 
 def package_for(lanes, folder):
     source = RTL / "sdd_pkg.sv"
-    if lanes == 8:
-        return source
     text, count = re.subn(r"(localparam int LANES = )\d+;", rf"\g<1>{lanes};", source.read_text())
     if count != 1:
         raise SystemExit(f"LANES not found in {source}")
