@@ -27,7 +27,7 @@ no missing output           every expected beat has arrived once the stream is q
 offset                      the first label beat of every tile comes the same number of cycles after its last input beat, for every tile whose output was not back-pressured after the previous tile's last label beat
 interval                    in the ``labels`` run, the interval between consecutive tiles is at most 16384/LANES + 802 cycles
 output stability            ``m_axis_tvalid`` and the beat hold until the beat is taken
-core reset window           ``s_axis_tready`` and ``m_axis_tvalid`` are low after every core_clk edge j at which the pin samples at edges j-1 or j-2 show the reset asserted
+core reset window           ``s_axis_tready`` and ``m_axis_tvalid`` are low after every core_clk edge j at which the pin samples at edges j-2 or j-3 show the reset asserted
 control reset window        ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low under the same rule on axi_clk edges, and ``irq`` is low once the reset has held ``IRQ_ENABLE`` at 0
 AXI4-Lite responses         every read and write is answered OKAY within 64 axi_clk cycles, and ``bvalid``, ``rvalid`` and their data hold until taken
 unknown values              no ready, valid or ``irq`` output is unknown after reset, and no data is unknown while its valid is high

@@ -185,9 +185,15 @@ module sdd_labeler_trailer
   end
 
   // Map beats: every eighth final label completes one
+  // The byte is chosen by a compare, not a variable part select, because the
+  // mutant bench's reading of the RTL dropped the other bytes on such a write.
   always_ff @(posedge clk) begin
     if (phase == PHASE_MAP && slot_phase == 2'd1 && s2_valid) begin
-      map_beat[8 * int'(s2_label[2:0]) +: 8] <= final_label;
+      for (int k = 0; k < 8; k++) begin
+        if (s2_label[2:0] == 3'(k)) begin
+          map_beat[8 * k +: 8] <= final_label;
+        end
+      end
     end
   end
 
@@ -311,7 +317,11 @@ module sdd_labeler_trailer
       if (map_done) begin
         linked <= '0;
       end else if (link_set) begin
-        linked[link_label] <= 1'b1;
+        for (int k = 0; k < 256; k++) begin
+          if (link_label == 8'(k)) begin
+            linked[k] <= 1'b1;
+          end
+        end
       end
     end
   end
