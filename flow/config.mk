@@ -61,7 +61,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Hold into the SRAMs needs margin at the slow corner. The setup margin is
 # the step from 6.896 to 6.666 ns, so that the raise repairs only what
-# routing adds.
+# routing adds. A larger one made repair give up, since it then reads the
+# clock as out of reach.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.23
 
