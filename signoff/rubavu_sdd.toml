@@ -47,7 +47,3 @@ extra_rules = false
 [[mutants.keep]]
 module = "sdd_labeler_engine"
 reason = "the mutant bench reads this module differently from Verilator and the four-state simulator: with it swapped for that reading, the labeler's unit testbench loses every label-map entry, and the module was not yet cut down to the construct that causes it"
-
-[[mutants.keep]]
-module = "sdd_labeler_scan"
-reason = "instantiated only inside sdd_labeler_engine, which is kept for the reason given there"
