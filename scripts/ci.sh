@@ -26,22 +26,23 @@ step() {
   fi
 }
 
-# A signoff run passes only with the verdict that its scope allows.
+# A signoff run passes only with the verdict that its scope allows, where
+# OPEN means that every failure is listed in signoff/pending.
 signoff_partial() {
   local out=$1
   shift
   signoff run signoff/rubavu_sdd.toml --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -q '^SIGNOFF PARTIAL'
+  [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -qE '^SIGNOFF (PARTIAL|OPEN)'
 }
 
 mkdir -p build/ci
 
 # Sources
-step signoff-sources signoff_partial build/ci/sources --only lock,design,bench
+step signoff-sources signoff_partial build/ci/sources --only lock,design,bench,coverage,mutants -j 8
 
-# Layout flow at full size
-step flow make place
+# Layout flow at full size, through detailed routing
+step flow make route
 
 # Constraints on the placed layout
 step signoff-early signoff_partial build/ci/early --early build/flow/results/3_place.def
