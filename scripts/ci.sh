@@ -45,10 +45,11 @@ step signoff-sources signoff_partial build/ci/sources --only lock,design,bench,c
 step flow make route
 
 # Constraints on the placed layout
+step placed-def make build/flow/results/3_place.def
 step signoff-early signoff_partial build/ci/early --early build/flow/results/3_place.def
 
 # Floorplan and scan targets
-step floorplan-targets python3 scripts/check_floorplan.py
+step floorplan-targets make check-floorplan
 
 echo
 if [ "$failed" -gt 0 ]; then
