@@ -29,7 +29,7 @@ interval                    in the ``labels`` run, the interval between consecut
 output stability            ``m_axis_tvalid`` and the beat hold until the beat is taken
 core reset window           ``s_axis_tready`` and ``m_axis_tvalid`` are low after every core_clk edge j at which the pin samples at edges j-2 or j-3 show the reset asserted
 control reset window        ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low under the same rule on axi_clk edges, and ``irq`` is low once the reset has held ``IRQ_ENABLE`` at 0
-AXI4-Lite responses         every read and write is answered OKAY within 64 axi_clk cycles, and ``bvalid``, ``rvalid`` and their data hold until taken
+AXI4-Lite responses         every read and write is answered OKAY within 64 axi_clk cycles, and ``bvalid``, ``rvalid`` and their data hold until taken; the master moves ``araddr`` to another register once its address is taken
 unknown values              no ready, valid or ``irq`` output is unknown after reset, and no data is unknown while its valid is high
 registers                   reset values, widths, byte strobes, W1C, read-only and unmapped addresses as listed in the register table
 counters and events         ``TILES_DONE``, ``TILES_DROPPED`` and ``EVENTS`` equal the testbench's own counts
@@ -60,7 +60,7 @@ Runs
      - Five realistic tiles back to back with the reset configuration, no gaps and no back-pressure. Prints the lane count from ``ID``, the longest tile interval, the output offset (checked to be the same for every tile) and ``SOLVE_CYCLES_MAX``. Its activity is the one used for power.
      - throughput and latency limits, solve budget
    * - ``backpressure``
-     - Six tiles with random input gaps and a new configuration for every tile, written while the previous tile runs. The output drops tready once before each of the last 24 label beats of tile 0, for 10 cycles at label beat 488 of tile 1 and at label beat 511 of tile 2, randomly during tile 3's label beats, randomly throughout tile 4, and again before each of the last 24 label beats of tile 5. Tiles include full-scale bowls and defects in the last rows with thresholds near their depth.
+     - Six tiles with random input gaps and a new configuration for every tile, written while the previous tile runs. The output drops tready once before each of the last 24 label beats of tile 0, for 10 cycles at label beat 488 of tile 1 and at label beat 511 of tile 2, randomly during tile 3's label beats, randomly throughout tile 4, and again before each of the last 24 label beats of tile 5, then holds tready low for 100 cycles at label beat 128 of tile 6, so that the labeler's input queue fills. Tiles include full-scale bowls and defects in the last rows with thresholds near their depth. Tile 6 uses thresholds with low bits set (``HEIGHT_STRONG`` 0x146, ``HEIGHT_WEAK`` 0x49, ``DEPTH_STRONG`` 0x107, ``DEPTH_WEAK`` 0x4D), each chosen by the generator so that the model's output changes when its bit 1 (strong) or bit 0 (weak) is cleared.
      - R2, snapshot per tile
    * - ``registers``
      - Reset values, the width of every field (all ones, zero, a pattern), each byte strobe alone and no strobe, writes to read-only registers, ten unmapped addresses, data before address and address before data, delayed ``bready`` and ``rready``, a read and a write of one register in the same cycle, ``CTRL.ENABLE`` cleared in mid-tile, ``STATUS.BUSY`` during a tile, ``irq`` masking, W1C with zero, with bits not set and without its strobe, and a malformed tile's event.
@@ -69,10 +69,10 @@ Runs
      - A good tile, an early ``tlast`` on beat 99, a one-beat tile, a good tile, a late ``tlast`` 37 beats after beat 1023, a missing ``tlast`` followed by a full tile, a good tile, then a core reset while beat 500 of a tile loads, the source carrying on with the old tile, and a good tile.
      - framing rules, S6
    * - ``labels``
-     - A realistic tile, two full-height grooves with a burr on each side, five stripes, 32 stripes, the worst merge map within 255 labels, 255 isolated weak pixels (every 64th strong) followed by a strong scratch, and a realistic tile. Every tile's interval is checked against the limit.
+     - A realistic tile, two full-height grooves with a burr on each side, five stripes, 32 stripes, the worst merge map within 255 labels, 255 isolated weak pixels (every 64th strong) followed by a strong scratch, a realistic tile, and 200 isolated strong pits, each a reported region whose label is its own root. Every tile's interval is checked against the limit.
      - R1, S4, S5
    * - ``fallback``
-     - A step edge (columns 0 to 31 at 0, 32 to 63 at 40000) with cutoff 500, a realistic tile with cutoff 0, a full-scale checkerboard, between realistic tiles. The summary flags, ``EVENTS.FIT_FALLBACK`` and an unchanged offset are checked.
+     - A step edge (columns 0 to 31 at 0, 32 to 63 at 40000) with cutoff 500, a realistic tile with cutoff 0, a full-scale checkerboard, between realistic tiles. The summary flags, ``EVENTS.FIT_FALLBACK`` and an unchanged offset are checked. A core reset then follows, after which ``EVENTS``, ``TILES_DONE`` and ``TILES_DROPPED`` must read 0.
      - S1
    * - ``events``
      - Four tiles whose summary beats are accepted on alternate core_clk phases against axi_clk, each interrupt served and cleared before the next, counted against ``TILES_DONE``. Then a malformed tile ending in each core_clk cycle from 20 cycles before to 8 cycles after a W1C clear of ``MALFORMED``. An event after the clear's response must stay set, an event well before the clear must be cleared, and every event raises exactly one interrupt.
@@ -120,7 +120,32 @@ Each failure was traced to the design from the ports:
 - In the snapshot sweep of the reset_control run, the tiles whose last beat was offered 3 and 4 cycles after the control reset pin fell (one cycle after the reset acted, on each phase) were started, and their labels are the model's under the register reset values.
 - The offset of the first tile in Verilator depends on the start state. From an all-zero start it is 2105 cycles, from random and all-ones starts and in the four-state simulator it is 2103, like every later tile. Some state that the reset does not set therefore reaches the tile start.
 
-These misses are listed in ``tb/pending``. Every kind of check was also seen to fail once on a deliberately corrupted copy of the expected files (a label, a map entry, a record, the summary's fallback flag with the ``EVENTS`` check, ``tuser``, a trailer one record shorter, an expected beat that never comes, a good tile marked malformed, another cutoff in the table). The checks that no expected file feeds (interval, AXI4-Lite response, watchdog, reset windows, output stability and unknown values) were seen to fail in a scratch copy of the testbench that tightened each rule. Neither the corrupted files nor the scratch copy are kept. Coverage and mutants were not run here.
+These misses are listed in ``tb/pending``. Every kind of check was also seen to fail once on a deliberately corrupted copy of the expected files (a label, a map entry, a record, the summary's fallback flag with the ``EVENTS`` check, ``tuser``, a trailer one record shorter, an expected beat that never comes, a good tile marked malformed, another cutoff in the table). The checks that no expected file feeds (interval, AXI4-Lite response, watchdog, reset windows, output stability and unknown values) were seen to fail in a scratch copy of the testbench that tightened each rule. Neither the corrupted files nor the scratch copy are kept. Coverage was not run here; mutants are in the next section.
+
+Mutants
+-------
+
+The mutant check of the sign-off was run on the RTL as committed, with the ten runs listed in ``design.json``, before and after the cases and checks named below. With them all ten runs pass in Verilator and take 1.8 s together; they were not run in the four-state simulator.
+
+Mutant results:
+
+============ ========== ========== =============================================================================
+Draw         Before     After      Survivors after
+============ ========== ========== =============================================================================
+all          20 of 30   22 of 30   5, 9, 12, 20, 23, 26, 28, 29 (26 needed)
+control      15 of 20   16 of 20   91, 97, 101, 112 (14 needed); 95, 109 and 110 proved equivalent
+============ ========== ========== =============================================================================
+
+The thresholds with low bits in tile 6 of the backpressure run caught 3 (bit 1 of the strong height threshold in the snapshot), the 100-cycle stall caught 6 (bit 4 of the labeler's input queue count), and moving ``araddr`` after the address is taken caught 105 (read data captured with no read accepted).
+
+- 5, a trailer ``linked`` bit for label 187 stuck at 1: the labels run now has a tile of 200 isolated strong pits, which the model reports as 200 regions, and the mutant still survives. Why it does not show was not found.
+- 9, bit 14 of the integer-to-float converter's leading-zero count stuck at 1: a wrong count leaves a folded sum below 2^14 unnormalized but of the same value. The generator's model of this fault changed no output on noisy tiles with cutoffs 1 to 3, so no case was added.
+- 12, the solver multiplier's stage valid stuck at 1, and 26, bit 15 of the upper region-statistics bank (record bit 63): record bits 63:57 are zero in the interface specification (Region record), and the labeler writes the upper bank with bits 63:48 of the record and the strong flag, so bit 15 of the upper bank is always written 0 and reads 0 with or without the fault. The multiplier's valid is believed to be unobservable because the solve program's schedule, not the valid, decides when a product is taken; this was not proved.
+- 23, bit 2 of a negative coefficient lost in the float-to-fixed negation: a change of 4 in 2^20 moves a residual by at most 0.015 height units. Twelve realistic tiles under the generator's model of this fault gave no changed output, so no case was added.
+- 20, 28 and 29 need ``test_mode`` = 1, see below.
+- 91 (a fold fill compare), 97 (the output unit's fit-fallback event never reset), 101 (a labeler blank-load condition inverted) and 112 (``wready`` after a write response) were not worked on. For 97 the fallback run now resets the core after the fallback tiles and checks that ``EVENTS`` reads 0, but the event register is a one-cycle pulse, so the reset would have to arrive in the cycle of the summary beat.
+
+Test mode is not exercised. The interface specification gives ``test_mode`` and ``scan_en`` as 0 in functional operation, and the specification (Clocks, resets and modes) defines only the ``func`` and ``shift`` modes and says no more of ``test_mode`` than that it bypasses the reset synchronizers. A run with ``test_mode`` = 1 and ``scan_en`` = 0 would check behaviour that no document states, so the mutants that only show there (the test enable of the clock gates stuck at 0 or 1, and the control reset synchronizer's bypass inverted) stay survivors.
 
 Assumptions
 -----------

@@ -54,6 +54,7 @@ module rubavu_sdd_tb;
   localparam int SINK_RANDOM = 4;
   localparam int SINK_RANDOM_LABELS = 5;
   localparam int SINK_SUMMARY_PHASE = 6;
+  localparam int SINK_HOLD_128 = 7;
 
   typedef struct packed {
     logic [79:0] alt_settings;
@@ -606,13 +607,14 @@ module rubavu_sdd_tb;
     beat = int'(head.beat);
     pattern = sink_pattern[order];
     case (pattern)
-      SINK_DROP_488, SINK_DROP_EACH_LAST_24, SINK_DROP_511: begin
+      SINK_DROP_488, SINK_DROP_EACH_LAST_24, SINK_DROP_511, SINK_HOLD_128: begin
         if ((pattern == SINK_DROP_488 && beat == 488) || (pattern == SINK_DROP_511 && beat == 511)
+            || (pattern == SINK_HOLD_128 && beat == 128)
             || (pattern == SINK_DROP_EACH_LAST_24 && beat >= LABEL_BEATS - 24 && beat < LABEL_BEATS)) begin
           if (drop_sequence != order || drop_beat != beat) begin
             drop_sequence = order;
             drop_beat = beat;
-            drop_remaining = (pattern == SINK_DROP_EACH_LAST_24) ? 0 : 9;
+            drop_remaining = (pattern == SINK_DROP_EACH_LAST_24) ? 0 : (pattern == SINK_HOLD_128) ? 99 : 9;
             return 1'b0;
           end
         end
@@ -843,6 +845,8 @@ module rubavu_sdd_tb;
       end
     end
     s_axil_arvalid = 1'b0;
+    // The address is free once taken; another one here must not reach rdata
+    s_axil_araddr = (address == ADDRESS_ID) ? ADDRESS_CTRL : ADDRESS_ID;
     cycles = 0;
     s_axil_rready = (axi_rready_delay == 0);
     forever begin
@@ -1391,6 +1395,8 @@ module rubavu_sdd_tb;
     sink_pattern[3] = SINK_RANDOM_LABELS;
     sink_pattern[4] = SINK_RANDOM;
     sink_pattern[5] = SINK_DROP_EACH_LAST_24;
+    // A long stall in the label beats, so that the labeler's input queue fills
+    sink_pattern[6] = SINK_HOLD_128;
     source_gap_percent = 20;
     set_enable(1'b1);
     stream_tiles(0, tile_count - 1);
@@ -1630,6 +1636,10 @@ module rubavu_sdd_tb;
     end
     check_latencies(0, tile_count - 1, 1'b1);
     check_intervals(0, tile_count - 1, 1'b0);
+
+    // A core reset clears FIT_FALLBACK with the other events and counters
+    pulse_core_reset(8, 1'b0);
+    check_quiet_state("after a core reset that follows a fallback");
   endtask
 
   // ---------------------------------------------------------------------

@@ -224,6 +224,84 @@ def step_edge():
     return [[0 if x < 32 else 40000 for x in range(SIZE)] for y in range(SIZE)]
 
 
+# ---------------------------------------------------------------------------
+# Sensitivity of a tile to one changed bit, found with the model
+# ---------------------------------------------------------------------------
+
+def beats_under(heights, settings, tile_number=0):
+    return sdd_model.run_tile(heights, settings, tile_number).beats
+
+
+def low_bit_settings(heights, settings, field, bit, first, last):
+    """The first value of field in [first, last] with bit set whose clearing changes the tile's output."""
+    for value in range(first, last + 1):
+        if not value & (1 << bit):
+            continue
+        chosen = dict(settings, **{field: value})
+        cleared = dict(settings, **{field: value & ~(1 << bit)})
+        if beats_under(heights, chosen) != beats_under(heights, cleared):
+            return chosen
+    raise SystemExit(f"gen_cases: no {field} in [{first:#x}, {last:#x}] depends on its bit {bit}")
+
+
+class patched:
+    """Runs the model with one solver function replaced, for a sensitivity check."""
+
+    def __init__(self, name, replacement):
+        self.name = name
+        self.replacement = replacement
+
+    def __enter__(self):
+        self.original = getattr(sdd_model.sdd_solver, self.name)
+        setattr(sdd_model.sdd_solver, self.name, self.replacement(self.original))
+
+    def __exit__(self, *arguments):
+        setattr(sdd_model.sdd_solver, self.name, self.original)
+
+
+def leading_one_at_14(original):
+    # Integer to float with the leading-zero count seeing bit 14 as one
+    def convert(number):
+        magnitude = abs(number)
+        if magnitude == 0 or magnitude.bit_length() > 14:
+            return original(number)
+        solver = sdd_model.sdd_solver
+        mantissa = magnitude << (solver.MANTISSA_BITS - 1 - 14)
+        return solver.note_exponent(solver.Float(int(number < 0), 14, mantissa))
+    return convert
+
+
+def negative_bit_2_clear(original):
+    # Float to fixed with bit 2 of a negative magnitude lost
+    def convert(value):
+        fixed = original(value)
+        if fixed < 0 and (-fixed) & 4:
+            return fixed + 4
+        return fixed
+    return convert
+
+
+def sensitive(heights, settings, name, replacement):
+    plain = beats_under(heights, settings)
+    with patched(name, replacement):
+        changed = beats_under(heights, settings)
+    return plain != changed
+
+
+def isolated_strong(rng, count):
+    """count isolated strong pits, each a region of its own."""
+    heights = flat(rng)
+    for index in range(count):
+        x, y = 2 * (index % 32), 2 * (index // 32)
+        heights[y][x] -= 3000
+    return quantize(heights)
+
+
+def sparse_weights(rng, base, noise):
+    """A noisy surface with a low base, so that a cutoff of a few units leaves few weighted pixels."""
+    return quantize(surface(rng, base=base, slope_x=2.0, slope_y=-1.0, noise=noise))
+
+
 def beats_of(heights):
     beats = sdd_model.beats_from_heights(heights)
     return [(data, index == TILE_BEATS - 1) for index, data in enumerate(beats)]
@@ -349,6 +427,17 @@ def case_backpressure(rng):
               realistic_tile(rng, 5, last_rows=True), graded_tile(rng), realistic_tile(rng, 7, last_rows=True)]
     for heights, tile_settings in zip(shapes, settings):
         case.tile(heights, tile_settings)
+
+    # Thresholds with low bits set, each chosen so that the model's output
+    # changes when its bit 1 or bit 0 is cleared; the bench holds
+    # m_axis_tready low for 100 cycles in this tile's label beats
+    heights = graded_tile(rng)
+    tile_settings = config(0x100, 0x40, 0x100, 0x40, 0x100)
+    tile_settings = low_bit_settings(heights, tile_settings, "height_strong", 1, 0x100, 0x1FF)
+    tile_settings = low_bit_settings(heights, tile_settings, "height_weak", 0, 0x40, 0x9F)
+    tile_settings = low_bit_settings(heights, tile_settings, "depth_strong", 1, 0x100, 0x1FF)
+    tile_settings = low_bit_settings(heights, tile_settings, "depth_weak", 0, 0x40, 0x9F)
+    case.tile(heights, tile_settings)
     return case
 
 
@@ -408,6 +497,11 @@ def case_labels(rng):
            "label exhaustion: isolated pixels differ from the pattern")
 
     case.tile(realistic_tile(rng, 5), DEFAULT)
+
+    # 200 isolated strong pits: every label up to 200 is a reported root
+    result = case.tile(isolated_strong(rng, 200), config(0x320, 0x12C, 0x5DC, 0x12C, 0x5DC))
+    expect(not result.overflow, "isolated pits: 200 labels must not overflow")
+    expect(summary(result) & 0xFF == 200, "isolated pits: 200 regions")
     return case
 
 
