@@ -2,10 +2,13 @@ include = "signoff/rubavu_sdd.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+results = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
