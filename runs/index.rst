@@ -18,7 +18,10 @@ same, sign-off timing     4     sign-off  +0.228          0                +0.01
 scan output buffers       4     GDS       +0.315          0                +0.061 21       0   5.99    four-lane layout
 port buffers kept         4     GDS       +0.338          0                +0.050 6        0   5.99    four-lane layout
 same, sign-off timing     4     sign-off  +0.143          0                +0.008 \-       \-  5.99    four-lane layout
+setup margin 0.45 ns      4     GDS       -0.029          -0.03            +0.056 8        0   5.99    current RTL
+same, sign-off timing     4     sign-off  -0.136          -0.136           -0.035 \-       \-  5.99    current RTL
+margin 0.23, aclk delay   4     GDS       +0.077          0                +0.040 13       0   5.99    current RTL
+same, sign-off timing     4     sign-off  -0.011          -0.011           +0.020 \-       \-  5.99    current RTL
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
-
