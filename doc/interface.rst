@@ -136,7 +136,7 @@ Both resets are active low. Each is synchronized on its own clock, so a change a
 ============================ ============== ============================================================================
 Reset                        Minimum length What it does
 ============================ ============== ============================================================================
-``core_rst_n`` alone         4 core_clk     clears the loader, tile store control, lanes, reducer, solver, sequencer, labeler, output, events and counters. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the second core_clk edge after the reset's assertion until the first edge after its synchronized release. A tile in flight and any partly sent output are lost, so the output stream can end without ``tlast``. The control port keeps working, and ``STATUS.CORE_RESET`` reads 1
+``core_rst_n`` alone         4 core_clk     clears the loader, tile store control, lanes, reducer, solver, sequencer, labeler, output, events and counters. ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` are low from the second core_clk edge after the reset's assertion until the first edge after its synchronized release. A tile in flight and any partly sent output are lost, so the output stream can end without ``tlast``. The control port keeps working, and ``STATUS.CORE_RESET`` reads 1
 ``s_axil_aresetn`` alone     4 axi_clk      resets the AXI4-Lite slave and the registers to their reset values on an axi_clk edge. The slave's ready and valid outputs are low during the reset. Since ``CTRL.ENABLE`` returns to 0, the input pauses. A running tile completes with its snapshot, and no tile starts while the reset is asserted
 both                         4 axi_clk      both of the above. ``s_axil_aclk`` keeps running through every reset
 ============================ ============== ============================================================================

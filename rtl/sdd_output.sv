@@ -57,10 +57,19 @@ module sdd_output (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (port_free) begin
         m_axis_tvalid <= spare_valid || accept;
+      end
+      if (port_free && spare_valid) begin
+        m_axis_tuser <= spare_user;
+        m_axis_tlast <= spare_last;
+      end else if (port_free && accept) begin
+        m_axis_tuser <= in_user;
+        m_axis_tlast <= in_last;
       end
       if (port_free) begin
         spare_valid <= 1'b0;
@@ -73,12 +82,8 @@ module sdd_output (
   always_ff @(posedge gated_clk) begin
     if (port_free && spare_valid) begin
       m_axis_tdata <= spare_data;
-      m_axis_tuser <= spare_user;
-      m_axis_tlast <= spare_last;
     end else if (port_free && accept) begin
       m_axis_tdata <= in_data;
-      m_axis_tuser <= in_user;
-      m_axis_tlast <= in_last;
     end
   end
 

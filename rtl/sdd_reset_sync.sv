@@ -19,7 +19,22 @@ module sdd_reset_sync (
     stage <= {stage[1:0], rst_n_in};
   end
 
-  assign rst_n_ahead = test_mode ? rst_n_in : stage[1];
-  assign rst_n_out = test_mode ? rst_n_in : stage[2];
+  // Test bypass
+  // Kit muxes rather than inferred logic: synthesis merged the two bypass
+  // selects into gates that kept the raw pin on a path to every flop's reset
+  // even with test_mode held at 0, which the crossing check cannot rule out.
+  sg13g2_mux2_1 u_bypass_ahead (
+    .A0(stage[1]),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_ahead)
+  );
+
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage[2]),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule

@@ -36,7 +36,7 @@ macros=()
 for size in 256x64 64x64 256x16 256x48; do
   macros+=("$sram/RM_IHPSG13_1P_${size}_c2_bm_bist.v")
 done
-macros+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/models/sg13g2_slgcp_1.sv)
+macros+=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" tests/models/sg13g2_slgcp_1.sv tests/models/sg13g2_mux2_1.sv)
 
 status=0
 for lanes in 8 4; do

@@ -43,6 +43,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
   done
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "tests/models/sg13g2_slgcp_1.sv"
+  echo "tests/models/sg13g2_mux2_1.sv"
   grep -v '^ *//' rtl/files.f | grep -v '^ *$'
   echo "tb/rubavu_sdd_tb.sv"
 } > "$build/files.f"

@@ -37,7 +37,7 @@ for test in "${tests[@]}"; do
   log=$build/$test.log
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
       --build-jobs "$jobs" -Mdir "$build/$test" --top-module "$test" \
-      "$package" ${sources[$test]} rtl/sdd_clock_gate.sv tests/models/sg13g2_slgcp_1.sv \
+      "$package" ${sources[$test]} rtl/sdd_clock_gate.sv tests/models/sg13g2_slgcp_1.sv tests/models/sg13g2_mux2_1.sv \
       "tests/unit/infra/$test.sv" > "$build/$test.build.log" 2>&1; then
     echo "FAIL $test (build, see $build/$test.build.log)"
     failed=1
