@@ -145,7 +145,7 @@ Module                       Function                                           
 ``sdd_sram_*``               wrappers around the four kit SRAM types
 ============================ ========================================================== ===================
 
-Shared constants and the pass tag live in the package ``sdd_pkg``. The top instance names are ``u_clock_divider``, ``u_core_reset_sync``, ``u_control_reset_sync``, ``u_loader``, ``u_tile_store``, ``u_row_surface``, ``g_lane[i].u_lane``, ``u_reduce``, ``u_solver``, ``u_sequencer``, ``u_labeler``, ``u_output`` and ``u_regs``. Inside ``sdd_clock_divider`` the gate is ``u_gate`` and its kit cell ``u_icg``, so the generated clock ``axi_clk`` is created on ``u_clock_divider/u_gate/u_icg/GCLK``.
+Shared constants and the pass tag live in the package ``sdd_pkg``. The top instance names are ``u_clock_divider``, ``u_core_reset_sync``, ``u_control_reset_sync``, ``u_loader``, ``u_tile_store``, ``u_row_surface``, ``g_lane[i].u_lane``, ``u_reduce``, ``u_solver``, ``u_sequencer``, ``u_labeler``, ``u_output`` and ``u_regs``. Inside ``sdd_clock_divider`` the gate is ``u_gate`` and its kit cell ``u_icg``, so the generated clock ``axi_clk`` is created on ``u_clock_divider.u_gate.u_icg/GCLK``. Synthesis flattens the hierarchy and keeps each instance path as one name with dots, which the constraints must use.
 
 Each unit gates its own clock with an ``sdd_clock_gate`` while it is idle, and every register bank with an enable is written so that synthesis can gate it. The test enable of every gate is ``test_mode`` or ``scan_en``.
 
@@ -185,13 +185,13 @@ At eight lanes a cycle reads words ``2j`` and ``2j+1`` of a row, from banks {0, 
 Clocks, resets and modes
 ------------------------
 
-=============== ============================================= ============ ============
-Clock           Source                                        func         shift
-=============== ============================================= ============ ============
-``core_clk``    port ``core_clk``                             6.896 ns     20 ns
-``axi_clk``     divide by 2, on ``u_clock_divider/u_gate/u_icg/GCLK``  13.792 ns    not defined
-``axi_clk_fwd`` output port ``s_axil_aclk``, from ``axi_clk`` 13.792 ns    not defined
-=============== ============================================= ============ ============
+=============== ===================================================== ========= ===========
+Clock           Source                                                func      shift
+=============== ===================================================== ========= ===========
+``core_clk``    port ``core_clk``                                     6.896 ns  20 ns
+``axi_clk``     divide by 2, on ``u_clock_divider.u_gate.u_icg/GCLK`` 13.792 ns not defined
+``axi_clk_fwd`` output port ``s_axil_aclk``, from ``axi_clk``         13.792 ns not defined
+=============== ===================================================== ========= ===========
 
 The divider is a clock gate whose enable toggles every core_clk cycle, so axi_clk shares the core tree and is synchronous to it. Its toggle flop has no reset, because the divider must run through every reset: the AXI4-Lite master's reset is released on ``s_axil_aclk``, so stopping that clock while both resets are asserted could keep both asserted forever. Either phase is valid. In ``shift`` mode the gate's test enable passes core_clk.
 

@@ -38,6 +38,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the layout flow after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+         "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are word-aligned and every writable field lies in bits 15 to 0, so the address's low bits, the upper strobes and data bits 31 to 16 are not read; the protection inputs are ignored (interface specification, Registers)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "s_axil_aresetn"]
