@@ -1,4 +1,5 @@
-include = "signoff/rubavu_sdd.limits.toml"
+# The feed points are generated from the layout by scripts/power_sources.py.
+include = ["signoff/rubavu_sdd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Start the block from all-X, hold both resets for their minimum length, and fail on any unknown control output."""
+
+import argparse
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist_trace  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CORE_PERIOD_NS = 6.896
+
+# Both resets together last 4 axi_clk cycles, which are 8 core_clk cycles.
+RESET_CYCLES = 8
+AFTER_CYCLES = 32
+
+# Control outputs of the interface specification (Ports)
+CONTROL_OUTPUTS = [
+    "s_axil_aclk", "s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser",
+    "s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_arready", "s_axil_rvalid", "irq",
+]
+
+TESTBENCH = """`timescale 1ns/1ps
+module reset_x_tb;
+  logic core_clk = 1'b0;
+  logic resets_n = 1'b0;
+{wires}
+  int unknown [{count}];
+  int first_unknown [{count}];
+  int samples = 0;
+  logic checking = 1'b0;
+
+  always #{half_period} core_clk = ~core_clk;
+
+  // Functional mode, both resets asserted from time 0, every input known
+  rubavu_sdd dut (
+    .core_clk(core_clk),
+    .core_rst_n(resets_n),
+    .s_axil_aresetn(resets_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'd0),
+    .scan_out(),
+    .s_axis_tdata(64'd0),
+    .s_axis_tvalid(1'b0),
+    .s_axis_tlast(1'b0),
+    .m_axis_tdata(),
+    .m_axis_tready(1'b1),
+    .s_axil_awaddr(12'd0),
+    .s_axil_awprot(3'd0),
+    .s_axil_awvalid(1'b0),
+    .s_axil_wdata(32'd0),
+    .s_axil_wstrb(4'd0),
+    .s_axil_wvalid(1'b0),
+    .s_axil_bresp(),
+    .s_axil_bready(1'b1),
+    .s_axil_araddr(12'd0),
+    .s_axil_arprot(3'd0),
+    .s_axil_arvalid(1'b0),
+    .s_axil_rdata(),
+    .s_axil_rresp(),
+    .s_axil_rready(1'b1),
+{connections}
+  );
+
+  // Sampled a nanosecond after each core_clk edge, so that s_axil_aclk is
+  // seen in both of its levels.
+  always @(core_clk) begin
+    #1;
+    if (checking) begin
+      samples++;
+{checks}
+    end
+  end
+
+  initial begin
+    for (int index = 0; index < {count}; index++) begin
+      unknown[index] = 0;
+      first_unknown[index] = -1;
+    end
+    repeat ({reset_cycles}) @(posedge core_clk);
+    checking = 1'b1;
+    @(negedge core_clk);
+    resets_n = 1'b1;
+    repeat ({after_cycles}) @(posedge core_clk);
+    #2;
+{report}
+    $display("SAMPLES %0d", samples);
+    $display("X CHECK DONE");
+    $finish;
+  end
+endmodule
+"""
+
+
+def testbench():
+    count = len(CONTROL_OUTPUTS)
+    wires = "\n".join(f"  wire {name};" for name in CONTROL_OUTPUTS)
+    connections = ",\n".join(f"    .{name}({name})" for name in CONTROL_OUTPUTS)
+    checks = []
+    report = []
+    for index, name in enumerate(CONTROL_OUTPUTS):
+        checks.append(f"      if ($isunknown({name})) begin\n"
+                      f"        unknown[{index}]++;\n"
+                      f"        if (first_unknown[{index}] < 0) first_unknown[{index}] = $time;\n"
+                      f"      end")
+        report.append(f'    $display("OUTPUT {name} unknown %0d first %0d", unknown[{index}], first_unknown[{index}]);')
+    return TESTBENCH.format(wires=wires, count=count, connections=connections, checks="\n".join(checks),
+                            report="\n".join(report), half_period=CORE_PERIOD_NS / 2,
+                            reset_cycles=RESET_CYCLES, after_cycles=AFTER_CYCLES)
+
+
+def rtl_files(file_list):
+    files = []
+    for line in Path(file_list).read_text().splitlines():
+        line = re.sub(r"//.*|#.*", "", line).strip()
+        if line:
+            files.append(str((ROOT / line).resolve()))
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist", help="gate-level netlist")
+    source.add_argument("--rtl", help="RTL file list, paths from the repository root")
+    parser.add_argument("--out", required=True, help="folder for the testbench, file list and log")
+    parser.add_argument("--simulator", default=str(ROOT / "tools/sim_netlist.sh"))
+    args = parser.parse_args()
+
+    start = time.time()
+    design = [str(Path(args.netlist).resolve())] if args.netlist else None
+    if args.rtl:
+        if not Path(args.rtl).exists():
+            print(f"FAIL  missing {args.rtl}")
+            return 1
+        design = rtl_files(args.rtl)
+    missing = [str(path) for path in list(netlist_trace.MODEL_FILES) + design if not Path(path).exists()]
+    if missing:
+        print(f"FAIL  missing {', '.join(missing)}")
+        return 1
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "reset_x_tb.sv").write_text(testbench())
+    files = ["+define+FUNCTIONAL"] + [str(path) for path in netlist_trace.MODEL_FILES]
+    files += design + [str((out / "reset_x_tb.sv").resolve())]
+    (out / "files.f").write_text("\n".join(files) + "\n")
+
+    # Simulation
+    log = out / "reset_x.log"
+    command = [args.simulator, "-f", str(out / "files.f"), "--top", "reset_x_tb"]
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=1800).returncode
+        except (OSError, subprocess.TimeoutExpired) as error:
+            print(f"FAIL  simulator did not run: {error}")
+            return 1
+    text = log.read_text()
+
+    # Verdict per output
+    results = {name: (int(count), int(first)) for name, count, first in
+               re.findall(r"^OUTPUT (\w+) unknown (\d+) first (-?\d+)", text, re.M)}
+    samples = re.search(r"^SAMPLES (\d+)", text, re.M)
+    failed = 0
+    for name in CONTROL_OUTPUTS:
+        if name not in results:
+            print(f"FAIL  {name}: no result in {log}")
+            failed += 1
+            continue
+        count, first = results[name]
+        detail = f"unknown in {count} samples, first at {first} ns" if count else "known throughout"
+        print(f"{'PASS' if not count else 'FAIL'}  {name}: {detail}")
+        failed += bool(count)
+    if status != 0 or "X CHECK DONE" not in text or not samples or int(samples.group(1)) == 0:
+        print(f"FAIL  simulator exit {status}, see {log}")
+        failed += 1
+    else:
+        print(f"{samples.group(1)} samples from the end of the {RESET_CYCLES}-cycle reset to {AFTER_CYCLES} cycles after its release")
+    print(f"four-state reset check took {time.time() - start:.0f} s")
+    print(f"{len(CONTROL_OUTPUTS) - sum(1 for count, _ in results.values() if count)} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
