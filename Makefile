@@ -12,7 +12,7 @@ SDC = constraints/rubavu_sdd.sdc
 FLOW_TCL = $(wildcard flow/*.tcl)
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 
-.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan signoff bench lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan signoff own-checks power-sources bench lint clean-flow timing clock-report mouths image
 
 all: gds
 
@@ -68,11 +68,34 @@ mouths: $(RESULTS)/5_route.odb
 
 # Sign-off, then the checks of our own that it does not make
 signoff: gds $(RESULTS)/6_final.def
+	$(MAKE) power-sources
 	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff; status=$$?; \
 	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --floorplan $(FLOOR)/floorplan.json --config flow/config.mk \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds || status=1; \
 	$(MAKE) clock-report STAGE=6_final || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Feed points of the IR check where the chip's TopMetal2 straps cross our
+# TopMetal1 stripes, at the strap pitch of the integration notes
+power-sources:
+	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --out signoff/power_sources.toml
+
+# Own checks on the layout as built, without rebuilding it: make own-checks RESULTS=DIR
+OWN_CHECKS = $(FLOW_DIR)/own_checks
+own-checks:
+	@status=0; \
+	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --out $(OWN_CHECKS)/scan_flush || status=1; \
+	python3 scripts/reset_x_check.py --netlist $(RESULTS)/6_final.v --out $(OWN_CHECKS)/reset_x_netlist || status=1; \
+	python3 scripts/reset_x_check.py --rtl $(RTL_LIST) --out $(OWN_CHECKS)/reset_x_rtl || status=1; \
+	python3 scripts/check_utilization.py --def $(RESULTS)/3_place.def --synth $(RESULTS)/1_synth.v \
+	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
+	if grep -q -- '-clock_path' $(SDC); then \
+	  echo "FAIL  $(SDC) limits clock-path slew, which no own check measures yet"; status=1; \
+	else \
+	  echo "clock-path slew: $(SDC) sets no clock transition limit, so none is measured"; \
+	fi; \
 	exit $$status
 
 bench:

@@ -147,6 +147,23 @@ The thresholds with low bits in tile 6 of the backpressure run caught 3 (bit 1 o
 
 Test mode is not exercised. The interface specification gives ``test_mode`` and ``scan_en`` as 0 in functional operation, and the specification (Clocks, resets and modes) defines only the ``func`` and ``shift`` modes and says no more of ``test_mode`` than that it bypasses the reset synchronizers. A run with ``test_mode`` = 1 and ``scan_en`` = 0 would check behaviour that no document states, so the mutants that only show there (the test enable of the clock gates stuck at 0 or 1, and the control reset synchronizer's bypass inverted) stay survivors.
 
+Layout checks of our own
+------------------------
+
+The sign-off command does not simulate the scan chains, start the netlist from an unknown state or measure the starting utilization, so ``make own-checks`` runs short scripts of ours on the built layout, and ``make signoff`` runs them after the command. Each fails on an input that it cannot read or a simulation that does not finish.
+
+=================== ================================================================================================
+Check               Rule
+=================== ================================================================================================
+scan flush          on the final netlist in shift (``test_mode`` and ``scan_en`` high, resets high, 20 ns), a walking 0011 pattern shifted through each of the 16 chains, traced from ``scan_in`` to ``scan_out``, returns bit for bit after exactly the chain's length
+four-state reset    from an all-X start with both resets held 8 core_clk cycles, no ready, valid, ``irq``, ``m_axis_tlast``, ``m_axis_tuser`` or ``s_axil_aclk`` is unknown from the end of the reset to 32 cycles after its release, on the final netlist and on the RTL
+utilization         the synthesized cells (flops counted as scan flops) and macros fill the placed core to 62% within one point, and the placed figures are printed
+IR feed points      the IR check is fed where the chip's TopMetal2 straps cross our TopMetal1 stripes, as the integration notes state
+clock-path slew     measured only if the constraints set a clock transition limit, and they do not
+=================== ================================================================================================
+
+The figures on the layout of commit cbf69af are in the run record Own checks. The scan flush and utilization pass. The four-state reset check fails on both netlist and RTL and stands in the pending list. From all-X, the divider's toggle flop (no reset, inverter feedback) never leaves X in the netlist, so ``s_axil_aclk`` and every control-domain output stay unknown. ``m_axis_tlast`` and ``m_axis_tuser`` are not reset in the RTL and stay unknown while ``m_axis_tvalid`` is low.
+
 Assumptions
 -----------
 
