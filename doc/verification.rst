@@ -162,7 +162,7 @@ IR feed points      the IR check is fed where the chip's TopMetal2 straps cross 
 clock-path slew     measured only if the constraints set a clock transition limit, and they do not
 =================== ================================================================================================
 
-The figures on the layout of commit cbf69af are in the run record Own checks. The scan flush and utilization pass. The four-state reset check fails on both netlist and RTL and stands in the pending list. From all-X, the divider's toggle flop (no reset, inverter feedback) never leaves X in the netlist, so ``s_axil_aclk`` and every control-domain output stay unknown. ``m_axis_tlast`` and ``m_axis_tuser`` are not reset in the RTL and stay unknown while ``m_axis_tvalid`` is low.
+The figures on the layout of commit cbf69af are in the run record Own checks on the layout of the current RTL. The scan flush and utilization pass. The four-state reset check fails on both netlist and RTL and stands in the pending list. From all-X, the divider's toggle flop (no reset, inverter feedback) never leaves X in the netlist, so ``s_axil_aclk`` and every control-domain output stay unknown. ``m_axis_tlast`` and ``m_axis_tuser`` are not reset in the RTL and stay unknown while ``m_axis_tvalid`` is low.
 
 Assumptions
 -----------
