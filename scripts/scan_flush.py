@@ -169,6 +169,7 @@ def main():
                for index, length, compared, mismatched in
                re.findall(r"^CHAIN (\d+) length (\d+) compared (\d+) mismatched (\d+)", text, re.M)}
     failed = 0
+    passed = 0
     for chain in chains:
         index = chain["index"]
         if index not in results:
@@ -179,13 +180,14 @@ def main():
         ok = mismatched == 0 and compared == cycles - length + 1
         print(f"{'PASS' if ok else 'FAIL'}  chain {index:2d}: {length} flops, {compared} bits compared, {mismatched} wrong")
         failed += not ok
+        passed += ok
     for line in re.findall(r"^MISMATCH.*", text, re.M)[:16]:
         print(f"      {line}")
     if status != 0 or "FLUSH DONE" not in text:
         print(f"FAIL  simulator exit {status}, see {log}")
         failed += 1
     print(f"scan flush took {time.time() - start:.0f} s")
-    print(f"{len(chains) - failed if failed <= len(chains) else 0} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
 
