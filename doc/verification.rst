@@ -156,13 +156,13 @@ The sign-off command does not simulate the scan chains, start the netlist from a
 Check               Rule
 =================== ================================================================================================
 scan flush          on the final netlist in shift (``test_mode`` and ``scan_en`` high, resets high, 20 ns), a walking 0011 pattern shifted through each of the 16 chains, traced from ``scan_in`` to ``scan_out``, returns bit for bit after exactly the chain's length
-four-state reset    from an all-X start with both resets held 8 core_clk cycles, no ready, valid, ``irq``, ``m_axis_tlast``, ``m_axis_tuser`` or ``s_axil_aclk`` is unknown from the end of the reset to 32 cycles after its release, on the final netlist and on the RTL
+four-state reset    from an all-X start with both resets held 8 core_clk cycles, no ready, valid, ``irq``, ``m_axis_tlast``, ``m_axis_tuser`` or ``s_axil_aclk`` is unknown from the end of the reset to 32 cycles after its release, on the final netlist and on the RTL, once for each starting phase of the divider
 utilization         the synthesized cells (flops counted as scan flops) and macros fill the placed core to 62% within one point, and the placed figures are printed
 IR feed points      the IR check is fed where the chip's TopMetal2 straps cross our TopMetal1 stripes, as the integration notes state
 clock-path slew     measured only if the constraints set a clock transition limit, and they do not
 =================== ================================================================================================
 
-The figures on the layout of commit cbf69af are in the run record Own checks on the layout of the current RTL. The scan flush and utilization pass. The four-state reset check fails on both netlist and RTL and stands in the pending list. From all-X, the divider's toggle flop (no reset, inverter feedback) never leaves X in the netlist, so ``s_axil_aclk`` and every control-domain output stay unknown. ``m_axis_tlast`` and ``m_axis_tuser`` are not reset in the RTL and stay unknown while ``m_axis_tvalid`` is low.
+The figures on the layout of commit cbf69af are in the run record Own checks on the layout of the current RTL. The scan flush and utilization pass. The four-state reset check failed there on the netlist and the RTL. The divider's toggle flop has no reset, because axi_clk must run through every reset, and either phase is valid. From X its inverter feedback never resolves in a four-state simulator, so the check now gives the toggle each phase in turn at the first edge and leaves every other flop unknown. ``m_axis_tlast`` and ``m_axis_tuser`` had no reset and now reset to 0. With both changes the RTL passes in both phases, and the netlist of cbf69af fails only on those two outputs.
 
 Assumptions
 -----------

@@ -119,3 +119,15 @@ Not run
 -------
 
 ``make signoff`` was not run as a whole, and ``make own-checks`` ran on the saved layout only, not on a fresh build. The feed points rest on the strap pitch that the integration notes assume. No chip grid was drawn.
+
+Follow-up: divider phase and stream sidebands
+---------------------------------------------
+
+The divider keeps its unreset toggle, which the specification requires (Clocks, resets and modes). The check now runs twice, with the toggle's D input forced to 0 and then to 1 for the first core_clk edge and released, and every other flop starting unknown. ``m_axis_tlast`` and ``m_axis_tuser`` now reset to 0 with ``m_axis_tvalid``. On the netlist of cbf69af, which predates the sideband reset, both phases leave only the two sidebands unknown; on the RTL with the reset, both phases pass:
+
+.. code-block:: text
+
+   FAIL  divider phase 0, m_axis_tlast: unknown in 65 samples, first at 53 ns
+   FAIL  divider phase 0, m_axis_tuser: unknown in 65 samples, first at 53 ns
+   ...
+   PASS  0 unknown outputs or failed runs over both divider phases      (RTL)

@@ -77,6 +77,18 @@ module reset_x_tb;
     end
   end
 
+  // Starting phase of the divider
+  // The divider's toggle has no reset, and either phase is valid, but a
+  // four-state simulator cannot resolve its inverter feedback from X. We
+  // give it each phase in turn at the first edge, and everything else
+  // starts unknown.
+  initial begin
+    force {phase_target} = 1'b{phase};
+    @(posedge core_clk);
+    #0.1;
+    release {phase_target};
+  end
+
   initial begin
     for (int index = 0; index < {count}; index++) begin
       unknown[index] = 0;
@@ -97,7 +109,7 @@ endmodule
 """
 
 
-def testbench():
+def testbench(phase_target, phase):
     count = len(CONTROL_OUTPUTS)
     wires = "\n".join(f"  wire {name};" for name in CONTROL_OUTPUTS)
     connections = ",\n".join(f"    .{name}({name})" for name in CONTROL_OUTPUTS)
@@ -111,7 +123,8 @@ def testbench():
         report.append(f'    $display("OUTPUT {name} unknown %0d first %0d", unknown[{index}], first_unknown[{index}]);')
     return TESTBENCH.format(wires=wires, count=count, connections=connections, checks="\n".join(checks),
                             report="\n".join(report), half_period=CORE_PERIOD_NS / 2,
-                            reset_cycles=RESET_CYCLES, after_cycles=AFTER_CYCLES)
+                            reset_cycles=RESET_CYCLES, after_cycles=AFTER_CYCLES,
+                            phase_target=phase_target, phase=phase)
 
 
 def rtl_files(file_list):
@@ -123,12 +136,61 @@ def rtl_files(file_list):
     return files
 
 
+def divider_phase_target(args):
+    """The divider toggle's D pin in a netlist, or its register in the RTL."""
+    if args.rtl:
+        return "dut.u_clock_divider.phase"
+    match = re.search(r"^\s*sg13g2_\w+\s+\\(u_clock_divider\.phase\S*)\s", Path(args.netlist).read_text(), re.M)
+    return f"dut.\\{match.group(1)} .D" if match else None
+
+
+def simulate(args, design, out, phase_target, phase):
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "reset_x_tb.sv").write_text(testbench(phase_target, phase))
+    files = ["+define+FUNCTIONAL"] + [str(path) for path in netlist_trace.MODEL_FILES]
+    files += design + [str((out / "reset_x_tb.sv").resolve())]
+    (out / "files.f").write_text("\n".join(files) + "\n")
+
+    # Simulation
+    log = out / "reset_x.log"
+    command = [args.simulator, "-f", str(out / "files.f"), "--top", "reset_x_tb"]
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=1800).returncode
+        except (OSError, subprocess.TimeoutExpired) as error:
+            print(f"FAIL  divider phase {phase}: simulator did not run: {error}")
+            return 1
+    text = log.read_text()
+
+    # Verdict per output
+    results = {name: (int(count), int(first)) for name, count, first in
+               re.findall(r"^OUTPUT (\w+) unknown (\d+) first (-?\d+)", text, re.M)}
+    samples = re.search(r"^SAMPLES (\d+)", text, re.M)
+    failed = 0
+    for name in CONTROL_OUTPUTS:
+        if name not in results:
+            print(f"FAIL  divider phase {phase}, {name}: no result in {log}")
+            failed += 1
+            continue
+        count, first = results[name]
+        detail = f"unknown in {count} samples, first at {first} ns" if count else "known throughout"
+        print(f"{'PASS' if not count else 'FAIL'}  divider phase {phase}, {name}: {detail}")
+        failed += bool(count)
+    if status != 0 or "X CHECK DONE" not in text or not samples or int(samples.group(1)) == 0:
+        print(f"FAIL  divider phase {phase}: simulator exit {status}, see {log}")
+        failed += 1
+    else:
+        print(f"divider phase {phase}: {samples.group(1)} samples from the end of the {RESET_CYCLES}-cycle reset "
+              f"to {AFTER_CYCLES} cycles after its release")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist", help="gate-level netlist")
     source.add_argument("--rtl", help="RTL file list, paths from the repository root")
-    parser.add_argument("--out", required=True, help="folder for the testbench, file list and log")
+    parser.add_argument("--out", required=True, help="folder for the testbenches, file lists and logs")
     parser.add_argument("--simulator", default=str(ROOT / "tools/sim_netlist.sh"))
     args = parser.parse_args()
 
@@ -143,46 +205,16 @@ def main():
     if missing:
         print(f"FAIL  missing {', '.join(missing)}")
         return 1
+    phase_target = divider_phase_target(args)
+    if not phase_target:
+        print("FAIL  no divider toggle u_clock_divider.phase in the netlist")
+        return 1
 
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    (out / "reset_x_tb.sv").write_text(testbench())
-    files = ["+define+FUNCTIONAL"] + [str(path) for path in netlist_trace.MODEL_FILES]
-    files += design + [str((out / "reset_x_tb.sv").resolve())]
-    (out / "files.f").write_text("\n".join(files) + "\n")
-
-    # Simulation
-    log = out / "reset_x.log"
-    command = [args.simulator, "-f", str(out / "files.f"), "--top", "reset_x_tb"]
-    with open(log, "w") as handle:
-        try:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=1800).returncode
-        except (OSError, subprocess.TimeoutExpired) as error:
-            print(f"FAIL  simulator did not run: {error}")
-            return 1
-    text = log.read_text()
-
-    # Verdict per output
-    results = {name: (int(count), int(first)) for name, count, first in
-               re.findall(r"^OUTPUT (\w+) unknown (\d+) first (-?\d+)", text, re.M)}
-    samples = re.search(r"^SAMPLES (\d+)", text, re.M)
     failed = 0
-    for name in CONTROL_OUTPUTS:
-        if name not in results:
-            print(f"FAIL  {name}: no result in {log}")
-            failed += 1
-            continue
-        count, first = results[name]
-        detail = f"unknown in {count} samples, first at {first} ns" if count else "known throughout"
-        print(f"{'PASS' if not count else 'FAIL'}  {name}: {detail}")
-        failed += bool(count)
-    if status != 0 or "X CHECK DONE" not in text or not samples or int(samples.group(1)) == 0:
-        print(f"FAIL  simulator exit {status}, see {log}")
-        failed += 1
-    else:
-        print(f"{samples.group(1)} samples from the end of the {RESET_CYCLES}-cycle reset to {AFTER_CYCLES} cycles after its release")
+    for phase in (0, 1):
+        failed += simulate(args, design, Path(args.out) / f"phase{phase}", phase_target, phase)
     print(f"four-state reset check took {time.time() - start:.0f} s")
-    print(f"{len(CONTROL_OUTPUTS) - sum(1 for count, _ in results.values() if count)} passed, {failed} failed")
+    print(f"{'FAIL' if failed else 'PASS'}  {failed} unknown outputs or failed runs over both divider phases")
     return 1 if failed else 0
 
 
