@@ -288,18 +288,59 @@ def sensitive(heights, settings, name, replacement):
     return plain != changed
 
 
-def isolated_strong(rng, count):
-    """count isolated strong pits, each a region of its own."""
+def isolated_strong(rng, count, hooks=0):
+    """count isolated strong pits, each a region of its own, then hooks that merge two labels each."""
     heights = flat(rng)
     for index in range(count):
         x, y = 2 * (index % 32), 2 * (index // 32)
         heights[y][x] -= 3000
+    for hook in range(hooks):
+        left = 8 + 12 * hook
+        for y in range(40, 50):
+            heights[y][left] -= 3000
+            heights[y][left + 4] -= 3000
+        for x in range(left, left + 5):
+            heights[50][x] -= 3000
     return quantize(heights)
 
 
-def sparse_weights(rng, base, noise):
-    """A noisy surface with a low base, so that a cutoff of a few units leaves few weighted pixels."""
-    return quantize(surface(rng, base=base, slope_x=2.0, slope_y=-1.0, noise=noise))
+# Pixels that stay on the surface of the few-weights tile
+SURFACE_PIXELS = ((3, 5), (60, 5), (3, 58), (60, 58), (20, 20), (43, 20), (20, 43), (43, 43),
+                  (31, 2), (31, 61), (2, 31), (61, 31))
+
+
+def block_sign(index):
+    return 1 if index % 4 in (0, 3) else -1
+
+
+def few_weights(amount):
+    """A curved surface under a pattern of +-amount in 2x2 blocks, with twelve pixels left on it.
+
+    The pattern has no component along any of the six basis functions, so pass 1
+    finds the surface, and a cutoff below amount leaves only the twelve pixels
+    weighted in passes 2 and 3. Every other residual lies within one unit of
+    +-amount.
+    """
+    heights = surface(random.Random(0), base=30000, slope_x=-17.0, slope_y=-15.3, curve_x=-0.66,
+                      curve_xy=-0.3, curve_y=-0.79)
+    for y in range(SIZE):
+        for x in range(SIZE):
+            if (x, y) not in SURFACE_PIXELS:
+                heights[y][x] += amount * block_sign(x) * block_sign(y)
+    return quantize(heights)
+
+
+def weight_sums(heights, settings):
+    """Sum of the weights in each fit pass."""
+    coefficients = [0] * 6
+    sums = []
+    for pass_index in range(1, sdd_model.FIT_PASSES + 1):
+        records = [sdd_model.sdd_fit.row_record(heights[y], y, coefficients, pass_index, settings["cutoff"])
+                   for y in range(SIZE)]
+        moments, right_sides = sdd_model.sdd_solver.fold(records)
+        coefficients, _ = sdd_model.sdd_solver.solve(moments, right_sides, coefficients)
+        sums.append(moments[0, 0])
+    return sums
 
 
 def beats_of(heights):
@@ -498,10 +539,13 @@ def case_labels(rng):
 
     case.tile(realistic_tile(rng, 5), DEFAULT)
 
-    # 200 isolated strong pits: every label up to 200 is a reported root
-    result = case.tile(isolated_strong(rng, 200), config(0x320, 0x12C, 0x5DC, 0x12C, 0x5DC))
-    expect(not result.overflow, "isolated pits: 200 labels must not overflow")
-    expect(summary(result) & 0xFF == 200, "isolated pits: 200 regions")
+    # 200 isolated strong pits, every label up to 200 a reported root, and
+    # below them two hooks whose arms merge, so that label entries are written
+    # in the same tile
+    result = case.tile(isolated_strong(rng, 200, hooks=2), config(0x320, 0x12C, 0x5DC, 0x12C, 0x5DC))
+    expect(not result.overflow, "isolated pits: 204 labels must not overflow")
+    expect(max(max(row) for row in result.labels) == 204, "isolated pits: 204 labels")
+    expect(summary(result) & 0xFF == 202, "isolated pits: 202 regions")
     return case
 
 
@@ -513,6 +557,18 @@ def case_fallback(rng):
     result = case.tile(realistic_tile(rng, 4), config(cutoff=0))
     expect(result.fallback, "cutoff 0: the fit must fall back")
     result = case.tile(checkerboard(), DEFAULT)
+
+    # Twelve weighted pixels: passes 2 and 3 see a weight sum below 2^14, and
+    # half the bump pixels sit exactly on HEIGHT_WEAK
+    heights = few_weights(0x100)
+    settings = config(0x80, 0x100, 0x300, 0x100, 0x300)
+    sums = weight_sums(heights, settings)
+    expect(all(0 < total < 1 << 14 for total in sums[1:]), f"few weights: weight sums {sums}")
+    result = case.tile(heights, settings)
+    expect(not result.fallback, "few weights: the fit must not fall back")
+    expect(sensitive(heights, settings, "to_fixed", negative_bit_2_clear),
+           "few weights: the output must depend on bit 2 of a negative coefficient")
+
     case.tile(realistic_tile(rng, 4), DEFAULT)
     return case
 
