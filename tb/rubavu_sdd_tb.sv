@@ -1976,9 +1976,71 @@ module rubavu_sdd_tb;
   endtask
 
   // Both resets together
+  // Test mode from the random start state, with the reset pins inactive. In
+  // shift every clock gate passes core_clk, so s_axil_aclk follows it. With
+  // test_mode alone the synchronizers are bypassed, so each reset pin acts on
+  // its domain by the first edge, and the slave answers as soon as its pin is
+  // high again. The reset windows are not judged here, because they describe
+  // the synchronizers.
+  task automatic check_test_mode();
+    logic [31:0] data;
+    int differences;
+
+    // Shift
+    core_rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (4) @(negedge core_clk);
+    differences = 0;
+    repeat (16) begin
+      @(posedge core_clk);
+      #(0.001);
+      if (axi_clk !== 1'b1) begin
+        differences = differences + 1;
+      end
+      @(negedge core_clk);
+      #(0.001);
+      if (axi_clk !== 1'b0) begin
+        differences = differences + 1;
+      end
+    end
+    if (differences != 0) begin
+      fail($sformatf("shift mode: s_axil_aclk differed from core_clk in %0d of 32 phases", differences));
+    end
+
+    // Reset pins acting without the synchronizers
+    scan_en = 1'b0;
+    core_rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    @(negedge core_clk);
+    #(0.001);
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("test mode: s_axis_tready %0b and m_axis_tvalid %0b after the first edge of a core reset",
+                     s_axis_tready, m_axis_tvalid));
+    end
+    if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b00000) begin
+      fail($sformatf("test mode: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b after the first edge of a control reset",
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    repeat (2) @(negedge core_clk);
+    axi_read(ADDRESS_ID, data);
+    if ((data & 32'hFFFF_FF00) !== 32'h5344_0100) begin
+      fail($sformatf("test mode: ID reads %08h two cycles after both resets", data));
+    end
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    axi_edges_in_reset = 0;
+  endtask
+
   task automatic run_reset_both();
     int edges;
     logic [31:0] data;
+
+    check_test_mode();
 
     // Random start, released at the minimum length; s_axil_aclk runs throughout
     start_up(1'b1);
