@@ -34,6 +34,7 @@ unknown values              no ready, valid or ``irq`` output is unknown after r
 registers                   reset values, widths, byte strobes, W1C, read-only and unmapped addresses as listed in the register table
 counters and events         ``TILES_DONE``, ``TILES_DROPPED`` and ``EVENTS`` equal the testbench's own counts
 tile starts                 no input beat is accepted more than 4 core_clk cycles after a control reset has acted, and no tile starts after it, until ``CTRL.ENABLE`` is written again
+test mode                   in shift ``s_axil_aclk`` follows core_clk, and with ``test_mode`` alone each reset pin has acted by the first core_clk edge after it falls, and a read is answered once the pins are high again
 watchdog                    a run that has not finished after 200,000 core_clk cycles fails
 =========================== ===============================================================================================
 
@@ -44,7 +45,7 @@ Reference model and cases
 
 The reference model computes the output of a tile from its heights and its configuration, with the fit passes, the solver, the classification and the labeler taken bit for bit from the specification. ``tests/gen_cases.py`` draws the tiles from a fixed seed and writes, for every run, three files into ``tests/cases/NAME/``: the input beats, the expected output beats and a table with one entry per tile (its input beats, its kind, its configuration, its expected output, and for the snapshot sweep a second configuration with its own output). The files are regenerated whenever the model changes, and are committed with the generator.
 
-The tiles are tilted and curved surfaces over the 16-bit range with sensor noise, a slight waviness, and pits, bumps and scratches. Diagonal scratches one pixel wide break into many 4-connected regions, which makes region closing frequent. The special tiles are listed with the runs that use them. For every special tile the generator checks that the model produces the intended defect map (six runs in every row for the grooves with burrs, five and 32 runs for the stripes, the exact worst merge map, the 255 isolated pixels), so that a model or threshold change cannot quietly weaken a case.
+The tiles are tilted and curved surfaces over the 16-bit range with sensor noise, a slight waviness, and pits, bumps and scratches. Diagonal scratches one pixel wide break into many 4-connected regions, which makes region closing frequent. The special tiles are listed with the runs that use them. For every special tile the generator checks that the model produces the intended defect map (six runs in every row for the grooves with burrs, five and 32 runs for the stripes, the exact worst merge map, the 255 isolated pixels, 204 labels and 202 regions for the pits with hooks), so that a model or threshold change cannot quietly weaken a case. For the few-weights tile it checks that the weights of passes 2 and 3 sum to less than 2^14, that the fit does not fall back, and that the output changes when bit 2 of a negative coefficient is cleared.
 
 Runs
 ----
@@ -69,10 +70,10 @@ Runs
      - A good tile, an early ``tlast`` on beat 99, a one-beat tile, a good tile, a late ``tlast`` 37 beats after beat 1023, a missing ``tlast`` followed by a full tile, a good tile, then a core reset while beat 500 of a tile loads, the source carrying on with the old tile, and a good tile.
      - framing rules, S6
    * - ``labels``
-     - A realistic tile, two full-height grooves with a burr on each side, five stripes, 32 stripes, the worst merge map within 255 labels, 255 isolated weak pixels (every 64th strong) followed by a strong scratch, a realistic tile, and 200 isolated strong pits, each a reported region whose label is its own root. Every tile's interval is checked against the limit.
+     - A realistic tile, two full-height grooves with a burr on each side, five stripes, 32 stripes, the worst merge map within 255 labels, 255 isolated weak pixels (every 64th strong) followed by a strong scratch, a realistic tile, and 200 isolated strong pits, each a reported region whose label is its own root, with two hooks below them whose arms merge, so that label entries are written in the same tile. Every tile's interval is checked against the limit.
      - R1, S4, S5
    * - ``fallback``
-     - A step edge (columns 0 to 31 at 0, 32 to 63 at 40000) with cutoff 500, a realistic tile with cutoff 0, a full-scale checkerboard, between realistic tiles. The summary flags, ``EVENTS.FIT_FALLBACK`` and an unchanged offset are checked. A core reset then follows, after which ``EVENTS``, ``TILES_DONE`` and ``TILES_DROPPED`` must read 0.
+     - A step edge (columns 0 to 31 at 0, 32 to 63 at 40000) with cutoff 500, a realistic tile with cutoff 0, a full-scale checkerboard and a few-weights tile, between realistic tiles. The few-weights tile is a curved surface with five negative coefficients under a pattern of +-256 in 2x2 blocks, with twelve pixels left on the surface. The pattern has no component along the six basis functions, so pass 1 finds the surface, and with cutoff 128 only the twelve pixels are weighted in passes 2 and 3, with weights summing to about 12,300. Every other residual lies within one unit of +-256, where ``HEIGHT_WEAK`` and ``DEPTH_WEAK`` are set. The summary flags, ``EVENTS.FIT_FALLBACK`` and an unchanged offset are checked. A core reset then follows, after which ``EVENTS``, ``TILES_DONE`` and ``TILES_DROPPED`` must read 0.
      - S1
    * - ``events``
      - Four tiles whose summary beats are accepted on alternate core_clk phases against axi_clk, each interrupt served and cleared before the next, counted against ``TILES_DONE``. Then a malformed tile ending in each core_clk cycle from 20 cycles before to 8 cycles after a W1C clear of ``MALFORMED``. An event after the clear's response must stay set, an event well before the clear must be cleared, and every event raises exactly one interrupt.
@@ -84,8 +85,8 @@ Runs
      - From a random start state: a control reset of 4 axi_clk cycles while a tile runs and the next loads, with a read held during it. Registers return to their reset values, events and counters stay, the input pauses, and the running tile ends with its snapshot. Then the snapshot sweep: the control reset asserted on each of eight core_clk cycles around a tile start, on both phases, with a second configuration written after it. A tile that started before the reset acted must use the first configuration, one that starts after ``CTRL.ENABLE`` is written again the second.
      - R9, control reset rules
    * - ``reset_both``
-     - From a random start state: both resets at their minimum length with ``s_axil_aclk`` counted, both in mid-traffic on each phase with a read in the first axi_clk cycle after, releases apart in both orders, and a control reset in each core_clk cycle of a W1C command's crossing, after which a new event must stick.
-     - S3, reset rules
+     - From a random start state, test mode first: 16 core_clk cycles in shift (``test_mode`` and ``scan_en`` high, both reset pins high) in which ``s_axil_aclk`` must follow core_clk, then ``test_mode`` alone with both reset pins pulled low, after which the stream and AXI4-Lite ready and valid outputs must be low at the first core_clk edge, and a read of ``ID`` must be answered two cycles after the pins rise. Then both resets at their minimum length with ``s_axil_aclk`` counted, both in mid-traffic on each phase with a read in the first axi_clk cycle after, releases apart in both orders, and a control reset in each core_clk cycle of a W1C command's crossing, after which a new event must stick.
+     - S3, reset rules, test mode
 
 Running
 -------
@@ -125,27 +126,37 @@ These misses are listed in ``tb/pending``. Every kind of check was also seen to 
 Mutants
 -------
 
-The mutant check of the sign-off was run on the RTL as committed, with the ten runs listed in ``design.json``, before and after the cases and checks named below. With them all ten runs pass in Verilator and take 1.8 s together; they were not run in the four-state simulator.
-
-Mutant results:
+The mutant check of the sign-off (``--only mutants -j 4``) was run twice on the RTL of commit a0058be, which the work below leaves unchanged: once with the testbench and cases of that commit, and once with those of commit 2dd5f84. With the new cases and checks all ten runs pass in Verilator and in the four-state simulator. In Verilator they take 2.7 s of simulation together (the sign-off allows 40 s), and in the four-state simulator 6.8 s.
 
 ============ ========== ========== =============================================================================
 Draw         Before     After      Survivors after
 ============ ========== ========== =============================================================================
-all          20 of 30   22 of 30   5, 9, 12, 20, 23, 26, 28, 29 (26 needed)
-control      15 of 20   16 of 20   91, 97, 101, 112 (14 needed); 95, 109 and 110 proved equivalent
+all          22 of 30   27 of 30   12, 20, 26 (26 needed)
+control      16 of 20   16 of 20   91, 97, 101, 112 (14 needed); 95, 109 and 110 proved equivalent
 ============ ========== ========== =============================================================================
 
-The thresholds with low bits in tile 6 of the backpressure run caught 3 (bit 1 of the strong height threshold in the snapshot), the 100-cycle stall caught 6 (bit 4 of the labeler's input queue count), and moving ``araddr`` after the address is taken caught 105 (read data captured with no read accepted).
+Five survivors of the general draw are now caught:
 
-- 5, a trailer ``linked`` bit for label 187 stuck at 1: the labels run now has a tile of 200 isolated strong pits, which the model reports as 200 regions, and the mutant still survives. Why it does not show was not found.
-- 9, bit 14 of the integer-to-float converter's leading-zero count stuck at 1: a wrong count leaves a folded sum below 2^14 unnormalized but of the same value. The generator's model of this fault changed no output on noisy tiles with cutoffs 1 to 3, so no case was added.
-- 12, the solver multiplier's stage valid stuck at 1, and 26, bit 15 of the upper region-statistics bank (record bit 63): record bits 63:57 are zero in the interface specification (Region record), and the labeler writes the upper bank with bits 63:48 of the record and the strong flag, so bit 15 of the upper bank is always written 0 and reads 0 with or without the fault. The multiplier's valid is believed to be unobservable because the solve program's schedule, not the valid, decides when a product is taken; this was not proved.
-- 23, bit 2 of a negative coefficient lost in the float-to-fixed negation: a change of 4 in 2^20 moves a residual by at most 0.015 height units. Twelve realistic tiles under the generator's model of this fault gave no changed output, so no case was added.
-- 20, 28 and 29 need ``test_mode`` = 1, see below.
-- 91 (a fold fill compare), 97 (the output unit's fit-fallback event never reset), 101 (a labeler blank-load condition inverted) and 112 (``wready`` after a write response) were not worked on. For 97 the fallback run now resets the core after the fallback tiles and checks that ``EVENTS`` reads 0, but the event register is a one-cycle pulse, so the reset would have to arrive in the cycle of the summary beat.
+- 5, the trailer's ``linked`` bit of label 187 stuck at 1 whenever a label entry is written. The tile of 200 isolated pits wrote no label entry, so the bit was never set there. The two hooks below the pits now merge labels in the same tile, label 187 is then taken as linked, its region is not counted, and every later final label moves (labels run).
+- 9, bit 14 of the integer-to-float converter's leading-zero count stuck at 1, and 23, bit 2 of a negative coefficient's magnitude lost in the conversion to Q19.20. Both are caught by the few-weights tile of the fallback run. With twelve weighted pixels, ``M(0,0)``, which is also the first pivot, lies below 2^14 and is converted unnormalized, so its reciprocal and the whole fit go wrong. A change of 4 in 2^20 to a negative coefficient moves the surface by up to about 0.05 height units, and because half the bump pixels lie exactly on ``HEIGHT_WEAK``, some of them drop below it.
+- 28, the test enable of every clock gate stuck at 0, and 29, the control reset synchronizer's bypass inverted. Both are caught at the start of the reset_both run. With the test enable stuck, ``s_axil_aclk`` is still divided in shift. With the bypass inverted, the AXI4-Lite slave leaves reset when its pin falls and stays in reset while the pin is high, so the ready check and the read of ``ID`` fail.
 
-Test mode is not exercised. The interface specification gives ``test_mode`` and ``scan_en`` as 0 in functional operation, and the specification (Clocks, resets and modes) defines only the ``func`` and ``shift`` modes and says no more of ``test_mode`` than that it bypasses the reset synchronizers. A run with ``test_mode`` = 1 and ``scan_en`` = 0 would check behaviour that no document states, so the mutants that only show there (the test enable of the clock gates stuck at 0 or 1, and the control reset synchronizer's bypass inverted) stay survivors.
+The three survivors left in the general draw are taken as unobservable at the ports. None of them was proved so by a tool, because the sign-off's own proof did not finish on the whole design.
+
+- 12, the solver multiplier's stage valid stuck at 1. The product register then loads the second stage's result in every cycle instead of after each valid. The stage registers change only at an edge where the valid is high, which sets the stage valid for the next edge, so the unchanged design loads the same value at the same edge. Between valids both designs hold the result of unchanged stage registers, and all of them are zero after reset.
+- 20, the reducer's clock gate held open by its test enable. The reducer's registers without an enable feed only logic that its stage valids qualify, so the extra clock edges change nothing that leaves the unit. In test mode every gate is open anyway.
+- 26, bit 15 of the upper region-statistics bank stuck at 0. That bit holds record bit 63, which the region engine always writes as 0 (bits 63:57 of a region record are zero, Rubavu-SDD interface, Result output), and the trailer reads a record only for a label whose record was written in the same tile.
+
+The control draw passes. Its survivors were examined as follows, and none was caught:
+
+- 91, the sign digit of field T1 captured at every digit but the seventh instead of at the seventh. The field register keeps its sign through the shifts, and a record that waits is loaded only after the last capture before its predecessor's sign digit goes out, so the sign digit is the same. Argued from the RTL, not proved.
+- 97, the output unit's fit-fallback event without its reset. Its clock gate is open while the core reset is asserted and ``m_axis_tvalid`` is reset, so the flop loads 0 at the first core_clk edge of every reset, and the event register that it feeds is itself held in reset at that edge. A core reset lasts at least 4 cycles, so no output can show the difference.
+- 101, the label stage's first-group flag cleared in every cycle without a load. This matters only when the first group of a tile waits in the stage's first register for the region engine. No run makes it wait, and we did not find a specified condition that would: the engine has been idle for three fit passes when a tile's final pass starts. Not proved.
+- 112, ``wready`` inverted after a write response, so that it toggles in every axi_clk cycle while no write is in progress. Writes still complete, at most one cycle later. AXI4-Lite lets a slave lower ready before a transfer, and the interface specification gives no rule for the ready outputs outside reset, so a check for it would have to invent one.
+
+Test mode is exercised only as far as the specification states it. The interface specification says no more than that ``test_mode`` and ``scan_en`` are 0 in functional operation. The specification (Clocks, resets and modes) adds that the test enable of every clock gate is ``test_mode`` or ``scan_en``, that in shift the divider's gate passes core_clk, and that in test mode the reset synchronizers are bypassed. The reset_both run checks these three statements. The scan chains are inserted by the layout flow and are not in the RTL, so shifting itself is not simulated. In a netlist with chains, the 16 shift cycles load the flops from ``scan_in``, which the testbench holds at 0, and the run applies both resets afterwards. This was not run on a netlist here.
+
+The region engine (``sdd_labeler_engine``) is kept out of mutation by the sign-off configuration, because the mutant bench reads it differently from Verilator. The cause is a write through an indexed part-select with a variable base, such as ``group_slots[P * int'(r2_group) +: P] = '1``. Yosys represents it as the data shifted by the base under a mask, and its Verilog writer emits the shifted data as a select of the narrow data word with a negative base (``data[$signed(-base) +: 32]``). Verilator returns that select as if the base were 0, so the data lands at the wrong bits and is masked off. A short example outside the design shows the difference, and Icarus Verilog returns the in-range bits at the right place. The engine has four such writes (``upper_mask`` and ``row_mask`` in the hold stage, ``eq_push_data`` and ``group_slots``). With these four rewritten as loops over the bits in a scratch copy, the engine as the mutant bench reads it passed the labeler's unit testbench at four lanes, as the scratch copy itself did in Verilator. Neither the example nor the copy is kept.
 
 Assumptions
 -----------
