@@ -126,7 +126,7 @@ These misses are listed in ``tb/pending``. Every kind of check was also seen to 
 Mutants
 -------
 
-The mutant check of the sign-off (``--only mutants -j 4``) was run twice on the RTL of commit a0058be, which the work below leaves unchanged: once with the testbench and cases of that commit, and once with those of commit 2dd5f84. With the new cases and checks all ten runs pass in Verilator and in the four-state simulator. In Verilator they take 2.7 s of simulation together (the sign-off allows 40 s), and in the four-state simulator 6.8 s.
+The mutant check of the sign-off (``--only mutants -j 4``) was run twice on the RTL of commit a0058be, which the work below leaves unchanged: once with the testbench and cases of that commit, and once with those of commit 2dd5f84. A third run at commit d0765b8, with the open mutant row removed from ``signoff/pending``, gave the same draws and passed. With the new cases and checks all ten runs pass in Verilator and in the four-state simulator. Together they take 2.7 s of simulation in Verilator under ``scripts/run_bench.sh`` and 2.3 s in the sign-off's bench check, which allows 40 s, and 6.8 s in the four-state simulator.
 
 ============ ========== ========== =============================================================================
 Draw         Before     After      Survivors after
@@ -143,7 +143,7 @@ Five survivors of the general draw are now caught:
 
 The three survivors left in the general draw are taken as unobservable at the ports. None of them was proved so by a tool, because the sign-off's own proof did not finish on the whole design.
 
-- 12, the solver multiplier's stage valid stuck at 1. The product register then loads the second stage's result in every cycle instead of after each valid. The stage registers change only at an edge where the valid is high, which sets the stage valid for the next edge, so the unchanged design loads the same value at the same edge. Between valids both designs hold the result of unchanged stage registers, and all of them are zero after reset.
+- 12, the solver multiplier's stage valid stuck at 1. The product register then loads the second stage's result in every cycle instead of after each valid. The stage registers change only at an edge where the valid is high, which sets the stage valid for the next edge, so the unchanged design loads the same value at the same edge. Between valids both designs hold the result of unchanged stage registers, and all of them are zero after reset. The multiplier alone, with and without the fault, gave the same product in 200,000 cycles of random operands and valids, where a copy that loads on the input valid instead differed in 150,010 of them. The copies are not kept.
 - 20, the reducer's clock gate held open by its test enable. The reducer's registers without an enable feed only logic that its stage valids qualify, so the extra clock edges change nothing that leaves the unit. In test mode every gate is open anyway.
 - 26, bit 15 of the upper region-statistics bank stuck at 0. That bit holds record bit 63, which the region engine always writes as 0 (bits 63:57 of a region record are zero, Rubavu-SDD interface, Result output), and the trailer reads a record only for a label whose record was written in the same tile.
 
