@@ -141,6 +141,8 @@ Five survivors of the general draw are now caught:
 - 9, bit 14 of the integer-to-float converter's leading-zero count stuck at 1, and 23, bit 2 of a negative coefficient's magnitude lost in the conversion to Q19.20. Both are caught by the few-weights tile of the fallback run. With twelve weighted pixels, ``M(0,0)``, which is also the first pivot, lies below 2^14 and is converted unnormalized, so its reciprocal and the whole fit go wrong. A change of 4 in 2^20 to a negative coefficient moves the surface by up to about 0.05 height units, and because half the bump pixels lie exactly on ``HEIGHT_WEAK``, some of them drop below it.
 - 28, the test enable of every clock gate stuck at 0, and 29, the control reset synchronizer's bypass inverted. Both are caught at the start of the reset_both run. With the test enable stuck, ``s_axil_aclk`` is still divided in shift. With the bypass inverted, the AXI4-Lite slave leaves reset when its pin falls and stays in reset while the pin is high, so the ready check and the read of ``ID`` fail.
 
+The new checks were each seen to fail: the test-mode checks on mutants 28 and 29, and the generator's checks on a flat tile (no dependence on bit 2), on the few-weights tile with cutoff 512 (weight sums of 2.4 million) and on the pits without hooks (200 labels).
+
 The three survivors left in the general draw are taken as unobservable at the ports. None of them was proved so by a tool, because the sign-off's own proof did not finish on the whole design.
 
 - 12, the solver multiplier's stage valid stuck at 1. The product register then loads the second stage's result in every cycle instead of after each valid. The stage registers change only at an edge where the valid is high, which sets the stage valid for the next edge, so the unchanged design loads the same value at the same edge. Between valids both designs hold the result of unchanged stage registers, and all of them are zero after reset. The multiplier alone, with and without the fault, gave the same product in 200,000 cycles of random operands and valids, where a copy that loads on the input valid instead differed in 150,010 of them. The copies are not kept.
