@@ -126,7 +126,7 @@ These misses are listed in ``tb/pending``. Every kind of check was also seen to 
 Mutants
 -------
 
-The mutant check of the sign-off (``--only mutants -j 4``) was run twice on the RTL of commit a0058be, which the work below leaves unchanged: once with the testbench and cases of that commit, and once with those of commit 2dd5f84. A third run at commit d0765b8, with the open mutant row removed from ``signoff/pending``, gave the same draws and passed. With the new cases and checks all ten runs pass in Verilator and in the four-state simulator. Together they take 2.7 s of simulation in Verilator under ``scripts/run_bench.sh`` and 2.3 s in the sign-off's bench check, which allows 40 s, and 6.8 s in the four-state simulator.
+The mutant check of the sign-off (``--only mutants -j 4``) was run on the RTL of commit a0058be, which the work below leaves unchanged, once with the testbench and cases of that commit, and once with those of commit 2dd5f84. A third run at commit d0765b8, with the open mutant row removed from ``signoff/pending``, gave the same draws and passed. With the new cases and checks all ten runs pass in Verilator and in the four-state simulator. Together they take 2.7 s of simulation in Verilator under ``scripts/run_bench.sh`` and 2.3 s in the sign-off's bench check, which allows 40 s, and 6.8 s in the four-state simulator.
 
 ============ ========== ========== =============================================================================
 Draw         Before     After      Survivors after
