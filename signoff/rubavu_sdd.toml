@@ -62,4 +62,4 @@ extra_rules = false
 
 [[mutants.keep]]
 module = "sdd_labeler_engine"
-reason = "the mutant bench reads this module differently from Verilator and the four-state simulator: with it swapped for that reading, the labeler's unit testbench loses every label-map entry, and the module was not yet cut down to the construct that causes it"
+reason = "the mutant bench misreads a write through an indexed part-select with a variable base (x[base +: W] <= ...), which the engine has four times (upper_mask, row_mask, eq_push_data, group_slots): its reading of the RTL places the bits at base 0, and with the engine read that way the labeler unit testbench loses every label-map entry; the engine passes that testbench in Verilator and in the four-state simulator"
