@@ -16,6 +16,11 @@ CORE_MARGIN_Y = 15.0
 
 # Gaps in um
 HALO = 20.0
+
+# The SRAMs' NWell comes close to their pin edge, and a cell row whose NWell
+# faces it leaves less than the 1.8 um of PWell that rule NW.b1 wants. A
+# strip this deep keeps the first row off that edge.
+PIN_EDGE_GAP = 2.0
 TB_CHANNEL = 100.0
 EAST_CHANNEL = 120.0
 COLUMN_GAP = 180.0
@@ -198,8 +203,10 @@ def halo_blockages(places, sizes_by_name, core_width, core_height):
         sides = {"W": (x1 - HALO, y1, x1, y2), "E": (x2, y1, x2 + HALO, y2)}
         if place["pins"] == "S":
             sides["N"] = (x1 - HALO, y2, x2 + HALO, y2 + HALO)
+            sides["pins"] = (x1, y1 - PIN_EDGE_GAP, x2, y1)
         else:
             sides["S"] = (x1 - HALO, y1 - HALO, x2 + HALO, y1)
+            sides["pins"] = (x1, y2, x2, y2 + PIN_EDGE_GAP)
         for side, (a, b, c, d) in sides.items():
             a, b = max(a, 0.0), max(b, 0.0)
             c, d = min(c, core_width), min(d, core_height)
