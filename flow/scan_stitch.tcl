@@ -269,3 +269,8 @@ foreach sink $sinks {
   ::scan_reconnect [lindex $sink 0] $root
 }
 puts "scan_en tree: $buffers buffers in $level levels"
+
+# Supply pins of the inserted buffers
+# Instances created by odb get no supply nets, and the scan output buffers
+# kept none up to the routed database.
+global_connect
