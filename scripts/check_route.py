@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+"""Hold the routed layout to the landing rules: constraints, macros, supplies, routing and slack."""
+
+import argparse
+import fnmatch
+import json
+import re
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift")
+CORNERS = ("slow", "fast")
+TOLERANCE_UM = 1.0
+# Warnings of the timer that mean an SDC name matched nothing
+UNMATCHED = re.compile(r"not found|names nothing|matches nothing|match(ed)? no |no such", re.I)
+
+
+class Result:
+    def __init__(self, pending):
+        self.pending = pending
+        self.failed = []
+        self.used = set()
+
+    def check(self, name, ok, figure, key=None):
+        listed = None
+        if not ok and key is not None:
+            listed = next((row for row in self.pending if fnmatch.fnmatchcase(key, row)), None)
+        if ok:
+            verdict = "PASS"
+        elif listed is not None:
+            verdict = "OPEN"
+            self.used.add(listed)
+        else:
+            verdict = "FAIL"
+            self.failed.append(name)
+        suffix = f" (pending row {listed})" if listed else ""
+        print(f"{verdict:4}  {name}: {figure}{suffix}")
+
+
+def read_pending(path):
+    rows = []
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key = line.split()[0]
+        if ":" not in key:
+            rows.append(key)
+    return rows
+
+
+def section(lines, begin, end):
+    """Lines between two markers, or None where either is missing."""
+    try:
+        start = lines.index(begin)
+        stop = lines.index(end, start)
+    except ValueError:
+        return None
+    return lines[start + 1:stop]
+
+
+def session_lines(path):
+    if not path.exists():
+        return None
+    return path.read_text(errors="replace").splitlines()
+
+
+def check_session(result, mode, lines):
+    ends = [line for line in lines or [] if line.startswith("check_route exit ")]
+    figure = ends[-1].split()[-1] if ends else "none"
+    result.check(f"session {mode}", figure == "0", f"exit status {figure}")
+
+
+def check_sdc(result, mode, lines, stage_logs):
+    read = section(lines, "check_route sdc begin", "check_route sdc end") if lines else None
+    if read is None:
+        result.check(f"sdc {mode}", False, "no SDC section in the session log")
+        return
+    # Only the line that names the file read may stand inside the section.
+    warnings = [line for line in read if not re.match(r"^read \S+", line)]
+    stage_warnings = []
+    if mode == "func":
+        for log in stage_logs:
+            for line in log.read_text(errors="replace").splitlines():
+                if "WARNING" in line.upper() and UNMATCHED.search(line):
+                    stage_warnings.append(f"{log.name}: {line.strip()}")
+    for line in (warnings + stage_warnings)[:10]:
+        print(f"      {line}")
+    figure = f"{len(warnings)} messages in reading the SDC"
+    if mode == "func":
+        figure += f", {len(stage_warnings)} unmatched names in {len(stage_logs)} stage logs"
+    result.check(f"sdc {mode}", not warnings and not stage_warnings, figure)
+
+
+def check_endpoints(result, mode, lines):
+    if not lines or "check_route unconstrained done" not in lines:
+        result.check(f"unconstrained {mode}", False, "no endpoint section in the session log")
+        return
+    listed = 0
+    verdicts = {"open": [], "bounded": [], "clock": []}
+    unparsed = []
+    for line in lines:
+        match = re.match(r"check_route setup_warning (\d+) (.*)", line)
+        if match:
+            listed += int(match.group(1))
+            continue
+        match = re.match(r"check_route endpoint (\w+) (\S+)$", line)
+        if match and match.group(1) in verdicts:
+            verdicts[match.group(1)].append(match.group(2))
+            continue
+        if line.startswith("check_route setup_line"):
+            unparsed.append(line)
+    named = sum(len(names) for names in verdicts.values())
+    for name in verdicts["open"][:10]:
+        print(f"      {name}")
+    for line in unparsed[:10]:
+        print(f"      {line}")
+    ok = not verdicts["open"] and not unparsed and named == listed
+    result.check(f"unconstrained {mode}", ok,
+                 f"{len(verdicts['open'])} endpoints without a check, {len(verdicts['bounded'])} bounded by a path delay, "
+                 f"{len(verdicts['clock'])} clock ports, {named} of {listed} listed names read")
+
+
+def check_slack(result, mode, lines):
+    for kind in ("setup", "hold"):
+        for corner in CORNERS:
+            name = f"{kind} {mode} {corner}"
+            values = [float(match.group(1)) for line in lines or []
+                      for match in [re.match(rf"check_route slack {kind} {mode} {corner} (\S+)$", line)] if match]
+            if len(values) != 1:
+                result.check(name, False, "no worst slack in the session log")
+                continue
+            result.check(name, values[0] >= 0.0, f"worst slack {values[0]:.3f} ns",
+                         key=f"check_route.slack.{kind}.{mode}.{corner}")
+
+
+def check_macros(result, lines, floorplan):
+    planned = {name: entry for name, entry in floorplan["macros"].items()}
+    placement = section(lines, "check_route placement begin", "check_route placement end")
+    faults = []
+    if placement is None:
+        faults.append("no placement section")
+    else:
+        faults += [line for line in placement if re.search(r"ERROR|WARNING|fail|violat", line, re.I)]
+    seen = {}
+    for line in lines:
+        match = re.match(r"check_route macro (\S+) (\S+) (\S+) (\S+) (\S+) ([01]) ([01])$", line)
+        if match:
+            name = match.group(1).replace("\\", "")
+            seen[name] = match.groups()[1:]
+    for name, (orient, status, x, y, inside, on_grid) in seen.items():
+        entry = planned.get(name)
+        if entry is None:
+            faults.append(f"{name} is not in the floorplan")
+            continue
+        if orient != entry["orient"]:
+            faults.append(f"{name} is {orient}, the floorplan says {entry['orient']}")
+        if status not in ("FIRM", "LOCKED", "PLACED"):
+            faults.append(f"{name} is {status}")
+        if abs(float(x) - entry["x"]) > TOLERANCE_UM or abs(float(y) - entry["y"]) > TOLERANCE_UM:
+            faults.append(f"{name} at ({x}, {y}), the floorplan says ({entry['x']}, {entry['y']})")
+        if inside != "1":
+            faults.append(f"{name} reaches outside the core")
+        if on_grid != "1":
+            faults.append(f"{name} is off the manufacturing grid")
+    for name in sorted(set(planned) - set(seen)):
+        faults.append(f"{name} of the floorplan is missing")
+    overlaps = [line for line in lines if line.startswith("check_route overlap ")]
+    summary = [match for line in lines for match in [re.match(r"check_route macros (\d+) overlaps (\d+)$", line)] if match]
+    if not summary:
+        faults.append("no macro summary")
+    faults += [line.replace("check_route overlap ", "overlap ") for line in overlaps]
+    for fault in faults[:10]:
+        print(f"      {fault}")
+    result.check("macros", not faults, f"{len(seen)} macros of {len(planned)} in the floorplan, {len(overlaps)} overlaps, {len(faults)} faults")
+
+
+def check_supply(result, lines):
+    counts = [int(match.group(1)) for line in lines for match in [re.match(r"check_route supply_pins_open (\d+)$", line)] if match]
+    faults = [line.replace("check_route open_supply ", "open ") for line in lines if line.startswith("check_route open_supply ")]
+    nets = []
+    for line in lines:
+        match = re.match(r"check_route power_grid begin (\S+)$", line)
+        if not match:
+            continue
+        net = match.group(1)
+        body = section(lines, line, next((end for end in lines if end.startswith(f"check_route power_grid end {net} ")), ""))
+        end = next((end for end in lines if end.startswith(f"check_route power_grid end {net} ")), None)
+        if body is None or end is None:
+            faults.append(f"{net}: no end of the grid check")
+            continue
+        status = end.split()[4]
+        messages = [text for text in body if re.search(r"WARNING|ERROR", text)]
+        if status != "0" or messages:
+            faults.append(f"{net}: grid check status {status}, {len(messages)} messages")
+            faults += messages[:5]
+        nets.append(net)
+    if len(counts) != 1:
+        faults.append("no count of supply pins")
+    if len(nets) < 2:
+        faults.append(f"grid checked on {len(nets)} supply nets")
+    for fault in faults[:10]:
+        print(f"      {fault}")
+    open_pins = counts[0] if counts else "no count of"
+    result.check("supply", not faults, f"{open_pins} supply pins open, grid connected on {' '.join(nets) or 'no net'}")
+
+
+def check_routed(result, lines):
+    counts = [match for line in lines for match in [re.match(r"check_route nets_routed (\d+) unrouted (\d+)$", line)] if match]
+    routed_flag = [line.split()[-1] for line in lines if line.startswith("check_route design_is_routed ")]
+    for line in [line for line in lines if line.startswith("check_route unrouted_net ")][:10]:
+        print(f"      {line.split()[-1]}")
+    if len(counts) != 1 or len(routed_flag) != 1:
+        result.check("routed", False, "no count of routed nets")
+        return
+    routed, unrouted = int(counts[0].group(1)), int(counts[0].group(2))
+    ok = routed > 0 and unrouted == 0 and routed_flag[0] == "1"
+    result.check("routed", ok, f"{unrouted} signal nets without wire, {routed} routed, router's own check {routed_flag[0]}")
+
+
+def check_drc(result, route_log, drc_report):
+    if not route_log.exists() or not drc_report.exists():
+        result.check("drc", False, f"missing {route_log.name if not route_log.exists() else drc_report.name}")
+        return
+    counts = re.findall(r"Number of violations = (\d+)", route_log.read_text(errors="replace"))
+    # Each violation in the report starts with its type line.
+    listed = sum(1 for line in drc_report.read_text(errors="replace").splitlines() if line.startswith("violation type:"))
+    if not counts:
+        result.check("drc", False, "no violation count in the router's log")
+        return
+    last = int(counts[-1])
+    ok = last == 0 and listed == 0
+    result.check("drc", ok, f"{last} violations after the last iteration, {listed} in the report", key="check_route.drc")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sessions", required=True, help="folder of the check sessions' logs")
+    parser.add_argument("--logs", required=True, help="folder of the flow's stage logs")
+    parser.add_argument("--drc-report", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    sessions_dir = Path(args.sessions)
+    logs = Path(args.logs)
+
+    result = Result(read_pending(args.pending))
+    floorplan = json.loads(Path(args.floorplan).read_text())
+    sessions = {mode: session_lines(sessions_dir / f"check_route_{mode}.log") for mode in MODES}
+    stage_logs = sorted(logs.glob("[2-5]_*.log"))
+    if not stage_logs:
+        result.check("stage logs", False, f"none in {logs}")
+
+    for mode in MODES:
+        check_session(result, mode, sessions[mode])
+        check_sdc(result, mode, sessions[mode], stage_logs)
+        check_endpoints(result, mode, sessions[mode])
+    func = sessions["func"] or []
+    check_macros(result, func, floorplan)
+    check_supply(result, func)
+    check_routed(result, func)
+    check_drc(result, logs / "5_2_route.log", Path(args.drc_report))
+    for mode in MODES:
+        check_slack(result, mode, sessions[mode])
+
+    for row in result.pending:
+        if row.startswith("check_route.") and row not in result.used:
+            print(f"note  pending row {row} covers no failure")
+    if result.failed:
+        print(f"route checks failed: {' '.join(result.failed)}")
+        return 1
+    print("route checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

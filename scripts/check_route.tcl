@@ -1,0 +1,181 @@
+# Figures of the routed layout in one mode, for scripts/check_route.py
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ROUTE_ODB)
+set mode $::env(MODE)
+set block [ord::get_db_block]
+
+if {$mode eq "func"} {
+  # Macro placement
+  # Legality of every instance, then the place of each macro.
+  puts "check_route placement begin"
+  if {[catch {check_placement -verbose} message]} {
+    puts "check_route placement ERROR $message"
+  }
+  puts "check_route placement end"
+
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    puts [format "check_route macro %s %s %s %.3f %.3f %d %d" [$inst getName] [$inst getOrient] [$inst getPlacementStatus] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $inside $on_grid]
+  }
+  set overlaps 0
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    lassign [lindex $macros $i] name x0 y0 x1 y1
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      lassign [lindex $macros $j] other u0 v0 u1 v1
+      if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+        puts "check_route overlap $name $other"
+        incr overlaps
+      }
+    }
+  }
+  puts "check_route macros [llength $macros] overlaps $overlaps"
+
+  # Supply connections
+  # Every power and ground pin of every instance must sit on a supply net,
+  # and each supply net must reach its pins through the grid.
+  set open_supply 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq "" || [$net getSigType] ne $type} {
+        if {$open_supply < 20} {
+          puts "check_route open_supply [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open_supply
+      }
+    }
+  }
+  puts "check_route supply_pins_open $open_supply"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    puts "check_route power_grid begin [$net getName]"
+    set status [catch {check_power_grid -net [$net getName]} message]
+    puts "check_route power_grid end [$net getName] $status $message"
+  }
+
+  # Routed nets
+  # A signal net with two or more pins must have routed wire.
+  set unrouted 0
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" || [$net getWire] eq ""} {
+      if {$unrouted < 20} {
+        puts "check_route unrouted_net [$net getName]"
+      }
+      incr unrouted
+    } else {
+      incr routed
+    }
+  }
+  puts "check_route nets_routed $routed unrouted $unrouted"
+  puts "check_route design_is_routed [design_is_routed]"
+}
+
+# Constraints
+# The markers bound the warnings of reading the SDC, which the checker counts.
+set ::clock_tree_built 1
+puts "check_route sdc begin"
+read_sdc $::env(SDC_FILE)
+puts "check_route sdc end"
+set_propagated_clock [all_clocks]
+
+# Unconstrained endpoints
+# An endpoint that the timer leaves without a check still counts as timed
+# when a path delay bounds it, as set_max_delay does for the reset inputs,
+# and a port that carries a generated clock is a clock, not data.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set setup_report $::env(REPORT_DIR)/check_route_setup_$mode.txt
+check_setup -verbose -unconstrained_endpoints -no_clock > $setup_report
+
+proc endpoint_bounded {name} {
+  set objects [get_pins -quiet $name]
+  if {$objects eq ""} {
+    set objects [get_ports -quiet $name]
+  }
+  if {$objects eq ""} {
+    return 0
+  }
+  foreach path [find_timing_paths -to $objects -path_delay max] {
+    if {[get_property $path slack] < 1e20} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set report [open $setup_report]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count what]} {
+    puts "check_route setup_warning $count $what"
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    if {$name in $clock_ports} {
+      set verdict clock
+    } elseif {[endpoint_bounded $name]} {
+      set verdict bounded
+    } else {
+      set verdict open
+    }
+    puts "check_route endpoint $verdict $name"
+  } elseif {[string trim $line] ne ""} {
+    puts "check_route setup_line $line"
+  }
+}
+close $report
+puts "check_route unconstrained done"
+
+# Parasitics
+# Mode func extracts and writes the SPEF, and shift reads the same wires.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    puts "check_route extraction ERROR $message"
+    exit 1
+  }
+  write_spef $::env(ROUTE_SPEF)
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ROUTE_SPEF)
+}
+
+# Slack
+foreach corner {slow fast} {
+  puts [format "check_route slack setup %s %s %.4f" $mode $corner [worst_slack -max -corner $corner]]
+  puts [format "check_route slack hold %s %s %.4f" $mode $corner [worst_slack -min -corner $corner]]
+}
+
