@@ -84,3 +84,24 @@ clock-report: $(RESULTS)/$(STAGE).odb
 	TIMING_ODB=$< TIMING_SPEF=$(RESULTS)/$(STAGE).spef SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(PERIOD) MODE=func \
 	$(LAYPNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/reports/clock_$(STAGE).txt 2>&1; \
 	status=$$?; sed -n '/^parasitics/,$$p' $(FLOW_DIR)/reports/clock_$(STAGE).txt; exit $$status
+
+# Landing checks of the routed layout in both modes: make check-route
+ROUTE_CHECK_ODB ?= $(RESULTS)/5_route.odb
+ROUTE_CHECK_DIR ?= $(FLOW_DIR)/route_check
+ROUTE_CHECK_LOGS ?= $(FLOW_DIR)/logs
+ROUTE_CHECK_DRC ?= $(FLOW_DIR)/reports/5_route_drc.rpt
+ROUTE_CHECK_PENDING ?= signoff/pending
+ROUTE_CHECK_SDC ?= $(SDC)
+check-route: $(ROUTE_CHECK_ODB)
+	rm -rf $(ROUTE_CHECK_DIR)
+	mkdir -p $(ROUTE_CHECK_DIR)
+	for mode in func shift; do \
+	  SLOW_LIBS="$(SYNTH_LIBS)" \
+	  FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+	  ROUTE_ODB=$< ROUTE_SPEF=$(ROUTE_CHECK_DIR)/route.spef REPORT_DIR=$(ROUTE_CHECK_DIR) SDC_FILE=$(ROUTE_CHECK_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODE=$$mode \
+	  $(LAYPNR) -exit scripts/check_route.tcl > $(ROUTE_CHECK_DIR)/check_route_$$mode.log 2>&1; \
+	  echo "check_route exit $$?" >> $(ROUTE_CHECK_DIR)/check_route_$$mode.log; \
+	done
+	python3 scripts/check_route.py --sessions $(ROUTE_CHECK_DIR) --logs $(ROUTE_CHECK_LOGS) --drc-report $(ROUTE_CHECK_DRC) \
+	  --floorplan $(FLOOR)/floorplan.json --pending $(ROUTE_CHECK_PENDING)
