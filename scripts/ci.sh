@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's source checks, the flow at full size, early sign-off and the floorplan targets
+# Landing checks: sign-off's source checks, the flow at full size with its route checks and equivalence, early sign-off and the floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 
@@ -43,6 +43,12 @@ step signoff-sources signoff_partial build/ci/sources --only lock,design,bench,c
 
 # Layout flow at full size, through detailed routing
 step flow make route
+
+# Routed layout: constraints, macros, supplies, routing, DRC and slack
+step route-checks make check-route
+
+# Routed netlist against the RTL
+step equivalence make eqcheck
 
 # Constraints on the placed layout
 step placed-def make build/flow/results/3_place.def
