@@ -12,6 +12,6 @@ $(RESULTS)/5_route.v: $(RESULTS)/5_route.odb
 # after 30 minutes, so the RTL is proved against the synthesized netlist
 # with synthesis's stages as hints, and that netlist against the routed one
 # register by register.
-eqcheck: $(RESULTS)/5_route.v $(RESULTS)/1_synth.v
+equivalence: $(RESULTS)/5_route.v $(RESULTS)/1_synth.v
 	THREADS=$(THREADS) bash tools/eqcheck.sh $(EQCHECK_DIR) $(RESULTS)/1_synth.v $(RESULTS)/5_route.v \
 	  $(RESULTS)/synth_stages $(RTL_LIST) "$(SYNTH_LIBS)"

@@ -105,3 +105,5 @@ check-route: $(ROUTE_CHECK_ODB)
 	done
 	python3 scripts/check_route.py --sessions $(ROUTE_CHECK_DIR) --logs $(ROUTE_CHECK_LOGS) --drc-report $(ROUTE_CHECK_DRC) \
 	  --floorplan $(FLOOR)/floorplan.json --pending $(ROUTE_CHECK_PENDING)
+
+include tools/eqcheck.mk
