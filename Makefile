@@ -12,12 +12,11 @@ SDC = constraints/rubavu_sdd.sdc
 FLOW_TCL = $(wildcard flow/*.tcl)
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 
-.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan check-route eqcheck signoff bench lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan check-route equivalence signoff bench lint clean-flow timing clock-report mouths image
 
 all: gds
 
 include tools/flow.mk
-include tools/eqcheck.mk
 
 # build/ may be a link to a cache that is gone, or missing in a clean checkout.
 $(FLOW_DIR):

@@ -48,7 +48,7 @@ step flow make route
 step route-checks make check-route
 
 # Routed netlist against the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 # Constraints on the placed layout
 step placed-def make build/flow/results/3_place.def
