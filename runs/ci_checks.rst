@@ -1,0 +1,102 @@
+Route checks and equivalence in CI
+==================================
+
+After ``make route`` the landing checks now hold the routed database to the project's landing rules and prove its netlist equal to the RTL. ``make check-route`` runs ``scripts/check_route.tcl`` in the router's shell on ``5_route.odb``, once with ``MODE=func`` and once with ``MODE=shift``, and ``scripts/check_route.py`` judges the two session logs together with the router's log and DRC report. It prints one line per check with its figure and fails on any check that fails or could not run (a missing log section, a session that did not exit cleanly, a line it cannot read). ``make equivalence`` writes the routed netlist from the same database and runs the equivalence proof. Both are steps of ``scripts/ci.sh``.
+
+The checks
+----------
+
+Figures are from ``make route`` and ``make check-route`` at commit ``f31410e`` with ``THREADS=4``.
+
+============= ============================================================ ============================================
+Check         Rule                                                         Current layout
+============= ============================================================ ============================================
+sdc           no message while the SDC is read in either mode, and no      0 messages in func and shift, 0 in 15 stage
+              warning of a name that was not found in the flow's stage     logs
+              logs
+unconstrained every endpoint that ``check_setup -unconstrained_endpoints   func: 3 listed, the 2 reset synchronizer
+              -no_clock`` lists must be bounded by a path delay or be a    inputs bounded by set_max_delay and the
+              port that carries a generated clock                          clock port ``s_axil_aclk``; shift: none
+macros        ``check_placement`` clean, and every macro of the floorplan  19 of 19, 0 overlaps, 0 faults
+              present, within 1 um of its place, in its orientation,
+              inside the core, on the manufacturing grid and overlapping
+              no other
+supply        every power and ground pin of every instance on its supply   0 pins open, VDD and VSS connected
+              net, and ``check_power_grid`` clean on each supply net
+routed        every signal net with two or more pins has wire, and the     159,710 nets routed, 0 without wire
+              router's own ``design_is_routed`` agrees
+drc           the router's last violation count and the count in its DRC   0 and 0
+              report are both 0
+setup, hold   worst slack at the slow and fast corners in each mode, on a  func setup +0.077 ns slow, +1.207 ns fast,
+              fresh extraction with the platform's rules, is not negative  hold +0.156 and +0.040 ns; shift setup
+                                                                           +4.312 and +4.626 ns, hold +0.156 and +0.005
+                                                                           ns
+============= ============================================================ ============================================
+
+A DRC or slack failure becomes OPEN instead of FAIL where ``signoff/pending`` has a row whose key matches the check's key, ``check_route.drc`` or ``check_route.slack.KIND.MODE.CORNER`` (patterns allowed, as in ``check_route.slack.setup.func.*``). These keys have no colon, so sign-off leaves the rows to the project. A row that covers no failure is printed as a note. The other checks cannot be listed.
+
+The reset inputs deserve a note. ``core_rst_n`` and ``s_axil_aresetn`` have no input delay, only ``set_max_delay`` with ``-ignore_clock_latency``, so the timer's ``check_setup`` lists the first synchronizer stages as unconstrained. The check times each listed endpoint again and accepts it where a path with a finite required time reaches it. ``u_core_reset_sync.stage[0]`` had +6.117 ns against its 6.896 ns bound in a session without parasitics.
+
+The first run of the checks found 32 open supply pins. The scan stitch inserts the ``scan_out_buffer_*`` cells by database calls, which connect no supply pins, and nothing connected them up to the routed database. Sign-off never saw this, because the final stage connects supplies again and its DEF joins every ``VDD`` and ``VSS`` pin by wildcard. The scan stitch now ends with ``global_connect``, and the rerun flow has 0 open pins with the same slack.
+
+Bad inputs
+----------
+
+Each check was seen to fail once. The layout faults were made in a copy of ``5_route.odb`` by a short script: ``u_labeler.g_eq[1].u_eq.u_macro`` moved onto ``g_eq[0]``, the wire of the net from ``u_core_reset_sync.stage[1]`` destroyed, and ``VDD`` of ``u_core_reset_sync.stage[2]`` disconnected.
+
+============== ====================================================== ===========================================================================
+Check          Bad input                                              Result
+============== ====================================================== ===========================================================================
+sdc            SDC with ``s_axis_tlast`` misnamed ``s_axis_last``     FAIL, the timer's warning that port ``s_axis_last`` was not found
+sdc            the same warning added to a copy of the stage logs     FAIL, 1 unmatched name in 15 stage logs
+unconstrained  SDC without the output delays of the result stream     FAIL, 67 endpoints without a check (``m_axis_tdata[*]`` and the rest)
+unconstrained  a ``check_setup`` line the judge cannot read           FAIL, 3 of 0 listed names read
+macros         macro moved onto its neighbour                         FAIL, DPL-0033 from ``check_placement``, 1 overlap, 7 faults
+supply         one flop's ``VDD`` disconnected                        FAIL, 1 supply pin open
+routed         one net's wire destroyed                               FAIL, 1 signal net without wire, the router's own check 0
+drc            detailed route stopped at once by its stop file        FAIL, 159,710 violations in log and report; OPEN with a ``check_route.drc`` row
+setup          ``CORE_PERIOD=5.0`` (the SDC reads it)                 FAIL, func setup -1.819 ns slow and -0.689 ns fast; OPEN with a row
+session        the faulty database                                    FAIL, extraction refused the shorts of the moved macro, so no slack was read
+drc            no DRC report                                          FAIL, missing report
+============== ====================================================== ===========================================================================
+
+Equivalence
+-----------
+
+The routed database has no netlist of its own (``make route`` ends at ``5_route.odb``), so ``make equivalence`` writes ``5_route.v`` from it without its fill, decap and tap cells. Its cell count, 158,680, equals that of the reference ``6_final.v`` of the same RTL.
+
+A single proof of the routed netlist against the RTL did not decide. With synthesis's stages as hints it ran out of its 30 minutes with 481 compare points open, and with the synthesized netlist as a further hint out of 15 minutes with 582 open. The clock tree, scan flops and repair buffers leave the hints little to match. The proof therefore goes in two steps, which together say that the routed netlist behaves as the RTL.
+
+========================================= ======================================================= ========== ======
+Proof                                     Claim                                                   Result     Time
+========================================= ======================================================= ========== ======
+RTL against ``1_synth.v``                 each power-up of the netlist acts as one of the RTL     equivalent 77 s
+                                          (registers free), synthesis's stages as hints
+``1_synth.v`` against ``5_route.v``       register by register from the first cycle               equivalent 6 s
+========================================= ======================================================= ========== ======
+
+Both hold ``scan_en`` at 0, remove ``scan_out`` from both sides (the RTL ties it low and the netlists drive it from the chains), name ``core_clk`` as the only clock and switch the control rule off, because the divider gates a second clock from it. Glitches on clocks and resets are therefore not judged. The 19 SRAMs are compared at their pins. The reference's findings name two unknown values, from reads that can pass the end of an array (``sdd_solver.sv`` and ``sdd_labeler_engine.sv``), so an unknown in the RTL may take any value. A routed netlist with one ``sg13g2_and2_1`` turned into ``sg13g2_or2_1`` failed the second proof (not equivalent, at ``u_regs.s_axil_rdata[0]`` to ``[3]``, the changed cell named as the suspect).
+
+CI rehearsal
+------------
+
+``HOME= .ci/run`` ran once on a fresh clone of commit ``517860e``, with ``build/`` as a link into an empty cache folder and the thread counts that the Makefile and ``scripts/ci.sh`` set (8). It ended with ``7 passed, 0 failed`` and exit 0 after 1,020 s of wall time, against 911 s for the steps before this change. The machine was shared with other runs (load about 12 on 15 cores). The later commits only rename the target to ``make equivalence`` and move its include into the flow's make include, and ``make equivalence`` was run again on them in the working copy (equivalent, 73 s and 6 s).
+
+==================== ========= ==============================================================
+Step                 Wall, s   Result
+==================== ========= ==============================================================
+signoff-sources      616       PARTIAL, mutants open as listed in ``signoff/pending``
+flow                 158       ``make route`` from synthesis
+route-checks         44        every check PASS, figures as in the table above
+equivalence          60        both proofs equivalent (52 s and 5 s)
+placed-def           0
+signoff-early        134       PARTIAL, every check that it runs passed
+floorplan-targets    4         every check passed
+==================== ========= ==============================================================
+
+Open
+----
+
+- Sign-off's own slack on this RTL was -0.011 ns at the slow corner in func mode (Layout of the four-lane RTL with the three-stage reset synchronizers), and ``signoff/pending`` has no row for it. The route check reads +0.077 ns at the same place, because it times the flow's extraction and not sign-off's.
+- The unrouted-net check looks for wire on every net and takes the router's own word for connectivity. The extraction in the func session stops on opens and shorts, which the faulty database showed, but no count of them is printed.
+- The power-grid check is one of connectivity only. IR drop stays with sign-off.
