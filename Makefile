@@ -12,7 +12,7 @@ SDC = constraints/rubavu_sdd.sdc
 FLOW_TCL = $(wildcard flow/*.tcl)
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 
-.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan signoff own-checks power-sources bench lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan check-route equivalence signoff own-checks power-sources bench lint clean-flow timing clock-report mouths image
 
 all: gds
 
