@@ -75,6 +75,8 @@ signoff: gds $(RESULTS)/6_final.def
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds || status=1; \
 	$(MAKE) clock-report STAGE=6_final || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-route || status=1; \
+	$(MAKE) equivalence || status=1; \
 	exit $$status
 
 # Feed points of the IR check where the chip's TopMetal2 straps cross our
