@@ -5,6 +5,7 @@ PYTHON_EXE ?= python3
 FLOW_DIR := $(ROOT)/build/flow
 RESULTS := $(FLOW_DIR)/results
 FLOOR := $(FLOW_DIR)/floorplan
+STAMPS := $(FLOW_DIR)/stamps
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
@@ -25,14 +26,24 @@ $(FLOW_DIR):
 
 synth: $(RESULTS)/1_synth.odb
 
-# The source list in use, renewed only when it changes, so that another
-# list on the command line starts a new synthesis.
-$(FLOW_DIR)/rtl_files.txt: FORCE | $(FLOW_DIR)
-	echo "$(RTL_LIST) $(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_LIST) $(RTL_FILES)" > $@
-
 FORCE:
 
-$(FLOOR)/floorplan.mk: $(RESULTS)/1_2_yosys.v flow/floorplan.py
+# Content stamps, rewritten only when the digest of their inputs changes, so
+# that a checkout or a touch redoes nothing and an edit redoes its stage
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl
+LAYOUT_INPUTS = $(sort $(FLOW_TCL)) flow/config.mk flow/floorplan.py
+
+$(STAMPS)/synth.sha: FORCE | $(FLOW_DIR)
+	@mkdir -p $(STAMPS)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/layout.sha: FORCE | $(FLOW_DIR)
+	@mkdir -p $(STAMPS)
+	@sha256sum $(LAYOUT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOOR)/floorplan.mk: $(RESULTS)/1_2_yosys.v $(STAMPS)/layout.sha
 	python3 flow/floorplan.py --netlist $< --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --out $(FLOOR)
 
