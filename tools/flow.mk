@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOOR_DIR=$(FLOOR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # Synthesis, with the netlist copied under the names that the flow and sign-off read
-$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(RTL_LIST) $(FLOW_DIR)/rtl_files.txt $(SDC) tools/synth.tcl | $(FLOW_DIR)
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | $(FLOW_DIR)
 	mkdir -p $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	DESIGN_NAME=rubavu_sdd SYNTH_RESULTS=$(RESULTS) NUM_CORES=$(THREADS) \
 	SYNTH_FILE_LIST=$(RTL_LIST) SDC_FILE=$(SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -40,7 +40,7 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
 	$(ORFS) do-1_synth
 
 # Layout stages
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOOR)/floorplan.mk $(FLOW_TCL) flow/config.mk
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOOR)/floorplan.mk $(STAMPS)/layout.sha
 	$(ORFS) do-floorplan
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
