@@ -81,19 +81,33 @@ module sdd_labeler_input
 
   // Storage
   logic [ENTRY_BITS-1:0] storage [DEPTH];
+  logic [ENTRY_BITS-1:0] incoming;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] next_pointer;
   logic [POINTER_BITS:0] count;
   logic [ENTRY_BITS-1:0] head;
   logic push;
   logic pop;
 
+  assign incoming = {defect, pairs, arrived_y, arrived_group, arrived_last};
   assign push = arrived;
   assign pop = head_valid && head_take;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      storage[write_pointer] <= {defect, pairs, arrived_y, arrived_group, arrived_last};
+      storage[write_pointer] <= incoming;
+    end
+  end
+
+  // Head register
+  // The head entry is held in its own register, loaded from the entry behind
+  // it on a pop, or from the incoming entry when that one becomes the head.
+  // The label stage then starts from a flop and not from a 32-way multiplexer.
+  always_ff @(posedge clk) begin
+    if (pop && count != (POINTER_BITS + 1)'(1)) begin
+      head <= storage[next_pointer];
+    end else if (pop || count == '0) begin
+      head <= incoming;
     end
   end
 
@@ -114,7 +128,7 @@ module sdd_labeler_input
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      next_pointer <= POINTER_BITS'(1);
       count <= '0;
       issue_history <= '0;
       ready <= 1'b1;
@@ -123,7 +137,7 @@ module sdd_labeler_input
         write_pointer <= write_pointer + POINTER_BITS'(1);
       end
       if (pop) begin
-        read_pointer <= read_pointer + POINTER_BITS'(1);
+        next_pointer <= next_pointer + POINTER_BITS'(1);
       end
       count <= count_next;
       issue_history <= history_next[ISSUE_WINDOW-2:0];
@@ -132,7 +146,6 @@ module sdd_labeler_input
   end
 
   assign head_valid = count != '0;
-  assign head = storage[read_pointer];
   assign head_defect = head[ENTRY_BITS-1 -: LANES];
   assign head_pairs = head[ENTRY_BITS-LANES-1 -: PAIRS * PAIR_STATS_BITS];
   assign head_y = head[GROUP_BITS+6:GROUP_BITS+1];
