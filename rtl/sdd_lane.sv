@@ -166,27 +166,48 @@ module sdd_lane
 
   assign class_tag = stage_tag[3];
 
-  // Magnitude against the cutoff
+  // Magnitude against the cutoff, and the low half of |r| K
+  // The product t = |r| K / 2^16 is split over two stages. We write |r| as
+  // the ones' complement of r plus its sign, so the first stage can start on
+  // the partial products without waiting for the negation. Only the low 26
+  // bits of the product are kept, which is exact whenever |r| is below the
+  // cutoff, and the weight is forced to 0 otherwise.
+  localparam int HALF_BITS = 8;
+
   logic [R_BITS-1:0] magnitude_next;
-  logic [15:0] magnitude;
+  logic sign;
+  logic [15:0] ones_complement;
+  logic [SCALED_BITS-1:0] low_product_next;
+  logic [SCALED_BITS-HALF_BITS-1:0] low_product;
+  logic [15:HALF_BITS] high_digits;
   logic in_range;
   logic unit_weight;
 
   assign magnitude_next = residual[R_BITS-1] ? R_BITS'(-residual) : R_BITS'(residual);
+  assign sign = residual[R_BITS-1];
+  assign ones_complement = residual[15:0] ^ {16{sign}};
+  assign low_product_next = SCALED_BITS'(ones_complement[HALF_BITS-1:0]) * tukey_k[SCALED_BITS-1:0]
+                          + (sign ? tukey_k[SCALED_BITS-1:0] : '0);
 
   always_ff @(posedge lane_clk) begin
-    magnitude <= magnitude_next[15:0];
+    low_product <= (SCALED_BITS-HALF_BITS)'(low_product_next >> HALF_BITS);
+    high_digits <= ones_complement[15:HALF_BITS];
     in_range <= magnitude_next < {2'b00, tukey_cutoff};
     unit_weight <= stage_tag[2].pass == PASS_FIT1;
   end
 
-  // t = |r| K / 2^16, below 1024 whenever |r| is below the cutoff
+  // t from the high half of the product
+  localparam int HIGH_BITS = SCALED_BITS - HALF_BITS;
+
+  logic [HIGH_BITS-1:0] high_sum;
   logic [T_BITS-1:0] scaled_residual;
   logic in_range_t;
   logic unit_weight_t;
 
+  assign high_sum = low_product + HIGH_BITS'(high_digits) * tukey_k[HIGH_BITS-1:0];
+
   always_ff @(posedge lane_clk) begin
-    scaled_residual <= T_BITS'((SCALED_BITS'(magnitude) * tukey_k[SCALED_BITS-1:0]) >> 16);
+    scaled_residual <= T_BITS'(high_sum >> (HIGH_BITS - T_BITS));
     in_range_t <= in_range;
     unit_weight_t <= unit_weight;
   end
