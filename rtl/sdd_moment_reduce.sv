@@ -81,19 +81,12 @@ module sdd_moment_reduce
     return result;
   endfunction
 
-  // Lanes at offsets d and -d are paired first, so every power of d is
-  // applied once to their sum (even powers) or difference (odd powers).
-  localparam int PAIRS = LANES / 2;
-
+  // Each lane's words are scaled by its own powers of d, and all lanes go
+  // into one sum per moment, so that no pair sum has to settle first.
   always_comb begin
-    logic [W_BITS-1:0] upper_weight;
-    logic [W_BITS-1:0] lower_weight;
-    logic [WH_BITS-1:0] upper_height;
-    logic [WH_BITS-1:0] lower_height;
-    logic [W_BITS:0] weight_sum;
-    logic signed [W_BITS:0] weight_difference;
-    logic [WH_BITS:0] height_sum;
-    logic signed [WH_BITS:0] height_difference;
+    logic [W_BITS-1:0] weight;
+    logic [WH_BITS-1:0] height;
+    int offset;
     z0_next = '0;
     z1_next = '0;
     z2_next = '0;
@@ -102,23 +95,18 @@ module sdd_moment_reduce
     y0_next = '0;
     y1_next = '0;
     y2_next = '0;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      upper_weight = lane_terms[MOMENT_BITS*(PAIRS+pair) +: W_BITS];
-      lower_weight = lane_terms[MOMENT_BITS*(PAIRS-1-pair) +: W_BITS];
-      upper_height = lane_terms[MOMENT_BITS*(PAIRS+pair)+W_BITS +: WH_BITS];
-      lower_height = lane_terms[MOMENT_BITS*(PAIRS-1-pair)+W_BITS +: WH_BITS];
-      weight_sum = (W_BITS+1)'(upper_weight) + (W_BITS+1)'(lower_weight);
-      weight_difference = $signed((W_BITS+1)'(upper_weight) - (W_BITS+1)'(lower_weight));
-      height_sum = (WH_BITS+1)'(upper_height) + (WH_BITS+1)'(lower_height);
-      height_difference = $signed((WH_BITS+1)'(upper_height) - (WH_BITS+1)'(lower_height));
-      z0_next = z0_next + Z0_BITS'(weight_sum);
-      z1_next = z1_next + Z1_BITS'(weight_difference) * Z1_BITS'(2 * pair + 1);
-      z2_next = z2_next + Z2_BITS'(weight_sum) * Z2_BITS'(power(2 * pair + 1, 2));
-      z3_next = z3_next + Z3_BITS'(weight_difference) * Z3_BITS'(power(2 * pair + 1, 3));
-      z4_next = z4_next + Z4_BITS'(weight_sum) * Z4_BITS'(power(2 * pair + 1, 4));
-      y0_next = y0_next + Y0_BITS'(height_sum);
-      y1_next = y1_next + Y1_BITS'(height_difference) * Y1_BITS'(2 * pair + 1);
-      y2_next = y2_next + Y2_BITS'(height_sum) * Y2_BITS'(power(2 * pair + 1, 2));
+    for (int lane = 0; lane < LANES; lane++) begin
+      weight = lane_terms[MOMENT_BITS*lane +: W_BITS];
+      height = lane_terms[MOMENT_BITS*lane+W_BITS +: WH_BITS];
+      offset = 2 * lane - (LANES - 1);
+      z0_next = z0_next + Z0_BITS'(weight);
+      z1_next = z1_next + $signed(Z1_BITS'(weight)) * Z1_BITS'(offset);
+      z2_next = z2_next + Z2_BITS'(weight) * Z2_BITS'(power(offset, 2));
+      z3_next = z3_next + $signed(Z3_BITS'(weight)) * Z3_BITS'(power(offset, 3));
+      z4_next = z4_next + Z4_BITS'(weight) * Z4_BITS'(power(offset, 4));
+      y0_next = y0_next + Y0_BITS'(height);
+      y1_next = y1_next + $signed(Y1_BITS'(height)) * Y1_BITS'(offset);
+      y2_next = y2_next + Y2_BITS'(height) * Y2_BITS'(power(offset, 2));
     end
   end
 
@@ -149,6 +137,63 @@ module sdd_moment_reduce
   end
 
   // Powers of the group center m, with the binomial factors they meet
+  // m is LANES times the odd number 2g - (GROUPS - 1). The powers of that odd
+  // number are looked up from the group one stage ahead and registered, so
+  // the group terms start from flops, and the factors of LANES are shifts.
+  localparam int CENTER_SHIFT = $clog2(LANES);
+  localparam int ODD_BITS = 5;
+  localparam int ODD_X3_BITS = 7;
+  localparam int ODD_SQ_BITS = 9;
+  localparam int ODD_SQ_X3_BITS = 11;
+  localparam int ODD_CUBE_BITS = 13;
+  localparam int ODD_FOURTH_BITS = 17;
+
+  logic signed [ODD_BITS-1:0] odd_next;
+  logic signed [ODD_X3_BITS-1:0] odd_x3_next;
+  logic signed [ODD_SQ_BITS-1:0] odd_sq_next;
+  logic signed [ODD_SQ_X3_BITS-1:0] odd_sq_x3_next;
+  logic signed [ODD_CUBE_BITS-1:0] odd_cube_next;
+  logic signed [ODD_FOURTH_BITS-1:0] odd_fourth_next;
+
+  function automatic int odd_center(int group);
+    return 2 * group - (GROUPS - 1);
+  endfunction
+
+  always_comb begin
+    odd_next = '0;
+    odd_x3_next = '0;
+    odd_sq_next = '0;
+    odd_sq_x3_next = '0;
+    odd_cube_next = '0;
+    odd_fourth_next = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (input_group == 4'(group)) begin
+        odd_next = ODD_BITS'(odd_center(group));
+        odd_x3_next = ODD_X3_BITS'(3 * odd_center(group));
+        odd_sq_next = ODD_SQ_BITS'(power(odd_center(group), 2));
+        odd_sq_x3_next = ODD_SQ_X3_BITS'(3 * power(odd_center(group), 2));
+        odd_cube_next = ODD_CUBE_BITS'(power(odd_center(group), 3));
+        odd_fourth_next = ODD_FOURTH_BITS'(power(odd_center(group), 4));
+      end
+    end
+  end
+
+  logic signed [ODD_BITS-1:0] odd;
+  logic signed [ODD_X3_BITS-1:0] odd_x3;
+  logic signed [ODD_SQ_BITS-1:0] odd_sq;
+  logic signed [ODD_SQ_X3_BITS-1:0] odd_sq_x3;
+  logic signed [ODD_CUBE_BITS-1:0] odd_cube;
+  logic signed [ODD_FOURTH_BITS-1:0] odd_fourth;
+
+  always_ff @(posedge unit_clk) begin
+    odd <= odd_next;
+    odd_x3 <= odd_x3_next;
+    odd_sq <= odd_sq_next;
+    odd_sq_x3 <= odd_sq_x3_next;
+    odd_cube <= odd_cube_next;
+    odd_fourth <= odd_fourth_next;
+  end
+
   logic signed [CENTER_BITS-1:0] center;
   logic signed [CENTER_X2_BITS-1:0] center_x2;
   logic signed [CENTER_X3_BITS-1:0] center_x3;
@@ -160,36 +205,16 @@ module sdd_moment_reduce
   logic signed [CENTER_CUBE_X4_BITS-1:0] center_cube_x4;
   logic signed [CENTER_FOURTH_BITS-1:0] center_fourth;
 
-  function automatic int group_center(int group);
-    return LANES * (2 * group - (GROUPS - 1));
-  endfunction
-
-  always_comb begin
-    center = '0;
-    center_x2 = '0;
-    center_x3 = '0;
-    center_x4 = '0;
-    center_sq = '0;
-    center_sq_x3 = '0;
-    center_sq_x6 = '0;
-    center_cube = '0;
-    center_cube_x4 = '0;
-    center_fourth = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      if (sum_group == 4'(group)) begin
-        center = CENTER_BITS'(group_center(group));
-        center_x2 = CENTER_X2_BITS'(2 * group_center(group));
-        center_x3 = CENTER_X3_BITS'(3 * group_center(group));
-        center_x4 = CENTER_X4_BITS'(4 * group_center(group));
-        center_sq = CENTER_SQ_BITS'(power(group_center(group), 2));
-        center_sq_x3 = CENTER_SQ_X3_BITS'(3 * power(group_center(group), 2));
-        center_sq_x6 = CENTER_SQ_X6_BITS'(6 * power(group_center(group), 2));
-        center_cube = CENTER_CUBE_BITS'(power(group_center(group), 3));
-        center_cube_x4 = CENTER_CUBE_X4_BITS'(4 * power(group_center(group), 3));
-        center_fourth = CENTER_FOURTH_BITS'(power(group_center(group), 4));
-      end
-    end
-  end
+  assign center = CENTER_BITS'(odd) <<< CENTER_SHIFT;
+  assign center_x2 = CENTER_X2_BITS'(odd) <<< (CENTER_SHIFT + 1);
+  assign center_x3 = CENTER_X3_BITS'(odd_x3) <<< CENTER_SHIFT;
+  assign center_x4 = CENTER_X4_BITS'(odd) <<< (CENTER_SHIFT + 2);
+  assign center_sq = CENTER_SQ_BITS'(odd_sq) <<< (2 * CENTER_SHIFT);
+  assign center_sq_x3 = CENTER_SQ_X3_BITS'(odd_sq_x3) <<< (2 * CENTER_SHIFT);
+  assign center_sq_x6 = CENTER_SQ_X6_BITS'(odd_sq_x3) <<< (2 * CENTER_SHIFT + 1);
+  assign center_cube = CENTER_CUBE_BITS'(odd_cube) <<< (3 * CENTER_SHIFT);
+  assign center_cube_x4 = CENTER_CUBE_X4_BITS'(odd_cube) <<< (3 * CENTER_SHIFT + 2);
+  assign center_fourth = CENTER_FOURTH_BITS'(odd_fourth) <<< (4 * CENTER_SHIFT);
 
   // Group terms, exact modulo each field's width
   logic signed [S0_BITS-1:0] s0_next;
