@@ -85,16 +85,23 @@ module sdd_labeler_label
   logic [LANES*4-1:0] rank;
   logic [3:0] needed;
 
+  // Row 0 has no row above. Its test is ORed into the zero test of the line
+  // entry instead of selecting that entry, so it does not wait on the line
+  // multiplexers.
+  logic first_row;
+
+  assign first_row = head_y == 6'd0;
+
   always_comb begin
     logic [3:0] running;
     running = '0;
     for (int l = 0; l < LANES; l++) begin
       logic [7:0] above;
-      above = head_y == 6'd0 ? 8'd0 : line[LANES * int'(head_group) + l];
-      upper[8 * l +: 8] = above;
+      above = line[LANES * int'(head_group) + l];
+      upper[8 * l +: 8] = first_row ? 8'd0 : above;
       left_defect[l] = l == 0 ? (head_group != '0 && previous_defect) : head_defect[l - 1];
       start[l] = head_defect[l] & ~left_defect[l];
-      needs[l] = start[l] & (above == 8'd0);
+      needs[l] = start[l] & (first_row | above == 8'd0);
       rank[4 * l +: 4] = running;
       running = running + 4'(needs[l]);
     end
@@ -149,7 +156,7 @@ module sdd_labeler_label
       a_group <= head_group;
       a_blank <= 1'b0;
       a_last <= 1'b0;
-      a_first <= head_y == 6'd0 && head_group == '0;
+      a_first <= first_row && head_group == '0;
     end else if (a_load_blank) begin
       a_defect <= '0;
       a_start <= '0;
