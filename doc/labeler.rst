@@ -29,7 +29,7 @@ Port                Dir   Width            Function
 
 ``sdd_output`` has the same ``clk``, ``rst_n`` and ``test_enable``, takes ``in_valid``, ``in_ready``, ``in_data``, ``in_user`` and ``in_last`` from the labeler, and drives the ``m_axis_*`` port and three pulses (see Output formatter below). All outputs of both units are registered.
 
-Groups arrive in raster order, one a cycle at most, and only in the final pass. They pass an input register and enter a FIFO of 32 groups. ``final_ready`` promises room for every read issued in the last 12 cycles and 16 more (see Stalls), so a read that reaches the labeler up to 12 cycles after its issue always fits. It is low from the arrival of a tile's last group until that tile's summary beat has been handed to ``sdd_output``, so that one tile's trailer never meets the next tile's labels. ``tile_number`` and ``tile_fallback`` take effect with the tile's first group, because the next tile's ``tile_begin`` may come while a trailer runs.
+Groups arrive in raster order, one a cycle at most, and only in the final pass. They pass an input register and enter a FIFO of 32 groups. The FIFO keeps its head group in a register of its own, loaded on each read from the group behind it, so that the label stage starts from a flop and not from the FIFO's read multiplexer. This changes no cycle count. ``final_ready`` promises room for every read issued in the last 12 cycles and 16 more (see Stalls), so a read that reaches the labeler up to 12 cycles after its issue always fits. It is low from the arrival of a tile's last group until that tile's summary beat has been handed to ``sdd_output``, so that one tile's trailer never meets the next tile's labels. ``tile_number`` and ``tile_fallback`` take effect with the tile's first group, because the next tile's ``tile_begin`` may come while a trailer runs.
 
 Label stage
 -----------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run was made with ``make`` from the commit named, at eight threads. Slack is in ns at the slow corner, placed at 6.666 ns with placement estimates, routed at 6.896 ns with the flow's extraction. Hold is the worst of the slow and fast corners after the tree. Area is the die. The eight-lane rows build the RTL before ``LANES`` was set to 4, the four-lane rows the same RTL with ``LANES`` = 4 in a copy of the package, which the RTL has since taken over.
+Every run was made with ``make`` from the commit named, at eight threads (the long-path runs at four). Slack is in ns at the slow corner, placed at 6.666 ns with placement estimates, routed at 6.896 ns with the flow's extraction. The rows of stage tree are timed at 6.666 ns after the clock tree, with placement estimates. Hold is the worst of the slow and fast corners after the tree. Area is the die. The eight-lane rows build the RTL before ``LANES`` was set to 4, the four-lane rows the same RTL with ``LANES`` = 4 in a copy of the package, which the RTL has since taken over.
 
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 Run                       Lanes Stage     WNS             TNS              Hold   Overflow DRC Die mm2 Record
@@ -22,6 +22,12 @@ setup margin 0.45 ns      4     GDS       -0.029          -0.03            +0.05
 same, sign-off timing     4     sign-off  -0.136          -0.136           -0.035 \-       \-  5.99    current RTL
 margin 0.23, aclk delay   4     GDS       +0.077          0                +0.040 13       0   5.99    current RTL
 same, sign-off timing     4     sign-off  -0.011          -0.011           +0.020 \-       \-  5.99    current RTL
+RTL before path fixes     4     placed    -2.237          -162.37          \-     \-       \-  5.99    long paths
+same, after the tree      4     tree      -0.518          -17.51           +0.099 \-       \-  5.99    long paths
+FIFO head, lane, reducer  4     placed    -0.178          -2.03            \-     \-       \-  6.03    long paths
+same, after the tree      4     tree      +0.082          0                +0.076 \-       \-  6.03    long paths
+row-0 test                4     placed    -0.306          -5.70            \-     \-       \-  6.00    long paths
+same, after the tree      4     tree      +0.190          0                +0.082 \-       \-  6.00    long paths
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
