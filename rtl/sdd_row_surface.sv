@@ -79,26 +79,12 @@ module sdd_row_surface
     row_square <= row_square_next;
   end
 
-  // Coefficient copies
-  // The coefficients that feed products and sums are copied next to this
-  // unit, so that the wires from the solver end at flops. The solver changes
-  // them together with solve_done, a pass's first read reaches the products
-  // three cycles later, and the copy lags by one, so it is never seen. The
-  // copy runs on the ungated clock to keep that one-cycle lag while this
-  // unit is idle.
+  // Coefficient products
   logic signed [COEF_BITS-1:0] coefficient [6];
 
   for (genvar index = 0; index < 6; index++) begin : g_coefficient
-    if (index == 3) begin : g_direct
-      assign coefficient[index] = $signed(coefficients[COEF_BITS*index +: COEF_BITS]);
-    end else begin : g_copy
-      always_ff @(posedge clk) begin
-        coefficient[index] <= $signed(coefficients[COEF_BITS*index +: COEF_BITS]);
-      end
-    end
+    assign coefficient[index] = $signed(coefficients[COEF_BITS*index +: COEF_BITS]);
   end
-
-  // Coefficient products
 
   logic signed [YC_PRODUCT_BITS-1:0] c2_row;
   logic signed [YC_PRODUCT_BITS-1:0] c4_row;
