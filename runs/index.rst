@@ -28,6 +28,10 @@ FIFO head, lane, reducer  4     placed    -0.178          -2.03            \-   
 same, after the tree      4     tree      +0.082          0                +0.076 \-       \-  6.03    long paths
 row-0 test                4     placed    -0.306          -5.70            \-     \-       \-  6.00    long paths
 same, after the tree      4     tree      +0.190          0                +0.082 \-       \-  6.00    long paths
+same, routed              4     GDS       +0.355          0                +0.042 2        0   6.00    long paths
+same, sign-off timing     4     sign-off  +0.085          0                +0.043 \-       \-  6.00    long paths
+coefficient copy          4     placed    -1.028          -2.47            \-     \-       \-  6.05    long paths
+same, routed              4     GDS       +0.322          0                +0.059 62       0   6.05    long paths
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.

@@ -1,7 +1,7 @@
 Long paths of the four-lane RTL at 6.666 ns
 ===========================================
 
-The routed layout of the current RTL missed 6.666 ns by 0.153 ns, on a path of about twenty gates from the labeler input FIFO's read pointer into the label stage's rank count, with a lane and a reducer path close behind (Layout of the four-lane RTL with the three-stage reset synchronizers). We shortened these paths in the RTL without moving any cycle count at the ports, and timed each build with ``make place`` and ``make cts`` at four threads, then with the script of ``make timing`` at 6.666 ns on saved copies of each stage (slow corner, placement estimates, propagated clocks after the tree). The tree stage includes the flow's setup repair, whose margin is 0.23 ns at 6.896 ns.
+The routed layout of the current RTL missed 6.666 ns by 0.153 ns, on a path of about twenty gates from the labeler input FIFO's read pointer into the label stage's rank count, with a lane and a reducer path close behind (Layout of the four-lane RTL with the three-stage reset synchronizers). We shortened these paths in the RTL without moving any cycle count at the ports. Each build ran ``make gds`` (or ``make place`` and ``make cts``) at four threads, and ``make timing`` timed the saved stages at the slow corner: placed and after the tree with placement estimates, routed with the flow's extraction. The tree stage includes the flow's setup repair, whose margin is 0.23 ns at 6.896 ns.
 
 Cause and fix
 -------------
@@ -24,27 +24,47 @@ The reducer decoded the group's center powers and multiplied them in the same st
 Results
 -------
 
-============================================ ============= ============= =============
-Slack at 6.666 ns, ns                        ``a0058be``   ``7b750e8``   ``c6d7f00``
-============================================ ============= ============= =============
-placed, WNS                                  -2.237        -0.178        -0.306
-placed, TNS                                  -162.37       -2.03         -5.70
-after the tree, WNS                          -0.518        +0.082        +0.190
-after the tree, TNS                          -17.51        0             0
-after the tree, endpoints under +0.3         371           not counted   60
-after the tree, hold slow and fast           +0.176 +0.099 +0.166 +0.076 +0.137 +0.082
-FIFO to ``a_needed``, placed and after tree  -2.237 -0.503 not read      +0.449 +0.429
-lane ``t``, placed and after tree            -0.388 -0.054 not read      -0.081 +0.243
-reducer group terms, placed and after tree   -0.798 -0.189 not read      -0.088 +0.190
-============================================ ============= ============= =============
+============================================ ============= ============= ============= =============
+Slack at 6.666 ns, ns                        ``a0058be``   ``7b750e8``   ``2f82587``   ``07ae9ae``
+============================================ ============= ============= ============= =============
+placed, WNS                                  -2.237        -0.178        -0.306        -1.028
+placed, TNS                                  -162.37       -2.03         -5.70         -2.47
+after the tree, WNS                          -0.518        +0.082        +0.190        +0.025
+after the tree, TNS                          -17.51        0             0             0
+after the tree, endpoints under +0.3         371           not counted   60            317
+after the tree, hold slow and fast           +0.176 +0.099 +0.166 +0.076 +0.137 +0.082 +0.183 +0.100
+routed, WNS                                  -0.153        not routed    +0.125        +0.092
+routed at 6.896 ns, WNS                      +0.077        not routed    +0.355        +0.322
+FIFO to ``a_needed``, placed and after tree  -2.237 -0.503 not read      +0.449 +0.429 not read
+lane ``t``, placed and after tree            -0.388 -0.054 not read      -0.081 +0.243 not read
+reducer group terms, placed and after tree   -0.798 -0.189 not read      -0.088 +0.190 not read
+============================================ ============= ============= ============= =============
 
-``a0058be`` is the RTL before these changes, ``7b750e8`` has the FIFO head, the lane split and the reducer change, and ``c6d7f00`` adds the row-0 test. Synthesis of ``c6d7f00`` gave 136,624 cells with 17,719 flops, 159 flops more than the RTL before (57 for the FIFO head, 40 in the lanes and 62 in the reducer), and a die of 3473 x 1727 um (3469 x 1727 um before). The lane figure of ``c6d7f00`` is the worse of its two stages (``low_product`` placed, ``scaled_residual`` after the tree).
+``a0058be`` is the RTL before these changes. Its routed figures are those of the earlier record, from the same RTL and flow, and the rest come from our own build of it. ``7b750e8`` has the FIFO head, the lane split and the reducer change. ``2f82587`` adds the row-0 test and is the RTL as it stands. Synthesis of it gave 136,624 cells with 17,719 flops, 159 more flops than the RTL before (57 for the FIFO head, 40 in the lanes and 62 in the reducer), and a die of 3473 x 1727 um (3469 x 1727 um before). Global routing ended with an overflow of 2 tracks and detailed routing with no violation. The lane figure of ``2f82587`` is the worse of its two stages (``low_product`` placed, ``scaled_residual`` after the tree).
 
-Paths that no change touched gained as well, for example the lanes' column products, from -1.044 to -0.157 ns placed. We did not find out how much of that is the netlist and how much is placement. Placement moves such paths by 0.1 to 0.2 ns from build to build here: the row-0 change made the tree figure better and the placed one worse, on paths it does not touch.
+``07ae9ae`` also copied the solver's coefficients into flops next to the row surface, to end the long wires from the solver at flops, because the worst placed path of ``2f82587`` runs from those coefficients into the row surface's products. The copy did not gain. Its build came out worse nearly everywhere, on paths that it does not touch, with 62 tracks of global-route overflow against 2, and the row surface kept a placed miss of -0.291 ns (``c5_row_square`` to ``a0``). The copy was taken out again. The flow gives the same figures when the same RTL is built twice (the build of ``2f82587`` repeated every figure of an earlier build of its RTL), so the spread between these builds comes from the netlist and how it is placed, and moves paths by 0.1 to 0.2 ns. Paths that no change touched gained as well for the same reason, for example the lanes' column products, from -1.044 to -0.157 ns placed.
 
-After the tree of ``c6d7f00`` the worst paths are the reducer's group terms (+0.190), its lane sums (+0.195), the solver's adder (+0.216) and the lanes' square products (+0.218). Placed, the worst are the row surface's product from the solver's coefficients (-0.306), the lanes' column products (-0.157), the reducer's row sums (-0.149) and the labeler's region engine (-0.033). The bench gives the same interval (4,665 cycles), offset (3,640 cycles) and solve (168 cycles) as before.
+The worst paths of ``2f82587``:
+
+- placed: the row surface's product from the solver's coefficients (-0.306), the lanes' column products (-0.157), the reducer's row sums (-0.149) and the labeler's region engine (-0.033),
+- after the tree: the reducer's group terms (+0.190), its lane sums (+0.195), the solver's adder (+0.216) and the lanes' square products (+0.218),
+- routed: the reducer's group terms (+0.125), the solver's fold multiplier (+0.158) and the labeler's region engine (+0.166).
+
+The bench gives the same interval (4,665 cycles), offset (3,640 cycles) and solve (168 cycles) as before.
+
+Sign-off timing
+---------------
+
+``signoff run --only slack`` on the routed layout of ``2f82587`` passed all 36 items at 6.896 ns, in both modes at the three corners, with +0.085 ns of setup and +0.043 ns of hold (-0.011 and +0.020 ns for the RTL before, earlier record). The same check with ``CORE_PERIOD=6.666`` in the environment, which the constraints read, failed setup by 0.145 ns, on 6 of 36,613 endpoints and 0.420 ns in all, every one in the labeler's region engine:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.14503 ns (at least 0),
+     u_labeler.u_engine.carry_root[4]$_DFFE_PP0P_/Q to u_labeler.u_engine.os_spill[2]$_DFFE_PP_/D
+
+This path is the engine's one-cycle loop, in which the carry root of one group joins the roots of the next. The flow's own extraction puts the same path at +0.290 ns at 6.666 ns, so sign-off reads it 0.435 ns worse. In sign-off it has an ``sg13g2_inv_1`` on 126 fF (0.80 ns slew) and an ``sg13g2_nor4_1`` on 55 fF (1.49 ns slew), which the flow's repair did not resize. At 6.896 ns the worst paths of the two are 0.27 ns apart (+0.355 and +0.085 ns), three times the 0.09 ns of the earlier record. That gap and the engine loop are what stand between this RTL and sign-off at 6.666 ns.
 
 Not run
 -------
 
-Routing and sign-off timing were not run on these builds, so the routed figure at 6.666 ns and the sign-off figure at 6.896 ns are still those of the RTL before. Shift mode was not timed.
+The rest of sign-off was not run on these layouts (electrical, clocks, DRC, LVS and the others), and shift mode was timed only by the slack check.
