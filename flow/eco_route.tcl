@@ -1,0 +1,137 @@
+# Routed-layout ECO: port buffers that repair took out, and hold at the SRAM
+# and flop inputs that sign-off reads tighter than the flow's extraction
+
+set_thread_count $::env(NUM_CORES)
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+puts "eco before: setup [format %.3f [worst_slack -max -corner slow]] hold [format %.3f [worst_slack -min -corner fast]]"
+
+set touched {}
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# Port buffers
+# Sign-off wants a buffer between every switching input and the logic.
+# Antenna diodes on the port net don't count as logic.
+# Test ports are held by case analysis in every mode, so they never switch.
+set constant_ports {test_mode scan_en}
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend iterms $iterm
+    }
+  }
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set logic 0
+  foreach iterm $iterms {
+    if {![regexp {^sg13g2_(buf|inv|dlygate|s?dfrbp|slgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic || [$bterm getName] in $constant_ports} {
+    continue
+  }
+  set pins {}
+  foreach iterm $iterms {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend pins [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  set port [$bterm getName]
+  regsub -all {[^A-Za-z0-9]} $port _ base
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+    -buffer_name eco_port_buffer_$base -net_name eco_port_$base]
+  set_dont_touch $buffer
+  lappend touched $port eco_port_$base
+  puts "eco port buffer on $port, [llength $pins] loads"
+  incr count
+}
+puts "eco port buffers: $count"
+
+# Hold
+# Sign-off's extraction read the fast corner's hold about 30 ps below the
+# flow's at the SRAM address pins, so every data pin under the margin at the
+# fast corner gets a delay cell, where setup has room for it.
+set margin $::env(ECO_HOLD_MARGIN)
+set count 0
+set ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  lappend ends [get_full_name $pin]
+}
+foreach name [lsort -unique $ends] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set setup [get_property $pin slack_max]
+  if {$setup < 1.0} {
+    puts "eco hold: $name left, setup slack [format %.3f $setup] ns"
+    continue
+  }
+  incr count
+  set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count]
+  set_dont_touch $buffer
+  set driver_net [[[$block findITerm $name] getNet] getName]
+  lappend touched $driver_net eco_hold_net_$count
+  puts "eco hold delay before $name"
+}
+puts "eco hold delays: $count"
+
+# Place and route the new cells
+detailed_placement
+check_placement
+global_connect
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+if {![file exists $::env(ECO_DRC_REPORT)] || [file size $::env(ECO_DRC_REPORT)] > 0} {
+  puts "eco route: violations or no report in $::env(ECO_DRC_REPORT)"
+  exit 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Result
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+puts "eco after: setup [format %.3f [worst_slack -max -corner slow]] hold [format %.3f [worst_slack -min -corner fast]]"
+write_db $::env(ECO_OUTPUT)
