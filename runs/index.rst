@@ -32,6 +32,9 @@ same, routed              4     GDS       +0.355          0                +0.04
 same, sign-off timing     4     sign-off  +0.085          0                +0.043 \-       \-  6.00    long paths
 coefficient copy          4     placed    -1.028          -2.47            \-     \-       \-  6.05    long paths
 same, routed              4     GDS       +0.322          0                +0.059 62       0   6.05    long paths
+reset muxes, pin-edge gap  4     placed    -0.398          -6.22            \-     \-       \-  6.05    RTL freeze
+same, after the tree      4     tree      +0.098          0                +0.008 \-       \-  6.05    RTL freeze
+same, routed              4     GDS       +0.288          0                +0.020 4        0   6.05    RTL freeze
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
