@@ -17,10 +17,10 @@ CORE_MARGIN_Y = 15.0
 # Gaps in um
 HALO = 20.0
 
-# The SRAMs' NWell comes close to their pin edge, and a cell row whose NWell
-# faces it leaves less than the 1.8 um of PWell that rule NW.b1 wants. A
-# strip this deep keeps the first row off that edge.
-PIN_EDGE_GAP = 2.0
+# The SRAMs' NWell reaches 0.225 um past their pin edge, and a cell's NWell
+# reaches 0.39 um past its row, so a row whose NWell faces that edge must
+# start 2.415 um away to leave the 1.8 um of PWell that rule NW.b1 wants.
+PIN_EDGE_GAP = 2.5
 TB_CHANNEL = 100.0
 EAST_CHANNEL = 120.0
 COLUMN_GAP = 180.0
