@@ -1980,8 +1980,9 @@ module rubavu_sdd_tb;
   // shift every clock gate passes core_clk, so s_axil_aclk follows it. With
   // test_mode alone the synchronizers are bypassed, so each reset pin acts on
   // its domain by the first edge, and the slave answers as soon as its pin is
-  // high again. The reset windows are not judged here, because they describe
-  // the synchronizers.
+  // high again. The core pin is then judged in both levels through
+  // STATUS.CORE_RESET and s_axis_tready. The reset windows are not judged
+  // here, because they describe the synchronizers.
   task automatic check_test_mode();
     logic [31:0] data;
     int differences;
@@ -2024,13 +2025,34 @@ module rubavu_sdd_tb;
                      s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
     end
     repeat (3) @(negedge core_clk);
-    core_rst_n = 1'b1;
     s_axil_aresetn = 1'b1;
     repeat (2) @(negedge core_clk);
     axi_read(ADDRESS_ID, data);
     if ((data & 32'hFFFF_FF00) !== 32'h5344_0100) begin
-      fail($sformatf("test mode: ID reads %08h two cycles after both resets", data));
+      fail($sformatf("test mode: ID reads %08h two cycles after the control reset", data));
     end
+
+    // Core pin low, then high
+    // ENABLE is cleared again before the core pin rises, because the core
+    // leaves reset at the first edge here while the reset monitor still
+    // expects three edges of synchronizer.
+    axi_write(ADDRESS_CTRL, 32'h1);
+    wait_core(8);
+    check_register(ADDRESS_STATUS, STATUS_CORE_RESET, "test mode: STATUS with core_rst_n low", STATUS_CORE_RESET);
+    if (s_axis_tready !== 1'b0) begin
+      fail($sformatf("test mode: s_axis_tready %0b with core_rst_n low and CTRL.ENABLE set", s_axis_tready));
+    end
+    axi_write(ADDRESS_CTRL, 32'h0);
+    core_rst_n = 1'b1;
+    wait_core(4);
+    axi_write(ADDRESS_CTRL, 32'h1);
+    wait_core(8);
+    check_register(ADDRESS_STATUS, 32'h0, "test mode: STATUS with core_rst_n high", STATUS_CORE_RESET);
+    if (s_axis_tready !== 1'b1) begin
+      fail($sformatf("test mode: s_axis_tready %0b with core_rst_n high and CTRL.ENABLE set", s_axis_tready));
+    end
+    axi_write(ADDRESS_CTRL, 32'h0);
+    wait_core(8);
     @(negedge core_clk);
     test_mode = 1'b0;
     axi_edges_in_reset = 0;
