@@ -85,7 +85,7 @@ Runs
      - From a random start state: a control reset of 4 axi_clk cycles while a tile runs and the next loads, with a read held during it. Registers return to their reset values, events and counters stay, the input pauses, and the running tile ends with its snapshot. Then the snapshot sweep: the control reset asserted on each of eight core_clk cycles around a tile start, on both phases, with a second configuration written after it. A tile that started before the reset acted must use the first configuration, one that starts after ``CTRL.ENABLE`` is written again the second.
      - R9, control reset rules
    * - ``reset_both``
-     - From a random start state, test mode first: 16 core_clk cycles in shift (``test_mode`` and ``scan_en`` high, both reset pins high) in which ``s_axil_aclk`` must follow core_clk, then ``test_mode`` alone with both reset pins pulled low, after which the stream and AXI4-Lite ready and valid outputs must be low at the first core_clk edge, and a read of ``ID`` must be answered two cycles after the pins rise. Then both resets at their minimum length with ``s_axil_aclk`` counted, both in mid-traffic on each phase with a read in the first axi_clk cycle after, releases apart in both orders, and a control reset in each core_clk cycle of a W1C command's crossing, after which a new event must stick.
+     - From a random start state, test mode first: 16 core_clk cycles in shift (``test_mode`` and ``scan_en`` high, both reset pins high) in which ``s_axil_aclk`` must follow core_clk, then ``test_mode`` alone with both reset pins pulled low, after which the stream and AXI4-Lite ready and valid outputs must be low at the first core_clk edge, and a read of ``ID`` must be answered two cycles after the control pin rises. With ``CTRL.ENABLE`` set and the core pin still low, ``STATUS.CORE_RESET`` must read 1 and ``s_axis_tready`` must be low. With the core pin high, ``STATUS.CORE_RESET`` must read 0 and ``s_axis_tready`` must be high. Then both resets at their minimum length with ``s_axil_aclk`` counted, both in mid-traffic on each phase with a read in the first axi_clk cycle after, releases apart in both orders, and a control reset in each core_clk cycle of a W1C command's crossing, after which a new event must stick.
      - S3, reset rules, test mode
 
 Running
@@ -126,37 +126,39 @@ These misses are listed in ``tb/pending``. Every kind of check was also seen to 
 Mutants
 -------
 
-The mutant check of the sign-off (``--only mutants -j 4``) was run on the RTL of commit a0058be, which the work below leaves unchanged, once with the testbench and cases of that commit, and once with those of commit 2dd5f84. A third run at commit d0765b8, with the open mutant row removed from ``signoff/pending``, gave the same draws and passed. With the new cases and checks all ten runs pass in Verilator and in the four-state simulator. Together they take 2.7 s of simulation in Verilator under ``scripts/run_bench.sh`` and 2.3 s in the sign-off's bench check, which allows 40 s, and 6.8 s in the four-state simulator.
+The mutant check of the sign-off (``--only mutants -j 4``) was run on the frozen RTL (commit 4415a59, unchanged since) with the testbench of commit aad1161, and again with that of commit 3246c93, which adds the core pin checks in test mode. Both runs drew the same mutants. With the new checks all ten runs pass in Verilator and in the four-state simulator. Under ``scripts/run_bench.sh`` they take 2.7 s of simulation in Verilator and 6.2 s in the four-state simulator. In the sign-off's bench check at 3246c93 they take 2.4 s of the 40 s allowed, against 2.4 s at aad1161, because the new checks add about 100 core_clk cycles.
 
 ============ ========== ========== =============================================================================
-Draw         Before     After      Survivors after
+Draw         aad1161    3246c93    Survivors at 3246c93
 ============ ========== ========== =============================================================================
-all          22 of 30   27 of 30   12, 20, 26 (26 needed)
+all          26 of 30   27 of 30   13, 21, 27 (26 needed)
 control      16 of 20   16 of 20   91, 97, 101, 112 (14 needed); 95, 109 and 110 proved equivalent
 ============ ========== ========== =============================================================================
 
-Five survivors of the general draw are now caught:
+Mutant 9 of the general draw is now caught. It inverts the core reset pin at the test-mode input of the core synchronizer's bypass mux (``sdd_reset_sync``, ``u_core_reset_sync.u_bypass``, pin A1). In test mode the core then leaves reset while ``core_rst_n`` is low and stays in reset while it is high. The earlier test-mode section pulled both pins low with ``CTRL.ENABLE`` at 0, so ``s_axis_tready`` was low either way, and after the release it read only ``ID`` from the control domain. The reset_both run now sets ``CTRL.ENABLE`` with the core pin low and checks ``STATUS.CORE_RESET`` and ``s_axis_tready``, then does the same with the pin high (interface specification, Resets). In a scratch copy of the design with this mutant, each of the four new checks failed, and so did the core reset window monitor. The scratch copy is not kept. The sign-off run at 3246c93 reports mutant 9 as caught by ``test=reset_both``.
+
+The three survivors left in the general draw are taken as unobservable at the ports. None of them was proved so by a tool, because the sign-off's own proof did not finish on the whole design.
+
+- 13, the solver multiplier's stage valid stuck at 1. The product register then loads the second stage's result in every cycle instead of after each valid. The stage registers change only at an edge where the valid is high, which sets the stage valid for the next edge, so the unchanged design loads the same value at the same edge. Between valids both designs hold the result of unchanged stage registers, and all of them are zero after reset. The multiplier alone, with and without the fault, gave the same product in 200,000 cycles of random operands and valids, where a copy that loads on the input valid instead differed in 150,010 of them. The copies are not kept.
+- 21, the reducer's clock gate held open by its test enable. The reducer's registers without an enable feed only logic that its stage valids qualify, so the extra clock edges change nothing that leaves the unit. In test mode every gate is open anyway.
+- 27, bit 15 of the upper region-statistics bank stuck at 0. That bit holds record bit 63, which the region engine always writes as 0 (bits 63:57 of a region record are zero, Rubavu-SDD interface, Result output), and the trailer reads a record only for a label whose record was written in the same tile.
+
+The control draw passes. Its survivors were examined as follows, and none was caught:
+
+- 91, the sign digit of field T1 captured at every digit but the seventh instead of at the seventh. The field register keeps its sign through the shifts, and a record that waits is loaded only after the last capture before its predecessor's sign digit goes out, so the sign digit is the same. Argued from the RTL, not proved.
+- 97, the output unit's fit-fallback event without its reset. The interface specification does say that a core reset clears the events, and the fallback run already reads ``EVENTS`` as 0 after a core reset. That check cannot see this mutant, because the flop is a one-cycle pulse. Its clock gate is open while the core reset is asserted and ``m_axis_tvalid`` is reset, so the flop loads 0 at the first core_clk edge of every reset, and the event register that it feeds is itself held in reset at that edge. A core reset lasts at least 4 cycles, also in test mode where it acts without the synchronizer, so no output can show the difference. No check was added. Argued from the RTL, not proved.
+- 101, the label stage's first-group flag cleared in every cycle without a load. This matters only when the first group of a tile waits in the stage's first register for the region engine. No run makes it wait, and we did not find a specified condition that would: the engine has been idle for three fit passes when a tile's final pass starts. Not proved.
+- 112, ``wready`` inverted after a write response, so that it toggles in every axi_clk cycle while no write is in progress. Writes still complete, at most one cycle later. AXI4-Lite lets a slave lower ready before a transfer, and the interface specification gives no rule for the ready outputs outside reset, so a check for it would have to invent one.
+
+An earlier draw, on the RTL of commit a0058be, numbered the mutants differently. Its run with the testbench of commit 2dd5f84 caught five survivors of the run before, and the tests that caught them are still in place:
 
 - 5, the trailer's ``linked`` bit of label 187 stuck at 1 whenever a label entry is written. The tile of 200 isolated pits wrote no label entry, so the bit was never set there. The two hooks below the pits now merge labels in the same tile, label 187 is then taken as linked, its region is not counted, and every later final label moves (labels run).
 - 9, bit 14 of the integer-to-float converter's leading-zero count stuck at 1, and 23, bit 2 of a negative coefficient's magnitude lost in the conversion to Q19.20. Both are caught by the few-weights tile of the fallback run. With twelve weighted pixels, ``M(0,0)``, which is also the first pivot, lies below 2^14 and is converted unnormalized, so its reciprocal and the whole fit go wrong. A change of 4 in 2^20 to a negative coefficient moves the surface by up to about 0.05 height units, and because half the bump pixels lie exactly on ``HEIGHT_WEAK``, some of them drop below it.
 - 28, the test enable of every clock gate stuck at 0, and 29, the control reset synchronizer's bypass inverted. Both are caught at the start of the reset_both run. With the test enable stuck, ``s_axil_aclk`` is still divided in shift. With the bypass inverted, the AXI4-Lite slave leaves reset when its pin falls and stays in reset while the pin is high, so the ready check and the read of ``ID`` fail.
 
-The new checks were each seen to fail: the test-mode checks on mutants 28 and 29, and the generator's checks on a flat tile (no dependence on bit 2), on the few-weights tile with cutoff 512 (weight sums of 2.4 million) and on the pits without hooks (200 labels).
+Those checks were each seen to fail: the test-mode checks on mutants 28 and 29, and the generator's checks on a flat tile (no dependence on bit 2), on the few-weights tile with cutoff 512 (weight sums of 2.4 million) and on the pits without hooks (200 labels).
 
-The three survivors left in the general draw are taken as unobservable at the ports. None of them was proved so by a tool, because the sign-off's own proof did not finish on the whole design.
-
-- 12, the solver multiplier's stage valid stuck at 1. The product register then loads the second stage's result in every cycle instead of after each valid. The stage registers change only at an edge where the valid is high, which sets the stage valid for the next edge, so the unchanged design loads the same value at the same edge. Between valids both designs hold the result of unchanged stage registers, and all of them are zero after reset. The multiplier alone, with and without the fault, gave the same product in 200,000 cycles of random operands and valids, where a copy that loads on the input valid instead differed in 150,010 of them. The copies are not kept.
-- 20, the reducer's clock gate held open by its test enable. The reducer's registers without an enable feed only logic that its stage valids qualify, so the extra clock edges change nothing that leaves the unit. In test mode every gate is open anyway.
-- 26, bit 15 of the upper region-statistics bank stuck at 0. That bit holds record bit 63, which the region engine always writes as 0 (bits 63:57 of a region record are zero, Rubavu-SDD interface, Result output), and the trailer reads a record only for a label whose record was written in the same tile.
-
-The control draw passes. Its survivors were examined as follows, and none was caught:
-
-- 91, the sign digit of field T1 captured at every digit but the seventh instead of at the seventh. The field register keeps its sign through the shifts, and a record that waits is loaded only after the last capture before its predecessor's sign digit goes out, so the sign digit is the same. Argued from the RTL, not proved.
-- 97, the output unit's fit-fallback event without its reset. Its clock gate is open while the core reset is asserted and ``m_axis_tvalid`` is reset, so the flop loads 0 at the first core_clk edge of every reset, and the event register that it feeds is itself held in reset at that edge. A core reset lasts at least 4 cycles, so no output can show the difference.
-- 101, the label stage's first-group flag cleared in every cycle without a load. This matters only when the first group of a tile waits in the stage's first register for the region engine. No run makes it wait, and we did not find a specified condition that would: the engine has been idle for three fit passes when a tile's final pass starts. Not proved.
-- 112, ``wready`` inverted after a write response, so that it toggles in every axi_clk cycle while no write is in progress. Writes still complete, at most one cycle later. AXI4-Lite lets a slave lower ready before a transfer, and the interface specification gives no rule for the ready outputs outside reset, so a check for it would have to invent one.
-
-Test mode is exercised only as far as the specification states it. The interface specification says no more than that ``test_mode`` and ``scan_en`` are 0 in functional operation. The specification (Clocks, resets and modes) adds that the test enable of every clock gate is ``test_mode`` or ``scan_en``, that in shift the divider's gate passes core_clk, and that in test mode the reset synchronizers are bypassed. The reset_both run checks these three statements. The scan chains are inserted by the layout flow and are not in the RTL, so shifting itself is not simulated. In a netlist with chains, the 16 shift cycles load the flops from ``scan_in``, which the testbench holds at 0, and the run applies both resets afterwards. This was not run on a netlist here.
+Test mode is exercised only as far as the specification states it. The interface specification says no more than that ``test_mode`` and ``scan_en`` are 0 in functional operation. The specification (Clocks, resets and modes) adds that the test enable of every clock gate is ``test_mode`` or ``scan_en``, that in shift the divider's gate passes core_clk, and that in test mode the reset synchronizers are bypassed. The reset_both run checks these three statements, the bypass for each reset pin and, for the core pin, at both levels. The scan chains are inserted by the layout flow and are not in the RTL, so shifting itself is not simulated. In a netlist with chains, the 16 shift cycles load the flops from ``scan_in``, which the testbench holds at 0, and the run applies both resets afterwards. This was not run on a netlist here.
 
 The region engine (``sdd_labeler_engine``) is kept out of mutation by the sign-off configuration, because the mutant bench reads it differently from Verilator. The cause is a write through an indexed part-select with a variable base, such as ``group_slots[P * int'(r2_group) +: P] = '1``. Yosys represents it as the data shifted by the base under a mask, and its Verilog writer emits the shifted data as a select of the narrow data word with a negative base (``data[$signed(-base) +: 32]``). Verilator returns that select as if the base were 0, so the data lands at the wrong bits and is masked off. A short example outside the design shows the difference, and Icarus Verilog returns the in-range bits at the right place. The engine has four such writes (``upper_mask`` and ``row_mask`` in the hold stage, ``eq_push_data`` and ``group_slots``). With these four rewritten as loops over the bits in a scratch copy, the engine as the mutant bench reads it passed the labeler's unit testbench at four lanes, as the scratch copy itself did in Verilator. Neither the example nor the copy is kept.
 
