@@ -19,7 +19,8 @@ HALO = 20.0
 
 # The SRAMs' NWell reaches 0.225 um past their pin edge, and a cell's NWell
 # reaches 0.39 um past its row, so a row whose NWell faces that edge must
-# start 2.415 um away to leave the 1.8 um of PWell that rule NW.b1 wants.
+# start 2.415 um away to leave the 1.8 um of PWell that rule NW.b1 wants,
+# past the macro's corners too.
 PIN_EDGE_GAP = 2.5
 TB_CHANNEL = 100.0
 EAST_CHANNEL = 120.0
@@ -203,10 +204,10 @@ def halo_blockages(places, sizes_by_name, core_width, core_height):
         sides = {"W": (x1 - HALO, y1, x1, y2), "E": (x2, y1, x2 + HALO, y2)}
         if place["pins"] == "S":
             sides["N"] = (x1 - HALO, y2, x2 + HALO, y2 + HALO)
-            sides["pins"] = (x1, y1 - PIN_EDGE_GAP, x2, y1)
+            sides["pins"] = (x1 - PIN_EDGE_GAP, y1 - PIN_EDGE_GAP, x2 + PIN_EDGE_GAP, y1)
         else:
             sides["S"] = (x1 - HALO, y1 - HALO, x2 + HALO, y1)
-            sides["pins"] = (x1, y2, x2, y2 + PIN_EDGE_GAP)
+            sides["pins"] = (x1 - PIN_EDGE_GAP, y2, x2 + PIN_EDGE_GAP, y2 + PIN_EDGE_GAP)
         for side, (a, b, c, d) in sides.items():
             a, b = max(a, 0.0), max(b, 0.0)
             c, d = min(c, core_width), min(d, core_height)
