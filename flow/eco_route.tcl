@@ -75,6 +75,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco port buffers: $count"
 
+# Setup
+# Sign-off reads the labeler's weakest drivers slower than the flow's
+# extraction does (0.32 ns on the worst path, whose X1 gates drive up to
+# 95 fF), and the flow's repair sees no need on paths with 0.3 ns to spare.
+# Every X1 driver on a path inside the margin gets the next size up.
+set margin $::env(ECO_SETUP_MARGIN)
+set resize {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_property $pin instance]
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(sg13g2_[a-z0-9]+)_1$} $cell -> base] && [llength [get_lib_cells -quiet ${base}_2]] > 0} {
+      dict set resize [get_full_name $inst] ${base}_2
+    }
+  }
+}
+dict for {name cell} $resize {
+  set inst [$block findInst $name]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend touched [$net getName]
+    }
+  }
+}
+puts "eco setup: [dict size $resize] drivers one size up"
+
 # Hold
 # Sign-off's extraction read the fast corner's hold about 30 ps below the
 # flow's at the SRAM address pins, so every data pin under the margin at the
