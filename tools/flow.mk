@@ -53,12 +53,13 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 # The flow's route ends in 5_3_fillcell.odb; the ECO of flow/eco_route.tcl
 # takes it from there to 5_route.odb, which the final stage reads.
 ECO_HOLD_MARGIN ?= 0.06
+ECO_SETUP_MARGIN ?= 0.4
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/eco_route.tcl
 	$(ORFS) do-route
 	NUM_CORES=$(THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
 	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
 	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$@ ECO_SPEF=$(RESULTS)/5_4_eco.spef \
-	ECO_DRC_REPORT=$(FLOW_DIR)/reports/5_4_eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_DRC_REPORT=$(FLOW_DIR)/reports/5_4_eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	SDC_FILE=$(SDC) MODE=func PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	FASTROUTE_TCL=$(ROOT)/flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
