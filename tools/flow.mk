@@ -51,21 +51,28 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 # The flow's route ends in 5_3_fillcell.odb; the ECO of flow/eco_route.tcl
-# takes it from there to 5_route.odb, which the final stage reads.
+# takes it from there to 5_route.odb, which the final stage reads, with a
+# pass in each mode because shift times the ports against core_clk.
 ECO_HOLD_MARGIN ?= 0.06
 ECO_SETUP_MARGIN ?= 0.4
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/eco_route.tcl
 	$(ORFS) do-route
+	$(call route_eco,func,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco_func.odb)
+	$(call route_eco,shift,$(RESULTS)/5_4_eco_func.odb,$@)
+
+# One ECO pass in a mode: $(call route_eco,MODE,INPUT,OUTPUT)
+define route_eco
 	NUM_CORES=$(THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
 	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
-	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$@ ECO_SPEF=$(RESULTS)/5_4_eco.spef \
-	ECO_DRC_REPORT=$(FLOW_DIR)/reports/5_4_eco_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	SDC_FILE=$(SDC) MODE=func PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(RESULTS)/5_4_eco_$(1).spef \
+	ECO_DRC_REPORT=$(FLOW_DIR)/reports/5_4_eco_$(1)_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	SDC_FILE=$(SDC) MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	FASTROUTE_TCL=$(ROOT)/flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-	$(LAYPNR) -exit flow/eco_route.tcl > $(FLOW_DIR)/logs/5_4_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_4_eco.log; exit 1; }
-	grep '^eco' $(FLOW_DIR)/logs/5_4_eco.log
+	$(LAYPNR) -exit flow/eco_route.tcl > $(FLOW_DIR)/logs/5_4_eco_$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_4_eco_$(1).log; exit 1; }
+	grep '^eco' $(FLOW_DIR)/logs/5_4_eco_$(1).log
+endef
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
