@@ -35,6 +35,13 @@ same, routed              4     GDS       +0.322          0                +0.05
 reset muxes, pin-edge gap  4     placed    -0.398          -6.22            \-     \-       \-  6.05    RTL freeze
 same, after the tree      4     tree      +0.098          0                +0.008 \-       \-  6.05    RTL freeze
 same, routed              4     GDS       +0.288          0                +0.020 4        0   6.05    RTL freeze
+ECO, sign-off of aad1161  4     sign-off  +0.187          0                +0.029 \-       3   6.05    sign-off runs
+gap 2.5 um, of 9fdd2c8    4     sign-off  -0.023          -0.023           +0.050 \-       5   6.05    sign-off runs
+corners and ECO sizing    4     placed    -0.560          -18.47           \-     \-       \-  6.05    RTL freeze
+same, after the tree      4     tree      +0.014          0                +0.086 \-       \-  6.05    RTL freeze
+same, routed              4     GDS       +0.247          0                +0.065 8        0   6.05    RTL freeze
+shift ECO pass, 6240ec1   4     GDS       +0.247          0                +0.065 8        0   6.05    RTL freeze
+same, sign-off timing     4     sign-off  +0.199          0                +0.020 \-       0   6.05    sign-off runs
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.

@@ -73,3 +73,20 @@ axi_clk flops       161    1.868      0.061      0.824      0.037
 =================== ====== ========== ========== ========== ==========
 
 Global routing left 4 tracks of overflow on 4 GCell edges, and detailed routing found no violation.
+
+Final layout
+------------
+
+More whole sign-off runs followed, on the same RTL (the sign-off runs record has their reports). The run of 9fdd2c8 still found NW.b1 at the corners of the flipped SRAMs' pin edges and missed setup by 23 ps on a labeler engine path that the flow read at +0.294 ns, through X1 gates driving up to 95 fF. The pin-edge strip now reaches 2.5 um past each corner, and the ECO sizes up every X1 driver on a path within 0.4 ns of setup in the flow's extraction. A third run, of a56b092, then missed hold by 3 ps at the fast corner in shift mode, from ``s_axil_bready`` to ``u_regs.s_axil_bvalid``, because the ECO had timed func mode only. It now runs once in each mode. The layout of 6240ec1, from the same RTL:
+
+=================================== ========= ========= ========= =========
+Stage                               6.666 ns  TNS       6.896 ns  hold
+=================================== ========= ========= ========= =========
+placed                              -0.560    -18.47    \-        \-
+after the tree                      +0.014    0         \-        +0.086
+routed, after the ECO               +0.017    0         +0.247    +0.065
+=================================== ========= ========= ========= =========
+
+The func pass added one port buffer, sized up 39 drivers and put delay cells before two EQ address pins and two partial-sum data pins. The shift pass put delay cells before twelve data pins of the AXI4-Lite slave (``s_axil_awready``, ``s_axil_bvalid`` and ``write_word[9:0]``), whose hold in shift was under 60 ps. Global routing left 8 tracks of overflow on 8 GCell edges, and detailed routing found no violation. Route checks, equivalence, scan flush, the four-state reset check and the TopMetal2 check pass on this layout, and SRAM input hold is +0.065 ns at the fast corner. Shift hold at the fast corner is +0.060 ns in the flow's extraction.
+
+The placed figure swings from run to run with the floorplan's keep-outs: -0.306 ns on the long-path branch, -0.398 ns on 4415a59 and -0.560 ns here, with the worst endpoint in the labeler, then the solver and the lanes. Each of those endpoints meets 6.666 ns after the tree's repair. The -0.33 ns placement gate is therefore missed on the final layout, while the freeze condition after the tree holds.
