@@ -96,6 +96,8 @@ floorplan-targets    4         every check passed
 
 A second rehearsal ran the same way on commit ``aad1161``, the frozen RTL with the routed-layout ECO in the route stage, while a whole sign-off run shared the machine. It ended with ``7 passed, 0 failed`` after 980 s: sources 495 s (mutants passed with 26 of 30), flow 185 s, route checks 52 s, equivalence 110 s, early sign-off 129 s and floorplan targets 5 s.
 
+A third rehearsal, on commit ``6240ec1`` with the ECO pass in each mode, also ended with ``7 passed, 0 failed``: sources 520 s (mutants 27 of 30), flow 158 s, route checks 41 s, equivalence 101 s, early sign-off 114 s and floorplan targets 5 s, 939 s in all.
+
 Open
 ----
 
