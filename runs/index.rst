@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run was made with ``make`` from the commit named, at eight threads (the long-path runs at four). Slack is in ns at the slow corner, placed at 6.666 ns with placement estimates, routed at 6.896 ns with the flow's extraction. The rows of stage tree are timed at 6.666 ns after the clock tree, with placement estimates. Hold is the worst of the slow and fast corners after the tree. Area is the die. The eight-lane rows build the RTL before ``LANES`` was set to 4, the four-lane rows the same RTL with ``LANES`` = 4 in a copy of the package, which the RTL has since taken over.
+Every run was made with ``make`` from the commit named in its row or, for the rows before the RTL freeze, in its record, at eight threads (the long-path runs at four). Slack is in ns at the slow corner, placed at 6.666 ns with placement estimates, routed at 6.896 ns with the flow's extraction. The rows of stage tree are timed at 6.666 ns after the clock tree, with placement estimates. Hold is the worst of the slow and fast corners after the tree. Area is the die. The eight-lane rows build the RTL before ``LANES`` was set to 4, the four-lane rows the same RTL with ``LANES`` = 4 in a copy of the package, which the RTL has since taken over.
 
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 Run                       Lanes Stage     WNS             TNS              Hold   Overflow DRC Die mm2 Record
@@ -32,12 +32,12 @@ same, routed              4     GDS       +0.355          0                +0.04
 same, sign-off timing     4     sign-off  +0.085          0                +0.043 \-       \-  6.00    long paths
 coefficient copy          4     placed    -1.028          -2.47            \-     \-       \-  6.05    long paths
 same, routed              4     GDS       +0.322          0                +0.059 62       0   6.05    long paths
-reset muxes, pin-edge gap  4     placed    -0.398          -6.22            \-     \-       \-  6.05    RTL freeze
+4415a59, pin-edge gap 2   4     placed    -0.398          -6.22            \-     \-       \-  6.05    RTL freeze
 same, after the tree      4     tree      +0.098          0                +0.008 \-       \-  6.05    RTL freeze
 same, routed              4     GDS       +0.288          0                +0.020 4        0   6.05    RTL freeze
 ECO, sign-off of aad1161  4     sign-off  +0.187          0                +0.029 \-       3   6.05    sign-off runs
 gap 2.5 um, of 9fdd2c8    4     sign-off  -0.023          -0.023           +0.050 \-       5   6.05    sign-off runs
-corners and ECO sizing    4     placed    -0.560          -18.47           \-     \-       \-  6.05    RTL freeze
+a56b092, ECO sizing       4     placed    -0.560          -18.47           \-     \-       \-  6.05    RTL freeze
 same, after the tree      4     tree      +0.014          0                +0.086 \-       \-  6.05    RTL freeze
 same, routed              4     GDS       +0.247          0                +0.065 8        0   6.05    RTL freeze
 shift ECO pass, 6240ec1   4     GDS       +0.247          0                +0.065 8        0   6.05    RTL freeze
