@@ -7,7 +7,12 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 THREADS ?= 8
-SYNTH_EFFORT ?= medium
+# The netlist is built for the 150 MHz raise: synthesis reads the constraints
+# at 6.666 ns, the period at which the placement gate and the raise are
+# judged, while layout and sign-off time it at 6.896 ns. At medium effort
+# synthesis estimated 6.666 ns missed by 0.71 ns; at high effort, met.
+SYNTH_EFFORT ?= high
+SYNTH_PERIOD ?= 6.666
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -29,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha | $(FLOW_DIR)
 	mkdir -p $(RESULTS) $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	DESIGN_NAME=rubavu_sdd SYNTH_RESULTS=$(RESULTS) NUM_CORES=$(THREADS) \
-	SYNTH_FILE_LIST=$(RTL_LIST) SDC_FILE=$(SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FILE_LIST=$(RTL_LIST) SDC_FILE=$(SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) CORE_PERIOD=$(SYNTH_PERIOD) \
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	$(GATESYN) tools/synth.tcl > $(FLOW_DIR)/logs/1_2_synth.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/1_2_synth.log; exit 1; }
