@@ -29,19 +29,23 @@ synth: $(RESULTS)/1_synth.odb
 FORCE:
 
 # Content stamps, rewritten only when the digest of their inputs changes, so
-# that a checkout or a touch redoes nothing and an edit redoes its stage
+# that a checkout or a touch redoes nothing and an edit redoes its stage.
+# Each make call writes its own draft, since several may run side by side.
 SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl
 LAYOUT_INPUTS = $(sort $(FLOW_TCL)) flow/config.mk flow/floorplan.py
 
 $(STAMPS)/synth.sha: FORCE | $(FLOW_DIR)
 	@mkdir -p $(STAMPS)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@draft=$$(mktemp $@.XXXXXX); \
+	sha256sum $(SYNTH_INPUTS) > $$draft; \
+	echo "effort $(SYNTH_EFFORT) period $(SYNTH_PERIOD)" >> $$draft; \
+	if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
 
 $(STAMPS)/layout.sha: FORCE | $(FLOW_DIR)
 	@mkdir -p $(STAMPS)
-	@sha256sum $(LAYOUT_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@draft=$$(mktemp $@.XXXXXX); \
+	sha256sum $(LAYOUT_INPUTS) > $$draft; \
+	if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
 
 $(FLOOR)/floorplan.mk: $(RESULTS)/1_2_yosys.v $(STAMPS)/layout.sha
 	python3 flow/floorplan.py --netlist $< --lef $(TECH_LEF) --lef $(SC_LEF) \

@@ -51,6 +51,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# The flow keeps its setup margin from the placement stage, so that stage's
+# repair reads it under a name of its own.
+export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export SCAN_CHAINS = 16
 
 # Clock tree

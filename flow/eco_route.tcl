@@ -114,9 +114,11 @@ puts "eco setup: [dict size $resize] drivers one size up"
 set margin $::env(ECO_HOLD_MARGIN)
 set count 0
 set ends {}
+set port_ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} {
+    lappend port_ends [get_full_name $pin]
     continue
   }
   lappend ends [get_full_name $pin]
@@ -137,6 +139,41 @@ foreach name [lsort -unique $ends] {
   puts "eco hold delay before $name"
 }
 puts "eco hold delays: $count"
+
+# Output ports under the margin get a buffer ahead of their port buffer,
+# where setup has room. In shift the forwarded clock s_axil_aclk is such a
+# port, timed as data against the mean core_clk arrival, and it is the
+# forwarded clock in func too, where a buffer takes less of the control
+# outputs' hold than a delay cell would.
+set count 0
+foreach name [lsort -unique $port_ends] {
+  set port_buffer NULL
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$port_buffer getMaster] getName]]} {
+    puts "eco hold: port $name left, no port buffer"
+    continue
+  }
+  set pin [get_pins [$port_buffer getName]/A]
+  set setup [get_property $pin slack_max]
+  if {$setup < 1.0} {
+    puts "eco hold: port $name left, setup slack [format %.3f $setup] ns"
+    continue
+  }
+  incr count
+  set driver_net [[[$port_buffer findITerm A] getNet] getName]
+  $port_buffer setDoNotTouch 0
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin \
+    -buffer_name eco_port_hold_$count -net_name eco_port_hold_net_$count]
+  $port_buffer setDoNotTouch 1
+  set_dont_touch $buffer
+  lappend touched $driver_net eco_port_hold_net_$count
+  puts "eco hold buffer before the port buffer of $name"
+}
+puts "eco port hold buffers: $count"
 
 # Place and route the new cells
 detailed_placement

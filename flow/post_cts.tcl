@@ -17,23 +17,7 @@ set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins 
   -buffer_name s_axil_aclk_delay -net_name s_axil_aclk_delayed]
 set_dont_touch $delay
 
-# Port buffers
-# Sign-off wants a buffer at every port that switches, and timing repair
-# may take one out, so the buffers or inverters that placement and the scan stitch
-# put there stay from here on.
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [regexp {^sg13g2_(buf|inv)_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    [[lindex $iterms 0] getInst] setDoNotTouch 1
-    incr kept
-  }
-}
-puts "Port buffers kept: $kept"
+source $::env(FLOW_SCRIPTS)/keep_port_buffers.tcl
 
 repair_timing_helper
 detailed_placement
