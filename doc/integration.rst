@@ -1,7 +1,7 @@
 Rubavu-SDD integration notes
 ============================
 
-``rubavu_sdd`` is delivered as one hard block of 3468.96 um by 1727.46 um, with its long edges north and south. It uses Metal1 to Metal5 for signals and TopMetal1 for its power grid, and draws nothing on TopMetal2, which is left to the chip. This note gives what the chip must provide around the block: supplies, clocks, resets, scan and the placement of the pins. The ports and registers themselves are specified in the Rubavu-SDD interface specification.
+``rubavu_sdd`` is delivered as one hard block of 3470.88 um by 1727.46 um, with its long edges north and south. It uses Metal1 to Metal5 for signals and TopMetal1 for its power grid, and draws nothing on TopMetal2, which is left to the chip. This note gives what the chip must provide around the block: supplies, clocks, resets, scan and the placement of the pins. The ports and registers themselves are specified in the Rubavu-SDD interface specification.
 
 Power
 -----
@@ -43,7 +43,7 @@ Both reset pins pass a two-flop synchronizer inside the block, so the chip needs
 Scan
 ----
 
-The block contains 16 scan chains of 1,097 or 1,098 flops (the layout of commit cbf69af), with every flop on a chain. Their ports are at the south edge, near the centre:
+The block contains 16 scan chains of 1,106 to 1,109 flops (the layout of commit 9b96a38), with every flop on a chain. Their ports are at the south edge, near the centre:
 
 ============== ======================================================
 Port           Shift setting
@@ -67,7 +67,7 @@ Edge         Ports                                          Position
 west         ``s_axis_*`` (height-map input, 67 pins)       y = 779 um to 945 um
 east         ``m_axis_*`` (result output, 68 pins)          y = 852 um to 1021 um
 north        ``s_axil_*``, ``irq``, clock and reset pins    x = 1938 um to 2495 um
-south        ``test_mode``, ``scan_en``, ``scan_*``         x = 2022 um to 2181 um
+south        ``test_mode``, ``scan_en``, ``scan_*``         x = 2023 um to 2182 um
 ============ ============================================== =========================================
 
 The input stream comes from the laser-profile front end to the west and the results leave east towards the report DMA. The east output budget (3.3 ns of the core_clk period outside the block) is larger than the west one (2.7 ns) for that reason.

@@ -229,7 +229,7 @@ Floorplan
 
 The outline is a 2:1 rectangle with its long edges north and south, with the core sized to 62% utilization from the synthesized cell area (scan flops included) plus the macros' 1.338 mm2. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a 120 um channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
 
-For the frozen netlist (138,779 cells, 2.260 mm2 of cells and 1.338 mm2 of macros) this gives a die of 3487.2 x 1735.0 um, 6.05 mm2, with a 40 um routing corridor on the east and west sides. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
+For the netlist of the frozen RTL (135,390 cells, 2.225 mm2 of cells and 1.338 mm2 of macros) this gives a die of 3470.9 x 1727.5 um, 6.00 mm2, with a 40 um routing corridor on the east and west sides. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
 
 Power grid
 ----------
@@ -244,4 +244,6 @@ The block is one flat level, so sign-off's timing is the flat timing of the whol
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4415a59. After the clock tree it meets 6.666 ns at the slow corner with scan flops, clock gates, derates and uncertainty in (+0.098 ns on the first layout of this RTL, +0.014 ns on the signed-off layout of commit 6240ec1), which is the freeze condition of review finding R4. The run record RTL freeze layout has the figures. From here on every RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+The RTL is frozen at commit 4415a59. After the clock tree it meets 6.666 ns at the slow corner with scan flops, clock gates, derates and uncertainty in (+0.098 ns on the first layout of this RTL, +0.161 ns on the layout of commit 9b96a38), which is the freeze condition of review finding R4. The run records RTL freeze layout and Placement gate have the figures. From here on every RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+
+Synthesis builds the netlist against 6.666 ns, and the placement stage ends with a setup repair to that period, because placement otherwise times every gate at the size that synthesis gave it. The placed layout of commit 9b96a38 then meets 6.666 ns with +0.424 ns, inside the placement gate of 5% of the period (-0.33 ns).

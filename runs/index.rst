@@ -42,6 +42,11 @@ same, after the tree      4     tree      +0.014          0                +0.08
 same, routed              4     GDS       +0.247          0                +0.065 8        0   6.05    RTL freeze
 shift ECO pass, 6240ec1   4     GDS       +0.247          0                +0.065 8        0   6.05    RTL freeze
 same, sign-off timing     4     sign-off  +0.199          0                +0.020 \-       0   6.05    sign-off runs
+ab3ca6e, no place repair  4     placed    -0.833          -4.12            \-     \-       \-  6.00    placement gate
+9b96a38, place repair     4     placed    +0.424          0                \-     \-       \-  6.00    placement gate
+same, after the tree      4     tree      +0.161          0                +0.098 \-       \-  6.00    placement gate
+same, routed              4     GDS       +0.492          0                +0.034 25       0   6.00    placement gate
+same, sign-off timing     4     sign-off  +0.313          0                +0.035 \-       0   6.00    sign-off runs
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.

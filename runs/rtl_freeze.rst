@@ -89,4 +89,4 @@ routed, after the ECO               +0.017    0         +0.247    +0.065
 
 The func pass added one port buffer, sized up 39 drivers and put delay cells before two EQ address pins and two partial-sum data pins. The shift pass put delay cells before twelve data pins of the AXI4-Lite slave (``s_axil_awready``, ``s_axil_bvalid`` and ``write_word[9:0]``), whose hold in shift was under 60 ps. Global routing left 8 tracks of overflow on 8 GCell edges, and detailed routing found no violation. Route checks, equivalence, scan flush, the four-state reset check and the TopMetal2 check pass on this layout, and SRAM input hold is +0.065 ns at the fast corner. Shift hold at the fast corner is +0.060 ns in the flow's extraction.
 
-The placed figure swings from run to run with the floorplan's keep-outs: -0.306 ns on the long-path branch, -0.398 ns on 4415a59 and -0.560 ns here, with the worst endpoint in the labeler, then the solver and the lanes. Each of those endpoints meets 6.666 ns after the tree's repair. The -0.33 ns placement gate is therefore missed on the final layout, while the freeze condition after the tree holds.
+The placed figure swings from run to run with the floorplan's keep-outs: -0.306 ns on the long-path branch, -0.398 ns on 4415a59 and -0.560 ns here, with the worst endpoint in the labeler, then the solver and the lanes. Each of those endpoints meets 6.666 ns after the tree's repair. The -0.33 ns placement gate is therefore missed on this layout, while the freeze condition after the tree holds. The placement gate record has the synthesis and placement changes that met it, on the same RTL.

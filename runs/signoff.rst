@@ -12,7 +12,9 @@ aad1161          FAIL       drc (3 NW.b1), record                            pin
 9fdd2c8          FAIL       drc (5 NW.b1 at the macro corners), slack        strip past the corners, ECO sizing of X1 drivers
                             (setup -0.023 ns)
 a56b092          stopped    slack (shift hold -0.003 ns)                     ECO pass in shift mode
-6240ec1          PASS       none
+6240ec1          PASS       none                                             synthesis at the raise period, setup repair
+                                                                             after placement (placement gate record)
+9b96a38          PASS       none
 ================ ========== ================================================ ==================================================
 
 The run of cbf69af was the first on a routed layout. Structure failed on the constant AXI4-Lite responses and 28 unread inputs, which the interface specification makes so and which are now listed with their reasons. Crossings found the raw ``core_rst_n`` reaching 5,881 flops and 13 clock-gate enables, because synthesis had merged the test bypass of the reset synchronizers into gates that case analysis could not hold; the bypass is now a pair of kit muxes. DRC found three NW.b1 markers at the pin edges of flipped SRAMs, and slack missed setup by 11 ps on the labeler input path that the long-path fixes then removed.
@@ -22,29 +24,32 @@ Between the runs of aad1161 and a56b092 the layout changed only in the floorplan
 Last run
 --------
 
-The run of 6240ec1 gave SIGNOFF PASS, in 2,326 s with eight jobs. These are the lines that carry figures, from its report:
+The run of 9b96a38 gave SIGNOFF PASS, in 2,269 s with eight jobs. Its layout has the netlist that synthesis builds against 6.666 ns and the setup repair after placement. These are the lines that carry figures, from its report:
 
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed
-           setup/func/slow_1p08V_125C 0.19854 ns, u_labeler.u_engine.arm_valid to u_labeler.u_engine.arm_bundle[6]
-           hold/func/fast_1p32V_m40C 0.051616 ns, u_labeler.rs_write_high[46] to u_labeler.g_rs[1].u_rs.u_macro/A_DIN[46]
-           hold/shift/fast_1p32V_m40C 0.020457 ns, s_axil_arvalid to u_regs.s_axil_rvalid
+           setup/func/slow_1p08V_125C 0.31289 ns, u_solver.word[23] to u_solver.b_operand[29]
+           hold/func/fast_1p32V_m40C 0.05119 ns, u_tile_store.set_write_data[0][24] to u_tile_store.u_tb_a2.u_macro/A_DIN[24]
+           output_hold/func/fast_1p32V_m40C 0.034503 ns, u_regs.s_axil_bvalid to s_axil_bvalid
+           output_hold/shift/fast_1p32V_m40C 0.080088 ns, core_clk to s_axil_aclk
    PASS  clocks       13 of 13 items passed
-           slew/func/typ_1p20V_25C 54.538 ps (at most 150)
-           port_skew/func/slow_1p08V_125C/core_clk 0.060075 ns (at most 0.5)
+           slew/func/typ_1p20V_25C 55.596 ps (at most 150)
+           port_skew/func/slow_1p08V_125C/core_clk 0.084287 ns (at most 0.5)
    PASS  ir           2 of 2 items passed
-           drop/VDD 0.077333 % (at most 3), drop/VSS 0.071417 %, at the 765 TopMetal2 feed points of each rail
+           drop/VDD 0.0725 % (at most 3), drop/VSS 0.079167 %, at the 765 TopMetal2 feed points of each rail
    PASS  drc          3 of 3 items passed    (590 KLayout rules, extra rules off)
-   PASS  lvs          13 of 13 items passed  (347,315 instances, 161,948 nets, 288 ports)
+   PASS  lvs          13 of 13 items passed  (341,860 instances, 158,898 nets, 288 ports)
    PASS  coverage     lines 98.769 %, branches 97.793 % (at least 90)
    PASS  mutants      all 27 of 30 (at least 85 %), control 16 of 20 (at least 70 %)
    PASS  goals        interval 4,665 cycles (233 under), latency 3,640 cycles (246 under), solve 168 cycles
    SIGNOFF PASS rubavu_sdd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-figures: synth_cells=1.3876e+05 die_area_um2=6.0504e+06 core_area_um2=5.8074e+06 cell_area_um2=2.4292e+06
-         wire_length_um=8.3163e+06 power_mw=108.48 period_ns=6.896 setup_slack_ns=0.19854 hold_slack_ns=0.020457
+figures: synth_cells=1.3537e+05 die_area_um2=5.9958e+06 core_area_um2=5.754e+06 cell_area_um2=2.4098e+06
+         wire_length_um=8.4527e+06 power_mw=108.73 period_ns=6.896 setup_slack_ns=0.31289 hold_slack_ns=0.034503
 
-The run's notes say what it left out. The equivalence proof is not complete: 1,448 of 58,208 compare points, in the lanes' column products, rest on 20,000 random cycles. The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as the configuration sets for a design of this size), and density was not checked. The SRAMs are black boxes to DRC and LVS. The region engine is kept out of mutation, with the reason in the configuration. Glitch power is left out of the power figure. ``runs/signoff.csv`` holds the figures that the command wrote with ``--record``, for its record check.
+Against the run of 6240ec1, setup at 6.896 ns rose from +0.199 to +0.313 ns, and the worst hold moved from the shift-mode AXI4-Lite path (+0.020 ns) to the func-mode ``s_axil_bvalid`` output (+0.035 ns), which the buffer ahead of the forwarded clock's port buffer costs. Before that buffer the flow read the forwarded clock in shift at -0.003 ns. After it the flow reads +0.034 ns and sign-off +0.080 ns.
 
-The timing signed off here is at 6.896 ns. At 6.666 ns the flow's extraction reads +0.017 ns on this layout, and sign-off at 6.666 ns was not run on it. The 150 MHz ECO and its own sign-off configuration are still to come.
+The run's notes say what it left out. The equivalence proof is not complete: 1,358 of 57,941 compare points, in the lanes' column products, rest on 20,000 random cycles. The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as the configuration sets for a design of this size), and density was not checked. The SRAMs are black boxes to DRC and LVS. The region engine is kept out of mutation, with the reason in the configuration. Glitch power is left out of the power figure. ``runs/signoff.csv`` holds the figures that the command wrote with ``--record``, for its record check.
+
+The timing signed off here is at 6.896 ns. At 6.666 ns the flow's extraction reads +0.262 ns on this layout, and sign-off at 6.666 ns was not run on it. The 150 MHz ECO and its own sign-off configuration are still to come.
