@@ -52,4 +52,11 @@ Against the run of 6240ec1, setup at 6.896 ns rose from +0.199 to +0.313 ns, and
 
 The run's notes say what it left out. The equivalence proof is not complete: 1,358 of 57,941 compare points, in the lanes' column products, rest on 20,000 random cycles. The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as the configuration sets for a design of this size), and density was not checked. The SRAMs are black boxes to DRC and LVS. The region engine is kept out of mutation, with the reason in the configuration. Glitch power is left out of the power figure. ``runs/signoff.csv`` holds the figures that the command wrote with ``--record``, for its record check.
 
-The timing signed off here is at 6.896 ns. At 6.666 ns the flow's extraction reads +0.262 ns on this layout, and sign-off at 6.666 ns was not run on it. The 150 MHz ECO and its own sign-off configuration are still to come.
+The timing signed off here is at 6.896 ns. At 6.666 ns the flow's extraction reads +0.262 ns on this layout. Sign-off's slack check alone, run at 6.666 ns on the same layout from a copy of the configuration whose modes set ``CORE_PERIOD`` to 6.666 (``--only slack``, 416 s at four jobs), passed all 36 items:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 416 s
+   figures: period_ns=6.666 setup_slack_ns=0.082886 hold_slack_ns=0.034503
+
+That is not a sign-off at 150 MHz: no other check ran at that period, and the 150 MHz configuration with its frozen table and the ECO script are still to come.
