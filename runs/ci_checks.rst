@@ -104,3 +104,5 @@ Open
 - The route check times the flow's extraction, not sign-off's. On the freeze layout sign-off read hold at the fast corner about 30 ps tighter at the SRAM address pins, which the routed-layout ECO now covers with a 60 ps margin (RTL freeze layout).
 - The unrouted-net check looks for wire on every net and takes the router's own word for connectivity. The extraction in the func session stops on opens and shorts, which the faulty database showed, but no count of them is printed.
 - The power-grid check is one of connectivity only. IR drop stays with sign-off.
+
+A fourth rehearsal, on commit ``0b64757`` with synthesis at high effort and the setup repair after placement, ended with ``7 passed, 0 failed``: sources 445 s (mutants 27 of 30), flow 216 s, route checks 48 s, equivalence 101 s, early sign-off 125 s and floorplan targets 5 s, 942 s in all. The flow took 58 s longer than at ``6240ec1``, for the slower synthesis and the repair, and its routed layout read the same slack in both modes as the layout of ``9b96a38``.
