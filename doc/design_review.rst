@@ -34,12 +34,12 @@ Architecture review
      - A placed WNS of -0.30 ns at 6.666 ns passed a 5% gate yet is still negative at 6.896 ns, so every endpoint with under 0.23 ns of slack would fail after the raise, which may touch only 4% of instances.
      - medium
      - The RTL is frozen only with non-negative setup slack at 6.666 ns after the clock tree, and the 145 MHz base is built with a 0.23 ns setup margin.
-     - freeze run at 6.666 ns, and a count of endpoints under 0.23 ns on the first routed base
+     - freeze run at 6.666 ns, and a count of endpoints under 0.23 ns on the first routed base (run records RTL freeze layout and Placement gate)
    * - R5
      - About 270 nets leave the PS0/PS1 channel and 290 the RS/EQ channel through their west mouths, against about 256 usable tracks in 80 um.
      - medium
      - 120 um channels in the east column, the EQ pair in its own sandwich, the labeler west of the RS block.
-     - global-route overflow per GCell at each channel mouth on the placed layout
+     - global-route overflow per GCell at each channel mouth on the placed layout (run record Placement gate)
    * - R6
      - At the slow corner the SRAMs need about 1.0 ns of hold on ``A_DIN`` and 0.85 ns on ``A_ADDR``, so about 1,200 input pins driven from adjacent flops miss hold. An early SRAM clock makes it worse and costs control-pin setup.
      - low
@@ -49,7 +49,7 @@ Architecture review
      - The scan ports keep 5.0 ns in func mode, which leaves 1.47 ns at 6.666 ns, so a chain ending 1.5 mm from the south pins passes at 145 MHz and fails after the raise.
      - low
      - Chains begin and end within about 1 mm of the south test pins.
-     - func-mode paths to ``scan_out`` and from ``scan_in`` at 6.666 ns on the placed layout, and the floorplan check
+     - func-mode paths to ``scan_out`` and from ``scan_in`` at 6.666 ns on the placed layout (run record Placement gate), and the floorplan check
    * - R8
      - A one-cycle tile-done pulse launched on a core_clk edge where axi_clk also rises is gone before the next axi_clk edge, and a one-cycle control command lasts two core cycles and acts twice.
      - low
