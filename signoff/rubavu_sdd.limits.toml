@@ -90,3 +90,16 @@ max = 0
 [[goal]]
 figure = "bench_max_solve_cycles"
 max = 240
+
+# The tile interval holds for every legal map, the densest defect maps
+# included: the bench's dense-map run prints the longest interval of its tiles.
+[[goal]]
+figure = "dense_map_interval_excess_cycles"
+value = "bench_max_dense_tile_interval_cycles - 16384 / bench_lanes - 802"
+max = 0
+
+# Outline at RTL freeze: a 2:1 die at 62% starting utilization,
+# 3470.9 x 1727.5 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6000000
