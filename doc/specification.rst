@@ -16,7 +16,7 @@ A tile arrives on the west stream as 1024 beats of four samples. The tile loader
 
 In a fit pass each lane forms its pixel's weight ``w`` and weighted height ``w h``, the moment reducer forms the row moments from them into one 320-bit row record and writes it to the partial-sum memories, and the solver folds each row record into the normal equations while the pass is still running. After the last row the solver factorizes and solves the 6x6 system and broadcasts the coefficients. In the final pass the labeler streams eight provisional labels a beat out of the east port, and after the pass it emits the tile's trailer: a label map from provisional to final labels, the records of the reported regions, and a summary beat.
 
-``LANES`` is 8 or 4 (a 64-sample row must split evenly, and the bank pairing assumes a power of two), and the RTL works at either. It is set to 4. The first synthesis gave 173,000 cells at eight lanes and 130,000 at four, against a planned 105,000, because the labeler came out at 67,000 cells where the plan had 17,000. Four lanes come nearer the plan and give a 6.0 mm2 die, where eight lanes would need 7.0 mm2 and missed the clock by about 2 ns after placement. A pass takes ``P = 4096 / LANES`` issue cycles, 1,024 at four lanes.
+``LANES`` is 8 or 4 (a 64-sample row must split evenly, and the bank pairing assumes a power of two), and the RTL works at either. It is set to 4. The first synthesis gave 173,000 cells at eight lanes and 130,000 at four, against a planned 105,000, because the labeler came out at 67,000 cells where the plan had 17,000. Four lanes give a 6.0 mm2 die, where eight lanes would need 7.0 mm2 and missed the clock by about 2 ns after placement. The corrected size is in Floorplan. A pass takes ``P = 4096 / LANES`` issue cycles, 1,024 at four lanes.
 
 Arithmetic
 ----------
@@ -227,9 +227,11 @@ The offset is the same for every tile. The loader holds a tile's last beat until
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its long edges north and south, with the core sized to 62% utilization from the synthesized cell area (scan flops included) plus the macros' 1.338 mm2. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a 120 um channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
+The outline is a 2:1 rectangle with its long edges north and south. Its core was sized once, at the RTL freeze of commit 4415a59, to 62% utilization from the synthesized cell area (scan flops included) plus the macros' 1.338 mm2, and it is fixed since. A later netlist fills the same core further. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a 120 um channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
 
-For the netlist of the frozen RTL (135,390 cells, 2.225 mm2 of cells and 1.338 mm2 of macros) this gives a die of 3470.9 x 1727.5 um, 6.00 mm2, with a 40 um routing corridor on the east and west sides. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
+The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is 135,390 cells at four lanes, the count of the synthesis in the layout of commit 9b96a38 (run record Placement gate). The difference is the labeler, which takes 46,271 cells and 8,133 flops at four lanes in the unit count of the first synthesis (run record Lane count after the first synthesis). Most of it is the region line: each of its 32 slots holds a root and a 52-bit bundle (1,920 flops), and every slot is renamed and compared in the merge loop of each cycle. The input FIFO of 32 groups of classes adds 1,824 flops.
+
+The die follows from that count. The 2.225 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.75 mm2, which at 2:1 is 3390.2 x 1697.2 um. The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3470.9 x 1727.5 um, 6.00 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
 
 Power grid
 ----------

@@ -9,6 +9,9 @@ from pathlib import Path
 
 UTILIZATION = 0.62
 ASPECT = 2.0
+# The outline is fixed since the RTL freeze of 4415a59, whose netlist sized
+# it at 62%. A later netlist raises the utilization inside the same core.
+FIXED_CORE = (3390.24, 1697.22)
 # The die margins east and west are routing corridors that link the channels
 # of a macro column, since Metal2 and Metal4 cannot cross the macros.
 CORE_MARGIN_X = 40.0
@@ -293,8 +296,10 @@ def main():
 
     # Outline
     core_area = (cell_area + macro_area) / UTILIZATION
-    core_width = snap(math.sqrt(core_area * ASPECT), site_width, up=True)
-    core_height = snap(core_width / ASPECT, row_height, up=True)
+    sized_width = snap(math.sqrt(core_area * ASPECT), site_width, up=True)
+    sized_height = snap(sized_width / ASPECT, row_height, up=True)
+    core_width, core_height = FIXED_CORE
+    start_utilization = (cell_area + macro_area) / (core_width * core_height)
     margin_x = snap(CORE_MARGIN_X, site_width, up=True)
     margin_y = snap(CORE_MARGIN_Y, row_height, up=True)
     die_width = round(core_width + 2 * margin_x, 3)
@@ -411,6 +416,8 @@ def main():
     # Targets for the floorplan check
     record = {
         "utilization": UTILIZATION,
+        "start_utilization": round(start_utilization, 4),
+        "sized_core": [sized_width, sized_height],
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "flops": flops,
@@ -439,6 +446,8 @@ def main():
 
     print(f"cells {cell_area / 1e6:.3f} mm2 ({flops} flops as scan flops), macros {macro_area / 1e6:.3f} mm2")
     print(f"core {core_width} x {core_height} um ({core_width * core_height / 1e6:.3f} mm2), die {die_width} x {die_height} um")
+    print(f"starting utilization {100 * start_utilization:.1f}% in the fixed outline; "
+          f"at {100 * UTILIZATION:.0f}% this netlist would size the core {sized_width} x {sized_height} um")
 
 
 def to_dbu(value):
