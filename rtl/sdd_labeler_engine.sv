@@ -97,6 +97,9 @@ module sdd_labeler_engine
 
   // ---------------------------------------------------------------------
   // Row masks
+  // Writes at a variable group or slot use loops over constant bases here and
+  // below. Verilator misplaces a variable-base part-select write once Yosys
+  // has written it back as Verilog, which is how the mutant bench runs it.
   logic [63:0] upper_mask;
   logic [63:0] row_mask;
 
@@ -107,9 +110,13 @@ module sdd_labeler_engine
     end else if (e_move) begin
       if (e_group == LAST_GROUP) begin
         upper_mask <= row_mask;
-        upper_mask[N * int'(e_group) +: N] <= e_current;
+        upper_mask[N * (GROUPS - 1) +: N] <= e_current;
       end
-      row_mask[N * int'(e_group) +: N] <= e_current;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (int'(e_group) == g) begin
+          row_mask[N * g +: N] <= e_current;
+        end
+      end
     end
   end
 
@@ -690,8 +697,10 @@ module sdd_labeler_engine
     count = '0;
     eq_push_data = '0;
     for (int j = 0; j < CANDIDATES; j++) begin
-      if (eq_flag[j] && count < 4'(P)) begin
-        eq_push_data[16 * int'(count) +: 16] = eq_pair[16 * j +: 16];
+      for (int p = 0; p < P; p++) begin
+        if (eq_flag[j] && int'(count) == p) begin
+          eq_push_data[16 * p +: 16] = eq_pair[16 * j +: 16];
+        end
       end
       count = count + 4'(eq_flag[j]);
     end
@@ -750,8 +759,9 @@ module sdd_labeler_engine
   assign close_y = r2_blank ? 6'd63 : r2_y - 6'd1;
 
   always_comb begin
-    group_slots = '0;
-    group_slots[P * int'(r2_group) +: P] = '1;
+    for (int s = 0; s < SLOTS; s++) begin
+      group_slots[s] = s / P == int'(r2_group);
+    end
     read_slots = group_slots;
     for (int k = 0; k < P; k++) begin
       if (r2_item_straddle[k]) begin
