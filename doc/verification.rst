@@ -160,7 +160,47 @@ Those checks were each seen to fail: the test-mode checks on mutants 28 and 29, 
 
 Test mode is exercised only as far as the specification states it. The interface specification says no more than that ``test_mode`` and ``scan_en`` are 0 in functional operation. The specification (Clocks, resets and modes) adds that the test enable of every clock gate is ``test_mode`` or ``scan_en``, that in shift the divider's gate passes core_clk, and that in test mode the reset synchronizers are bypassed. The reset_both run checks these three statements, the bypass for each reset pin and, for the core pin, at both levels. The scan chains are inserted by the layout flow and are not in the RTL, so shifting itself is not simulated. In a netlist with chains, the 16 shift cycles load the flops from ``scan_in``, which the testbench holds at 0, and the run applies both resets afterwards. This was not run on a netlist here.
 
-The region engine (``sdd_labeler_engine``) is kept out of mutation by the sign-off configuration, because the mutant bench reads it differently from Verilator. The cause is a write through an indexed part-select with a variable base, such as ``group_slots[P * int'(r2_group) +: P] = '1``. Yosys represents it as the data shifted by the base under a mask, and its Verilog writer emits the shifted data as a select of the narrow data word with a negative base (``data[$signed(-base) +: 32]``). Verilator returns that select as if the base were 0, so the data lands at the wrong bits and is masked off. A short example outside the design shows the difference, and Icarus Verilog returns the in-range bits at the right place. The engine has four such writes (``upper_mask`` and ``row_mask`` in the hold stage, ``eq_push_data`` and ``group_slots``). With these four rewritten as loops over the bits in a scratch copy, the engine as the mutant bench reads it passed the labeler's unit testbench at four lanes, as the scratch copy itself did in Verilator. Neither the example nor the copy is kept.
+Part-selects in the mutant bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant bench does not simulate the RTL as written. Yosys reads the design (``read_slang``, ``proc``, ``flatten`` and light clean-up), each mutant goes into that netlist, and Yosys writes it back as Verilog, which Verilator builds with the testbench. The sign-off's mutants folder holds each of these commands (``read_slang.ys``, ``mutated.log.cmd`` and ``bench0/build.log.cmd``).
+
+Yosys reads a write through an indexed part-select with a variable base as the data shifted up by the base under a mask. Its Verilog writer gives that shift as a select of the narrow data word at minus the base. The smallest module that shows the effect is ``tests/unit/part_select/part_select.sv``:
+
+.. code-block:: systemverilog
+
+   always_comb begin
+     word = '0;
+     word[4 * base +: 4] = data;
+   end
+
+Yosys writes it back as follows (``_11_`` is ``data``):
+
+.. code-block:: verilog
+
+   assign _00_ = 32'd4 * { 30'h00000000, base };
+   assign _01_ = - $signed({ 28'h0000000, _00_ });
+   assign _02_ = $signed(_01_) < 0 ? 4'hf << - _01_ : 4'hf >> _01_;
+   assign _03_ = - $signed({ 28'h0000000, _00_ });
+   assign _04_ = _11_[$signed(_03_) +: 16];
+   assign word = _04_ & _02_;
+
+``tests/unit/part_select/run.sh`` simulates both texts with ``data`` at 0xA and prints ``word`` for each base:
+
+============================== ======== ======== ======== ========
+Reading                        base 0   base 1   base 2   base 3
+============================== ======== ======== ======== ========
+RTL, Verilator                 000a     00a0     0a00     a000
+RTL, four-state simulator      000a     00a0     0a00     a000
+written back, Verilator        000a     0000     0000     0000
+written back, four-state       000a     00a0     0a00     a000
+============================== ======== ======== ======== ========
+
+The language standard decides between them (IEEE 1800-2017, Vector bit-select and part-select addressing, 11.5.1). A part-select that is partly out of range reads x for the bits out of range and the in-range bits in place, and a write changes only the bits in range. For base 1 the written-back select ``_11_[-4 +: 16]`` therefore holds ``data`` in bits 7 to 4 and x elsewhere, and the mask keeps bits 7 to 4, which gives 0x00a0. The RTL is right, and so is the text that Yosys writes. Verilator misreads that text. It warns that the 34-bit index is cut to the two bits that a 4-bit word needs (WIDTHTRUNC) and selects from the cut base, so for every base that is a multiple of 4 it returns ``data`` at bit 0, and the mask then clears it. The four-state simulator reads the written text as the standard does, and so did Icarus Verilog in a scratch run. A non-blocking write in a clocked block (``word[4 * base +: 4] <= data``) was read the same way in a scratch run, and that copy is not kept.
+
+The region engine had four such writes: ``upper_mask`` and ``row_mask`` in the hold stage, ``eq_push_data`` and ``group_slots``. With the engine's ``[[mutants.keep]]`` entry removed in a scratch copy of the sign-off configuration, the mutant check on the RTL of commit 3775d50 stopped before any mutant: with no mutant on, the workload run got 0 for the first map beat of tile 0 where 0302010101010100 was expected, because the four writes kept only what they wrote at base 0. The RTL is not at fault, so the four writes were rewritten in commit 14f49cc as loops over constant bases (``upper_mask``'s write lies inside the test for the last group, so its base is that group's). Nothing else in the engine changed.
+
+``tools/eqcheck_engine.sh`` proves the rewritten engine equal to its previous RTL. It synthesizes the new RTL with every register kept and proves that netlist equal to the previous RTL and to the new one. It was run as ``THREADS=4 tools/eqcheck_engine.sh WORK ff3a088`` and again with ``8`` added for eight lanes, and all four proofs ended EQUIVALENT with exit 0 in under 10 s each. Both references carry x where a group's slot read can pass the end of its word at four lanes, so x is taken as any value that serves. The labeler unit testbench (``tests/unit/labeler/run.py``) passed at four and eight lanes, in Verilator and in the four-state simulator, on the RTL of 3775d50 and on the rewritten engine.
 
 Layout checks of our own
 ------------------------
