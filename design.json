@@ -78,7 +78,8 @@
       "+test=events",
       "+test=reset_core",
       "+test=reset_control",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=dense_maps"
     ]
   },
   "spec": "doc/specification.rst",

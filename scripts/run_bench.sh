@@ -26,7 +26,8 @@ if [ -f design.json ]; then
   done < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 else
   runs=("+test=workload" "+test=backpressure" "+test=registers" "+test=malformed" "+test=labels"
-        "+test=fallback" "+test=events" "+test=reset_core" "+test=reset_control" "+test=reset_both")
+        "+test=fallback" "+test=events" "+test=reset_core" "+test=reset_control" "+test=reset_both"
+        "+test=dense_maps")
 fi
 if [ ${#runs[@]} -eq 0 ]; then
   echo "no runs found" >&2

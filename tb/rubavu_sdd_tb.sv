@@ -1222,7 +1222,8 @@ module rubavu_sdd_tb;
     return int'(sequence_accept_cycle[order + 1] - sequence_accept_cycle[order]);
   endfunction
 
-  task automatic check_intervals(input int first, input int last, input bit print_figure);
+  task automatic check_intervals(input int first, input int last, input bit print_figure,
+                                 input string figure = "tile_interval_cycles");
     int interval;
     int longest;
     int limit;
@@ -1239,7 +1240,7 @@ module rubavu_sdd_tb;
       end
     end
     if (print_figure) begin
-      $display("FIGURE tile_interval_cycles %0d", longest);
+      $display("FIGURE %s %0d", figure, longest);
     end
   endtask
 
@@ -2173,6 +2174,25 @@ module rubavu_sdd_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // dense_maps
+  // ---------------------------------------------------------------------
+
+  task automatic run_dense_maps();
+    start_up(1'b0);
+    set_enable(1'b1);
+    stream_tiles(0, tile_count - 1);
+    wait_tiles(tile_count, tile_count * tile_limit());
+    wait_source(1000);
+    check_quiet_state("after the dense maps");
+    for (int order = 0; order + 1 < sequence_count; order++) begin
+      $display("%s: tile %0d (entry %0d) interval %0d cycles", test_name, order, sequence_entry[order],
+               tile_interval(order));
+    end
+    check_intervals(0, tile_count - 1, 1'b1, "dense_tile_interval_cycles");
+    check_latencies(0, tile_count - 1, 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------
 
@@ -2270,6 +2290,7 @@ module rubavu_sdd_tb;
       "reset_core": run_reset_core();
       "reset_control": run_reset_control();
       "reset_both": run_reset_both();
+      "dense_maps": run_dense_maps();
       default: fail({"unknown run ", test_name});
     endcase
     finish_run();
