@@ -52,3 +52,5 @@ same, sign-off timing     4     sign-off  +0.313          0                +0.03
 The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
 
 The checks of our own on the layout of commit cbf69af (scan flush, four-state reset, utilization, IR feed points and clock-path slew) are in the own checks record.
+
+The testbench's dense_maps run on the RTL of commit 3775d50, which exceeds the tile interval on forking bands, is in the dense maps record.
