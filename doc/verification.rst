@@ -25,7 +25,7 @@ Check                       Rule
 output data                 every output beat equals the model's, including ``tuser`` and ``tlast``
 no missing output           every expected beat has arrived once the stream is quiet
 offset                      the first label beat of every tile comes the same number of cycles after its last input beat, for every tile whose output was not back-pressured after the previous tile's last label beat
-interval                    in the ``labels`` run, the interval between consecutive tiles is at most 16384/LANES + 802 cycles
+interval                    in the ``workload``, ``labels``, ``fallback`` and ``dense_maps`` runs, the interval between the last input beats of consecutive tiles is at most 16384/LANES + 802 cycles
 output stability            ``m_axis_tvalid`` and the beat hold until the beat is taken
 core reset window           ``s_axis_tready`` and ``m_axis_tvalid`` are low after every core_clk edge j at which the pin samples at edges j-2 or j-3 show the reset asserted
 control reset window        ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low under the same rule on axi_clk edges, and ``irq`` is low once the reset has held ``IRQ_ENABLE`` at 0
@@ -46,6 +46,8 @@ Reference model and cases
 The reference model computes the output of a tile from its heights and its configuration, with the fit passes, the solver, the classification and the labeler taken bit for bit from the specification. ``tests/gen_cases.py`` draws the tiles from a fixed seed and writes, for every run, three files into ``tests/cases/NAME/``: the input beats, the expected output beats and a table with one entry per tile (its input beats, its kind, its configuration, its expected output, and for the snapshot sweep a second configuration with its own output). The files are regenerated whenever the model changes, and are committed with the generator.
 
 The tiles are tilted and curved surfaces over the 16-bit range with sensor noise, a slight waviness, and pits, bumps and scratches. Diagonal scratches one pixel wide break into many 4-connected regions, which makes region closing frequent. The special tiles are listed with the runs that use them. For every special tile the generator checks that the model produces the intended defect map (six runs in every row for the grooves with burrs, five and 32 runs for the stripes, the exact worst merge map, the 255 isolated pixels, 204 labels and 202 regions for the pits with hooks), so that a model or threshold change cannot quietly weaken a case. For the few-weights tile it checks that the weights of passes 2 and 3 sum to less than 2^14, that the fit does not fall back, and that the output changes when bit 2 of a negative coefficient is cleared.
+
+The dense maps are the class maps of the labeler's unit testbench turned into heights. Every defect pixel of the map is sunk or raised by 4,000 height units (9,000 where the map marks it strong) on a flat, noisy surface, with thresholds at 2,500 and 7,000 and a Tukey cutoff of 2,000. Passes 2 and 3 then weight mainly the blank pixels, and the fit returns to the flat surface. The first pass does not always leave the blank pixels inside the cutoff (in the tile of 255 single pixels, whose scratch is a strong bump, one lies 2,618 units off), so only the outcome is relied on, and the generator checks it. The pixel follows the sign of the map's residual, except in the nested arches and the full tile. The arches put their bumps on the left and their pits on the right, which would tilt the fit, and the full tile has no blank pixel, so these two take their signs from a checkerboard, and the full tile gets a cutoff of 0x3000 so that every pixel keeps a weight. The generator checks that the model's defect and strong flags equal the map's at every pixel (and the pit and bump flags where the map gives the sign), that no fit falls back, and that only the tile of 255 single pixels overflows.
 
 Runs
 ----
@@ -87,6 +89,9 @@ Runs
    * - ``reset_both``
      - From a random start state, test mode first: 16 core_clk cycles in shift (``test_mode`` and ``scan_en`` high, both reset pins high) in which ``s_axil_aclk`` must follow core_clk, then ``test_mode`` alone with both reset pins pulled low, after which the stream and AXI4-Lite ready and valid outputs must be low at the first core_clk edge, and a read of ``ID`` must be answered two cycles after the control pin rises. With ``CTRL.ENABLE`` set and the core pin still low, ``STATUS.CORE_RESET`` must read 1 and ``s_axis_tready`` must be low. With the core pin high, ``STATUS.CORE_RESET`` must read 0 and ``s_axis_tready`` must be high. Then both resets at their minimum length with ``s_axil_aclk`` counted, both in mid-traffic on each phase with a read in the first axi_clk cycle after, releases apart in both orders, and a control reset in each core_clk cycle of a W1C command's crossing, after which a new event must stick.
      - S3, reset rules, test mode
+   * - ``dense_maps``
+     - The worst defect maps of the labeler's stall table, back to back between two realistic tiles, with the source always valid and the sink always ready: forking bands, 255 single pixels followed by a strong scratch, the worst merge map within 255 labels, combs, nested arches and a full tile. Labels, map beats, records and summaries are compared as in every run, and the offset is checked for every tile. Each tile's interval is printed, and the longest as ``FIGURE dense_tile_interval_cycles``. The run fails when any interval exceeds 16384/LANES + 802 cycles.
+     - interval limit for every legal map, labeler stalls
 
 Running
 -------
@@ -122,6 +127,8 @@ Each failure was traced to the design from the ports:
 - The offset of the first tile in Verilator depends on the start state. From an all-zero start it is 2105 cycles, from random and all-ones starts and in the four-state simulator it is 2103, like every later tile. Some state that the reset does not set therefore reaches the tile start.
 
 These misses are listed in ``tb/pending``. Every kind of check was also seen to fail once on a deliberately corrupted copy of the expected files (a label, a map entry, a record, the summary's fallback flag with the ``EVENTS`` check, ``tuser``, a trailer one record shorter, an expected beat that never comes, a good tile marked malformed, another cutoff in the table). The checks that no expected file feeds (interval, AXI4-Lite response, watchdog, reset windows, output stability and unknown values) were seen to fail in a scratch copy of the testbench that tightened each rule. Neither the corrupted files nor the scratch copy are kept. Coverage was not run here; mutants are in the next section.
+
+The dense_maps run was added after these results. On the RTL of commit 3775d50 at four lanes, with the testbench of commit 27320e1, it fails, in Verilator and in the four-state simulator alike: the forking bands take 5,302 cycles against the limit of 4,898, while every output beat of its eight tiles equals the model's. The per-tile intervals and the cause are in the run record Dense maps, and the miss is listed in ``signoff/pending``.
 
 Mutants
 -------
