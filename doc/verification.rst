@@ -128,7 +128,7 @@ Each failure was traced to the design from the ports:
 
 These misses are listed in ``tb/pending``. Every kind of check was also seen to fail once on a deliberately corrupted copy of the expected files (a label, a map entry, a record, the summary's fallback flag with the ``EVENTS`` check, ``tuser``, a trailer one record shorter, an expected beat that never comes, a good tile marked malformed, another cutoff in the table). The checks that no expected file feeds (interval, AXI4-Lite response, watchdog, reset windows, output stability and unknown values) were seen to fail in a scratch copy of the testbench that tightened each rule. Neither the corrupted files nor the scratch copy are kept. Coverage was not run here; mutants are in the next section.
 
-The dense_maps run was added after these results. On the RTL of commit 3775d50 at four lanes, with the testbench of commit 27320e1, it fails, in Verilator and in the four-state simulator alike: the forking bands take 5,302 cycles against the limit of 4,898, while every output beat of its eight tiles equals the model's. The per-tile intervals and the cause are in the run record Dense maps, and the miss is listed in ``signoff/pending``.
+The dense_maps run was added after these results. On the RTL of commit 3775d50 at four lanes, with the testbench of commit 167b718, it fails, in Verilator and in the four-state simulator alike: the forking bands take 5,302 cycles against the limit of 4,898, while every output beat of its eight tiles equals the model's. The per-tile intervals and the cause are in the run record Dense maps, and the miss is listed in ``signoff/pending``. While it fails, sign-off measures neither coverage nor mutants, because both need every run to pass.
 
 Mutants
 -------

@@ -3,7 +3,7 @@ Dense maps
 
 The tile interval limit of 16384/LANES + 802 cycles has no exception for dense defect maps, so the testbench got a run, ``dense_maps``, that streams the worst maps of the labeler's stall table back to back. Its eight tiles are a realistic tile, then forking bands, 255 single pixels followed by a strong scratch, the worst merge map within 255 labels, combs, nested arches and a full tile, and a realistic tile last, because a tile's interval ends when the next tile starts. The source is always valid and the sink always ready. The height maps come from the class maps of the labeler's unit testbench, and the generator checks with the model that each tile classifies to its map (verification plan, Reference model and cases).
 
-We ran it on the RTL as it stands at commit 3775d50, at four lanes and 6.896 ns, with the testbench of commit 27320e1. It ran in Verilator under ``scripts/run_bench.sh``, in the four-state simulator, and in sign-off's bench check (``signoff run signoff/rubavu_sdd.toml --only bench`` and ``--only bench,goals``). All three give the same intervals. The run fails.
+We ran it on the RTL as it stands at commit 3775d50, at four lanes and 6.896 ns, with the testbench of commit 167b718. It ran in Verilator under ``scripts/run_bench.sh``, in the four-state simulator, and in sign-off's bench check (``signoff run signoff/rubavu_sdd.toml --only bench`` and ``--only bench,goals``). All three give the same intervals. The run fails. It was run once more in Verilator on commit 3f86c56, whose region engine writes its masks through loops instead of variable-base part-selects, and gave the same interval for every tile.
 
 Intervals
 ---------
@@ -45,6 +45,14 @@ Sign-off reads the run as failed and takes no figure from it, so its goal ``dens
 
 Both items are listed in ``signoff/pending`` with the figure of +404 cycles, and sign-off then reads the bench and this goal as open. The goals check also reports ``die_area_um2`` as unmeasured, because these runs build no layout.
 
+A failing run also stops coverage and the mutant check, because both need every run of the bench to pass. ``--only coverage,mutants -j 4`` reports for each:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=dense_maps of rubavu_sdd_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR 276419.264 ns, core cycle 40084, dense_maps: tile 1 (entry 1): interval 5302 cycles exceeds the limit 4898
+
+So neither coverage nor mutants is measured while this run fails. Both are listed as open for that reason, and the rows go when the run passes. The netlist simulations of sign-off need every run to pass as well, and were not run here.
+
 Cause
 -----
 
@@ -75,7 +83,7 @@ Measure                                      10 runs    11 runs
 sign-off's ``rtl_simulation_s``              1.48 s     1.55 s
 ============================================ ========== ==========
 
-The 10-run figures are of commit 3775d50, the 11-run figures of commit 27320e1. The bench now has 11 of the 12 runs that sign-off allows.
+The 10-run figures are of commit 3775d50, the 11-run figures of the testbench of commit 167b718 on the RTL of 3775d50. The bench now has 11 of the 12 runs that sign-off allows.
 
 Not covered
 -----------
