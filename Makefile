@@ -4,18 +4,22 @@ ROOT := $(abspath .)
 PYTHON_EXE ?= python3
 FLOW_DIR := $(ROOT)/build/flow
 RESULTS := $(FLOW_DIR)/results
+RESULTS_150 := $(FLOW_DIR)/results_150
+ECO_DIR := $(FLOW_DIR)/eco_150
 FLOOR := $(FLOW_DIR)/floorplan
 STAMPS := $(FLOW_DIR)/stamps
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 SDC = constraints/rubavu_sdd.sdc
-FLOW_TCL = $(wildcard flow/*.tcl)
+# The ECO scripts work on the routed database and are no input of its layout.
+ECO_TCL = $(wildcard flow/eco_150*.tcl)
+FLOW_TCL = $(filter-out $(ECO_TCL),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 
-.PHONY: FORCE all synth floorplan place cts route gds early check-floorplan check-route equivalence signoff own-checks power-sources bench lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts route gds eco early check-floorplan check-route equivalence signoff own-checks power-sources bench lint clean-flow timing clock-report mouths image
 
-all: gds
+all: gds eco
 
 include tools/flow.mk
 
@@ -60,6 +64,9 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 
 gds: $(RESULTS)/6_final.gds
+
+# The 150 MHz database, by timing ECO on a copy of the routed 145 MHz one
+eco: $(RESULTS_150)/6_final.gds
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/early
