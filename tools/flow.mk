@@ -133,3 +133,57 @@ check-route: $(ROUTE_CHECK_ODB)
 	  --floorplan $(FLOOR)/floorplan.json --pending $(ROUTE_CHECK_PENDING)
 
 include tools/eqcheck.mk
+
+# Timing ECO to 150 MHz
+# Rounds of flow/eco_150.tcl on a copy of the routed 145 MHz database. Each
+# round times shift and then func, and the func session repairs what lies
+# under the margins, until a round finds nothing or ECO_ROUNDS have run.
+# The margins are the widest gaps seen between the ECO's timing and
+# sign-off's on the 145 MHz layout (runs/eco_rounds.rst).
+ECO_PERIOD ?= 6.666
+ECO_ROUNDS ?= 4
+ECO_THREADS ?= 4
+ECO_150_SETUP_MARGIN ?= 0.06
+ECO_150_HOLD_MARGIN ?= 0.06
+ECO_RC_SCALE ?= 0.12
+ECO_ENV = NUM_CORES=$(ECO_THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
+  FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+  SDC_FILE=$(SDC) CORE_PERIOD=$(ECO_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  ECO_RC_SCALE=$(ECO_RC_SCALE) ECO_SETUP_MARGIN=$(ECO_150_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_150_HOLD_MARGIN) \
+  ECO_DIR=$(ECO_DIR) FLOW_SCRIPTS=$(ROOT)/flow FASTROUTE_TCL=$(ROOT)/flow/fastroute.tcl \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+
+# One session: $(call eco_session,MODE,STEP,ROUND,INPUT,OUTPUT)
+eco_session = MODE=$(1) ECO_STEP=$(2) ECO_ROUND=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$(5) $(ECO_ENV) \
+  $(LAYPNR) -exit flow/eco_150.tcl > $(ECO_DIR)/round_$(3)_$(1)_$(2).log 2>&1 \
+  || { tail -20 $(ECO_DIR)/round_$(3)_$(1)_$(2).log; exit 1; }; grep '^eco' $(ECO_DIR)/round_$(3)_$(1)_$(2).log
+
+$(RESULTS_150)/5_route.odb: $(RESULTS)/6_final.gds $(ECO_TCL) $(SDC) flow/keep_port_buffers.tcl flow/fastroute.tcl scripts/eco_rounds.py tools/flow.mk
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(RESULTS_150)
+	cp $(RESULTS)/6_final.odb $(ECO_DIR)/round_0.odb
+	round=0; \
+	while :; do \
+	  $(call eco_session,shift,report,$${round},$(ECO_DIR)/round_$${round}.odb,); \
+	  if [ $$round -ge $(ECO_ROUNDS) ]; then \
+	    $(call eco_session,func,report,$${round},$(ECO_DIR)/round_$${round}.odb,); \
+	    break; \
+	  fi; \
+	  next=$$((round + 1)); \
+	  $(call eco_session,func,repair,$${round},$(ECO_DIR)/round_$${round}.odb,$(ECO_DIR)/round_$${next}.odb); \
+	  if [ ! -f $(ECO_DIR)/round_$$next.odb ]; then break; fi; \
+	  round=$$next; \
+	done; \
+	python3 scripts/eco_rounds.py --dir $(ECO_DIR) --out $(ECO_DIR)/rounds.rst || exit 1; \
+	cp $(ECO_DIR)/round_$${round}_func.sdc $(RESULTS_150)/5_route.sdc; \
+	cp $(ECO_DIR)/round_$${round}.odb $@
+
+# Final stage and GDS of the 150 MHz database, beside the 145 MHz one
+ORFS_150 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+           WORK_HOME=$(FLOW_DIR) RESULTS_DIR=$(RESULTS_150) LOG_DIR=$(FLOW_DIR)/logs_150 \
+           REPORTS_DIR=$(FLOW_DIR)/reports_150 OBJECTS_DIR=$(FLOW_DIR)/objects_150 \
+           FLOOR_DIR=$(FLOOR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_THREADS)
+$(RESULTS_150)/6_final.gds: $(RESULTS_150)/5_route.odb
+	$(ORFS_150) do-finish
+	$(ORFS_150) do-gds
