@@ -16,8 +16,9 @@ SDC = constraints/rubavu_sdd.sdc
 ECO_TCL = $(wildcard flow/eco_150*.tcl)
 FLOW_TCL = $(filter-out $(ECO_TCL),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
+SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 
-.PHONY: FORCE all synth floorplan place cts route gds eco early check-floorplan check-route equivalence signoff own-checks power-sources bench lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts route gds eco early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks power-sources bench lint clean-flow timing clock-report mouths image
 
 all: gds eco
 
@@ -99,7 +100,20 @@ signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-route || status=1; \
 	$(MAKE) equivalence || status=1; \
+	$(MAKE) signoff-150 || status=1; \
 	exit $$status
+
+# The 150 MHz configuration, and what its frozen table leaves to us
+signoff-150: $(RESULTS_150)/6_final.gds
+	signoff run $(SIGNOFF_150) --out $(FLOW_DIR)/signoff_150; status=$$?; \
+	$(MAKE) compare-frozen || status=1; \
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS_150)/6_final.gds || status=1; \
+	exit $$status
+
+# Macro places, supply shapes and scan chain order of the two databases
+compare-frozen: $(RESULTS)/6_final.def $(RESULTS_150)/6_final.gds
+	python3 scripts/compare_frozen.py --start $(RESULTS)/6_final.def --final $(RESULTS_150)/6_final.def \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef))
 
 # Feed points of the IR check where the chip's TopMetal2 straps cross our
 # TopMetal1 stripes, at the strap pitch of the integration notes
