@@ -47,9 +47,11 @@ ab3ca6e, no place repair  4     placed    -0.833          -4.12            \-   
 same, after the tree      4     tree      +0.161          0                +0.098 \-       \-  6.00    placement gate
 same, routed              4     GDS       +0.492          0                +0.034 25       0   6.00    placement gate
 same, sign-off timing     4     sign-off  +0.313          0                +0.035 \-       0   6.00    sign-off runs
+150 MHz ECO, round 2      4     ECO       +0.115          0                +0.053 25       0   6.00    ECO rounds
+same, sign-off timing     4     sign-off  +0.083          0                +0.057 \-       \-  6.00    ECO rounds
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
-The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
+The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
 
 The checks of our own on the layout of commit cbf69af (scan flush, four-state reset, utilization, IR feed points and clock-path slew) are in the own checks record.
 
