@@ -6,19 +6,21 @@ FLOW_DIR := $(ROOT)/build/flow
 RESULTS := $(FLOW_DIR)/results
 RESULTS_150 := $(FLOW_DIR)/results_150
 ECO_DIR := $(FLOW_DIR)/eco_150
+VIEWS_DIR := $(ROOT)/build/views
 FLOOR := $(FLOW_DIR)/floorplan
 STAMPS := $(FLOW_DIR)/stamps
 
 RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 SDC = constraints/rubavu_sdd.sdc
-# The ECO scripts work on the routed database and are no input of its layout.
+# The ECO and view scripts work on the routed database and are no input of its layout.
 ECO_TCL = $(wildcard flow/eco_150*.tcl)
-FLOW_TCL = $(filter-out $(ECO_TCL),$(wildcard flow/*.tcl))
+VIEWS_TCL = flow/write_views.tcl
+FLOW_TCL = $(filter-out $(ECO_TCL) $(VIEWS_TCL),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 
-.PHONY: FORCE all synth floorplan place cts route gds eco early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks power-sources bench lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks power-sources bench lint clean-flow timing clock-report mouths image
 
 all: gds eco
 
@@ -68,6 +70,9 @@ gds: $(RESULTS)/6_final.gds
 
 # The 150 MHz database, by timing ECO on a copy of the routed 145 MHz one
 eco: $(RESULTS_150)/6_final.gds
+
+# Hand-off views of both databases, each read back once
+views: $(VIEWS_DIR)/145/readback.txt $(VIEWS_DIR)/150/readback.txt
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/early
