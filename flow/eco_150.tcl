@@ -444,7 +444,8 @@ puts "eco moves: $moved_cells"
 
 # Hold
 # A delay cell goes in front of each end under the hold margin, where setup
-# keeps the margin too; an output port gets it in front of its port buffer.
+# has 0.6 ns over its margin, more than the 0.3 to 0.5 ns that the cell adds
+# at the slow corner. An output port gets it in front of its port buffer.
 set delay_cell sg13g2_dlygate4sd1_1
 set count 0
 dict for {name slack} $hold_pins {
