@@ -65,7 +65,7 @@ For row ``y`` the lanes and the reducer form eight sums over its 64 pixels:
 ========= ========================= ======= ===========
 Field     Sum over x                Width   Bits
 ========= ========================= ======= ===========
-S0        ``w``                     17, unsigned  16:0
+S0        ``w``                     17      16:0
 S1        ``w xc``                  23      39:17
 S2        ``w xc^2``                28      67:40
 S3        ``w xc^3``                35      102:68
