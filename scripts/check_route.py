@@ -121,7 +121,7 @@ def check_endpoints(result, mode, lines):
                  f"{len(verdicts['clock'])} clock ports, {named} of {listed} listed names read")
 
 
-def check_slack(result, mode, lines):
+def check_slack(result, mode, lines, key):
     for kind in ("setup", "hold"):
         for corner in CORNERS:
             name = f"{kind} {mode} {corner}"
@@ -131,7 +131,7 @@ def check_slack(result, mode, lines):
                 result.check(name, False, "no worst slack in the session log")
                 continue
             result.check(name, values[0] >= 0.0, f"worst slack {values[0]:.3f} ns",
-                         key=f"check_route.slack.{kind}.{mode}.{corner}")
+                         key=f"{key}.slack.{kind}.{mode}.{corner}")
 
 
 def check_macros(result, lines, floorplan):
@@ -218,7 +218,7 @@ def check_routed(result, lines):
     result.check("routed", ok, f"{unrouted} signal nets without wire, {routed} routed, router's own check {routed_flag[0]}")
 
 
-def check_drc(result, route_log, drc_report):
+def check_drc(result, route_log, drc_report, key):
     if not route_log.exists() or not drc_report.exists():
         result.check("drc", False, f"missing {route_log.name if not route_log.exists() else drc_report.name}")
         return
@@ -230,16 +230,19 @@ def check_drc(result, route_log, drc_report):
         return
     last = int(counts[-1])
     ok = last == 0 and listed == 0
-    result.check("drc", ok, f"{last} violations after the last iteration, {listed} in the report", key="check_route.drc")
+    result.check("drc", ok, f"{last} violations in {route_log.name}, {listed} in the report", key=f"{key}.drc")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sessions", required=True, help="folder of the check sessions' logs")
     parser.add_argument("--logs", required=True, help="folder of the flow's stage logs")
+    parser.add_argument("--stage-logs", default="[2-5]_*.log", help="pattern of the stage logs in --logs that read the SDC")
+    parser.add_argument("--route-log", help="log with the router's count of violations, by default LOGS/5_2_route.log")
     parser.add_argument("--drc-report", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--key", default="check_route", help="start of the pending keys, one for each database")
     args = parser.parse_args()
     sessions_dir = Path(args.sessions)
     logs = Path(args.logs)
@@ -247,7 +250,7 @@ def main():
     result = Result(read_pending(args.pending))
     floorplan = json.loads(Path(args.floorplan).read_text())
     sessions = {mode: session_lines(sessions_dir / f"check_route_{mode}.log") for mode in MODES}
-    stage_logs = sorted(logs.glob("[2-5]_*.log"))
+    stage_logs = sorted(logs.glob(args.stage_logs))
     if not stage_logs:
         result.check("stage logs", False, f"none in {logs}")
 
@@ -259,12 +262,12 @@ def main():
     check_macros(result, func, floorplan)
     check_supply(result, func)
     check_routed(result, func)
-    check_drc(result, logs / "5_2_route.log", Path(args.drc_report))
+    check_drc(result, Path(args.route_log) if args.route_log else logs / "5_2_route.log", Path(args.drc_report), args.key)
     for mode in MODES:
-        check_slack(result, mode, sessions[mode])
+        check_slack(result, mode, sessions[mode], args.key)
 
     for row in result.pending:
-        if row.startswith("check_route.") and row not in result.used:
+        if row.startswith(f"{args.key}.") and row not in result.used:
             print(f"note  pending row {row} covers no failure")
     if result.failed:
         print(f"route checks failed: {' '.join(result.failed)}")
