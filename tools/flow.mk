@@ -104,20 +104,33 @@ timing: $(RESULTS)/$(STAGE).odb
 	sed -n '/^parasitics/,/^Startpoint/p' $(FLOW_DIR)/reports/timing_$(STAGE)_$(TIMING_MODE)_$(PERIOD).txt
 
 # Clock arrival and SRAM input hold after the tree: make clock-report STAGE=4_cts
-clock-report: $(RESULTS)/$(STAGE).odb
+CLOCK_REPORT = $(FLOW_DIR)/reports/clock_$(STAGE)$(CHECK_TAG).txt
+clock-report: $(CHECK_RESULTS)/$(STAGE).odb
+	mkdir -p $(FLOW_DIR)/reports
 	SLOW_LIBS="$(SYNTH_LIBS)" \
 	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
-	TIMING_ODB=$< TIMING_SPEF=$(RESULTS)/$(STAGE).spef SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(PERIOD) MODE=func \
-	$(LAYPNR) -exit scripts/clock_report.tcl > $(FLOW_DIR)/reports/clock_$(STAGE).txt 2>&1; \
-	status=$$?; sed -n '/^parasitics/,$$p' $(FLOW_DIR)/reports/clock_$(STAGE).txt; exit $$status
+	TIMING_ODB=$< TIMING_SPEF=$(CHECK_RESULTS)/$(STAGE).spef SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(PERIOD) MODE=func \
+	$(LAYPNR) -exit scripts/clock_report.tcl > $(CLOCK_REPORT) 2>&1; \
+	status=$$?; sed -n '/^parasitics/,$$p' $(CLOCK_REPORT); exit $$status
 
 # Landing checks of the routed layout in both modes: make check-route
-ROUTE_CHECK_ODB ?= $(RESULTS)/5_route.odb
-ROUTE_CHECK_DIR ?= $(FLOW_DIR)/route_check
+ROUTE_CHECK_ODB ?= $(CHECK_RESULTS)/5_route.odb
+ROUTE_CHECK_DIR ?= $(FLOW_DIR)/route_check$(CHECK_TAG)
 ROUTE_CHECK_LOGS ?= $(FLOW_DIR)/logs
-ROUTE_CHECK_DRC ?= $(FLOW_DIR)/reports/5_route_drc.rpt
+ROUTE_CHECK_STAGE_LOGS ?= [2-5]_*.log
 ROUTE_CHECK_PENDING ?= signoff/pending
 ROUTE_CHECK_SDC ?= $(SDC)
+# A database that was routed again only in part, as the ECO's is, gets the
+# router's count of violations over the whole layout, in a session of
+# detailed_route -check_only, in place of the count in the route's log.
+ROUTE_CHECK_WHOLE_DRC ?= 0
+ifeq ($(ROUTE_CHECK_WHOLE_DRC),1)
+ROUTE_CHECK_ROUTE_LOG ?= $(ROUTE_CHECK_DIR)/drc_check.log
+ROUTE_CHECK_DRC ?= $(ROUTE_CHECK_DIR)/drc_check.rpt
+else
+ROUTE_CHECK_ROUTE_LOG ?= $(ROUTE_CHECK_LOGS)/5_2_route.log
+ROUTE_CHECK_DRC ?= $(FLOW_DIR)/reports/5_route_drc.rpt
+endif
 check-route: $(ROUTE_CHECK_ODB)
 	rm -rf $(ROUTE_CHECK_DIR)
 	mkdir -p $(ROUTE_CHECK_DIR)
@@ -125,12 +138,20 @@ check-route: $(ROUTE_CHECK_ODB)
 	  SLOW_LIBS="$(SYNTH_LIBS)" \
 	  FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
 	  ROUTE_ODB=$< ROUTE_SPEF=$(ROUTE_CHECK_DIR)/route.spef REPORT_DIR=$(ROUTE_CHECK_DIR) SDC_FILE=$(ROUTE_CHECK_SDC) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODE=$$mode \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules MODE=$$mode CORE_PERIOD=$(PERIOD) \
 	  $(LAYPNR) -exit scripts/check_route.tcl > $(ROUTE_CHECK_DIR)/check_route_$$mode.log 2>&1; \
 	  echo "check_route exit $$?" >> $(ROUTE_CHECK_DIR)/check_route_$$mode.log; \
 	done
-	python3 scripts/check_route.py --sessions $(ROUTE_CHECK_DIR) --logs $(ROUTE_CHECK_LOGS) --drc-report $(ROUTE_CHECK_DRC) \
-	  --floorplan $(FLOOR)/floorplan.json --pending $(ROUTE_CHECK_PENDING)
+	status=0; \
+	if [ "$(ROUTE_CHECK_WHOLE_DRC)" = 1 ]; then \
+	  NUM_CORES=$(THREADS) ROUTE_ODB=$< DRC_REPORT=$(ROUTE_CHECK_DRC) \
+	  $(LAYPNR) -exit tools/route_drc.tcl > $(ROUTE_CHECK_ROUTE_LOG) 2>&1 \
+	    || { echo "FAIL  rule check session exit $$?, see $(ROUTE_CHECK_ROUTE_LOG)"; status=1; }; \
+	fi; \
+	python3 scripts/check_route.py --sessions $(ROUTE_CHECK_DIR) --logs $(ROUTE_CHECK_LOGS) --stage-logs '$(ROUTE_CHECK_STAGE_LOGS)' \
+	  --route-log $(ROUTE_CHECK_ROUTE_LOG) --drc-report $(ROUTE_CHECK_DRC) \
+	  --floorplan $(FLOOR)/floorplan.json --pending $(ROUTE_CHECK_PENDING) --key check_route$(CHECK_TAG) || status=1; \
+	exit $$status
 
 include tools/eqcheck.mk
 
