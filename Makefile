@@ -20,7 +20,12 @@ FLOW_TCL = $(filter-out $(ECO_TCL) $(VIEWS_TCL),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 
-.PHONY: FORCE all synth floorplan place cts route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks power-sources bench lint clean-flow timing clock-report mouths image
+# Database of the own checks, the 145 MHz one unless a call names another.
+# CHECK_TAG keeps each database's check folders apart.
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_TAG ?=
+
+.PHONY: FORCE all synth floorplan place cts route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench lint clean-flow timing clock-report mouths image
 
 all: gds eco
 
@@ -108,11 +113,19 @@ signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) signoff-150 || status=1; \
 	exit $$status
 
-# The 150 MHz configuration, and what its frozen table leaves to us
+# The 150 MHz configuration, what its frozen table leaves to us, and our
+# own checks of that database at its period. Its placement and RTL are
+# those of the 145 MHz build, so only the netlist's own checks run again.
+CHECKS_150 = CHECK_RESULTS=$(RESULTS_150) CHECK_TAG=_150 PERIOD=$(ECO_PERIOD) \
+  ROUTE_CHECK_LOGS=$(ECO_DIR) ROUTE_CHECK_STAGE_LOGS='round_*.log' ROUTE_CHECK_WHOLE_DRC=1
 signoff-150: $(RESULTS_150)/6_final.gds
 	signoff run $(SIGNOFF_150) --out $(FLOW_DIR)/signoff_150; status=$$?; \
 	$(MAKE) compare-frozen || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS_150)/6_final.gds || status=1; \
+	$(MAKE) clock-report STAGE=6_final $(CHECKS_150) || status=1; \
+	$(MAKE) netlist-checks $(CHECKS_150) || status=1; \
+	$(MAKE) check-route $(CHECKS_150) || status=1; \
+	$(MAKE) equivalence $(CHECKS_150) || status=1; \
 	exit $$status
 
 # Macro places, supply shapes and scan chain order of the two databases
@@ -125,20 +138,26 @@ compare-frozen: $(RESULTS)/6_final.def $(RESULTS_150)/6_final.gds
 power-sources:
 	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --out signoff/power_sources.toml
 
-# Own checks on the layout as built, without rebuilding it: make own-checks RESULTS=DIR
-OWN_CHECKS = $(FLOW_DIR)/own_checks
+# Own checks on the layout as built, without rebuilding it: make own-checks CHECK_RESULTS=DIR
+OWN_CHECKS = $(FLOW_DIR)/own_checks$(CHECK_TAG)
 own-checks:
 	@status=0; \
-	python3 scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --out $(OWN_CHECKS)/scan_flush || status=1; \
-	python3 scripts/reset_x_check.py --netlist $(RESULTS)/6_final.v --out $(OWN_CHECKS)/reset_x_netlist || status=1; \
+	$(MAKE) --no-print-directory netlist-checks || status=1; \
 	python3 scripts/reset_x_check.py --rtl $(RTL_LIST) --out $(OWN_CHECKS)/reset_x_rtl || status=1; \
-	python3 scripts/check_utilization.py --def $(RESULTS)/3_place.def --synth $(RESULTS)/1_synth.v \
+	python3 scripts/check_utilization.py --def $(CHECK_RESULTS)/3_place.def --synth $(CHECK_RESULTS)/1_synth.v \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
 	if grep -q -- '-clock_path' $(SDC); then \
 	  echo "FAIL  $(SDC) limits clock-path slew, which no own check measures yet"; status=1; \
 	else \
 	  echo "clock-path slew: $(SDC) sets no clock transition limit, so none is measured"; \
 	fi; \
+	exit $$status
+
+# Scan flush and four-state start of the final netlist
+netlist-checks:
+	@status=0; \
+	python3 scripts/scan_flush.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/scan_flush || status=1; \
+	python3 scripts/reset_x_check.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/reset_x_netlist || status=1; \
 	exit $$status
 
 bench:
