@@ -99,10 +99,14 @@ mouths: $(RESULTS)/5_route.odb
 	python3 scripts/channel_mouths.py --floorplan $(FLOOR)/floorplan.json \
 	  --guides $(RESULTS)/route.guide --congestion $(FLOW_DIR)/reports/congestion.rpt
 
-# Sign-off, then the checks of our own that it does not make
+# Sign-off, then the checks of our own that it does not make.
+# make -n still runs a recipe line that calls $(MAKE), so in a dry run these
+# rules print the sign-off command instead of starting a whole run.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+SIGNOFF_RUN = $(if $(DRY_RUN),echo signoff run,signoff run)
 signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) power-sources
-	signoff run $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff; status=$$?; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff; status=$$?; \
 	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --floorplan $(FLOOR)/floorplan.json --config flow/config.mk \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds || status=1; \
@@ -119,7 +123,7 @@ signoff: gds $(RESULTS)/6_final.def
 CHECKS_150 = CHECK_RESULTS=$(RESULTS_150) CHECK_TAG=_150 PERIOD=$(ECO_PERIOD) \
   ROUTE_CHECK_LOGS=$(ECO_DIR) ROUTE_CHECK_STAGE_LOGS='round_*.log' ROUTE_CHECK_WHOLE_DRC=1
 signoff-150: $(RESULTS_150)/6_final.gds
-	signoff run $(SIGNOFF_150) --out $(FLOW_DIR)/signoff_150; status=$$?; \
+	$(SIGNOFF_RUN) $(SIGNOFF_150) --out $(FLOW_DIR)/signoff_150; status=$$?; \
 	$(MAKE) compare-frozen || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS_150)/6_final.gds || status=1; \
 	$(MAKE) clock-report STAGE=6_final $(CHECKS_150) || status=1; \
