@@ -42,6 +42,10 @@ figure = "eco_touched_cells"
 value = "cells_added + cells_resized + cells_moved"
 max = 6309
 
+# The power check runs the workload at the period that func signs off.
+[power]
+workload = "test=workload +period_ns=6.666"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
