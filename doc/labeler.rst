@@ -59,14 +59,25 @@ Inside a group the sums are a segmented scan, and only the block that is still o
 Roots and merges
 ~~~~~~~~~~~~~~~~
 
-Each region is named by its root, the smallest provisional label in it. The roots in a block are those of its upper runs and the new labels of its current runs. Blocks of one group that share a root belong to one region as well, so the third stage joins them before taking the minimum. Every other root of the block loses to the minimum and is written to EQ as ``EQ[loser] = winner``, so a parent is always smaller than its child. The losers are renamed to the winner in every line entry in the same cycle. New labels need no EQ write, because a register bit per label marks the labels that have an EQ entry, so EQ is written only on merges (254 at most in a tile). A group gives at most ``LANES/2`` EQ writes. They are registered, packed into the ports of a queue of 32 in the next cycle, and written one a cycle.
+Each region is named by its root, the smallest provisional label in it. The roots in a block are those of its upper runs and the new labels of its current runs. Blocks of one group that share a root belong to one region as well, so the third stage joins them before taking the minimum. Every other root of the block loses to the minimum and is written to EQ as ``EQ[loser] = winner``, so a parent is always smaller than its child. The losers are renamed to the winner in every line entry and in the arm table (below) in the same cycle. New labels need no EQ write, because a register bit per label marks the labels that have an EQ entry, so EQ is written only on merges (254 at most in a tile). A group gives at most ``LANES/2`` EQ writes. They are registered, packed into the ports of a queue of 32 in the next cycle, and written one a cycle.
 
 Closing and arm ends
 ~~~~~~~~~~~~~~~~~~~~
 
-A block without current runs is a single upper run that ends its region there (an orphan). Its bundle is the upper run's own entry. The orphan closes the region when its root is held by no other entry of the line outside the group being consumed, by no other block of the group through a shared root, by the carry, the arm register or a waiting orphan. Orphans wait in the orphan stage, one register per item, and a closing orphan leaves from there for RS, one a cycle, with ``y_max`` the row above. The record goes to the root's address. The third stage takes the next group only once the orphan stage will be empty after the cycle, so a group with more than one close costs a cycle for each close beyond the first.
+A block without current runs is a single upper run that ends there (an orphan). The third stage takes the items of a group region by region, and the items of one region are those that it joins by block or by root. A region closes in the group when all its items there are orphans and no line entry outside the entries read for the group holds its root. Its record is the sum of its orphans' bundles and of what the region still owes from earlier arm ends (see below). Closing regions wait in the orphan stage and leave for RS one a cycle, with ``y_max`` the row above and the root as the address. The third stage takes the next group only once the orphan stage will be empty after the cycle, so a group in which more than one region closes costs a cycle for each close beyond the first.
 
-If the region still has another entry, the orphan only ends one of its arms, and its bundle must be added to the region elsewhere. The arm register takes the arm ends of one region, however many come in one cycle, and writes the region's record itself once no entry of that root is left. An arm end of another region, while the arm register holds one, waits for the orphan step. The step decides in one cycle where the bundle goes and adds it in the next, while the stages wait. The bundle goes to another entry of the region in the line, to the carry, to another waiting orphan of the region, or, when the only other entry is one that stage two has already read, to the item and the sum in the stage-two register that hold it. With none of these the region closes.
+When the region lives on, its orphans only end some of its arms, and their bundles must reach the region's record another way. We keep what a region owes in an arm table of 32 entries, each a root and a bundle, and pay it into the next entry of that region that the third stage writes. In the cycle after a group, the orphan stage adds the region's orphans and its arm table entry, if it has one,
+
+- into the entry of the region's first current run that ends in the group, when stage two does not read that entry in the same cycle,
+- otherwise into the region's arm table entry, or into a free one.
+
+A region without orphans that has an arm table entry is handled the same way, so the entry is paid in at the region's next run end and a region never holds two entries. A merge that joins two regions with entries sums them into one. Stage three compares the arm table's roots with the group's item roots, and the table takes the renames of every merge like the line. Every add ends in the cycle after the group, so arm ends never hold the stages.
+
+For example, a band whose run over columns 0 to 5 splits into runs at 0, 2 and 4, and then keeps only the run at 0, ends two arms at four lanes. The arm at column 2 lies in the group of column 0, so its bundle is added to the new entry of column 0 in the next cycle. The arm at column 4 comes a group later and goes into an arm table entry, which is paid into the entry below column 0 when the next row reaches it.
+
+Stage two reads the entry of an upper run that leaves its group to the right through a read port of its own. At a row's first group this may be the entry that the third stage writes in the same cycle, where a run of the row above spans from the first group to the last. Stage two then takes the run with an empty bundle and with the root that the third stage writes, and the orphan stage puts the written bundle into an arm table entry of that root, together with the adds of that root's region in the group. The run's region then owes it like an arm end.
+
+The arm table never fills. A region owes only while it lives, and it pays at its next run end, so in most row passes it owes from an arm end of the current pass or of the one before. In the first case it held two runs of the upper row, the arm that ended and the run that kept the region alive. In the second it still holds a run of the upper row, and it held two runs of the row before. With ``a`` regions of the first kind and ``b`` of the second, ``2a + b`` is at most 32 and ``b`` at most 16, so at most 24 regions owe at once. A region can owe longer only when the run end it should pay into is read by stage two in the next cycle, or when it is the straddling entry above. Both need an upper run from one of the row's first two groups to one of its last two (50 columns or more at four lanes, 34 at eight), and an upper row with such a run holds at most 8 runs at four lanes and 16 at eight, one for each region that owes. A group takes at most ``LANES/2 + 2`` entries before the ones it frees can be taken again, so 32 entries always suffice.
 
 The statistics
 ~~~~~~~~~~~~~~
@@ -79,34 +90,18 @@ Stalls
 The label stage takes one group a cycle unless one of these holds it:
 
 - the EQ queue has no room for the merges of the group and of the one before it,
-- the orphan stage still holds a close from the group before, or an arm end for the orphan step (two cycles each),
-- stage two would read an entry that the third stage writes in the same cycle (one cycle, only where a run of 49 columns or more ends in a row's last group),
+- the orphan stage still holds a close from the group before (one cycle for each region beyond the first that closes in a group),
 - output back-pressure.
+
+Arm ends and the straddling entry at the start of a row never hold it.
 
 ``final_ready`` is high while the FIFO count, plus the cycles with ``final_ready`` high among the last 12, plus 17, is at most 32. A single bubble in the label stage therefore costs at most one issue cycle, not a wait for the reads in flight.
 
-A map never stalls the final pass when no group holds two closes, no region ends an arm while the arm register holds another region, no full-width run ends a row, and the merges outnumber the cycles of any span of the pass by at most 32. Stripes and grooves of any width, blobs that close one at a time, and full or empty tiles are all of this kind.
+The worst case follows from the label count. Every provisional label either loses a merge once, which writes it to EQ, or stays a root until its region closes, once, so the EQ writes ``W`` and the closes ``C`` of a tile add up to at most 255. A group holds at most ``LANES/2`` orphans, so at most that many regions close in it, and each beyond the first costs a cycle. The closes therefore cost at most ``C/2`` cycles at four lanes and ``3C/4`` at eight. A group also gives at most ``LANES/2`` EQ writes, and the queue writes one a cycle. It holds the label stage back only while it holds more than 28 words at four lanes (24 at eight), and only a group with more than one write fills it, by at most one word beyond the one written in that cycle at four lanes (three at eight). So the EQ stalls are at most the number of groups with two writes less 28, which is at most ``W/2 - 28``, and at most ``3W/4 - 24`` at eight lanes. Together the stalls are at most ``(W + C)/2``, or 127 cycles, at four lanes, and ``3 (W + C)/4``, or 191 cycles, at eight. The interval leaves 233 cycles of margin at either lane count (4,898 less 4,665 at four lanes, 2,850 less 2,617 at eight).
 
-For the worst map that the merges alone can make within 255 labels, eight times three rows (32 single pixels at even columns, a solid row and a blank row, with 31 pixels in the last group of the last time), the 247 merges come in 24 rows, 192 cycles at eight lanes. The EQ queue holds 32 of the 55 writes that exceed one a cycle, and each solid row adds 31 writes in 8 cycles, so the pass stalls by 48 cycles at eight lanes and by 6 at four.
+A checkerboard of eight rows reaches the bound. Its 255 single pixels lie two to a group of four columns (four to a group of eight), and each closes in the row below it, so every group of those rows closes two regions at four lanes and four at eight. That gives 127 groups with two closes and one with one, or 127 cycles, at four lanes, and 191 cycles at eight. A map never stalls the final pass when no group closes two regions and the merges outnumber the cycles of any span of the pass by at most 28. Forking bands, combs, nested arches, stripes and grooves of any width, and full or empty tiles are all of this kind.
 
-Closes can come faster. A checkerboard of eight rows holds 255 single pixels, and with one RS write a cycle they stall the pass by 190 cycles at eight lanes. Every label closes at most once, so no map stalls more on closes. Arm ends are not bounded by the label count: a band of eight regions that fork and lose an arm in every other row costs a two-cycle step for each arm end that the arm register cannot take, 609 cycles at eight lanes. Full-width runs in every row cost one cycle a row, 59 for a full tile.
-
-The unit testbench measures these figures on the RTL:
-
-======================================== ========= =========
-Map (output always ready)                 8 lanes   4 lanes
-======================================== ========= =========
-random sparse pixels, 8%                  38        11
-two grooves with burrs                    0         0
-5 stripes, 32 stripes, empty tile         0         0
-255 single pixels, then a scratch         190       126
-worst merge map                           48        6
-checkerboard of eight rows                190       126
-combs                                     19        20
-nested arches                             3         0
-forking bands                             609       625
-full tile                                 59        60
-======================================== ========= =========
+The unit testbench measures the stalls of its maps on the RTL (see Verification).
 
 Trailer
 -------
@@ -163,6 +158,6 @@ Both units stop their clocks while they are idle. The labeler's clock runs while
 Verification
 ------------
 
-The unit testbench in ``tests/unit/labeler`` drives the fifteen maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset and the trailer length. It runs in Verilator and in the four-state simulator. The orphan step's close (an arm end whose region is found finished when the step acts) does not occur in these maps.
+The unit testbench in ``tests/unit/labeler`` drives the fifteen maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset and the trailer length. It runs in Verilator and in the four-state simulator.
 
 Synthesis of ``sdd_labeler`` alone at 6.666 ns, at the slow corner and with the layout estimate of synthesis, gives 69,960 cells (10,409 registers) with enables as multiplexers, and 52,236 cells with the register enables turned into clock gates as in the block's flow. The estimate meets the clock with 0.03 ns and 0.002 ns to spare. ``sdd_output`` takes 581 cells. These are unit-level estimates, not placed timing.
