@@ -118,6 +118,18 @@ def label_tile(classes):
     return labels, label_map, records, overflow
 
 
+def stall_bound(label_count, lanes):
+    """Most cycles by which a tile's labels can stall the final pass.
+
+    Every label either loses one merge (an EQ write) or closes its region
+    once, a group closes at most lanes/2 regions and gives at most lanes/2 EQ
+    writes, and the labeler writes one of each a cycle, so each label beyond
+    the first of its group costs at most one cycle.
+    """
+    per_group = lanes // 2
+    return label_count * (per_group - 1) // per_group
+
+
 def label_beats(labels):
     """The 512 label beats: eight labels of one row a beat."""
     beats = []

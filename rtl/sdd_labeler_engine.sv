@@ -3,10 +3,9 @@
 // slots: the root label of the run's region and the statistics bundle collected
 // for that run. Each group walks the blocks of overlapping runs in three stages
 // (pixel scan, entry read and scan, then carry, roots and writes). Merges go to
-// the EQ queue and closing regions to RS, one a cycle. An orphan run whose
-// region lives on elsewhere hands its bundle to the arm register, or to a
-// two-cycle step that adds it to another entry of the region while the
-// engine waits.
+// the EQ queue and closing regions to RS, one a cycle. The bundle of a run that
+// ends while its region lives on goes to an arm table entry of that region, and
+// the table pays it into the region's next run end, so arm ends never stall.
 module sdd_labeler_engine
   import sdd_pkg::*;
   import sdd_labeler_pkg::*;
@@ -271,7 +270,6 @@ module sdd_labeler_engine
 
   logic r2_load;
   logic r2_free;
-  logic r1_hazard;
 
   assign r1_free = !r1_valid || r2_load;
 
@@ -313,28 +311,22 @@ module sdd_labeler_engine
   bundle_t [P-1:0] upper_items;
   bundle_t [P:0] upper_sums;
   logic [P*8-1:0] item_root_read;
-  logic [SLOT_BITS-1:0] random_slot;
   bundle_t random_bundle;
-  logic o_busy;
-  logic o_acting;
-
   logic [SLOT_BITS-1:0] r1_straddle_slot;
+  logic r1_straddles;
 
   always_comb begin
     r1_straddle_slot = '0;
+    r1_straddles = 1'b0;
     for (int k = 0; k < P; k++) begin
       if (r1_item_straddle[k]) begin
         r1_straddle_slot = r1_item_slot[SLOT_BITS * k +: SLOT_BITS];
+        r1_straddles = 1'b1;
       end
     end
   end
 
-  logic [SLOT_BITS-1:0] o_slot;
-
-  // The read port for a random slot serves the straddling run in stage two
-  // and the orphan step, which never run in the same cycle
-  assign random_slot = o_acting ? o_slot : r1_straddle_slot;
-  assign random_bundle = slot_bundle[random_slot];
+  assign random_bundle = slot_bundle[r1_straddle_slot];
 
   // The group's own slots come through one mux per pair position
   bundle_t [P-1:0] group_bundle;
@@ -347,12 +339,23 @@ module sdd_labeler_engine
     end
   end
 
+  // At a row's first group the straddling entry may be the one that the third
+  // stage writes in this cycle. The item then takes the root written there and
+  // an empty bundle, and the written bundle goes to the arm table instead.
+  logic straddle_hazard;
+  logic [7:0] straddle_root;
+
   always_comb begin
     for (int k = 0; k < P; k++) begin
       logic [1:0] offset;
       offset = r1_item_offset[2 * k +: 2];
-      upper_items[k] = r1_item_straddle[k] ? random_bundle : group_bundle[offset];
-      item_root_read[8 * k +: 8] = r1_item_straddle[k] ? slot_root[random_slot] : group_root[8 * offset +: 8];
+      if (r1_item_straddle[k]) begin
+        upper_items[k] = straddle_hazard ? BUNDLE_EMPTY : random_bundle;
+        item_root_read[8 * k +: 8] = slot_root[r1_straddle_slot];
+      end else begin
+        upper_items[k] = group_bundle[offset];
+        item_root_read[8 * k +: 8] = group_root[8 * offset +: 8];
+      end
     end
   end
 
@@ -404,7 +407,7 @@ module sdd_labeler_engine
   logic [P*8-1:0] item_root_renamed;
 
   assign r2_free = !r2_valid || l_take;
-  assign r2_load = r1_valid && r2_free && !r1_hazard && !o_busy;
+  assign r2_load = r1_valid && r2_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -427,6 +430,8 @@ module sdd_labeler_engine
       r2_new <= r1_new;
       r2_labels <= r1_labels;
       r2_pixel_sums <= r1_pixel_sums;
+      r2_upper_sums <= upper_sums;
+      r2_upper_raw <= upper_items;
       r2_item_present <= r1_item_present;
       r2_item_odd <= r1_item_odd;
       r2_item_straddle <= r1_item_straddle;
@@ -441,30 +446,8 @@ module sdd_labeler_engine
   // Item roots take the renames of the cycle in which they are read
   always_ff @(posedge clk) begin
     if (r2_load) begin
-      r2_item_root <= item_root_renamed;
-    end
-  end
-
-  // The orphan step adds to an entry that stage two has already read by
-  // adding to the item and to the sum that holds it
-  logic o_patch;
-  logic [P:0] patch_sums;
-  logic [P-1:0] patch_items;
-  bundle_t o_bundle;
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m <= P; m++) begin
-      if (r2_load) begin
-        r2_upper_sums[m] <= upper_sums[m];
-      end else if (o_patch && patch_sums[m]) begin
-        r2_upper_sums[m] <= combine(r2_upper_sums[m], o_bundle);
-      end
-    end
-    for (int k = 0; k < P; k++) begin
-      if (r2_load) begin
-        r2_upper_raw[k] <= upper_items[k];
-      end else if (o_patch && patch_items[k]) begin
-        r2_upper_raw[k] <= combine(r2_upper_raw[k], o_bundle);
+      for (int k = 0; k < P; k++) begin
+        r2_item_root[8 * k +: 8] <= r1_item_straddle[k] && straddle_hazard ? straddle_root : item_root_renamed[8 * k +: 8];
       end
     end
   end
@@ -475,17 +458,6 @@ module sdd_labeler_engine
   logic carry_current;
   logic [7:0] carry_root;
   bundle_t carry_sum;
-
-  // Arm and orphan stage
-  logic arm_valid;
-  logic [7:0] arm_root;
-  bundle_t arm_bundle;
-  logic [5:0] arm_y;
-
-  logic [ITEMS-1:0] os_valid;
-  logic [ITEMS*8-1:0] os_root;
-  bundle_t [ITEMS-1:0] os_bundle;
-  logic [5:0] os_y;
 
   // ---------------------------------------------------------------------
   // Stage three: sums, roots and writes
@@ -524,6 +496,7 @@ module sdd_labeler_engine
   logic [ITEMS*3-1:0] item_column;
   logic [ITEMS-1:0] reach [ITEMS];
   logic [ITEMS*8-1:0] item_min;
+  logic [ITEMS-1:0] item_repeated;
   logic [ITEMS-1:0] item_loser;
 
   always_comb begin
@@ -584,14 +557,13 @@ module sdd_labeler_engine
   // A loser is an item whose root is not its region's smallest, counted once
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
-      logic repeated;
-      repeated = 1'b0;
+      item_repeated[j] = 1'b0;
       for (int k = 0; k < j; k++) begin
         if (item_valid[k] && item_root[8 * k +: 8] == item_root[8 * j +: 8]) begin
-          repeated = 1'b1;
+          item_repeated[j] = 1'b1;
         end
       end
-      item_loser[j] = item_valid[j] && !repeated && item_root[8 * j +: 8] != item_min[8 * j +: 8];
+      item_loser[j] = item_valid[j] && !item_repeated[j] && item_root[8 * j +: 8] != item_min[8 * j +: 8];
     end
   end
 
@@ -709,20 +681,15 @@ module sdd_labeler_engine
     end
   end
 
-  // Root compares of every slot against the items, the arm and the orphan
-  // step, shared by the renames and the searches
+  // Root compares of every slot against the items, shared by the renames
+  // and the checks for a region's other entries
   logic [SLOTS-1:0] slot_is_item [ITEMS];
-  logic [SLOTS-1:0] slot_is_arm;
-  logic [SLOTS-1:0] slot_is_orphan;
-  logic [7:0] o_root;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < ITEMS; j++) begin
         slot_is_item[j][s] = slot_valid[s] && slot_root[s] == item_root[8 * j +: 8];
       end
-      slot_is_arm[s] = slot_valid[s] && slot_root[s] == arm_root;
-      slot_is_orphan[s] = slot_valid[s] && slot_root[s] == o_root;
     end
   end
 
@@ -738,9 +705,8 @@ module sdd_labeler_engine
     return result;
   endfunction
 
-  logic l_rename;
   logic [ITEMS-1:0] rename_active;
-  assign rename_active = l_rename ? item_loser : '0;
+  assign rename_active = l_take ? item_loser : '0;
 
   always_comb begin
     for (int k = 0; k < P; k++) begin
@@ -753,7 +719,7 @@ module sdd_labeler_engine
   logic [SLOTS-1:0] group_slots;
   logic [SLOTS-1:0] read_slots;
   logic [ITEMS-1:0] orphan;
-  logic [ITEMS-1:0] alive;
+  logic [ITEMS-1:0] keeps;
   bundle_t [ITEMS-1:0] orphan_bundle;
 
   assign close_y = r2_blank ? 6'd63 : r2_y - 6'd1;
@@ -770,27 +736,16 @@ module sdd_labeler_engine
     end
   end
 
+  // An item keeps its region alive when its block goes on, or when an entry
+  // of its root lies outside the entries read for this group
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
       logic ends_here;
-      logic other_block;
       logic held;
-      logic [3:0] own;
-      own = item_blk[4 * j +: 4];
-      ends_here = !(r2_linked[N-1] && own == blk[4 * (N - 1) +: 4]);
+      ends_here = !(r2_linked[N-1] && item_blk[4 * j +: 4] == blk[4 * (N - 1) +: 4]);
       orphan[j] = item_valid[j] && ends_here && !block_current[$clog2(N)'(item_column[3 * j +: 3])];
-      other_block = 1'b0;
-      for (int k = 0; k < ITEMS; k++) begin
-        if (reach[j][k] && item_blk[4 * k +: 4] != own) begin
-          other_block = 1'b1;
-        end
-      end
       held = (slot_is_item[j] & ~read_slots) != '0;
-      held = held || (arm_valid && arm_root == item_root[8 * j +: 8]);
-      for (int q = 0; q < ITEMS; q++) begin
-        held = held || (os_valid[q] && os_root[8 * q +: 8] == item_root[8 * j +: 8]);
-      end
-      alive[j] = other_block || held;
+      keeps[j] = item_valid[j] && (!orphan[j] || held);
       // An orphan block holds its one upper run and nothing else
       orphan_bundle[j] = j == P ? carry_sum : r2_upper_raw[j];
     end
@@ -800,25 +755,13 @@ module sdd_labeler_engine
   // Stage three control
   logic os_clear;
 
-  assign l_take = r2_valid && !o_busy && eq_room && os_clear;
-  assign l_rename = l_take;
+  assign l_take = r2_valid && eq_room && os_clear;
 
-  // A straddling run whose entry the third stage writes in this cycle is
-  // read one cycle later
   always_comb begin
-    r1_hazard = 1'b0;
-    if (r1_valid && r2_valid && l_take) begin
-      for (int k = 0; k < P; k++) begin
-        if (r1_item_straddle[k] && group_slots[r1_item_slot[SLOT_BITS * k +: SLOT_BITS]]) begin
-          r1_hazard = 1'b1;
-        end
-      end
-    end
+    straddle_hazard = r1_valid && r1_straddles && l_take && group_slots[r1_straddle_slot];
   end
 
   // Carry
-  logic o_carry;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry_open <= 1'b0;
@@ -830,308 +773,454 @@ module sdd_labeler_engine
       carry_current <= r2_linked[N-1] && block_current[N-1];
       carry_root <= winner[8 * (N - 1) +: 8];
       carry_sum <= r2_linked[N-1] && !r2_c_end[N-1] ? value[P] : BUNDLE_EMPTY;
-    end else if (o_carry) begin
-      carry_sum <= combine(carry_sum, o_bundle);
     end
   end
-
-  // Orphan step state
-  typedef enum logic [1:0] {
-    STEP_IDLE,
-    STEP_DECIDE,
-    STEP_ACT
-  } step_t;
-
-  step_t step;
 
   // ---------------------------------------------------------------------
-  // Orphan stage. A closing orphan leaves for RS, one a cycle. The arm takes
-  // the arm ends of one region, however many, and closes the region once
-  // nothing else of it is left. An arm end of another region waits for the
-  // orphan step, which adds it to another entry of its region in two cycles
-  // while the stages wait.
-  logic [ITEMS-1:0] os_close;
-  logic [ITEMS-1:0] os_spill;
-  logic [ITEMS-1:0] os_close_pick;
-  logic [ITEMS-1:0] os_to_arm;
-  logic rs_port_busy;
+  // Arm table: a root and the bundle that the region owes, one entry a region
+  logic [ARMS-1:0] arm_valid;
+  logic [7:0] arm_root [ARMS];
+  bundle_t arm_bundle [ARMS];
+
+  // Table entries of the items' roots, each root counted once
+  logic [ITEMS-1:0] matched;
+  logic [ARM_BITS-1:0] match_index [ITEMS];
 
   always_comb begin
-    logic found;
-    found = 1'b0;
-    for (int q = 0; q < ITEMS; q++) begin
-      os_close_pick[q] = !found && os_valid[q] && os_close[q];
-      found = found || (os_valid[q] && os_close[q]);
-    end
-    rs_port_busy = found;
-  end
-
-  // Arm
-  logic [7:0] arm_target;
-  bundle_t arm_sum;
-  logic arm_alive;
-  logic arm_close;
-
-  always_comb begin
-    logic taken;
-    arm_target = arm_root;
-    taken = arm_valid;
-    for (int q = 0; q < ITEMS; q++) begin
-      if (os_valid[q] && os_spill[q] && !taken) begin
-        taken = 1'b1;
-        arm_target = os_root[8 * q +: 8];
+    for (int j = 0; j < ITEMS; j++) begin
+      logic [ARMS-1:0] hit;
+      for (int e = 0; e < ARMS; e++) begin
+        hit[e] = arm_valid[e] && arm_root[e] == item_root[8 * j +: 8];
       end
-    end
-    for (int q = 0; q < ITEMS; q++) begin
-      os_to_arm[q] = os_valid[q] && os_spill[q] && os_root[8 * q +: 8] == arm_target;
-    end
-  end
-
-  always_comb begin
-    bundle_t [ITEMS-1:0] level;
-    for (int q = 0; q < ITEMS; q++) begin
-      level[q] = os_to_arm[q] ? os_bundle[q] : BUNDLE_EMPTY;
-    end
-    arm_sum = arm_valid ? arm_bundle : BUNDLE_EMPTY;
-    for (int q = 0; q + 1 < ITEMS; q += 2) begin
-      arm_sum = combine(arm_sum, combine(level[q], level[q + 1]));
-    end
-    if (ITEMS % 2 == 1) begin
-      arm_sum = combine(arm_sum, level[ITEMS - 1]);
-    end
-  end
-
-  always_comb begin
-    arm_alive = (slot_is_arm != '0) || (carry_open && carry_root == arm_root);
-    for (int q = 0; q < ITEMS; q++) begin
-      arm_alive = arm_alive || (os_valid[q] && os_root[8 * q +: 8] == arm_root);
-    end
-  end
-
-  assign arm_close = arm_valid && !arm_alive && !rs_port_busy && step == STEP_IDLE;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      arm_valid <= 1'b0;
-      arm_root <= '0;
-      arm_y <= '0;
-      arm_bundle <= BUNDLE_EMPTY;
-    end else if (arm_close) begin
-      arm_valid <= 1'b0;
-    end else if (os_to_arm != '0) begin
-      arm_valid <= 1'b1;
-      arm_root <= arm_target;
-      arm_bundle <= arm_sum;
-      arm_y <= os_y;
-    end else if (arm_valid) begin
-      arm_root <= renamed(arm_root, rename_active, item_root, item_min);
-    end
-  end
-
-  // Orphan step: decide in one cycle, act in the next
-  logic [$clog2(ITEMS)-1:0] o_index;
-  logic [5:0] o_y;
-  logic o_slot_hit;
-  logic o_window;
-  logic o_other_hit;
-  logic [$clog2(ITEMS)-1:0] o_other;
-  logic [SLOT_BITS-1:0] o_slot_search;
-  logic o_slot_write;
-  logic o_merge;
-  logic o_close;
-  logic [N-1:0] r2_restart_after;
-  logic [P-1:0] r2_column_odd;
-  logic [P-1:0] r2_element_start;
-  logic [P:0] window_sums;
-  logic [P-1:0] window_items;
-  logic step_pending;
-
-  // Decision registers
-  logic [SLOT_BITS-1:0] d_slot;
-  logic d_slot_hit;
-  logic d_carry;
-  logic d_other_hit;
-  logic [$clog2(ITEMS)-1:0] d_other;
-  logic d_window;
-  logic [P:0] d_sums;
-  logic [P-1:0] d_items;
-
-  always_comb begin
-    logic found;
-    found = 1'b0;
-    o_index = '0;
-    for (int q = 0; q < ITEMS; q++) begin
-      if (!found && os_valid[q] && os_spill[q] && !os_to_arm[q]) begin
-        found = 1'b1;
-        o_index = $clog2(ITEMS)'(q);
-      end
-    end
-    step_pending = found;
-  end
-
-  logic [$clog2(ITEMS)-1:0] d_index;
-
-  logic [7:0] act_root;
-
-  // The search looks at the entry picked now, the act at the one decided on
-  assign o_acting = step == STEP_ACT;
-  always_comb begin
-    o_root = '0;
-    act_root = '0;
-    o_bundle = BUNDLE_EMPTY;
-    for (int q = 0; q < ITEMS; q++) begin
-      if (o_index == $clog2(ITEMS)'(q)) begin
-        o_root = os_root[8 * q +: 8];
-      end
-      if (d_index == $clog2(ITEMS)'(q)) begin
-        act_root = os_root[8 * q +: 8];
-        o_bundle = os_bundle[q];
-      end
-    end
-  end
-  assign o_y = os_y;
-
-  always_comb begin
-    logic [SLOTS-1:0] outside;
-    outside = slot_is_orphan & ~(r2_valid ? read_slots : '0);
-    o_slot_search = '0;
-    o_slot_hit = outside != '0;
-    o_window = r2_valid && (slot_is_orphan & read_slots) != '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (outside[s]) begin
-        o_slot_search = SLOT_BITS'(s);
-      end
-    end
-    o_other_hit = 1'b0;
-    o_other = '0;
-    for (int q = ITEMS - 1; q >= 0; q--) begin
-      if (os_valid[q] && os_spill[q] && $clog2(ITEMS)'(q) != o_index && os_root[8 * q +: 8] == o_root) begin
-        o_other_hit = 1'b1;
-        o_other = $clog2(ITEMS)'(q);
-      end
-    end
-    // A window slot is read by one item of the group in stage two. The sums
-    // that hold that item are those whose last pair is the item's pair or a
-    // later one of the same segment.
-    window_items = '0;
-    for (int k = 0; k < P; k++) begin
-      window_items[k] = r2_item_present[k] && slot_is_orphan[r2_item_slot[SLOT_BITS * k +: SLOT_BITS]];
-    end
-    for (int m = 0; m <= P; m++) begin
-      logic own_first;
-      logic usable;
-      int last;
-      logic covered;
-      // Which pair's sum feeds output m, as in the scan
-      if (m == P) begin
-        last = P - 1;
-        usable = !(r2_column_odd[P-1] == 1'b0 && r2_restart_after[N-2]);
-      end else begin
-        own_first = !r2_c_end[2 * m] || !r2_column_odd[m];
-        last = own_first ? m : m - 1;
-        if (own_first) begin
-          usable = !(!r2_c_end[2 * m] && !r2_column_odd[m] && r2_restart_after[2 * m]);
-        end else if (m > 0) begin
-          usable = !(r2_restart_after[2 * m - 1] || (!r2_column_odd[m - 1] && r2_restart_after[2 * m - 2]));
-        end else begin
-          usable = 1'b0;
+      matched[j] = item_valid[j] && !item_repeated[j] && hit != '0;
+      match_index[j] = '0;
+      for (int e = 0; e < ARMS; e++) begin
+        if (hit[e]) begin
+          match_index[j] = match_index[j] | ARM_BITS'(e);
         end
       end
-      covered = 1'b0;
+    end
+  end
+
+  // Pairs that end a current run, with the block of the run's last column
+  logic [P-1:0] pair_end;
+  logic [P*4-1:0] pair_blk;
+  logic [SLOTS-1:0] next_reads;
+  logic [P-1:0] pair_safe;
+  logic [$clog2(P+1)-1:0] hazard_pair;
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      pair_end[p] = r2_c_end[2 * p] || r2_c_end[2 * p + 1];
+      pair_blk[4 * p +: 4] = blk[4 * (2 * p + int'(r2_c_end[2 * p + 1])) +: 4];
+    end
+  end
+
+  // Entries that stage two reads in the next cycle, those of the group in
+  // stage one, must not take an add in that cycle
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      next_reads[s] = e_valid && s / P == int'(e_group);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < P; k++) begin
-        logic joined;
-        joined = 1'b1;
-        for (int j = k + 1; j < P; j++) begin
-          if (j <= last && r2_element_start[j]) begin
-            joined = 1'b0;
-          end
-        end
-        if (window_items[k] && k <= last && joined) begin
-          covered = 1'b1;
+        if (e_valid && item_straddle[k] && int'(item_slot[SLOT_BITS * k +: SLOT_BITS]) == s) begin
+          next_reads[s] = 1'b1;
         end
       end
-      window_sums[m] = usable && covered;
+    end
+    hazard_pair = '0;
+    for (int p = 0; p < P; p++) begin
+      if (int'(r1_straddle_slot) % P == p) begin
+        hazard_pair = $clog2(P+1)'(p);
+      end
+    end
+    for (int p = 0; p < P; p++) begin
+      pair_safe[p] = pair_end[p] && !next_reads[P * int'(r2_group) + p]
+        && !(straddle_hazard && int'(hazard_pair) == p);
     end
   end
 
-  // Pair positions and segment starts of the upper items, as the scan had them
+  assign straddle_root = winner[8 * (2 * int'(hazard_pair) + int'(r2_c_end[2 * int'(hazard_pair) + 1])) +: 8];
+
+  // Regions of the group, each led by its first item
+  logic [ITEMS-1:0] leader;
+  logic [ITEMS-1:0] region_orphans;
+  logic [ITEMS-1:0] region_alive;
+  logic [ITEMS-1:0] region_owes;
+  logic [ITEMS-1:0] region_owes_twice;
+  logic [ARM_BITS-1:0] region_entry [ITEMS];
+  logic [ITEMS-1:0] region_settles;
+  logic [$clog2(P+1)-1:0] region_pair [ITEMS];
+  logic [ITEMS-1:0] region_hazard;
+
   always_comb begin
-    for (int i = 0; i < N; i++) begin
-      r2_restart_after[i] = r2_c_end[i] || r2_block_end[i];
+    for (int j = 0; j < ITEMS; j++) begin
+      logic found;
+      leader[j] = item_valid[j];
+      for (int k = 0; k < j; k++) begin
+        if (reach[j][k]) begin
+          leader[j] = 1'b0;
+        end
+      end
+      region_orphans[j] = 1'b0;
+      region_alive[j] = 1'b0;
+      region_owes[j] = 1'b0;
+      region_owes_twice[j] = 1'b0;
+      region_entry[j] = '0;
+      for (int k = 0; k < ITEMS; k++) begin
+        if (reach[j][k]) begin
+          region_orphans[j] = region_orphans[j] || orphan[k];
+          region_alive[j] = region_alive[j] || keeps[k];
+          if (matched[k]) begin
+            region_owes_twice[j] = region_owes_twice[j] || region_owes[j];
+            if (!region_owes[j]) begin
+              region_entry[j] = match_index[k];
+            end
+            region_owes[j] = 1'b1;
+          end
+        end
+      end
+      // First run end of the region that may take an add next cycle
+      region_settles[j] = 1'b0;
+      region_pair[j] = '0;
+      region_hazard[j] = 1'b0;
+      found = 1'b0;
+      for (int p = 0; p < P; p++) begin
+        logic in_region;
+        in_region = 1'b0;
+        for (int k = 0; k < ITEMS; k++) begin
+          if (reach[j][k] && item_blk[4 * k +: 4] == pair_blk[4 * p +: 4]) begin
+            in_region = 1'b1;
+          end
+        end
+        if (in_region && pair_safe[p] && !found) begin
+          region_settles[j] = 1'b1;
+          region_pair[j] = $clog2(P+1)'(p);
+          found = 1'b1;
+        end
+        if (in_region && pair_end[p] && straddle_hazard && int'(hazard_pair) == p) begin
+          region_hazard[j] = 1'b1;
+        end
+      end
     end
-    for (int k = 0; k < P; k++) begin
-      r2_column_odd[k] = !r2_item_present[k] || r2_item_odd[k];
+  end
+
+  // What each region does with its orphans and table entries
+  logic [ITEMS-1:0] act_close;
+  logic [ITEMS-1:0] act_settle;
+  logic [ITEMS-1:0] act_hazard;
+  logic [ITEMS-1:0] act_owe;
+  logic [ITEMS-1:0] act_take;
+  logic [ITEMS-1:0] act_any;
+
+  always_comb begin
+    for (int j = 0; j < ITEMS; j++) begin
+      act_close[j] = leader[j] && region_orphans[j] && !region_alive[j];
+      act_settle[j] = leader[j] && !act_close[j] && region_settles[j] && (region_orphans[j] || region_owes[j]);
+      act_hazard[j] = leader[j] && !act_close[j] && !act_settle[j] && region_hazard[j];
+      act_owe[j] = leader[j] && !act_close[j] && !act_settle[j] && !act_hazard[j]
+        && (region_orphans[j] || region_owes_twice[j]);
+      act_take[j] = act_owe[j] && !region_owes[j];
+      act_any[j] = act_close[j] || act_settle[j] || act_hazard[j] || act_owe[j];
     end
-    for (int k = 0; k < P; k++) begin
-      if (k == 0) begin
-        r2_element_start[k] = 1'b1;
-      end else begin
-        r2_element_start[k] = r2_restart_after[2 * k - 1] || (!r2_column_odd[k - 1] && r2_restart_after[2 * k - 2])
-          || (r2_column_odd[k] && r2_restart_after[2 * k]);
+  end
+
+  // Free entries, the first ITEMS + 1 of them found from the registers alone
+  logic [ARM_BITS-1:0] free_index [ITEMS+1];
+  logic [ITEMS:0] free_found;
+
+  always_comb begin
+    logic [ARMS-1:0] left;
+    left = ~arm_valid;
+    for (int n = 0; n <= ITEMS; n++) begin
+      free_found[n] = 1'b0;
+      free_index[n] = '0;
+      for (int e = ARMS - 1; e >= 0; e--) begin
+        if (left[e]) begin
+          free_found[n] = 1'b1;
+          free_index[n] = ARM_BITS'(e);
+        end
+      end
+      for (int e = 0; e < ARMS; e++) begin
+        if (free_found[n] && int'(free_index[n]) == e) begin
+          left[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Entries taken in this group: one for each region that owes without an
+  // entry, in item order, then one for a straddling entry
+  logic [ARM_BITS-1:0] take_index [ITEMS];
+  logic [ARM_BITS-1:0] hazard_index;
+  logic take_short;
+
+  always_comb begin
+    int used;
+    used = 0;
+    take_short = 1'b0;
+    for (int j = 0; j < ITEMS; j++) begin
+      take_index[j] = free_index[used];
+      if (act_take[j]) begin
+        take_short = take_short || !free_found[used];
+        used = used + 1;
+      end
+    end
+    hazard_index = free_index[used];
+    take_short = take_short || (straddle_hazard && !free_found[used]);
+  end
+
+  // The table never fills, by the bound of the labeler's section
+  always_ff @(posedge clk) begin
+    if (l_take) begin
+      assert (!take_short);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Orphan stage: the adds of the last group, which end in the next cycle,
+  // and its closes, which leave for RS one a cycle
+  logic os_fresh;
+  logic [ITEMS-1:0] os_close;
+  logic [ITEMS-1:0] os_settle;
+  logic [ITEMS-1:0] os_owe;
+  logic [ITEMS-1:0] os_hazard_owe;
+  logic [ITEMS-1:0] os_member [ITEMS];
+  logic [$clog2(P+1)-1:0] os_pair [ITEMS];
+  logic [ARM_BITS-1:0] os_target [ITEMS];
+  logic [ITEMS*8-1:0] os_root;
+  bundle_t [ITEMS-1:0] os_orphans;
+  bundle_t [ITEMS-1:0] os_entry;
+  logic [ITEMS-1:0] os_matched;
+  logic os_hazard;
+  logic [ARM_BITS-1:0] os_hazard_index;
+  logic [$clog2(P+1)-1:0] os_hazard_pair;
+  logic [GROUP_BITS-1:0] os_group;
+  logic [5:0] os_y;
+  bundle_t [P-1:0] last_value;
+  logic [ITEMS-1:0] close_pick;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int j = 0; j < ITEMS; j++) begin
+      close_pick[j] = !found && os_close[j];
+      found = found || os_close[j];
+    end
+  end
+
+  assign os_clear = (os_close & ~close_pick) == '0;
+
+  // Orphans of each region, summed here so that the orphan stage adds only
+  // the table entries
+  bundle_t [ITEMS-1:0] orphan_sum;
+
+  // Sum of up to ITEMS + 1 bundles as a balanced tree
+  function automatic bundle_t combine_all(bundle_t [ITEMS:0] parts);
+    bundle_t [ITEMS:0] level;
+    level = parts;
+    for (int step = 1; step <= ITEMS; step = step * 2) begin
+      for (int i = 0; i + step <= ITEMS; i += 2 * step) begin
+        level[i] = combine(level[i], level[i + step]);
+      end
+    end
+    return level[0];
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < ITEMS; j++) begin
+      bundle_t [ITEMS:0] parts;
+      for (int k = 0; k < ITEMS; k++) begin
+        parts[k] = reach[j][k] && orphan[k] ? orphan_bundle[k] : BUNDLE_EMPTY;
+      end
+      parts[ITEMS] = BUNDLE_EMPTY;
+      orphan_sum[j] = combine_all(parts);
+    end
+  end
+
+  // Sums of the regions: their orphans and the entries they owed
+  bundle_t [ITEMS-1:0] region_sum;
+  bundle_t hazard_bundle;
+
+  always_comb begin
+    for (int j = 0; j < ITEMS; j++) begin
+      bundle_t [ITEMS:0] parts;
+      parts[0] = os_orphans[j];
+      for (int k = 0; k < ITEMS; k++) begin
+        parts[k + 1] = os_member[j][k] && os_matched[k] ? os_entry[k] : BUNDLE_EMPTY;
+      end
+      region_sum[j] = combine_all(parts);
+    end
+  end
+
+  always_comb begin
+    bundle_t owed;
+    owed = BUNDLE_EMPTY;
+    for (int j = 0; j < ITEMS; j++) begin
+      if (os_hazard_owe[j]) begin
+        owed = region_sum[j];
+      end
+    end
+    hazard_bundle = combine(last_value[os_hazard_pair], owed);
+  end
+
+  // Bundles of the matched entries, taken with the group. An entry that the
+  // orphan stage writes in the same cycle passes its new bundle on directly.
+  bundle_t [ITEMS-1:0] entry_bundle;
+
+  always_comb begin
+    for (int k = 0; k < ITEMS; k++) begin
+      entry_bundle[k] = arm_bundle[match_index[k]];
+      for (int j = 0; j < ITEMS; j++) begin
+        if (os_owe[j] && os_target[j] == match_index[k]) begin
+          entry_bundle[k] = region_sum[j];
+        end
+      end
+      if (os_hazard && os_hazard_index == match_index[k]) begin
+        entry_bundle[k] = hazard_bundle;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step <= STEP_IDLE;
+      os_fresh <= 1'b0;
+      os_close <= '0;
+      os_settle <= '0;
+      os_owe <= '0;
+      os_hazard_owe <= '0;
+      os_hazard <= 1'b0;
+    end else if (l_take) begin
+      os_fresh <= 1'b1;
+      os_close <= act_close;
+      os_settle <= act_settle;
+      os_owe <= act_owe;
+      os_hazard_owe <= act_hazard;
+      os_hazard <= straddle_hazard;
     end else begin
-      case (step)
-        STEP_IDLE: begin
-          if (step_pending) begin
-            step <= STEP_DECIDE;
-          end
-        end
-        STEP_DECIDE: begin
-          step <= STEP_ACT;
-        end
-        default: begin
-          if (!o_close || !rs_port_busy) begin
-            step <= STEP_IDLE;
-          end
-        end
-      endcase
+      os_fresh <= 1'b0;
+      os_close <= os_close & ~close_pick;
+      os_settle <= '0;
+      os_owe <= '0;
+      os_hazard_owe <= '0;
+      os_hazard <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step == STEP_DECIDE) begin
-      d_index <= o_index;
-      d_slot <= o_slot_search;
-      d_slot_hit <= o_slot_hit;
-      d_carry <= carry_open && carry_root == o_root;
-      d_other_hit <= o_other_hit;
-      d_other <= o_other;
-      d_window <= o_window;
-      d_sums <= window_sums;
-      d_items <= window_items;
+    if (l_take) begin
+      for (int j = 0; j < ITEMS; j++) begin
+        logic [ITEMS-1:0] members;
+        for (int k = 0; k < ITEMS; k++) begin
+          members[k] = reach[j][k];
+        end
+        os_member[j] <= members;
+        os_pair[j] <= region_pair[j];
+        os_target[j] <= region_owes[j] ? region_entry[j] : take_index[j];
+        os_orphans[j] <= orphan_sum[j];
+        os_entry[j] <= matched[j] ? entry_bundle[j] : BUNDLE_EMPTY;
+        os_matched[j] <= matched[j];
+      end
+      os_root <= item_min;
+      os_hazard_index <= hazard_index;
+      os_hazard_pair <= hazard_pair;
+      os_group <= r2_group;
+      os_y <= close_y;
+      for (int p = 0; p < P; p++) begin
+        last_value[p] <= value[p];
+      end
     end
   end
 
-  // The stages wait from the cycle in which an arm end needs the step
-  assign o_busy = step_pending || step != STEP_IDLE;
-  assign o_slot_write = step == STEP_ACT && d_slot_hit;
-  assign o_carry = step == STEP_ACT && !d_slot_hit && d_carry;
-  assign o_merge = step == STEP_ACT && !d_slot_hit && !d_carry && d_other_hit;
-  assign o_patch = step == STEP_ACT && !d_slot_hit && !d_carry && !d_other_hit && d_window;
-  assign o_close = step == STEP_ACT && !d_slot_hit && !d_carry && !d_other_hit && !d_window;
-  assign patch_sums = d_sums;
-  assign patch_items = d_items;
-  assign o_slot = d_slot;
-
-  // ---------------------------------------------------------------------
-  // Line writes
-  bundle_t [P-1:0] position_bundle;
-  bundle_t o_sum;
-
-  assign o_sum = combine(random_bundle, o_bundle);
+  // Adds into the run ends of the last group
+  logic [P-1:0] settle_write;
+  bundle_t [P-1:0] settle_bundle;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      position_bundle[p] = o_acting ? o_sum : value[p];
+      bundle_t owed;
+      settle_write[p] = 1'b0;
+      owed = BUNDLE_EMPTY;
+      for (int j = 0; j < ITEMS; j++) begin
+        if (os_settle[j] && int'(os_pair[j]) == p) begin
+          settle_write[p] = 1'b1;
+          owed = region_sum[j];
+        end
+      end
+      settle_bundle[p] = combine(last_value[p], owed);
     end
   end
 
+  // Table writes: the entries' roots and validity follow each take, and
+  // their bundles are written in the next cycle
+  logic [ARMS-1:0] arm_free;
+  logic [ARMS-1:0] arm_taken;
+  logic [7:0] arm_taken_root [ARMS];
+
+  always_comb begin
+    arm_free = '0;
+    arm_taken = '0;
+    for (int e = 0; e < ARMS; e++) begin
+      arm_taken_root[e] = '0;
+    end
+    for (int k = 0; k < ITEMS; k++) begin
+      for (int j = 0; j < ITEMS; j++) begin
+        // An owing region keeps its first entry and frees the others
+        for (int e = 0; e < ARMS; e++) begin
+          if (matched[k] && reach[j][k] && leader[j] && act_any[j] && int'(match_index[k]) == e
+              && !(act_owe[j] && match_index[k] == region_entry[j])) begin
+            arm_free[e] = 1'b1;
+          end
+        end
+      end
+    end
+    for (int e = 0; e < ARMS; e++) begin
+      for (int j = 0; j < ITEMS; j++) begin
+        if (act_take[j] && int'(take_index[j]) == e) begin
+          arm_taken[e] = 1'b1;
+          arm_taken_root[e] = item_min[8 * j +: 8];
+        end
+      end
+      if (straddle_hazard && int'(hazard_index) == e) begin
+        arm_taken[e] = 1'b1;
+        arm_taken_root[e] = straddle_root;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_valid <= '0;
+    end else if (l_take) begin
+      arm_valid <= (arm_valid & ~arm_free) | arm_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ARMS; e++) begin
+      if (l_take) begin
+        arm_root[e] <= arm_taken[e] ? arm_taken_root[e] : renamed(arm_root[e], rename_active, item_root, item_min);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ARMS; e++) begin
+      if (os_hazard && int'(os_hazard_index) == e) begin
+        arm_bundle[e] <= hazard_bundle;
+      end else begin
+        for (int j = 0; j < ITEMS; j++) begin
+          if (os_owe[j] && int'(os_target[j]) == e) begin
+            arm_bundle[e] <= region_sum[j];
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Line writes
   logic [SLOTS-1:0] straddle_consumed;
 
   always_comb begin
@@ -1157,11 +1246,14 @@ module sdd_labeler_engine
     end
   end
 
+  // The adds go to the last group's slots, which the third stage never
+  // writes in the same cycle
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if ((l_take && group_slots[s] && (r2_c_end[2 * (s % P)] || r2_c_end[2 * (s % P) + 1]))
-          || (o_slot_write && o_slot == SLOT_BITS'(s))) begin
-        slot_bundle[s] <= position_bundle[s % P];
+      if (settle_write[s % P] && s / P == int'(os_group)) begin
+        slot_bundle[s] <= settle_bundle[s % P];
+      end else if (l_take && group_slots[s] && (r2_c_end[2 * (s % P)] || r2_c_end[2 * (s % P) + 1])) begin
+        slot_bundle[s] <= value[s % P];
       end
     end
   end
@@ -1183,67 +1275,22 @@ module sdd_labeler_engine
     end
   end
 
-  // Orphan stage register
-  assign os_clear = (os_valid & ~os_close_pick & ~os_to_arm) == '0 && step == STEP_IDLE;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      os_valid <= '0;
-    end else if (l_take) begin
-      os_valid <= orphan;
-    end else begin
-      for (int q = 0; q < ITEMS; q++) begin
-        if (os_close_pick[q] || os_to_arm[q] || (o_acting && !(o_close && rs_port_busy) && $clog2(ITEMS)'(q) == d_index)) begin
-          os_valid[q] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (l_take) begin
-      for (int j = 0; j < ITEMS; j++) begin
-        os_root[8 * j +: 8] <= item_min[8 * j +: 8];
-      end
-      os_close <= orphan & ~alive;
-      os_spill <= orphan & alive;
-      os_bundle <= orphan_bundle;
-      os_y <= close_y;
-    end else if (o_merge) begin
-      for (int q = 0; q < ITEMS; q++) begin
-        if (d_other == $clog2(ITEMS)'(q)) begin
-          os_bundle[q] <= combine(os_bundle[q], o_bundle);
-        end
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------
   // Memory writes, registered: one RS record and up to P EQ entries a cycle
   logic rs_next;
   logic [7:0] rs_next_root;
   bundle_t rs_next_bundle;
-  logic [5:0] rs_next_y;
 
   always_comb begin
-    rs_next = 1'b1;
-    rs_next_root = arm_root;
-    rs_next_bundle = arm_bundle;
-    rs_next_y = arm_y;
-    if (rs_port_busy) begin
-      for (int q = 0; q < ITEMS; q++) begin
-        if (os_close_pick[q]) begin
-          rs_next_root = os_root[8 * q +: 8];
-          rs_next_bundle = os_bundle[q];
-        end
+    rs_next = 1'b0;
+    rs_next_root = '0;
+    rs_next_bundle = BUNDLE_EMPTY;
+    for (int j = 0; j < ITEMS; j++) begin
+      if (close_pick[j]) begin
+        rs_next = 1'b1;
+        rs_next_root = os_root[8 * j +: 8];
+        rs_next_bundle = region_sum[j];
       end
-      rs_next_y = os_y;
-    end else if (o_close) begin
-      rs_next_root = act_root;
-      rs_next_bundle = o_bundle;
-      rs_next_y = o_y;
-    end else if (!arm_close) begin
-      rs_next = 1'b0;
     end
   end
 
@@ -1258,12 +1305,12 @@ module sdd_labeler_engine
   always_ff @(posedge clk) begin
     if (rs_next) begin
       rs_write_root <= rs_next_root;
-      rs_write_record <= make_record(rs_next_bundle, rs_next_y);
+      rs_write_record <= make_record(rs_next_bundle, os_y);
     end
   end
 
   // ---------------------------------------------------------------------
-  // Done once the blank row has left and no orphan is pending
+  // Done once the blank row has left and nothing is owed or pending
   logic blank_finished;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1276,6 +1323,6 @@ module sdd_labeler_engine
     end
   end
 
-  assign done = blank_finished && os_valid == '0 && !arm_valid && !rs_write && eq_flag == '0 && step == STEP_IDLE;
+  assign done = blank_finished && !os_fresh && os_close == '0 && arm_valid == '0 && !rs_write && eq_flag == '0;
 
 endmodule

@@ -157,3 +157,92 @@ def scratches(rng):
 
 def full():
     return [[defect(x == 5 and y == 5, (x * 37 + y * 11) % 5000 - 2500 or 7) for x in range(64)] for y in range(64)]
+
+
+def stall_bound():
+    """Map that reaches the labeler's stall bound: the checkerboard of eight
+    rows, 255 single pixels that close two to a group of four columns."""
+    return checkerboard()
+
+
+def forking_bands(rng):
+    """Eight bands of eight columns whose regions split into three runs and
+    lose two of them again, each band a row later than the one to its left."""
+    return forks(rng)
+
+
+def tiled(pattern, width, height, rows=64):
+    # Copies of a small map of (row, column) pixels, a copy every width
+    # columns and height rows
+    tile = empty_map()
+    for top in range(0, rows - height + 1, height):
+        for left in range(0, 64 - width + 1, width):
+            for y, x in pattern:
+                tile[top + y][left + x] = defect(x % 3 == 0, 100 + 7 * x - 5 * y)
+    return tile
+
+
+def arch_ends():
+    """Arches whose left arm ends a group before the right one closes them."""
+    pattern = [(0, x) for x in range(2, 6)] + [(1, 2), (1, 5)]
+    return tiled(pattern, 8, 3)
+
+
+def owing_merges():
+    """An arm end whose region merges in the next group, so that the root it
+    owes under is renamed while its bundle is being written."""
+    pattern = [(0, 10), (1, 10)] + [(1, x) for x in range(4, 9)]
+    pattern += [(2, 4), (2, 8), (2, 10)] + [(3, x) for x in range(8, 11)]
+    return tiled(pattern, 12, 5)
+
+
+def paid_twice():
+    """An owed bundle that a run end pays in while the next group of the same
+    region ends a run too."""
+    pattern = [(0, x) for x in range(10)] + [(1, 0), (1, 4), (1, 8)]
+    pattern += [(2, 0), (2, 4), (3, 0), (3, 4)] + [(4, x) for x in range(5)]
+    return tiled(pattern, 12, 6)
+
+
+def nested_ends(levels=16, mirror=False):
+    """Sixteen nested arches whose left arms (or right arms) all end in one
+    row, so that every region owes at once."""
+    tile = empty_map()
+    for level in range(levels):
+        left, right, top = 2 * level, 63 - 2 * level, 2 * level
+        for x in range(left, right + 1):
+            tile[top][x] = defect(level % 2 == 0, 300 + level)
+        for y in range(top, 48):
+            tile[y][left] = defect(False, 300 + level)
+            tile[y][right] = defect(False, -300 - level)
+        for y in range(48, 60):
+            tile[y][right if not mirror else left] = defect(False, 40)
+    return tile
+
+
+def fork_rows():
+    """Sixteen regions that fork and end an arm every third row: runs of
+    three columns, pairs of single pixels, then the left pixel alone."""
+    tile = empty_map()
+    for y in range(64):
+        for k in range(16):
+            phase = y % 3
+            columns = range(4 * k, 4 * k + 3) if phase == 0 else (4 * k, 4 * k + 2) if phase == 1 else (4 * k,)
+            for x in columns:
+                tile[y][x] = defect(y == 60, 10 * k + y)
+    return tile
+
+
+def long_runs(rng):
+    """Runs from the first group to the last in every row, beside short runs
+    that fork and end at both edges."""
+    tile = empty_map()
+    for y in range(64):
+        for x in range(3, 61):
+            tile[y][x] = defect(False, 50 + y)
+        for x in (0, 62):
+            if rng.random() < 0.6:
+                tile[y][x] = defect(rng.random() < 0.2, -60 - x)
+        if y % 4 == 2:
+            tile[y][30] = BLANK
+    return tile

@@ -38,6 +38,7 @@ KIT_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 THREADS = "2"
+TABLE_BOUND = 24
 
 # Output ready patterns
 READY_HIGH = 0
@@ -58,11 +59,20 @@ def tile_list(seed):
         ("checkerboard", maps.checkerboard(), READY_HIGH, False),
         ("combs", maps.combs(), READY_HIGH, False),
         ("nested arches", maps.nested_arches(), READY_HIGH, False),
-        ("forks", maps.forks(rng), READY_HIGH, True),
+        ("forking bands", maps.forking_bands(rng), READY_HIGH, True),
         ("scratches", maps.scratches(rng), READY_MOSTLY, False),
         ("full tile", maps.full(), READY_HIGH, False),
         ("empty tile", maps.empty_map(), READY_HIGH, False),
         ("random sparse, back-pressure", maps.random_sparse(rng, 0.15), READY_RANDOM, False),
+        ("arch ends", maps.arch_ends(), READY_HIGH, False),
+        ("owing merges", maps.owing_merges(), READY_HIGH, False),
+        ("paid twice", maps.paid_twice(), READY_HIGH, False),
+        ("nested ends", maps.nested_ends(), READY_HIGH, False),
+        ("nested ends, mirrored", maps.nested_ends(mirror=True), READY_RANDOM, False),
+        ("fork rows", maps.fork_rows(), READY_HIGH, False),
+        ("long runs", maps.long_runs(rng), READY_HIGH, False),
+        ("dense random", maps.random_sparse(rng, 0.45), READY_HIGH, False),
+        ("stall bound", maps.stall_bound(), READY_HIGH, False),
     ]
 
 
@@ -76,11 +86,13 @@ def class_word(pixel):
 def write_cases(lanes, folder, seed):
     folder.mkdir(parents=True, exist_ok=True)
     tiles = tile_list(seed)
-    group_lines, beat_lines, tile_lines = [], [], []
+    group_lines, beat_lines, tile_lines, limits = [], [], [], []
     digits = (10 + 22 * lanes + 3) // 4
     for number, (name, classes, ready, fallback) in enumerate(tiles):
-        tile_number = 0xFFF0 + number
+        tile_number = (0xFFF0 + number) & 0xFFFF
         labels, label_map, records, overflow = model.label_tile(classes)
+        _, label_count, _ = model.provisional_labels(classes)
+        limits.append((name, ready == READY_HIGH, model.stall_bound(label_count, lanes)))
         beats = model.label_beats(labels)
         trailer = model.trailer_beats(label_map, records, overflow, fallback, tile_number)
         for y in range(64):
@@ -101,7 +113,7 @@ def write_cases(lanes, folder, seed):
     (folder / "groups.hex").write_text("\n".join(group_lines) + "\n")
     (folder / "beats.hex").write_text("\n".join(beat_lines) + "\n")
     (folder / "tiles.hex").write_text("\n".join(tile_lines) + "\n")
-    return [name for name, *_ in tiles]
+    return limits
 
 
 def package_for(lanes, folder):
@@ -149,7 +161,7 @@ def lint(lanes, folder):
     return clean
 
 
-def simulate(lanes, simulator, folder, seed):
+def simulate(lanes, simulator, folder, seed, limits):
     files = sources(lanes, folder) + [HERE / "tb_labeler.sv"]
     cases = folder / "cases"
     if simulator == "verilator":
@@ -183,7 +195,31 @@ def simulate(lanes, simulator, folder, seed):
     if code != 0 or summary is None or int(summary.group(2)) != 0:
         print(f"  exit code {code}, log in {folder / 'run.log'}")
         return False
-    return True
+    return check_stalls(text, limits)
+
+
+def check_stalls(text, limits):
+    # With the output always ready no tile may stall past its label count's
+    # bound, and the arm table holds at most the 24 regions that can owe
+    passed = True
+    found = 0
+    for line in text.splitlines():
+        match = re.match(r"tile (\d+): stall (\d+),.*table peak (\d+)", line)
+        if not match:
+            continue
+        found += 1
+        number, stall, peak = map(int, match.groups())
+        name, ready_high, bound = limits[number]
+        if ready_high and stall > bound:
+            print(f"  FAIL tile {number} ({name}): stall {stall} above the bound of {bound}")
+            passed = False
+        if peak > TABLE_BOUND:
+            print(f"  FAIL tile {number} ({name}): arm table peak {peak} above {TABLE_BOUND}")
+            passed = False
+    if found != len(limits):
+        print(f"  FAIL {found} tile lines for {len(limits)} tiles")
+        passed = False
+    return passed
 
 
 def main():
@@ -198,11 +234,11 @@ def main():
         folder = arguments.build / f"{arguments.simulator}_{lanes}"
         folder.mkdir(parents=True, exist_ok=True)
         print(f"{lanes} lanes, {arguments.simulator}")
-        write_cases(lanes, folder / "cases", arguments.seed)
+        limits = write_cases(lanes, folder / "cases", arguments.seed)
         if not lint(lanes, folder):
             passed = False
             continue
-        if not simulate(lanes, arguments.simulator, folder, arguments.seed):
+        if not simulate(lanes, arguments.simulator, folder, arguments.seed, limits):
             passed = False
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1

@@ -310,6 +310,26 @@ module tb_labeler;
     end
   end
 
+  // Arm table use per tile, from the engine's valid bits
+  int table_peak [MAX_TILES];
+  int table_now;
+
+  always_comb begin
+    table_now = $countones(u_labeler.u_engine.arm_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && out_tile < MAX_TILES && table_now > table_peak[out_tile]) begin
+      table_peak[out_tile] <= table_now;
+    end
+  end
+
+  initial begin
+    for (int t = 0; t < MAX_TILES; t++) begin
+      table_peak[t] = 0;
+    end
+  end
+
   // Run
   int end_failures;
 
@@ -329,9 +349,9 @@ module tb_labeler;
       end
     join_any
     for (int t = 0; t < out_tile; t++) begin
-      $display("tile %0d: stall %0d, pass %0d cycles, label offset %0d, trailer %0d cycles, %0d beats",
+      $display("tile %0d: stall %0d, pass %0d cycles, label offset %0d, trailer %0d cycles, %0d beats, table peak %0d",
         t, stall_cycles[t], last_issue[t] - first_issue[t] + 1, first_label[t] - first_class[t],
-        summary_cycle[t] - last_class[t], tiles[t][15:0]);
+        summary_cycle[t] - last_class[t], tiles[t][15:0], table_peak[t]);
     end
     if (labels_done_count != out_tile) begin
       $display("FAIL %0d labels_done pulses for %0d tiles", labels_done_count, out_tile);
