@@ -94,7 +94,7 @@ The first label beat of a tile is presented (``m_axis_tvalid`` rises) a fixed nu
 Labeler stalls
 --------------
 
-The labeler writes its equivalence and statistics tables only when labels merge or regions close, and when it cannot keep up it stalls the final pass, which lengthens that tile's interval. Labels and records never change. The maps that never stall, and the stalls measured for the worst maps, are given in the specification's labeler section. At four lanes the interval has 233 cycles of margin for stalls, which the worst merge map within 255 labels (6 cycles) and a checkerboard of 255 single pixels (126 cycles) stay inside. Maps with many regions that fork and lose an arm are not bounded by the label count and can exceed it (625 cycles for eight forking bands), so the interval limit holds for them only on average over the tiles around them.
+The labeler writes its equivalence and statistics tables only when labels merge or regions close, one write of each a cycle, and when several come from one group it stalls the final pass, which lengthens that tile's interval. Labels and records never change. Every provisional label is written to the equivalence table or closes a region once, so the stall of a tile is bounded by its label count: at most 127 cycles at four lanes and 191 at eight, for any map within the 255 labels. The interval has 233 cycles of margin at four lanes and 231 at eight, so every tile meets the interval limit while ``m_axis_tready`` stays high. The bound, the map that reaches it (a checkerboard of 255 single pixels) and the stalls measured for other maps are in the specification's labeler section.
 
 Registers
 ---------

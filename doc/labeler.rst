@@ -64,20 +64,22 @@ Each region is named by its root, the smallest provisional label in it. The root
 Closing and arm ends
 ~~~~~~~~~~~~~~~~~~~~
 
-A block without current runs is a single upper run that ends there (an orphan). The third stage takes the items of a group region by region, and the items of one region are those that it joins by block or by root. A region closes in the group when all its items there are orphans and no line entry outside the entries read for the group holds its root. Its record is the sum of its orphans' bundles and of what the region still owes from earlier arm ends (see below). Closing regions wait in the orphan stage and leave for RS one a cycle, with ``y_max`` the row above and the root as the address. The third stage takes the next group only once the orphan stage will be empty after the cycle, so a group in which more than one region closes costs a cycle for each close beyond the first.
+A block without current runs is a single upper run that ends there (an orphan). The third stage takes the items of a group region by region, and the items of one region are those that it joins by block or by root. A region closes in the group when all its items there are orphans and no line entry other than those of the group's own items holds its root. Its record is the sum of its orphans' bundles and of what the region still owes from earlier arm ends (see below). Closing regions wait in the orphan stage and leave for RS one a cycle, with ``y_max`` the row above and the root as the address. The third stage takes the next group only once the orphan stage will be empty after the cycle, so a group in which more than one region closes costs a cycle for each close beyond the first.
 
-When the region lives on, its orphans only end some of its arms, and their bundles must reach the region's record another way. We keep what a region owes in an arm table of 32 entries, each a root and a bundle, and pay it into the next entry of that region that the third stage writes. In the cycle after a group, the orphan stage adds the region's orphans and its arm table entry, if it has one,
+When the region lives on, its orphans only end some of its arms, and their bundles must reach the region's record another way. We keep what a region owes in an arm table, each entry a root and a bundle, and pay it into the next entry of that region that the third stage writes. In the cycle after a group, the orphan stage adds the region's orphans and its arm table entry, if it has one,
 
 - into the entry of the region's first current run that ends in the group, when stage two does not read that entry in the same cycle,
 - otherwise into the region's arm table entry, or into a free one.
 
-A region without orphans that has an arm table entry is handled the same way, so the entry is paid in at the region's next run end and a region never holds two entries. A merge that joins two regions with entries sums them into one. Stage three compares the arm table's roots with the group's item roots, and the table takes the renames of every merge like the line. Every add ends in the cycle after the group, so arm ends never hold the stages.
+A region without orphans that has an arm table entry is handled the same way, so the entry is paid in at the region's next run end and a region never holds two entries. A merge that joins two regions with entries sums them into one. Every add ends in the cycle after the group, so arm ends never hold the stages.
+
+The third stage decides all this when it takes the group. In the same cycle it compares the table's roots with the group's item roots, takes a copy of each matched entry's bundle, frees the matched entries that the group pays in or closes, takes free entries, and writes every entry's root with the renames of the group's merges. The next group therefore matches the table as it stands after these decisions. Only the bundles follow a cycle later, and a group that copies an entry whose bundle the orphan stage writes in that cycle takes the new bundle directly. Every region closes at the blank row after row 63, so the table is empty when the trailer starts, and the engine reports that it is done only then.
 
 For example, a band whose run over columns 0 to 5 splits into runs at 0, 2 and 4, and then keeps only the run at 0, ends two arms at four lanes. The arm at column 2 lies in the group of column 0, so its bundle is added to the new entry of column 0 in the next cycle. The arm at column 4 comes a group later and goes into an arm table entry, which is paid into the entry below column 0 when the next row reaches it.
 
-Stage two reads the entry of an upper run that leaves its group to the right through a read port of its own. At a row's first group this may be the entry that the third stage writes in the same cycle, where a run of the row above spans from the first group to the last. Stage two then takes the run with an empty bundle and with the root that the third stage writes, and the orphan stage puts the written bundle into an arm table entry of that root, together with the adds of that root's region in the group. The run's region then owes it like an arm end.
+Stage two reads the entry of an upper run that leaves its group to the right through a read port of its own. At a row's first group this may be the entry that the third stage writes in the same cycle, where a run of the row above spans from the first group to the last. Stage two then takes the run with an empty bundle and with the root that the third stage writes, and the third stage puts the written bundle into an arm table entry of that root, together with the adds of that root's region in the group. The run's region then owes it like an arm end.
 
-The arm table never fills. A region owes only while it lives, and it pays at its next run end, so in most row passes it owes from an arm end of the current pass or of the one before. In the first case it held two runs of the upper row, the arm that ended and the run that kept the region alive. In the second it still holds a run of the upper row, and it held two runs of the row before. With ``a`` regions of the first kind and ``b`` of the second, ``2a + b`` is at most 32 and ``b`` at most 16, so at most 24 regions owe at once. A region can owe longer only when the run end it should pay into is read by stage two in the next cycle, or when it is the straddling entry above. Both need an upper run from one of the row's first two groups to one of its last two (50 columns or more at four lanes, 34 at eight), and an upper row with such a run holds at most 8 runs at four lanes and 16 at eight, one for each region that owes. A group takes at most ``LANES/2 + 2`` entries before the ones it frees can be taken again, so 32 entries always suffice.
+The arm table never fills. A region owes only while it lives, and it pays at its next run end, so in most row passes it owes from an arm end of the current pass or of the one before. In the first case it held two runs of the upper row, the arm that ended and the run that kept the region alive. In the second it still holds a run of the upper row, and it held two runs of the row before. With ``a`` regions of the first kind and ``b`` of the second, ``2a + b`` is at most 32 and ``b`` at most 16, so at most 24 regions owe at once. A region can owe longer only when the run end it should pay into is read by stage two in the next cycle, or when it is the straddling entry above. Both need an upper run from one of the row's first two groups to one of its last two (50 columns or more at four lanes, 34 at eight), and an upper row with such a run holds at most 8 runs at four lanes and 16 at eight, one for each region that owes. A group takes at most ``LANES/2 + 1`` entries, one for each region with orphans and one for a straddling entry, and the entries that it frees can be taken from the next group on. The table therefore has ``24 + LANES/2 + 1`` entries, 27 at four lanes, and an assertion in the engine checks at every group that a free entry was there. The unit testbench fails a tile whose table holds more than 24 entries.
 
 The statistics
 ~~~~~~~~~~~~~~
@@ -97,11 +99,33 @@ Arm ends and the straddling entry at the start of a row never hold it.
 
 ``final_ready`` is high while the FIFO count, plus the cycles with ``final_ready`` high among the last 12, plus 17, is at most 32. A single bubble in the label stage therefore costs at most one issue cycle, not a wait for the reads in flight.
 
-The worst case follows from the label count. Every provisional label either loses a merge once, which writes it to EQ, or stays a root until its region closes, once, so the EQ writes ``W`` and the closes ``C`` of a tile add up to at most 255. A group holds at most ``LANES/2`` orphans, so at most that many regions close in it, and each beyond the first costs a cycle. The closes therefore cost at most ``C/2`` cycles at four lanes and ``3C/4`` at eight. A group also gives at most ``LANES/2`` EQ writes, and the queue writes one a cycle. It holds the label stage back only while it holds more than 28 words at four lanes (24 at eight), and only a group with more than one write fills it, by at most one word beyond the one written in that cycle at four lanes (three at eight). So the EQ stalls are at most the number of groups with two writes less 28, which is at most ``W/2 - 28``, and at most ``3W/4 - 24`` at eight lanes. Together the stalls are at most ``(W + C)/2``, or 127 cycles, at four lanes, and ``3 (W + C)/4``, or 191 cycles, at eight. The interval leaves 233 cycles of margin at either lane count (4,898 less 4,665 at four lanes, 2,850 less 2,617 at eight).
+The worst case follows from the label count. Every provisional label either loses a merge once, which writes it to EQ, or stays a root until its region closes, once, so the EQ writes ``W`` and the closes ``C`` of a tile add up to at most 255. A group holds at most ``LANES/2`` orphans, so at most that many regions close in it, and each beyond the first costs a cycle. The closes therefore cost at most ``C/2`` cycles at four lanes and ``3C/4`` at eight. A group also gives at most ``LANES/2`` EQ writes, and the queue writes one a cycle. It holds the label stage back only while it holds more than 28 words at four lanes (24 at eight), and only a group with more than one write fills it, by at most one word beyond the one written in that cycle at four lanes (three at eight). So the EQ stalls are at most the number of groups with two writes less 28, which is at most ``W/2 - 28``, and at most ``3W/4 - 24`` at eight lanes. Together the stalls are at most ``(W + C)/2``, or 127 cycles, at four lanes, and ``3 (W + C)/4``, or 191 cycles, at eight. The interval leaves 233 cycles of margin at four lanes (4,898 less 4,665) and 231 at eight (2,850 less 2,619, as Verilator measures it).
 
 A checkerboard of eight rows reaches the bound. Its 255 single pixels lie two to a group of four columns (four to a group of eight), and each closes in the row below it, so every group of those rows closes two regions at four lanes and four at eight. That gives 127 groups with two closes and one with one, or 127 cycles, at four lanes, and 191 cycles at eight. A map never stalls the final pass when no group closes two regions and the merges outnumber the cycles of any span of the pass by at most 28. Forking bands, combs, nested arches, stripes and grooves of any width, and full or empty tiles are all of this kind.
 
-The unit testbench measures the stalls of its maps on the RTL (see Verification).
+The engine of the checkerboard waits 127 cycles at four lanes and 191 at eight, which cost the pass 126 and 190 issue cycles. The unit testbench (``tests/unit/labeler/run.py``, seed 1, Verilator) measures these stalls of the pass and arm table peaks. Its runner fails a tile with the output always ready whose stall is above the bound of its label count.
+
+======================================== ============ ============ ==========
+Map (output always ready)                8 lanes      4 lanes      table (4)
+======================================== ============ ============ ==========
+random sparse pixels, 8%                 38           11           0
+two grooves with burrs                   0            0            0
+5 stripes, 32 stripes, empty tile        0            0            0
+255 single pixels, then a scratch        190          126          0
+worst merge map                          47           0            1
+checkerboard of eight rows (the bound)   190          126          0
+combs                                    0            0            1
+nested arches                            0            0            8
+forking bands                            3            0            3
+full tile                                0            0            1
+arch ends, owing merges, paid twice      0            0            1 to 5
+sixteen nested arches ending at once     11           7            16
+fork rows                                0            0            0
+long runs                                0            0            1
+dense random pixels, 45%                 40           12           2
+======================================== ============ ============ ==========
+
+Before the arm table, the same testbench measured 609 and 625 cycles for the forking bands, 19 and 20 for combs and 59 and 60 for the full tile, at eight and four lanes.
 
 Trailer
 -------
@@ -158,6 +182,6 @@ Both units stop their clocks while they are idle. The labeler's clock runs while
 Verification
 ------------
 
-The unit testbench in ``tests/unit/labeler`` drives the fifteen maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset and the trailer length. It runs in Verilator and in the four-state simulator.
+The unit testbench in ``tests/unit/labeler`` drives the twenty-four maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset, the trailer length and the peak number of arm table entries. The runner fails a tile with the output always ready that stalls longer than the bound of its label count (``stall_bound`` in the reference model), and any tile whose table holds more than 24 entries. The maps added for the arm table are the three cases of the table's design review (arches whose left arm ends a group before the right one closes them, an arm end whose region merges in the next group, and an owed bundle next to a second run end of its region), sixteen nested arches whose left or right arms all end in one row, regions that fork and end an arm every third row, runs from the first group to the last beside short runs at the edges, dense random pixels, and the checkerboard that reaches the stall bound. It runs in Verilator and in the four-state simulator.
 
-Synthesis of ``sdd_labeler`` alone at 6.666 ns, at the slow corner and with the layout estimate of synthesis, gives 69,960 cells (10,409 registers) with enables as multiplexers, and 52,236 cells with the register enables turned into clock gates as in the block's flow. The estimate meets the clock with 0.03 ns and 0.002 ns to spare. ``sdd_output`` takes 581 cells. These are unit-level estimates, not placed timing.
+Synthesis of ``sdd_labeler`` alone at 6.666 ns, at the slow corner, with the register enables turned into clock gates as in the block's flow and with the layout estimate of synthesis, gives 57,945 cells (10,058 registers) at four lanes, where the RTL before the arm table gave 34,599 (8,190). The estimate meets the clock with 0.002 ns to spare, and the latest path runs from the orphan stage's region sum into a line entry's bundle. Most of the difference is the arm table: 27 entries of a root and a 52-bit bundle, the three copies that a group takes from it, the writes of the orphan stage into the table and the line, and the root compares and renames. At eight lanes the same synthesis gives 96,826 cells (12,999 registers) against 54,082 (10,768) and misses the clock by 0.51 ns, because a group there has five items and sums up to four orphans. ``sdd_output`` takes 581 cells. These are unit-level estimates, not placed timing.
