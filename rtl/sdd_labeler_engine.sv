@@ -119,6 +119,49 @@ module sdd_labeler_engine
     end
   end
 
+  // Upper run that starts in each group and leaves it to the right, and the
+  // slot of its end. It is found from the new mask as the mask is written, so
+  // that stage one and the add checks of the third stage read it from flops.
+  logic [GROUPS-1:0] straddle_out;
+  logic [SLOT_BITS-1:0] straddle_end [GROUPS];
+  logic [63:0] upper_next;
+  logic [GROUPS-1:0] straddle_out_next;
+  logic [SLOT_BITS-1:0] straddle_end_next [GROUPS];
+
+  always_comb begin
+    logic [65:0] padded;
+    upper_next = row_mask;
+    upper_next[N * (GROUPS - 1) +: N] = e_current;
+    padded = {1'b0, upper_next, 1'b0};
+    for (int g = 0; g < GROUPS; g++) begin
+      logic found;
+      straddle_end_next[g] = SLOT_BITS'(31);
+      found = 1'b0;
+      for (int col = N * g + N; col < 64; col++) begin
+        if (!found && !upper_next[col]) begin
+          straddle_end_next[g] = SLOT_BITS'((col - 1) / 2);
+          found = 1'b1;
+        end
+      end
+      straddle_out_next[g] = padded[N * g + N] && padded[N * g + N + 1]
+        && !(padded[N * g] && &upper_next[N * g +: N]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      straddle_out <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        straddle_end[g] <= SLOT_BITS'(31);
+      end
+    end else if (e_move && e_group == LAST_GROUP) begin
+      straddle_out <= straddle_out_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        straddle_end[g] <= straddle_end_next[g];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------
   // Stage one: structure and pixel scan
   logic row_zero;
@@ -177,18 +220,7 @@ module sdd_labeler_engine
     end
   end
 
-  // End of the upper run that leaves the group to the right
-  always_comb begin
-    logic found;
-    straddle_slot = SLOT_BITS'(31);
-    found = 1'b0;
-    for (int col = 0; col < 64; col++) begin
-      if (!found && col > int'(first_column) + N - 1 && !upper_mask[col]) begin
-        straddle_slot = SLOT_BITS'((col - 1) / 2);
-        found = 1'b1;
-      end
-    end
-  end
+  assign straddle_slot = straddle_end[e_group];
 
   // Upper items: one upper run can start in each pair, and its entry sits in
   // the pair of its last column
@@ -459,6 +491,49 @@ module sdd_labeler_engine
   logic [7:0] carry_root;
   bundle_t carry_sum;
 
+  // Sum of the first count of up to ITEMS + 2 bundles in one step: one adder
+  // for the area, and each extreme picked by comparing every pair at once, so
+  // that no part waits for the sum of two others. Of equal extremes the first
+  // part wins, which gives the same value.
+  localparam int SET = ITEMS + 2;
+
+  function automatic bundle_t combine_set(bundle_t [SET-1:0] parts, int count);
+    bundle_t sum;
+    sum = '0;
+    for (int i = 0; i < count; i++) begin
+      logic low_x;
+      logic high_x;
+      logic low_y;
+      logic high_peak;
+      low_x = 1'b1;
+      high_x = 1'b1;
+      low_y = 1'b1;
+      high_peak = 1'b1;
+      for (int j = 0; j < count; j++) begin
+        if (j < i) begin
+          low_x = low_x && parts[i].x_min < parts[j].x_min;
+          high_x = high_x && parts[i].x_max > parts[j].x_max;
+          low_y = low_y && parts[i].y_min < parts[j].y_min;
+          high_peak = high_peak && parts[i].peak > parts[j].peak;
+        end else if (j > i) begin
+          low_x = low_x && parts[i].x_min <= parts[j].x_min;
+          high_x = high_x && parts[i].x_max >= parts[j].x_max;
+          low_y = low_y && parts[i].y_min <= parts[j].y_min;
+          high_peak = high_peak && parts[i].peak >= parts[j].peak;
+        end
+      end
+      sum.area = sum.area + parts[i].area;
+      sum.x_min = sum.x_min | (low_x ? parts[i].x_min : '0);
+      sum.x_max = sum.x_max | (high_x ? parts[i].x_max : '0);
+      sum.y_min = sum.y_min | (low_y ? parts[i].y_min : '0);
+      sum.peak = sum.peak | (high_peak ? parts[i].peak : '0);
+      sum.pit = sum.pit | parts[i].pit;
+      sum.bump = sum.bump | parts[i].bump;
+      sum.strong_flag = sum.strong_flag | parts[i].strong_flag;
+    end
+    return sum;
+  endfunction
+
   // ---------------------------------------------------------------------
   // Stage three: sums, roots and writes
   // Sums at each pair's deposit column and at the right edge, with the
@@ -470,6 +545,8 @@ module sdd_labeler_engine
   always_comb begin
     logic open_segment;
     logic [3:0] index;
+    bundle_t [SET-1:0] parts;
+    parts = {SET{BUNDLE_EMPTY}};
     open_segment = 1'b1;
     index = '0;
     for (int i = 0; i < N; i++) begin
@@ -485,7 +562,10 @@ module sdd_labeler_engine
     for (int k = 0; k <= P; k++) begin
       logic [$clog2(N)-1:0] column;
       column = k == P ? $clog2(N)'(N - 1) : $clog2(N)'(2 * k + int'(!r2_c_end[2 * k]));
-      value[k] = combine(combine(r2_pixel_sums[k], r2_upper_sums[k]), first_segment[column] ? carry_sum : BUNDLE_EMPTY);
+      parts[0] = r2_pixel_sums[k];
+      parts[1] = r2_upper_sums[k];
+      parts[2] = first_segment[column] ? carry_sum : BUNDLE_EMPTY;
+      value[k] = combine_set(parts, 3);
     end
   end
 
@@ -782,30 +862,23 @@ module sdd_labeler_engine
   logic [7:0] arm_root [ARMS];
   bundle_t arm_bundle [ARMS];
 
-  // Table entries of the items' roots, each root counted once
+  // Table entries of the items' roots, each root counted once. A root has
+  // one entry at most, so the hits stay one-hot and select without encoding.
   logic [ITEMS-1:0] matched;
-  logic [ARM_BITS-1:0] match_index [ITEMS];
+  logic [ARMS-1:0] match_hot [ITEMS];
 
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
-      logic [ARMS-1:0] hit;
       for (int e = 0; e < ARMS; e++) begin
-        hit[e] = arm_valid[e] && arm_root[e] == item_root[8 * j +: 8];
+        match_hot[j][e] = arm_valid[e] && arm_root[e] == item_root[8 * j +: 8];
       end
-      matched[j] = item_valid[j] && !item_repeated[j] && hit != '0;
-      match_index[j] = '0;
-      for (int e = 0; e < ARMS; e++) begin
-        if (hit[e]) begin
-          match_index[j] = match_index[j] | ARM_BITS'(e);
-        end
-      end
+      matched[j] = item_valid[j] && !item_repeated[j] && match_hot[j] != '0;
     end
   end
 
   // Pairs that end a current run, with the block of the run's last column
   logic [P-1:0] pair_end;
   logic [P*4-1:0] pair_blk;
-  logic [SLOTS-1:0] next_reads;
   logic [P-1:0] pair_safe;
   logic [$clog2(P+1)-1:0] hazard_pair;
 
@@ -816,19 +889,17 @@ module sdd_labeler_engine
     end
   end
 
-  // Entries that stage two reads in the next cycle, those of the group in
-  // stage one, must not take an add in that cycle
+  // Entries that stage two reads in the next cycle must not take an add in
+  // that cycle. Those of the group in stage one's own slots never lie in the
+  // third stage's group, which is one or two groups ahead of it, so only its
+  // straddling entry can, and that comes from the flops beside the mask.
+  logic next_straddles;
+  logic [SLOT_BITS-1:0] next_straddle_slot;
+
+  assign next_straddles = e_valid && !row_zero && straddle_out[e_group];
+  assign next_straddle_slot = straddle_end[e_group];
+
   always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      next_reads[s] = e_valid && s / P == int'(e_group);
-    end
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int k = 0; k < P; k++) begin
-        if (e_valid && item_straddle[k] && int'(item_slot[SLOT_BITS * k +: SLOT_BITS]) == s) begin
-          next_reads[s] = 1'b1;
-        end
-      end
-    end
     hazard_pair = '0;
     for (int p = 0; p < P; p++) begin
       if (int'(r1_straddle_slot) % P == p) begin
@@ -836,7 +907,7 @@ module sdd_labeler_engine
       end
     end
     for (int p = 0; p < P; p++) begin
-      pair_safe[p] = pair_end[p] && !next_reads[P * int'(r2_group) + p]
+      pair_safe[p] = pair_end[p] && !(next_straddles && int'(next_straddle_slot) == P * int'(r2_group) + p)
         && !(straddle_hazard && int'(hazard_pair) == p);
     end
   end
@@ -849,7 +920,7 @@ module sdd_labeler_engine
   logic [ITEMS-1:0] region_alive;
   logic [ITEMS-1:0] region_owes;
   logic [ITEMS-1:0] region_owes_twice;
-  logic [ARM_BITS-1:0] region_entry [ITEMS];
+  logic [ARMS-1:0] region_entry [ITEMS];
   logic [ITEMS-1:0] region_settles;
   logic [$clog2(P+1)-1:0] region_pair [ITEMS];
   logic [ITEMS-1:0] region_hazard;
@@ -875,7 +946,7 @@ module sdd_labeler_engine
           if (matched[k]) begin
             region_owes_twice[j] = region_owes_twice[j] || region_owes[j];
             if (!region_owes[j]) begin
-              region_entry[j] = match_index[k];
+              region_entry[j] = match_hot[k];
             end
             region_owes[j] = 1'b1;
           end
@@ -927,48 +998,59 @@ module sdd_labeler_engine
   end
 
   // Free entries, the first ITEMS + 1 of them found from the registers alone
-  logic [ARM_BITS-1:0] free_index [ITEMS+1];
+  logic [ARMS-1:0] free_hot [ITEMS+1];
   logic [ITEMS:0] free_found;
 
   always_comb begin
     logic [ARMS-1:0] left;
     left = ~arm_valid;
     for (int n = 0; n <= ITEMS; n++) begin
-      free_found[n] = 1'b0;
-      free_index[n] = '0;
-      for (int e = ARMS - 1; e >= 0; e--) begin
-        if (left[e]) begin
-          free_found[n] = 1'b1;
-          free_index[n] = ARM_BITS'(e);
-        end
-      end
+      logic seen;
+      seen = 1'b0;
       for (int e = 0; e < ARMS; e++) begin
-        if (free_found[n] && int'(free_index[n]) == e) begin
-          left[e] = 1'b0;
-        end
+        free_hot[n][e] = left[e] && !seen;
+        seen = seen || left[e];
       end
+      free_found[n] = seen;
+      left = left & ~free_hot[n];
     end
   end
 
   // Entries taken in this group: one for each region that owes without an
-  // entry, in item order, then one for a straddling entry
-  logic [ARM_BITS-1:0] take_index [ITEMS];
-  logic [ARM_BITS-1:0] hazard_index;
+  // entry, in item order, then one for a straddling entry. The n-th free
+  // entry goes to the n-th taker, so only the count of takers is late.
+  logic [ARMS-1:0] take_hot [ITEMS];
+  logic [ARMS-1:0] hazard_hot;
+  logic [ITEMS:0] takers_above;
+  logic [7:0] taker_root [ITEMS+1];
   logic take_short;
 
   always_comb begin
+    int rank [ITEMS+1];
     int used;
     used = 0;
-    take_short = 1'b0;
     for (int j = 0; j < ITEMS; j++) begin
-      take_index[j] = free_index[used];
-      if (act_take[j]) begin
-        take_short = take_short || !free_found[used];
-        used = used + 1;
-      end
+      rank[j] = used;
+      take_hot[j] = free_hot[used];
+      used = used + int'(act_take[j]);
     end
-    hazard_index = free_index[used];
-    take_short = take_short || (straddle_hazard && !free_found[used]);
+    rank[ITEMS] = used;
+    hazard_hot = free_hot[used];
+    used = used + int'(straddle_hazard);
+    take_short = 1'b0;
+    for (int n = 0; n <= ITEMS; n++) begin
+      taker_root[n] = '0;
+      for (int j = 0; j < ITEMS; j++) begin
+        if (act_take[j] && rank[j] == n) begin
+          taker_root[n] = item_min[8 * j +: 8];
+        end
+      end
+      if (straddle_hazard && rank[ITEMS] == n) begin
+        taker_root[n] = straddle_root;
+      end
+      takers_above[n] = used > n;
+      take_short = take_short || (takers_above[n] && !free_found[n]);
+    end
   end
 
   // The table never fills, by the bound of the labeler's section
@@ -988,13 +1070,13 @@ module sdd_labeler_engine
   logic [ITEMS-1:0] os_hazard_owe;
   logic [ITEMS-1:0] os_member [ITEMS];
   logic [$clog2(P+1)-1:0] os_pair [ITEMS];
-  logic [ARM_BITS-1:0] os_target [ITEMS];
+  logic [ARMS-1:0] os_target [ITEMS];
   logic [ITEMS*8-1:0] os_root;
   bundle_t [ITEMS-1:0] os_orphans;
   bundle_t [ITEMS-1:0] os_entry;
   logic [ITEMS-1:0] os_matched;
   logic os_hazard;
-  logic [ARM_BITS-1:0] os_hazard_index;
+  logic [ARMS-1:0] os_hazard_hot;
   logic [$clog2(P+1)-1:0] os_hazard_pair;
   logic [GROUP_BITS-1:0] os_group;
   logic [5:0] os_y;
@@ -1016,53 +1098,56 @@ module sdd_labeler_engine
   // the table entries
   bundle_t [ITEMS-1:0] orphan_sum;
 
-  // Sum of up to ITEMS + 1 bundles as a balanced tree
-  function automatic bundle_t combine_all(bundle_t [ITEMS:0] parts);
-    bundle_t [ITEMS:0] level;
-    level = parts;
-    for (int step = 1; step <= ITEMS; step = step * 2) begin
-      for (int i = 0; i + step <= ITEMS; i += 2 * step) begin
-        level[i] = combine(level[i], level[i + step]);
+  always_comb begin
+    for (int j = 0; j < ITEMS; j++) begin
+      bundle_t [SET-1:0] parts;
+      parts = {SET{BUNDLE_EMPTY}};
+      for (int k = 0; k < ITEMS; k++) begin
+        parts[k] = reach[j][k] && orphan[k] ? orphan_bundle[k] : BUNDLE_EMPTY;
+      end
+      orphan_sum[j] = combine_set(parts, ITEMS);
+    end
+  end
+
+  // Sums of the regions: their orphans and the entries they owed. The adds
+  // into a run end or a straddling entry sum the region's parts together
+  // with the run end's value instead of adding to the region's sum.
+  bundle_t [ITEMS-1:0] region_sum;
+  bundle_t hazard_bundle;
+
+  function automatic bundle_t owed_sum(bundle_t base, logic [ITEMS-1:0] select, bundle_t [ITEMS-1:0] orphans,
+                                       logic [ITEMS-1:0] member [ITEMS], logic [ITEMS-1:0] owing,
+                                       bundle_t [ITEMS-1:0] entries);
+    bundle_t [SET-1:0] parts;
+    parts = {SET{BUNDLE_EMPTY}};
+    parts[0] = base;
+    for (int j = 0; j < ITEMS; j++) begin
+      if (select[j]) begin
+        parts[1] = orphans[j];
       end
     end
-    return level[0];
+    for (int k = 0; k < ITEMS; k++) begin
+      logic owed;
+      owed = 1'b0;
+      for (int j = 0; j < ITEMS; j++) begin
+        owed = owed || (select[j] && member[j][k]);
+      end
+      parts[k + 2] = owed && owing[k] ? entries[k] : BUNDLE_EMPTY;
+    end
+    return combine_set(parts, SET);
   endfunction
 
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
-      bundle_t [ITEMS:0] parts;
-      for (int k = 0; k < ITEMS; k++) begin
-        parts[k] = reach[j][k] && orphan[k] ? orphan_bundle[k] : BUNDLE_EMPTY;
-      end
-      parts[ITEMS] = BUNDLE_EMPTY;
-      orphan_sum[j] = combine_all(parts);
-    end
-  end
-
-  // Sums of the regions: their orphans and the entries they owed
-  bundle_t [ITEMS-1:0] region_sum;
-  bundle_t hazard_bundle;
-
-  always_comb begin
-    for (int j = 0; j < ITEMS; j++) begin
-      bundle_t [ITEMS:0] parts;
+      bundle_t [SET-1:0] parts;
+      parts = {SET{BUNDLE_EMPTY}};
       parts[0] = os_orphans[j];
       for (int k = 0; k < ITEMS; k++) begin
         parts[k + 1] = os_member[j][k] && os_matched[k] ? os_entry[k] : BUNDLE_EMPTY;
       end
-      region_sum[j] = combine_all(parts);
+      region_sum[j] = combine_set(parts, ITEMS + 1);
     end
-  end
-
-  always_comb begin
-    bundle_t owed;
-    owed = BUNDLE_EMPTY;
-    for (int j = 0; j < ITEMS; j++) begin
-      if (os_hazard_owe[j]) begin
-        owed = region_sum[j];
-      end
-    end
-    hazard_bundle = combine(last_value[os_hazard_pair], owed);
+    hazard_bundle = owed_sum(last_value[os_hazard_pair], os_hazard_owe, os_orphans, os_member, os_matched, os_entry);
   end
 
   // Bundles of the matched entries, taken with the group. An entry that the
@@ -1071,13 +1156,16 @@ module sdd_labeler_engine
 
   always_comb begin
     for (int k = 0; k < ITEMS; k++) begin
-      entry_bundle[k] = arm_bundle[match_index[k]];
+      entry_bundle[k] = '0;
+      for (int e = 0; e < ARMS; e++) begin
+        entry_bundle[k] = entry_bundle[k] | (match_hot[k][e] ? arm_bundle[e] : '0);
+      end
       for (int j = 0; j < ITEMS; j++) begin
-        if (os_owe[j] && os_target[j] == match_index[k]) begin
+        if (os_owe[j] && (os_target[j] & match_hot[k]) != '0) begin
           entry_bundle[k] = region_sum[j];
         end
       end
-      if (os_hazard && os_hazard_index == match_index[k]) begin
+      if (os_hazard && (os_hazard_hot & match_hot[k]) != '0) begin
         entry_bundle[k] = hazard_bundle;
       end
     end
@@ -1117,13 +1205,13 @@ module sdd_labeler_engine
         end
         os_member[j] <= members;
         os_pair[j] <= region_pair[j];
-        os_target[j] <= region_owes[j] ? region_entry[j] : take_index[j];
+        os_target[j] <= region_owes[j] ? region_entry[j] : take_hot[j];
         os_orphans[j] <= orphan_sum[j];
         os_entry[j] <= matched[j] ? entry_bundle[j] : BUNDLE_EMPTY;
         os_matched[j] <= matched[j];
       end
       os_root <= item_min;
-      os_hazard_index <= hazard_index;
+      os_hazard_hot <= hazard_hot;
       os_hazard_pair <= hazard_pair;
       os_group <= r2_group;
       os_y <= close_y;
@@ -1139,16 +1227,12 @@ module sdd_labeler_engine
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      bundle_t owed;
-      settle_write[p] = 1'b0;
-      owed = BUNDLE_EMPTY;
+      logic [ITEMS-1:0] select;
       for (int j = 0; j < ITEMS; j++) begin
-        if (os_settle[j] && int'(os_pair[j]) == p) begin
-          settle_write[p] = 1'b1;
-          owed = region_sum[j];
-        end
+        select[j] = os_settle[j] && int'(os_pair[j]) == p;
       end
-      settle_bundle[p] = combine(last_value[p], owed);
+      settle_write[p] = select != '0;
+      settle_bundle[p] = owed_sum(last_value[p], select, os_orphans, os_member, os_matched, os_entry);
     end
   end
 
@@ -1160,31 +1244,24 @@ module sdd_labeler_engine
 
   always_comb begin
     arm_free = '0;
+    for (int k = 0; k < ITEMS; k++) begin
+      for (int j = 0; j < ITEMS; j++) begin
+        // An owing region keeps its first entry and frees the others
+        if (matched[k] && reach[j][k] && leader[j] && act_any[j]) begin
+          arm_free = arm_free | (match_hot[k] & ~(act_owe[j] ? region_entry[j] : '0));
+        end
+      end
+    end
     arm_taken = '0;
     for (int e = 0; e < ARMS; e++) begin
       arm_taken_root[e] = '0;
     end
-    for (int k = 0; k < ITEMS; k++) begin
-      for (int j = 0; j < ITEMS; j++) begin
-        // An owing region keeps its first entry and frees the others
-        for (int e = 0; e < ARMS; e++) begin
-          if (matched[k] && reach[j][k] && leader[j] && act_any[j] && int'(match_index[k]) == e
-              && !(act_owe[j] && match_index[k] == region_entry[j])) begin
-            arm_free[e] = 1'b1;
-          end
-        end
-      end
-    end
-    for (int e = 0; e < ARMS; e++) begin
-      for (int j = 0; j < ITEMS; j++) begin
-        if (act_take[j] && int'(take_index[j]) == e) begin
+    for (int n = 0; n <= ITEMS; n++) begin
+      for (int e = 0; e < ARMS; e++) begin
+        if (takers_above[n] && free_hot[n][e]) begin
           arm_taken[e] = 1'b1;
-          arm_taken_root[e] = item_min[8 * j +: 8];
+          arm_taken_root[e] = taker_root[n];
         end
-      end
-      if (straddle_hazard && int'(hazard_index) == e) begin
-        arm_taken[e] = 1'b1;
-        arm_taken_root[e] = straddle_root;
       end
     end
   end
@@ -1207,11 +1284,11 @@ module sdd_labeler_engine
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ARMS; e++) begin
-      if (os_hazard && int'(os_hazard_index) == e) begin
+      if (os_hazard && os_hazard_hot[e]) begin
         arm_bundle[e] <= hazard_bundle;
       end else begin
         for (int j = 0; j < ITEMS; j++) begin
-          if (os_owe[j] && int'(os_target[j]) == e) begin
+          if (os_owe[j] && os_target[j][e]) begin
             arm_bundle[e] <= region_sum[j];
           end
         end

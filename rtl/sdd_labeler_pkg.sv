@@ -14,7 +14,6 @@ package sdd_labeler_pkg;
   // Arm table: the 24 regions that can owe at once, and the entries that one
   // group takes before those it frees come back (see the labeler section)
   localparam int ARMS = 24 + PAIRS + 1;
-  localparam int ARM_BITS = $clog2(ARMS);
 
   // The peak is kept as a key, the low 17 bits of r (inverted when r is
   // negative, which gives |r| - 1) above the sign. The larger key is the
