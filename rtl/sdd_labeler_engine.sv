@@ -412,6 +412,44 @@ module sdd_labeler_engine
     .sums(upper_sums)
   );
 
+  // Blocks and root order of the items, found here for the third stage:
+  // which items share a block, the items in the block of each column and of
+  // each run end, the items whose block goes on into the next group, and how
+  // the item roots compare as the third stage will see them
+  logic [N*4-1:0] r1_blk;
+  logic [ITEMS*4-1:0] r1_item_blk;
+  logic [ITEMS-1:0] same_block [ITEMS];
+  logic [ITEMS-1:0] column_block [N];
+  logic [ITEMS-1:0] pair_block [P];
+  logic [ITEMS-1:0] goes_on;
+
+  always_comb begin
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < N; i++) begin
+      if (r1_blk_start[i] && i != 0) begin
+        index = index + 4'd1;
+      end
+      r1_blk[4 * i +: 4] = index;
+    end
+    for (int k = 0; k < P; k++) begin
+      r1_item_blk[4 * k +: 4] = r1_blk[4 * (2 * k + int'(r1_item_odd[k])) +: 4];
+    end
+    r1_item_blk[4 * P +: 4] = '0;
+    for (int j = 0; j < ITEMS; j++) begin
+      for (int k = 0; k < ITEMS; k++) begin
+        same_block[j][k] = r1_item_blk[4 * j +: 4] == r1_item_blk[4 * k +: 4];
+      end
+      for (int i = 0; i < N; i++) begin
+        column_block[i][j] = r1_item_blk[4 * j +: 4] == r1_blk[4 * i +: 4];
+      end
+      for (int q = 0; q < P; q++) begin
+        pair_block[q][j] = r1_item_blk[4 * j +: 4] == r1_blk[4 * (2 * q + int'(r1_c_end[2 * q + 1])) +: 4];
+      end
+      goes_on[j] = r1_linked[N-1] && r1_item_blk[4 * j +: 4] == r1_blk[4 * (N - 1) +: 4];
+    end
+  end
+
   // Stage two register
   logic r2_valid;
   logic [N-1:0] r2_c;
@@ -430,6 +468,12 @@ module sdd_labeler_engine
   logic [P-1:0] r2_item_straddle;
   logic [P*SLOT_BITS-1:0] r2_item_slot;
   logic [P*8-1:0] r2_item_root;
+  logic [ITEMS-1:0] r2_same_block [ITEMS];
+  logic [ITEMS-1:0] r2_column_block [N];
+  logic [ITEMS-1:0] r2_pair_block [P];
+  logic [ITEMS-1:0] r2_goes_on;
+  logic [ITEMS-1:0] r2_root_equal [ITEMS];
+  logic [ITEMS-1:0] r2_root_below [ITEMS];
   logic [GROUP_BITS-1:0] r2_group;
   logic [5:0] r2_y;
   logic r2_blank;
@@ -472,15 +516,6 @@ module sdd_labeler_engine
       r2_y <= r1_y;
       r2_blank <= r1_blank;
       r2_last <= r1_last;
-    end
-  end
-
-  // Item roots take the renames of the cycle in which they are read
-  always_ff @(posedge clk) begin
-    if (r2_load) begin
-      for (int k = 0; k < P; k++) begin
-        r2_item_root[8 * k +: 8] <= r1_item_straddle[k] && straddle_hazard ? straddle_root : item_root_renamed[8 * k +: 8];
-      end
     end
   end
 
@@ -539,24 +574,17 @@ module sdd_labeler_engine
   // Sums at each pair's deposit column and at the right edge, with the
   // carry in the group's first segment
   bundle_t [P:0] value;
-  logic [N*4-1:0] blk;
   logic [N-1:0] first_segment;
 
   always_comb begin
     logic open_segment;
-    logic [3:0] index;
     bundle_t [SET-1:0] parts;
     parts = {SET{BUNDLE_EMPTY}};
     open_segment = 1'b1;
-    index = '0;
     for (int i = 0; i < N; i++) begin
       if (r2_seg_start[i] && i != 0) begin
         open_segment = 1'b0;
       end
-      if (r2_blk_start[i] && i != 0) begin
-        index = index + 4'd1;
-      end
-      blk[4 * i +: 4] = index;
       first_segment[i] = open_segment;
     end
     for (int k = 0; k <= P; k++) begin
@@ -572,7 +600,6 @@ module sdd_labeler_engine
   // Items: the upper runs that start in the group, and the carry as item P
   logic [ITEMS-1:0] item_valid;
   logic [ITEMS*8-1:0] item_root;
-  logic [ITEMS*4-1:0] item_blk;
   logic [ITEMS*3-1:0] item_column;
   logic [ITEMS-1:0] reach [ITEMS];
   logic [ITEMS*8-1:0] item_min;
@@ -584,12 +611,10 @@ module sdd_labeler_engine
       item_valid[k] = r2_item_present[k];
       item_root[8 * k +: 8] = r2_item_root[8 * k +: 8];
       item_column[3 * k +: 3] = 3'(2 * k + int'(r2_item_odd[k]));
-      item_blk[4 * k +: 4] = blk[4 * (2 * k + int'(r2_item_odd[k])) +: 4];
     end
     item_valid[P] = carry_open;
     item_root[8 * P +: 8] = carry_root;
     item_column[3 * P +: 3] = '0;
-    item_blk[4 * P +: 4] = '0;
   end
 
   // Blocks that share a root belong to one region, so items are joined by
@@ -600,7 +625,7 @@ module sdd_labeler_engine
     for (int j = 0; j < ITEMS; j++) begin
       for (int k = 0; k < ITEMS; k++) begin
         step[j][k] = item_valid[j] && item_valid[k]
-          && (item_blk[4 * j +: 4] == item_blk[4 * k +: 4] || item_root[8 * j +: 8] == item_root[8 * k +: 8]);
+          && (r2_same_block[j][k] || r2_root_equal[j][k]);
       end
     end
     for (int j = 0; j < ITEMS; j++) begin
@@ -621,29 +646,41 @@ module sdd_labeler_engine
     end
   end
 
+  // Smallest root of each item's region, from the order found in stage two.
+  // Every item of the region with no other item below it holds that root.
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
-      logic [7:0] smallest;
-      smallest = item_root[8 * j +: 8];
+      item_min[8 * j +: 8] = item_valid[j] ? '0 : item_root[8 * j +: 8];
       for (int k = 0; k < ITEMS; k++) begin
-        if (reach[j][k] && item_root[8 * k +: 8] < smallest) begin
-          smallest = item_root[8 * k +: 8];
+        logic smallest;
+        smallest = reach[j][k];
+        for (int m = 0; m < ITEMS; m++) begin
+          if (reach[j][m] && r2_root_below[m][k]) begin
+            smallest = 1'b0;
+          end
+        end
+        if (smallest) begin
+          item_min[8 * j +: 8] = item_min[8 * j +: 8] | item_root[8 * k +: 8];
         end
       end
-      item_min[8 * j +: 8] = smallest;
     end
   end
 
   // A loser is an item whose root is not its region's smallest, counted once
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
+      logic beaten;
       item_repeated[j] = 1'b0;
       for (int k = 0; k < j; k++) begin
-        if (item_valid[k] && item_root[8 * k +: 8] == item_root[8 * j +: 8]) begin
+        if (item_valid[k] && r2_root_equal[k][j]) begin
           item_repeated[j] = 1'b1;
         end
       end
-      item_loser[j] = item_valid[j] && !item_repeated[j] && item_root[8 * j +: 8] != item_min[8 * j +: 8];
+      beaten = 1'b0;
+      for (int k = 0; k < ITEMS; k++) begin
+        beaten = beaten || (reach[j][k] && r2_root_below[k][j]);
+      end
+      item_loser[j] = item_valid[j] && !item_repeated[j] && beaten;
     end
   end
 
@@ -659,7 +696,7 @@ module sdd_labeler_engine
       column_has_item[i] = 1'b0;
       column_item_min[8 * i +: 8] = '0;
       for (int j = ITEMS - 1; j >= 0; j--) begin
-        if (item_valid[j] && item_blk[4 * j +: 4] == blk[4 * i +: 4]) begin
+        if (item_valid[j] && r2_column_block[i][j]) begin
           column_has_item[i] = 1'b1;
           column_item_min[8 * i +: 8] = item_min[8 * j +: 8];
         end
@@ -681,6 +718,39 @@ module sdd_labeler_engine
         first_new_valid = 1'b1;
       end
       winner[8 * i +: 8] = column_has_item[i] ? column_item_min[8 * i +: 8] : first_new;
+    end
+  end
+
+  // Item roots take the renames of the cycle in which they are read, and the
+  // carry's root is the one that the third stage writes when it moves on
+  logic [7:0] next_root [ITEMS];
+  logic [ITEMS-1:0] root_equal [ITEMS];
+  logic [ITEMS-1:0] root_below [ITEMS];
+
+  always_comb begin
+    for (int k = 0; k < P; k++) begin
+      next_root[k] = r1_item_straddle[k] && straddle_hazard ? straddle_root : item_root_renamed[8 * k +: 8];
+    end
+    next_root[P] = l_take ? winner[8 * (N - 1) +: 8] : carry_root;
+    for (int j = 0; j < ITEMS; j++) begin
+      for (int k = 0; k < ITEMS; k++) begin
+        root_equal[j][k] = next_root[j] == next_root[k];
+        root_below[j][k] = next_root[j] < next_root[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r2_load) begin
+      for (int k = 0; k < P; k++) begin
+        r2_item_root[8 * k +: 8] <= next_root[k];
+      end
+      r2_same_block <= same_block;
+      r2_column_block <= column_block;
+      r2_pair_block <= pair_block;
+      r2_goes_on <= goes_on;
+      r2_root_equal <= root_equal;
+      r2_root_below <= root_below;
     end
   end
 
@@ -822,7 +892,7 @@ module sdd_labeler_engine
     for (int j = 0; j < ITEMS; j++) begin
       logic ends_here;
       logic held;
-      ends_here = !(r2_linked[N-1] && item_blk[4 * j +: 4] == blk[4 * (N - 1) +: 4]);
+      ends_here = !r2_goes_on[j];
       orphan[j] = item_valid[j] && ends_here && !block_current[$clog2(N)'(item_column[3 * j +: 3])];
       held = (slot_is_item[j] & ~read_slots) != '0;
       keeps[j] = item_valid[j] && (!orphan[j] || held);
@@ -876,16 +946,14 @@ module sdd_labeler_engine
     end
   end
 
-  // Pairs that end a current run, with the block of the run's last column
+  // Pairs that end a current run
   logic [P-1:0] pair_end;
-  logic [P*4-1:0] pair_blk;
   logic [P-1:0] pair_safe;
   logic [$clog2(P+1)-1:0] hazard_pair;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
       pair_end[p] = r2_c_end[2 * p] || r2_c_end[2 * p + 1];
-      pair_blk[4 * p +: 4] = blk[4 * (2 * p + int'(r2_c_end[2 * p + 1])) +: 4];
     end
   end
 
@@ -961,7 +1029,7 @@ module sdd_labeler_engine
         logic in_region;
         in_region = 1'b0;
         for (int k = 0; k < ITEMS; k++) begin
-          if (reach[j][k] && item_blk[4 * k +: 4] == pair_blk[4 * p +: 4]) begin
+          if (reach[j][k] && r2_pair_block[p][k]) begin
             in_region = 1'b1;
           end
         end
