@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of the region engine with its RTL at an earlier commit, by eqcheck
-# usage: tools/eqcheck_engine.sh WORK REVISION [LANES]
+# usage: tools/engine_equivalence.sh WORK REVISION [LANES]
 set -u
 work=$1
 revision=$2
