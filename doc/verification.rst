@@ -207,7 +207,7 @@ The language standard decides between them (IEEE 1800-2017, Vector bit-select an
 
 The region engine had four such writes: ``upper_mask`` and ``row_mask`` in the hold stage, ``eq_push_data`` and ``group_slots``. With the engine's ``[[mutants.keep]]`` entry removed in a scratch copy of the sign-off configuration, the mutant check on the RTL of commit 3775d50 stopped before any mutant: with no mutant on, the workload run got 0 for the first map beat of tile 0 where 0302010101010100 was expected, because the four writes kept only what they wrote at base 0. The RTL is not at fault, so the four writes were rewritten in commit 14f49cc as loops over constant bases (``upper_mask``'s write lies inside the test for the last group, so its base is that group's). Nothing else in the engine changed.
 
-``tools/eqcheck_engine.sh`` proves the rewritten engine equal to its previous RTL. It synthesizes the new RTL with every register kept and proves that netlist equal to the previous RTL and to the new one. It was run as ``THREADS=4 tools/eqcheck_engine.sh WORK ff3a088`` and again with ``8`` added for eight lanes, and all four proofs ended EQUIVALENT with exit 0 in under 10 s each. Both references carry x where a group's slot read can pass the end of its word at four lanes, so x is taken as any value that serves. The labeler unit testbench (``tests/unit/labeler/run.py``) passed at four and eight lanes, in Verilator and in the four-state simulator, on the RTL of 3775d50 and on the rewritten engine.
+``tools/engine_equivalence.sh`` proves the rewritten engine equal to its previous RTL. It synthesizes the new RTL with every register kept and proves that netlist equal to the previous RTL and to the new one. It was run as ``THREADS=4 tools/engine_equivalence.sh WORK ff3a088`` and again with ``8`` added for eight lanes, and all four proofs ended EQUIVALENT with exit 0 in under 10 s each. Both references carry x where a group's slot read can pass the end of its word at four lanes, so x is taken as any value that serves. The labeler unit testbench (``tests/unit/labeler/run.py``) passed at four and eight lanes, in Verilator and in the four-state simulator, on the RTL of 3775d50 and on the rewritten engine.
 
 Layout checks of our own
 ------------------------

@@ -58,13 +58,7 @@ The two parts that are new for this database were seen to fail. On a copy of the
    FAIL  drc: 136 violations in drc_bad.log, 136 in the report
    route checks failed: drc
 
-On a copy of the 150 MHz routed netlist with one ``sg13g2_and2_1`` (``_119657_``) made an ``sg13g2_or2_1``, the second proof failed with exit 1 and named the cell:
-
-.. code-block:: text
-
-   eqcheck route: exit 1 in 4 s
-   Verdict: NOT-EQUIVALENT (exit 1)
-   diagnosis: suspect: _119657_ (sg13g2_or2_1) net _002048_, should be the golden's _002048_
+On a copy of the 150 MHz routed netlist with one ``sg13g2_and2_1`` (``_119657_``) made an ``sg13g2_or2_1``, the second proof failed with exit 1 in 4 s, found the netlists not equivalent and named that cell on net ``_002048_`` as the suspect.
 
 The scan flush, four-state reset check, clock report and comparison of frozen parts are the scripts that were seen to fail on bad inputs in the run records Own checks on the layout of the current RTL and Timing ECO rounds to 150 MHz, and they run here unchanged.
 
