@@ -133,37 +133,74 @@ The dense_maps run was added after these results. On the RTL of commit 3775d50 a
 Mutants
 -------
 
-The mutant check of the sign-off (``--only mutants -j 4``) was run on the frozen RTL (commit 4415a59, unchanged since) with the testbench of commit aad1161, and again with that of commit 3246c93, which adds the core pin checks in test mode. Both runs drew the same mutants. With the new checks all ten runs pass in Verilator and in the four-state simulator. Under ``scripts/run_bench.sh`` they take 2.7 s of simulation in Verilator and 6.2 s in the four-state simulator. In the sign-off's bench check at 3246c93 they take 2.4 s of the 40 s allowed, against 2.4 s at aad1161, because the new checks add about 100 core_clk cycles.
+The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. Since commit 6748225 the region engine is mutated like every other unit (see Part-selects in the mutant bench below), which changed the draw. The check at 6748225, with the testbench of commit 3246c93, took 652 s and gave:
 
-============ ========== ========== =============================================================================
-Draw         aad1161    3246c93    Survivors at 3246c93
-============ ========== ========== =============================================================================
-all          26 of 30   27 of 30   13, 21, 27 (26 needed)
-control      16 of 20   16 of 20   91, 97, 101, 112 (14 needed); 95, 109 and 110 proved equivalent
-============ ========== ========== =============================================================================
+========= ========== ===== ===================================================================
+Draw      caught     bar   survivors
+========= ========== ===== ===================================================================
+all       26 of 30   85%   4, 15, 24, 30 (19 proved equivalent by the check and replaced)
+control   14 of 20   70%   92, 95, 99, 104, 105, 108 (97 proved equivalent and replaced)
+========= ========== ===== ===================================================================
 
-Mutant 9 of the general draw is now caught. It inverts the core reset pin at the test-mode input of the core synchronizer's bypass mux (``sdd_reset_sync``, ``u_core_reset_sync.u_bypass``, pin A1). In test mode the core then leaves reset while ``core_rst_n`` is low and stays in reset while it is high. The earlier test-mode section pulled both pins low with ``CTRL.ENABLE`` at 0, so ``s_axis_tready`` was low either way, and after the release it read only ``ID`` from the control domain. The reset_both run now sets ``CTRL.ENABLE`` with the core pin low and checks ``STATUS.CORE_RESET`` and ``s_axis_tready``, then does the same with the pin high (interface specification, Resets). In a scratch copy of the design with this mutant, each of the four new checks failed, and so did the core reset window monitor. The scratch copy is not kept. The sign-off run at 3246c93 reports mutant 9 as caught by ``test=reset_both``.
+Both draws sit exactly on their bars, so one more survivor in either fails the check. A scratch run on the rewritten engine before its comment was added drew the same mutants with the same result.
 
-The three survivors left in the general draw are taken as unobservable at the ports. None of them was proved so by a tool, because the sign-off's own proof did not finish on the whole design.
+Survivors outside the region engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- 13, the solver multiplier's stage valid stuck at 1. The product register then loads the second stage's result in every cycle instead of after each valid. The stage registers change only at an edge where the valid is high, which sets the stage valid for the next edge, so the unchanged design loads the same value at the same edge. Between valids both designs hold the result of unchanged stage registers, and all of them are zero after reset. The multiplier alone, with and without the fault, gave the same product in 200,000 cycles of random operands and valids, where a copy that loads on the input valid instead differed in 150,010 of them. The copies are not kept.
-- 21, the reducer's clock gate held open by its test enable. The reducer's registers without an enable feed only logic that its stage valids qualify, so the extra clock edges change nothing that leaves the unit. In test mode every gate is open anyway.
-- 27, bit 15 of the upper region-statistics bank stuck at 0. That bit holds record bit 63, which the region engine always writes as 0 (bits 63:57 of a region record are zero, Rubavu-SDD interface, Result output), and the trailer reads a record only for a label whose record was written in the same tile.
+Each survivor is kept as a patch in ``tests/mutants/`` that makes the same change in the RTL. ``scripts/prove_mutant.sh WORK TOP PATCH [HARNESS]`` proves the patched unit equal to the unpatched one. It reads both copies with Yosys, together with the kit's SRAM models and the clock gate model, and turns clocks, gated clocks, latches and asynchronous resets into logic of one global clock, so the clock inputs toggle freely. Every flop, latch and memory word starts at zero, which is the sign-off's own rule for replacing a mutant, and ABC's ``dprove`` decides the miter. A harness file gives a unit the surroundings that it has in the block, where the unit alone would show a difference that the block hides.
 
-The control draw passes. Its survivors were examined as follows, and none was caught:
+We tried the equivalence tool first. ``tools/mutant_equivalence.sh`` synthesizes the patched RTL with every register kept and proves that netlist against the unpatched RTL. On the multiplier of mutant 15, with its reset named, it ended INCONCLUSIVE after 532 s at a budget of 600 s, with 62 compare points open. On the whole block with mutant 99 and both resets named (``tools/mutant_equivalence_top.yaml``) it ended INCONCLUSIVE after 828 s at a budget of 900 s. The open tools therefore stand in for these proofs.
 
-- 91, the sign digit of field T1 captured at every digit but the seventh instead of at the seventh. The field register keeps its sign through the shifts, and a record that waits is loaded only after the last capture before its predecessor's sign digit goes out, so the sign digit is the same. Argued from the RTL, not proved.
-- 97, the output unit's fit-fallback event without its reset. The interface specification does say that a core reset clears the events, and the fallback run already reads ``EVENTS`` as 0 after a core reset. That check cannot see this mutant, because the flop is a one-cycle pulse. Its clock gate is open while the core reset is asserted and ``m_axis_tvalid`` is reset, so the flop loads 0 at the first core_clk edge of every reset, and the event register that it feeds is itself held in reset at that edge. A core reset lasts at least 4 cycles, also in test mode where it acts without the synchronizer, so no output can show the difference. No check was added. Argued from the RTL, not proved.
-- 101, the label stage's first-group flag cleared in every cycle without a load. This matters only when the first group of a tile waits in the stage's first register for the region engine. No run makes it wait, and we did not find a specified condition that would: the engine has been idle for three fit passes when a tile's final pass starts. Not proved.
-- 112, ``wready`` inverted after a write response, so that it toggles in every axi_clk cycle while no write is in progress. Writes still complete, at most one cycle later. AXI4-Lite lets a slave lower ready before a transfer, and the interface specification gives no rule for the ready outputs outside reset, so a check for it would have to invent one.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
 
-An earlier draw, on the RTL of commit a0058be, numbered the mutants differently. Its run with the testbench of commit 2dd5f84 caught five survivors of the run before, and the tests that caught them are still in place:
+   * - Mutant
+     - Change
+     - Answer
+   * - 15
+     - Solver multiplier's stage valid stuck at 1 (``multiplier_stage_valid.patch``), so the product register loads in every cycle.
+     - Proved equal at ``sdd_float_multiplier`` in 1.4 s. The stage registers change only at an edge that also sets the stage valid, so the extra loads repeat the value already held.
+   * - 24
+     - Reducer's clock gate held open by its test enable (``reduce_gate_open.patch``).
+     - Open. With the gate open, the reducer's registers without an enable also load between valid words, and its SRAMs see clock edges with their enable low. The unit alone shows the difference on ``row_written_y``, so the harness ``tests/mutants/reducer_rows.sv`` counts that output only while ``row_written`` is high, the one cycle in which the solver loads it. The proof in that harness stayed undecided after 1,500 s, ABC's ``pdr`` on the same miter after 1,800 s, and a scratch version of the harness whose inputs come from flops after 1,800 s. The reducer's five SRAMs hold 20,480 bits on each side, and their words only match under the condition that the gate is open whenever the SRAMs are enabled, which the signal correspondence does not find. The equivalence tool (reset named, same harness) ended INCONCLUSIVE because it compares the inputs of every clock gate, and those differ by construction.
+   * - 30
+     - Bit 15 of the read register of the first set's upper region-statistics bank stuck at 0 (``rs_bit63.patch``).
+     - Proved equal in the harness ``tests/mutants/rs_bank.sv`` in 3 s, with ``rs_bank_bit15.patch`` making the same change to the one bank there. The labeler writes that bank from ``{31'd0, strong_flag, record[63:48]}``, and every region record is built with bits 63:57 at zero, so bit 15 of a written word is always 0. With bit 15 written from an input the proof fails at frame 5. The proof starts the memory at zero. From other power-up contents the two designs differ only where the trailer reads a word that was never written, and that the trailer reads only records written in the same tile is argued from the RTL, not proved. The whole labeler with ``rs_bit63.patch`` stayed undecided after 2,400 s.
+   * - 92
+     - Sign digit of field T1 captured at every digit but the seventh (``fold_last_fill.patch``).
+     - Proved equal at ``sdd_solver_fold`` with every input free, in 49 s. Both sums of T1 are rings of seven digits, so its eighth digit, the sign, never reaches a sum.
+   * - 99
+     - Output unit's fit-fallback event flop without its reset (``output_fallback_reset.patch``).
+     - Proved equal in the harness ``tests/mutants/output_events.sv`` in 0.1 s. It puts the output unit behind the core reset synchronizer in functional mode and counts the events only while the core reset is released, because the register file takes them into flops that the same reset holds cleared. Without that mask the proof fails at frame 14, since the flop can carry a 1 into the first cycle of a reset.
+   * - 104
+     - Label stage's first-group flag cleared in every cycle without a load and kept through a blank load (``label_first_hold.patch``).
+     - Open. The flag matters only while the tile's first group waits in stage one, and that needs stage two still full or the engine still busy when the first group arrives. The input FIFO takes no group of the next tile until the previous tile's summary beat has been taken, and the trailer that sends it starts only once the engine has taken the blank row and the queues are empty, so no run and no input sequence that we found makes the first group wait. That chain runs through the whole labeler, and the proof at ``sdd_labeler`` stayed undecided after 1,800 s.
 
-- 5, the trailer's ``linked`` bit of label 187 stuck at 1 whenever a label entry is written. The tile of 200 isolated pits wrote no label entry, so the bit was never set there. The two hooks below the pits now merge labels in the same tile, label 187 is then taken as linked, its region is not counted, and every later final label moves (labels run).
-- 9, bit 14 of the integer-to-float converter's leading-zero count stuck at 1, and 23, bit 2 of a negative coefficient's magnitude lost in the conversion to Q19.20. Both are caught by the few-weights tile of the fallback run. With twelve weighted pixels, ``M(0,0)``, which is also the first pivot, lies below 2^14 and is converted unnormalized, so its reciprocal and the whole fit go wrong. A change of 4 in 2^20 to a negative coefficient moves the surface by up to about 0.05 height units, and because half the bump pixels lie exactly on ``HEIGHT_WEAK``, some of them drop below it.
-- 28, the test enable of every clock gate stuck at 0, and 29, the control reset synchronizer's bypass inverted. Both are caught at the start of the reset_both run. With the test enable stuck, ``s_axil_aclk`` is still divided in shift. With the bypass inverted, the AXI4-Lite slave leaves reset when its pin falls and stays in reset while the pin is high, so the ready check and the read of ``ID`` fail.
+The script was seen to fail on wrong variants of the proved mutants: a multiplier that loads on the input valid (frame 13), the same change as mutant 92 made to field T0 (frame 21), the fit-fallback event taken from the label-overflow bit (frame 17), the unmasked output harness (frame 14) and the upper bank written with a free bit 15 (frame 5).
 
-Those checks were each seen to fail: the test-mode checks on mutants 28 and 29, and the generator's checks on a flat tile (no dependence on bit 2), on the few-weights tile with cutoff 512 (weight sums of 2.4 million) and on the pits without hooks (200 labels).
+Survivors in the region engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall fix for dense maps changes the engine, which moves its mutants, so these four are listed for the rerun after that change and are not answered yet:
+
+- 4, bit 40 of the bundle of orphan-step entry 2 stuck at 0 where the step reads it (``o_bundle``, ``d_index`` 2).
+- 95, ``o_acting`` inverted where it clears the orphan-step entry that was acted on (``os_valid``).
+- 105, ``entry_take`` stuck at 1 as the load enable of ``e_blank`` in the hold stage.
+- 108, ``rename_active[0]`` stuck at 0 in the rename of the arm's root (``arm_root``).
+
+The rerun is ``signoff run signoff/rubavu_sdd.toml --only mutants -j 4 --out DIR`` on the changed engine. Each engine survivor then gets a test in the top-level testbench or a proof as above.
+
+Earlier draws
+~~~~~~~~~~~~~
+
+Before the engine was mutated, the draws on the RTL of commits a0058be and 4415a59 left survivors that tests now catch, and those tests are still in place:
+
+- The trailer's ``linked`` bit of label 187 stuck at 1 whenever a label entry is written. The two hooks below the 200 pits of the labels run merge labels in the same tile, so label 187 is taken as linked and every later final label moves.
+- Bit 14 of the integer-to-float converter's leading-zero count stuck at 1, and bit 2 of a negative coefficient's magnitude lost in the conversion to Q19.20. Both are caught by the few-weights tile of the fallback run. With twelve weighted pixels, ``M(0,0)``, which is also the first pivot, lies below 2^14 and is converted unnormalized. A change of 4 in 2^20 to a negative coefficient moves the surface by up to about 0.05 height units, and half the bump pixels lie exactly on ``HEIGHT_WEAK``.
+- The test enable of every clock gate stuck at 0, the control reset synchronizer's bypass inverted, and the core reset pin inverted at the core synchronizer's bypass. The reset_both run catches all three in test mode: ``s_axil_aclk`` must follow core_clk in shift, the AXI4-Lite slave must answer once its pin is high, and with ``CTRL.ENABLE`` set ``STATUS.CORE_RESET`` and ``s_axis_tready`` must follow the core pin at both levels.
+
+The generator's checks behind these tests were each seen to fail on a flat tile, on the few-weights tile with cutoff 512 and on the pits without hooks. The draw at 4415a59 also left ``wready`` inverted after a write response, which the current draw no longer contains and which has no test, because the interface specification gives no rule for the ready outputs outside reset.
 
 Test mode is exercised only as far as the specification states it. The interface specification says no more than that ``test_mode`` and ``scan_en`` are 0 in functional operation. The specification (Clocks, resets and modes) adds that the test enable of every clock gate is ``test_mode`` or ``scan_en``, that in shift the divider's gate passes core_clk, and that in test mode the reset synchronizers are bypassed. The reset_both run checks these three statements, the bypass for each reset pin and, for the core pin, at both levels. The scan chains are inserted by the layout flow and are not in the RTL, so shifting itself is not simulated. In a netlist with chains, the 16 shift cycles load the flops from ``scan_in``, which the testbench holds at 0, and the run applies both resets afterwards. This was not run on a netlist here.
 
@@ -207,7 +244,7 @@ The language standard decides between them (IEEE 1800-2017, Vector bit-select an
 
 The region engine had four such writes: ``upper_mask`` and ``row_mask`` in the hold stage, ``eq_push_data`` and ``group_slots``. With the engine's ``[[mutants.keep]]`` entry removed in a scratch copy of the sign-off configuration, the mutant check on the RTL of commit 3775d50 stopped before any mutant: with no mutant on, the workload run got 0 for the first map beat of tile 0 where 0302010101010100 was expected, because the four writes kept only what they wrote at base 0. The RTL is not at fault, so the four writes were rewritten in commit 14f49cc as loops over constant bases (``upper_mask``'s write lies inside the test for the last group, so its base is that group's). Nothing else in the engine changed.
 
-``tools/engine_equivalence.sh`` proves the rewritten engine equal to its previous RTL. It synthesizes the new RTL with every register kept and proves that netlist equal to the previous RTL and to the new one. It was run as ``THREADS=4 tools/engine_equivalence.sh WORK ff3a088`` and again with ``8`` added for eight lanes, and all four proofs ended EQUIVALENT with exit 0 in under 10 s each. Both references carry x where a group's slot read can pass the end of its word at four lanes, so x is taken as any value that serves. The labeler unit testbench (``tests/unit/labeler/run.py``) passed at four and eight lanes, in Verilator and in the four-state simulator, on the RTL of 3775d50 and on the rewritten engine.
+``tools/engine_equivalence.sh`` proves the rewritten engine equal to its previous RTL. It synthesizes the new RTL with every register kept and proves that netlist equal to the previous RTL and to the new one. It was run as ``THREADS=4 tools/engine_equivalence.sh WORK ff3a088`` and again with ``8`` added for eight lanes, and all four proofs ended EQUIVALENT with exit 0 in under 10 s each. Both references carry x where a group's slot read can pass the end of its word at four lanes, so x is taken as any value that serves. A scratch copy that never wrote the last group's bits of ``row_mask`` also proved equal, because ``upper_mask`` takes that group from ``e_current`` directly, so those four flops are never read. A copy whose group mask also selected slot 0 failed at ``eq_push_data[0]``. The labeler unit testbench (``tests/unit/labeler/run.py``) passed at four and eight lanes, in Verilator and in the four-state simulator, on the RTL of 3775d50 and on the rewritten engine.
 
 Layout checks of our own
 ------------------------
