@@ -163,13 +163,13 @@ We tried the equivalence tool first. ``tools/mutant_equivalence.sh`` synthesizes
      - Proved equal at ``sdd_float_multiplier`` in 1.4 s. The stage registers change only at an edge that also sets the stage valid, so the extra loads repeat the value already held.
    * - 24
      - Reducer's clock gate held open by its test enable (``reduce_gate_open.patch``).
-     - Open. With the gate open, the reducer's registers without an enable also load between valid words, and its SRAMs see clock edges with their enable low. The unit alone shows the difference on ``row_written_y``, so the harness ``tests/mutants/reducer_rows.sv`` counts that output only while ``row_written`` is high, the one cycle in which the solver loads it. The proof in that harness stayed undecided after 1,500 s, ABC's ``pdr`` on the same miter after 1,800 s, and a scratch version of the harness whose inputs come from flops after 1,800 s. The reducer's five SRAMs hold 20,480 bits on each side, and their words only match under the condition that the gate is open whenever the SRAMs are enabled, which the signal correspondence does not find. The equivalence tool (reset named, same harness) ended INCONCLUSIVE because it compares the inputs of every clock gate, and those differ by construction.
+     - Open. With the gate open, the reducer's registers without an enable also load between valid words, and its SRAMs see clock edges with their enable low. The unit alone shows the difference on ``row_written_y``, so the harness ``tests/mutants/reducer_rows.sv`` counts that output only while ``row_written`` is high, the one cycle in which the solver loads it. The proof in that harness stayed undecided after 1,500 s, ABC's ``pdr`` on the same miter after 1,800 s, and a scratch version of the harness whose inputs come from flops after 1,800 s. The reducer's five SRAMs hold 20,480 bits on each side, and their words only match under the condition that the gate is open whenever the SRAMs are enabled, which the signal correspondence does not find. The equivalence tool, with the reset named and the same harness, ended INCONCLUSIVE after 600 s with the clock gate's inputs as the one point that differs.
    * - 30
      - Bit 15 of the read register of the first set's upper region-statistics bank stuck at 0 (``rs_bit63.patch``).
      - Proved equal in the harness ``tests/mutants/rs_bank.sv`` in 3 s, with ``rs_bank_bit15.patch`` making the same change to the one bank there. The labeler writes that bank from ``{31'd0, strong_flag, record[63:48]}``, and every region record is built with bits 63:57 at zero, so bit 15 of a written word is always 0. With bit 15 written from an input the proof fails at frame 5. The proof starts the memory at zero. From other power-up contents the two designs differ only where the trailer reads a word that was never written, and that the trailer reads only records written in the same tile is argued from the RTL, not proved. The whole labeler with ``rs_bit63.patch`` stayed undecided after 2,400 s.
    * - 92
      - Sign digit of field T1 captured at every digit but the seventh (``fold_last_fill.patch``).
-     - Proved equal at ``sdd_solver_fold`` with every input free, in 49 s. Both sums of T1 are rings of seven digits, so its eighth digit, the sign, never reaches a sum.
+     - Proved equal at ``sdd_solver_fold`` with every input free, in 49 to 59 s. Both sums of T1 are rings of seven digits, so its eighth digit, the sign, never reaches a sum.
    * - 99
      - Output unit's fit-fallback event flop without its reset (``output_fallback_reset.patch``).
      - Proved equal in the harness ``tests/mutants/output_events.sv`` in 0.1 s. It puts the output unit behind the core reset synchronizer in functional mode and counts the events only while the core reset is released, because the register file takes them into flops that the same reset holds cleared. Without that mask the proof fails at frame 14, since the flop can carry a 1 into the first cycle of a reset.
