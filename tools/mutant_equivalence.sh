@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a unit with a mutant of it, by eqcheck
-# usage: tools/mutant_equivalence.sh WORK TOP PATCH [JOB_LINES]
-# JOB_LINES is a file of further job keys, such as constants or a reset.
-# HARNESS names files, read on both sides, that give TOP the surroundings that
-# a unit has in the block.
+# Equivalence of a unit with a mutant of it, by eqcheck: mutant_equivalence.sh WORK TOP PATCH [JOB_LINES]
 set -u
 work=$1
 top=$2
