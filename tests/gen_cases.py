@@ -688,6 +688,7 @@ def case_dense_maps(rng):
         ("combs", labeler_maps.combs(), False, False),
         ("nested arches", labeler_maps.nested_arches(), True, False),
         ("full tile", labeler_maps.full(), True, False),
+        ("stall bound, the checkerboard of eight rows", labeler_maps.stall_bound(), False, True),
     ]
     for name, classes, alternate, overflow in dense:
         settings = DENSE_FULL if name == "full tile" else DENSE
