@@ -54,7 +54,7 @@ Within a row pair the runs of the upper and the current row form blocks, the con
 
 Every upper run of a block overlaps a current run of the block, so it starts before the block's last current run ends, and nothing is left over at the end of a block that has current runs. The region's total stays split across its runs, and no part is counted twice. For example, an upper run over columns 0 to 20 above current runs 0 to 3 and 10 to 12 gives the first current run the upper bundle and its own four pixels, and the second current run its three pixels.
 
-Inside a group the sums are a segmented scan, and only the block that is still open at the group's right edge (the carry) passes state to the next group. A column pair holds at most one upper bundle and one pair of current pixels, so the scan runs over the pairs and yields a sum only where it is needed, at each pair's deposit column and at the right edge. The engine is pipelined in three stages. The first stage scans the group's current pixels, the second reads the upper entries from the line and scans them, and the third adds the carry, writes the group's entries and handles roots, merges and orphans. Only the carry and the line are updated from one group to the next. A group waits one cycle before the first stage for the next group of its row, whose first defect bit tells whether a run ends at the group's right edge.
+Inside a group the sums are a segmented scan, and only the block that is still open at the group's right edge (the carry) passes state to the next group. A column pair holds at most one upper bundle and one pair of current pixels, so the scan runs over the pairs and yields a sum only where it is needed, at each pair's deposit column and at the right edge. The engine is pipelined in three stages. The first stage scans the group's current pixels, the second reads the upper entries from the line, scans them and orders the group's items, and the third adds the carry, writes the group's entries and handles roots, merges and orphans. Only the carry and the line are updated from one group to the next. A group waits one cycle before the first stage for the next group of its row, whose first defect bit tells whether a run ends at the group's right edge.
 
 Roots and merges
 ~~~~~~~~~~~~~~~~
@@ -80,6 +80,8 @@ For example, a band whose run over columns 0 to 5 splits into runs at 0, 2 and 4
 Stage two reads the entry of an upper run that leaves its group to the right through a read port of its own. At a row's first group this may be the entry that the third stage writes in the same cycle, where a run of the row above spans from the first group to the last. Stage two then takes the run with an empty bundle and with the root that the third stage writes, and the third stage puts the written bundle into an arm table entry of that root, together with the adds of that root's region in the group. The run's region then owes it like an arm end.
 
 The arm table never fills. A region owes only while it lives, and it pays at its next run end, so in most row passes it owes from an arm end of the current pass or of the one before. In the first case it held two runs of the upper row, the arm that ended and the run that kept the region alive. In the second it still holds a run of the upper row, and it held two runs of the row before. With ``a`` regions of the first kind and ``b`` of the second, ``2a + b`` is at most 32 and ``b`` at most 16, so at most 24 regions owe at once. A region can owe longer only when the run end it should pay into is read by stage two in the next cycle, or when it is the straddling entry above. Both need an upper run from one of the row's first two groups to one of its last two (50 columns or more at four lanes, 34 at eight), and an upper row with such a run holds at most 8 runs at four lanes and 16 at eight, one for each region that owes. A group takes at most ``LANES/2 + 1`` entries, one for each region with orphans and one for a straddling entry, and the entries that it frees can be taken from the next group on. The table therefore has ``24 + LANES/2 + 1`` entries, 27 at four lanes, and an assertion in the engine checks at every group that a free entry was there. The unit testbench fails a tile whose table holds more than 24 entries.
+
+The third stage decides a whole group in one cycle and feeds the next group's decision, so we find as much of its input as we can a cycle earlier and keep it in flops. Stage two registers which of the group's items share a block, which items lie in the block of each column and each run end, and how the item roots compare. The roots compared are those that the third stage will see, so they already carry the renames of the cycle in which stage two reads them, the root written into a straddling entry, and the root that the carry takes from the group ahead. The slot of the upper run that leaves each group to the right is found for the whole row when the upper mask is written. In the third stage the arm table's hits, free entries and takes are one-hot, and each sum of bundles is formed in one step, with one adder for the area and each extreme picked by comparing every pair of parts.
 
 The statistics
 ~~~~~~~~~~~~~~
@@ -184,4 +186,6 @@ Verification
 
 The unit testbench in ``tests/unit/labeler`` drives the twenty-four maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset, the trailer length and the peak number of arm table entries. The runner fails a tile with the output always ready that stalls longer than the bound of its label count (``stall_bound`` in the reference model), and any tile whose table holds more than 24 entries. The maps added for the arm table are the three cases of the table's design review (arches whose left arm ends a group before the right one closes them, an arm end whose region merges in the next group, and an owed bundle next to a second run end of its region), sixteen nested arches whose left or right arms all end in one row, regions that fork and end an arm every third row, runs from the first group to the last beside short runs at the edges, dense random pixels, and the checkerboard that reaches the stall bound. It runs in Verilator and in the four-state simulator.
 
-Synthesis of ``sdd_labeler`` alone at 6.666 ns, at the slow corner, with the register enables turned into clock gates as in the block's flow and with the layout estimate of synthesis, gives 57,945 cells (10,058 registers) at four lanes, where the RTL before the arm table gave 34,599 (8,190). The estimate meets the clock with 0.002 ns to spare, and the latest path runs from the orphan stage's region sum into a line entry's bundle. Most of the difference is the arm table: 27 entries of a root and a 52-bit bundle, the three copies that a group takes from it, the writes of the orphan stage into the table and the line, and the root compares and renames. At eight lanes the same synthesis gives 96,826 cells (12,999 registers) against 54,082 (10,768) and misses the clock by 0.51 ns, because a group there has five items and sums up to four orphans. ``sdd_output`` takes 581 cells. These are unit-level estimates, not placed timing.
+Synthesis of ``sdd_labeler`` alone (``tools/synth_labeler.tcl``) at 6.666 ns, at the slow corner, with the register enables turned into clock gates as in the block's flow and with the layout estimate of synthesis, gives 64,163 cells (10,296 registers) at four lanes, where the RTL before the arm table gave 34,599 (8,190). Most of the difference is the arm table: 27 entries of a root and a 52-bit bundle, the three copies that a group takes from it, the writes of the orphan stage into the table and the line, the root compares and renames, and the flops that hold the third stage's inputs a cycle early. With ``LANES`` set to 8 in a copy of the sources, the same synthesis gives 109,428 cells (13,337 registers) against 54,082 (10,768). ``sdd_output`` takes 581 cells.
+
+Synthesis meets any clock that it can reach with a few hundredths of a nanosecond to spare, because it spends the rest on area. The labeler meets 6.666 ns by 0.05 ns, 6.266 ns by 0.009 ns, and 6.666 ns at eight lanes by 0.02 ns, which says little about what a layout may lose. We therefore judge the region engine by synthesizing it alone at shorter periods. It meets 4.666 ns, 2 ns below the clock, and misses 4.266 ns by 0.18 ns, on the orphan stage's sums into the table, the copies and the line. The first RTL of the arm table, before the third stage's inputs were registered and its selects made one-hot, missed 4.666 ns by 1.09 ns on stage two's straddle read into the upper scan, and by 1.06 ns on the path from the group in stage one through the straddle search and the third stage's decisions to the table's roots. These are unit-level estimates, not placed timing.
