@@ -186,6 +186,6 @@ Verification
 
 The unit testbench in ``tests/unit/labeler`` drives the twenty-four maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset, the trailer length and the peak number of arm table entries. The runner fails a tile with the output always ready that stalls longer than the bound of its label count (``stall_bound`` in the reference model), and any tile whose table holds more than 24 entries. The maps added for the arm table are the three cases of the table's design review (arches whose left arm ends a group before the right one closes them, an arm end whose region merges in the next group, and an owed bundle next to a second run end of its region), sixteen nested arches whose left or right arms all end in one row, regions that fork and end an arm every third row, runs from the first group to the last beside short runs at the edges, dense random pixels, and the checkerboard that reaches the stall bound. It runs in Verilator and in the four-state simulator.
 
-Synthesis of ``sdd_labeler`` alone (``tools/synth_labeler.tcl``) at 6.666 ns, at the slow corner, with the register enables turned into clock gates as in the block's flow and with the layout estimate of synthesis, gives 64,163 cells (10,296 registers) at four lanes, where the RTL before the arm table gave 34,599 (8,190). Most of the difference is the arm table: 27 entries of a root and a 52-bit bundle, the three copies that a group takes from it, the writes of the orphan stage into the table and the line, the root compares and renames, and the flops that hold the third stage's inputs a cycle early. With ``LANES`` set to 8 in a copy of the sources, the same synthesis gives 109,428 cells (13,337 registers) against 54,082 (10,768). ``sdd_output`` takes 581 cells.
+Synthesis of ``sdd_labeler`` alone (``tools/synth_labeler.tcl``) at 6.666 ns, at the slow corner, with the register enables turned into clock gates as in the block's flow and with the layout estimate of synthesis, gives 63,339 cells (10,290 registers) at four lanes, where the RTL before the arm table gave 34,599 (8,190). Most of the difference is the arm table: 27 entries of a root and a 52-bit bundle, the three copies that a group takes from it, the writes of the orphan stage into the table and the line, the root compares and renames, and the flops that hold the third stage's inputs a cycle early. ``sdd_output`` takes 581 cells.
 
-Synthesis meets any clock that it can reach with a few hundredths of a nanosecond to spare, because it spends the rest on area. The labeler meets 6.666 ns by 0.05 ns, 6.266 ns by 0.009 ns, and 6.666 ns at eight lanes by 0.02 ns, which says little about what a layout may lose. We therefore judge the region engine by synthesizing it alone at shorter periods. It meets 4.666 ns, 2 ns below the clock, and misses 4.266 ns by 0.18 ns, on the orphan stage's sums into the table, the copies and the line. The first RTL of the arm table, before the third stage's inputs were registered and its selects made one-hot, missed 4.666 ns by 1.09 ns on stage two's straddle read into the upper scan, and by 1.06 ns on the path from the group in stage one through the straddle search and the third stage's decisions to the table's roots. These are unit-level estimates, not placed timing.
+Synthesis meets any clock that it can reach with a few hundredths of a nanosecond to spare, because it spends the rest on area, so the labeler's 0.02 ns at 6.666 ns says little about what a layout may lose. We therefore judge the region engine by synthesizing it alone at shorter periods. It meets 4.666 ns, 2 ns below the clock. The first RTL of the arm table, before the third stage's inputs were registered and its selects made one-hot, missed 4.666 ns by 1.09 ns on stage two's straddle read into the upper scan, and by 1.06 ns on the path from the group in stage one through the straddle search and the third stage's decisions to the table's roots. These are unit-level estimates, not placed timing.
