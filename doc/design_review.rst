@@ -103,3 +103,40 @@ Second review
      - medium
      - A tile is taken only if tlast arrives on beat 1024. An early tlast discards the beats and restarts the count, a missing tlast discards through the next tlast, and both raise the malformed event.
      - ``malformed`` run (early, late and missing tlast, core reset in mid-tile)
+
+Review of the labeler's stall change
+------------------------------------
+
+The change that replaced the labeler's arm register and orphan step by an arm table was reviewed as planned, before its RTL, against the requirements and the labeler section alone. The review worked concrete maps through the text at four lanes and recomputed the stall bound. Its three faults all came from the order of updates between one group's table writes and the next group's use of the table, and the RTL fixes them by writing the table's roots, frees and renames with the group and passing a bundle written in the same cycle straight on. Maps are given as pixels of rows and columns, every other pixel blank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - An arch (row 0 columns 2 to 5, row 1 columns 2 and 5, row 2 blank). The left arm's bundle went to a new table entry a cycle after its group, and the next group closed the region without seeing that entry, so the record lost five pixels. In the blank row of a comb the same gap gave one region two entries.
+     - high
+     - The third stage writes the table's roots and valid bits with the group, so the next group matches the table as it stands after the group before. Only the bundles follow a cycle later, and a bundle written in the same cycle is passed on directly.
+     - labeler unit testbench, maps ``arch_ends`` (the arch tiled every 8 columns and 3 rows) and ``combs``, at four and eight lanes
+   * - L2
+     - Row 0 column 10, row 1 columns 4 to 8 and 10, row 2 columns 4, 8 and 10, row 3 columns 8 to 10. The entry written for the arm at column 4 kept root 2 while the next group renamed 2 to 1, so it was never paid and the region's record lost six pixels. Sixty copies would leave sixty dead entries in a table of 32.
+     - high
+     - As L1: roots are written with the group, with that group's renames, and every rename of a later group reaches them. The table is empty at the end of every tile, because the engine's done waits for it.
+     - labeler unit testbench, map ``owing_merges`` (the case tiled every 12 columns and 5 rows, 60 copies)
+   * - L3
+     - Row 0 columns 0 to 9, row 1 columns 0, 4 and 8, rows 2 and 3 columns 0 and 4, row 4 columns 0 to 4. An entry paid into the run at column 0 was still seen by the next group and paid again into the run at column 4, which gave area 23 for a region of 22.
+     - high
+     - As L1: an entry that a group pays in is freed in that group's own cycle.
+     - labeler unit testbench, map ``paid_twice`` (the case tiled every 12 columns and 6 rows)
+   * - L4
+     - The eight-lane margin was given as 233 cycles. The eight-lane workload interval is 2,619 cycles, so the margin is 231.
+     - low
+     - Corrected in the labeler section and the interface specification. The bound of 191 cycles at eight lanes stays inside it.
+     - labeler section, Stalls
+
+The review recomputed the bound of 127 cycles at four lanes and 191 at eight from the section's argument and found no map above it. It did not search exhaustively for a map that fills the table, and the one to three cycles by which the top-level intervals exceed the unit testbench's stalls were not traced. The table has 27 entries at four lanes, an assertion in the engine fails when a group finds no free one, and the unit testbench fails a tile that uses more than 24. The highest use seen is 16, on sixteen nested arches that end in one row.
