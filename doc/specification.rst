@@ -231,7 +231,7 @@ The outline is a 2:1 rectangle with its long edges north and south. Its core was
 
 The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is 135,390 cells at four lanes, the count of the synthesis in the layout of commit 9b96a38 (run record Placement gate). The difference is the labeler, which takes 46,271 cells and 8,133 flops at four lanes in the unit count of the first synthesis (run record Lane count after the first synthesis). Most of it is the region line: each of its 32 slots holds a root and a 52-bit bundle (1,920 flops), and every slot is renamed and compared in the merge loop of each cycle. The input FIFO of 32 groups of classes adds 1,824 flops.
 
-The die follows from that count. The 2.225 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.75 mm2, which at 2:1 is 3390.2 x 1697.2 um. The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3470.9 x 1727.5 um, 6.00 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
+The die follows from that count. The 2.225 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.75 mm2, which at 2:1 is 3390.2 x 1697.2 um. The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3470.9 x 1727.5 um, 6.00 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows. The arm table of the RTL freeze at commit 1cc5432 raised the count to 163,598 cells (19,819 flops, 2.602 mm2 of cells), which fills the same core to 68.5% at the start. At 62% that netlist would need a core of 3565.0 x 1784.2 um.
 
 Power grid
 ----------
@@ -246,15 +246,20 @@ The block is one flat level, so sign-off's timing is the flat timing of the whol
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4415a59. After the clock tree it meets 6.666 ns at the slow corner with scan flops, clock gates, derates and uncertainty in (+0.098 ns on the first layout of this RTL, +0.161 ns on the layout of commit 9b96a38), which is the freeze condition of review finding R4. The run records RTL freeze layout and Placement gate have the figures. From here on every RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+The RTL is frozen at commit 1cc5432. It carries two changes to the labeler over the first freeze at commit 4415a59, and each has a reason from a failing test or a review:
 
-Synthesis builds the netlist against 6.666 ns, and the placement stage ends with a setup repair to that period, because placement otherwise times every gate at the size that synthesis gave it. The placed layout of commit 9b96a38 then meets 6.666 ns with +0.424 ns, inside the placement gate of 5% of the period (-0.33 ns).
+- The testbench's ``dense_maps`` run failed on the RTL of the first freeze. Forking bands took 5,302 cycles against the interval limit of 4,898, because every arm end that the single arm register could not take cost a two-cycle orphan step. The arm table (labeler section, Closing and arm ends) takes every arm end without holding the stages, and the worst map now stalls the pass by 127 cycles, the bound derived in the labeler section. ``dense_maps`` gives 4,792 cycles. The change was reviewed before its RTL, and the design review table lists the findings (L1 to L4) with their fixes.
+- The region engine's four writes through a variable-base part-select were written as loops over constant bases, so that the mutant bench reads the engine as the simulators do (verification plan, Mutants). The engine was proved equal to its previous RTL, and it is now mutated like every other unit.
+
+The arm table's first RTL missed 6.666 ns by 0.240 ns after routing, on its root compares and table selects, so the third stage's inputs were registered a stage earlier and its selects made one-hot before the freeze (run record Arm-table layout). After the clock tree the layout of the frozen RTL meets 6.666 ns at the slow corner with +0.300 ns, with scan flops, clock gates, derates and uncertainty in, which is the freeze condition of review finding R4. From here on every RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+
+Synthesis builds the netlist against 6.666 ns, and the placement stage ends with a setup repair to that period, because placement otherwise times every gate at the size that synthesis gave it.
 
 Timing ECO to 150 MHz
 ---------------------
 
 The 150 MHz database is made from the routed 145 MHz database by timing ECO, after netlist freeze. ``make eco`` copies the 145 MHz database and works on the copy in rounds, and the result goes to ``build/flow/results_150`` beside the 145 MHz one in ``build/flow/results``. Both are delivered. The constraints are the same file read with ``CORE_PERIOD`` at 6.666 ns, which puts ``axi_clk`` and ``axi_clk_fwd`` at 13.332 ns. The port budgets stay the same in ns, and so do the uncertainties, derates, modes and corners.
 
-The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of commit 9b96a38 the basis is 157,729 instances (19 macros, 17,719 scan flops, ties and antenna diodes included), so 6,309 may be touched. The basis is counted again whenever the 145 MHz database is rebuilt.
+The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of the frozen RTL the basis is 188,673 instances (19 macros, 19,819 scan flops, ties and antenna diodes included), so 7,546 may be touched. The basis is counted again whenever the 145 MHz database is rebuilt.
 
 Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.06 ns, which is the widest gap seen between its reading and sign-off's on the 145 MHz layout (run record Timing ECO rounds to 150 MHz). A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.

@@ -49,6 +49,13 @@ same, routed              4     GDS       +0.492          0                +0.03
 same, sign-off timing     4     sign-off  +0.313          0                +0.035 \-       0   6.00    sign-off runs
 150 MHz ECO, round 2      4     ECO       +0.115          0                +0.053 25       0   6.00    ECO rounds
 same, sign-off timing     4     sign-off  +0.083          0                +0.057 \-       \-  6.00    ECO rounds
+bef9dc0, arm table        4     tree      -0.052          -1.17            +0.058 \-       \-  6.00    arm-table layout
+same, routed              4     GDS       -0.010          -0.02            +0.061 \-       0   6.00    arm-table layout
+one-hot selects, trial    4     tree      -0.329          -54.54           \-     \-       \-  6.00    arm-table layout
+same, routed              4     GDS       -0.373          -44.77           \-     \-       0   6.00    arm-table layout
+30b37d1, freeze           4     placed    +0.428          0                \-     \-       \-  6.00    arm-table layout
+same, after the tree      4     tree      +0.300          0                +0.081 \-       \-  6.00    arm-table layout
+same, routed              4     GDS       +0.448          0                +0.060 869      0   6.00    arm-table layout
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
