@@ -85,7 +85,28 @@ sign-off's ``rtl_simulation_s``              1.48 s     1.55 s
 
 The 10-run figures are of commit 3775d50, the 11-run figures of the testbench of commit 167b718 on the RTL of 3775d50. The bench now has 11 of the 12 runs that sign-off allows.
 
+After the arm table
+-------------------
+
+The labeler's arm table (RTL freeze at commit 1cc5432) takes every arm end without holding the stages, and the run gained the map that reaches the labeler section's stall bound of 127 cycles at four lanes, the checkerboard of eight rows (255 labels and one pixel with label 0, so its overflow flag is set). At commit f8c714a, ``make bench`` gives these intervals, and the run passes:
+
+==== ============================================ ======== =====
+Tile Map                                          Interval Stall
+==== ============================================ ======== =====
+0    realistic tile                               4,665    0
+1    forking bands                                4,666    1
+2    255 single pixels, then scratch              4,792    127
+3    worst merge map                              4,665    0
+4    combs                                        4,665    0
+5    nested arches                                4,665    0
+6    full tile                                    4,665    0
+7    stall bound, checkerboard of eight rows      4,792    127
+8    realistic tile                               \-       \-
+==== ============================================ ======== =====
+
+The run prints ``FIGURE dense_tile_interval_cycles 4792``, 106 cycles inside the limit of 4,898, and the pending rows of the first result were removed. The whole sign-off of the frozen RTL's layout (sign-off runs record) reads the same figure.
+
 Not covered
 -----------
 
-The run does not yet hold a map that reaches the worst stall over all legal maps, because that bound has not been derived. The checkerboard of eight rows from the labeler's stall table is left out, because its 256 pixels overflow the labels by one and it makes the same 255 closes as the tile of 255 single pixels. The run was not made with back-pressure or input gaps, which lengthen intervals for reasons other than the map.
+The run was not made with back-pressure or input gaps, which lengthen intervals for reasons other than the map. The one cycle on the forking bands was not traced.
