@@ -15,6 +15,8 @@ a56b092          stopped    slack (shift hold -0.003 ns)                     ECO
 6240ec1          PASS       none                                             synthesis at the raise period, setup repair
                                                                              after placement (placement gate record)
 9b96a38          PASS       none
+f8c714a          PASS       none                                             RTL freeze at 1cc5432 (arm table),
+                                                                             arm-table layout record
 ================ ========== ================================================ ==================================================
 
 The run of cbf69af was the first on a routed layout. Structure failed on the constant AXI4-Lite responses and 28 unread inputs, which the interface specification makes so and which are now listed with their reasons. Crossings found the raw ``core_rst_n`` reaching 5,881 flops and 13 clock-gate enables, because synthesis had merged the test bypass of the reset synchronizers into gates that case analysis could not hold; the bypass is now a pair of kit muxes. DRC found three NW.b1 markers at the pin edges of flipped SRAMs, and slack missed setup by 11 ps on the labeler input path that the long-path fixes then removed.
@@ -23,6 +25,37 @@ Between the runs of aad1161 and a56b092 the layout changed only in the floorplan
 
 Last run
 --------
+
+The run of f8c714a gave SIGNOFF PASS, in 2,289 s with eight jobs (``-D results=build/lead-c --record``). Its layout is that of the RTL freeze at commit 1cc5432, with the labeler's arm table, built by ``make gds`` in the fixed outline. These are the lines that carry figures, from its report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+           setup/func/slow_1p08V_125C 0.32052 ns, u_labeler.u_engine.r1_group[1] to u_labeler.u_engine.r2_root_equal[2][1]
+           hold/func/fast_1p32V_m40C 0.053387 ns, u_labeler.eq_write_data[0] to u_labeler.g_eq[1].u_eq.u_macro/A_DIN[0]
+           output_hold/func/fast_1p32V_m40C 0.062958 ns, u_regs.s_axil_awready to s_axil_awready
+           output_hold/shift/fast_1p32V_m40C 0.11978 ns, core_clk to s_axil_aclk
+   PASS  clocks       13 of 13 items passed
+           slew/func/typ_1p20V_25C 55.288 ps (at most 150)
+           port_skew/func/slow_1p08V_125C/core_clk 0.033818 ns (at most 0.5)
+   PASS  ir           drop/VDD 0.08 % (at most 3), drop/VSS 0.083917 %, at the 765 TopMetal2 feed points of each rail
+   PASS  drc          3 of 3 items passed    (extra rules off)
+   PASS  lvs          13 of 13 items passed
+   PASS  coverage     lines 99.39 %, branches 98.46 % (at least 90)
+   PASS  mutants      all 27 of 30 (at least 85 %), control 15 of 20 (at least 70 %)
+   PASS  goals        interval 4,665 cycles (233 under), latency 3,640 cycles (246 under), solve 168 cycles,
+                      dense maps 4,792 cycles (106 under), die 5.9958e+06 um2 (at most 6e+06)
+   SIGNOFF PASS rubavu_sdd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+figures: synth_cells=1.6358e+05 die_area_um2=5.9958e+06 core_area_um2=5.754e+06 cell_area_um2=2.8068e+06
+         wire_length_um=9.9928e+06 power_mw=114.68 period_ns=6.896 setup_slack_ns=0.32052 hold_slack_ns=0.053387
+
+Against the run of 9b96a38, the netlist grew from 135,370 to 163,580 cells with the arm table, in the same outline, and setup at 6.896 ns is +0.321 ns where it was +0.313 ns. The worst setup path is now in the region engine's second stage. The worst hold is an EQ memory's data input at the fast corner (+0.053 ns). Power at the workload rose from 108.7 to 114.7 mW.
+
+The run's notes say what it left out. The equivalence proof is not complete: 1,706 of 64,274 compare points, in the lanes' column products, rest on 20,000 random cycles. The kit's extra DRC rules were not run (``[decks] extra_rules = false``), and density was not checked. The SRAMs are black boxes to DRC and LVS. Glitch power is left out of the power figure. The region engine is mutated like every other unit, and the mutant draw's survivors are answered in the verification plan. ``runs/signoff.csv`` holds the figures that the command wrote with ``--record``, for its record check.
+
+Run of 9b96a38
+--------------
 
 The run of 9b96a38 gave SIGNOFF PASS, in 2,269 s with eight jobs. Its layout has the netlist that synthesis builds against 6.666 ns and the setup repair after placement. These are the lines that carry figures, from its report:
 
