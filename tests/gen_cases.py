@@ -254,6 +254,21 @@ def dense_heights(rng, classes, alternate=False):
     return quantize(heights)
 
 
+def closing_last_rows():
+    """Single pixels on every other column of rows 60 and 62, so that every
+    group of rows 61 and 63 closes two regions.
+
+    The engine stalls a cycle after each of these groups, which holds the
+    last group of row 63 in the hold stage while the blank row waits behind
+    it. The regions of row 62 must still close with their own last row.
+    """
+    classes = labeler_maps.empty_map()
+    for y in (60, 62):
+        for x in range(0, 64, 2):
+            classes[y][x] = labeler_maps.defect(x % 8 == 0 or x >= 60, -400 - x - y)
+    return classes
+
+
 def step_edge():
     return [[0 if x < 32 else 40000 for x in range(SIZE)] for y in range(SIZE)]
 
@@ -696,6 +711,18 @@ def case_dense_maps(rng):
         expect(same_classes(result, classes, signs=not alternate), f"{name}: classes differ from the labeler's map")
         expect(not result.fallback, f"{name}: the fit must not fall back")
         expect(result.overflow == overflow, f"{name}: label overflow must be {overflow}")
+    # Maps for the engine's table and its last row, on an rng of their own so
+    # that the tiles above keep their pixels
+    extra_rng = random.Random(SEED + 100)
+    extra = [
+        ("fifteen nested arches ending at once", labeler_maps.nested_ends(15), True),
+        ("single pixels closing two to a group in row 63", closing_last_rows(), False),
+    ]
+    for name, classes, alternate in extra:
+        result = case.tile(dense_heights(extra_rng, classes, alternate), DENSE)
+        expect(same_classes(result, classes, signs=not alternate), f"{name}: classes differ from the labeler's map")
+        expect(not result.fallback, f"{name}: the fit must not fall back")
+        expect(not result.overflow, f"{name}: no label overflow expected")
     case.tile(realistic_tile(rng, 5), DEFAULT)
     return case
 
