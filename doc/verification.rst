@@ -90,7 +90,7 @@ Runs
      - From a random start state, test mode first: 16 core_clk cycles in shift (``test_mode`` and ``scan_en`` high, both reset pins high) in which ``s_axil_aclk`` must follow core_clk, then ``test_mode`` alone with both reset pins pulled low, after which the stream and AXI4-Lite ready and valid outputs must be low at the first core_clk edge, and a read of ``ID`` must be answered two cycles after the control pin rises. With ``CTRL.ENABLE`` set and the core pin still low, ``STATUS.CORE_RESET`` must read 1 and ``s_axis_tready`` must be low. With the core pin high, ``STATUS.CORE_RESET`` must read 0 and ``s_axis_tready`` must be high. Then both resets at their minimum length with ``s_axil_aclk`` counted, both in mid-traffic on each phase with a read in the first axi_clk cycle after, releases apart in both orders, and a control reset in each core_clk cycle of a W1C command's crossing, after which a new event must stick.
      - S3, reset rules, test mode
    * - ``dense_maps``
-     - The worst defect maps of the labeler's stall table, back to back between two realistic tiles, with the source always valid and the sink always ready: forking bands, 255 single pixels followed by a strong scratch, the worst merge map within 255 labels, combs, nested arches and a full tile. Labels, map beats, records and summaries are compared as in every run, and the offset is checked for every tile. Each tile's interval is printed, and the longest as ``FIGURE dense_tile_interval_cycles``. The run fails when any interval exceeds 16384/LANES + 802 cycles.
+     - The worst defect maps of the labeler's stall table, back to back between two realistic tiles, with the source always valid and the sink always ready: forking bands, 255 single pixels followed by a strong scratch, the worst merge map within 255 labels, combs, nested arches, a full tile, fifteen nested arches whose left arms all end in row 47, and single pixels on every other column of rows 60 and 62. Labels, map beats, records and summaries are compared as in every run, and the offset is checked for every tile. Each tile's interval is printed, and the longest as ``FIGURE dense_tile_interval_cycles``. The run fails when any interval exceeds 16384/LANES + 802 cycles.
      - interval limit for every legal map, labeler stalls
 
 Running
@@ -133,16 +133,16 @@ The dense_maps run was added after these results. On the RTL of commit 3775d50 a
 Mutants
 -------
 
-The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. Since commit 6748225 the region engine is mutated like every other unit (see Part-selects in the mutant bench below), which changed the draw. The check at 6748225, with the testbench of commit 3246c93, took 652 s and gave:
+The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. The region engine is mutated like every other unit (see Part-selects in the mutant bench below). The whole sign-off of the frozen layout (RTL of commit 1cc5432, the engine with its arm table) gave:
 
-========= ========== ===== ===================================================================
-Draw      caught     bar   survivors
-========= ========== ===== ===================================================================
-all       26 of 30   85%   4, 15, 24, 30 (19 proved equivalent by the check and replaced)
-control   14 of 20   70%   92, 95, 99, 104, 105, 108 (97 proved equivalent and replaced)
-========= ========== ===== ===================================================================
+========= ========== ========= ======================================================================
+Draw      caught     bar       survivors
+========= ========== ========= ======================================================================
+all       27 of 30   26 of 30  6, 24, 30 (14 and 18 proved equivalent by the check and replaced)
+control   15 of 20   14 of 20  92, 98, 100, 104, 105 (96 proved equivalent and replaced)
+========= ========== ========= ======================================================================
 
-Both draws sit exactly on their bars, so one more survivor in either fails the check. A scratch run on the rewritten engine before its comment was added drew the same mutants with the same result.
+Each draw has one survivor to spare. Three survivors lie in the region engine and are answered in their own section below. The other five are the same changes as in the earlier draw at commit 6748225, in units that have not changed since, and keep the answers of the table below (this draw's 98 is the earlier 99, and this draw's 14, which the check replaced, is the earlier 15). They were not proved again on the frozen RTL.
 
 Survivors outside the region engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,14 +182,26 @@ The script was seen to fail on wrong variants of the proved mutants: a multiplie
 Survivors in the region engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stall fix for dense maps changes the engine, which moves its mutants, so these four are listed for the rerun after that change and are not answered yet:
+The check's own proofs of 6, 100 and 105 ended without a result. We repeated each mutant's run from the check's bench (``mutants/runs/NUMBER.log.cmd``, with ``+test=dense_maps``) on the case files of the new tiles below, with no mutant on as well.
 
-- 4, bit 40 of the bundle of orphan-step entry 2 stuck at 0 where the step reads it (``o_bundle``, ``d_index`` 2).
-- 95, ``o_acting`` inverted where it clears the orphan-step entry that was acted on (``os_valid``).
-- 105, ``entry_take`` stuck at 1 as the load enable of ``e_blank`` in the hold stage.
-- 108, ``rename_active[0]`` stuck at 0 in the rename of the arm's root (``arm_root``).
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
 
-The rerun is ``signoff run signoff/rubavu_sdd.toml --only mutants -j 4 --out DIR`` on the changed engine. Each engine survivor then gets a test in the top-level testbench or a proof as above.
+   * - Mutant
+     - Change
+     - Answer
+   * - 6
+     - ``takers_above[2]`` stuck at 1 in ``arm_taken``, for arm table entry 17 only.
+     - Caught by the ``dense_maps`` run. Entry 17 is taken wrongly only when it is the third free entry, so exactly 15 of entries 0 to 16 must be in use while a group takes two entries or fewer. In the earlier maps the table grows by two entries a group, so it never holds exactly 15. The new tile of fifteen nested arches ends its left arms in row 47 and fills entries 0 to 14. The wrong entry then has root 0, which no item matches, so it is never freed and the engine never reports done. The run fails on the watchdog after 8 of 11 tiles.
+   * - 100
+     - ``l_take`` stuck at 0 as the load enable of ``os_matched``.
+     - Open. The flops then keep their power-up value. The mutant bench starts every flop at all ones (``+verilator+rand+reset+1``), and with ``os_matched`` at all ones the sums are unchanged, because ``os_entry`` is loaded with the empty bundle wherever ``matched`` is 0. So no top-level run can catch this mutant, and this was argued from the RTL, not proved. From a start of zeros the owed entries are never added, which is why the check's proof cannot replace it. In a scratch copy with the change made by hand, the labeler unit testbench (Verilator, start of zeros) fails the tile of fifteen nested arches on two label beats and its records. The mutant check counts only the top-level bench, so this mutant stays a survivor.
+   * - 105
+     - ``entry_take`` stuck at 1 as the load enable of ``e_blank``.
+     - Caught by the ``dense_maps`` run. ``e_blank`` then follows the label stage's entry while the hold stage waits. It can differ only when row 63's last group waits in the hold stage with the first blank group behind it, and the closes of that group then take row 63 as their last row. The new tile has single pixels on every other column of rows 60 and 62. Every group of rows 61 and 63 closes two regions and holds the stages for a cycle after it, so the last group waits. Its two pixels in row 62 are strong, which gives them records. The run fails with two record beats whose ``y_max`` is 63 instead of 62.
+
+With no mutant on, the run passes with all 11 tiles and prints the same figure as before (``FIGURE dense_tile_interval_cycles 4792``). Three survivors of this draw stay open: 24 and 104, whose earlier proofs stayed undecided and were not tried again, and 100, which no top-level run can catch. The mutant check was not rerun with the new tiles, so the figures above are still those of the frozen layout's sign-off. The earlier draw's engine survivors (4, 95, 105 and 108 at commit 6748225) were drawn on the engine before the arm table, and the draw on the frozen RTL does not contain them.
 
 Earlier draws
 ~~~~~~~~~~~~~
