@@ -201,7 +201,7 @@ The check's own proofs of 6, 100 and 105 ended without a result. We repeated eac
      - ``entry_take`` stuck at 1 as the load enable of ``e_blank``.
      - Caught by the ``dense_maps`` run. ``e_blank`` then follows the label stage's entry while the hold stage waits. It can differ only when row 63's last group waits in the hold stage with the first blank group behind it, and the closes of that group then take row 63 as their last row. The new tile has single pixels on every other column of rows 60 and 62. Every group of rows 61 and 63 closes two regions and holds the stages for a cycle after it, so the last group waits. Its two pixels in row 62 are strong, which gives them records. The run fails with two record beats whose ``y_max`` is 63 instead of 62.
 
-With no mutant on, the run passes with all 11 tiles and prints the same figure as before (``FIGURE dense_tile_interval_cycles 4792``). Three survivors of this draw stay open: 24 and 104, whose earlier proofs stayed undecided and were not tried again, and 100, which no top-level run can catch. The mutant check was not rerun with the new tiles, so the figures above are still those of the frozen layout's sign-off. The earlier draw's engine survivors (4, 95, 105 and 108 at commit 6748225) were drawn on the engine before the arm table, and the draw on the frozen RTL does not contain them.
+With no mutant on, the run passes with all 11 tiles and prints the same figure as before (``FIGURE dense_tile_interval_cycles 4792``), and the sign-off's bench check (``--only bench -j 4``) passed 14 of 14 items with the same figures as the frozen layout's sign-off. Three survivors of this draw stay open: 24 and 104, whose earlier proofs stayed undecided and were not tried again, and 100, which no top-level run can catch. The mutant check was not rerun with the new tiles, so the figures above are still those of the frozen layout's sign-off. The earlier draw's engine survivors (4, 95, 105 and 108 at commit 6748225) were drawn on the engine before the arm table, and the draw on the frozen RTL does not contain them.
 
 Earlier draws
 ~~~~~~~~~~~~~
