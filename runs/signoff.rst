@@ -54,6 +54,14 @@ Against the run of 9b96a38, the netlist grew from 135,370 to 163,580 cells with 
 
 The run's notes say what it left out. The equivalence proof is not complete: 1,706 of 64,274 compare points, in the lanes' column products, rest on 20,000 random cycles. The kit's extra DRC rules were not run (``[decks] extra_rules = false``), and density was not checked. The SRAMs are black boxes to DRC and LVS. Glitch power is left out of the power figure. The region engine is mutated like every other unit, and the mutant draw's survivors are answered in the verification plan. ``runs/signoff.csv`` holds the figures that the command wrote with ``--record``, for its record check.
 
+The timing signed off here is at 6.896 ns. Sign-off's slack check alone, run at 6.666 ns on the same layout from a copy of the configuration whose modes set ``CORE_PERIOD`` to 6.666 (``--only slack``, 496 s at four jobs), passed all 36 items. This is the starting point of the 150 MHz ECO, not a sign-off at 150 MHz:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C 0.090517 ns, u_labeler.u_engine.r1_group[1] to u_labeler.u_engine.r2_root_equal[2][1]
+   hold/func/fast_1p32V_m40C 0.053387 ns, u_labeler.eq_write_data[0] to u_labeler.g_eq[1].u_eq.u_macro/A_DIN[0]
+   figures: period_ns=6.666 setup_slack_ns=0.090517 hold_slack_ns=0.053387
+
 Run of 9b96a38
 --------------
 
