@@ -106,3 +106,5 @@ Open
 - The power-grid check is one of connectivity only. IR drop stays with sign-off.
 
 A fourth rehearsal, on commit ``0b64757`` with synthesis at high effort and the setup repair after placement, ended with ``7 passed, 0 failed``: sources 445 s (mutants 27 of 30), flow 216 s, route checks 48 s, equivalence 101 s, early sign-off 125 s and floorplan targets 5 s, 942 s in all. The flow took 58 s longer than at ``6240ec1``, for the slower synthesis and the repair, and its routed layout read the same slack in both modes as the layout of ``9b96a38``.
+
+A fifth rehearsal, on commit ``d8730ba`` with the RTL freeze of ``1cc5432`` (the labeler's arm table) and the region engine under mutation, ran as CI does (``HOME= CI=true bash .ci/run`` in a fresh clone) and ended with ``7 passed, 0 failed`` after 1,198 s: sources 568 s, flow 325 s, route checks 46 s, equivalence 106 s, early sign-off 145 s and floorplan targets 5 s. It shared the machine with a whole sign-off run, which lengthens every step.
