@@ -84,7 +84,3 @@ reason = "both reset pins are asynchronous to the block and pass a two-flop sync
 
 [decks]
 extra_rules = false
-
-[[mutants.keep]]
-module = "sdd_labeler_engine"
-reason = "the mutant bench misreads a write through an indexed part-select with a variable base (x[base +: W] <= ...), which the engine has four times (upper_mask, row_mask, eq_push_data, group_slots): its reading of the RTL places the bits at base 0, and with the engine read that way the labeler unit testbench loses every label-map entry; the engine passes that testbench in Verilator and in the four-state simulator"
