@@ -56,6 +56,8 @@ same, routed              4     GDS       -0.373          -44.77           \-   
 30b37d1, freeze           4     placed    +0.428          0                \-     \-       \-  6.00    arm-table layout
 same, after the tree      4     tree      +0.300          0                +0.081 \-       \-  6.00    arm-table layout
 same, routed              4     GDS       +0.448          0                +0.060 869      0   6.00    arm-table layout
+150 MHz ECO of freeze     4     ECO       +0.076          0                +0.060 869      0   6.00    clean checkout
+same, sign-off timing     4     sign-off  +0.127          0                +0.060 \-       0   6.00    clean checkout
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
@@ -63,3 +65,6 @@ The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's 
 The checks of our own on the layout of commit cbf69af (scan flush, four-state reset, utilization, IR feed points and clock-path slew) are in the own checks record. Those of the 150 MHz database of the ECO try (clock report, scan flush, four-state reset, route checks, equivalence, frozen parts, TopMetal2 and IR drop) are in the record Own checks on the 150 MHz database.
 
 The testbench's dense_maps run on the RTL of commit 3775d50, which exceeds the tile interval on forking bands, is in the dense maps record.
+
+
+The clean checkout record has ``make`` and ``make signoff`` from a fresh clone at commit 66df440, which built both databases of the RTL freeze and ran both configurations with the checks of our own. The two rows of the 150 MHz ECO of the freeze layout are timed at 6.666 ns, the first with the ECO's own extraction.
