@@ -33,3 +33,5 @@ The 150 MHz run read its database at 6.666 ns. The frozen check found no change 
    SIGNOFF OPEN rubavu_sdd_150 (not signed off): 30 passed; open: record; not applicable: rebuilt, levels, faults
 
 The configuration of that run still held a copy of the region engine's keep entry, so its mutant draw (27 of 30, 16 of 20) left the engine out. The entry has been removed since. The frozen-parts comparison, the TopMetal2 check, the clock report, the scan flush, the four-state reset check, the route checks and the equivalence of the 150 MHz routed netlist all passed on that database.
+
+After these runs, ``signoff run signoff/rubavu_sdd_150.toml -j 8 --record`` in the same clone wrote the 22 figures of the 150 MHz configuration into ``runs/signoff.csv`` (setup +0.127 ns at 6.666 ns, power 118.6 mW). Every other check passed again, and its record check failed only on the open row of that record, which nothing failed under any more. The row has been removed, and the 145 MHz rows of the file are unchanged.
