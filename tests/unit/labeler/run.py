@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Build and run the labeler testbench at eight and four lanes."""
+"""Build and run the labeler testbench at eight and four lanes.
+
+Exits 0 when every tile passes, 1 when the testbench ran and reported a
+failure, and 2 when it could not run to its summary.
+"""
 
 import argparse
 import os
@@ -7,11 +11,11 @@ import random
 import re
 import subprocess
 import sys
+import traceback
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-RTL = ROOT / "rtl"
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(HERE))
 
@@ -116,28 +120,32 @@ def write_cases(lanes, folder, seed):
     return limits
 
 
-def package_for(lanes, folder):
-    source = RTL / "sdd_pkg.sv"
+class NotRun(Exception):
+    pass
+
+
+def package_for(lanes, folder, rtl):
+    source = rtl / "sdd_pkg.sv"
     text, count = re.subn(r"(localparam int LANES = )\d+;", rf"\g<1>{lanes};", source.read_text())
     if count != 1:
-        raise SystemExit(f"LANES not found in {source}")
+        raise NotRun(f"LANES not found in {source}")
     copy = folder / "sdd_pkg.sv"
     copy.write_text(text)
     return copy
 
 
-def sources(lanes, folder):
+def sources(lanes, folder, rtl):
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
-        raise SystemExit("PDK_ROOT is not set, so the SRAM models cannot be found")
+        raise NotRun("PDK_ROOT is not set, so the SRAM models cannot be found")
     kit = Path(pdk) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
-    files = [package_for(lanes, folder)]
-    files += [RTL / name for name in DESIGN]
+    files = [package_for(lanes, folder, rtl)]
+    files += [rtl / name for name in DESIGN]
     files += [ROOT / "tests" / "models" / "sg13g2_slgcp_1.sv"]
     files += [kit / name for name in KIT_MODELS]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
-        raise SystemExit("missing: " + ", ".join(missing))
+        raise NotRun("missing: " + ", ".join(missing))
     return files
 
 
@@ -147,8 +155,8 @@ def run(command, log):
     return result.returncode, Path(log).read_text()
 
 
-def lint(lanes, folder):
-    files = sources(lanes, folder)
+def lint(lanes, folder, rtl):
+    files = sources(lanes, folder, rtl)
     clean = True
     for top in ("sdd_labeler", "sdd_output"):
         command = ["verilator", "--lint-only", "-Wall", "+define+FUNCTIONAL", "--top-module", top,
@@ -161,8 +169,8 @@ def lint(lanes, folder):
     return clean
 
 
-def simulate(lanes, simulator, folder, seed, limits):
-    files = sources(lanes, folder) + [HERE / "tb_labeler.sv"]
+def simulate(lanes, simulator, folder, seed, limits, rtl):
+    files = sources(lanes, folder, rtl) + [HERE / "tb_labeler.sv"]
     cases = folder / "cases"
     if simulator == "verilator":
         build = [
@@ -174,15 +182,16 @@ def simulate(lanes, simulator, folder, seed, limits):
         code, text = run(build, folder / "build.log")
         if code != 0:
             print(text[-3000:])
-            return False
-        command = [str(folder / "obj" / "tb_labeler"), f"+cases={cases}", f"+verilator+seed+{seed}"]
+            raise NotRun(f"build at {lanes} lanes failed")
+        # Every flop starts at zero, the start that mutant 100 needs to show
+        command = [str(folder / "obj" / "tb_labeler"), f"+cases={cases}", f"+verilator+seed+{seed}",
+                   "+verilator+rand+reset+0"]
     else:
         # The four-state simulator's command comes from the environment, as
         # for the top-level bench
         simulator_command = os.environ.get("BENCH_SIMULATOR", str(ROOT / "tools" / "four_state.sh")).split()
         if not simulator_command:
-            print("  no four-state simulator command in BENCH_SIMULATOR")
-            return False
+            raise NotRun("no four-state simulator command in BENCH_SIMULATOR")
         listing = folder / "files.f"
         listing.write_text("\n".join(map(str, files)) + "\n")
         command = [*simulator_command, "-f", str(listing), "--top", "tb_labeler", "--seed", str(seed),
@@ -192,7 +201,10 @@ def simulate(lanes, simulator, folder, seed, limits):
     for line in text.splitlines():
         if line.startswith(("FAIL", "tile ", "tb_labeler")) or "rror" in line:
             print(f"  {line}")
-    if code != 0 or summary is None or int(summary.group(2)) != 0:
+    if summary is None:
+        print(f"  exit code {code}, log in {folder / 'run.log'}")
+        raise NotRun(f"no summary line at {lanes} lanes")
+    if code != 0 or int(summary.group(2)) != 0:
         print(f"  exit code {code}, log in {folder / 'run.log'}")
         return False
     return check_stalls(text, limits)
@@ -228,21 +240,31 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(4, 8), action="append")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "labeler" / "unit")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
     arguments = parser.parse_args()
+    rtl = arguments.rtl.resolve()
     passed = True
-    for lanes in arguments.lanes or [8, 4]:
-        folder = arguments.build / f"{arguments.simulator}_{lanes}"
-        folder.mkdir(parents=True, exist_ok=True)
-        print(f"{lanes} lanes, {arguments.simulator}")
-        limits = write_cases(lanes, folder / "cases", arguments.seed)
-        if not lint(lanes, folder):
-            passed = False
-            continue
-        if not simulate(lanes, arguments.simulator, folder, arguments.seed, limits):
-            passed = False
+    try:
+        for lanes in arguments.lanes or [8, 4]:
+            folder = arguments.build / f"{arguments.simulator}_{lanes}"
+            folder.mkdir(parents=True, exist_ok=True)
+            print(f"{lanes} lanes, {arguments.simulator}, RTL in {rtl}")
+            limits = write_cases(lanes, folder / "cases", arguments.seed)
+            if not lint(lanes, folder, rtl):
+                raise NotRun(f"lint at {lanes} lanes failed")
+            if not simulate(lanes, arguments.simulator, folder, arguments.seed, limits, rtl):
+                passed = False
+    except NotRun as reason:
+        print(f"NOT RUN: {reason}")
+        return 2
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # A crash of the runner is no test failure
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)
