@@ -1,4 +1,4 @@
-// Unit clock gates of the whole block in functional mode: no gated edge while a unit is idle
+// Unit clock gates of the whole block, which must give no edge while their unit is idle
 module tb_unit_gates;
 
   import sdd_pkg::LANES;
