@@ -25,7 +25,7 @@ SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
 
 all: gds eco
 
@@ -166,6 +166,10 @@ netlist-checks:
 
 bench:
 	bash scripts/run_bench.sh
+
+# Unit tests of the surviving mutants, each on its patched copy of the RTL
+mutant-tests:
+	bash scripts/mutant_tests.sh
 
 lint:
 	bash scripts/lint.sh
