@@ -17,6 +17,9 @@ sys.path.insert(0, str(ROOT / "tests" / "unit" / "labeler"))
 import maps  # noqa: E402
 import sdd_labeler as model  # noqa: E402
 
+PASSED = "pass"
+FAILED = "fail"
+NOT_RUN = "not run"
 THREADS = "4"
 TIMEOUT = 100
 
@@ -156,7 +159,7 @@ def simulate(rtl, lanes, simulator, folder, seed):
         if code != 0:
             print(text[-3000:])
             print(f"  build failed, log in {folder / 'build.log'}")
-            return False
+            return NOT_RUN
         command = [str(folder / "obj" / "tb_label_stage"), *plusargs]
     else:
         # The four-state simulator's command comes from the environment, as
@@ -178,10 +181,12 @@ def simulate(rtl, lanes, simulator, folder, seed):
     if summary is None:
         print("  no summary line from the testbench, the run ended with:")
         print("\n".join(f"  {line}" for line in text.splitlines()[-5:]))
-    if code != 0 or summary is None or int(summary.group(1)) != 0:
         print(f"  exit code {code}, log in {folder / 'run.log'}")
-        return False
-    return True
+        return NOT_RUN
+    if code != 0 or int(summary.group(1)) != 0:
+        print(f"  exit code {code}, log in {folder / 'run.log'}")
+        return FAILED
+    return PASSED
 
 
 def main():
@@ -193,19 +198,26 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "label_stage")
     arguments = parser.parse_args()
     rtl = arguments.rtl.resolve()
-    passed = True
+    results = []
     for lanes in arguments.lanes or [4, 8]:
         folder = arguments.build / f"{arguments.simulator}_{lanes}"
         folder.mkdir(parents=True, exist_ok=True)
         print(f"{lanes} lanes, {arguments.simulator}, {rtl}")
         try:
-            if not simulate(rtl, lanes, arguments.simulator, folder, arguments.seed):
-                passed = False
+            results.append(simulate(rtl, lanes, arguments.simulator, folder, arguments.seed))
         except SystemExit as error:
             print(f"  {error}")
-            passed = False
-    print("PASS" if passed else "FAIL")
-    return 0 if passed else 1
+            results.append(NOT_RUN)
+
+    # A run without a result is no failure of the design under test
+    if NOT_RUN in results:
+        print("FAIL, not run")
+        return 2
+    if FAILED in results:
+        print("FAIL")
+        return 1
+    print("PASS")
+    return 0
 
 
 if __name__ == "__main__":
