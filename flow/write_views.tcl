@@ -12,9 +12,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Parasitics
 # A func session extracts and writes its corner's SPEF, with the nominal
 # capacitance scaled as sign-off's corners do: 12% up at slow, 12% down at
-# fast. A shift session only reads the SPEF of its corner back.
+# fast. The model and shift sessions read that SPEF back.
 set spef_file $out/rubavu_sdd_$corner.spef
-if {$::env(MODE) eq "func"} {
+if {$::env(MODE) eq "func" && $::env(VIEW_PART) eq "views"} {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -40,8 +40,43 @@ if {$::env(MODE) eq "func"} {
 }
 read_spef $spef_file
 
-# Constraints of the mode, at the database's period
+# Timing model
+# The model has a session of its own with the constraints less the ports'
+# driving cells, which a session cannot unset once read. Written with them,
+# the model would count the clock port's driver into every arc and show
+# the top a better hold than flat timing. It counts from the clock port,
+# so the source latency is left out too.
 set ::clock_tree_built 1
+if {$::env(VIEW_PART) eq "model"} {
+  set in [open $::env(SDC_FILE) r]
+  set text [read $in]
+  close $in
+  set kept {}
+  set dropped 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped == 0} {
+    error "no set_driving_cell line in $::env(SDC_FILE)"
+  }
+  set model_sdc $out/model_$corner.sdc
+  set model [open $model_sdc w]
+  puts $model [join $kept "\n"]
+  close $model
+  read_sdc $model_sdc
+  file delete $model_sdc
+  set_propagated_clock [all_clocks]
+  puts "views $corner: model without driving cells, setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]]"
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name rubavu_sdd_$corner $out/rubavu_sdd_$corner.lib
+  exit
+}
+
+# Constraints of the mode, at the database's period
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_sdc $out/rubavu_sdd_$::env(MODE).sdc
@@ -49,11 +84,6 @@ if {$::env(MODE) ne "func"} {
   exit
 }
 puts "views $corner: setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]]"
-
-# Timing model
-# The model counts from the clock port, so the source latency is left out.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name rubavu_sdd_$corner $out/rubavu_sdd_$corner.lib
 
 # Abstract and netlists, once
 if {$corner eq "slow"} {
