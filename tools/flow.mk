@@ -211,14 +211,15 @@ $(RESULTS_150)/6_final.gds: $(RESULTS_150)/5_route.odb
 
 # Hand-off views: GDS, abstract, a timing model, SPEF and SDC of each corner
 # and mode, and the netlist with and without supply pins, by laypnr in a
-# session for each corner, so that no corner's delays leak into another's
-# model. OpenROAD reads them back.
+# session for each corner and one more for its model, so that no corner's
+# delays and no port's driving cell leak into a model. OpenROAD reads them
+# back.
 VIEW_LIBS_slow = $(SYNTH_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 view_session = NUM_CORES=$(ECO_THREADS) VIEW_CORNER=$(3) VIEW_LIBS="$(VIEW_LIBS_$(3))" VIEW_ODB=$(4)/6_final.odb VIEW_DIR=$(VIEWS_DIR)/$(1) \
-  MODE=$(2) CORE_PERIOD=$(5) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  $(LAYPNR) -exit flow/write_views.tcl > $(VIEWS_DIR)/$(1)/write_$(2)_$(3).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1)/write_$(2)_$(3).log; exit 1; }
+  MODE=$(2) VIEW_PART=$(6) CORE_PERIOD=$(5) SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  $(LAYPNR) -exit flow/write_views.tcl > $(VIEWS_DIR)/$(1)/write_$(6)_$(2)_$(3).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1)/write_$(6)_$(2)_$(3).log; exit 1; }
 view_readback = VIEW_CORNER=$(2) VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_DIR=$(VIEWS_DIR)/$(1) \
   VIEW_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
   openroad -exit scripts/read_views.tcl > $(VIEWS_DIR)/$(1)/read_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/$(1)/read_$(2).log; exit 1; }
@@ -229,14 +230,17 @@ $(VIEWS_DIR)/$(1)/readback.txt: $(2)/6_final.gds $(VIEWS_TCL) scripts/read_views
 	rm -rf $(VIEWS_DIR)/$(1)
 	mkdir -p $(VIEWS_DIR)/$(1)
 	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/rubavu_sdd.gds
-	$(call view_session,$(1),func,slow,$(2),$(3))
-	$(call view_session,$(1),func,typ,$(2),$(3))
-	$(call view_session,$(1),func,fast,$(2),$(3))
-	$(call view_session,$(1),shift,slow,$(2),$(3))
+	$(call view_session,$(1),func,slow,$(2),$(3),views)
+	$(call view_session,$(1),func,slow,$(2),$(3),model)
+	$(call view_session,$(1),func,typ,$(2),$(3),views)
+	$(call view_session,$(1),func,typ,$(2),$(3),model)
+	$(call view_session,$(1),func,fast,$(2),$(3),views)
+	$(call view_session,$(1),func,fast,$(2),$(3),model)
+	$(call view_session,$(1),shift,slow,$(2),$(3),views)
 	$(call view_readback,$(1),slow)
 	$(call view_readback,$(1),typ)
 	$(call view_readback,$(1),fast)
-	cat $(VIEWS_DIR)/$(1)/write_func_*.log $(VIEWS_DIR)/$(1)/read_*.log | grep -e '^views' -e '^readback' > $$@
+	cat $(VIEWS_DIR)/$(1)/write_*_func_*.log $(VIEWS_DIR)/$(1)/read_*.log | grep -e '^views' -e '^readback' > $$@
 	cat $$@
 endef
 $(eval $(call views_rule,145,$(RESULTS),6.896))
