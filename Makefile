@@ -114,6 +114,7 @@ signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-route || status=1; \
 	$(MAKE) equivalence || status=1; \
+	$(MAKE) mutant-tests || status=1; \
 	$(MAKE) signoff-150 || status=1; \
 	exit $$status
 

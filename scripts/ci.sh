@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's source checks, the flow at full size with its route checks and equivalence, early sign-off and the floorplan targets
+# Landing checks: sign-off's source checks, the survivors' unit tests, the flow at full size with its route checks and equivalence, early sign-off and the floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 
@@ -40,6 +40,9 @@ mkdir -p build/ci
 
 # Sources
 step signoff-sources signoff_partial build/ci/sources --only lock,design,bench,coverage,mutants -j 8
+
+# Unit tests of the surviving mutants
+step mutant-tests make mutant-tests
 
 # Layout flow at full size, through detailed routing
 step flow make route
