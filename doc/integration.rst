@@ -3,7 +3,7 @@ Rubavu-SDD integration notes
 
 ``rubavu_sdd`` is delivered as one hard block of 3470.88 um by 1727.46 um, with its long edges north and south. It uses Metal1 to Metal5 for signals and TopMetal1 for its power grid, and draws nothing on TopMetal2, which is left to the chip. This note gives what the chip must provide around the block: supplies, clocks, resets, scan and the placement of the pins. The ports and registers themselves are specified in the Rubavu-SDD interface specification.
 
-Every figure below names the layout and run that gave it. The figures are from the 145 MHz layout of commit 9b96a38 and from the ECO try on it (commit 2ea6826). The 145 MHz database will be rebuilt from a later RTL freeze and the ECO run again on it, and these figures will then be renewed.
+Every figure below names the layout and run that gave it. The figures are from the 145 MHz layout of the RTL freeze (commit 1cc5432) and from the 150 MHz database that the timing ECO makes from it, both built by ``make`` in the fixed outline.
 
 The two databases
 -----------------
@@ -13,19 +13,18 @@ Two databases of the same design are delivered. They have the same outline, pins
 ======== ======== ========================== =================== =====================================
 Database Period   Results                    Views               State
 ======== ======== ========================== =================== =====================================
-145 MHz  6.896 ns ``build/flow/results``     ``build/views/145`` SIGNOFF PASS on the layout of 9b96a38
-                                                                 (run record Sign-off runs)
-150 MHz  6.666 ns ``build/flow/results_150`` ``build/views/150`` not signed off (see Known misses)
+145 MHz  6.896 ns ``build/flow/results``     ``build/views/145`` SIGNOFF PASS (run record Sign-off runs)
+150 MHz  6.666 ns ``build/flow/results_150`` ``build/views/150`` SIGNOFF PASS (run record Sign-off runs)
 ======== ======== ========================== =================== =====================================
 
-The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). On the layout of 9b96a38 the ECO added 25 hold delay cells and resized or moved nothing, so the two differ only in those cells, their wires and the fill around them (run record Timing ECO rounds to 150 MHz). Both abstracts are 3470.88 x 1727.46 um with the same 286 signal pins (run record Hand-off views).
+The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). The ECO added 10 hold delay cells and resized 9 cells in the region engine, 3 of which the legalizer moved by up to 11 um, so the two databases differ only in those cells, their wires and the fill around them (run record Timing ECO rounds to 150 MHz). Both abstracts are 3470.88 x 1727.46 um with the same 286 signal pins (run record Hand-off views).
 
 The two sets of views carry the same cell and library names. They are told apart by their folder and by the period in their SDC files (``create_clock -period 6.896`` or ``6.666``).
 
 Pins
 ----
 
-All signal pins sit on the die edge, on Metal2 on the north and south edges and on Metal3 on the east and west edges. The positions are those of the DEF of both databases of 9b96a38, which agree pin for pin:
+All signal pins sit on the die edge, on Metal2 on the north and south edges and on Metal3 on the east and west edges. The positions are those of the DEF of the 145 MHz database, and the frozen check of the 150 MHz configuration found every pin in the same place:
 
 ============ ============================================== ======== ===================================
 Edge         Ports                                          Pins     Position
@@ -68,8 +67,8 @@ The specification allows a static drop of 3% on each rail, and the drops of the 
 ============ ================ =========== =========== ======================================================
 Database     Power            VDD         VSS         Run
 ============ ================ =========== =========== ======================================================
-145 MHz      108.7 mW         0.073%      0.079%      whole sign-off of 9b96a38 (run record Sign-off runs)
-150 MHz      112.5 mW         0.075%      0.082%      ``--only power,ir`` on the ECO try (run record Own checks on the 150 MHz database)
+145 MHz      114.7 mW         0.080%      0.084%      whole sign-off of the 145 MHz layout (run record Sign-off runs)
+150 MHz      118.6 mW         0.083%      0.087%      whole sign-off of the 150 MHz database (run record Sign-off runs)
 ============ ================ =========== =========== ======================================================
 
 The power is that of the testbench's workload run at the typical corner. We claim 0.1% of each rail for the block, which covers both figures, and leave 2.9% to the chip's grid down to the crossings.
@@ -86,17 +85,17 @@ Port               Side  Connection
 
 Inside the block a clock gate passes every second core_clk pulse. The divided clock, ``axi_clk`` in the constraints, shares the core tree and is synchronous to core_clk, at 13.792 ns or 13.332 ns. It leaves the block on ``s_axil_aclk``, where the constraints define it again as the forwarded clock ``axi_clk_fwd``. The control port is timed against that output, so the AXI4-Lite master must run on ``s_axil_aclk`` and not on a divider of its own. Its rising edge follows the divider's, and either phase against core_clk is valid, because the divider's toggle has no reset. The clock keeps running through both resets, since the master's reset is released on it.
 
-The models of both databases give the delay from ``core_clk`` to ``s_axil_aclk`` at their smallest input slew and load as 2.234 ns at the slow corner, 1.390 ns at the typical and 0.916 ns at the fast (run record Hand-off views). The tree's latency to the register clock pins is the same in both databases, because the ECO keeps the tree:
+The models of both databases give the delay from ``core_clk`` to ``s_axil_aclk`` at their smallest input slew and load as 2.235 ns at the slow corner, 1.387 ns at the typical and 0.911 ns at the fast (run record Hand-off views). The tree's latency to the register clock pins is the same in both databases, because the ECO keeps the tree:
 
 =================== ====== ========== ========== ========== ==========
 Group               pins   slow mean  slow range fast mean  fast range
 =================== ====== ========== ========== ========== ==========
-core_clk flops      17,558 1.859      0.155      0.830      0.078
-core_clk SRAMs      19     1.741      0.199      0.779      0.093
-axi_clk flops       161    1.852      0.089      0.810      0.039
+core_clk flops      19,658 1.793      0.193      0.793      0.086
+core_clk SRAMs      19     1.690      0.234      0.746      0.108
+axi_clk flops       161    1.829      0.070      0.791      0.028
 =================== ====== ========== ========== ========== ==========
 
-These are in ns, from ``make clock-report STAGE=6_final`` on the 145 MHz layout of 9b96a38 (run record Placement gate) and on the 150 MHz database of the ECO try, which gave the same figures.
+These are in ns, from ``make clock-report STAGE=6_final`` on the 145 MHz layout. The 150 MHz database has the same tree, which its frozen check compares.
 
 Resets
 ------
@@ -123,7 +122,7 @@ The core reset alone clears the data path, the event bits and the counters. The 
 Scan
 ----
 
-The block contains 16 scan chains of 1,106 to 1,109 flops, 17,719 flops in all, with every flop on a chain. The chains are the same in both databases (run record Own checks on the 150 MHz database). Their ports are at the south edge, near the centre:
+The block contains 16 scan chains of 1,238 to 1,240 flops, 19,819 flops in all, with every flop on a chain (the scan flush of ``make signoff``). ``scripts/compare_frozen.py`` finds the chains of both databases in the same order. Their ports are at the south edge, near the centre:
 
 ============== ======================================================
 Port           Shift setting
@@ -159,14 +158,16 @@ The east output budget is larger than the west one because the report DMA sits f
 Timing views
 ------------
 
-``make views`` writes the views of both databases under ``build/views/145`` and ``build/views/150``, never committed: the GDS, a LEF abstract with ``VDD`` and ``VSS`` on TopMetal1, a Liberty model and a SPEF at the slow, typical and fast corners, the SDC of each mode at the database's period, and the netlist with and without supply pins. Each corner's model and SPEF come from a session of their own, with only that corner's Liberty loaded, so no model carries another corner's delays. The SPEF is the nominal extraction with the capacitance 12% higher at the slow corner and 12% lower at the fast one, as sign-off reads its corners. The model counts from the clock port with no source latency. OpenROAD read every view back into a fresh session and timed it against its SPEF (run record Hand-off views):
+``make views`` writes the views of both databases under ``build/views/145`` and ``build/views/150``, never committed: the GDS, a LEF abstract with ``VDD`` and ``VSS`` on TopMetal1, a Liberty model and a SPEF at the slow, typical and fast corners, the SDC of each mode at the database's period, and the netlist with and without supply pins. Each corner's SPEF and SDC come from a session of their own, with only that corner's Liberty loaded, and its model from one more session, so no model carries another corner's delays. The model session reads the constraints without the ports' driving cells, because the model would otherwise count the driver of ``core_clk`` into every arc. The SDC views keep the driving cells. The SPEF is the nominal extraction with the capacitance 12% higher at the slow corner and 12% lower at the fast one, as sign-off reads its corners. The model counts from the clock port with no source latency. OpenROAD read every view back into a fresh session and timed it against its SPEF (run record Hand-off views):
 
 ======== ============ ============ ============ ============
 Database slow setup   slow hold    fast setup   fast hold
 ======== ============ ============ ============ ============
-145 MHz  +0.345 ns    +0.179 ns    +1.208 ns    +0.035 ns
-150 MHz  +0.115 ns    +0.196 ns    +0.978 ns    +0.050 ns
+145 MHz  +0.249 ns    +0.143 ns    +1.222 ns    +0.039 ns
+150 MHz  +0.076 ns    +0.184 ns    +0.992 ns    +0.046 ns
 ======== ============ ============ ============ ============
+
+The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns. Sign-off, which extracts the layout with its own tool, is the reference for both (run record Sign-off runs).
 
 The corners are slow 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C (the SRAMs' fast view is at -55 C).
 
@@ -175,11 +176,10 @@ Known misses
 
 These are open on the databases above, and the chip should plan around them:
 
-- The 150 MHz database is not signed off. Its one whole run, on the ECO try, gave SIGNOFF FAIL. Slack (setup +0.083 ns, hold +0.057 ns at 6.666 ns), frozen, routing, DRC, LVS, equivalence and clocks passed, and so did the touched-count goal with 25 cells. It failed on the dense-map run below, on power and IR drop, which then lacked the workload's period and have passed since on their own, and on the record of figures, which needs a recorded run. Our own checks passed (run record Own checks on the 150 MHz database). The ECO's own timing leaves out the typical corner.
-- Maps with many regions that fork and lose an arm stall the labeler past the tile interval. The testbench's dense-map run measures 5,302 cycles on forking bands against the limit of 4,898, on the RTL and on both netlists, so the goal on the dense-map interval is open at +404 cycles, and sign-off measures no coverage or mutants while that run fails. The run came after the whole sign-off of 9b96a38, so a whole run of either database now ends SIGNOFF OPEN at best. The interval holds for such maps only on average over the tiles around them (interface specification, Labeler stalls).
-- The labeler's region engine is kept out of mutation, because the mutant bench misreads its writes through a variable-base part-select (verification plan, Mutants).
-- Sign-off's equivalence proof leaves 1,358 of 57,941 compare points to random simulation, and our own proofs run with the control rule off, so glitches on clocks and resets are not checked.
+- Sign-off's equivalence proof leaves 1,706 of 64,274 compare points to random simulation, and our own proofs run with the control rule off, so glitches on clocks and resets are not checked.
 - The kit's extra DRC rules and density were not run, and the SRAMs are black boxes to DRC and LVS.
 - The feed points and the TopMetal2 spacing rest on the assumed strap pitch above. No chip grid was drawn, and no view was tried in a chip-level integration or against flat timing at a top level.
 - The netlist with supply pins has no ``VDD`` or ``VSS`` on the fill cells and antenna diodes, whose Liberty has none.
-- The models were written from the block's SDC, which puts a driving cell on every input, ``core_clk`` included. Whether the clock port's driving cell enters the models' arcs was not checked. Where it does, a chip that times the block by its model reads hold a little better than flat timing would.
+- Global routing of the 145 MHz layout overflows by one track at the east mouth of the channel ``tb_south``. Detailed routing ends clean, and both databases pass DRC and LVS.
+- The block has 163,598 cells, above the 150,000 to which the requirements expect the sign-off to fit at 130 nm.
+- Three mutants of sign-off's draw survive its mutant check, each with a test of its own outside the top-level testbench (verification plan, Mutants). The bars are met.

@@ -133,16 +133,18 @@ The dense_maps run was added after these results. On the RTL of commit 3775d50 a
 Mutants
 -------
 
-The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. The region engine is mutated like every other unit (see Part-selects in the mutant bench below). The whole sign-off of the frozen layout (RTL of commit 1cc5432, the engine with its arm table) gave:
+The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. The region engine is mutated like every other unit (see Part-selects in the mutant bench below). The draw on the frozen RTL (commit 1cc5432, the engine with its arm table) gave these results in the whole sign-off of the frozen layout, and then with the testbench that added two tiles to ``dense_maps``, in the whole run of the 150 MHz configuration (run record Sign-off runs):
 
-========= ========== ========= ======================================================================
-Draw      caught     bar       survivors
-========= ========== ========= ======================================================================
-all       27 of 30   26 of 30  6, 24, 30 (14 and 18 proved equivalent by the check and replaced)
-control   15 of 20   14 of 20  92, 98, 100, 104, 105 (96 proved equivalent and replaced)
-========= ========== ========= ======================================================================
+============================ ========= ========== ========= ======================================================================
+Run                          Draw      caught     bar       survivors
+============================ ========= ========== ========= ======================================================================
+frozen layout, 145 MHz       all       27 of 30   26 of 30  6, 24, 30 (14 and 18 proved equivalent by the check and replaced)
+frozen layout, 145 MHz       control   15 of 20   14 of 20  92, 98, 100, 104, 105 (96 proved equivalent and replaced)
+new tiles, 150 MHz database  all       28 of 30   26 of 30  24, 30 (14 and 18 replaced)
+new tiles, 150 MHz database  control   16 of 20   14 of 20  92, 98, 100, 104 (96 replaced)
+============================ ========= ========== ========= ======================================================================
 
-Each draw has one survivor to spare. Three survivors lie in the region engine and are answered in their own section below. The other five are the same changes as in the earlier draw at commit 6748225, in units that have not changed since, and keep the answers of the table below (this draw's 98 is the earlier 99, and this draw's 14, which the check replaced, is the earlier 15). They were not proved again on the frozen RTL.
+Three survivors of the first run lie in the region engine and are answered in their own section below, and the new tiles catch two of them. The other five are the same changes as in the earlier draw at commit 6748225, in units that have not changed since, and are answered in the table below (this draw's 98 is the earlier 99, and this draw's 14, which the check replaced, is the earlier 15). The proofs of 30, 92 and 98 come from that draw and were not repeated on the frozen RTL. 24 and 104 are caught by unit tests.
 
 Survivors outside the region engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +165,7 @@ We tried the equivalence tool first. ``tools/mutant_equivalence.sh`` synthesizes
      - Proved equal at ``sdd_float_multiplier`` in 1.4 s. The stage registers change only at an edge that also sets the stage valid, so the extra loads repeat the value already held.
    * - 24
      - Reducer's clock gate held open by its test enable (``reduce_gate_open.patch``).
-     - Open. With the gate open, the reducer's registers without an enable also load between valid words, and its SRAMs see clock edges with their enable low. The unit alone shows the difference on ``row_written_y``, so the harness ``tests/mutants/reducer_rows.sv`` counts that output only while ``row_written`` is high, the one cycle in which the solver loads it. The proof in that harness stayed undecided after 1,500 s, ABC's ``pdr`` on the same miter after 1,800 s, and a scratch version of the harness whose inputs come from flops after 1,800 s. The reducer's five SRAMs hold 20,480 bits on each side, and their words only match under the condition that the gate is open whenever the SRAMs are enabled, which the signal correspondence does not find. The equivalence tool, with the reset named and the same harness, ended INCONCLUSIVE after 600 s with the clock gate's inputs as the one point that differs.
+     - Caught by ``tb_unit_gates`` (``tests/unit/top``), a testbench of the whole RTL as written that checks the specification's rule that each unit gates its own clock while it is idle. In functional mode it reads the enable term of each of the 13 unit gates and fails on a gated edge while that term is low, and every unit must give no gated edge in 256-cycle windows before the first tile, in an input gap of the first tile, between tiles and after the last tile. On the mutant it fails with ``FAIL u_reduce: gated edge at cycle 14 with its enable term low``, and the reducer gives 256 edges in each idle window. It passes on the clean RTL. The mutant changes no output at the block's ports, since the registers that it loads between valid words are not read then, so the top-level testbench cannot catch it. Earlier proofs of equivalence in the harness ``tests/mutants/reducer_rows.sv`` stayed undecided after 1,500 s (ABC's ``dprove``) and 1,800 s (``pdr``).
    * - 30
      - Bit 15 of the read register of the first set's upper region-statistics bank stuck at 0 (``rs_bit63.patch``).
      - Proved equal in the harness ``tests/mutants/rs_bank.sv`` in 3 s, with ``rs_bank_bit15.patch`` making the same change to the one bank there. The labeler writes that bank from ``{31'd0, strong_flag, record[63:48]}``, and every region record is built with bits 63:57 at zero, so bit 15 of a written word is always 0. With bit 15 written from an input the proof fails at frame 5. The proof starts the memory at zero. From other power-up contents the two designs differ only where the trailer reads a word that was never written, and that the trailer reads only records written in the same tile is argued from the RTL, not proved. The whole labeler with ``rs_bit63.patch`` stayed undecided after 2,400 s.
@@ -175,7 +177,7 @@ We tried the equivalence tool first. ``tools/mutant_equivalence.sh`` synthesizes
      - Proved equal in the harness ``tests/mutants/output_events.sv`` in 0.1 s. It puts the output unit behind the core reset synchronizer in functional mode and counts the events only while the core reset is released, because the register file takes them into flops that the same reset holds cleared. Without that mask the proof fails at frame 14, since the flop can carry a 1 into the first cycle of a reset.
    * - 104
      - Label stage's first-group flag cleared in every cycle without a load and kept through a blank load (``label_first_hold.patch``).
-     - Open. The flag matters only while the tile's first group waits in stage one, and that needs stage two still full or the engine still busy when the first group arrives. The input FIFO takes no group of the next tile until the previous tile's summary beat has been taken, and the trailer that sends it starts only once the engine has taken the blank row and the queues are empty, so no run and no input sequence that we found makes the first group wait. That chain runs through the whole labeler, and the proof at ``sdd_labeler`` stayed undecided after 1,800 s.
+     - Caught by the label stage's unit testbench (``tests/unit/label_stage``). The flag matters only while a tile's first group waits in stage one. In the block that never happens, because the labeler's input FIFO holds the next tile until the previous summary beat has been taken, and the proof at ``sdd_labeler`` stayed undecided after 1,800 s. The stage's own handshakes allow it, so the testbench presents each tile's group (0,0) at once behind the previous tile's blank row, and the engine takes nothing for 1 to 5 cycles after it, so stage two keeps the blank row's last group and the first group waits. Labels, counts, overflow and label beats are compared with the reference model. On the mutant the first error at four lanes is ``entry 1040 (y 0, group 0): label count 255 overflow 1, expected 0 0``, with 23,848 failures at four lanes and 9,920 at eight. The clean RTL passes at both. With the waits taken out, in a scratch copy of the runner, the mutant passed, so the test depends on the wait.
 
 The script was seen to fail on wrong variants of the proved mutants: a multiplier that loads on the input valid (frame 13), the same change as mutant 92 made to field T0 (frame 21), the fit-fallback event taken from the label-overflow bit (frame 17), the unmasked output harness (frame 14) and the upper bank written with a free bit 15 (frame 5).
 
@@ -196,12 +198,26 @@ The check's own proofs of 6, 100 and 105 ended without a result. We repeated eac
      - Caught by the ``dense_maps`` run. Entry 17 is taken wrongly only when it is the third free entry, so exactly 15 of entries 0 to 16 must be in use while a group takes two entries or fewer. In the earlier maps the table grows by two entries a group, so it never holds exactly 15. The new tile of fifteen nested arches ends its left arms in row 47 and fills entries 0 to 14. The wrong entry then has root 0, which no item matches, so it is never freed and the engine never reports done. The run fails on the watchdog after 8 of 11 tiles.
    * - 100
      - ``l_take`` stuck at 0 as the load enable of ``os_matched``.
-     - Open. The flops then keep their power-up value. The mutant bench starts every flop at all ones (``+verilator+rand+reset+1``), and with ``os_matched`` at all ones the sums are unchanged, because ``os_entry`` is loaded with the empty bundle wherever ``matched`` is 0. So no top-level run can catch this mutant, and this was argued from the RTL, not proved. From a start of zeros the owed entries are never added, which is why the check's proof cannot replace it. In a scratch copy with the change made by hand, the labeler unit testbench (Verilator, start of zeros) fails the tile of fifteen nested arches on two label beats and its records. The mutant check counts only the top-level bench, so this mutant stays a survivor.
+     - Caught by the labeler's unit testbench (``tests/unit/labeler``, four lanes, every flop starting at zero). The flops keep their power-up value. The mutant bench starts every flop at all ones (``+verilator+rand+reset+1``), and with ``os_matched`` at all ones the sums are unchanged, because ``os_entry`` is loaded with the empty bundle wherever ``matched`` is 0, so no top-level run can catch it there. This was argued from the RTL, not proved. From a start of zeros the owed entries are never added: the unit testbench fails with 7,812 failures in 24 tiles, all in trailer and record beats, the first ``FAIL tile 5 beat 512``, and nine tiles end short. It passes on the clean RTL.
    * - 105
      - ``entry_take`` stuck at 1 as the load enable of ``e_blank``.
      - Caught by the ``dense_maps`` run. ``e_blank`` then follows the label stage's entry while the hold stage waits. It can differ only when row 63's last group waits in the hold stage with the first blank group behind it, and the closes of that group then take row 63 as their last row. The new tile has single pixels on every other column of rows 60 and 62. Every group of rows 61 and 63 closes two regions and holds the stages for a cycle after it, so the last group waits. Its two pixels in row 62 are strong, which gives them records. The run fails with two record beats whose ``y_max`` is 63 instead of 62.
 
-With no mutant on, the run passes with all 11 tiles and prints the same figure as before (``FIGURE dense_tile_interval_cycles 4792``), and the sign-off's bench check (``--only bench -j 4``) passed 14 of 14 items with the same figures as the frozen layout's sign-off. Three survivors of this draw stay open: 24 and 104, whose earlier proofs stayed undecided and were not tried again, and 100, which no top-level run can catch. The mutant check was not rerun with the new tiles, so the figures above are still those of the frozen layout's sign-off. The earlier draw's engine survivors (4, 95, 105 and 108 at commit 6748225) were drawn on the engine before the arm table, and the draw on the frozen RTL does not contain them.
+With no mutant on, the run passes with all 11 tiles and prints the same figure as before (``FIGURE dense_tile_interval_cycles 4792``). The mutant check of the whole 150 MHz run, with the new tiles, caught 6 and 105 and left 100. The earlier draw's engine survivors (4, 95, 105 and 108 at commit 6748225) were drawn on the engine before the arm table, and the draw on the frozen RTL does not contain them.
+
+Unit tests of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check counts only the top-level testbench, so it still lists 24, 100 and 104 as survivors. ``make mutant-tests`` runs their unit tests from the table ``tests/mutants/tests.txt`` (``scripts/mutant_tests.sh``). For each row it runs the test on the clean RTL, which must pass, and on a copy of the RTL under ``build/`` with the row's patch applied, which must report a failure. A patch that does not apply or changes nothing, a build or a run without a result and a time-out (120 s) count as misses. ``make signoff`` and the CI script run it. In the commit that adds the third row it printed:
+
+.. code-block:: text
+
+   24  caught  reduce_gate_open.patch: clean RTL PASS in 13 s, mutant FAIL in 12 s
+   100  caught  engine_matched_take.patch: clean RTL PASS in 21 s, mutant FAIL in 20 s
+   104  caught  label_first_hold.patch: clean RTL PASS in 11 s, mutant FAIL in 11 s
+   3 caught, 0 missed
+
+The script was seen to fail on scratch tables that were not kept: a patch that changes only a comment (``0 caught, 1 missed``), a patch that does not apply, a patch with a syntax error (no result, not a catch), mutant 24 under the smoke test ``tb_top_smoke`` (passes on both), a command that always fails (the clean RTL fails) and a command that outlasts its time limit. ``tests/mutants/engine_matched_take.patch`` makes mutant 100's change to ``os_matched`` alone, and ``label_first_hold.patch`` gives ``a_first`` the same next-state function as the drawn mutant, which was read from Yosys's netlist and not proved. ``tb_unit_gates`` and the label stage's testbench have run in Verilator only, except that the label stage's testbench also passed in the four-state simulator at four lanes.
 
 Earlier draws
 ~~~~~~~~~~~~~

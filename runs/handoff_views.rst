@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-``make views`` writes the views of both databases under ``build/views/145`` and ``build/views/150``, from the 145 MHz layout of commit 9b96a38 and the 150 MHz layout of the timing ECO rounds record. Each directory holds:
+``make views`` writes the views of both databases under ``build/views/145`` and ``build/views/150``, from the 145 MHz layout of the RTL freeze (commit 1cc5432) and the 150 MHz database of the timing ECO rounds record, with the scripts of the commit that renews this record. Each directory holds:
 
 ========================== ====================================================================
 File                       Content
@@ -15,7 +15,7 @@ File                       Content
 ``rubavu_sdd_MODE.sdc``    constraints of ``func`` and ``shift`` at the database's period
 ========================== ====================================================================
 
-Each corner's model and SPEF come from a session of their own, with only that corner's Liberty loaded. The SPEF is the nominal extraction with the capacitance 12% higher at slow and 12% lower at fast, as sign-off's corners read it. The clock-to-output of ``m_axis_tvalid`` at the smallest load is 2.515 ns in the 150 MHz slow model, 1.565 ns in the typical and 1.031 ns in the fast, so no model carries another corner's delays.
+Each corner's SPEF and SDC come from a session of their own, with only that corner's Liberty loaded, and its model from one more session that reads that SPEF back. The model's session reads the constraints less the ports' driving cells, since with them the model would count the driver of ``core_clk`` into every arc and a chip would read the block's hold better than flat timing. The SPEF is the nominal extraction with the capacitance 12% higher at slow and 12% lower at fast, as sign-off's corners read it. The clock-to-output of ``m_axis_tvalid`` at the smallest slew and load is 2.492 ns in the slow model, 1.554 ns in the typical and 1.033 ns in the fast, and the delay from ``core_clk`` to ``s_axil_aclk`` is 2.235, 1.387 and 0.911 ns, the same in both databases, so no model carries another corner's delays.
 
 Read-back
 ---------
@@ -25,17 +25,17 @@ OpenROAD read every corner back in a fresh session (``scripts/read_views.tcl``).
 ======== ====== ========= ======= ===== ========== ======== =======
 Database Corner Instances Nets    Ports Model pins Setup ns Hold ns
 ======== ====== ========= ======= ===== ========== ======== =======
-145 MHz  slow   341,860   158,896 286   286        +0.345   +0.179
-145 MHz  typ    341,860   158,898 288   286        +0.951   +0.088
-145 MHz  fast   341,860   158,896 286   286        +1.208   +0.035
-150 MHz  slow   341,865   158,921 286   286        +0.115   +0.196
-150 MHz  typ    341,865   158,923 288   286        +0.721   +0.111
-150 MHz  fast   341,865   158,921 286   286        +0.978   +0.050
+145 MHz  slow   353,297   189,785 286   286        +0.249   +0.143
+145 MHz  typ    353,297   189,787 288   286        +0.977   +0.079
+145 MHz  fast   353,297   189,785 286   286        +1.222   +0.039
+150 MHz  slow   353,297   189,795 286   286        +0.076   +0.184
+150 MHz  typ    353,297   189,797 288   286        +0.748   +0.109
+150 MHz  fast   353,297   189,795 286   286        +0.992   +0.046
 ======== ====== ========= ======= ===== ========== ======== =======
 
-The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns. The instance counts include the fill cells. With supply pins the netlist has ``VDD`` and ``VSS`` as two more ports and nets. Both abstracts are 3470.88 x 1727.46 um with 286 signal pins, the same number as the model's pins and the netlist's signal ports, which the script checks.
+The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns. The instance counts include the fill cells, and the ECO's ten cells took the place of fill, so both databases count the same. With supply pins the netlist has ``VDD`` and ``VSS`` as two more ports and nets. Both abstracts are 3470.88 x 1727.46 um with 286 signal pins, the same number as the model's pins and the netlist's signal ports, which the script checks.
 
-The writing sessions read hold 4 to 17 ps higher than the read-back, for instance +0.039 and +0.062 ns at the fast corner. They time the layout in the router, while the read-back runs OpenROAD's timer on the written netlist and SDC.
+The writing sessions read the same setup and hold as the read-back, except the 150 MHz database's hold, which the writing sessions read 9 to 14 ps higher (+0.060 ns at fast and +0.118 ns at typical). The writing sessions time the layout in the router, while the read-back runs OpenROAD's timer on the written netlist and SDC. Both extract with the router's rules, so their setup at 6.896 ns (+0.249 ns) lies below sign-off's (+0.321 ns), which reads its own extraction. The model sessions, without driving cells, read the same slow-corner slack as the writing sessions, and a setup 12 ps higher at the fast corner and 21 ps higher at the typical, with the same hold.
 
 Not checked
 -----------

@@ -101,3 +101,30 @@ The timing signed off here is at 6.896 ns. At 6.666 ns the flow's extraction rea
    figures: period_ns=6.666 setup_slack_ns=0.082886 hold_slack_ns=0.034503
 
 That is not a sign-off at 150 MHz: no other check ran at that period, and the 150 MHz configuration with its frozen table and the ECO script are still to come.
+
+150 MHz configuration
+---------------------
+
+``signoff run signoff/rubavu_sdd_150.toml`` judges the database that ``make eco`` makes from the 145 MHz layout above, at 6.666 ns in both modes and at every corner, with the frozen table against that layout's DEF and the touched count against 4% of its 188,673 instances. Its first whole runs were made from the fresh clone of the run record Clean checkout: the first failed only on its record, which ``runs/signoff.csv`` did not yet hold, and the second, with ``--record``, wrote that record and failed only on the pending row for it. Both still kept the region engine out of mutation.
+
+The run made in the working tree of commit 0a7971a, with the engine mutated and the testbench that added two tiles to ``dense_maps``, gave SIGNOFF PASS in 2,571 s with eight jobs. These are the lines that carry figures, from its report:
+
+.. code-block:: text
+
+   PASS  frozen       logic, ports, pins, pin order, outline, clock tree: 0 changes
+                      cells added 10, removed 0, resized 9, moved 3; 41 nets routed again
+   PASS  slack        36 of 36 items passed
+           setup/func/slow_1p08V_125C 0.12728 ns, u_labeler.u_engine.carry_root[1] to u_labeler.u_engine.os_entry[108]
+           hold/func/fast_1p32V_m40C 0.059593 ns, u_reduce.g_field[2].sum[3] to u_reduce.u_ps0.u_macro/A_DIN[43]
+           hold/shift/fast_1p32V_m40C 0.059565 ns, the same path
+   PASS  ir           drop/VDD 0.08275 %, drop/VSS 0.086833 % (at most 3)
+   PASS  power        118.6 mW on the run test=workload +period_ns=6.666, corner typ_1p20V_25C
+   PASS  coverage     lines 99.39 %, branches 98.46 % (at least 90)
+   PASS  mutants      all 28 of 30 (at least 85 %), control 16 of 20 (at least 70 %)
+   PASS  goals        9 of 9, among them period_ns 6.666 (at most 6.666), eco_touched_cells 22 (at most 7546),
+                      dense_map_interval_excess_cycles -106 (at most 0)
+   PASS  record       24 of 24 items passed
+   SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup at 6.666 ns is +0.127 ns where the start layout read +0.091 ns, since the ECO sized the engine's worst paths, and the worst hold is a partial-sum memory's data input at the fast corner (+0.060 ns) where the start had an EQ memory's at +0.053 ns. Setup TNS is 0 in both modes. The mutant check, run here for the first time with the two new ``dense_maps`` tiles, caught the engine's survivors 6 and 105 of the 145 MHz run (verification plan, Mutants). The run's notes are those of the 145 MHz run, with the same 1,706 of 64,274 compare points of the equivalence proof left to random cycles.
+
