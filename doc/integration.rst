@@ -13,8 +13,8 @@ Two databases of the same design are delivered. They have the same outline, pins
 ======== ======== ========================== =================== =====================================
 Database Period   Results                    Views               State
 ======== ======== ========================== =================== =====================================
-145 MHz  6.896 ns ``build/flow/results``     ``build/views/145`` SIGNOFF PASS (run record Sign-off runs)
-150 MHz  6.666 ns ``build/flow/results_150`` ``build/views/150`` SIGNOFF PASS (run record Sign-off runs)
+145 MHz  6.896 ns ``build/flow/results``     ``build/views/145`` SIGNOFF PASS, also at release 1.0 (run record Release 1.0)
+150 MHz  6.666 ns ``build/flow/results_150`` ``build/views/150`` SIGNOFF PASS, also at release 1.0 (run record Release 1.0)
 ======== ======== ========================== =================== =====================================
 
 The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). The ECO added 10 hold delay cells and resized 9 cells in the region engine, 3 of which the legalizer moved by up to 11 um, so the two databases differ only in those cells, their wires and the fill around them (run record Timing ECO rounds to 150 MHz). Both abstracts are 3470.88 x 1727.46 um with the same 286 signal pins (run record Hand-off views).

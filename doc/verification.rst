@@ -144,7 +144,7 @@ new tiles, 150 MHz database  all       28 of 30   26 of 30  24, 30 (14 and 18 re
 new tiles, 150 MHz database  control   16 of 20   14 of 20  92, 98, 100, 104 (96 replaced)
 ============================ ========= ========== ========= ======================================================================
 
-Three survivors of the first run lie in the region engine and are answered in their own section below, and the new tiles catch two of them. The other five are the same changes as in the earlier draw at commit 6748225, in units that have not changed since, and are answered in the table below (this draw's 98 is the earlier 99, and this draw's 14, which the check replaced, is the earlier 15). The proofs were repeated on the frozen RTL, in the tree of commit e6350d7, with the same commands and harnesses (for example ``scripts/prove_mutant.sh WORK rs_bank tests/mutants/rs_bank_bit15.patch tests/mutants/rs_bank.sv``), and each ended equal: 14 in 2 s, 30 in 3 s, 92 in 56 s and 98 in under a second. 24 and 104 are caught by unit tests.
+The ``make signoff`` of release 1.0 gave 28 of 30 and 16 of 20 with the same survivors in both configurations (run record Release 1.0). Three survivors of the first run lie in the region engine and are answered in their own section below, and the new tiles catch two of them. The other five are the same changes as in the earlier draw at commit 6748225, in units that have not changed since, and are answered in the table below (this draw's 98 is the earlier 99, and this draw's 14, which the check replaced, is the earlier 15). The proofs were repeated on the frozen RTL, in the tree of commit e6350d7, with the same commands and harnesses (for example ``scripts/prove_mutant.sh WORK rs_bank tests/mutants/rs_bank_bit15.patch tests/mutants/rs_bank.sv``), and each ended equal: 14 in 2 s, 30 in 3 s, 92 in 56 s and 98 in under a second. 24 and 104 are caught by unit tests.
 
 Survivors outside the region engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

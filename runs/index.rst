@@ -58,6 +58,8 @@ same, after the tree      4     tree      +0.300          0                +0.08
 same, routed              4     GDS       +0.448          0                +0.060 869      0   6.00    arm-table layout
 150 MHz ECO of freeze     4     ECO       +0.076          0                +0.060 869      0   6.00    clean checkout
 same, sign-off timing     4     sign-off  +0.127          0                +0.060 \-       0   6.00    clean checkout
+d98c7f8, make signoff     4     sign-off  +0.321          0                +0.053 \-       0   6.00    release 1.0
+same, 150 MHz database    4     sign-off  +0.127          0                +0.060 \-       0   6.00    release 1.0
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
@@ -68,3 +70,6 @@ The testbench's dense_maps run on the RTL of commit 3775d50, which exceeds the t
 
 
 The clean checkout record has ``make`` and ``make signoff`` from a fresh clone at commit 66df440, which built both databases of the RTL freeze and ran both configurations with the checks of our own. The two rows of the 150 MHz ECO of the freeze layout are timed at 6.666 ns, the first with the ECO's own extraction.
+
+The release 1.0 record has the ``make signoff`` of commit d98c7f8, which ran both configurations whole on the databases of the RTL freeze with the checks of our own, and the release runs of both configurations. The sign-off rows of that run are timed at 6.896 and 6.666 ns.
+

@@ -1,7 +1,7 @@
 Sign-off runs
 =============
 
-Each run below is ``signoff run signoff/rubavu_sdd.toml`` whole, in both modes at every corner, on a copy of the layout that ``make gds`` built from the commit named, at eight jobs. The block is one flat level, so the timing in these reports is the flat timing of the whole block. The last run was made with ``--record`` and wrote ``runs/signoff.csv``.
+Each run below is ``signoff run signoff/rubavu_sdd.toml`` whole, in both modes at every corner, on a copy of the layout that ``make gds`` built from the commit named, at eight jobs. The block is one flat level, so the timing in these reports is the flat timing of the whole block. The run of f8c714a was made with ``--record`` and wrote ``runs/signoff.csv``, and the ``make signoff`` of d98c7f8 passed its record check against that file.
 
 ================ ========== ================================================ ==================================================
 Layout of        Verdict    Failed                                           What followed
@@ -17,6 +17,8 @@ a56b092          stopped    slack (shift hold -0.003 ns)                     ECO
 9b96a38          PASS       none
 f8c714a          PASS       none                                             RTL freeze at 1cc5432 (arm table),
                                                                              arm-table layout record
+d98c7f8          PASS       none                                             the same layout, in ``make signoff``; release 1.0
+                                                                             record
 ================ ========== ================================================ ==================================================
 
 The run of cbf69af was the first on a routed layout. Structure failed on the constant AXI4-Lite responses and 28 unread inputs, which the interface specification makes so and which are now listed with their reasons. Crossings found the raw ``core_rst_n`` reaching 5,881 flops and 13 clock-gate enables, because synthesis had merged the test bypass of the reset synchronizers into gates that case analysis could not hold; the bypass is now a pair of kit muxes. DRC found three NW.b1 markers at the pin edges of flipped SRAMs, and slack missed setup by 11 ps on the labeler input path that the long-path fixes then removed.
@@ -127,4 +129,6 @@ The run made in the working tree of commit 0a7971a, with the engine mutated and 
    SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
 
 Setup at 6.666 ns is +0.127 ns where the start layout read +0.091 ns, since the ECO sized the engine's worst paths, and the worst hold is a partial-sum memory's data input at the fast corner (+0.060 ns) where the start had an EQ memory's at +0.053 ns. Setup TNS is 0 in both modes. The mutant check, run here for the first time with the two new ``dense_maps`` tiles, caught the engine's survivors 6 and 105 of the 145 MHz run (verification plan, Mutants). The run's notes are those of the 145 MHz run, with the same 1,706 of 64,274 compare points of the equivalence proof left to random cycles.
+
+The ``make signoff`` of commit d98c7f8 ran both configurations whole on the same two databases and gave SIGNOFF PASS for each, with the figures of the runs above, and the 145 MHz run's mutant check now also gave 28 of 30 and 16 of 20. Its results are in the run record Release 1.0.
 
