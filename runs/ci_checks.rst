@@ -108,3 +108,5 @@ Open
 A fourth rehearsal, on commit ``0b64757`` with synthesis at high effort and the setup repair after placement, ended with ``7 passed, 0 failed``: sources 445 s (mutants 27 of 30), flow 216 s, route checks 48 s, equivalence 101 s, early sign-off 125 s and floorplan targets 5 s, 942 s in all. The flow took 58 s longer than at ``6240ec1``, for the slower synthesis and the repair, and its routed layout read the same slack in both modes as the layout of ``9b96a38``.
 
 A fifth rehearsal, on commit ``d8730ba`` with the RTL freeze of ``1cc5432`` (the labeler's arm table) and the region engine under mutation, ran as CI does (``HOME= CI=true bash .ci/run`` in a fresh clone) and ended with ``7 passed, 0 failed`` after 1,198 s: sources 568 s, flow 325 s, route checks 46 s, equivalence 106 s, early sign-off 145 s and floorplan targets 5 s. It shared the machine with a whole sign-off run, which lengthens every step.
+
+A sixth rehearsal, on commit ``4a46fdd`` of release 1.0, with the survivors' unit tests as a step of their own, ran the same way and ended with ``8 passed, 0 failed`` after 936 s: sources 476 s, survivors' unit tests 69 s, flow 198 s, route checks 41 s, equivalence 40 s, early sign-off 106 s and floorplan targets 4 s.
