@@ -28,7 +28,7 @@ Between the runs of aad1161 and a56b092 the layout changed only in the floorplan
 Last run
 --------
 
-The run of f8c714a gave SIGNOFF PASS, in 2,289 s with eight jobs (``-D results=build/lead-c --record``). Its layout is that of the RTL freeze at commit 1cc5432, with the labeler's arm table, built by ``make gds`` in the fixed outline. These are the lines that carry figures, from its report:
+The run of f8c714a gave SIGNOFF PASS, in 2,289 s with eight jobs (``--record``, with ``-D results=`` naming a copy of the results folder). Its layout is that of the RTL freeze at commit 1cc5432, with the labeler's arm table, built by ``make gds`` in the fixed outline. These are the lines that carry figures, from its report:
 
 .. code-block:: text
 
