@@ -1,7 +1,7 @@
 Timing ECO rounds to 150 MHz
 ============================
 
-The 150 MHz database is made by ``make eco`` from a copy of the routed 145 MHz database of the RTL freeze (commit 1cc5432, the layout whose whole sign-off is in the run record Sign-off runs). The rounds below are those of that build in the working tree, with the ECO scripts of commit fb11b07, which have not changed since. The ECO in the fresh clone of the run record Clean checkout also touched 22 instances.
+The 150 MHz database is made by ``make eco`` from a copy of the routed 145 MHz database of the RTL freeze (commit 1cc5432, the layout whose whole sign-off is in the run record Sign-off runs). The rounds below are those of that build in the working tree, with the ECO scripts of commit fb11b07, which have not changed since. Its database is the one that the ``make signoff`` of commit d98c7f8 judged for release 1.0 (run record Release 1.0). The ECO in the fresh clone of the run record Clean checkout also touched 22 instances.
 
 Timing against sign-off
 -----------------------

@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-``make views`` writes the views of both databases under ``build/views/145`` and ``build/views/150``, from the 145 MHz layout of the RTL freeze (commit 1cc5432) and the 150 MHz database of the timing ECO rounds record, with the scripts of the commit that renews this record. Each directory holds:
+``make views`` writes the views of both databases under ``build/views/145`` and ``build/views/150``, from the 145 MHz layout of the RTL freeze (commit 1cc5432) and the 150 MHz database of the timing ECO rounds record, with the view scripts of commit 2cba8be (``make views`` with four threads, 620 s for both databases). Each directory holds:
 
 ========================== ====================================================================
 File                       Content
@@ -20,7 +20,7 @@ Each corner's SPEF and SDC come from a session of their own, with only that corn
 Read-back
 ---------
 
-OpenROAD read every corner back in a fresh session (``scripts/read_views.tcl``). It read the technology, cell and SRAM LEF files and the netlist (the typical session took the one with supply pins), linked the design, then read the abstract, the corner's cell Liberty and the block's own model, the corner's SPEF and the func SDC, and timed the design. These are its lines from the run of the commit that adds this record:
+OpenROAD read every corner back in a fresh session (``scripts/read_views.tcl``). It read the technology, cell and SRAM LEF files and the netlist (the typical session took the one with supply pins), linked the design, then read the abstract, the corner's cell Liberty and the block's own model, the corner's SPEF and the func SDC, and timed the design. These are its lines from that run:
 
 ======== ====== ========= ======= ===== ========== ======== =======
 Database Corner Instances Nets    Ports Model pins Setup ns Hold ns
