@@ -98,8 +98,12 @@ figure = "dense_map_interval_excess_cycles"
 value = "bench_max_dense_tile_interval_cycles - 16384 / bench_lanes - 802"
 max = 0
 
-# Outline at RTL freeze: a 2:1 die at 62% starting utilization,
-# 3470.9 x 1727.5 um.
+# Outline at the RTL freeze of commit 1cc5432: a 2:1 die at 62% starting
+# utilization. Its 2.602 mm2 of cells, scan flops included, and 1.338 mm2 of
+# macros need a core of about 3565 x 1784 um, a die of about 3646 x 1814 um
+# (6.61 mm2) with the routing corridors. The bounds hold the start within
+# about one point of 62%.
 [[goal]]
 figure = "die_area_um2"
-max = 6000000
+min = 6500000
+max = 6750000
