@@ -113,6 +113,7 @@ signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) clock-report STAGE=6_final || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-route || status=1; \
+	$(MAKE) mouths || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) mutant-tests || status=1; \
 	$(MAKE) signoff-150 || status=1; \

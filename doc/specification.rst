@@ -16,7 +16,7 @@ A tile arrives on the west stream as 1024 beats of four samples. The tile loader
 
 In a fit pass each lane forms its pixel's weight ``w`` and weighted height ``w h``, the moment reducer forms the row moments from them into one 320-bit row record and writes it to the partial-sum memories, and the solver folds each row record into the normal equations while the pass is still running. After the last row the solver factorizes and solves the 6x6 system and broadcasts the coefficients. In the final pass the labeler streams eight provisional labels a beat out of the east port, and after the pass it emits the tile's trailer: a label map from provisional to final labels, the records of the reported regions, and a summary beat.
 
-``LANES`` is 8 or 4 (a 64-sample row must split evenly, and the bank pairing assumes a power of two), and the RTL works at either. It is set to 4. The first synthesis gave 173,000 cells at eight lanes and 130,000 at four, against a planned 105,000, because the labeler came out at 67,000 cells where the plan had 17,000. Four lanes give a 6.0 mm2 die, where eight lanes would need 7.0 mm2 and missed the clock by about 2 ns after placement. The corrected size is in Floorplan. A pass takes ``P = 4096 / LANES`` issue cycles, 1,024 at four lanes.
+``LANES`` is 8 or 4 (a 64-sample row must split evenly, and the bank pairing assumes a power of two), and the RTL works at either. It is set to 4. The first synthesis gave 173,000 cells at eight lanes and 130,000 at four, against a planned 105,000, because the labeler came out at 67,000 cells where the plan had 17,000. At the first synthesis four lanes gave a 6.0 mm2 die (6.6 mm2 for the frozen netlist), where eight lanes would have needed 7.0 mm2 and missed the clock by about 2 ns after placement. The corrected size is in Floorplan. A pass takes ``P = 4096 / LANES`` issue cycles, 1,024 at four lanes.
 
 Arithmetic
 ----------
@@ -227,11 +227,22 @@ The offset is the same for every tile. The loader holds a tile's last beat until
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its long edges north and south. Its core was sized once, at the RTL freeze of commit 4415a59, to 62% utilization from the synthesized cell area (scan flops included) plus the macros' 1.338 mm2, and it is fixed since. A later netlist fills the same core further. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a 120 um channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
+The outline is a 2:1 rectangle with its long edges north and south. Its core is sized once, to 62% utilization of the frozen netlist of commit 1cc5432 with its scan flops and macros, and fixed from here on: the floorplan script sizes the core from the netlist that it reads and stops if that differs from the fixed core by more than a row or a site column. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
 
-The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is 135,390 cells at four lanes, the count of the synthesis in the layout of commit 9b96a38 (run record Placement gate). The difference is the labeler, which takes 46,271 cells and 8,133 flops at four lanes in the unit count of the first synthesis (run record Lane count after the first synthesis). Most of it is the region line: each of its 32 slots holds a root and a 52-bit bundle (1,920 flops), and every slot is renamed and compared in the merge loop of each cycle. The input FIFO of 32 groups of classes adds 1,824 flops.
+The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is the frozen netlist at four lanes: 163,579 standard cells, 19,819 of them registers, and the 19 SRAMs. Sign-off counts the 163,579 standard cells (``synth_cells``); the synthesis log counts 163,598 cells, the same cells with the 19 SRAMs. The difference from the plan is the labeler, which takes 46,271 cells and 8,133 flops at four lanes in the unit count of the first synthesis (run record Lane count after the first synthesis), and the arm table of the freeze. Most of the labeler is the region line: each of its 32 slots holds a root and a 52-bit bundle (1,920 flops), and every slot is renamed and compared in the merge loop of each cycle. The input FIFO of 32 groups of classes adds 1,824 flops.
 
-The die follows from that count. The 2.225 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.75 mm2, which at 2:1 is 3390.2 x 1697.2 um. The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3470.9 x 1727.5 um, 6.00 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows. The arm table of the RTL freeze at commit 1cc5432 raised the count to 163,598 cells (19,819 flops, 2.602 mm2 of cells), which fills the same core to 68.5% at the start. At 62% that netlist would need a core of 3565.0 x 1784.2 um.
+The die follows from that count. The 2.602 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 6.35 mm2, which at 2:1 is 3564.96 x 1784.16 um on the site and row grid (61.9% at the start). The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3645.6 x 1814.4 um, 6.61 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
+
+The room that the 62% core adds over the 68.5% of release 1.0 goes where that layout was tight:
+
+- The tile-buffer channels are 130 um high, against 100 um. They carry the read and write buses of both tile-buffer columns east to the gap between the columns and on into the lane array, and at 100 um their global route overflowed where they meet that gap, and by a track at the east mouth of ``tb_south`` (review finding R5).
+- The gap between the two tile-buffer columns is 240 um, against 180 um, for the capture registers, the bank mux and the buses that turn north and south into the lane array.
+- The RS and EQ channels are 140 um high, against 120 um. They hold the flops that drive the EQ and RS data inputs, whose hold at the fast corner was the thinnest of the block, and the delay cells that the route ECO puts before those pins; ``rs_a``'s west mouth used 81% of its tracks.
+- The gap between the EQ pair and the RS column is 220 um, against 180 um, where the region engine meets both memories. The rest of the width, about 75 um, widens the center band where the reducer, the solver and the labeler sit.
+- The partial-sum channels keep 120 um, since their mouths used 58% of their tracks.
+- The last 80 um of every channel before a mouth takes cells only to 20% of its area, against the channel's 50%. In the first layout of this core the placer filled the end of ``tb_south`` with the labeler's logic, whose nets then crossed the mouth (102 of its 392 nets), and the mouth overflowed by a track.
+
+Review finding R5 asks for no global-route overflow at any channel mouth. ``make mouths`` counts the nets and tracks across each mouth from the route guides and the overflow from the global router's congestion report, and fails if any mouth overflows; ``make signoff`` and the CI script run it.
 
 Power grid
 ----------

@@ -9,9 +9,11 @@ from pathlib import Path
 
 UTILIZATION = 0.62
 ASPECT = 2.0
-# The outline is fixed since the RTL freeze of 4415a59, whose netlist sized
-# it at 62%. A later netlist raises the utilization inside the same core.
-FIXED_CORE = (3390.24, 1697.22)
+# The core is sized once, at 62% of the frozen netlist of 1cc5432 with its
+# scan flops and macros (2.602 and 1.338 mm2), and fixed from here on. The
+# script sizes the core from the netlist that it reads and stops if that
+# differs from the fixed one by more than a row or a site column.
+FIXED_CORE = (3564.96, 1784.16)
 # The die margins east and west are routing corridors that link the channels
 # of a macro column, since Metal2 and Metal4 cannot cross the macros.
 CORE_MARGIN_X = 40.0
@@ -25,9 +27,27 @@ HALO = 20.0
 # start 2.415 um away to leave the 1.8 um of PWell that rule NW.b1 wants,
 # past the macro's corners too.
 PIN_EDGE_GAP = 2.5
-TB_CHANNEL = 100.0
-EAST_CHANNEL = 120.0
-COLUMN_GAP = 180.0
+# The tile-buffer channels carry the read and write buses of both columns
+# east to the gap between the columns and on into the lane array. At 100 um
+# their global route overflowed where they meet the gap, and the east mouth
+# of tb_south by a track, so they are 130 um and the gap is 240 um.
+TB_CHANNEL = 130.0
+TB_COLUMN_GAP = 240.0
+# The partial-sum channels used 58% of their mouth's tracks and keep 120 um.
+PS_CHANNEL = 120.0
+# The labeler's channels carry the EQ and RS data inputs, the thinnest hold
+# at the fast corner, and rs_a's mouth was 81% used at 120 um: 140 um gives
+# the hold delay cells room beside the pins and the mouth spare tracks.
+RS_CHANNEL = 140.0
+# The gap between the EQ pair and the RS column is where the region engine
+# meets both memories.
+LABEL_GAP = 220.0
+# The placer filled the channels' ends with the labeler's logic, whose nets
+# then crossed the mouths (102 of the 392 nets across tb_south's east mouth
+# in the first layout of this core). The last 80 um before each mouth takes
+# cells only to a fifth of its area.
+MOUTH_DEPTH = 80.0
+MOUTH_DENSITY = 20
 WINDOW_MARGIN = 40.0
 
 # Track pitches of the floorplan's tracks
@@ -142,7 +162,7 @@ def place_macros(groups, sizes, core_width, core_height, row_height):
     # Tile buffers, set A in the south-west and set B as its mirror in the north-west
     tb_set_a = groups["TB"][:4]
     tb_set_b = groups["TB"][4:]
-    east_column_x = snap(tb["width"] + COLUMN_GAP, PIN_PITCH_X, up=True)
+    east_column_x = snap(tb["width"] + TB_COLUMN_GAP, PIN_PITCH_X, up=True)
     inner_low = snap(tb["height"] + TB_CHANNEL, row_height, up=True)
     inner_high = snap(core_height - 2 * tb["height"] - TB_CHANNEL, row_height)
     put(tb_set_a[0], 0.0, 0.0, "MX", "N")
@@ -159,11 +179,11 @@ def place_macros(groups, sizes, core_width, core_height, row_height):
     ps_x = snap(core_width - ps["width"] - TRACK_SLACK, PIN_PITCH_X)
     y = top(ps["height"])
     put(groups["PS"][0], ps_x, y, "R0", "S")
-    y = snap(y - EAST_CHANNEL - ps["height"], row_height)
+    y = snap(y - PS_CHANNEL - ps["height"], row_height)
     put(groups["PS"][1], ps_x, y, "MX", "N")
     y = snap(y - back_gap - ps["height"], row_height)
     put(groups["PS"][2], ps_x, y, "R0", "S")
-    y = snap(y - EAST_CHANNEL - ps["height"], row_height)
+    y = snap(y - PS_CHANNEL - ps["height"], row_height)
     put(groups["PS"][3], ps_x, y, "MX", "N")
     y = snap(y - back_gap - ps["height"], row_height)
     put(groups["PS"][4], ps_x, y, "R0", "S")
@@ -172,16 +192,16 @@ def place_macros(groups, sizes, core_width, core_height, row_height):
     # Region statistics in the south-east, set A on the edge and set B above it
     rs_x = snap(core_width - rs["width"] - TRACK_SLACK, PIN_PITCH_X)
     put(groups["RS"][0], rs_x, 0.0, "MX", "N")
-    y = snap(rs["height"] + EAST_CHANNEL, row_height, up=True)
+    y = snap(rs["height"] + RS_CHANNEL, row_height, up=True)
     put(groups["RS"][1], rs_x, y, "R0", "S")
     y = snap(y + rs["height"] + back_gap, row_height, up=True)
     put(groups["RS"][2], rs_x, y, "MX", "N")
-    y = snap(y + rs["height"] + EAST_CHANNEL, row_height, up=True)
+    y = snap(y + rs["height"] + RS_CHANNEL, row_height, up=True)
     put(groups["RS"][3], rs_x, y, "R0", "S")
     rs_top = y + rs["height"]
 
     # Equivalence tables west of RS set A, their channel in line with RS set A's
-    eq_x = snap(rs_x - COLUMN_GAP - eq["width"], PIN_PITCH_X)
+    eq_x = snap(rs_x - LABEL_GAP - eq["width"], PIN_PITCH_X)
     put(groups["EQ"][0], eq_x, 0.0, "MX", "N")
     put(groups["EQ"][1], eq_x, places[groups["RS"][1]]["y"], "R0", "S")
 
@@ -242,6 +262,21 @@ def channel_regions(places, sizes_by_name, groups, outline, core_width):
     return channels
 
 
+def split_mouths(box, core_width):
+    """A channel's box cut into its mouth zones, at the ends that open inside the core, and the rest."""
+    a, b, c, d = box
+    parts = []
+    if a > 1.0:
+        parts.append(((a, b, round(a + MOUTH_DEPTH, 3), d), "mouth"))
+        a = round(a + MOUTH_DEPTH, 3)
+    if c < core_width - 1.0:
+        parts.append(((round(c - MOUTH_DEPTH, 3), b, c, d), "mouth"))
+        c = round(c - MOUTH_DEPTH, 3)
+    if c - a > 0.01:
+        parts.append(((a, b, c, d), "channel"))
+    return parts
+
+
 def spread(names, low, high, pitch_options, track):
     """Centres along one edge, evenly around the middle of [low, high], on the track grid."""
     count = len(names)
@@ -299,6 +334,9 @@ def main():
     sized_width = snap(math.sqrt(core_area * ASPECT), site_width, up=True)
     sized_height = snap(sized_width / ASPECT, row_height, up=True)
     core_width, core_height = FIXED_CORE
+    if abs(sized_width - core_width) > site_width + 0.001 or abs(sized_height - core_height) > row_height + 0.001:
+        raise SystemExit(f"this netlist sizes the core {sized_width} x {sized_height} um at {100 * UTILIZATION:.0f}%, "
+                         f"not the fixed {core_width} x {core_height} um of the frozen netlist")
     start_utilization = (cell_area + macro_area) / (core_width * core_height)
     margin_x = snap(CORE_MARGIN_X, site_width, up=True)
     margin_y = snap(CORE_MARGIN_Y, row_height, up=True)
@@ -392,10 +430,13 @@ def main():
         lines.append(f"odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}")
     channels = channel_regions(places, sizes_by_name, groups, outline, core_width)
     lines.append("")
+    mouth_zones = []
     for channel in channels:
-        a, b, c, d = channel["box"]
-        lines.append(f"set channel [odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}]")
-        lines.append("$channel setMaxDensity $::env(CHANNEL_DENSITY)")
+        for (a, b, c, d), density in split_mouths(channel["box"], core_width):
+            if density == "mouth":
+                mouth_zones.append({"name": channel["name"], "box": [a, b, c, d]})
+            lines.append(f"set channel [odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}]")
+            lines.append(f"$channel setMaxDensity {MOUTH_DENSITY if density == 'mouth' else '$::env(CHANNEL_DENSITY)'}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     # Pins, north and south on Metal2 and east and west on Metal3
@@ -439,6 +480,7 @@ def main():
             {**blockage, "box": shift(blockage["box"], margin_x, margin_y)} for blockage in blockages
         ],
         "channels": [{**channel, "box": shift(channel["box"], margin_x, margin_y)} for channel in channels],
+        "mouth_zones": [{**zone, "box": shift(zone["box"], margin_x, margin_y)} for zone in mouth_zones],
         "pin_windows": {side: [round(low, 3), round(high, 3)] for side, (low, high) in windows.items()},
         "pins": {name: pin["side"] for name, pin in pins.items()},
     }
@@ -446,8 +488,8 @@ def main():
 
     print(f"cells {cell_area / 1e6:.3f} mm2 ({flops} flops as scan flops), macros {macro_area / 1e6:.3f} mm2")
     print(f"core {core_width} x {core_height} um ({core_width * core_height / 1e6:.3f} mm2), die {die_width} x {die_height} um")
-    print(f"starting utilization {100 * start_utilization:.1f}% in the fixed outline; "
-          f"at {100 * UTILIZATION:.0f}% this netlist would size the core {sized_width} x {sized_height} um")
+    print(f"starting utilization {100 * start_utilization:.1f}% in the fixed outline, "
+          f"which this netlist sizes at {sized_width} x {sized_height} um for {100 * UTILIZATION:.0f}%")
 
 
 def to_dbu(value):

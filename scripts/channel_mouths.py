@@ -47,7 +47,7 @@ def read_guides(path):
 
 def read_overflow(path):
     cells = []
-    text = Path(path).read_text() if Path(path).exists() else ""
+    text = Path(path).read_text()
     for match in re.finditer(r"capacity:(\d+) usage:(\d+).*?\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
         capacity, usage, x1, y1, x2, y2 = match.groups()
         cells.append((float(x1), float(y1), float(x2), float(y2), int(usage) - int(capacity)))
@@ -65,6 +65,9 @@ def main():
     plan = json.loads(Path(args.floorplan).read_text())
     if not Path(args.guides).exists():
         print(f"FAIL  no route guides at {args.guides}")
+        return 1
+    if not Path(args.congestion).exists():
+        print(f"FAIL  no congestion report at {args.congestion}")
         return 1
     guides = read_guides(args.guides)
     overflow = read_overflow(args.congestion)
@@ -89,6 +92,11 @@ def main():
             print(f"{channel['name']:<10} {side:<6} {y2 - y1:7.1f} {len(crossing):6d} {tracks:7d} {len(crossing) / tracks:6.0%} {spill:9d}")
     total = sum(cell[4] for cell in overflow)
     print(f"global-route overflow: {total} tracks over the die, {worst} at the worst mouth")
+    # Review finding R5: no mouth may overflow at global route
+    if worst > 0:
+        print(f"FAIL  a channel mouth overflows by {worst} tracks at global route")
+        return 1
+    print("PASS  no channel mouth overflows at global route")
     return 0
 
 

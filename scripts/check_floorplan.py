@@ -153,10 +153,10 @@ def main():
     core_height = core[3] - core[1]
     result.check("aspect 2:1", abs(core_width / core_height - 2.0) < 0.02, f"core {core_width:.2f} x {core_height:.2f} um")
     start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (core_width * core_height)
-    # The outline was sized at the target for the netlist of the RTL freeze and
-    # is fixed since, so a later netlist may only fill it further
-    result.check("starting utilization", plan["utilization"] - 0.01 < start <= args.max_utilization,
-                 f"{100 * start:.1f}% in the outline sized at {100 * plan['utilization']:.0f}%")
+    # The core is sized once, at the target for the frozen netlist, so the
+    # start lies within a point of the target in both directions
+    result.check("starting utilization", abs(start - plan["utilization"]) <= 0.01,
+                 f"{100 * start:.1f}% against {100 * plan['utilization']:.0f}% +/- 1 point")
 
     cell_area = 0.0
     macro_area = 0.0

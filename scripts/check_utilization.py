@@ -77,7 +77,6 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--target", type=float, default=0.62)
     parser.add_argument("--tolerance", type=float, default=0.01)
-    parser.add_argument("--ceiling", type=float, default=0.80)
     args = parser.parse_args()
 
     inputs = [args.def_file] + args.lef + ([args.synth] if args.synth else [])
@@ -141,12 +140,11 @@ def main():
         start_free = start_cells / (core_area - start_macros)
         print(f"synthesized: cells {start_cells / 1e6:.4f} mm2 with scan flops, "
               f"cells over core less macros {100 * start_free:.1f}%, cells and macros over core {100 * start_total:.1f}%")
-        # The outline was sized at the target for the netlist of the RTL freeze
-        # and is fixed since, so a later netlist may only fill it further
-        ok = args.target - args.tolerance <= start_total <= args.ceiling
-        print(f"{'PASS' if ok else 'FAIL'}  starting utilization {100 * start_total:.1f}% in the outline sized at "
-              f"{100 * args.target:.0f}% (at least {100 * (args.target - args.tolerance):.0f}%, "
-              f"at most {100 * args.ceiling:.0f}%)")
+        # The core is sized once, at the target for the frozen netlist, so the
+        # start lies within the tolerance of the target in both directions
+        ok = abs(start_total - args.target) <= args.tolerance
+        print(f"{'PASS' if ok else 'FAIL'}  starting utilization {100 * start_total:.1f}% against "
+              f"{100 * args.target:.0f}% +/- {100 * args.tolerance:.0f} points")
         failed += not ok
         print(f"placement added {(cell_area - start_cells) / 1e6:.4f} mm2 of cells, "
               f"{100 * (placed_total - start_total):+.1f} points over the start")

@@ -60,6 +60,9 @@ step signoff-early signoff_partial build/ci/early --early build/flow/results/3_p
 # Floorplan and scan targets
 step floorplan-targets make check-floorplan
 
+# Global-route overflow at the channel mouths (review finding R5)
+step channel-mouths make mouths
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed:$failures"
