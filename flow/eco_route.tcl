@@ -79,8 +79,11 @@ puts "eco port buffers: $count"
 # Sign-off reads the labeler's weakest drivers slower than the flow's
 # extraction does (0.32 ns on the worst path, whose X1 gates drive up to
 # 95 fF), and the flow's repair sees no need on paths with 0.3 ns to spare.
-# Every X1 driver on a path inside the margin gets the next size up.
-set margin $::env(ECO_SETUP_MARGIN)
+# Every X1 driver on a path inside the margin gets the next size up. In the
+# layout of the 62% core sign-off read the region engine's worst path
+# 0.32 ns below this script's reading after the repair (+0.088 against
+# +0.408 ns at 6.896 ns), where the margin was 0.4 ns, so it is 0.7 ns.
+set margin 0.7
 set resize {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
@@ -110,8 +113,11 @@ puts "eco setup: [dict size $resize] drivers one size up"
 # Hold
 # Sign-off's extraction read the fast corner's hold about 30 ps below the
 # flow's at the SRAM address pins, so every data pin under the margin at the
-# fast corner gets a delay cell, where setup has room for it.
-set margin $::env(ECO_HOLD_MARGIN)
+# fast corner gets a delay cell, where setup has room for it. In the layout
+# of the 62% core sign-off read the tile buffers' and RS data pins 19 ps
+# below this script's reading (+0.044 against +0.062 ns at a margin of
+# 0.06 ns), so the margin is 0.08 ns.
+set margin 0.08
 set count 0
 set ends {}
 set port_ends {}
