@@ -57,6 +57,12 @@ def overflow(log):
     found = re.findall(r"GRT-9038\] Overflow: (\d+) tracks", text)
     if found:
         return int(found[-1])
+    # After an incremental route that reroutes around congestion, laypnr
+    # reports the edges over the adjusted capacity and whether they still
+    # have free tracks of the real capacity.
+    found = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks", text)
+    if found:
+        return int(found[-1][1])
     raise SystemExit(f"FAIL  no overflow figure in {log}")
 
 

@@ -58,8 +58,6 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 # The flow's route ends in 5_3_fillcell.odb; the ECO of flow/eco_route.tcl
 # takes it from there to 5_route.odb, which the final stage reads, with a
 # pass in each mode because shift times the ports against core_clk.
-ECO_HOLD_MARGIN ?= 0.06
-ECO_SETUP_MARGIN ?= 0.4
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/eco_route.tcl
 	$(ORFS) do-route
 	$(call route_eco,func,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco_func.odb)
@@ -70,7 +68,7 @@ define route_eco
 	NUM_CORES=$(THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
 	FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
 	ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(RESULTS)/5_4_eco_$(1).spef \
-	ECO_DRC_REPORT=$(FLOW_DIR)/reports/5_4_eco_$(1)_drc.rpt ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_DRC_REPORT=$(FLOW_DIR)/reports/5_4_eco_$(1)_drc.rpt \
 	SDC_FILE=$(SDC) MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	FASTROUTE_TCL=$(ROOT)/flow/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
@@ -179,7 +177,7 @@ eco_session = MODE=$(1) ECO_STEP=$(2) ECO_ROUND=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$
   $(LAYPNR) -exit flow/eco_150.tcl > $(ECO_DIR)/round_$(3)_$(1)_$(2).log 2>&1 \
   || { tail -20 $(ECO_DIR)/round_$(3)_$(1)_$(2).log; exit 1; }; grep '^eco' $(ECO_DIR)/round_$(3)_$(1)_$(2).log
 
-$(RESULTS_150)/5_route.odb: $(RESULTS)/6_final.gds $(ECO_TCL) $(SDC) flow/keep_port_buffers.tcl flow/fastroute.tcl scripts/eco_rounds.py
+$(RESULTS_150)/5_route.odb: $(RESULTS)/6_final.gds $(ECO_TCL) $(SDC) flow/keep_port_buffers.tcl flow/fastroute.tcl tools/eco_rounds.py
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR) $(RESULTS_150)
 	cp $(RESULTS)/6_final.odb $(ECO_DIR)/round_0.odb
@@ -195,7 +193,7 @@ $(RESULTS_150)/5_route.odb: $(RESULTS)/6_final.gds $(ECO_TCL) $(SDC) flow/keep_p
 	  if [ ! -f $(ECO_DIR)/round_$$next.odb ]; then break; fi; \
 	  round=$$next; \
 	done; \
-	python3 scripts/eco_rounds.py --dir $(ECO_DIR) --out $(ECO_DIR)/rounds.rst || exit 1; \
+	python3 tools/eco_rounds.py --dir $(ECO_DIR) --out $(ECO_DIR)/rounds.rst || exit 1; \
 	cp $(ECO_DIR)/round_$${round}_func.sdc $(RESULTS_150)/5_route.sdc; \
 	cp $(ECO_DIR)/round_$${round}.odb $@
 
