@@ -35,7 +35,7 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 figure = "period_ns"
 max = 6.666
 
-# At most 4% of the 145 MHz database's 188,673 instances, fill cells aside,
+# At most 4% of the 145 MHz database's 188,671 instances, fill cells aside,
 # may be added, resized or moved.
 [[goal]]
 figure = "eco_touched_cells"
