@@ -3,7 +3,7 @@ Four-lane layout
 
 The four-lane design was built from the committed RTL with ``LANES`` = 4 in a copy of ``sdd_pkg`` outside the repository (``make gds RTL_LIST=...``), through synthesis, floorplan, scan, placement, clock tree, routing, filler cells and the GDS merge. Synthesis gave 136,094 cells with 17,560 flops. The 62% outline is 3388 x 1697 um of core in a die of 3468 x 1727 um (5.99 mm2). Cells and macros fill 65% of the core after routing.
 
-.. image:: placed_layout.png
+.. image:: placed_layout_1_0.png
 
 Five runs were made in turn, each with one change, and each was judged on the routed layout:
 
