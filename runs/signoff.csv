@@ -25,20 +25,20 @@ rubavu_sdd_150,bench_lanes,4
 rubavu_sdd_150,bench_output_latency_cycles,3640
 rubavu_sdd_150,bench_solve_cycles,168
 rubavu_sdd_150,bench_tile_interval_cycles,4665
-rubavu_sdd_150,cell_area_um2,2.80693e+06
-rubavu_sdd_150,core_area_um2,5.75398e+06
+rubavu_sdd_150,cell_area_um2,2.80444e+06
+rubavu_sdd_150,core_area_um2,6.36046e+06
 rubavu_sdd_150,dense_map_interval_excess_cycles,-106
-rubavu_sdd_150,die_area_um2,5.99581e+06
-rubavu_sdd_150,eco_touched_cells,22
+rubavu_sdd_150,die_area_um2,6.61458e+06
+rubavu_sdd_150,eco_touched_cells,91
 rubavu_sdd_150,excepted_endpoints,10
 rubavu_sdd_150,exceptions,4
-rubavu_sdd_150,hold_slack_ns,0.059565
+rubavu_sdd_150,hold_slack_ns,0.063539
 rubavu_sdd_150,max_delays_ns,6.666
 rubavu_sdd_150,output_latency_excess_cycles,-246
 rubavu_sdd_150,period_ns,6.666
-rubavu_sdd_150,power_mw,118.635
-rubavu_sdd_150,setup_slack_ns,0.127279
+rubavu_sdd_150,power_mw,120.598
+rubavu_sdd_150,setup_slack_ns,0.02894
 rubavu_sdd_150,synth_cells,163579
 rubavu_sdd_150,tile_interval_excess_cycles,-233
 rubavu_sdd_150,timed_endpoints,87912
-rubavu_sdd_150,wire_length_um,9.99284e+06
+rubavu_sdd_150,wire_length_um,1.04285e+07
