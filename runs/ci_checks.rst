@@ -110,3 +110,5 @@ A fourth rehearsal, on commit ``0b64757`` with synthesis at high effort and the 
 A fifth rehearsal, on commit ``d8730ba`` with the RTL freeze of ``1cc5432`` (the labeler's arm table) and the region engine under mutation, ran as CI does (``HOME= CI=true bash .ci/run`` in a fresh clone) and ended with ``7 passed, 0 failed`` after 1,198 s: sources 568 s, flow 325 s, route checks 46 s, equivalence 106 s, early sign-off 145 s and floorplan targets 5 s. It shared the machine with a whole sign-off run, which lengthens every step.
 
 A sixth rehearsal, on commit ``4a46fdd`` of release 1.0, with the survivors' unit tests as a step of their own, ran the same way and ended with ``8 passed, 0 failed`` after 936 s: sources 476 s, survivors' unit tests 69 s, flow 198 s, route checks 41 s, equivalence 40 s, early sign-off 106 s and floorplan targets 4 s.
+
+A seventh rehearsal, on commit ``d888531`` of the 62% layout, with the channel mouths as a step of their own, ran in a fresh clone with ``CI=true bash .ci/run``, a new empty ``HOME`` and a lower scheduling priority, beside a whole sign-off run. It ended with ``9 passed, 0 failed`` after 1,055 s: sources 546 s, survivors' unit tests 85 s, flow 206 s, route checks 44 s, equivalence 43 s, early sign-off 118 s, floorplan targets 5 s and channel mouths 4 s. Its mouths table equalled the working tree's, with 0 tracks over at every mouth.

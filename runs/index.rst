@@ -60,6 +60,11 @@ same, routed              4     GDS       +0.448          0                +0.06
 same, sign-off timing     4     sign-off  +0.127          0                +0.060 \-       0   6.00    clean checkout
 d98c7f8, make signoff     4     sign-off  +0.321          0                +0.053 \-       0   6.00    release 1.0
 same, 150 MHz database    4     sign-off  +0.127          0                +0.060 \-       0   6.00    release 1.0
+62% core, mouth zones     4     sign-off  +0.088          0                +0.044 197      0   6.61    release 1.1
+707f09d, ECO margins      4     sign-off  +0.157          0                +0.041 197      0   6.61    release 1.1
+150 MHz ECO, round 2      4     ECO       +0.064          0                +0.061 197      0   6.61    release 1.1
+46126b5, make signoff      4     sign-off  +0.157          0                +0.041 197      0   6.61    release 1.1
+same, 150 MHz database    4     sign-off  +0.029          0                +0.064 197      0   6.61    release 1.1
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
@@ -73,3 +78,4 @@ The clean checkout record has ``make`` and ``make signoff`` from a fresh clone a
 
 The release 1.0 record has the ``make signoff`` of commit d98c7f8, which ran both configurations whole on the databases of the RTL freeze with the checks of our own, and the release runs of both configurations. The sign-off rows of that run are timed at 6.896 and 6.666 ns.
 
+The release 1.1 record has the layout runs in the outline of 62% starting utilization, the ECO on the new base, the ``make signoff`` of commit 46126b5 in a fresh clone, the release runs of both configurations and the comparison with release 1.0. Its sign-off rows are timed like those of release 1.0, and their overflow is the 145 MHz layout's global route.
