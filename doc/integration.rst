@@ -17,7 +17,7 @@ Database Period   Results                    Views               State
 150 MHz  6.666 ns ``build/flow/results_150`` ``build/views/150`` SIGNOFF PASS at release 1.1 (run record Release 1.1)
 ======== ======== ========================== =================== =====================================
 
-The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). The ECO added 5 hold delay cells (four before outputs of the control port, one before a tile buffer's data pin) and resized 74 cells in the region engine, 12 of which the legalizer moved to legal sites, so the two databases differ only in those cells, their wires and the fill around them (run record Release 1.1, Timing ECO to 150 MHz). Both abstracts are 3645.6 x 1814.4 um with the same 286 signal pins (run record Release 1.1, Hand-off views).
+The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). The ECO added 5 hold delay cells (four before outputs of the control port, one before a tile buffer's data pin) and resized 74 cells on the paths under its setup margin (in the first round 36 ends in the region engine and one in the reducer), 12 of which the legalizer moved to legal sites, so the two databases differ only in those cells, their wires and the fill around them (run record Release 1.1, Timing ECO to 150 MHz). Both abstracts are 3645.6 x 1814.4 um with the same 286 signal pins (run record Release 1.1, Hand-off views).
 
 The two sets of views carry the same cell and library names. They are told apart by their folder and by the period in their SDC files (``create_clock -period 6.896`` or ``6.666``).
 

@@ -72,7 +72,7 @@ Round     Setup WNS func Setup TNS func Setup WNS shift Setup TNS shift Hold WNS
 2         +0.064         0.000          +4.144          0.000           +0.202        +0.061        5     0       74      12    91 of 7546 0   0
 ========= ============== ============== =============== =============== ============= ============= ===== ======= ======= ===== ========== === ========
 
-- Round 0 found 36 setup ends under the 0.06 ns margin, all in the region engine, down to -0.056 ns at ``r2_upper_sums[58]`` from ``r1_item_straddle[1]``. Its cause report names weak drivers (six stages over 0.3 ns on size 1 or 2), three wire hops over 150 um and a chain of eleven buffers. Timing repair, limited to sizing, buffer moves, pin swaps and buffer removal, resized 73 cells, and the legalizer moved 12 of them to legal sites. It also found five hold ends under the margin at the fast corner: four outputs of the control port (``s_axil_rdata[24]``, ``s_axil_bvalid``, ``s_axil_rdata[29]`` and ``s_axil_rdata[16]``, from +0.043 ns) and ``A_DIN[24]`` of the tile buffer ``u_tb_b2``. Each got a ``sg13g2_dlygate4sd1_1``.
+- Round 0 found 37 setup ends under the 0.06 ns margin, 36 of them in the region engine, down to -0.056 ns at ``r2_upper_sums[58]`` from ``r1_item_straddle[1]``. Its cause report names weak drivers (six stages over 0.3 ns on size 1 or 2), three wire hops over 150 um and a chain of eleven buffers on the worst path; the other end was the reducer's ``group_terms[136]`` at +0.053 ns, with weak drivers. Timing repair, limited to sizing, buffer moves, pin swaps and buffer removal, resized 73 cells, and the legalizer moved 12 of them to legal sites. It also found five hold ends under the margin at the fast corner: four outputs of the control port (``s_axil_rdata[24]``, ``s_axil_bvalid``, ``s_axil_rdata[29]`` and ``s_axil_rdata[16]``, from +0.043 ns) and ``A_DIN[24]`` of the tile buffer ``u_tb_b2``. Each got a ``sg13g2_dlygate4sd1_1``.
 - Round 1 found two setup ends of the same path under the margin at +0.049 ns and resized one more cell.
 - Round 2 found nothing under either margin, so the rounds ended there. Shift timing did not change in any round.
 
@@ -135,7 +135,7 @@ ECO touched (added, resized, moved)     22 (10, 9, 3) of 7,546   91 (5, 74, 12) 
 ECO rounds                              2                        2
 ======================================= ======================== ========================
 
-The placed utilization is the floorplan check's: cells and macros over the core on the routed layout, fill aside. The larger core took 6.6 points off the start and 6.9 off the routed layout, the overflow fell to less than a quarter and no mouth overflows, the SRAM data pins' hold at the fast corner rose from +0.053 to +0.066 ns and IR drop fell with the wider grid. Setup at 145 MHz fell by 0.164 ns on the region engine's buffer chain, so the ECO had more to mend (36 ends against 4) and touched 91 instances where it touched 22.
+The placed utilization is the floorplan check's: cells and macros over the core on the routed layout, fill aside. The larger core took 6.6 points off the start and 6.9 off the routed layout, the overflow fell to less than a quarter and no mouth overflows, the SRAM data pins' hold at the fast corner rose from +0.053 to +0.066 ns and IR drop fell with the wider grid. Setup at 145 MHz fell by 0.164 ns on the region engine's buffer chain, so the ECO had more to mend (37 ends against 4) and touched 91 instances where it touched 22.
 
 make signoff from a fresh clone
 -------------------------------
