@@ -63,7 +63,7 @@ same, 150 MHz database    4     sign-off  +0.127          0                +0.06
 62% core, mouth zones     4     sign-off  +0.088          0                +0.044 197      0   6.61    release 1.1
 707f09d, ECO margins      4     sign-off  +0.157          0                +0.041 197      0   6.61    release 1.1
 150 MHz ECO, round 2      4     ECO       +0.064          0                +0.061 197      0   6.61    release 1.1
-46126b5, make signoff      4     sign-off  +0.157          0                +0.041 197      0   6.61    release 1.1
+46126b5, make signoff     4     sign-off  +0.157          0                +0.041 197      0   6.61    release 1.1
 same, 150 MHz database    4     sign-off  +0.029          0                +0.064 197      0   6.61    release 1.1
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
