@@ -164,3 +164,19 @@ frozen parts, 150 MHz against 145    PASS: 19 macros, 58,856 VDD and 59,610 VSS 
 ==================================== ==================================================================
 
 Its figures are those of the ``--record`` runs above and of the comparison table: setup +0.157 and +0.029 ns, hold +0.041 and +0.064 ns, TNS 0 in both modes, 116.6 and 120.6 mW, IR drop 0.068% and 0.071% (VDD and VSS) at 145 MHz and 0.071% and 0.074% at 150 MHz, 91 instances touched by the ECO. Both runs passed their record check against ``runs/signoff.csv``. Their notes say what they left out: 1,673 of 64,274 compare points of the equivalence proof rest on 20,000 random cycles, the kit's extra DRC rules were not run and density was not checked, the SRAMs are black boxes to DRC and LVS, and glitch power is left out. Our own equivalence proof runs with the control rule off.
+
+Release runs
+------------
+
+``signoff run signoff/rubavu_sdd.toml --release -j 8`` and ``signoff run signoff/rubavu_sdd_150.toml --release -j 8`` then ran in the same clone, on the same databases and sources, each into a folder of its own, one after the other:
+
+=============== ========== ========= ============================================================
+Configuration   Verdict    Time      Line
+=============== ========== ========= ============================================================
+rubavu_sdd      PASS       2,353 s   SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt,
+                                     levels, faults
+rubavu_sdd_150  PASS       2,417 s   SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt,
+                                     levels, faults
+=============== ========== ========= ============================================================
+
+Both release runs gave the figures of the ``make signoff`` runs, with setup +0.157 and +0.029 ns, hold +0.041 and +0.064 ns and 91 instances touched by the ECO. At a release the command leaves the kit's extra DRC rules out for a design of over 10,000 cells, as the configuration already does. ``signoff/pending`` is empty.
