@@ -180,3 +180,101 @@ rubavu_sdd_150  PASS       2,417 s   SIGNOFF PASS rubavu_sdd_150: 31 passed; not
 =============== ========== ========= ============================================================
 
 Both release runs gave the figures of the ``make signoff`` runs, with setup +0.157 and +0.029 ns, hold +0.041 and +0.064 ns and 91 instances touched by the ECO. At a release the command leaves the kit's extra DRC rules out for a design of over 10,000 cells, as the configuration already does. ``signoff/pending`` is empty.
+
+Sign-off excerpts
+-----------------
+
+The check lines of the two sign-off runs of the ``make signoff`` of 46126b5 in the fresh clone, as printed, 145 MHz first and 150 MHz second (the full reports are ``build/flow/signoff/report.json`` and ``build/flow/signoff_150/report.json`` of that clone, not committed):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  placement    3 of 3 items passed, 65 s
+    PASS  structure    7 of 7 items passed, 122 s
+    PASS  bench        14 of 14 items passed, 158 s
+    PASS  antenna      1 of 1 items passed, 171 s
+    PASS  grid         7 of 7 items passed, 184 s
+    PASS  crossings    3 of 3 items passed, 279 s
+    PASS  coverage     3 of 3 items passed, 356 s
+    PASS  equiv        6 of 6 items passed, 359 s
+    PASS  macros       19 of 19 items passed, 538 s
+    PASS  parasitics   3 of 3 items passed, 588 s
+    PASS  electrical   19 of 19 items passed, 594 s
+    PASS  slack        36 of 36 items passed, 599 s
+    PASS  corners      12 of 12 items passed, 600 s
+    PASS  mutants      2 of 2 items passed, 603 s
+    PASS  gatesim      22 of 22 items passed, 747 s
+    PASS  exceptions   3 of 3 items passed, 903 s
+    PASS  clocks       13 of 13 items passed, 908 s
+    PASS  constrained  19 of 19 items passed, 909 s
+    PASS  sdc          20 of 20 items passed, 916 s
+    PASS  power        3 of 3 items passed, 1009 s
+    PASS  routing      6 of 6 items passed, 1092 s
+    PASS  ir           2 of 2 items passed, 1465 s
+    PASS  lvs          13 of 13 items passed, 1775 s
+    PASS  drc          3 of 3 items passed, 1784 s
+    PASS  rtl          7 of 7 items passed, 1854 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  chain  0: 1238 flops, 66 bits compared, 0 wrong
+    PASS  chain  1: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  2: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  3: 1238 flops, 66 bits compared, 0 wrong
+    PASS  chain  4: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  5: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  6: 1238 flops, 66 bits compared, 0 wrong
+    PASS  chain  7: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  8: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  9: 1238 flops, 66 bits compared, 0 wrong
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  placement    3 of 3 items passed, 120 s
+    PASS  structure    7 of 7 items passed, 140 s
+    PASS  bench        14 of 14 items passed, 141 s
+    PASS  antenna      1 of 1 items passed, 183 s
+    PASS  crossings    3 of 3 items passed, 324 s
+    PASS  coverage     3 of 3 items passed, 391 s
+    PASS  grid         7 of 7 items passed, 393 s
+    PASS  equiv        6 of 6 items passed, 417 s
+    PASS  parasitics   3 of 3 items passed, 526 s
+    PASS  electrical   19 of 19 items passed, 527 s
+    PASS  mutants      2 of 2 items passed, 536 s
+    PASS  slack        36 of 36 items passed, 543 s
+    PASS  corners      12 of 12 items passed, 543 s
+    PASS  macros       19 of 19 items passed, 548 s
+    PASS  gatesim      22 of 22 items passed, 774 s
+    PASS  exceptions   3 of 3 items passed, 860 s
+    PASS  constrained  19 of 19 items passed, 861 s
+    PASS  clocks       13 of 13 items passed, 862 s
+    PASS  sdc          20 of 20 items passed, 879 s
+    PASS  frozen       6 of 6 items passed, 1053 s
+    PASS  power        3 of 3 items passed, 1109 s
+    PASS  routing      6 of 6 items passed, 1400 s
+    PASS  ir           2 of 2 items passed, 1580 s
+    PASS  lvs          13 of 13 items passed, 1853 s
+    PASS  drc          3 of 3 items passed, 1883 s
+    PASS  rtl          7 of 7 items passed, 1935 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  chain  0: 1238 flops, 66 bits compared, 0 wrong
+    PASS  chain  1: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  2: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  3: 1238 flops, 66 bits compared, 0 wrong
+    PASS  chain  4: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  5: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  6: 1238 flops, 66 bits compared, 0 wrong
+    PASS  chain  7: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  8: 1239 flops, 65 bits compared, 0 wrong
+    PASS  chain  9: 1238 flops, 66 bits compared, 0 wrong
