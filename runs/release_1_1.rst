@@ -223,16 +223,6 @@ The check lines of the two sign-off runs of the ``make signoff`` of 46126b5 in t
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    PASS  chain  0: 1238 flops, 66 bits compared, 0 wrong
-    PASS  chain  1: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  2: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  3: 1238 flops, 66 bits compared, 0 wrong
-    PASS  chain  4: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  5: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  6: 1238 flops, 66 bits compared, 0 wrong
-    PASS  chain  7: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  8: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  9: 1238 flops, 66 bits compared, 0 wrong
     PASS  lock         1 of 1 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
@@ -268,13 +258,3 @@ The check lines of the two sign-off runs of the ``make signoff`` of 46126b5 in t
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
-    PASS  chain  0: 1238 flops, 66 bits compared, 0 wrong
-    PASS  chain  1: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  2: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  3: 1238 flops, 66 bits compared, 0 wrong
-    PASS  chain  4: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  5: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  6: 1238 flops, 66 bits compared, 0 wrong
-    PASS  chain  7: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  8: 1239 flops, 65 bits compared, 0 wrong
-    PASS  chain  9: 1238 flops, 66 bits compared, 0 wrong
