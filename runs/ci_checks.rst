@@ -112,3 +112,5 @@ A fifth rehearsal, on commit ``d8730ba`` with the RTL freeze of ``1cc5432`` (the
 A sixth rehearsal, on commit ``4a46fdd`` of release 1.0, with the survivors' unit tests as a step of their own, ran the same way and ended with ``8 passed, 0 failed`` after 936 s: sources 476 s, survivors' unit tests 69 s, flow 198 s, route checks 41 s, equivalence 40 s, early sign-off 106 s and floorplan targets 4 s.
 
 A seventh rehearsal, on commit ``d888531`` of the 62% layout, with the channel mouths as a step of their own, ran in a fresh clone with ``CI=true bash .ci/run``, a new empty ``HOME`` and a lower scheduling priority, beside a whole sign-off run. It ended with ``9 passed, 0 failed`` after 1,055 s: sources 546 s, survivors' unit tests 85 s, flow 206 s, route checks 44 s, equivalence 43 s, early sign-off 118 s, floorplan targets 5 s and channel mouths 4 s. Its mouths table equalled the working tree's, with 0 tracks over at every mouth.
+
+An eighth rehearsal, on commit ``1a6ab93`` of release 1.1, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``9 passed, 0 failed`` and exit status 0 after 1,065 s: sources 553 s, survivors' unit tests 95 s, flow 187 s, route checks 45 s, equivalence 49 s, early sign-off 123 s, floorplan targets 6 s and channel mouths 4 s. The commits after it change only the release record.
