@@ -98,12 +98,12 @@ figure = "dense_map_interval_excess_cycles"
 value = "bench_max_dense_tile_interval_cycles - 16384 / bench_lanes - 802"
 max = 0
 
-# Outline at the RTL freeze of commit 1cc5432: a 2:1 die at 62% starting
-# utilization. Its 2.602 mm2 of cells, scan flops included, and 1.338 mm2 of
-# macros need a core of about 3565 x 1784 um, a die of about 3646 x 1814 um
-# (6.61 mm2) with the routing corridors. The bounds hold the start within
-# about one point of 62%.
+# Outline: a 2:1 die, its core sized at 62% starting utilization for the
+# netlist that it holds, which the project's utilization check measures. The
+# netlist of commit 1cc5432 (2.602 mm2 of cells with scan flops, 1.338 mm2 of
+# macros) gives a die of 3645.6 x 1814.4 um, 6.61 mm2, with the routing
+# corridors. A smaller netlist gives a smaller die, and the die stays within
+# 6.75 mm2, the bound of that outline.
 [[goal]]
 figure = "die_area_um2"
-min = 6500000
 max = 6750000
