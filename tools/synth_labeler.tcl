@@ -68,3 +68,6 @@ synthesize -effort high -stages $out/stages
 report_cell_usage -flat
 report_results
 report_estimate -path_count 4
+
+# Flat netlist for the count by structure (scripts/labeler_structures.py)
+write_verilog -flat -noattr $out/netlist.v
