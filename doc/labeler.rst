@@ -189,3 +189,66 @@ The unit testbench in ``tests/unit/labeler`` drives the twenty-four maps of its 
 Synthesis of ``sdd_labeler`` alone (``tools/synth_labeler.tcl``) at 6.666 ns, at the slow corner, with the register enables turned into clock gates as in the block's flow and with the layout estimate of synthesis, gives 63,339 cells (10,290 registers) at four lanes, where the RTL before the arm table gave 34,599 (8,190). Most of the difference is the arm table: 27 entries of a root and a 52-bit bundle, the three copies that a group takes from it, the writes of the orphan stage into the table and the line, the root compares and renames, and the flops that hold the third stage's inputs a cycle early. ``sdd_output`` takes 581 cells.
 
 Synthesis meets any clock that it can reach with a few hundredths of a nanosecond to spare, because it spends the rest on area, so the labeler's 0.02 ns at 6.666 ns says little about what a layout may lose. We therefore judge the region engine by synthesizing it alone at shorter periods. It meets 4.666 ns, 2 ns below the clock. The first RTL of the arm table, before the third stage's inputs were registered and its selects made one-hot, missed 4.666 ns by 1.09 ns on stage two's straddle read into the upper scan, and by 1.06 ns on the path from the group in stage one through the straddle search and the third stage's decisions to the table's roots. These are unit-level estimates, not placed timing.
+
+Where the area goes
+-------------------
+
+The unit synthesis of the release 1.1 RTL (``tools/synth_labeler.tcl sdd_labeler 6.666``, four lanes) gives 63,339 cells, 10,290 of them registers. ``scripts/labeler_structures.py`` splits the flat netlist by structure. A register counts for the structure that its name gives, and a logic cell is shared in equal parts among the structures whose registers, memory pins or outputs it reaches. The six macros are not counted.
+
+=================================== ======== ==========
+Structure                           Cells    Registers
+=================================== ======== ==========
+arm table                           15,005   1,647
+orphan stage                        12,412   665
+region line                         12,407   1,952
+engine stages one and two, carry    6,783    1,118
+input FIFO                          4,697    2,009
+label stage                         3,905    848
+EQ queue                            2,631    614
+trailer                             2,611    986
+third stage's registered inputs     1,058    64
+memory ports, tile state            1,103    320
+output register                     720      67
+total                               63,333   10,290
+=================================== ======== ==========
+
+The arm table and the orphan stage, whose adds exist to pay owed bundles into the line and the table, take 27,417 cells, and the region line holds a 52-bit bundle for every run. All three exist because a region's statistics are kept in parts, one per run, so a run that ends while its region lives on leaves a part that must be carried somewhere. ``sdd_output`` is synthesized apart and takes 581 cells.
+
+Region table
+------------
+
+Release 1.2 keeps a region's statistics in one place instead of in parts. A region table holds one entry per open region, with the region's root and its whole bundle, and each line slot holds only the valid bit and the index of its run's entry. The third stage reads the entries of a group's items, adds the group's current pixels to the region that they join, and writes the sum back into one entry. An arm end then needs no action at all, because its pixels are already in the entry. The arm table, the orphan stage's adds, the upper bundle scan and the bundle of every slot go.
+
+The engine keeps its three stages and the conditions under which each stage moves, so the labels, the stalls and every cycle count stay those of release 1.1. The closes and the EQ writes leave exactly as before, so the stall bound of Stalls holds unchanged at both lane counts.
+
+Operation per group
+~~~~~~~~~~~~~~~~~~~
+
+Stage one finds the runs, blocks and items as before, and registers one pixel part per column pair, the statistics of the pair's current pixels. Stage two reads each item's slot index, with the renames of the cycle applied, and the root of that entry. It registers which items share a block or an entry, how their roots compare and which pairs lie in each item's block, as before.
+
+The third stage joins items by block or by entry into regions, as it joined them by block or by root. For each region it forms one sum from the entries of its items, each entry taken once, and the pixel parts of its blocks. A block without items is a new region, and a free entry is taken for it with the block's first new label as its root. Then:
+
+- A region that lives on writes its sum into the entry of its smallest root. Every other entry of the region is freed, its root is written to EQ with the smallest root as parent, and every slot, the carry and stage two's reads that hold its index are renamed in the same cycle.
+- A region whose items are all orphans and whose entries no slot outside the group holds closes. Its sum and root go to the close stage, which writes RS one record a cycle as before, and its entries are freed.
+- Each pair where a current run ends gets its slot written with the index of the run's region. The carry holds the index and root of the block that is open at the group's right edge.
+
+Stage two's read of a straddling slot at a row's first group may meet the third stage's write of that slot. It then takes the index that is written, as it took the written root before.
+
+Table size
+~~~~~~~~~~
+
+After each group every live region has a valid slot or is the carry's region. The line has one slot per column pair, so at most 33 regions are live. A group frees entries only at its end, so it needs free entries for its new regions while those that it frees are still taken. A group frees at most ``LANES/2 + 1`` entries, so the table has ``33 + LANES/2 + 1`` entries, 36 at four lanes and 38 at eight, and an assertion in the engine fails when a group finds no free entry. The map that reaches 33 live regions alternates single pixels on even columns in one row with single pixels on odd columns in the next, so that every upper pixel is still open while every current one is taken. The checkerboard of eight rows in Stalls is such a map, and the unit testbench fails a tile whose table holds more than 33 entries.
+
+Estimate
+~~~~~~~~
+
+============================== ============ ============
+Structure at four lanes        Cells        Registers
+============================== ============ ============
+region table (36 x 61 bits)    about 12,000 about 2,200
+line of indices (32 x 7 bits)  about 1,500  224
+sums, renames and closes       about 6,000  about 400
+stages one and two, carry      about 5,500  about 900
+============================== ============ ============
+
+The engine then takes about 25,000 cells where it took about 48,000 (the arm table, the orphan stage, the line, stages one and two and the registered inputs), and the labeler about 40,000. The input FIFO never holds more than 16 groups: ``final_ready`` is high only while the count, the reads in flight and the margin of 17 are at most 32, which admits 16. A FIFO of 20 groups with a margin of 5 gives the same ``final_ready`` in every cycle and takes about 1,800 cells fewer. The stalls are those of release 1.1, and the table adds none.
