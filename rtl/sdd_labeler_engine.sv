@@ -1,11 +1,11 @@
 // Labeler region engine. It follows the runs of labeled pixels from row to row
-// and keeps one entry per run of the previous row in a line of 32 column-pair
-// slots: the root label of the run's region and the statistics bundle collected
-// for that run. Each group walks the blocks of overlapping runs in three stages
-// (pixel scan, entry read and scan, then carry, roots and writes). Merges go to
-// the EQ queue and closing regions to RS, one a cycle. The bundle of a run that
-// ends while its region lives on goes to an arm table entry of that region, and
-// the table pays it into the region's next run end, so arm ends never stall.
+// in a line of 32 column-pair slots, each holding the index of its run's region
+// in a table of open regions, and the table holds each region's root label and
+// the statistics of all its pixels so far. Each group passes three stages
+// (pixel scan, slot read, then regions and writes): the third stage adds the
+// group's pixels to the regions that they join, merges regions into the entry
+// of the smallest root, and sends merges to the EQ queue and closing regions to
+// RS, one a cycle.
 module sdd_labeler_engine
   import sdd_pkg::*;
   import sdd_labeler_pkg::*;
@@ -13,17 +13,17 @@ module sdd_labeler_engine
   input  logic clk,
   input  logic rst_n,
 
-  input  logic entry_valid,
-  output logic entry_take,
-  input  logic [LANES-1:0] entry_current,
-  input  logic [LANES-1:0] entry_new,
-  input  logic [LANES*8-1:0] entry_labels,
-  input  pair_stats_t [PAIRS-1:0] entry_pairs,
-  input  logic entry_first_defect,
-  input  logic [5:0] entry_y,
-  input  logic [GROUP_BITS-1:0] entry_group,
-  input  logic entry_blank,
-  input  logic entry_last,
+  input  logic group_valid,
+  output logic group_take,
+  input  logic [LANES-1:0] group_current,
+  input  logic [LANES-1:0] group_new,
+  input  logic [LANES*8-1:0] group_labels,
+  input  pair_stats_t [PAIRS-1:0] group_pairs,
+  input  logic group_first_defect,
+  input  logic [5:0] group_y,
+  input  logic [GROUP_BITS-1:0] group_number,
+  input  logic group_blank,
+  input  logic group_last,
 
   output logic [PAIRS-1:0] eq_push,
   output logic [PAIRS*16-1:0] eq_push_data,
@@ -39,13 +39,19 @@ module sdd_labeler_engine
   localparam int N = LANES;
   localparam int P = PAIRS;
   localparam int ITEMS = P + 1;
+  localparam int DEPOSITS = P + 1;
+  localparam int MERGE_PORTS = ITEMS / 2;
+  localparam int PORTS = DEPOSITS + MERGE_PORTS;
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
 
   // ---------------------------------------------------------------------
-  // Line of slots
+  // Line of slots and the region table
   logic [SLOTS-1:0] slot_valid;
-  logic [7:0] slot_root [SLOTS];
-  bundle_t slot_bundle [SLOTS];
+  logic [INDEX_BITS-1:0] slot_index [SLOTS];
+
+  logic [ENTRIES-1:0] entry_valid;
+  logic [7:0] entry_root [ENTRIES];
+  bundle_t entry_bundle [ENTRIES];
 
   // ---------------------------------------------------------------------
   // Hold: a group waits for the first defect bit of the next group of its row
@@ -65,16 +71,16 @@ module sdd_labeler_engine
   logic r1_load;
   logic r1_free;
 
-  assign e_complete = e_group == LAST_GROUP || entry_valid;
-  assign e_next_defect = e_group == LAST_GROUP ? 1'b0 : entry_first_defect;
+  assign e_complete = e_group == LAST_GROUP || group_valid;
+  assign e_next_defect = e_group == LAST_GROUP ? 1'b0 : group_first_defect;
   assign e_move = e_valid && e_complete && r1_free;
-  assign entry_take = entry_valid && (!e_valid || e_move);
+  assign group_take = group_valid && (!e_valid || e_move);
   assign r1_load = e_move;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid <= 1'b0;
-    end else if (entry_take) begin
+    end else if (group_take) begin
       e_valid <= 1'b1;
     end else if (e_move) begin
       e_valid <= 1'b0;
@@ -82,15 +88,15 @@ module sdd_labeler_engine
   end
 
   always_ff @(posedge clk) begin
-    if (entry_take) begin
-      e_current <= entry_current;
-      e_new <= entry_new;
-      e_labels <= entry_labels;
-      e_pairs <= entry_pairs;
-      e_y <= entry_y;
-      e_group <= entry_group;
-      e_blank <= entry_blank;
-      e_last <= entry_last;
+    if (group_take) begin
+      e_current <= group_current;
+      e_new <= group_new;
+      e_labels <= group_labels;
+      e_pairs <= group_pairs;
+      e_y <= group_y;
+      e_group <= group_number;
+      e_blank <= group_blank;
+      e_last <= group_last;
     end
   end
 
@@ -119,20 +125,16 @@ module sdd_labeler_engine
     end
   end
 
-  // Upper run that starts in each group and leaves it to the right, and the
-  // slot of its end. It is found from the new mask as the mask is written, so
-  // that stage one and the add checks of the third stage read it from flops.
-  logic [GROUPS-1:0] straddle_out;
+  // Slot of the end of the upper run that leaves each group to the right. It
+  // is found from the new mask as the mask is written, so that stage one
+  // reads it from flops.
   logic [SLOT_BITS-1:0] straddle_end [GROUPS];
   logic [63:0] upper_next;
-  logic [GROUPS-1:0] straddle_out_next;
   logic [SLOT_BITS-1:0] straddle_end_next [GROUPS];
 
   always_comb begin
-    logic [65:0] padded;
     upper_next = row_mask;
     upper_next[N * (GROUPS - 1) +: N] = e_current;
-    padded = {1'b0, upper_next, 1'b0};
     for (int g = 0; g < GROUPS; g++) begin
       logic found;
       straddle_end_next[g] = SLOT_BITS'(31);
@@ -143,19 +145,15 @@ module sdd_labeler_engine
           found = 1'b1;
         end
       end
-      straddle_out_next[g] = padded[N * g + N] && padded[N * g + N + 1]
-        && !(padded[N * g] && &upper_next[N * g +: N]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      straddle_out <= '0;
       for (int g = 0; g < GROUPS; g++) begin
         straddle_end[g] <= SLOT_BITS'(31);
       end
     end else if (e_move && e_group == LAST_GROUP) begin
-      straddle_out <= straddle_out_next;
       for (int g = 0; g < GROUPS; g++) begin
         straddle_end[g] <= straddle_end_next[g];
       end
@@ -174,7 +172,6 @@ module sdd_labeler_engine
   logic [N-1:0] c_end;
   logic [N-1:0] linked;
   logic [N-1:0] block_end;
-  logic [N-1:0] seg_start;
   logic [N-1:0] blk_start;
   bundle_t [P-1:0] pixel_items;
   logic [P-1:0] pixel_present;
@@ -215,7 +212,6 @@ module sdd_labeler_engine
       block_end[i] = (u[i] || c[i]) && !linked[i];
     end
     for (int i = 0; i < N; i++) begin
-      seg_start[i] = i == 0 ? 1'b1 : (c_end[i - 1] || block_end[i - 1]);
       blk_start[i] = i == 0 ? 1'b1 : block_end[i - 1];
     end
   end
@@ -285,7 +281,6 @@ module sdd_labeler_engine
   logic [N-1:0] r1_c_end;
   logic [N-1:0] r1_linked;
   logic [N-1:0] r1_block_end;
-  logic [N-1:0] r1_seg_start;
   logic [N-1:0] r1_blk_start;
   logic [N-1:0] r1_new;
   logic [N*8-1:0] r1_labels;
@@ -321,7 +316,6 @@ module sdd_labeler_engine
       r1_c_end <= c_end;
       r1_linked <= linked;
       r1_block_end <= block_end;
-      r1_seg_start <= seg_start;
       r1_blk_start <= blk_start;
       r1_new <= e_new;
       r1_labels <= e_labels;
@@ -339,11 +333,7 @@ module sdd_labeler_engine
   end
 
   // ---------------------------------------------------------------------
-  // Stage two: entry read and upper scan
-  bundle_t [P-1:0] upper_items;
-  bundle_t [P:0] upper_sums;
-  logic [P*8-1:0] item_root_read;
-  bundle_t random_bundle;
+  // Stage two: slot read and the relations of the items
   logic [SLOT_BITS-1:0] r1_straddle_slot;
   logic r1_straddles;
 
@@ -358,64 +348,30 @@ module sdd_labeler_engine
     end
   end
 
-  assign random_bundle = slot_bundle[r1_straddle_slot];
-
   // The group's own slots come through one mux per pair position
-  bundle_t [P-1:0] group_bundle;
-  logic [P*8-1:0] group_root;
+  logic [INDEX_BITS-1:0] group_index [P];
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      group_bundle[p] = slot_bundle[P * int'(r1_group) + p];
-      group_root[8 * p +: 8] = slot_root[P * int'(r1_group) + p];
+      group_index[p] = slot_index[P * int'(r1_group) + p];
     end
   end
 
-  // At a row's first group the straddling entry may be the one that the third
-  // stage writes in this cycle. The item then takes the root written there and
-  // an empty bundle, and the written bundle goes to the arm table instead.
-  logic straddle_hazard;
-  logic [7:0] straddle_root;
+  logic [INDEX_BITS-1:0] item_index_read [P];
 
   always_comb begin
     for (int k = 0; k < P; k++) begin
-      logic [1:0] offset;
-      offset = r1_item_offset[2 * k +: 2];
       if (r1_item_straddle[k]) begin
-        upper_items[k] = straddle_hazard ? BUNDLE_EMPTY : random_bundle;
-        item_root_read[8 * k +: 8] = slot_root[r1_straddle_slot];
+        item_index_read[k] = slot_index[r1_straddle_slot];
       end else begin
-        upper_items[k] = group_bundle[offset];
-        item_root_read[8 * k +: 8] = group_root[8 * offset +: 8];
+        item_index_read[k] = group_index[int'(r1_item_offset[2 * k +: 2])];
       end
     end
   end
 
-  logic [N-1:0] r1_restart_after;
-  logic [P-1:0] r1_deposit_odd;
-
-  always_comb begin
-    for (int i = 0; i < N; i++) begin
-      r1_restart_after[i] = i == N - 1 ? r1_c_end[i] || r1_block_end[i] : r1_seg_start[i + 1];
-    end
-    for (int k = 0; k < P; k++) begin
-      r1_deposit_odd[k] = !r1_c_end[2 * k];
-    end
-  end
-
-  sdd_labeler_scan u_upper_scan (
-    .items(upper_items),
-    .present(r1_item_present),
-    .odd(r1_item_odd),
-    .restart_after(r1_restart_after),
-    .output_odd(r1_deposit_odd),
-    .sums(upper_sums)
-  );
-
-  // Blocks and root order of the items, found here for the third stage:
-  // which items share a block, the items in the block of each column and of
-  // each run end, the items whose block goes on into the next group, and how
-  // the item roots compare as the third stage will see them
+  // Blocks of the items, found here for the third stage: which items share a
+  // block, the items in the block of each column and of each pair's run end,
+  // and the items whose block goes on into the next group
   logic [N*4-1:0] r1_blk;
   logic [ITEMS*4-1:0] r1_item_blk;
   logic [ITEMS-1:0] same_block [ITEMS];
@@ -456,18 +412,17 @@ module sdd_labeler_engine
   logic [N-1:0] r2_c_end;
   logic [N-1:0] r2_linked;
   logic [N-1:0] r2_block_end;
-  logic [N-1:0] r2_seg_start;
   logic [N-1:0] r2_blk_start;
   logic [N-1:0] r2_new;
   logic [N*8-1:0] r2_labels;
   bundle_t [P:0] r2_pixel_sums;
-  bundle_t [P:0] r2_upper_sums;
-  bundle_t [P-1:0] r2_upper_raw;
   logic [P-1:0] r2_item_present;
   logic [P-1:0] r2_item_odd;
   logic [P-1:0] r2_item_straddle;
   logic [P*SLOT_BITS-1:0] r2_item_slot;
   logic [P*8-1:0] r2_item_root;
+  logic [INDEX_BITS-1:0] r2_item_index [P];
+  bundle_t [P-1:0] r2_item_bundle;
   logic [ITEMS-1:0] r2_same_block [ITEMS];
   logic [ITEMS-1:0] r2_column_block [N];
   logic [ITEMS-1:0] r2_pair_block [P];
@@ -480,7 +435,6 @@ module sdd_labeler_engine
   logic r2_last;
 
   logic l_take;
-  logic [P*8-1:0] item_root_renamed;
 
   assign r2_free = !r2_valid || l_take;
   assign r2_load = r1_valid && r2_free;
@@ -501,13 +455,10 @@ module sdd_labeler_engine
       r2_c_end <= r1_c_end;
       r2_linked <= r1_linked;
       r2_block_end <= r1_block_end;
-      r2_seg_start <= r1_seg_start;
       r2_blk_start <= r1_blk_start;
       r2_new <= r1_new;
       r2_labels <= r1_labels;
       r2_pixel_sums <= r1_pixel_sums;
-      r2_upper_sums <= upper_sums;
-      r2_upper_raw <= upper_items;
       r2_item_present <= r1_item_present;
       r2_item_odd <= r1_item_odd;
       r2_item_straddle <= r1_item_straddle;
@@ -523,86 +474,22 @@ module sdd_labeler_engine
   // Carry: the block that is open at the right edge of the last group
   logic carry_open;
   logic carry_current;
+  logic [INDEX_BITS-1:0] carry_index;
   logic [7:0] carry_root;
-  bundle_t carry_sum;
+  bundle_t carry_bundle;
 
-  // Sum of the first count of up to ITEMS + 2 bundles in one step: one adder
-  // for the area, and each extreme picked by comparing every pair at once, so
-  // that no part waits for the sum of two others. Of equal extremes the first
-  // part wins, which gives the same value.
-  localparam int SET = ITEMS + 2;
-
-  function automatic bundle_t combine_set(bundle_t [SET-1:0] parts, int count);
-    bundle_t sum;
-    sum = '0;
-    for (int i = 0; i < count; i++) begin
-      logic low_x;
-      logic high_x;
-      logic low_y;
-      logic high_peak;
-      low_x = 1'b1;
-      high_x = 1'b1;
-      low_y = 1'b1;
-      high_peak = 1'b1;
-      for (int j = 0; j < count; j++) begin
-        if (j < i) begin
-          low_x = low_x && parts[i].x_min < parts[j].x_min;
-          high_x = high_x && parts[i].x_max > parts[j].x_max;
-          low_y = low_y && parts[i].y_min < parts[j].y_min;
-          high_peak = high_peak && parts[i].peak > parts[j].peak;
-        end else if (j > i) begin
-          low_x = low_x && parts[i].x_min <= parts[j].x_min;
-          high_x = high_x && parts[i].x_max >= parts[j].x_max;
-          low_y = low_y && parts[i].y_min <= parts[j].y_min;
-          high_peak = high_peak && parts[i].peak >= parts[j].peak;
-        end
-      end
-      sum.area = sum.area + parts[i].area;
-      sum.x_min = sum.x_min | (low_x ? parts[i].x_min : '0);
-      sum.x_max = sum.x_max | (high_x ? parts[i].x_max : '0);
-      sum.y_min = sum.y_min | (low_y ? parts[i].y_min : '0);
-      sum.peak = sum.peak | (high_peak ? parts[i].peak : '0);
-      sum.pit = sum.pit | parts[i].pit;
-      sum.bump = sum.bump | parts[i].bump;
-      sum.strong_flag = sum.strong_flag | parts[i].strong_flag;
-    end
-    return sum;
-  endfunction
+  localparam int SET = ITEMS + DEPOSITS;
 
   // ---------------------------------------------------------------------
-  // Stage three: sums, roots and writes
-  // Sums at each pair's deposit column and at the right edge, with the
-  // carry in the group's first segment
-  bundle_t [P:0] value;
-  logic [N-1:0] first_segment;
-
-  always_comb begin
-    logic open_segment;
-    bundle_t [SET-1:0] parts;
-    parts = {SET{BUNDLE_EMPTY}};
-    open_segment = 1'b1;
-    for (int i = 0; i < N; i++) begin
-      if (r2_seg_start[i] && i != 0) begin
-        open_segment = 1'b0;
-      end
-      first_segment[i] = open_segment;
-    end
-    for (int k = 0; k <= P; k++) begin
-      logic [$clog2(N)-1:0] column;
-      column = k == P ? $clog2(N)'(N - 1) : $clog2(N)'(2 * k + int'(!r2_c_end[2 * k]));
-      parts[0] = r2_pixel_sums[k];
-      parts[1] = r2_upper_sums[k];
-      parts[2] = first_segment[column] ? carry_sum : BUNDLE_EMPTY;
-      value[k] = combine_set(parts, 3);
-    end
-  end
-
+  // Stage three: regions, sums and writes
   // Items: the upper runs that start in the group, and the carry as item P
   logic [ITEMS-1:0] item_valid;
   logic [ITEMS*8-1:0] item_root;
+  logic [INDEX_BITS-1:0] item_index [ITEMS];
   logic [ITEMS*3-1:0] item_column;
   logic [ITEMS-1:0] reach [ITEMS];
   logic [ITEMS*8-1:0] item_min;
+  logic [INDEX_BITS-1:0] item_min_index [ITEMS];
   logic [ITEMS-1:0] item_repeated;
   logic [ITEMS-1:0] item_loser;
 
@@ -610,10 +497,12 @@ module sdd_labeler_engine
     for (int k = 0; k < P; k++) begin
       item_valid[k] = r2_item_present[k];
       item_root[8 * k +: 8] = r2_item_root[8 * k +: 8];
+      item_index[k] = r2_item_index[k];
       item_column[3 * k +: 3] = 3'(2 * k + int'(r2_item_odd[k]));
     end
     item_valid[P] = carry_open;
     item_root[8 * P +: 8] = carry_root;
+    item_index[P] = carry_index;
     item_column[3 * P +: 3] = '0;
   end
 
@@ -646,11 +535,13 @@ module sdd_labeler_engine
     end
   end
 
-  // Smallest root of each item's region, from the order found in stage two.
-  // Every item of the region with no other item below it holds that root.
+  // Smallest root of each item's region and its entry, from the order found
+  // in stage two. Every item of the region with no other item below it holds
+  // that root, and a root has one entry.
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
       item_min[8 * j +: 8] = item_valid[j] ? '0 : item_root[8 * j +: 8];
+      item_min_index[j] = '0;
       for (int k = 0; k < ITEMS; k++) begin
         logic smallest;
         smallest = reach[j][k];
@@ -661,6 +552,7 @@ module sdd_labeler_engine
         end
         if (smallest) begin
           item_min[8 * j +: 8] = item_min[8 * j +: 8] | item_root[8 * k +: 8];
+          item_min_index[j] = item_min_index[j] | item_index[k];
         end
       end
     end
@@ -688,6 +580,7 @@ module sdd_labeler_engine
   // item, otherwise the block's first new label
   logic [N-1:0] column_has_item;
   logic [N*8-1:0] column_item_min;
+  logic [INDEX_BITS-1:0] column_item_index [N];
   logic [N*8-1:0] winner;
   logic [N-1:0] block_current;
 
@@ -695,10 +588,12 @@ module sdd_labeler_engine
     for (int i = 0; i < N; i++) begin
       column_has_item[i] = 1'b0;
       column_item_min[8 * i +: 8] = '0;
+      column_item_index[i] = '0;
       for (int j = ITEMS - 1; j >= 0; j--) begin
         if (item_valid[j] && r2_column_block[i][j]) begin
           column_has_item[i] = 1'b1;
           column_item_min[8 * i +: 8] = item_min[8 * j +: 8];
+          column_item_index[i] = item_min_index[j];
         end
       end
     end
@@ -721,39 +616,6 @@ module sdd_labeler_engine
     end
   end
 
-  // Item roots take the renames of the cycle in which they are read, and the
-  // carry's root is the one that the third stage writes when it moves on
-  logic [7:0] next_root [ITEMS];
-  logic [ITEMS-1:0] root_equal [ITEMS];
-  logic [ITEMS-1:0] root_below [ITEMS];
-
-  always_comb begin
-    for (int k = 0; k < P; k++) begin
-      next_root[k] = r1_item_straddle[k] && straddle_hazard ? straddle_root : item_root_renamed[8 * k +: 8];
-    end
-    next_root[P] = l_take ? winner[8 * (N - 1) +: 8] : carry_root;
-    for (int j = 0; j < ITEMS; j++) begin
-      for (int k = 0; k < ITEMS; k++) begin
-        root_equal[j][k] = next_root[j] == next_root[k];
-        root_below[j][k] = next_root[j] < next_root[k];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (r2_load) begin
-      for (int k = 0; k < P; k++) begin
-        r2_item_root[8 * k +: 8] <= next_root[k];
-      end
-      r2_same_block <= same_block;
-      r2_column_block <= column_block;
-      r2_pair_block <= pair_block;
-      r2_goes_on <= goes_on;
-      r2_root_equal <= root_equal;
-      r2_root_below <= root_below;
-    end
-  end
-
   // Current pixels per block, with the carry's in the first block, spread
   // back over the block's columns
   always_comb begin
@@ -773,6 +635,184 @@ module sdd_labeler_engine
         seen = forward[i];
       end
       block_current[i] = seen;
+    end
+  end
+
+  // Deposits: the current pixels of each run that ends in a pair, and of the
+  // run that goes on at the right edge. A deposit whose block has no item
+  // starts a new region.
+  logic [DEPOSITS-1:0] deposit;
+  logic [DEPOSITS-1:0] deposit_new;
+  logic [ITEMS-1:0] deposit_block [DEPOSITS];
+  logic [$clog2(N)-1:0] deposit_column [DEPOSITS];
+
+  always_comb begin
+    for (int d = 0; d < P; d++) begin
+      deposit[d] = r2_c_end[2 * d] || r2_c_end[2 * d + 1];
+      deposit_column[d] = $clog2(N)'(2 * d + int'(r2_c_end[2 * d + 1]));
+      deposit_block[d] = r2_pair_block[d] & item_valid;
+    end
+    deposit[P] = r2_c[N-1] && !r2_c_end[N-1];
+    deposit_column[P] = $clog2(N)'(N - 1);
+    deposit_block[P] = r2_goes_on & item_valid;
+    for (int d = 0; d < DEPOSITS; d++) begin
+      deposit_new[d] = deposit[d] && deposit_block[d] == '0;
+    end
+  end
+
+  // Free entries, the first DEPOSITS of them found from the valid bits alone,
+  // and the n-th free entry goes to the n-th new region
+  logic [ENTRIES-1:0] free_hot [DEPOSITS];
+  logic [INDEX_BITS-1:0] free_index [DEPOSITS];
+  logic [DEPOSITS-1:0] free_found;
+  logic [ENTRIES-1:0] take_hot [DEPOSITS];
+  logic [INDEX_BITS-1:0] take_index [DEPOSITS];
+  logic take_short;
+
+  always_comb begin
+    logic [ENTRIES-1:0] left;
+    left = ~entry_valid;
+    for (int n = 0; n < DEPOSITS; n++) begin
+      logic seen;
+      seen = 1'b0;
+      free_index[n] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        free_hot[n][e] = left[e] && !seen;
+        if (left[e] && !seen) begin
+          free_index[n] = INDEX_BITS'(e);
+        end
+        seen = seen || left[e];
+      end
+      free_found[n] = seen;
+      left = left & ~free_hot[n];
+    end
+  end
+
+  always_comb begin
+    int rank;
+    rank = 0;
+    take_short = 1'b0;
+    for (int d = 0; d < DEPOSITS; d++) begin
+      take_hot[d] = '0;
+      take_index[d] = '0;
+      for (int n = 0; n < DEPOSITS; n++) begin
+        if (rank == n) begin
+          take_hot[d] = deposit_new[d] ? free_hot[n] : '0;
+          take_index[d] = free_index[n];
+          take_short = take_short || (deposit_new[d] && !free_found[n]);
+        end
+      end
+      rank = rank + int'(deposit_new[d]);
+    end
+  end
+
+  // The table never fills, by the bound of the labeler's section
+  always_ff @(posedge clk) begin
+    if (l_take) begin
+      assert (!take_short);
+    end
+  end
+
+  // Index and root that each deposit's run takes
+  logic [INDEX_BITS-1:0] deposit_index [DEPOSITS];
+  logic [7:0] deposit_root [DEPOSITS];
+
+  always_comb begin
+    for (int d = 0; d < DEPOSITS; d++) begin
+      deposit_index[d] = column_has_item[deposit_column[d]] ? column_item_index[deposit_column[d]] : take_index[d];
+      deposit_root[d] = winner[8 * int'(deposit_column[d]) +: 8];
+    end
+  end
+
+  // Entries of the items: read by stage two, and the carry's own copy
+  bundle_t [ITEMS-1:0] item_bundle;
+  logic [5:0] region_y_min [ITEMS];
+
+  always_comb begin
+    for (int k = 0; k < P; k++) begin
+      item_bundle[k] = r2_item_bundle[k];
+    end
+    item_bundle[P] = carry_bundle;
+    for (int j = 0; j < ITEMS; j++) begin
+      region_y_min[j] = '0;
+      for (int k = 0; k < ITEMS; k++) begin
+        logic smallest;
+        smallest = reach[j][k];
+        for (int m = 0; m < ITEMS; m++) begin
+          if (reach[j][m] && r2_root_below[m][k]) begin
+            smallest = 1'b0;
+          end
+        end
+        if (smallest) begin
+          region_y_min[j] = region_y_min[j] | item_bundle[k].y_min;
+        end
+      end
+    end
+  end
+
+  // Sum of each item's region: its entries, each taken once, and its
+  // deposits. Every part is compared with every other once for the whole
+  // group, straight from the flops, and each region then picks its extremes
+  // among its own parts, so the compares do not wait for the regions. Of
+  // equal extremes the first part wins, which gives the same value. y_min is
+  // left out, because a region's top row is the row in which its root was
+  // created, which its root's entry holds.
+  bundle_t [SET-1:0] part;
+  logic [SET-1:0] lower_x [SET];
+  logic [SET-1:0] higher_x [SET];
+  logic [SET-1:0] higher_peak [SET];
+  logic [SET-1:0] region_part [ITEMS];
+  bundle_t [ITEMS-1:0] region_sum;
+
+  always_comb begin
+    for (int k = 0; k < ITEMS; k++) begin
+      part[k] = item_bundle[k];
+    end
+    for (int d = 0; d < DEPOSITS; d++) begin
+      part[ITEMS + d] = r2_pixel_sums[d];
+    end
+    for (int i = 0; i < SET; i++) begin
+      for (int k = 0; k < SET; k++) begin
+        if (k < i) begin
+          lower_x[i][k] = part[i].x_min < part[k].x_min;
+          higher_x[i][k] = part[i].x_max > part[k].x_max;
+          higher_peak[i][k] = part[i].peak > part[k].peak;
+        end else begin
+          lower_x[i][k] = part[i].x_min <= part[k].x_min;
+          higher_x[i][k] = part[i].x_max >= part[k].x_max;
+          higher_peak[i][k] = part[i].peak >= part[k].peak;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < ITEMS; j++) begin
+      for (int k = 0; k < ITEMS; k++) begin
+        region_part[j][k] = reach[j][k] && !item_repeated[k];
+      end
+      for (int d = 0; d < DEPOSITS; d++) begin
+        region_part[j][ITEMS + d] = deposit[d] && (reach[j] & deposit_block[d]) != '0;
+      end
+      region_sum[j] = '0;
+      region_sum[j].y_min = region_y_min[j];
+      for (int i = 0; i < SET; i++) begin
+        if (region_part[j][i]) begin
+          region_sum[j].area = region_sum[j].area + part[i].area;
+          region_sum[j].pit = region_sum[j].pit | part[i].pit;
+          region_sum[j].bump = region_sum[j].bump | part[i].bump;
+          region_sum[j].strong_flag = region_sum[j].strong_flag | part[i].strong_flag;
+        end
+        if (region_part[j][i] && (lower_x[i] | ~region_part[j]) == '1) begin
+          region_sum[j].x_min = region_sum[j].x_min | part[i].x_min;
+        end
+        if (region_part[j][i] && (higher_x[i] | ~region_part[j]) == '1) begin
+          region_sum[j].x_max = region_sum[j].x_max | part[i].x_max;
+        end
+        if (region_part[j][i] && (higher_peak[i] | ~region_part[j]) == '1) begin
+          region_sum[j].peak = region_sum[j].peak | part[i].peak;
+        end
+      end
     end
   end
 
@@ -831,25 +871,26 @@ module sdd_labeler_engine
     end
   end
 
-  // Root compares of every slot against the items, shared by the renames
-  // and the checks for a region's other entries
+  // Slots that hold each item's entry, shared by the renames and the checks
+  // for a region's other runs
   logic [SLOTS-1:0] slot_is_item [ITEMS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < ITEMS; j++) begin
-        slot_is_item[j][s] = slot_valid[s] && slot_root[s] == item_root[8 * j +: 8];
+        slot_is_item[j][s] = slot_valid[s] && slot_index[s] == item_index[j];
       end
     end
   end
 
-  function automatic logic [7:0] renamed(logic [7:0] root, logic [ITEMS-1:0] losers, logic [ITEMS*8-1:0] roots,
-                                         logic [ITEMS*8-1:0] mins);
-    logic [7:0] result;
-    result = root;
+  function automatic logic [INDEX_BITS-1:0] renamed(logic [INDEX_BITS-1:0] index, logic [ITEMS-1:0] losers,
+                                                    logic [INDEX_BITS-1:0] indexes [ITEMS],
+                                                    logic [INDEX_BITS-1:0] winners [ITEMS]);
+    logic [INDEX_BITS-1:0] result;
+    result = index;
     for (int j = 0; j < ITEMS; j++) begin
-      if (losers[j] && roots[8 * j +: 8] == root) begin
-        result = mins[8 * j +: 8];
+      if (losers[j] && indexes[j] == index) begin
+        result = winners[j];
       end
     end
     return result;
@@ -858,19 +899,12 @@ module sdd_labeler_engine
   logic [ITEMS-1:0] rename_active;
   assign rename_active = l_take ? item_loser : '0;
 
-  always_comb begin
-    for (int k = 0; k < P; k++) begin
-      item_root_renamed[8 * k +: 8] = renamed(item_root_read[8 * k +: 8], rename_active, item_root, item_min);
-    end
-  end
-
   // Orphans, one per item whose block ends here without current pixels
   logic [5:0] close_y;
   logic [SLOTS-1:0] group_slots;
   logic [SLOTS-1:0] read_slots;
   logic [ITEMS-1:0] orphan;
   logic [ITEMS-1:0] keeps;
-  bundle_t [ITEMS-1:0] orphan_bundle;
 
   assign close_y = r2_blank ? 6'd63 : r2_y - 6'd1;
 
@@ -886,8 +920,8 @@ module sdd_labeler_engine
     end
   end
 
-  // An item keeps its region alive when its block goes on, or when an entry
-  // of its root lies outside the entries read for this group
+  // An item keeps its region alive when its block goes on, or when a slot
+  // outside those read for this group holds its entry
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
       logic ends_here;
@@ -896,8 +930,158 @@ module sdd_labeler_engine
       orphan[j] = item_valid[j] && ends_here && !block_current[$clog2(N)'(item_column[3 * j +: 3])];
       held = (slot_is_item[j] & ~read_slots) != '0;
       keeps[j] = item_valid[j] && (!orphan[j] || held);
-      // An orphan block holds its one upper run and nothing else
-      orphan_bundle[j] = j == P ? carry_sum : r2_upper_raw[j];
+    end
+  end
+
+  // Regions of the group, each led by its first item
+  logic [ITEMS-1:0] leader;
+  logic [ITEMS-1:0] act_close;
+  logic [ITEMS-1:0] act_write;
+  logic [ITEMS-1:0] item_closes;
+
+  always_comb begin
+    for (int j = 0; j < ITEMS; j++) begin
+      logic region_orphans;
+      logic region_alive;
+      leader[j] = item_valid[j];
+      for (int k = 0; k < j; k++) begin
+        if (reach[j][k]) begin
+          leader[j] = 1'b0;
+        end
+      end
+      region_orphans = 1'b0;
+      region_alive = 1'b0;
+      for (int k = 0; k < ITEMS; k++) begin
+        if (reach[j][k]) begin
+          region_orphans = region_orphans || orphan[k];
+          region_alive = region_alive || keeps[k];
+        end
+      end
+      act_close[j] = leader[j] && region_orphans && !region_alive;
+      act_write[j] = leader[j] && !act_close[j];
+    end
+    for (int k = 0; k < ITEMS; k++) begin
+      item_closes[k] = 1'b0;
+      for (int j = 0; j < ITEMS; j++) begin
+        item_closes[k] = item_closes[k] || (reach[k][j] && act_close[j]);
+      end
+    end
+  end
+
+  // Table writes go through one port per deposit and one per region that
+  // merged without a deposit. A deposit's port writes its region's sum, or
+  // the run's own pixels into the entry that a new region takes. A region
+  // that neither merged nor took a deposit keeps its entry as it is.
+  logic [ITEMS-1:0] deposit_region [DEPOSITS];
+  logic [ITEMS-1:0] merge_only;
+  logic [PORTS-1:0] port_write;
+  logic [INDEX_BITS-1:0] port_index [PORTS];
+  bundle_t [PORTS-1:0] port_data;
+  logic merge_short;
+
+  always_comb begin
+    int rank;
+    for (int d = 0; d < DEPOSITS; d++) begin
+      for (int j = 0; j < ITEMS; j++) begin
+        deposit_region[d][j] = (reach[j] & deposit_block[d]) != '0;
+      end
+    end
+    for (int j = 0; j < ITEMS; j++) begin
+      logic has_deposit;
+      has_deposit = 1'b0;
+      for (int d = 0; d < DEPOSITS; d++) begin
+        has_deposit = has_deposit || (deposit[d] && deposit_region[d][j]);
+      end
+      merge_only[j] = act_write[j] && !has_deposit && (reach[j] & item_loser) != '0;
+    end
+    for (int d = 0; d < DEPOSITS; d++) begin
+      port_write[d] = deposit[d];
+      port_index[d] = deposit_index[d];
+      port_data[d] = deposit_new[d] ? r2_pixel_sums[d] : '0;
+      for (int j = 0; j < ITEMS; j++) begin
+        if (leader[j] && deposit_region[d][j]) begin
+          port_data[d] = port_data[d] | region_sum[j];
+        end
+      end
+    end
+    rank = 0;
+    merge_short = 1'b0;
+    for (int m = 0; m < MERGE_PORTS; m++) begin
+      port_write[DEPOSITS + m] = 1'b0;
+      port_index[DEPOSITS + m] = '0;
+      port_data[DEPOSITS + m] = '0;
+    end
+    for (int j = 0; j < ITEMS; j++) begin
+      for (int m = 0; m < MERGE_PORTS; m++) begin
+        if (merge_only[j] && rank == m) begin
+          port_write[DEPOSITS + m] = 1'b1;
+          port_index[DEPOSITS + m] = item_min_index[j];
+          port_data[DEPOSITS + m] = region_sum[j];
+        end
+      end
+      merge_short = merge_short || (merge_only[j] && rank >= MERGE_PORTS);
+      rank = rank + int'(merge_only[j]);
+    end
+  end
+
+  // A group has at most ITEMS / 2 regions that merge without a deposit
+  always_ff @(posedge clk) begin
+    if (l_take) begin
+      assert (!merge_short);
+    end
+  end
+
+  // Entries freed by merges and closes, and taken by new regions
+  logic [ENTRIES-1:0] entry_free;
+  logic [ENTRIES-1:0] entry_taken;
+
+  always_comb begin
+    entry_free = '0;
+    for (int k = 0; k < ITEMS; k++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (item_valid[k] && (item_closes[k] || item_root[8 * k +: 8] != item_min[8 * k +: 8])
+            && int'(item_index[k]) == e) begin
+          entry_free[e] = 1'b1;
+        end
+      end
+    end
+    entry_taken = '0;
+    for (int d = 0; d < DEPOSITS; d++) begin
+      entry_taken = entry_taken | take_hot[d];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else if (l_take) begin
+      entry_valid <= (entry_valid & ~entry_free) | entry_taken;
+    end
+  end
+
+  // Root and top row are written only when the entry is taken, the rest of
+  // the bundle by every port that writes the entry
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (l_take) begin
+        for (int d = 0; d < DEPOSITS; d++) begin
+          if (take_hot[d][e]) begin
+            entry_root[e] <= deposit_root[d];
+            entry_bundle[e].y_min <= r2_pixel_sums[d].y_min;
+          end
+        end
+        for (int w = 0; w < PORTS; w++) begin
+          if (port_write[w] && int'(port_index[w]) == e) begin
+            entry_bundle[e].area <= port_data[w].area;
+            entry_bundle[e].x_min <= port_data[w].x_min;
+            entry_bundle[e].x_max <= port_data[w].x_max;
+            entry_bundle[e].pit <= port_data[w].pit;
+            entry_bundle[e].bump <= port_data[w].bump;
+            entry_bundle[e].strong_flag <= port_data[w].strong_flag;
+            entry_bundle[e].peak <= port_data[w].peak;
+          end
+        end
+      end
     end
   end
 
@@ -907,8 +1091,97 @@ module sdd_labeler_engine
 
   assign l_take = r2_valid && eq_room && os_clear;
 
+  // At a row's first group the straddling slot may be the one that the third
+  // stage writes in this cycle. Stage two then takes the index and root that
+  // are written there.
+  logic straddle_hazard;
+  logic [$clog2(P+1)-1:0] hazard_pair;
+  logic [INDEX_BITS-1:0] straddle_index;
+  logic [7:0] straddle_root;
+
   always_comb begin
     straddle_hazard = r1_valid && r1_straddles && l_take && group_slots[r1_straddle_slot];
+    hazard_pair = '0;
+    for (int p = 0; p < P; p++) begin
+      if (int'(r1_straddle_slot) % P == p) begin
+        hazard_pair = $clog2(P+1)'(p);
+      end
+    end
+    straddle_index = deposit_index[hazard_pair];
+    straddle_root = deposit_root[hazard_pair];
+  end
+
+  // Item indexes and roots for stage two, with the renames of this cycle,
+  // and the carry's root as the third stage writes it when it moves on
+  logic [INDEX_BITS-1:0] next_index [P];
+  logic [7:0] next_root [ITEMS];
+  logic [ITEMS-1:0] root_equal [ITEMS];
+  logic [ITEMS-1:0] root_below [ITEMS];
+
+  always_comb begin
+    for (int k = 0; k < P; k++) begin
+      if (r1_item_straddle[k] && straddle_hazard) begin
+        next_index[k] = straddle_index;
+        next_root[k] = straddle_root;
+      end else begin
+        next_index[k] = renamed(item_index_read[k], rename_active, item_index, item_min_index);
+        next_root[k] = entry_root[next_index[k]];
+      end
+    end
+    next_root[P] = l_take ? winner[8 * (N - 1) +: 8] : carry_root;
+    for (int j = 0; j < ITEMS; j++) begin
+      for (int k = 0; k < ITEMS; k++) begin
+        root_equal[j][k] = next_root[j] == next_root[k];
+        root_below[j][k] = next_root[j] < next_root[k];
+      end
+    end
+  end
+
+  // Item bundles for stage two. An entry of a region that the third stage
+  // takes in this cycle is read as the region's new sum, whether the item's
+  // entry is the one written or one that the region frees.
+  bundle_t [P-1:0] next_bundle;
+
+  always_comb begin
+    for (int k = 0; k < P; k++) begin
+      logic [ITEMS-1:0] same_entry;
+      logic bypass;
+      bundle_t fresh;
+      for (int m = 0; m < ITEMS; m++) begin
+        same_entry[m] = item_valid[m] && item_index_read[k] == item_index[m];
+      end
+      bypass = 1'b0;
+      fresh = '0;
+      for (int j = 0; j < ITEMS; j++) begin
+        if (l_take && act_write[j] && (reach[j] & same_entry) != '0) begin
+          bypass = 1'b1;
+          fresh = fresh | region_sum[j];
+        end
+      end
+      if (r1_item_straddle[k] && straddle_hazard) begin
+        next_bundle[k] = port_data[hazard_pair];
+      end else if (bypass) begin
+        next_bundle[k] = fresh;
+      end else begin
+        next_bundle[k] = entry_bundle[item_index_read[k]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r2_load) begin
+      for (int k = 0; k < P; k++) begin
+        r2_item_root[8 * k +: 8] <= next_root[k];
+        r2_item_index[k] <= next_index[k];
+        r2_item_bundle[k] <= next_bundle[k];
+      end
+      r2_same_block <= same_block;
+      r2_column_block <= column_block;
+      r2_pair_block <= pair_block;
+      r2_goes_on <= goes_on;
+      r2_root_equal <= root_equal;
+      r2_root_below <= root_below;
+    end
   end
 
   // Carry
@@ -916,449 +1189,18 @@ module sdd_labeler_engine
     if (!rst_n) begin
       carry_open <= 1'b0;
       carry_current <= 1'b0;
+      carry_index <= '0;
       carry_root <= '0;
-      carry_sum <= BUNDLE_EMPTY;
+      carry_bundle <= BUNDLE_EMPTY;
     end else if (l_take) begin
       carry_open <= r2_linked[N-1];
       carry_current <= r2_linked[N-1] && block_current[N-1];
+      carry_index <= column_has_item[N-1] ? column_item_index[N-1] : take_index[P];
       carry_root <= winner[8 * (N - 1) +: 8];
-      carry_sum <= r2_linked[N-1] && !r2_c_end[N-1] ? value[P] : BUNDLE_EMPTY;
-    end
-  end
-
-  // ---------------------------------------------------------------------
-  // Arm table: a root and the bundle that the region owes, one entry a region
-  logic [ARMS-1:0] arm_valid;
-  logic [7:0] arm_root [ARMS];
-  bundle_t arm_bundle [ARMS];
-
-  // Table entries of the items' roots, each root counted once. A root has
-  // one entry at most, so the hits stay one-hot and select without encoding.
-  logic [ITEMS-1:0] matched;
-  logic [ARMS-1:0] match_hot [ITEMS];
-
-  always_comb begin
-    for (int j = 0; j < ITEMS; j++) begin
-      for (int e = 0; e < ARMS; e++) begin
-        match_hot[j][e] = arm_valid[e] && arm_root[e] == item_root[8 * j +: 8];
-      end
-      matched[j] = item_valid[j] && !item_repeated[j] && match_hot[j] != '0;
-    end
-  end
-
-  // Pairs that end a current run
-  logic [P-1:0] pair_end;
-  logic [P-1:0] pair_safe;
-  logic [$clog2(P+1)-1:0] hazard_pair;
-
-  always_comb begin
-    for (int p = 0; p < P; p++) begin
-      pair_end[p] = r2_c_end[2 * p] || r2_c_end[2 * p + 1];
-    end
-  end
-
-  // Entries that stage two reads in the next cycle must not take an add in
-  // that cycle. Those of the group in stage one's own slots never lie in the
-  // third stage's group, which is one or two groups ahead of it, so only its
-  // straddling entry can, and that comes from the flops beside the mask.
-  logic next_straddles;
-  logic [SLOT_BITS-1:0] next_straddle_slot;
-
-  assign next_straddles = e_valid && !row_zero && straddle_out[e_group];
-  assign next_straddle_slot = straddle_end[e_group];
-
-  always_comb begin
-    hazard_pair = '0;
-    for (int p = 0; p < P; p++) begin
-      if (int'(r1_straddle_slot) % P == p) begin
-        hazard_pair = $clog2(P+1)'(p);
-      end
-    end
-    for (int p = 0; p < P; p++) begin
-      pair_safe[p] = pair_end[p] && !(next_straddles && int'(next_straddle_slot) == P * int'(r2_group) + p)
-        && !(straddle_hazard && int'(hazard_pair) == p);
-    end
-  end
-
-  assign straddle_root = winner[8 * (2 * int'(hazard_pair) + int'(r2_c_end[2 * int'(hazard_pair) + 1])) +: 8];
-
-  // Regions of the group, each led by its first item
-  logic [ITEMS-1:0] leader;
-  logic [ITEMS-1:0] region_orphans;
-  logic [ITEMS-1:0] region_alive;
-  logic [ITEMS-1:0] region_owes;
-  logic [ITEMS-1:0] region_owes_twice;
-  logic [ARMS-1:0] region_entry [ITEMS];
-  logic [ITEMS-1:0] region_settles;
-  logic [$clog2(P+1)-1:0] region_pair [ITEMS];
-  logic [ITEMS-1:0] region_hazard;
-
-  always_comb begin
-    for (int j = 0; j < ITEMS; j++) begin
-      logic found;
-      leader[j] = item_valid[j];
-      for (int k = 0; k < j; k++) begin
-        if (reach[j][k]) begin
-          leader[j] = 1'b0;
-        end
-      end
-      region_orphans[j] = 1'b0;
-      region_alive[j] = 1'b0;
-      region_owes[j] = 1'b0;
-      region_owes_twice[j] = 1'b0;
-      region_entry[j] = '0;
-      for (int k = 0; k < ITEMS; k++) begin
-        if (reach[j][k]) begin
-          region_orphans[j] = region_orphans[j] || orphan[k];
-          region_alive[j] = region_alive[j] || keeps[k];
-          if (matched[k]) begin
-            region_owes_twice[j] = region_owes_twice[j] || region_owes[j];
-            if (!region_owes[j]) begin
-              region_entry[j] = match_hot[k];
-            end
-            region_owes[j] = 1'b1;
-          end
-        end
-      end
-      // First run end of the region that may take an add next cycle
-      region_settles[j] = 1'b0;
-      region_pair[j] = '0;
-      region_hazard[j] = 1'b0;
-      found = 1'b0;
-      for (int p = 0; p < P; p++) begin
-        logic in_region;
-        in_region = 1'b0;
-        for (int k = 0; k < ITEMS; k++) begin
-          if (reach[j][k] && r2_pair_block[p][k]) begin
-            in_region = 1'b1;
-          end
-        end
-        if (in_region && pair_safe[p] && !found) begin
-          region_settles[j] = 1'b1;
-          region_pair[j] = $clog2(P+1)'(p);
-          found = 1'b1;
-        end
-        if (in_region && pair_end[p] && straddle_hazard && int'(hazard_pair) == p) begin
-          region_hazard[j] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // What each region does with its orphans and table entries
-  logic [ITEMS-1:0] act_close;
-  logic [ITEMS-1:0] act_settle;
-  logic [ITEMS-1:0] act_hazard;
-  logic [ITEMS-1:0] act_owe;
-  logic [ITEMS-1:0] act_take;
-  logic [ITEMS-1:0] act_any;
-
-  always_comb begin
-    for (int j = 0; j < ITEMS; j++) begin
-      act_close[j] = leader[j] && region_orphans[j] && !region_alive[j];
-      act_settle[j] = leader[j] && !act_close[j] && region_settles[j] && (region_orphans[j] || region_owes[j]);
-      act_hazard[j] = leader[j] && !act_close[j] && !act_settle[j] && region_hazard[j];
-      act_owe[j] = leader[j] && !act_close[j] && !act_settle[j] && !act_hazard[j]
-        && (region_orphans[j] || region_owes_twice[j]);
-      act_take[j] = act_owe[j] && !region_owes[j];
-      act_any[j] = act_close[j] || act_settle[j] || act_hazard[j] || act_owe[j];
-    end
-  end
-
-  // Free entries, the first ITEMS + 1 of them found from the registers alone
-  logic [ARMS-1:0] free_hot [ITEMS+1];
-  logic [ITEMS:0] free_found;
-
-  always_comb begin
-    logic [ARMS-1:0] left;
-    left = ~arm_valid;
-    for (int n = 0; n <= ITEMS; n++) begin
-      logic seen;
-      seen = 1'b0;
-      for (int e = 0; e < ARMS; e++) begin
-        free_hot[n][e] = left[e] && !seen;
-        seen = seen || left[e];
-      end
-      free_found[n] = seen;
-      left = left & ~free_hot[n];
-    end
-  end
-
-  // Entries taken in this group: one for each region that owes without an
-  // entry, in item order, then one for a straddling entry. The n-th free
-  // entry goes to the n-th taker, so only the count of takers is late.
-  logic [ARMS-1:0] take_hot [ITEMS];
-  logic [ARMS-1:0] hazard_hot;
-  logic [ITEMS:0] takers_above;
-  logic [7:0] taker_root [ITEMS+1];
-  logic take_short;
-
-  always_comb begin
-    int rank [ITEMS+1];
-    int used;
-    used = 0;
-    for (int j = 0; j < ITEMS; j++) begin
-      rank[j] = used;
-      take_hot[j] = free_hot[used];
-      used = used + int'(act_take[j]);
-    end
-    rank[ITEMS] = used;
-    hazard_hot = free_hot[used];
-    used = used + int'(straddle_hazard);
-    take_short = 1'b0;
-    for (int n = 0; n <= ITEMS; n++) begin
-      taker_root[n] = '0;
+      carry_bundle <= port_data[P];
       for (int j = 0; j < ITEMS; j++) begin
-        if (act_take[j] && rank[j] == n) begin
-          taker_root[n] = item_min[8 * j +: 8];
-        end
-      end
-      if (straddle_hazard && rank[ITEMS] == n) begin
-        taker_root[n] = straddle_root;
-      end
-      takers_above[n] = used > n;
-      take_short = take_short || (takers_above[n] && !free_found[n]);
-    end
-  end
-
-  // The table never fills, by the bound of the labeler's section
-  always_ff @(posedge clk) begin
-    if (l_take) begin
-      assert (!take_short);
-    end
-  end
-
-  // ---------------------------------------------------------------------
-  // Orphan stage: the adds of the last group, which end in the next cycle,
-  // and its closes, which leave for RS one a cycle
-  logic os_fresh;
-  logic [ITEMS-1:0] os_close;
-  logic [ITEMS-1:0] os_settle;
-  logic [ITEMS-1:0] os_owe;
-  logic [ITEMS-1:0] os_hazard_owe;
-  logic [ITEMS-1:0] os_member [ITEMS];
-  logic [$clog2(P+1)-1:0] os_pair [ITEMS];
-  logic [ARMS-1:0] os_target [ITEMS];
-  logic [ITEMS*8-1:0] os_root;
-  bundle_t [ITEMS-1:0] os_orphans;
-  bundle_t [ITEMS-1:0] os_entry;
-  logic [ITEMS-1:0] os_matched;
-  logic os_hazard;
-  logic [ARMS-1:0] os_hazard_hot;
-  logic [$clog2(P+1)-1:0] os_hazard_pair;
-  logic [GROUP_BITS-1:0] os_group;
-  logic [5:0] os_y;
-  bundle_t [P-1:0] last_value;
-  logic [ITEMS-1:0] close_pick;
-
-  always_comb begin
-    logic found;
-    found = 1'b0;
-    for (int j = 0; j < ITEMS; j++) begin
-      close_pick[j] = !found && os_close[j];
-      found = found || os_close[j];
-    end
-  end
-
-  assign os_clear = (os_close & ~close_pick) == '0;
-
-  // Orphans of each region, summed here so that the orphan stage adds only
-  // the table entries
-  bundle_t [ITEMS-1:0] orphan_sum;
-
-  always_comb begin
-    for (int j = 0; j < ITEMS; j++) begin
-      bundle_t [SET-1:0] parts;
-      parts = {SET{BUNDLE_EMPTY}};
-      for (int k = 0; k < ITEMS; k++) begin
-        parts[k] = reach[j][k] && orphan[k] ? orphan_bundle[k] : BUNDLE_EMPTY;
-      end
-      orphan_sum[j] = combine_set(parts, ITEMS);
-    end
-  end
-
-  // Sums of the regions: their orphans and the entries they owed. The adds
-  // into a run end or a straddling entry sum the region's parts together
-  // with the run end's value instead of adding to the region's sum.
-  bundle_t [ITEMS-1:0] region_sum;
-  bundle_t hazard_bundle;
-
-  function automatic bundle_t owed_sum(bundle_t base, logic [ITEMS-1:0] select, bundle_t [ITEMS-1:0] orphans,
-                                       logic [ITEMS-1:0] member [ITEMS], logic [ITEMS-1:0] owing,
-                                       bundle_t [ITEMS-1:0] entries);
-    bundle_t [SET-1:0] parts;
-    parts = {SET{BUNDLE_EMPTY}};
-    parts[0] = base;
-    for (int j = 0; j < ITEMS; j++) begin
-      if (select[j]) begin
-        parts[1] = orphans[j];
-      end
-    end
-    for (int k = 0; k < ITEMS; k++) begin
-      logic owed;
-      owed = 1'b0;
-      for (int j = 0; j < ITEMS; j++) begin
-        owed = owed || (select[j] && member[j][k]);
-      end
-      parts[k + 2] = owed && owing[k] ? entries[k] : BUNDLE_EMPTY;
-    end
-    return combine_set(parts, SET);
-  endfunction
-
-  always_comb begin
-    for (int j = 0; j < ITEMS; j++) begin
-      bundle_t [SET-1:0] parts;
-      parts = {SET{BUNDLE_EMPTY}};
-      parts[0] = os_orphans[j];
-      for (int k = 0; k < ITEMS; k++) begin
-        parts[k + 1] = os_member[j][k] && os_matched[k] ? os_entry[k] : BUNDLE_EMPTY;
-      end
-      region_sum[j] = combine_set(parts, ITEMS + 1);
-    end
-    hazard_bundle = owed_sum(last_value[os_hazard_pair], os_hazard_owe, os_orphans, os_member, os_matched, os_entry);
-  end
-
-  // Bundles of the matched entries, taken with the group. An entry that the
-  // orphan stage writes in the same cycle passes its new bundle on directly.
-  bundle_t [ITEMS-1:0] entry_bundle;
-
-  always_comb begin
-    for (int k = 0; k < ITEMS; k++) begin
-      entry_bundle[k] = '0;
-      for (int e = 0; e < ARMS; e++) begin
-        entry_bundle[k] = entry_bundle[k] | (match_hot[k][e] ? arm_bundle[e] : '0);
-      end
-      for (int j = 0; j < ITEMS; j++) begin
-        if (os_owe[j] && (os_target[j] & match_hot[k]) != '0) begin
-          entry_bundle[k] = region_sum[j];
-        end
-      end
-      if (os_hazard && (os_hazard_hot & match_hot[k]) != '0) begin
-        entry_bundle[k] = hazard_bundle;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      os_fresh <= 1'b0;
-      os_close <= '0;
-      os_settle <= '0;
-      os_owe <= '0;
-      os_hazard_owe <= '0;
-      os_hazard <= 1'b0;
-    end else if (l_take) begin
-      os_fresh <= 1'b1;
-      os_close <= act_close;
-      os_settle <= act_settle;
-      os_owe <= act_owe;
-      os_hazard_owe <= act_hazard;
-      os_hazard <= straddle_hazard;
-    end else begin
-      os_fresh <= 1'b0;
-      os_close <= os_close & ~close_pick;
-      os_settle <= '0;
-      os_owe <= '0;
-      os_hazard_owe <= '0;
-      os_hazard <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (l_take) begin
-      for (int j = 0; j < ITEMS; j++) begin
-        logic [ITEMS-1:0] members;
-        for (int k = 0; k < ITEMS; k++) begin
-          members[k] = reach[j][k];
-        end
-        os_member[j] <= members;
-        os_pair[j] <= region_pair[j];
-        os_target[j] <= region_owes[j] ? region_entry[j] : take_hot[j];
-        os_orphans[j] <= orphan_sum[j];
-        os_entry[j] <= matched[j] ? entry_bundle[j] : BUNDLE_EMPTY;
-        os_matched[j] <= matched[j];
-      end
-      os_root <= item_min;
-      os_hazard_hot <= hazard_hot;
-      os_hazard_pair <= hazard_pair;
-      os_group <= r2_group;
-      os_y <= close_y;
-      for (int p = 0; p < P; p++) begin
-        last_value[p] <= value[p];
-      end
-    end
-  end
-
-  // Adds into the run ends of the last group
-  logic [P-1:0] settle_write;
-  bundle_t [P-1:0] settle_bundle;
-
-  always_comb begin
-    for (int p = 0; p < P; p++) begin
-      logic [ITEMS-1:0] select;
-      for (int j = 0; j < ITEMS; j++) begin
-        select[j] = os_settle[j] && int'(os_pair[j]) == p;
-      end
-      settle_write[p] = select != '0;
-      settle_bundle[p] = owed_sum(last_value[p], select, os_orphans, os_member, os_matched, os_entry);
-    end
-  end
-
-  // Table writes: the entries' roots and validity follow each take, and
-  // their bundles are written in the next cycle
-  logic [ARMS-1:0] arm_free;
-  logic [ARMS-1:0] arm_taken;
-  logic [7:0] arm_taken_root [ARMS];
-
-  always_comb begin
-    arm_free = '0;
-    for (int k = 0; k < ITEMS; k++) begin
-      for (int j = 0; j < ITEMS; j++) begin
-        // An owing region keeps its first entry and frees the others
-        if (matched[k] && reach[j][k] && leader[j] && act_any[j]) begin
-          arm_free = arm_free | (match_hot[k] & ~(act_owe[j] ? region_entry[j] : '0));
-        end
-      end
-    end
-    arm_taken = '0;
-    for (int e = 0; e < ARMS; e++) begin
-      arm_taken_root[e] = '0;
-    end
-    for (int n = 0; n <= ITEMS; n++) begin
-      for (int e = 0; e < ARMS; e++) begin
-        if (takers_above[n] && free_hot[n][e]) begin
-          arm_taken[e] = 1'b1;
-          arm_taken_root[e] = taker_root[n];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      arm_valid <= '0;
-    end else if (l_take) begin
-      arm_valid <= (arm_valid & ~arm_free) | arm_taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ARMS; e++) begin
-      if (l_take) begin
-        arm_root[e] <= arm_taken[e] ? arm_taken_root[e] : renamed(arm_root[e], rename_active, item_root, item_min);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ARMS; e++) begin
-      if (os_hazard && os_hazard_hot[e]) begin
-        arm_bundle[e] <= hazard_bundle;
-      end else begin
-        for (int j = 0; j < ITEMS; j++) begin
-          if (os_owe[j] && os_target[j][e]) begin
-            arm_bundle[e] <= region_sum[j];
-          end
+        if (leader[j] && (reach[j] & deposit_block[P]) != '0 && !deposit[P]) begin
+          carry_bundle <= region_sum[j];
         end
       end
     end
@@ -1383,7 +1225,7 @@ module sdd_labeler_engine
     end else if (l_take) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (group_slots[s]) begin
-          slot_valid[s] <= r2_c_end[2 * (s % P)] || r2_c_end[2 * (s % P) + 1];
+          slot_valid[s] <= deposit[s % P];
         end else if (straddle_consumed[s]) begin
           slot_valid[s] <= 1'b0;
         end
@@ -1391,32 +1233,59 @@ module sdd_labeler_engine
     end
   end
 
-  // The adds go to the last group's slots, which the third stage never
-  // writes in the same cycle
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (settle_write[s % P] && s / P == int'(os_group)) begin
-        slot_bundle[s] <= settle_bundle[s % P];
-      end else if (l_take && group_slots[s] && (r2_c_end[2 * (s % P)] || r2_c_end[2 * (s % P) + 1])) begin
-        slot_bundle[s] <= value[s % P];
+      if (l_take && group_slots[s] && deposit[s % P]) begin
+        slot_index[s] <= deposit_index[s % P];
+      end else if (l_take) begin
+        slot_index[s] <= renamed(slot_index[s], rename_active, item_index, item_min_index);
       end
     end
   end
 
+  // ---------------------------------------------------------------------
+  // Close stage: the regions that close in the last group, which leave for
+  // RS one a cycle
+  logic os_fresh;
+  logic [ITEMS-1:0] os_close;
+  logic [ITEMS*8-1:0] os_root;
+  bundle_t [ITEMS-1:0] os_sum;
+  logic [5:0] os_y;
+  logic [ITEMS-1:0] close_pick;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int j = 0; j < ITEMS; j++) begin
+      close_pick[j] = !found && os_close[j];
+      found = found || os_close[j];
+    end
+  end
+
+  assign os_clear = (os_close & ~close_pick) == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      os_fresh <= 1'b0;
+      os_close <= '0;
+    end else if (l_take) begin
+      os_fresh <= 1'b1;
+      os_close <= act_close;
+    end else begin
+      os_fresh <= 1'b0;
+      os_close <= os_close & ~close_pick;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      logic [7:0] root;
-      root = slot_root[s];
+    if (l_take) begin
       for (int j = 0; j < ITEMS; j++) begin
-        if (rename_active[j] && slot_is_item[j][s]) begin
-          root = item_min[8 * j +: 8];
+        if (act_close[j]) begin
+          os_sum[j] <= region_sum[j];
         end
       end
-      if (l_take && group_slots[s] && (r2_c_end[2 * (s % P)] || r2_c_end[2 * (s % P) + 1])) begin
-        slot_root[s] <= winner[8 * (2 * (s % P) + int'(r2_c_end[2 * (s % P) + 1])) +: 8];
-      end else if (l_take) begin
-        slot_root[s] <= root;
-      end
+      os_root <= item_min;
+      os_y <= close_y;
     end
   end
 
@@ -1434,7 +1303,7 @@ module sdd_labeler_engine
       if (close_pick[j]) begin
         rs_next = 1'b1;
         rs_next_root = os_root[8 * j +: 8];
-        rs_next_bundle = region_sum[j];
+        rs_next_bundle = os_sum[j];
       end
     end
   end
@@ -1455,7 +1324,7 @@ module sdd_labeler_engine
   end
 
   // ---------------------------------------------------------------------
-  // Done once the blank row has left and nothing is owed or pending
+  // Done once the blank row has left and nothing is pending
   logic blank_finished;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1468,6 +1337,6 @@ module sdd_labeler_engine
     end
   end
 
-  assign done = blank_finished && !os_fresh && os_close == '0 && arm_valid == '0 && !rs_write && eq_flag == '0;
+  assign done = blank_finished && !os_fresh && os_close == '0 && !rs_write && eq_flag == '0;
 
 endmodule

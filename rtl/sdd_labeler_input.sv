@@ -22,13 +22,14 @@ module sdd_labeler_input
   output logic ready
 );
 
-  localparam int DEPTH = 32;
-  localparam int POINTER_BITS = 5;
   // Every cycle with ready high in the last ISSUE_WINDOW cycles may have
-  // issued a read that has not arrived yet. Ready promises room for those
-  // and 16 more, plus one for the cycle that ready takes to fall.
+  // issued a read that has not arrived yet. Ready stays high while the count
+  // and those reads are at most 15, which leaves room for one more read in
+  // the cycle that ready takes to fall.
+  localparam int DEPTH = 16;
+  localparam int POINTER_BITS = 4;
   localparam int ISSUE_WINDOW = 12;
-  localparam int MARGIN = 17;
+  localparam int MARGIN = 1;
   localparam int ENTRY_BITS = LANES + PAIRS * PAIR_STATS_BITS + 6 + GROUP_BITS + 1;
 
   // Input register, because the lanes are far away
@@ -96,6 +97,13 @@ module sdd_labeler_input
   always_ff @(posedge clk) begin
     if (push) begin
       storage[write_pointer] <= incoming;
+    end
+  end
+
+  // Ready's promise keeps the FIFO from filling
+  always_ff @(posedge clk) begin
+    if (push) begin
+      assert (count < (POINTER_BITS + 1)'(DEPTH));
     end
   end
 

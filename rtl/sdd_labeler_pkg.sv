@@ -11,9 +11,10 @@ package sdd_labeler_pkg;
   // Queue depths
   localparam int EQ_DEPTH = 32;
 
-  // Arm table: the 24 regions that can owe at once, and the entries that one
-  // group takes before those it frees come back (see the labeler section)
-  localparam int ARMS = 24 + PAIRS + 1;
+  // Region table: the 32 regions that can be open after a group, and the
+  // entries that a group frees only at its end (see the labeler section)
+  localparam int ENTRIES = SLOTS + PAIRS;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
 
   // The peak is kept as a key, the low 17 bits of r (inverted when r is
   // negative, which gives |r| - 1) above the sign. The larger key is the

@@ -91,6 +91,7 @@ def worst_merge():
 
 def checkerboard():
     # Every pixel isolated, so every region closes in the next row
+    # Reaches 32 live regions after every group of rows 1 to 6
     tile = empty_map()
     for y in range(8):
         for x in range(64):
@@ -245,4 +246,31 @@ def long_runs(rng):
                 tile[y][x] = defect(rng.random() < 0.2, -60 - x)
         if y % 4 == 2:
             tile[y][30] = BLANK
+    return tile
+
+
+def carried_regions():
+    """Reaches 32 live regions after every group edge, with the carry's region in no slot."""
+    tile = empty_map()
+    edges = range(3, 63, 4)
+
+    # Even stripes, new runs from group edges
+    for y in range(32):
+        for x in range(0, 64, 2):
+            strong = y == 20 and x % 3 == 0
+            tile[y][x] = defect(strong, 1000 + x if strong else 100 + x + y)
+    for index, edge in enumerate(edges):
+        y = 2 * index + 1
+        tile[y][edge - 1] = BLANK
+        tile[y][edge] = defect(False, -300 - edge)
+
+    # Odd stripes carried over group edges
+    for y in range(33, 64):
+        for x in range(1, 64, 2):
+            strong = y == 50 and x % 3 == 0
+            tile[y][x] = defect(strong, -1000 - x if strong else -100 - x - y)
+    for index, edge in enumerate(reversed(edges)):
+        y = 34 + 2 * index
+        tile[y][edge + 1] = defect(False, 300 + edge)
+        tile[y][edge + 2] = BLANK
     return tile

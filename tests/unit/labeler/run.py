@@ -19,8 +19,14 @@ ROOT = HERE.parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(HERE))
 
-import maps  # noqa: E402
-import sdd_labeler as model  # noqa: E402
+# A runner that cannot load its maps or the model has not run
+try:
+    import maps
+    import region_bound
+    import sdd_labeler as model
+except Exception:
+    traceback.print_exc()
+    sys.exit(2)
 
 DESIGN = [
     "sdd_labeler_pkg.sv",
@@ -42,7 +48,17 @@ KIT_MODELS = [
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
 ]
 THREADS = "2"
-TABLE_BOUND = 24
+TABLE_BOUND = 32
+
+# Maps that reach the region table's bound, the live regions that they reach,
+# whether their last pixel may go without a label, and whether they carry a
+# region without a slot over every group edge. The carry's run covers the
+# last pair of its group, so the carry and the 32 slots never hold more than
+# 32 regions.
+WORST_CASES = [
+    ("checkerboard", 32, True, False),
+    ("carried regions", 32, False, True),
+]
 
 # Output ready patterns
 READY_HIGH = 0
@@ -77,6 +93,7 @@ def tile_list(seed):
         ("long runs", maps.long_runs(rng), READY_HIGH, False),
         ("dense random", maps.random_sparse(rng, 0.45), READY_HIGH, False),
         ("stall bound", maps.stall_bound(), READY_HIGH, False),
+        ("carried regions", maps.carried_regions(), READY_HIGH, False),
     ]
 
 
@@ -96,7 +113,8 @@ def write_cases(lanes, folder, seed):
         tile_number = (0xFFF0 + number) & 0xFFFF
         labels, label_map, records, overflow = model.label_tile(classes)
         _, label_count, _ = model.provisional_labels(classes)
-        limits.append((name, ready == READY_HIGH, model.stall_bound(label_count, lanes)))
+        live = region_bound.peak(classes, lanes)
+        limits.append((name, ready == READY_HIGH, model.stall_bound(label_count, lanes), live))
         beats = model.label_beats(labels)
         trailer = model.trailer_beats(label_map, records, overflow, fallback, tile_number)
         for y in range(64):
@@ -112,7 +130,7 @@ def write_cases(lanes, folder, seed):
             beat_lines.append(f"{(int(last) << 65 | 1 << 64 | beat):017x}")
         count = len(beats) + len(trailer)
         tile_lines.append(f"{ready << 33 | int(fallback) << 32 | tile_number << 16 | count:010x}")
-        print(f"  tile {number}: {name}, {len(records)} records, overflow {int(overflow)}")
+        print(f"  tile {number}: {name}, {len(records)} records, overflow {int(overflow)}, {live} live regions")
     tile_lines.append(f"{0xF << 36:010x}")
     (folder / "groups.hex").write_text("\n".join(group_lines) + "\n")
     (folder / "beats.hex").write_text("\n".join(beat_lines) + "\n")
@@ -122,6 +140,34 @@ def write_cases(lanes, folder, seed):
 
 class NotRun(Exception):
     pass
+
+
+def check_worst_cases(lanes, seed):
+    # A worst-case map that no thresholds give, that runs out of labels or
+    # that falls short of its reach leaves the bound untested
+    tiles = {name: classes for name, classes, _, _ in tile_list(seed)}
+    problems = []
+    for name, reach, overflow_allowed, carries in WORST_CASES:
+        if name not in tiles:
+            problems.append(f"{name} is not in the map list")
+            continue
+        classes = tiles[name]
+        problems += [f"{name}: {problem}" for problem in region_bound.legality_problems(classes)[:5]]
+        _, label_count, overflow = model.provisional_labels(classes)
+        if overflow and not overflow_allowed:
+            problems.append(f"{name}: needs more than 255 labels")
+        live = region_bound.peak(classes, lanes)
+        if live != reach:
+            problems.append(f"{name}: reaches {live} live regions at {lanes} lanes, not {reach}")
+        edges = {group for _, group, count in region_bound.carries_without_slot(classes, lanes) if count == reach}
+        missing = sorted(set(range(64 // lanes - 1)) - edges)
+        if carries and missing:
+            problems.append(f"{name}: no carry without a slot at {reach} live regions after groups {missing}")
+        print(f"  {name}: {label_count} labels, overflow {int(overflow)}, {live} live regions at {lanes} lanes")
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        raise NotRun("a worst-case map failed its model check")
 
 
 def package_for(lanes, folder, rtl):
@@ -199,7 +245,10 @@ def simulate(lanes, simulator, folder, seed, limits, rtl):
     code, text = run(command, folder / "run.log")
     summary = re.search(rf"tb_labeler {lanes} lanes: (\d+) tiles, (\d+) failures", text)
     for line in text.splitlines():
-        if line.startswith(("FAIL", "tile ", "tb_labeler")) or "rror" in line:
+        match = re.match(r"tile (\d+):", line)
+        if match and int(match.group(1)) < len(limits):
+            print(f"  {line}, model {limits[int(match.group(1))][3]}")
+        elif line.startswith(("FAIL", "tile ", "tb_labeler")) or "rror" in line:
             print(f"  {line}")
     if summary is None:
         print(f"  exit code {code}, log in {folder / 'run.log'}")
@@ -207,26 +256,35 @@ def simulate(lanes, simulator, folder, seed, limits, rtl):
     if code != 0 or int(summary.group(2)) != 0:
         print(f"  exit code {code}, log in {folder / 'run.log'}")
         return False
-    return check_stalls(text, limits)
+    return check_tiles(text, limits)
 
 
-def check_stalls(text, limits):
+def check_tiles(text, limits):
     # With the output always ready no tile may stall past its label count's
-    # bound, and the arm table holds at most the 24 regions that can owe
+    # bound. The region table holds an entry for every live region and never
+    # more than its bound, so a peak below the model's live count means that
+    # the valid bits do not show the table.
     passed = True
     found = 0
     for line in text.splitlines():
-        match = re.match(r"tile (\d+): stall (\d+),.*table peak (\d+)", line)
+        match = re.match(r"tile (\d+): stall (\d+),.*region peak (\d+)$", line)
         if not match:
             continue
         found += 1
         number, stall, peak = map(int, match.groups())
-        name, ready_high, bound = limits[number]
+        if number >= len(limits):
+            print(f"  FAIL tile line for tile {number} of {len(limits)}")
+            passed = False
+            continue
+        name, ready_high, bound, live = limits[number]
         if ready_high and stall > bound:
             print(f"  FAIL tile {number} ({name}): stall {stall} above the bound of {bound}")
             passed = False
         if peak > TABLE_BOUND:
-            print(f"  FAIL tile {number} ({name}): arm table peak {peak} above {TABLE_BOUND}")
+            print(f"  FAIL tile {number} ({name}): region peak {peak} above the bound of {TABLE_BOUND}, model {live}")
+            passed = False
+        if peak < live:
+            print(f"  FAIL tile {number} ({name}): region peak {peak} below the model's {live} live regions")
             passed = False
     if found != len(limits):
         print(f"  FAIL {found} tile lines for {len(limits)} tiles")
@@ -241,6 +299,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "labeler" / "unit")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
+    parser.add_argument("--model-only", action="store_true", help="check the maps and write the cases, without a simulation")
     arguments = parser.parse_args()
     rtl = arguments.rtl.resolve()
     passed = True
@@ -249,7 +308,10 @@ def main():
             folder = arguments.build / f"{arguments.simulator}_{lanes}"
             folder.mkdir(parents=True, exist_ok=True)
             print(f"{lanes} lanes, {arguments.simulator}, RTL in {rtl}")
+            check_worst_cases(lanes, arguments.seed)
             limits = write_cases(lanes, folder / "cases", arguments.seed)
+            if arguments.model_only:
+                continue
             if not lint(lanes, folder, rtl):
                 raise NotRun(f"lint at {lanes} lanes failed")
             if not simulate(lanes, arguments.simulator, folder, arguments.seed, limits, rtl):
@@ -257,6 +319,9 @@ def main():
     except NotRun as reason:
         print(f"NOT RUN: {reason}")
         return 2
+    if arguments.model_only:
+        print("MAPS CHECKED, no simulation")
+        return 0
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 

@@ -109,6 +109,7 @@ module tb_labeler;
   int last_issue [MAX_TILES];
   int first_class [MAX_TILES];
   int last_class [MAX_TILES];
+  int class_tile;
   int first_label [MAX_TILES];
   int summary_cycle [MAX_TILES];
   int cycle;
@@ -226,13 +227,16 @@ module tb_labeler;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && class_valid) begin
+    if (!rst_n) begin
+      class_tile <= -1;
+    end else if (class_valid) begin
       int t;
       t = flight_index[ISSUE_DELAY-1] / GROUP_COUNT;
       if (flight_index[ISSUE_DELAY-1] % GROUP_COUNT == 0) begin
         first_class[t] <= cycle;
       end
       last_class[t] <= cycle;
+      class_tile <= t;
     end
   end
 
@@ -310,23 +314,30 @@ module tb_labeler;
     end
   end
 
-  // Arm table use per tile, from the engine's valid bits
-  int table_peak [MAX_TILES];
-  int table_now;
+  // Region table use per tile. A tile's entries are all taken after its
+  // first group arrives and freed before the next tile's first group, so
+  // they count for the tile whose group arrived last.
+  int region_peak [MAX_TILES];
+  int region_now;
 
   always_comb begin
-    table_now = $countones(u_labeler.u_engine.arm_valid);
+    region_now = $countones(u_labeler.u_engine.entry_valid);
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && out_tile < MAX_TILES && table_now > table_peak[out_tile]) begin
-      table_peak[out_tile] <= table_now;
+    if (!rst_n) begin
+      for (int t = 0; t < MAX_TILES; t++) begin
+        region_peak[t] <= 0;
+      end
+    end else if (class_tile >= 0 && class_tile < MAX_TILES && region_now > region_peak[class_tile]) begin
+      region_peak[class_tile] <= region_now;
     end
   end
 
   initial begin
-    for (int t = 0; t < MAX_TILES; t++) begin
-      table_peak[t] = 0;
+    if ($bits(u_labeler.u_engine.entry_valid) != sdd_labeler_pkg::ENTRIES) begin
+      $fatal(1, "entry_valid has %0d bits for %0d region table entries", $bits(u_labeler.u_engine.entry_valid),
+        sdd_labeler_pkg::ENTRIES);
     end
   end
 
@@ -349,9 +360,9 @@ module tb_labeler;
       end
     join_any
     for (int t = 0; t < out_tile; t++) begin
-      $display("tile %0d: stall %0d, pass %0d cycles, label offset %0d, trailer %0d cycles, %0d beats, table peak %0d",
+      $display("tile %0d: stall %0d, pass %0d cycles, label offset %0d, trailer %0d cycles, %0d beats, region peak %0d",
         t, stall_cycles[t], last_issue[t] - first_issue[t] + 1, first_label[t] - first_class[t],
-        summary_cycle[t] - last_class[t], tiles[t][15:0], table_peak[t]);
+        summary_cycle[t] - last_class[t], tiles[t][15:0], region_peak[t]);
     end
     if (labels_done_count != out_tile) begin
       $display("FAIL %0d labels_done pulses for %0d tiles", labels_done_count, out_tile);
