@@ -17,12 +17,44 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+# The platform's RC script gives the via layers a tenth of the resistance
+# in the kit's LEF, and the database keeps it from the earlier stages, so
+# the LEF's values are set again before each extraction. The rules give
+# nominal wires. Sign-off times the slow corner with 12% more capacitance
+# and the fast corner with 12% less, so the SPEF is read at each corner
+# with its capacitance unit scaled by that much.
+proc read_routed_parasitics {} {
+  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $::env(ECO_SPEF)]_$corner.spef
+    set in [open $::env(ECO_SPEF) r]
+    set out [open $scaled w]
+    set found 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+        puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+        set found 1
+        break
+      }
+      puts $out $line
+    }
+    if {!$found} {
+      error "no *C_UNIT line in $::env(ECO_SPEF)"
+    }
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
 }
+
+read_routed_parasitics
 puts "eco before: setup [format %.3f [worst_slack -max -corner slow]] hold [format %.3f [worst_slack -min -corner fast]]"
 
 set touched {}
@@ -76,14 +108,13 @@ foreach bterm [$block getBTerms] {
 puts "eco port buffers: $count"
 
 # Setup
-# Sign-off reads the labeler's weakest drivers slower than the flow's
-# extraction does (0.32 ns on the worst path, whose X1 gates drive up to
-# 95 fF), and the flow's repair sees no need on paths with 0.3 ns to spare.
-# Every X1 driver on a path inside the margin gets the next size up. In the
-# layout of the 62% core sign-off read the region engine's worst path
-# 0.32 ns below this script's reading after the repair (+0.088 against
-# +0.408 ns at 6.896 ns), where the margin was 0.4 ns, so it is 0.7 ns.
-set margin 0.7
+# The flow's repair sees no need on paths with 0.3 ns to spare, where the
+# labeler's X1 gates drive up to 95 fF. Every X1 driver on a path inside
+# the margin gets the next size up. With the parasitics above, this script
+# read the routed layout of release 1.1 7 to 50 ps below sign-off at its
+# 20 worst setup ends, and at most 0.095 ns above it at any end with under
+# 0.5 ns of sign-off slack, so the margin is 0.4 ns plus 0.1 ns.
+set margin 0.5
 set resize {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
@@ -111,13 +142,12 @@ dict for {name cell} $resize {
 puts "eco setup: [dict size $resize] drivers one size up"
 
 # Hold
-# Sign-off's extraction read the fast corner's hold about 30 ps below the
-# flow's at the SRAM address pins, so every data pin under the margin at the
-# fast corner gets a delay cell, where setup has room for it. In the layout
-# of the 62% core sign-off read the tile buffers' and RS data pins 19 ps
-# below this script's reading (+0.044 against +0.062 ns at a margin of
-# 0.06 ns), so the margin is 0.08 ns.
-set margin 0.08
+# Every data pin under the margin at the fast corner gets a delay cell,
+# where setup has room for it. With the parasitics above, this script read
+# the routed layout of release 1.1 within 6 ps of sign-off at every end
+# with under 0.1 ns of sign-off hold slack, so the margin is 0.06 ns plus
+# 0.01 ns.
+set margin 0.07
 set count 0
 set ends {}
 set port_ends {}
@@ -203,10 +233,6 @@ global_connect
 check_placement
 
 # Result
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_routed_parasitics
 puts "eco after: setup [format %.3f [worst_slack -max -corner slow]] hold [format %.3f [worst_slack -min -corner fast]]"
 write_db $::env(ECO_OUTPUT)

@@ -160,8 +160,15 @@ puts "check_route unconstrained done"
 
 # Parasitics
 # Mode func extracts and writes the SPEF, and shift reads the same wires.
+# The via layers get the resistance of the kit's LEF again, since the
+# platform's RC script and the database hold a tenth of it, and each corner
+# reads the SPEF with the capacitance that sign-off gives it: 12% more at
+# slow, 12% less at fast.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$mode eq "func"} {
+  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     puts "check_route extraction ERROR $message"
@@ -169,8 +176,28 @@ if {$mode eq "func"} {
   }
   write_spef $::env(ROUTE_SPEF)
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ROUTE_SPEF)
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  set scaled [file rootname $::env(ROUTE_SPEF)]_${mode}_$corner.spef
+  set in [open $::env(ROUTE_SPEF) r]
+  set out [open $scaled w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $factor}] $unit"
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  if {!$found} {
+    puts "check_route extraction ERROR no *C_UNIT line in $::env(ROUTE_SPEF)"
+    exit 1
+  }
+  read_spef -corner $corner $scaled
+  file delete $scaled
 }
 
 # Slack
