@@ -132,7 +132,8 @@ module sdd_labeler
   logic eq_room;
   logic engine_rs_write;
   logic [7:0] engine_rs_root;
-  region_record_t engine_rs_record;
+  bundle_t engine_rs_bundle;
+  logic [5:0] engine_rs_y_max;
   logic engine_done;
 
   sdd_labeler_engine u_engine (
@@ -154,7 +155,8 @@ module sdd_labeler
     .eq_room(eq_room),
     .rs_write(engine_rs_write),
     .rs_write_root(engine_rs_root),
-    .rs_write_record(engine_rs_record),
+    .rs_write_bundle(engine_rs_bundle),
+    .rs_write_y_max(engine_rs_y_max),
     .done(engine_done)
   );
 
@@ -258,14 +260,16 @@ module sdd_labeler
   logic [1:0] eq_enable;
   logic eq_write;
   logic [7:0] eq_address;
-  logic [15:0] eq_write_data;
+  logic [7:0] eq_write_label;
   logic [3:0] rs_enable;
   logic rs_write;
   logic [7:0] rs_address;
   logic [47:0] rs_write_low;
-  logic [47:0] rs_write_high;
+  logic [16:0] rs_write_high;
+  region_record_t engine_record;
 
   assign eq_pop = eq_head_valid && !trailer_active;
+  assign engine_record = make_record(engine_rs_bundle, engine_rs_y_max);
   assign eq_write_pending = eq_enable != '0 && eq_write;
   assign rs_write_pending = rs_enable != '0 && rs_write;
 
@@ -293,14 +297,14 @@ module sdd_labeler
   always_ff @(posedge gated_clk) begin
     if (trailer_active) begin
       eq_address <= trailer_eq_address;
-      eq_write_data <= {8'd0, trailer_eq_data};
+      eq_write_label <= trailer_eq_data;
       rs_address <= trailer_rs_address;
     end else begin
       eq_address <= eq_head[15:8];
-      eq_write_data <= {8'd0, eq_head[7:0]};
+      eq_write_label <= eq_head[7:0];
       rs_address <= engine_rs_root;
-      rs_write_low <= engine_rs_record.record[47:0];
-      rs_write_high <= {31'd0, engine_rs_record.strong_flag, engine_rs_record.record[63:48]};
+      rs_write_low <= engine_record.record[47:0];
+      rs_write_high <= {engine_record.strong_flag, engine_record.record[63:48]};
     end
   end
 
@@ -310,7 +314,7 @@ module sdd_labeler
       .enable(eq_enable[t]),
       .write(eq_write),
       .address(eq_address),
-      .write_data(eq_write_data),
+      .write_data({8'd0, eq_write_label}),
       .read_data(eq_read_data[t])
     );
   end
@@ -321,7 +325,7 @@ module sdd_labeler
       .enable(rs_enable[b]),
       .write(rs_write),
       .address(rs_address),
-      .write_data(b % 2 == 0 ? rs_write_low : rs_write_high),
+      .write_data(b % 2 == 0 ? rs_write_low : {31'd0, rs_write_high}),
       .read_data(rs_read_data[b])
     );
   end

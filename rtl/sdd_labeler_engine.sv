@@ -31,7 +31,8 @@ module sdd_labeler_engine
 
   output logic rs_write,
   output logic [7:0] rs_write_root,
-  output region_record_t rs_write_record,
+  output bundle_t rs_write_bundle,
+  output logic [5:0] rs_write_y_max,
 
   output logic done
 );
@@ -43,6 +44,33 @@ module sdd_labeler_engine
   localparam int MERGE_PORTS = ITEMS / 2;
   localparam int PORTS = DEPOSITS + MERGE_PORTS;
   localparam logic [GROUP_BITS-1:0] LAST_GROUP = GROUP_BITS'(GROUPS - 1);
+
+  // A deposit holds one run's pixels of one group, all in the group's row,
+  // so it needs neither a full area nor a top row of its own
+  localparam int DEPOSIT_AREA_BITS = $clog2(N + 1);
+
+  typedef struct packed {
+    logic [DEPOSIT_AREA_BITS-1:0] area;
+    logic [5:0] x_min;
+    logic [5:0] x_max;
+    logic pit;
+    logic bump;
+    logic strong_flag;
+    logic [PEAK_BITS-1:0] peak;
+  } deposit_t;
+
+  function automatic bundle_t widen(deposit_t part, logic [5:0] y);
+    bundle_t sum;
+    sum.area = 13'(part.area);
+    sum.x_min = part.x_min;
+    sum.x_max = part.x_max;
+    sum.y_min = y;
+    sum.pit = part.pit;
+    sum.bump = part.bump;
+    sum.strong_flag = part.strong_flag;
+    sum.peak = part.peak;
+    return sum;
+  endfunction
 
   // ---------------------------------------------------------------------
   // Line of slots and the region table
@@ -266,6 +294,21 @@ module sdd_labeler_engine
     end
   end
 
+  // Deposits as stage one registers them
+  deposit_t [P:0] pixel_parts;
+
+  always_comb begin
+    for (int d = 0; d <= P; d++) begin
+      pixel_parts[d].area = DEPOSIT_AREA_BITS'(pixel_sums[d].area);
+      pixel_parts[d].x_min = pixel_sums[d].x_min;
+      pixel_parts[d].x_max = pixel_sums[d].x_max;
+      pixel_parts[d].pit = pixel_sums[d].pit;
+      pixel_parts[d].bump = pixel_sums[d].bump;
+      pixel_parts[d].strong_flag = pixel_sums[d].strong_flag;
+      pixel_parts[d].peak = pixel_sums[d].peak;
+    end
+  end
+
   sdd_labeler_scan u_pixel_scan (
     .items(pixel_items),
     .present(pixel_present),
@@ -284,12 +327,14 @@ module sdd_labeler_engine
   logic [N-1:0] r1_blk_start;
   logic [N-1:0] r1_new;
   logic [N*8-1:0] r1_labels;
-  bundle_t [P:0] r1_pixel_sums;
+  deposit_t [P:0] r1_pixel_sums;
   logic [P-1:0] r1_item_present;
   logic [P-1:0] r1_item_odd;
   logic [P-1:0] r1_item_straddle;
   logic [P*SLOT_BITS-1:0] r1_item_slot;
   logic [P*2-1:0] r1_item_offset;
+  logic [SLOT_BITS-1:0] r1_straddle_slot;
+  logic [SLOTS-1:0] r1_straddle_hot;
   logic [5:0] r1_y;
   logic [GROUP_BITS-1:0] r1_group;
   logic r1_blank;
@@ -319,12 +364,16 @@ module sdd_labeler_engine
       r1_blk_start <= blk_start;
       r1_new <= e_new;
       r1_labels <= e_labels;
-      r1_pixel_sums <= pixel_sums;
+      for (int d = 0; d <= P; d++) begin
+        r1_pixel_sums[d] <= pixel_parts[d];
+      end
       r1_item_present <= item_present;
       r1_item_odd <= item_column_odd;
       r1_item_straddle <= item_straddle;
       r1_item_slot <= item_slot;
       r1_item_offset <= item_offset;
+      r1_straddle_slot <= straddle_slot;
+      r1_straddle_hot <= SLOTS'(1) << straddle_slot;
       r1_y <= e_y;
       r1_group <= e_group;
       r1_blank <= e_blank;
@@ -334,19 +383,9 @@ module sdd_labeler_engine
 
   // ---------------------------------------------------------------------
   // Stage two: slot read and the relations of the items
-  logic [SLOT_BITS-1:0] r1_straddle_slot;
   logic r1_straddles;
 
-  always_comb begin
-    r1_straddle_slot = '0;
-    r1_straddles = 1'b0;
-    for (int k = 0; k < P; k++) begin
-      if (r1_item_straddle[k]) begin
-        r1_straddle_slot = r1_item_slot[SLOT_BITS * k +: SLOT_BITS];
-        r1_straddles = 1'b1;
-      end
-    end
-  end
+  assign r1_straddles = r1_item_straddle != '0;
 
   // The group's own slots come through one mux per pair position
   logic [INDEX_BITS-1:0] group_index [P];
@@ -362,7 +401,10 @@ module sdd_labeler_engine
   always_comb begin
     for (int k = 0; k < P; k++) begin
       if (r1_item_straddle[k]) begin
-        item_index_read[k] = slot_index[r1_straddle_slot];
+        item_index_read[k] = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          item_index_read[k] = item_index_read[k] | (r1_straddle_hot[s] ? slot_index[s] : '0);
+        end
       end else begin
         item_index_read[k] = group_index[int'(r1_item_offset[2 * k +: 2])];
       end
@@ -415,7 +457,7 @@ module sdd_labeler_engine
   logic [N-1:0] r2_blk_start;
   logic [N-1:0] r2_new;
   logic [N*8-1:0] r2_labels;
-  bundle_t [P:0] r2_pixel_sums;
+  deposit_t [P:0] r2_pixel_sums;
   logic [P-1:0] r2_item_present;
   logic [P-1:0] r2_item_odd;
   logic [P-1:0] r2_item_straddle;
@@ -507,32 +549,31 @@ module sdd_labeler_engine
   end
 
   // Blocks that share a root belong to one region, so items are joined by
-  // block or by root and the relation is closed over paths of up to four
+  // block or by root, and the relation is closed by squaring it until it
+  // covers the longest path between items
+  localparam int SQUARINGS = $clog2(ITEMS - 1);
+
   always_comb begin
-    logic [ITEMS-1:0] step [ITEMS];
-    logic [ITEMS-1:0] twice [ITEMS];
+    logic [ITEMS-1:0] joined [ITEMS];
+    logic [ITEMS-1:0] wider [ITEMS];
     for (int j = 0; j < ITEMS; j++) begin
       for (int k = 0; k < ITEMS; k++) begin
-        step[j][k] = item_valid[j] && item_valid[k]
+        joined[j][k] = item_valid[j] && item_valid[k]
           && (r2_same_block[j][k] || r2_root_equal[j][k]);
       end
     end
-    for (int j = 0; j < ITEMS; j++) begin
-      for (int k = 0; k < ITEMS; k++) begin
-        twice[j][k] = step[j][k];
-        for (int m = 0; m < ITEMS; m++) begin
-          twice[j][k] = twice[j][k] || (step[j][m] && step[m][k]);
+    for (int level = 0; level < SQUARINGS; level++) begin
+      for (int j = 0; j < ITEMS; j++) begin
+        for (int k = 0; k < ITEMS; k++) begin
+          wider[j][k] = joined[j][k];
+          for (int m = 0; m < ITEMS; m++) begin
+            wider[j][k] = wider[j][k] || (joined[j][m] && joined[m][k]);
+          end
         end
       end
+      joined = wider;
     end
-    for (int j = 0; j < ITEMS; j++) begin
-      for (int k = 0; k < ITEMS; k++) begin
-        reach[j][k] = twice[j][k];
-        for (int m = 0; m < ITEMS; m++) begin
-          reach[j][k] = reach[j][k] || (twice[j][m] && twice[m][k]);
-        end
-      end
-    end
+    reach = joined;
   end
 
   // Smallest root of each item's region and its entry, from the order found
@@ -769,7 +810,7 @@ module sdd_labeler_engine
       part[k] = item_bundle[k];
     end
     for (int d = 0; d < DEPOSITS; d++) begin
-      part[ITEMS + d] = r2_pixel_sums[d];
+      part[ITEMS + d] = widen(r2_pixel_sums[d], r2_y);
     end
     for (int i = 0; i < SET; i++) begin
       for (int k = 0; k < SET; k++) begin
@@ -786,6 +827,36 @@ module sdd_labeler_engine
     end
   end
 
+  // Areas: each deposit counts with the first item of its block, and the
+  // area of every set of items is added up while the regions are found, so
+  // that a region only picks its set's sum
+  logic [12:0] item_area [ITEMS];
+  logic [12:0] subset_area [2**ITEMS];
+
+  always_comb begin
+    for (int k = 0; k < ITEMS; k++) begin
+      item_area[k] = item_valid[k] && !item_repeated[k] ? part[k].area : '0;
+    end
+    for (int d = 0; d < DEPOSITS; d++) begin
+      logic owned;
+      owned = 1'b0;
+      for (int k = 0; k < ITEMS; k++) begin
+        if (deposit[d] && deposit_block[d][k] && !owned) begin
+          item_area[k] = item_area[k] + 13'(r2_pixel_sums[d].area);
+          owned = 1'b1;
+        end
+      end
+    end
+    for (int members = 0; members < 2**ITEMS; members++) begin
+      subset_area[members] = '0;
+      for (int k = 0; k < ITEMS; k++) begin
+        if (members[k]) begin
+          subset_area[members] = subset_area[members] + item_area[k];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < ITEMS; j++) begin
       for (int k = 0; k < ITEMS; k++) begin
@@ -795,10 +866,10 @@ module sdd_labeler_engine
         region_part[j][ITEMS + d] = deposit[d] && (reach[j] & deposit_block[d]) != '0;
       end
       region_sum[j] = '0;
+      region_sum[j].area = subset_area[reach[j]];
       region_sum[j].y_min = region_y_min[j];
       for (int i = 0; i < SET; i++) begin
         if (region_part[j][i]) begin
-          region_sum[j].area = region_sum[j].area + part[i].area;
           region_sum[j].pit = region_sum[j].pit | part[i].pit;
           region_sum[j].bump = region_sum[j].bump | part[i].bump;
           region_sum[j].strong_flag = region_sum[j].strong_flag | part[i].strong_flag;
@@ -997,10 +1068,10 @@ module sdd_labeler_engine
     for (int d = 0; d < DEPOSITS; d++) begin
       port_write[d] = deposit[d];
       port_index[d] = deposit_index[d];
-      port_data[d] = deposit_new[d] ? r2_pixel_sums[d] : '0;
-      for (int j = 0; j < ITEMS; j++) begin
-        if (leader[j] && deposit_region[d][j]) begin
-          port_data[d] = port_data[d] | region_sum[j];
+      port_data[d] = widen(r2_pixel_sums[d], r2_y);
+      for (int k = ITEMS - 1; k >= 0; k--) begin
+        if (deposit_block[d][k]) begin
+          port_data[d] = region_sum[k];
         end
       end
     end
@@ -1067,7 +1138,7 @@ module sdd_labeler_engine
         for (int d = 0; d < DEPOSITS; d++) begin
           if (take_hot[d][e]) begin
             entry_root[e] <= deposit_root[d];
-            entry_bundle[e].y_min <= r2_pixel_sums[d].y_min;
+            entry_bundle[e].y_min <= r2_y;
           end
         end
         for (int w = 0; w < PORTS; w++) begin
@@ -1100,7 +1171,7 @@ module sdd_labeler_engine
   logic [7:0] straddle_root;
 
   always_comb begin
-    straddle_hazard = r1_valid && r1_straddles && l_take && group_slots[r1_straddle_slot];
+    straddle_hazard = r1_valid && r1_straddles && l_take && (group_slots & r1_straddle_hot) != '0;
     hazard_pair = '0;
     for (int p = 0; p < P; p++) begin
       if (int'(r1_straddle_slot) % P == p) begin
@@ -1137,9 +1208,11 @@ module sdd_labeler_engine
     end
   end
 
-  // Item bundles for stage two. An entry of a region that the third stage
-  // takes in this cycle is read as the region's new sum, whether the item's
-  // entry is the one written or one that the region frees.
+  // Item bundles for stage two. An entry of an item that the third stage
+  // takes in this cycle is read as the new sum of that item's region,
+  // whether the entry is the one written or one that the region frees. A
+  // region that closes has no slot outside its group, so stage two never
+  // reads its entry.
   bundle_t [P-1:0] next_bundle;
 
   always_comb begin
@@ -1152,10 +1225,10 @@ module sdd_labeler_engine
       end
       bypass = 1'b0;
       fresh = '0;
-      for (int j = 0; j < ITEMS; j++) begin
-        if (l_take && act_write[j] && (reach[j] & same_entry) != '0) begin
+      for (int m = 0; m < ITEMS; m++) begin
+        if (l_take && same_entry[m] && !bypass) begin
           bypass = 1'b1;
-          fresh = fresh | region_sum[j];
+          fresh = region_sum[m];
         end
       end
       if (r1_item_straddle[k] && straddle_hazard) begin
@@ -1197,10 +1270,10 @@ module sdd_labeler_engine
       carry_current <= r2_linked[N-1] && block_current[N-1];
       carry_index <= column_has_item[N-1] ? column_item_index[N-1] : take_index[P];
       carry_root <= winner[8 * (N - 1) +: 8];
-      carry_bundle <= port_data[P];
-      for (int j = 0; j < ITEMS; j++) begin
-        if (leader[j] && (reach[j] & deposit_block[P]) != '0 && !deposit[P]) begin
-          carry_bundle <= region_sum[j];
+      carry_bundle <= widen(r2_pixel_sums[P], r2_y);
+      for (int k = ITEMS - 1; k >= 0; k--) begin
+        if (item_valid[k] && r2_column_block[N-1][k]) begin
+          carry_bundle <= region_sum[k];
         end
       end
     end
@@ -1319,7 +1392,8 @@ module sdd_labeler_engine
   always_ff @(posedge clk) begin
     if (rs_next) begin
       rs_write_root <= rs_next_root;
-      rs_write_record <= make_record(rs_next_bundle, os_y);
+      rs_write_bundle <= rs_next_bundle;
+      rs_write_y_max <= os_y;
     end
   end
 
