@@ -140,3 +140,65 @@ The change that replaced the labeler's arm register and orphan step by an arm ta
      - labeler section, Stalls
 
 The review recomputed the bound of 127 cycles at four lanes and 191 at eight from the section's argument and found no map above it. It did not search exhaustively for a map that fills the table, and the one to three cycles by which the top-level intervals exceed the unit testbench's stalls were not traced. The table has 27 entries at four lanes, an assertion in the engine fails when a group finds no free one, and the unit testbench fails a tile that uses more than 24. The highest use seen is 16, on sixteen nested arches that end in one row.
+
+Review of the region table
+--------------------------
+
+The area recovery of release 1.2 replaced the region line's bundles, the arm table and the orphan stage's adds by a region table. The plan of that work was read against the requirements and the release 1.1 documents before it started (A1 to A4), and the labeler section's text of the region table was reviewed before its RTL, against the requirements and that section alone, by working the densest maps of ``dense_maps``, the 255-label overflow, output back-pressure, a core reset in mid-tile and the stall budget through it (T1 to T5). The review checked its cases with a walk of the section's rules group by group against the reference model, not with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The labeler before the arm table stalls 20 cycles on combs and 60 on the full tile, inside the interval, yet a runner holding it to the model's stall bound of that structure fails both. The eight-lane spare (about 40 cycles against 106 at four lanes) was not stated.
+     - high
+     - The stall bound belongs to the structure. The region table keeps the stages and their move conditions, so its stalls and the bound ``(W + C)/2`` are release 1.1's at both lane counts, and every added cycle of the label path would count against the same spare.
+     - labeler unit testbench at both lane counts (stalls equal to release 1.1's on all maps), ``dense_maps`` run (4,792 cycles)
+   * - A2
+     - A structure sized from what the benches show passes every run and then fails on a legal map beyond them, and the locked block bench cannot take a new map.
+     - high
+     - The region table's own bound is derived (labeler section, Table size): 32 live regions after a group, 34 entries at four lanes and 36 at eight. The checkerboard and a map of carried regions reach 32.
+     - labeler unit testbench at both lane counts (peak 32 on both maps). Not in the locked block bench, which the README lists as open.
+   * - A3
+     - Unit synthesis does not predict layout timing: release 1.1's engine met 4.666 ns alone and read -0.073 ns at 6.666 ns when routed.
+     - high
+     - The candidate is laid out in its own 62% core, and the RTL is frozen only with setup not negative at 6.666 ns after the clock tree, as R4 asks.
+     - freeze run at 6.666 ns after the clock tree (run record Release 1.2)
+   * - A4
+     - The completion terms asked for SIGNOFF PASS on the 150 MHz database and an empty open list even where three recorded attempts may leave it open.
+     - medium
+     - 145 MHz must pass. 150 MHz passes or its misses stand in the open list with best figures and causes. Release verdicts are recorded as they come.
+     - README and the run record Release 1.2
+   * - T1
+     - Row 0 column 2, row 1 columns 1 and 2. The pixel at (1,1) has no pixel above it and gets new label 2, which joins the upper run's region in the same group. As first written, only entries that lost a merge were written to EQ, so label 2 got no EQ entry and the trailer took it for a root and read an RS word that the tile never wrote.
+     - high
+     - As in release 1.1, a new label in a block with items loses to the region's smallest root and is written to EQ.
+     - labeler unit testbench maps ``dense random``, ``random blobs`` and ``scratches`` (labels and records against the model)
+   * - T2
+     - The checkerboard was said to reach 33 live regions and the testbench to fail above 33. A carry that is a current run covers its group's last pair, so at most 32 regions are live after a group, and the checkerboard holds 34 entries only within a group.
+     - medium
+     - The bound is 32 live regions after a group, and the table holds 32 plus the entries that a group frees at its end. The testbench fails a tile above 32 and any tile below its own model's count.
+     - labeler unit testbench, checkerboard and carried regions at both lane counts
+   * - T3
+     - A group frees at most ``LANES/2`` entries, because the carry and an upper run at the group's first column share a block, so 36 and 38 entries were two more than needed.
+     - low
+     - 34 entries at four lanes and 36 at eight. With one entry fewer the engine's free-entry assertion fails on the maps.
+     - labeler unit testbench, engine assertion
+   * - T4
+     - Row 62 columns 0 to 8, row 63 columns 0 and 8. As first written, only slots of ending runs were written, so a stale slot kept the region alive in the blank row and the trailer never started.
+     - low
+     - Every slot of a group is written, invalid where no current run ends, and slots, table valid bits and the carry are cleared by the core reset.
+     - labeler unit testbench (combs, dense random), ``reset_core`` run
+   * - T5
+     - Row 10 columns 2 to 6. As first written, a block without an upper run was a new region even where the carry continued it, which leaked an entry.
+     - low
+     - The carry is an item of the block that it continues, with its region's index.
+     - labeler unit testbench (combs, full tile, long runs)
+
+The review found no fault in the merges across groups, the straddling slot at a row's first group, a region that closes in the group in which two of its entries merge (which cannot happen), a new region that goes on into the carry, the blank row after row 63, the 255-label overflow, output back-pressure or the FIFO of 16 groups. It did not simulate the RTL, estimate the third stage's timing or search exhaustively for a map above the table bound.

@@ -130,6 +130,68 @@ These misses are listed in ``tb/pending``. Every kind of check was also seen to 
 
 The dense_maps run was added after these results. On the RTL of commit 3775d50 at four lanes, with the testbench of commit 167b718, it fails, in Verilator and in the four-state simulator alike: the forking bands take 5,302 cycles against the limit of 4,898, while every output beat of its eight tiles equals the model's. The per-tile intervals and the cause are in the run record Dense maps, and the miss is listed in ``signoff/pending``. While it fails, sign-off measures neither coverage nor mutants, because both need every run to pass.
 
+Labeler unit testbench
+----------------------
+
+The labeler and the output formatter have a testbench of their own in ``tests/unit/labeler``, written from the labeler section of the specification. Its runner generates 25 class maps with the reference model and drives them through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, ready half of the time at random, or low one cycle in eight. Every beat, ``tuser``, ``tlast``, ``labels_done`` and event pulse is compared with the model. The runner builds the testbench in Verilator, or in the four-state simulator with ``--simulator four-state``, and exits with 0 on a pass, 1 on a reported failure and 2 when it could not run to the testbench's summary.
+
+For every tile the testbench prints the stall cycles of the pass, the pass length, the label offset, the trailer length and the largest number of region table entries valid at once (the region engine's ``entry_valid``). A tile's entries are all freed before the next tile's first group arrives, so they count for the tile whose group arrived last. The runner prints beside each peak the live regions that a model of its own gives for the map, and it fails a tile when
+
+- the output was always ready and the stall exceeds the bound of the tile's label count (``stall_bound`` in the reference model),
+- the peak exceeds 32, the bound of the labeler section (Region engine, Table size),
+- the peak is below the model's live regions, which a table that holds an entry for every open region cannot show.
+
+The model (``region_bound.py``) counts the live regions after each group. A region is live when it has a run of the upper row that ends in a later group, a run of the current row that ends in this group or an earlier one, or when it is the block open at the group's right edge (the carry). Regions join only through pixels up to the group's last column, and pixels with label 0 count as blank. On random, dense, forking and owing maps at both lane counts it agrees group by group with a count of the 4-connected components of the pixels seen so far.
+
+Worst-case maps
+~~~~~~~~~~~~~~~
+
+No map has more than 32 live regions. A region that lives only in the carry has a current run over the last column of its group, so the slot of that column pair holds no run end, and the carry and the 32 slots hold at most 32 regions together. Two maps reach 32:
+
+============================ ======= ========= ================================================================
+Map                          Labels  Overflow  Reaches 32 live regions
+============================ ======= ========= ================================================================
+checkerboard of eight rows   255     yes       after every group of rows 1 to 6
+carried regions              109     no        after every group edge at both lane counts, with the carry's region in no slot
+============================ ======= ========= ================================================================
+
+The carried regions map has stripes one pixel wide on every other column. In the upper half a new run starts at a group edge in one row after another, and in the lower half a stripe is carried over a group edge in turn, so the carry holds a new region in one half and an open one in the other. Before any build the runner checks both maps with the reference model. Their flags must be those that the model's classification gives under some four thresholds, the carried regions map must label every pixel, and each map must reach what the table says. Otherwise the run exits with 2, because the bound would go untested.
+
+Results
+~~~~~~~
+
+On the RTL of commit f226b40 the runner passes at eight and four lanes, in Verilator (under a minute) and in the four-state simulator (about 5 s), and both simulators print the same tile lines. Every tile's peak equals the model's live regions.
+
+=================================================================== ======== ========
+Map                                                                 8 lanes  4 lanes
+=================================================================== ======== ========
+32 stripes, 255 single pixels and a scratch, worst merge map        32       32
+checkerboard of eight rows (twice), carried regions                 32       32
+dense random pixels, 45%                                            19       19
+forking bands, nested ends and their mirror, fork rows              16       16
+random sparse pixels, 15%, back-pressure                            13       13
+random sparse pixels, 8%, owing merges                              10       10
+nested arches, arch ends                                            8        8
+random blobs                                                        7        7
+groove and burr                                                     6        6
+5 stripes, paid twice                                               5        5
+scratches                                                           4        5
+long runs                                                           3        3
+combs, full tile                                                    1        1
+empty tile                                                          0        0
+=================================================================== ======== ========
+
+The carried regions map stalls the pass by 23 cycles at eight lanes and 15 at four, against bounds of 81 and 54 for its 109 labels.
+
+The maps fill the table to ``32 + LANES/2`` entries, 34 at four lanes and 36 at eight, because no group of theirs frees more than ``LANES/2`` entries. In a scratch copy of the RTL with one entry fewer (33 and 35), the engine's assertion that a group finds a free entry fails. The assertion stops the simulation before the testbench's summary, and the runner then exits with 2.
+
+Each check of the runner was seen to fail once:
+
+- in scratch copies of the testbench, with the valid bits of the release 1.1 arm table in place of the region table (every tile with live regions fell below the model and the run exited with 1, while every beat matched), with the count raised by two (six tiles above the bound of 33 that the runner had then; with the bound of 32, the count raised by one fails the six tiles that reach 32 at four lanes) and with the width check against one entry more (the testbench stopped, exit 2),
+- on altered maps, with a reach of 33 given for the checkerboard, both runs over group edge 27 removed from the carried regions map, a weak pixel whose residual exceeds a strong one's, a map that needs more than 255 labels and a map missing from the list, each with exit 2,
+- on altered tile lines, with a peak of 34, a peak below the model, a stall above its bound, a missing tile line and the release 1.1 wording,
+- with the model's module missing, which exits with 2.
+
 Mutants
 -------
 
