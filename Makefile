@@ -104,9 +104,11 @@ mouths: $(RESULTS)/5_route.odb
 # rules print the sign-off command instead of starting a whole run.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 SIGNOFF_RUN = $(if $(DRY_RUN),echo signoff run,signoff run)
+# make signoff SIGNOFF_FLAGS=--record also writes runs/signoff.csv from both runs
+SIGNOFF_FLAGS ?=
 signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) power-sources
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(FLOW_DIR)/signoff; status=$$?; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(FLOW_DIR)/signoff; status=$$?; \
 	python3 scripts/check_floorplan.py --def $(RESULTS)/6_final.def --floorplan $(FLOOR)/floorplan.json --config flow/config.mk \
 	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds || status=1; \
@@ -125,7 +127,7 @@ signoff: gds $(RESULTS)/6_final.def
 CHECKS_150 = CHECK_RESULTS=$(RESULTS_150) CHECK_TAG=_150 PERIOD=$(ECO_PERIOD) \
   ROUTE_CHECK_LOGS=$(ECO_DIR) ROUTE_CHECK_STAGE_LOGS='round_*.log' ROUTE_CHECK_WHOLE_DRC=1
 signoff-150: $(RESULTS_150)/6_final.gds
-	$(SIGNOFF_RUN) $(SIGNOFF_150) --out $(FLOW_DIR)/signoff_150; status=$$?; \
+	$(SIGNOFF_RUN) $(SIGNOFF_150) $(SIGNOFF_FLAGS) --out $(FLOW_DIR)/signoff_150; status=$$?; \
 	$(MAKE) compare-frozen || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS_150)/6_final.gds || status=1; \
 	$(MAKE) clock-report STAGE=6_final $(CHECKS_150) || status=1; \

@@ -164,7 +164,7 @@ Reducer to solver. After writing row ``y`` the reducer pulses ``row_written`` wi
 
 Solver to lanes. The solver takes ``pass_start`` with the pass number, only while it is idle, and raises ``solve_done`` for one cycle, exactly 168 cycles after the pass's 64th ``row_written``, when ``C0`` to ``C5`` are updated (or kept, on a fallback). It also reports ``fallback`` for that pass and ``solve_cycles``. The row-surface stage presents ``A0``, ``A1`` and ``A2`` 4 cycles after the read issue, with the tile store's data.
 
-Labeler. The labeler takes pass-4 classes with their tag and raises ``final_ready`` while it can take every read issued in the last 12 cycles and 16 more, and the sequencer issues a final-pass read only in the cycle after ``final_ready`` was high. It gets ``tile_begin`` with the tile's number and its fit-fallback flag, which take effect with the tile's first group, and sends label and trailer beats to ``sdd_output`` over a valid and ready pair with ``tdata``, ``tuser`` and ``tlast``. Its design, its stalls and its trailer are in the labeler's own section (Rubavu-SDD specification, Labeler).
+Labeler. The labeler takes pass-4 classes with their tag and raises ``final_ready`` while it can take every read issued in the last 12 cycles and one more, and the sequencer issues a final-pass read only while ``final_ready`` is high. A read reaches the labeler's FIFO 9 cycles after its issue, inside the 12 cycles that ``final_ready`` counts, which is what lets the FIFO hold 16 groups and no more (labeler section). It gets ``tile_begin`` with the tile's number and its fit-fallback flag, which take effect with the tile's first group, and sends label and trailer beats to ``sdd_output`` over a valid and ready pair with ``tdata``, ``tuser`` and ``tlast``. Its design, its stalls and its trailer are in the labeler's own section (Rubavu-SDD specification, Labeler).
 
 Output to sequencer. ``sdd_output`` pulses ``labels_done`` when the last label beat of a tile is accepted at the port. That pulse frees the engine.
 
