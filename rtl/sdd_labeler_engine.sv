@@ -1130,8 +1130,37 @@ module sdd_labeler_engine
     end
   end
 
-  // Root and top row are written only when the entry is taken, the rest of
-  // the bundle by every port that writes the entry
+  // Root and top row are written only when the entry is taken. The rest of
+  // the bundle is written a cycle later from the port registers, so that
+  // the table's write decode is not in the third stage's cycle, and stage
+  // two takes a pending write's data in place of the table's word.
+  logic [PORTS-1:0] pending_write;
+  logic [INDEX_BITS-1:0] pending_index [PORTS];
+  bundle_t [PORTS-1:0] pending_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_write <= '0;
+    end else begin
+      pending_write <= l_take ? port_write : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < PORTS; w++) begin
+      if (l_take && port_write[w]) begin
+        pending_index[w] <= port_index[w];
+        pending_data[w].area <= port_data[w].area;
+        pending_data[w].x_min <= port_data[w].x_min;
+        pending_data[w].x_max <= port_data[w].x_max;
+        pending_data[w].pit <= port_data[w].pit;
+        pending_data[w].bump <= port_data[w].bump;
+        pending_data[w].strong_flag <= port_data[w].strong_flag;
+        pending_data[w].peak <= port_data[w].peak;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (l_take) begin
@@ -1141,16 +1170,16 @@ module sdd_labeler_engine
             entry_bundle[e].y_min <= r2_y;
           end
         end
-        for (int w = 0; w < PORTS; w++) begin
-          if (port_write[w] && int'(port_index[w]) == e) begin
-            entry_bundle[e].area <= port_data[w].area;
-            entry_bundle[e].x_min <= port_data[w].x_min;
-            entry_bundle[e].x_max <= port_data[w].x_max;
-            entry_bundle[e].pit <= port_data[w].pit;
-            entry_bundle[e].bump <= port_data[w].bump;
-            entry_bundle[e].strong_flag <= port_data[w].strong_flag;
-            entry_bundle[e].peak <= port_data[w].peak;
-          end
+      end
+      for (int w = 0; w < PORTS; w++) begin
+        if (pending_write[w] && int'(pending_index[w]) == e) begin
+          entry_bundle[e].area <= pending_data[w].area;
+          entry_bundle[e].x_min <= pending_data[w].x_min;
+          entry_bundle[e].x_max <= pending_data[w].x_max;
+          entry_bundle[e].pit <= pending_data[w].pit;
+          entry_bundle[e].bump <= pending_data[w].bump;
+          entry_bundle[e].strong_flag <= pending_data[w].strong_flag;
+          entry_bundle[e].peak <= pending_data[w].peak;
         end
       end
     end
@@ -1220,6 +1249,7 @@ module sdd_labeler_engine
       logic [ITEMS-1:0] same_entry;
       logic bypass;
       bundle_t fresh;
+      bundle_t stored;
       for (int m = 0; m < ITEMS; m++) begin
         same_entry[m] = item_valid[m] && item_index_read[k] == item_index[m];
       end
@@ -1231,12 +1261,24 @@ module sdd_labeler_engine
           fresh = region_sum[m];
         end
       end
+      stored = entry_bundle[item_index_read[k]];
+      for (int w = 0; w < PORTS; w++) begin
+        if (pending_write[w] && pending_index[w] == item_index_read[k]) begin
+          stored.area = pending_data[w].area;
+          stored.x_min = pending_data[w].x_min;
+          stored.x_max = pending_data[w].x_max;
+          stored.pit = pending_data[w].pit;
+          stored.bump = pending_data[w].bump;
+          stored.strong_flag = pending_data[w].strong_flag;
+          stored.peak = pending_data[w].peak;
+        end
+      end
       if (r1_item_straddle[k] && straddle_hazard) begin
         next_bundle[k] = port_data[hazard_pair];
       end else if (bypass) begin
         next_bundle[k] = fresh;
       end else begin
-        next_bundle[k] = entry_bundle[item_index_read[k]];
+        next_bundle[k] = stored;
       end
     end
   end
