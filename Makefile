@@ -60,7 +60,7 @@ $(STAMPS)/layout.sha: FORCE | $(FLOW_DIR)
 	if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
 
 $(FLOOR)/floorplan.mk: $(RESULTS)/1_2_yosys.v $(STAMPS)/layout.sha
-	python3 flow/floorplan.py --netlist $< --lef $(TECH_LEF) --lef $(SC_LEF) \
+	python3 flow/floorplan.py --netlist $< --config flow/config.mk --lef $(TECH_LEF) --lef $(SC_LEF) \
 	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --out $(FLOOR)
 
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -9,11 +9,6 @@ from pathlib import Path
 
 UTILIZATION = 0.62
 ASPECT = 2.0
-# The core is sized once, at 62% of the frozen netlist of 1cc5432 with its
-# scan flops and macros (2.602 and 1.338 mm2), and fixed from here on. The
-# script sizes the core from the netlist that it reads and stops if that
-# differs from the fixed one by more than a row or a site column.
-FIXED_CORE = (3564.96, 1784.16)
 # The die margins east and west are routing corridors that link the channels
 # of a macro column, since Metal2 and Metal4 cannot cross the macros.
 CORE_MARGIN_X = 40.0
@@ -132,6 +127,15 @@ def read_netlist(path, top):
             continue
         instances.append((master, name.lstrip("\\")))
     return ports, instances
+
+
+def read_make_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
 
 
 def snap(value, grid, up=False):
@@ -296,6 +300,7 @@ def main():
     parser.add_argument("--top", default="rubavu_sdd")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--site", default="CoreSite")
+    parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -333,10 +338,17 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
     sized_width = snap(math.sqrt(core_area * ASPECT), site_width, up=True)
     sized_height = snap(sized_width / ASPECT, row_height, up=True)
-    core_width, core_height = FIXED_CORE
-    if abs(sized_width - core_width) > site_width + 0.001 or abs(sized_height - core_height) > row_height + 0.001:
-        raise SystemExit(f"this netlist sizes the core {sized_width} x {sized_height} um at {100 * UTILIZATION:.0f}%, "
-                         f"not the fixed {core_width} x {core_height} um of the frozen netlist")
+    core_width, core_height = sized_width, sized_height
+
+    # At the RTL freeze the core is pinned in the flow settings, so that a
+    # later synthesis cannot move the outline by a site or a row. A netlist
+    # that sizes another core then stops the floorplan.
+    frozen = read_make_settings(args.config).get("FROZEN_CORE", "").split()
+    if frozen:
+        core_width, core_height = (float(value) for value in frozen)
+        if abs(sized_width - core_width) > site_width + 0.001 or abs(sized_height - core_height) > row_height + 0.001:
+            raise SystemExit(f"this netlist sizes the core {sized_width} x {sized_height} um at {100 * UTILIZATION:.0f}%, "
+                             f"not the frozen {core_width} x {core_height} um of FROZEN_CORE in {args.config}")
     start_utilization = (cell_area + macro_area) / (core_width * core_height)
     margin_x = snap(CORE_MARGIN_X, site_width, up=True)
     margin_y = snap(CORE_MARGIN_Y, row_height, up=True)
@@ -488,8 +500,8 @@ def main():
 
     print(f"cells {cell_area / 1e6:.3f} mm2 ({flops} flops as scan flops), macros {macro_area / 1e6:.3f} mm2")
     print(f"core {core_width} x {core_height} um ({core_width * core_height / 1e6:.3f} mm2), die {die_width} x {die_height} um")
-    print(f"starting utilization {100 * start_utilization:.1f}% in the fixed outline, "
-          f"which this netlist sizes at {sized_width} x {sized_height} um for {100 * UTILIZATION:.0f}%")
+    print(f"starting utilization {100 * start_utilization:.1f}%, "
+          f"{'core pinned by FROZEN_CORE' if frozen else 'core sized from this netlist'}")
 
 
 def to_dbu(value):

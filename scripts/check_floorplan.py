@@ -153,8 +153,8 @@ def main():
     core_height = core[3] - core[1]
     result.check("aspect 2:1", abs(core_width / core_height - 2.0) < 0.02, f"core {core_width:.2f} x {core_height:.2f} um")
     start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (core_width * core_height)
-    # The core is sized once, at the target for the frozen netlist, so the
-    # start lies within a point of the target in both directions
+    # The core is sized at the target from the netlist, or pinned to the
+    # frozen netlist's, so the start lies within a point of it both ways
     result.check("starting utilization", abs(start - plan["utilization"]) <= 0.01,
                  f"{100 * start:.1f}% against {100 * plan['utilization']:.0f}% +/- 1 point")
 

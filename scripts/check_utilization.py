@@ -140,8 +140,8 @@ def main():
         start_free = start_cells / (core_area - start_macros)
         print(f"synthesized: cells {start_cells / 1e6:.4f} mm2 with scan flops, "
               f"cells over core less macros {100 * start_free:.1f}%, cells and macros over core {100 * start_total:.1f}%")
-        # The core is sized once, at the target for the frozen netlist, so the
-        # start lies within the tolerance of the target in both directions
+        # The core is sized at the target from the netlist, or pinned to the
+        # frozen netlist's, so the start lies within the tolerance both ways
         ok = abs(start_total - args.target) <= args.tolerance
         print(f"{'PASS' if ok else 'FAIL'}  starting utilization {100 * start_total:.1f}% against "
               f"{100 * args.target:.0f}% +/- {100 * args.tolerance:.0f} points")
