@@ -28,6 +28,14 @@ PIN_EDGE_GAP = 2.5
 # of tb_south by a track, so they are 130 um and the gap is 240 um.
 TB_CHANNEL = 130.0
 TB_COLUMN_GAP = 240.0
+# The tile-buffer and partial-sum channels hold only the capture registers,
+# which are put at their pins after global placement, and the buses on their
+# way out. At the 50% of the labeler's channels the placer filled them with
+# other units' logic: the solver took 179 of the 602 nets in the cells that
+# overflowed at the west column's east end in release 1.1, and the label
+# stage 124 of the 353 nets across ps23's mouth in the first layout of this
+# core. They take cells only to a fifth of their area, as a mouth does.
+BUS_CHANNEL_DENSITY = 20
 # The partial-sum channels used 58% of their mouth's tracks and keep 120 um.
 PS_CHANNEL = 120.0
 # The labeler's channels carry the EQ and RS data inputs, the thinnest hold
@@ -247,17 +255,17 @@ def channel_regions(places, sizes_by_name, groups, outline, core_width):
     """Pin channels between facing macros, which get a density limit instead of a keep-out."""
     channels = []
 
-    def between(name, low, high, x1, x2):
+    def between(name, low, high, x1, x2, density="$::env(CHANNEL_DENSITY)"):
         y1 = places[low]["y"] + sizes_by_name[low][1]
         y2 = places[high]["y"]
-        channels.append({"name": name, "box": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)]})
+        channels.append({"name": name, "box": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)], "density": density})
 
     tb = groups["TB"]
-    between("tb_south", tb[0], tb[2], 0.0, outline["tb_east"])
-    between("tb_north", tb[6], tb[4], 0.0, outline["tb_east"])
+    between("tb_south", tb[0], tb[2], 0.0, outline["tb_east"], BUS_CHANNEL_DENSITY)
+    between("tb_north", tb[6], tb[4], 0.0, outline["tb_east"], BUS_CHANNEL_DENSITY)
     ps = groups["PS"]
-    between("ps01", ps[1], ps[0], outline["ps_west"], core_width)
-    between("ps23", ps[3], ps[2], outline["ps_west"], core_width)
+    between("ps01", ps[1], ps[0], outline["ps_west"], core_width, BUS_CHANNEL_DENSITY)
+    between("ps23", ps[3], ps[2], outline["ps_west"], core_width, BUS_CHANNEL_DENSITY)
     rs = groups["RS"]
     between("rs_a", rs[0], rs[1], places[rs[0]]["x"], core_width)
     between("rs_b", rs[2], rs[3], places[rs[2]]["x"], core_width)
@@ -448,7 +456,7 @@ def main():
             if density == "mouth":
                 mouth_zones.append({"name": channel["name"], "box": [a, b, c, d]})
             lines.append(f"set channel [odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}]")
-            lines.append(f"$channel setMaxDensity {MOUTH_DENSITY if density == 'mouth' else '$::env(CHANNEL_DENSITY)'}")
+            lines.append(f"$channel setMaxDensity {MOUTH_DENSITY if density == 'mouth' else channel['density']}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     # Pins, north and south on Metal2 and east and west on Metal3
@@ -491,7 +499,7 @@ def main():
         "keep_outs": [
             {**blockage, "box": shift(blockage["box"], margin_x, margin_y)} for blockage in blockages
         ],
-        "channels": [{**channel, "box": shift(channel["box"], margin_x, margin_y)} for channel in channels],
+        "channels": [{"name": channel["name"], "box": shift(channel["box"], margin_x, margin_y)} for channel in channels],
         "mouth_zones": [{**zone, "box": shift(zone["box"], margin_x, margin_y)} for zone in mouth_zones],
         "pin_windows": {side: [round(low, 3), round(high, 3)] for side, (low, high) in windows.items()},
         "pins": {name: pin["side"] for name, pin in pins.items()},
