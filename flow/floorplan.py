@@ -33,18 +33,21 @@ TB_COLUMN_GAP = 240.0
 # way out. At the 50% of the labeler's channels the placer filled them with
 # other units' logic: the solver took 179 of the 602 nets in the cells that
 # overflowed at the west column's east end in release 1.1, and the label
-# stage 124 of the 353 nets across ps23's mouth in the first layout of this
+# stage 124 of the 353 nets across ps23's mouth in a trial layout of this
 # core. They take cells only to a fifth of their area, as a mouth does.
 BUS_CHANNEL_DENSITY = 20
 # The partial-sum channels used 58% of their mouth's tracks and keep 120 um.
 PS_CHANNEL = 120.0
-# The labeler's channels carry the EQ and RS data inputs, the thinnest hold
-# at the fast corner, and rs_a's mouth was 81% used at 120 um: 140 um gives
-# the hold delay cells room beside the pins and the mouth spare tracks.
+# The RS channels carry the RS data inputs, with the thinnest hold at the
+# fast corner, and rs_a's mouth was 81% used at 120 um: 140 um gives the hold
+# delay cells room beside the pins and the mouth spare tracks.
 RS_CHANNEL = 140.0
-# The gap between the EQ pair and the RS column is where the region engine
-# meets both memories.
-LABEL_GAP = 220.0
+# The EQ pair stands side by side on the south edge with its pins facing the
+# region engine, so the engine lies between it and the RS column. As a
+# sandwich on its own channel it sat inside the engine's square, which then
+# grew into a tall L around it. West of it the south edge keeps room for the
+# 34 test pins at their widest pitch and the window margins.
+TEST_WINDOW = 250.0
 # The placer filled the channels' ends with the labeler's logic, whose nets
 # then crossed the mouths (102 of the 392 nets across tb_south's east mouth
 # in the first layout of this core). The last 80 um before each mouth takes
@@ -212,12 +215,15 @@ def place_macros(groups, sizes, core_width, core_height, row_height):
     put(groups["RS"][3], rs_x, y, "R0", "S")
     rs_top = y + rs["height"]
 
-    # Equivalence tables west of RS set A, their channel in line with RS set A's
-    eq_x = snap(rs_x - LABEL_GAP - eq["width"], PIN_PITCH_X)
+    # Equivalence tables in a row on the south edge, east of the test window
+    eq_x = snap(east_column_x + tb["width"] + TEST_WINDOW, PIN_PITCH_X, up=True)
     put(groups["EQ"][0], eq_x, 0.0, "MX", "N")
-    put(groups["EQ"][1], eq_x, places[groups["RS"][1]]["y"], "R0", "S")
+    put(groups["EQ"][1], snap(eq_x + eq["width"] + 2 * HALO, PIN_PITCH_X, up=True), 0.0, "MX", "N")
 
     outline = {
+        "tb_west_east": tb["width"],
+        "tb_east_west": east_column_x,
+        "rs_west": rs_x,
         "tb_east": east_column_x + tb["width"],
         "tb_south_top": inner_low + tb["height"],
         "tb_north_bottom": inner_high,
@@ -225,6 +231,8 @@ def place_macros(groups, sizes, core_width, core_height, row_height):
         "ps_bottom": ps_bottom,
         "rs_top": rs_top,
         "eq_west": eq_x,
+        "eq_east": places[groups["EQ"][1]]["x"] + eq["width"],
+        "eq_top": eq["height"],
     }
     return places, outline
 
@@ -255,28 +263,30 @@ def channel_regions(places, sizes_by_name, groups, outline, core_width):
     """Pin channels between facing macros, which get a density limit instead of a keep-out."""
     channels = []
 
-    def between(name, low, high, x1, x2, density="$::env(CHANNEL_DENSITY)"):
+    def between(name, low, high, x1, x2, density="$::env(CHANNEL_DENSITY)", junction=None):
         y1 = places[low]["y"] + sizes_by_name[low][1]
         y2 = places[high]["y"]
-        channels.append({"name": name, "box": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)], "density": density})
+        channels.append({"name": name, "box": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)],
+                         "density": density, "junction": junction})
 
+    # The part of a tile-buffer channel in front of the gap between the
+    # columns belongs to the tile store's region.
     tb = groups["TB"]
-    between("tb_south", tb[0], tb[2], 0.0, outline["tb_east"], BUS_CHANNEL_DENSITY)
-    between("tb_north", tb[6], tb[4], 0.0, outline["tb_east"], BUS_CHANNEL_DENSITY)
+    junction = (outline["tb_west_east"] + PIN_EDGE_GAP, outline["tb_east_west"] - PIN_EDGE_GAP)
+    between("tb_south", tb[0], tb[2], 0.0, outline["tb_east"], BUS_CHANNEL_DENSITY, junction)
+    between("tb_north", tb[6], tb[4], 0.0, outline["tb_east"], BUS_CHANNEL_DENSITY, junction)
     ps = groups["PS"]
     between("ps01", ps[1], ps[0], outline["ps_west"], core_width, BUS_CHANNEL_DENSITY)
     between("ps23", ps[3], ps[2], outline["ps_west"], core_width, BUS_CHANNEL_DENSITY)
     rs = groups["RS"]
     between("rs_a", rs[0], rs[1], places[rs[0]]["x"], core_width)
     between("rs_b", rs[2], rs[3], places[rs[2]]["x"], core_width)
-    eq = groups["EQ"]
-    between("eq", eq[0], eq[1], places[eq[0]]["x"], places[eq[0]]["x"] + sizes_by_name[eq[0]][0])
     return channels
 
 
-def split_mouths(box, core_width):
+def split_mouths(channel, core_width):
     """A channel's box cut into its mouth zones, at the ends that open inside the core, and the rest."""
-    a, b, c, d = box
+    a, b, c, d = channel["box"]
     parts = []
     if a > 1.0:
         parts.append(((a, b, round(a + MOUTH_DEPTH, 3), d), "mouth"))
@@ -284,9 +294,62 @@ def split_mouths(box, core_width):
     if c < core_width - 1.0:
         parts.append(((round(c - MOUTH_DEPTH, 3), b, c, d), "mouth"))
         c = round(c - MOUTH_DEPTH, 3)
-    if c - a > 0.01:
-        parts.append(((a, b, c, d), "channel"))
+    spans = [(a, c)]
+    if channel["junction"]:
+        low, high = channel["junction"]
+        spans = [(a, round(low, 3)), (round(high, 3), c)]
+    for left, right in spans:
+        if right - left > 0.01:
+            parts.append(((left, b, right, d), "channel"))
     return parts
+
+
+def subtract(box, hole):
+    """The parts of a box outside a hole: west and east of it, then south and north over the hole's width."""
+    a, b, c, d = box
+    e, f, g, h = hole
+    if e >= c or g <= a or f >= d or h <= b:
+        return [box]
+    parts = [(a, b, e, d), (g, b, c, d), (max(a, e), b, min(c, g), f), (max(a, e), h, min(c, g), d)]
+    return [tuple(round(value, 3) for value in part) for part in parts if part[2] - part[0] > 0.01 and part[3] - part[1] > 0.01]
+
+
+def placement_regions(places, sizes_by_name, groups, outline):
+    """Boxes of the units that global placement keeps together, by the data flow."""
+    regions = []
+
+    # Tile store: the gap between the tile-buffer columns of each set, from
+    # the edge row through the channel to the inner row, where the read buses
+    # of both columns meet the bank mux and turn into the lane array. In
+    # release 1.1 the solver filled that gap at tb_north (429 of its 516
+    # cells), the bank mux of set B moved west of it, and the read data of the
+    # east column crossed the west column's east end, where the channel
+    # overflowed by 178 tracks.
+    tb = groups["TB"]
+    height = sizes_by_name[tb[0]][1]
+    west, east = outline["tb_west_east"], outline["tb_east_west"]
+    boxes = []
+    for edge, inner in ((tb[0], tb[2]), (tb[4], tb[6])):
+        for macro in (edge, inner):
+            y = places[macro]["y"]
+            boxes.append((west + HALO, y, east - HALO, y + height))
+        low, high = sorted((places[edge]["y"], places[inner]["y"]))
+        boxes.append((west + PIN_EDGE_GAP, low + height, east - PIN_EDGE_GAP, high))
+    regions.append({"name": "tile_store", "units": ["u_tile_store.*"], "boxes": boxes})
+
+    # Region engine: above the EQ row and up to the RS column, from the south
+    # edge to the partial-sum column, and a mouth's depth east of the
+    # tile-buffer channel's east mouth. In release 1.1 its registers spread
+    # over 1.2 by 1.1 mm into the center and that mouth. A strip above the EQ
+    # row keeps its ports, and a mouth's depth before the RS column stays
+    # outside for the RS ports and the trailer: with the engine's cells at the
+    # mouth of rs_b, that mouth overflowed by 4 tracks.
+    eq_row = (outline["eq_west"] - HALO, 0.0, outline["eq_east"] + HALO, outline["eq_top"] + HALO)
+    ports = (outline["rs_west"] - HALO - MOUTH_DEPTH, 0.0, outline["rs_west"] - HALO, outline["rs_top"] + HALO)
+    engine = (outline["tb_east"] + MOUTH_DEPTH, 0.0, outline["rs_west"] - HALO, outline["ps_bottom"] - WINDOW_MARGIN)
+    boxes = [part for box in subtract(engine, eq_row) for part in subtract(box, ports)]
+    regions.append({"name": "engine", "units": ["u_labeler.u_engine.*"], "boxes": boxes})
+    return regions
 
 
 def spread(names, low, high, pitch_options, track):
@@ -452,12 +515,23 @@ def main():
     lines.append("")
     mouth_zones = []
     for channel in channels:
-        for (a, b, c, d), density in split_mouths(channel["box"], core_width):
-            if density == "mouth":
+        for (a, b, c, d), kind in split_mouths(channel, core_width):
+            if kind == "mouth":
                 mouth_zones.append({"name": channel["name"], "box": [a, b, c, d]})
             lines.append(f"set channel [odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}]")
-            lines.append(f"$channel setMaxDensity {MOUTH_DENSITY if density == 'mouth' else channel['density']}")
+            lines.append(f"$channel setMaxDensity {MOUTH_DENSITY if kind == 'mouth' else channel['density']}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
+
+    # Placement regions, which the global placement stage creates and removes
+    regions = placement_regions(places, sizes_by_name, groups, outline)
+    lines = ["# Generated by flow/floorplan.py", "set block [ord::get_db_block]", "set dbu [$block getDbUnitsPerMicron]"]
+    for region in regions:
+        lines.append("")
+        lines.append(f"set region [odb::dbRegion_create $block {region['name']}]")
+        for a, b, c, d in region["boxes"]:
+            lines.append(f"odb::dbBox_create $region {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}")
+        lines.append(f"place_group $region {{{' '.join(region['units'])}}}")
+    (out / "regions.tcl").write_text("\n".join(lines) + "\n")
 
     # Pins, north and south on Metal2 and east and west on Metal3
     lines = ["# Generated by flow/floorplan.py"]
@@ -501,6 +575,7 @@ def main():
         ],
         "channels": [{"name": channel["name"], "box": shift(channel["box"], margin_x, margin_y)} for channel in channels],
         "mouth_zones": [{**zone, "box": shift(zone["box"], margin_x, margin_y)} for zone in mouth_zones],
+        "regions": [{**region, "boxes": [shift(box, margin_x, margin_y) for box in region["boxes"]]} for region in regions],
         "pin_windows": {side: [round(low, 3), round(high, 3)] for side, (low, high) in windows.items()},
         "pins": {name: pin["side"] for name, pin in pins.items()},
     }

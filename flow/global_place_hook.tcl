@@ -1,3 +1,13 @@
-# After global placement: SRAM capture flops, then the scan chains
+# After global placement: regions off, SRAM capture flops, then the scan chains
+
+# The regions serve global placement alone, so that repair, the clock tree
+# and legalization may put cells anywhere.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 source $::env(FLOW_SCRIPTS)/capture_place.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
