@@ -32,6 +32,10 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Floorplan
+# flow/floorplan.py sizes the core at 62% from the netlist. At the RTL
+# freeze the core's width and height in um are pinned here, and a netlist
+# that sizes another core then stops the floorplan.
+export FROZEN_CORE =
 -include $(FLOOR_DIR)/floorplan.mk
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
@@ -49,6 +53,7 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_regions.tcl
 export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
