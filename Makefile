@@ -97,7 +97,8 @@ image: $(RESULTS)/$(STAGE).def
 
 mouths: $(RESULTS)/5_route.odb
 	python3 scripts/channel_mouths.py --floorplan $(FLOOR)/floorplan.json \
-	  --guides $(RESULTS)/route.guide --congestion $(FLOW_DIR)/reports/congestion.rpt
+	  --guides $(RESULTS)/route.guide --congestion $(FLOW_DIR)/reports/congestion.rpt \
+	  --grt-log $(FLOW_DIR)/logs/5_1_grt.log
 
 # Sign-off, then the checks of our own that it does not make.
 # make -n still runs a recipe line that calls $(MAKE), so in a dry run these

@@ -54,11 +54,22 @@ def read_overflow(path):
     return cells
 
 
+def final_total(path):
+    """Total overflow of the global router's final congestion table, or None where the log has none."""
+    text = Path(path).read_text()
+    table = text.split("Final congestion report:")
+    if len(table) < 2:
+        return None
+    match = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", table[-1], re.M)
+    return int(match.group(3)) if match else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--guides", required=True)
     parser.add_argument("--congestion", required=True)
+    parser.add_argument("--grt-log", required=True)
     parser.add_argument("--dbu", type=int, default=1000)
     args = parser.parse_args()
 
@@ -66,11 +77,23 @@ def main():
     if not Path(args.guides).exists():
         print(f"FAIL  no route guides at {args.guides}")
         return 1
-    if not Path(args.congestion).exists():
-        print(f"FAIL  no congestion report at {args.congestion}")
-        return 1
+    # The router writes its congestion report only where edges overflow, so
+    # a missing report passes only on a final table of no overflow
+    if Path(args.congestion).exists():
+        overflow = read_overflow(args.congestion)
+    else:
+        if not Path(args.grt_log).exists():
+            print(f"FAIL  no congestion report at {args.congestion} and no global-route log at {args.grt_log}")
+            return 1
+        total = final_total(args.grt_log)
+        if total is None:
+            print(f"FAIL  no congestion report at {args.congestion} and no final congestion table in {args.grt_log}")
+            return 1
+        if total != 0:
+            print(f"FAIL  {args.grt_log} ends with {total} tracks of overflow but no congestion report was written")
+            return 1
+        overflow = []
     guides = read_guides(args.guides)
-    overflow = read_overflow(args.congestion)
     core = plan["core"]
 
     print(f"{'channel':<10} {'mouth':<6} {'height':>7} {'nets':>6} {'tracks':>7} {'use':>6} {'overflow':>9}")
