@@ -227,20 +227,19 @@ The offset is the same for every tile. The loader holds a tile's last beat until
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its long edges north and south. Its core is sized once, to 62% utilization of the frozen netlist of commit 1cc5432 with its scan flops and macros, and fixed from here on: the floorplan script sizes the core from the netlist that it reads and stops if that differs from the fixed core by more than a row or a site column. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
+The outline is a 2:1 rectangle with its long edges north and south. The floorplan script sizes the core to 62% utilization of the netlist that it reads, with its scan flops and macros. At the RTL freeze the core is pinned by ``FROZEN_CORE`` in the flow settings, and a netlist that sizes another core by more than a row or a site column then stops the floorplan. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
 
-The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is the frozen netlist at four lanes: 163,579 standard cells, 19,819 of them registers, and the 19 SRAMs. Sign-off counts the 163,579 standard cells (``synth_cells``); the synthesis log counts 163,598 cells, the same cells with the 19 SRAMs. The difference from the plan is the labeler, which takes 46,271 cells and 8,133 flops at four lanes in the unit count of the first synthesis (run record Lane count after the first synthesis), and the arm table of the freeze. Most of the labeler is the region line: each of its 32 slots holds a root and a 52-bit bundle (1,920 flops), and every slot is renamed and compared in the merge loop of each cycle. The input FIFO of 32 groups of classes adds 1,824 flops.
+The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is the synthesized netlist of the release 1.2 freeze at four lanes: 137,393 standard cells, 17,145 of them registers, and the 19 SRAMs. This is sign-off's count (``synth_cells``); the synthesis log counts 137,412 cells, the same cells with the 19 SRAMs. The difference from the plan is still mostly the labeler, whose region table and line take about 15,000 cells and whose unit synthesis gives 40,794 cells (labeler section, Area). Release 1.1's netlist had 163,579 standard cells, 26,186 more, most of them in the labeler's arm table, orphan stage and region line.
 
-The die follows from that count. The 2.602 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 6.35 mm2, which at 2:1 is 3564.96 x 1784.16 um on the site and row grid (61.9% at the start). The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3645.6 x 1814.4 um, 6.61 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
+The die follows from that count. The 2.214 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.73 mm2, which at 2:1 is 3384.96 x 1693.44 um on the site and row grid (62.0% at the start). The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3465.6 x 1723.68 um, 5.97 mm2, inside the die goal of 6.75 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
 
-The room that the 62% core adds over the 68.5% of release 1.0 goes where that layout was tight:
+The floorplan of release 1.2 was planned again from the data flow for the smaller core, not scaled from release 1.1's:
 
-- The tile-buffer channels are 130 um high, against 100 um. They carry the read and write buses of both tile-buffer columns east to the gap between the columns and on into the lane array, and at 100 um their global route overflowed where they meet that gap, and by a track at the east mouth of ``tb_south`` (review finding R5).
-- The gap between the two tile-buffer columns is 240 um, against 180 um, for the capture registers, the bank mux and the buses that turn north and south into the lane array.
-- The RS and EQ channels are 140 um high, against 120 um. They hold the flops that drive the EQ and RS data inputs, whose hold at the fast corner was the thinnest of the block, and the delay cells that the route ECO puts before those pins; ``rs_a``'s west mouth used 81% of its tracks.
-- The gap between the EQ pair and the RS column is 220 um, against 180 um, where the region engine meets both memories. The rest of the width, about 75 um, widens the center band where the reducer, the solver and the labeler sit.
-- The partial-sum channels keep 120 um, since their mouths used 58% of their tracks.
-- The last 80 um of every channel before a mouth takes cells only to 20% of its area, against the channel's 50%. In the first layout of this core the placer filled the end of ``tb_south`` with the labeler's logic, whose nets then crossed the mouth (102 of its 392 nets), and the mouth overflowed by a track.
+- The tile-buffer channels are 130 um high and the gap between the two tile-buffer columns is 240 um. The tile-buffer and partial-sum channels take cells only to 20% of their area, like a mouth, because they hold only the capture registers, which go to the pins after global placement, and the buses on their way out. At 50% the placer filled them with other units' logic. The solver's cells carried 179 of the 602 nets where release 1.1's global route overflowed by 197 tracks, at the west column's east end of the north channel, and the label stage's 124 of the 353 nets across a partial-sum mouth in a trial layout of this core.
+- Global placement keeps each unit's registers, with the logic that feeds only them, in a region of its own (``flow/place_regions.tcl``, found by query). The tile store keeps the gap between the tile-buffer columns, and the region engine the south-east corner between the EQ pair and the RS column, so that its 3,811 flops lie within 781 x 922 um, 5% to 95% of their places (release 1.1: 5,531 flops within about 1,200 x 1,100 um).
+- The EQ pair stands side by side on the south edge with its pins facing the region engine. As a sandwich on its own channel it sat inside the engine's square, which then grew into a tall L around it. West of it the south edge keeps room for the 34 test pins at their widest pitch.
+- The RS channels are 140 um high, for the flops that drive the RS data inputs and the delay cells that the route ECO puts before those pins. The partial-sum channels keep 120 um.
+- The last 80 um of every channel before a mouth takes cells only to 20% of its area.
 
 Review finding R5 asks for no global-route overflow at any channel mouth. ``make mouths`` counts the nets and tracks across each mouth from the route guides and the overflow from the global router's congestion report, and fails if any mouth overflows; ``make signoff`` and the CI script run it.
 
@@ -257,12 +256,11 @@ The block is one flat level, so sign-off's timing is the flat timing of the whol
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1cc5432. It carries two changes to the labeler over the first freeze at commit 4415a59, and each has a reason from a failing test or a review:
+The RTL of release 1.2 is frozen at commit 31d845d. Its reason is the area recovery of that release: the labeler's region table replaces the region line's bundles, the arm table and the orphan stage's adds (labeler section, Region engine and Area), and the input FIFO holds 16 groups instead of 32. The function is that of release 1.1 bit for bit. The locked testbench passes all eleven runs with the same figures (4,665, 4,792, 3,640 and 168 cycles), and the labeler unit testbench gives release 1.1's stalls, pass lengths, offsets and trailer lengths on all 25 maps at both lane counts. The corrected plan is 137,393 standard cells (Floorplan). The change was reviewed before its RTL, and the design review table lists the findings (A1 to A4, T1 to T5) with their fixes.
 
-- The testbench's ``dense_maps`` run failed on the RTL of the first freeze. Forking bands took 5,302 cycles against the interval limit of 4,898, because every arm end that the single arm register could not take cost a two-cycle orphan step. The arm table (labeler section, Closing and arm ends) takes every arm end without holding the stages, and the worst map now stalls the pass by 127 cycles, the bound derived in the labeler section. ``dense_maps`` gives 4,792 cycles. The change was reviewed before its RTL, and the design review table lists the findings (L1 to L4) with their fixes.
-- The region engine's four writes through a variable-base part-select were written as loops over constant bases, so that the mutant bench reads the engine as the simulators do (verification plan, Mutants). The engine was proved equal to its previous RTL, and it is now mutated like every other unit.
+The freeze condition of review finding R4 was met on a layout of this RTL in its own 62% core: after the clock tree it meets 6.666 ns at the slow corner with +0.254 ns, with scan flops, clock gates, derates and uncertainty in (run record Release 1.2). The region engine alone misses 4.666 ns by 0.51 ns in unit synthesis, where release 1.1's met it, so its margin is smaller than before and its paths lead the layout's worst list. The equivalence of the RTL, the synthesized and the routed netlist is checked by ``make equivalence``.
 
-The arm table's first RTL missed 6.666 ns by 0.240 ns after routing, on its root compares and table selects, so the third stage's inputs were registered a stage earlier and its selects made one-hot before the freeze (run record Arm-table layout). After the clock tree the layout of the frozen RTL meets 6.666 ns at the slow corner with +0.300 ns, with scan flops, clock gates, derates and uncertainty in, which is the freeze condition of review finding R4. From here on every RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
+Release 1.1's RTL was frozen at commit 1cc5432, with the arm table and the engine's rewritten part-select writes, and release 1.0's first freeze at commit 4415a59. From here on every RTL change needs a reason from a report, a review or a failing test, and coverage runs in CI.
 
 Synthesis builds the netlist against 6.666 ns, and the placement stage ends with a setup repair to that period, because placement otherwise times every gate at the size that synthesis gave it.
 
@@ -271,6 +269,6 @@ Timing ECO to 150 MHz
 
 The 150 MHz database is made from the routed 145 MHz database by timing ECO, after netlist freeze. ``make eco`` copies the 145 MHz database and works on the copy in rounds, and the result goes to ``build/flow/results_150`` beside the 145 MHz one in ``build/flow/results``. Both are delivered. The constraints are the same file read with ``CORE_PERIOD`` at 6.666 ns, which puts ``axi_clk`` and ``axi_clk_fwd`` at 13.332 ns. The port budgets stay the same in ns, and so do the uncertainties, derates, modes and corners.
 
-The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of the frozen RTL in the 62% core the basis is 188,671 instances (19 macros, 19,819 scan flops, ties and antenna diodes included), so 7,546 may be touched; release 1.0's layout had 188,673. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
+The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of release 1.2's frozen RTL in its 62% core the basis is 159,282 instances (19 macros, 17,145 scan flops, ties and antenna diodes included), so 6,371 may be touched. Release 1.1's layout had 188,671 and release 1.0's 188,673. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
 
 Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.06 ns, which is the widest gap seen between its reading and sign-off's on the 145 MHz layout (run record Timing ECO rounds to 150 MHz). A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.

@@ -35,12 +35,12 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 figure = "period_ns"
 max = 6.666
 
-# At most 4% of the 145 MHz database's 188,671 instances, fill cells aside,
+# At most 4% of the 145 MHz database's 159,282 instances, fill cells aside,
 # may be added, resized or moved.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 7546
+max = 6371
 
 # The power check runs the workload at the period that func signs off.
 [power]
