@@ -55,11 +55,16 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
+# Global route alone, so that the channel mouths and the congestion map are
+# judged before detailed routing
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-grt
+
 # The flow's route ends in 5_3_fillcell.odb; the ECO of flow/eco_route.tcl
 # takes it from there to 5_route.odb, which the final stage reads, with a
 # pass in each mode because shift times the ports against core_clk.
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/eco_route.tcl
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_route.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call route_eco,func,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco_func.odb)
 	$(call route_eco,shift,$(RESULTS)/5_4_eco_func.odb,$@)
 
