@@ -25,7 +25,7 @@ SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
 
 all: gds eco
 
@@ -69,6 +69,8 @@ place: $(RESULTS)/3_place.def
 
 cts: $(RESULTS)/4_cts.odb
 
+grt: $(RESULTS)/5_1_grt.odb
+
 route: $(RESULTS)/5_route.odb
 
 gds: $(RESULTS)/6_final.gds
@@ -95,7 +97,7 @@ image: $(RESULTS)/$(STAGE).def
 	  $(LAYOUT_IMAGE) > $(FLOW_DIR)/logs/image_$(STAGE).log 2>&1
 	convert $(FLOW_DIR)/reports/$(STAGE)_full.png -resize 900x -colors 32 $(abspath $(IMAGE))
 
-mouths: $(RESULTS)/5_route.odb
+mouths: $(RESULTS)/5_1_grt.odb
 	python3 scripts/channel_mouths.py --floorplan $(FLOOR)/floorplan.json \
 	  --guides $(RESULTS)/route.guide --congestion $(FLOW_DIR)/reports/congestion.rpt \
 	  --grt-log $(FLOW_DIR)/logs/5_1_grt.log
