@@ -1,0 +1,101 @@
+Release 1.2
+===========
+
+Release 1.2 takes the area out of the labeler at its cause, keeps the block's function bit for bit, lays the smaller netlist out in the outline that 62% gives for it, and repeats the 150 MHz timing ECO on the new base. Both databases are delivered, as before. Release 1.1 stays buildable from its own commit (1a6ab93), and its records stay in ``runs/``.
+
+.. image:: routed_layout.png
+   :width: 600
+
+Area recovery
+-------------
+
+Release 1.1's labeler kept a region's statistics in parts, one per run, so a run that ended while its region lived on left a part that had to be carried to the region's next run end. Its arm table and orphan stage did that, and with the region line's 52-bit bundle per run they took 39,824 of the labeler's 63,333 cells in its unit synthesis (labeler section, Area). The region table keeps each open region whole in one entry, so an arm end needs no action. It was the first structure tried, and it met the goal of 140,000 cells on its own, so no second structure was needed.
+
+Its RTL went through six revisions between commit 992b259 and the freeze at 31d845d, each with the labeler unit testbench at both lane counts and the locked bench passing with release 1.1's figures. The first revision met the cell goal but missed 4.666 ns in the engine's unit synthesis by more than 0.9 ns, and its trial layout, below, read -0.115 ns at 6.666 ns after the tree. The later ones took the table reads out of the third stage's cycle, shared the extremes' compares among the regions, summed the areas per set of items while the regions are found, and delayed the table's write decode by a cycle, which brought the engine alone to 0.51 ns short of 4.666 ns and the layout to +0.254 ns.
+
+Cells by unit from a synthesis with the units kept apart (``SYNTH_KEEP_UNITS=1``, ``scripts/cells_by_unit.py``, buffers and ties aside), and the flat netlist that the flow and sign-off use:
+
+=================== ================ ================ ============ ============
+Unit                Release 1.1      Release 1.2      Flops 1.1    Flops 1.2
+=================== ================ ================ ============ ============
+labeler             71,576           48,595           10,290       7,616
+solver              28,520           28,974           4,792        4,792
+lanes               27,256           27,639           1,698        1,698
+reducer             15,949           15,836           1,231        1,231
+row surface         6,161            6,184            310          310
+tile store          1,786            1,799            805          805
+control             995              1,019            250          250
+sequencer           757              750              196          196
+output              523              552              147          147
+loader              317              330              93           93
+top level           315              327              0            0
+clock and reset     12               12               7            7
+buffers and ties    10,717           8,653            \-           \-
+kept apart, total   164,884          140,670          19,819       17,145
+flat (synth_cells)  163,579          137,393          19,819       17,145
+=================== ================ ================ ============ ============
+
+The release 1.1 column is the RTL of commit 8915dfa (the freeze 1cc5432), the release 1.2 column that of the freeze 31d845d, both synthesized at 6.666 ns. The flat netlist has 26,186 cells fewer, 16.0%, and 2,674 flops fewer. Units other than the labeler move by a few dozen cells between the two syntheses, because synthesis trades each unit's slack for area differently.
+
+The labeler's intervals and offsets did not move. The locked bench gives 4,665 cycles for the workload interval, 4,792 for the densest maps, 3,640 for the output offset and 168 for the solve, release 1.1's figures, and at eight lanes, in a copy of the RTL with ``LANES`` set to 8, both releases give 2,617, 2,808, 2,103 and 168 cycles. No eight-lane layout was built.
+
+Trial layouts and the freeze
+----------------------------
+
+Every run is ``make`` at eight threads, judged at global route with ``make mouths`` and after the clock tree with ``make timing STAGE=4_cts PERIOD=6.666``, slow corner, with scan flops, clock gates, derates and uncertainty in. Runs 0 to 6 used the first RTL of the region table (commit 992b259, 143,482 cells), the last row the frozen RTL.
+
+===================================================== ======== ========== ========== ============== ============== ===========
+Run                                                   Overflow Tree 6.666 Tree 6.896 Sign-off 6.896 Sign-off 6.666 Engine span
+===================================================== ======== ========== ========== ============== ============== ===========
+0: release 1.1's plan scaled to the new core          33 (5)   -0.148     +0.082     \-             \-             983 x 941
+1: bus channels at 20%, tile-store and engine regions 401 (0)  -0.100     \-         \-             \-             872 x 994
+2: gap between EQ and RS out of the engine region     39 (4)   +0.014     \-         \-             \-             865 x 983
+3: partial-sum channels at 20%, taller engine region  36 (0)   -0.066     +0.164     \-             \-             828 x 1123
+4: EQ pair side by side on the south edge             16 (0)   -0.115     +0.115     \-             \-             818 x 934
+5: run 4 routed, route ECO of release 1.1             16 (0)   \-         \-         -0.158         -0.388         \-
+6: run 5 with buffers after slow size-1 gates         16 (0)   \-         \-         -0.042         -0.272         \-
+freeze 31d845d, run 4's floorplan                     0 (0)    +0.254     +0.484     +0.243         +0.013         781 x 922
+===================================================== ======== ========== ========== ============== ============== ===========
+
+Overflow is in tracks over the die at global route, with the worst mouth in parentheses. Slack is in ns and the engine span in um. The sign-off columns are sign-off's slack checks (``signoff run signoff/rubavu_sdd.toml --only slack,electrical``, and the same with ``CORE_PERIOD=6.666``), the engine span the 5% to 95% extent of the region engine's flops after placement.
+
+- Release 1.1's 197 tracks in the north tile-buffer channel came from the solver. Of the 602 nets in the overflowing cells, 179 were the solver's, and the gap between the tile-buffer columns held 429 of its cells, which pushed the second set's bank mux west of the gap. The tile-buffer and partial-sum channels now take cells only to 20% of their area, since they hold only the capture registers and the buses, and global placement keeps the tile store in the gap between the columns (run 1). That left 401 tracks in the 180 um gap between the EQ pair and the RS column, almost all the engine's own nets.
+- Run 2 kept the engine out of that gap, which gave +0.014 ns but spilled its cells to the mouth of ``rs_b``. Run 3 closed the mouths and the engine grew into an L round the EQ sandwich, with paths of 520 to 580 um.
+- Run 4 stood the EQ pair side by side on the south edge with its pins facing the engine, which sits between the EQ row and the RS column. This left 16 tracks over the die, all inside the engine, and no mouth above 68% of its tracks. Its floorplan is the release's.
+- Runs 5 and 6 routed run 4 with release 1.1's route ECO and with buffers after the kit's size-1-only gates, and missed 6.896 ns at sign-off on the engine's third stage (a ``nand4_1`` across 340 um of the engine took 1.39 ns). The paths were 51 to 63 gates deep, about 6.1 ns of data path, so they were mended in the RTL, as review finding R4 asks, and run 6's route ECO was not kept.
+
+On the frozen RTL the tree meets 6.666 ns with +0.254 ns (TNS 0, hold +0.079 ns at the fast corner), which is the freeze condition of R4. Its global route ends with no overflow at all, and ``make mouths`` reads ``global-route overflow: 0 tracks over the die, 0 at the worst mouth``:
+
+========== ====== ====== ====== ====== ===== ========
+Channel    Mouth  Height Nets   Tracks Use   Overflow
+========== ====== ====== ====== ====== ===== ========
+tb_south   east   130.7  182    450    40%   0
+tb_north   east   130.7  171    450    38%   0
+ps01       west   120.9  305    416    73%   0
+ps23       west   120.9  306    416    74%   0
+rs_a       west   142.0  278    489    57%   0
+rs_b       west   142.0  297    489    61%   0
+========== ====== ====== ====== ====== ===== ========
+
+The router writes its congestion report only where edges overflow, so ``make mouths`` now reads the router's final congestion table where the report is missing, and passes there only on a table of no overflow. The utilization check gives ``PASS  starting utilization 62.0% against 62% +/- 1 points`` on the freeze layout. Given release 1.1's placed layout and the frozen netlist (``scripts/check_utilization.py --def`` of release 1.1's ``3_place.def`` ``--synth`` of the freeze's ``1_synth.v``) it prints ``FAIL  starting utilization 55.8% against 62% +/- 1 points``, so the release 1.1 core no longer fits the netlist. The core of the freeze, 3384.96 x 1693.44 um, is pinned by ``FROZEN_CORE``, and the layout built with it is the same DEF, byte for byte.
+
+The route checks (``make check-route``) pass with setup +0.167 ns and hold +0.034 ns in func at 6.896 ns on the flow's mended extraction (run record Flow and sign-off timing), ``make equivalence`` proves the RTL equal to the synthesized netlist (84 s) and that to the routed one (3 s), and the floorplan and scan check passes 16 items. The thinnest hold at sign-off is an output of the control port (``s_axil_rvalid``, +0.033 ns). The thinnest SRAM input is ``A_ADDR[3]`` of ``g_rs[3]`` at +0.067 ns at the fast corner, and the SRAM data inputs read +0.092 ns in the flow's clock report, against release 1.1's +0.066 ns.
+
+Timing ECO to 150 MHz
+---------------------
+
+``make eco`` on a copy of the routed base, with the ECO scripts given the kit's via resistance (run record Flow and sign-off timing) and their margins of 0.06 ns unchanged. Slack is in ns at 6.666 ns with the ECO's own extraction, and touched counts the instances added, resized or moved against the start, fill cells aside, out of 6,371 (4% of the new base's 159,282 instances):
+
+========= ============== ============== =============== =============== ============= ============= ===== ======= ======= ===== ========== === ========
+Round     Setup WNS func Setup TNS func Setup WNS shift Setup TNS shift Hold WNS slow Hold WNS fast Added Removed Resized Moved Touched    DRC Overflow
+========= ============== ============== =============== =============== ============= ============= ===== ======= ======= ===== ========== === ========
+0 (start) -0.063         -0.078         +4.209          0.000           +0.179        +0.034        0     0       0       0     0 of 6371  \-  \-
+1         -0.065         -0.082         +4.208          0.000           +0.202        +0.050        3     0       0       0     3 of 6371  0   1
+2         +0.006         0.000          +4.208          0.000           +0.202        +0.050        3     0       7       0     10 of 6371 0   2
+========= ============== ============== =============== =============== ============= ============= ===== ======= ======= ===== ========== === ========
+
+- Round 0 found 11 setup ends under the margin, all in the region engine, down to -0.063 ns at ``r2_root_below[0][2]`` from ``slot_index[17][4]``, with weak drivers (six stages over 0.3 ns on size 1 or 2) and three wire hops over 150 um. Its repair found no move to make there. It put a ``sg13g2_dlygate4sd1_1`` before each of three control-port outputs (``s_axil_rvalid``, ``s_axil_rdata[30]`` and ``s_axil_rdata[31]``, from +0.034 ns).
+- Round 1 resized seven cells of the engine's paths and lifted the worst end to +0.006 ns. Round 2 found nothing that it could change, so the rounds ended there. The forwarded clock ``s_axil_aclk`` stays at +0.050 ns of hold, because its net belongs to the frozen clock network.
+- The incremental routes left one and two gcell edges over the adjusted capacity, and detailed routing ended with no violation.
+
+The ECO's extraction reads the engine's paths 0.045 to 0.084 ns worse than sign-off. Sign-off's slack check of the base at 6.666 ns, the ECO's start, read setup +0.013 ns and hold +0.033 ns, and of the 150 MHz database +0.080 ns and +0.067 ns, with every slack and electrical item passing.
