@@ -195,7 +195,42 @@ Each check of the runner was seen to fail once:
 Mutants
 -------
 
-The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. The region engine is mutated like every other unit (see Part-selects in the mutant bench below). The draw on the frozen RTL (commit 1cc5432, the engine with its arm table) gave these results in the whole sign-off of the frozen layout, and then with the testbench that added two tiles to ``dense_maps``, in the whole run of the 150 MHz configuration (run record Sign-off runs):
+The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. The region engine is mutated like every other unit (see Part-selects in the mutant bench below).
+
+Draw on the release 1.2 freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw on the RTL of the release 1.2 freeze (commit 31d845d, the region engine with its region table) gave the same result in ``signoff run signoff/rubavu_sdd.toml --only mutants -j 4`` in the working tree and in the whole sign-off of the ``make signoff`` of release 1.2:
+
+======= ========== ========= ==================================================================
+Draw    caught     bar       survivors
+======= ========== ========= ==================================================================
+all     27 of 30   26 of 30  14, 24, 30 (one more proved equivalent by the check and replaced)
+control 15 of 20   14 of 20  90, 93, 98, 100, 104 (one more replaced)
+======= ========== ========= ==================================================================
+
+Six survivors are the changes of release 1.1's draw under new numbers, in units whose RTL did not change: 14 is release 1.1's 15 (the multiplier's stage valid), 24 the reducer's clock gate, 30 the upper RS bank's bit 15, 93 release 1.1's 92 (field T1's sign digit), 100 release 1.1's 99 (the fit-fallback event's reset) and 104 the label stage's first-group flag. Their answers stand (table below). The proofs were repeated on the frozen RTL with the same commands and harnesses and each ended equal: 14 in 3 s, 30 in 32 s, 93 in 53 s and 100 in under a second. The first try of 100 named the output unit itself as the top instead of its harness and ended ``Networks are not equivalent`` at frame 3, as the harness's reason says it must. 24 and 104 are caught by their unit tests (``make mutant-tests``).
+
+Two survivors are new, both in the region engine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 90
+     - ``deposit_region[6]`` stuck at 0, read only where a region is found to have merged without a deposit.
+     - Open. The flag only decides whether a region that merged and took the right-edge deposit also gets a merge port, and that port would write the same sum to the same entry as the deposit's port. Two regions that both need a merge port in one group need four items, and a group has three at four lanes, so no port is lost either. This was argued from the RTL. The proof at ``sdd_labeler_engine`` (``scripts/prove_mutant.sh WORK sdd_labeler_engine tests/mutants/deposit_region_stuck.patch``, with the patch reading the flag as the pair of deposit 2 and item 0) ended ``Networks are UNDECIDED`` after 570 s.
+   * - 98
+     - In the writes of ``entry_root``, the value after the loop over the deposits stuck at 0, which drops the root of an entry that one deposit position takes for one of the 34 entries.
+     - Open. Which entry and deposit position the mutant names was not worked out from the check's mutated netlist, so no unit test has been aimed at it. A dropped root shows only where that entry is taken from that deposit position and later read as an item, so the mutant survives wherever the locked bench never does both.
+
+Release 1.1's draw
+~~~~~~~~~~~~~~~~~~
+
+The draw on release 1.1's frozen RTL (commit 1cc5432, the engine with its arm table) gave these results in the whole sign-off of the frozen layout, and then with the testbench that added two tiles to ``dense_maps``, in the whole run of the 150 MHz configuration (run record Sign-off runs):
 
 ============================ ========= ========== ========= ======================================================================
 Run                          Draw      caught     bar       survivors
@@ -270,7 +305,7 @@ With no mutant on, the run passes with all 11 tiles and prints the same figure a
 Unit tests of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check counts only the top-level testbench, so it still lists 24, 100 and 104 as survivors. ``make mutant-tests`` runs their unit tests from the table ``tests/mutants/tests.txt`` (``scripts/mutant_tests.sh``). For each row it runs the test on the clean RTL, which must pass, and on a copy of the RTL under ``build/`` with the row's patch applied, which must report a failure. A patch that does not apply or changes nothing, a build or a run without a result and a time-out (120 s) count as misses. ``make signoff`` and the CI script run it. In the commit that adds the third row it printed:
+Sign-off's mutant check counts only the top-level testbench, so it still lists 24 and 104 as survivors (and, on release 1.1's RTL, 100). ``make mutant-tests`` runs their unit tests from the table ``tests/mutants/tests.txt`` (``scripts/mutant_tests.sh``). The row of release 1.1's mutant 100 went with release 1.2, because the region table removes the orphan stage's ``os_matched`` that its patch changed; on the frozen RTL of release 1.2 the table printed ``2 caught, 0 missed``. For each row it runs the test on the clean RTL, which must pass, and on a copy of the RTL under ``build/`` with the row's patch applied, which must report a failure. A patch that does not apply or changes nothing, a build or a run without a result and a time-out (120 s) count as misses. ``make signoff`` and the CI script run it. In the commit that adds the third row it printed:
 
 .. code-block:: text
 
