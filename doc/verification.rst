@@ -133,7 +133,7 @@ The dense_maps run was added after these results. On the RTL of commit 3775d50 a
 Labeler unit testbench
 ----------------------
 
-The labeler and the output formatter have a testbench of their own in ``tests/unit/labeler``, written from the labeler section of the specification. Its runner generates 25 class maps with the reference model and drives them through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, ready half of the time at random, or low one cycle in eight. Every beat, ``tuser``, ``tlast``, ``labels_done`` and event pulse is compared with the model. The runner builds the testbench in Verilator, or in the four-state simulator with ``--simulator four-state``, and exits with 0 on a pass, 1 on a reported failure and 2 when it could not run to the testbench's summary.
+The labeler and the output formatter have a testbench of their own in ``tests/unit/labeler``, written from the labeler section of the specification. Its runner generates 26 class maps with the reference model and drives them through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, ready half of the time at random, or low one cycle in eight. Every beat, ``tuser``, ``tlast``, ``labels_done`` and event pulse is compared with the model. The runner builds the testbench in Verilator, or in the four-state simulator with ``--simulator four-state``, and exits with 0 on a pass, 1 on a reported failure and 2 when it could not run to the testbench's summary.
 
 For every tile the testbench prints the stall cycles of the pass, the pass length, the label offset, the trailer length and the largest number of region table entries valid at once (the region engine's ``entry_valid``). A tile's entries are all freed before the next tile's first group arrives, so they count for the tile whose group arrived last. The runner prints beside each peak the live regions that a model of its own gives for the map, and it fails a tile when
 
@@ -211,7 +211,7 @@ control 15 of 20   14 of 20  90, 93, 98, 100, 104 (one more replaced)
 
 Six survivors are the changes of release 1.1's draw under new numbers, in units whose RTL did not change: 14 is release 1.1's 15 (the multiplier's stage valid), 24 the reducer's clock gate, 30 the upper RS bank's bit 15, 93 release 1.1's 92 (field T1's sign digit), 100 release 1.1's 99 (the fit-fallback event's reset) and 104 the label stage's first-group flag. Their answers stand (table below). The proofs were repeated on the frozen RTL with the same commands and harnesses and each ended equal: 14 in 3 s, 30 in 32 s, 93 in 53 s and 100 in under a second. The first try of 100 named the output unit itself as the top instead of its harness and ended ``Networks are not equivalent`` at frame 3, as the harness's reason says it must. 24 and 104 are caught by their unit tests (``make mutant-tests``).
 
-Two survivors are new, both in the region engine:
+Two survivors are new, both in the region engine. One is caught by a unit test and one stays open:
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ Two survivors are new, both in the region engine:
      - Open. The flag only decides whether a region that merged and took the right-edge deposit also gets a merge port, and that port would write the same sum to the same entry as the deposit's port. Two regions that both need a merge port in one group need four items, and a group has three at four lanes, so no port is lost either. This was argued from the RTL. The proof at ``sdd_labeler_engine`` (``scripts/prove_mutant.sh WORK sdd_labeler_engine tests/mutants/deposit_region_stuck.patch``, with the patch reading the flag as the pair of deposit 2 and item 0) ended ``Networks are UNDECIDED`` after 570 s.
    * - 98
      - In the writes of ``entry_root``, the value after the loop over the deposits stuck at 0, which drops the root of an entry that one deposit position takes for one of the 34 entries.
-     - Open. Which entry and deposit position the mutant names was not worked out from the check's mutated netlist, so no unit test has been aimed at it. A dropped root shows only where that entry is taken from that deposit position and later read as an item, so the mutant survives wherever the locked bench never does both.
+     - Caught by the labeler's unit testbench (four lanes) on its map ``shifted checkerboard``. The check's mutated netlist gates the write ``entry_root[27] <= deposit_root[0]``, so entry 27 keeps its old root when a run that ends in a group's first pair starts a region there (``entry_root_27.patch`` makes the same change). In the checkerboard the first pair's regions take even entries only. Without the pixel at row 0, column 2 the free entries fall one place later, and the pixel at row 1, column 61 takes entry 27, which held the region of row 0, column 56. The mutant then closes the new region at that old root's address, and the testbench fails on five trailer beats of tile 25, the first ``FAIL tile 25 beat 571``. It passes on the clean RTL at both lane counts. ``make mutant-tests`` runs it as the table's third row.
 
 Release 1.1's draw
 ~~~~~~~~~~~~~~~~~~
@@ -305,16 +305,18 @@ With no mutant on, the run passes with all 11 tiles and prints the same figure a
 Unit tests of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check counts only the top-level testbench, so it still lists 24 and 104 as survivors (and, on release 1.1's RTL, 100). ``make mutant-tests`` runs their unit tests from the table ``tests/mutants/tests.txt`` (``scripts/mutant_tests.sh``). The row of release 1.1's mutant 100 went with release 1.2, because the region table removes the orphan stage's ``os_matched`` that its patch changed; on the frozen RTL of release 1.2 the table printed ``2 caught, 0 missed``. For each row it runs the test on the clean RTL, which must pass, and on a copy of the RTL under ``build/`` with the row's patch applied, which must report a failure. A patch that does not apply or changes nothing, a build or a run without a result and a time-out (120 s) count as misses. ``make signoff`` and the CI script run it. In the commit that adds the third row it printed:
+Sign-off's mutant check counts only the top-level testbench, so it still lists the survivors that unit tests catch. ``make mutant-tests`` runs those unit tests from the table ``tests/mutants/tests.txt`` (``scripts/mutant_tests.sh``). For each row it runs the test on the clean RTL, which must pass, and on a copy of the RTL under ``build/`` with the row's patch applied, which must report a failure. A patch that does not apply or changes nothing, a build or a run without a result and a time-out (120 s) count as misses. ``make signoff`` and the CI script run it. On the frozen RTL of release 1.2, with the row of mutant 98 added, it printed:
 
 .. code-block:: text
 
    24  caught  reduce_gate_open.patch: clean RTL PASS in 13 s, mutant FAIL in 12 s
-   100  caught  engine_matched_take.patch: clean RTL PASS in 21 s, mutant FAIL in 20 s
-   104  caught  label_first_hold.patch: clean RTL PASS in 11 s, mutant FAIL in 11 s
+   104  caught  label_first_hold.patch: clean RTL PASS in 9 s, mutant FAIL in 8 s
+   98  caught  entry_root_27.patch: clean RTL PASS in 21 s, mutant FAIL in 22 s
    3 caught, 0 missed
 
-The script was seen to fail on scratch tables that were not kept: a patch that changes only a comment (``0 caught, 1 missed``), a patch that does not apply, a patch with a syntax error (no result, not a catch), mutant 24 under the smoke test ``tb_top_smoke`` (passes on both), a command that always fails (the clean RTL fails) and a command that outlasts its time limit. ``tests/mutants/engine_matched_take.patch`` makes mutant 100's change to ``os_matched`` alone, and ``label_first_hold.patch`` gives ``a_first`` the same next-state function as the drawn mutant, which was read from Yosys's netlist and not proved. ``tb_unit_gates`` and the label stage's testbench have run in Verilator only, except that the label stage's testbench also passed in the four-state simulator at four lanes.
+Release 1.1's table had a row for its mutant 100 (``engine_matched_take.patch``, a change to the orphan stage's ``os_matched``). The region table removes that code, so the row and its patch went with release 1.2. On release 1.1's RTL the table printed ``100  caught  engine_matched_take.patch: clean RTL PASS in 21 s, mutant FAIL in 20 s``.
+
+The script was seen to fail on scratch tables that were not kept: a patch that changes only a comment (``0 caught, 1 missed``), a patch that does not apply, a patch with a syntax error (no result, not a catch), mutant 24 under the smoke test ``tb_top_smoke`` (passes on both), a command that always fails (the clean RTL fails) and a command that outlasts its time limit. ``entry_root_27.patch`` gates the same write that the drawn mutant 98 gates in the check's mutated netlist, and ``label_first_hold.patch`` gives ``a_first`` the same next-state function as the drawn mutant, which was read from Yosys's netlist and not proved. ``tb_unit_gates`` and the label stage's testbench have run in Verilator only, except that the label stage's testbench also passed in the four-state simulator at four lanes.
 
 Earlier draws
 ~~~~~~~~~~~~~

@@ -100,6 +100,15 @@ def checkerboard():
     return tile
 
 
+def shifted_checkerboard():
+    # The checkerboard without the pixel at row 0, column 2, so that the
+    # table's free entries fall one place later and a region that starts in
+    # a group's first pair takes odd entries, entry 27 at row 1, column 61
+    tile = checkerboard()
+    tile[0][2] = BLANK
+    return tile
+
+
 def combs():
     # Bar, teeth and blank rows: one label and 31 arms ending per comb
     tile = empty_map()

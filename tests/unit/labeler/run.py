@@ -94,6 +94,7 @@ def tile_list(seed):
         ("dense random", maps.random_sparse(rng, 0.45), READY_HIGH, False),
         ("stall bound", maps.stall_bound(), READY_HIGH, False),
         ("carried regions", maps.carried_regions(), READY_HIGH, False),
+        ("shifted checkerboard", maps.shifted_checkerboard(), READY_HIGH, False),
     ]
 
 
