@@ -65,6 +65,13 @@ same, 150 MHz database    4     sign-off  +0.127          0                +0.06
 150 MHz ECO, round 2      4     ECO       +0.064          0                +0.061 197      0   6.61    release 1.1
 46126b5, make signoff     4     sign-off  +0.157          0                +0.041 197      0   6.61    release 1.1
 same, 150 MHz database    4     sign-off  +0.029          0                +0.064 197      0   6.61    release 1.1
+992b259, EQ row (run 4)   4     tree      -0.115          -5.03            +0.075 16       \-  6.08    release 1.2
+same, run 6, sign-off     4     sign-off  -0.042          -0.227           +0.060 16       0   6.08    release 1.2
+31d845d, freeze           4     tree      +0.254          0                +0.079 \-       \-  5.97    release 1.2
+same, routed              4     GDS       +0.167          0                +0.034 0        0   5.97    release 1.2
+same, sign-off timing     4     sign-off  +0.243          0                +0.033 0        0   5.97    release 1.2
+150 MHz ECO, round 2      4     ECO       +0.006          0                +0.050 0        0   5.97    release 1.2
+same, sign-off timing     4     sign-off  +0.080          0                +0.067 0        0   5.97    release 1.2
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
@@ -79,3 +86,5 @@ The clean checkout record has ``make`` and ``make signoff`` from a fresh clone a
 The release 1.0 record has the ``make signoff`` of commit d98c7f8, which ran both configurations whole on the databases of the RTL freeze with the checks of our own, and the release runs of both configurations. The sign-off rows of that run are timed at 6.896 and 6.666 ns.
 
 The release 1.1 record has the layout runs in the outline of 62% starting utilization, the ECO on the new base, the ``make signoff`` of commit 46126b5 in a fresh clone, the release runs of both configurations and the comparison with release 1.0. Its sign-off rows are timed like those of release 1.0, and their overflow is the 145 MHz layout's global route.
+
+The release 1.2 record has the trial layouts of the first region-table RTL (commit 992b259) and the layout of the release 1.2 freeze (commit 31d845d), with its ECO and sign-off runs. Its run 4 and run 6 rows are timed as the other rows, run 6 by sign-off's slack check at 6.896 ns, and its ECO rows at 6.666 ns. The record Flow and sign-off timing compares the flow's routed timing with sign-off's on the layouts of releases 1.1 and 1.2.

@@ -4,41 +4,41 @@ rubavu_sdd,bench_lanes,4
 rubavu_sdd,bench_output_latency_cycles,3640
 rubavu_sdd,bench_solve_cycles,168
 rubavu_sdd,bench_tile_interval_cycles,4665
-rubavu_sdd,cell_area_um2,2.80421e+06
-rubavu_sdd,core_area_um2,6.36046e+06
+rubavu_sdd,cell_area_um2,2.39715e+06
+rubavu_sdd,core_area_um2,5.73223e+06
 rubavu_sdd,dense_map_interval_excess_cycles,-106
-rubavu_sdd,die_area_um2,6.61458e+06
+rubavu_sdd,die_area_um2,5.97359e+06
 rubavu_sdd,excepted_endpoints,10
 rubavu_sdd,exceptions,4
-rubavu_sdd,hold_slack_ns,0.040576
+rubavu_sdd,hold_slack_ns,0.032992
 rubavu_sdd,max_delays_ns,6.896
 rubavu_sdd,output_latency_excess_cycles,-246
 rubavu_sdd,period_ns,6.896
-rubavu_sdd,power_mw,116.576
-rubavu_sdd,setup_slack_ns,0.156758
-rubavu_sdd,synth_cells,163579
+rubavu_sdd,power_mw,107.318
+rubavu_sdd,setup_slack_ns,0.243409
+rubavu_sdd,synth_cells,137393
 rubavu_sdd,tile_interval_excess_cycles,-233
-rubavu_sdd,timed_endpoints,87912
-rubavu_sdd,wire_length_um,1.0428e+07
+rubavu_sdd,timed_endpoints,77064
+rubavu_sdd,wire_length_um,8.99845e+06
 rubavu_sdd_150,bench_dense_tile_interval_cycles,4792
 rubavu_sdd_150,bench_lanes,4
 rubavu_sdd_150,bench_output_latency_cycles,3640
 rubavu_sdd_150,bench_solve_cycles,168
 rubavu_sdd_150,bench_tile_interval_cycles,4665
-rubavu_sdd_150,cell_area_um2,2.80444e+06
-rubavu_sdd_150,core_area_um2,6.36046e+06
+rubavu_sdd_150,cell_area_um2,2.39718e+06
+rubavu_sdd_150,core_area_um2,5.73223e+06
 rubavu_sdd_150,dense_map_interval_excess_cycles,-106
-rubavu_sdd_150,die_area_um2,6.61458e+06
-rubavu_sdd_150,eco_touched_cells,91
+rubavu_sdd_150,die_area_um2,5.97359e+06
+rubavu_sdd_150,eco_touched_cells,10
 rubavu_sdd_150,excepted_endpoints,10
 rubavu_sdd_150,exceptions,4
-rubavu_sdd_150,hold_slack_ns,0.063539
+rubavu_sdd_150,hold_slack_ns,0.067311
 rubavu_sdd_150,max_delays_ns,6.666
 rubavu_sdd_150,output_latency_excess_cycles,-246
 rubavu_sdd_150,period_ns,6.666
-rubavu_sdd_150,power_mw,120.598
-rubavu_sdd_150,setup_slack_ns,0.02894
-rubavu_sdd_150,synth_cells,163579
+rubavu_sdd_150,power_mw,111.02
+rubavu_sdd_150,setup_slack_ns,0.079582
+rubavu_sdd_150,synth_cells,137393
 rubavu_sdd_150,tile_interval_excess_cycles,-233
-rubavu_sdd_150,timed_endpoints,87912
-rubavu_sdd_150,wire_length_um,1.04285e+07
+rubavu_sdd_150,timed_endpoints,77064
+rubavu_sdd_150,wire_length_um,8.99834e+06
