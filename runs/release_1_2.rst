@@ -99,3 +99,69 @@ Round     Setup WNS func Setup TNS func Setup WNS shift Setup TNS shift Hold WNS
 - The incremental routes left one and two gcell edges over the adjusted capacity, and detailed routing ended with no violation.
 
 The ECO's extraction reads the engine's paths 0.045 to 0.084 ns worse than sign-off. Sign-off's slack check of the base at 6.666 ns, the ECO's start, read setup +0.013 ns and hold +0.033 ns, and of the 150 MHz database +0.080 ns and +0.067 ns, with every slack and electrical item passing.
+
+Hand-off views
+--------------
+
+``make views`` wrote the views of both databases in the working tree, each corner's SPEF and SDC in a session of its own and each corner's timing model in one more, and OpenROAD read every view back once (``build/views/*/readback.txt``). The abstracts are 3465.6 x 1723.68 um with the same 286 signal pins in both databases, and the integration notes give the figures that the chip needs.
+
+make signoff from a fresh clone
+-------------------------------
+
+A fresh clone of commit 5ede95d with an empty ``build/`` ran ``make`` (exit 0 in 315 s) and then ``make signoff SIGNOFF_FLAGS=--record`` (exit 0 in 4,427 s). The clone built the same 145 MHz and 150 MHz DEF files as the working tree, byte for byte. Both configurations gave SIGNOFF PASS, and every check of our own passed on both databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS rubavu_sdd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rubavu_sdd_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   PASS  starting utilization: 62.0% against 62% +/- 1 point
+   PASS  placed utilization: 65.2% (at most 80%)
+   PASS  no channel mouth overflows at global route
+   3 caught, 0 missed
+
+The record check was not applicable because the run wrote ``runs/signoff.csv`` (21 figures of each configuration). The lock check was not applicable because the clone lay where the locked limits are not beside it; ``signoff lock`` in the working tree gave ``LOCK PASS`` on the same files. The mutant tests' line is from the working tree, after the third row was added; the clone's own ``make mutant-tests`` ran the two rows of commit 5ede95d and printed ``2 caught, 0 missed``. The 145 MHz run's last check ended after 1,969 s and the 150 MHz run's after 2,070 s. Sign-off's equivalence of the RTL and the synthesized netlist left 1,383 of 56,236 compare points to 20,000 random cycles.
+
+Release 1.1 and 1.2
+-------------------
+
+Release 1.1's figures are from its run record (the ``make signoff`` of commit 46126b5, ``make mouths`` and its ECO's rounds table). Release 1.2's are from the ``make signoff`` of commit 5ede95d above, ``make mouths`` and the rounds table above. Slack is sign-off's, in ns, at 6.896 ns for the 145 MHz database and 6.666 ns for the 150 MHz one.
+
+======================================= ======================== ========================
+Figure                                  Release 1.1              Release 1.2
+======================================= ======================== ========================
+synthesized cells (synth_cells)         163,579                  137,393
+registers                               19,819                   17,145
+labeler, unit synthesis                 63,339 (10,290)          40,794 (7,616)
+die                                     3645.6 x 1814.4 um,      3465.6 x 1723.68 um,
+                                        6.61 mm2                 5.97 mm2
+core                                    3564.96 x 1784.16 um     3384.96 x 1693.44 um
+starting utilization                    61.9%                    62.0%
+placed utilization, routed layout       65.1%                    65.2%
+global-route overflow, die              197 tracks               0
+global-route overflow, worst mouth      0 (69% of tracks)        0 (74% of tracks)
+setup WNS, TNS, 145 MHz                 +0.157, 0                +0.243, 0
+setup WNS at 6.666 ns before the ECO    -0.073 (TNS -0.522)      +0.013, 0
+setup WNS, TNS, 150 MHz                 +0.029, 0                +0.080, 0
+hold WNS, 145 MHz                       +0.041 (control port     +0.033 (control port
+                                        output)                  output)
+hold WNS, 150 MHz                       +0.064                   +0.067
+thinnest SRAM input hold, fast, 145 MHz +0.066 (A_DIN)           +0.067 (A_ADDR)
+power, workload run, 145 / 150 MHz      116.6 / 120.6 mW         107.3 / 111.0 mW
+IR drop VDD, VSS, 145 MHz               0.068%, 0.071%           0.084%, 0.082%
+IR drop VDD, VSS, 150 MHz               0.071%, 0.074%           0.087%, 0.085%
+ECO rounds                              2                        2
+ECO touched (added, resized, moved)     91 (5, 74, 12) of 7,546  10 (3, 7, 0) of 6,371
+whole sign-off, 145 / 150 MHz           2,699 / 2,610 s (with    1,969 / 2,070 s (in the
+                                        --record, alone)         make signoff)
+======================================= ======================== ========================
+
+The netlist lost 16.0% of its cells, the die 9.7% of its area, and the power of the workload run 8%. Setup gained 0.086 ns at 145 MHz and 0.051 ns at 150 MHz, and the 145 MHz database already meets 6.666 ns at sign-off, so the ECO touched ten instances where it touched 91. The thinnest hold lost 8 ps at an output of the control port, which the buffer on the forwarded clock sets (run record Flow and sign-off timing), and the IR drop rose by about 0.015 points on a grid of fewer stripes, far inside 3%. Release 1.1's sign-off times are of runs made alone, release 1.2's of the runs inside ``make signoff``. A mutant check and a few mutant proofs of ours ran beside the 145 MHz run for part of its time, so its time is not that of a run made alone.
+
+Not run or not checked
+----------------------
+
+- No eight-lane layout was built. The eight-lane figures of the labeler section are unit synthesis and simulation only, and the eight-lane labeler misses 6.666 ns by 0.95 ns in unit synthesis.
+- The region table's worst-case maps (the carried regions and the shifted checkerboard) run in the labeler unit testbench, not in the locked block bench, which cannot take a new map.
+- The surviving mutant 90 in the region engine is argued to change no output, and its proof stayed undecided (verification plan, Mutants).
+- The kit's extra DRC rules and density were not run, and the SRAMs are black boxes to DRC and LVS.
+- The 150 MHz ECO's margins of 0.06 ns were not derived again after its extraction got the kit's via resistance.
