@@ -181,7 +181,7 @@ Both units stop their clocks while they are idle. The labeler's clock runs while
 Verification
 ------------
 
-The unit testbench in ``tests/unit/labeler`` drives the twenty-five maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset, the trailer length and the peak number of valid region table entries, and the runner prints beside each peak the live regions that a model of its own counts for the map (``region_bound.py``). The runner fails a tile with the output always ready that stalls longer than the bound of its label count (``stall_bound`` in the reference model), any tile whose table holds more than 32 entries after a group, and any tile whose peak is below the model's count. The maps include the cases of the earlier reviews, the checkerboard that reaches the stall bound and 32 live regions, and a map of carried regions that reaches 32 live regions with the carry's region holding no slot at every group edge. It runs in Verilator and in the four-state simulator. The verification plan (Labeler unit testbench) gives the results.
+The unit testbench in ``tests/unit/labeler`` drives the twenty-six maps of its runner, generated with the reference model, through ``sdd_labeler`` and ``sdd_output`` at eight and four lanes, with the output always ready, randomly ready half of the time or low one cycle in eight. It compares every beat, ``tuser`` and ``tlast`` with the model, and checks each ``labels_done`` and event pulse against the beat it follows. A model of the sequencer issues a read in each cycle with ``final_ready`` high and delivers it 12 cycles later. The next tile begins 200 cycles after a tile's last label beat, sooner than the fit passes allow, so that ``final_ready`` and the tile number are exercised across a running trailer. The testbench prints, per tile, the stall cycles, the pass length, the label offset, the trailer length and the peak number of valid region table entries, and the runner prints beside each peak the live regions that a model of its own counts for the map (``region_bound.py``). The runner fails a tile with the output always ready that stalls longer than the bound of its label count (``stall_bound`` in the reference model), any tile whose table holds more than 32 entries after a group, and any tile whose peak is below the model's count. The testbench also fails where a merge port and a deposit port write the same entry for one group, since a merge port is only for a region that merged without a deposit. The maps include the cases of the earlier reviews, the checkerboard that reaches the stall bound and 32 live regions, a map of carried regions that reaches 32 live regions with the carry's region holding no slot at every group edge, and a checkerboard shifted by one pixel that takes entry 27 for a region of a group's first pair. It runs in Verilator and in the four-state simulator. The verification plan (Labeler unit testbench) gives the results.
 
 Area
 ----

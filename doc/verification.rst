@@ -141,6 +141,8 @@ For every tile the testbench prints the stall cycles of the pass, the pass lengt
 - the peak exceeds 32, the bound of the labeler section (Region engine, Table size),
 - the peak is below the model's live regions, which a table that holds an entry for every open region cannot show.
 
+The testbench also fails, in any tile, where a merge port and a deposit port of the region table write the same entry for one group, because the labeler section gives a merge port only to a region that merged without a deposit.
+
 The model (``region_bound.py``) counts the live regions after each group. A region is live when it has a run of the upper row that ends in a later group, a run of the current row that ends in this group or an earlier one, or when it is the block open at the group's right edge (the carry). Regions join only through pixels up to the group's last column, and pixels with label 0 count as blank. On random, dense, forking and owing maps at both lane counts it agrees group by group with a count of the 4-connected components of the pixels seen so far.
 
 Worst-case maps
@@ -211,7 +213,7 @@ control 15 of 20   14 of 20  90, 93, 98, 100, 104 (one more replaced)
 
 Six survivors are the changes of release 1.1's draw under new numbers, in units whose RTL did not change: 14 is release 1.1's 15 (the multiplier's stage valid), 24 the reducer's clock gate, 30 the upper RS bank's bit 15, 93 release 1.1's 92 (field T1's sign digit), 100 release 1.1's 99 (the fit-fallback event's reset) and 104 the label stage's first-group flag. Their answers stand (table below). The proofs were repeated on the frozen RTL with the same commands and harnesses and each ended equal: 14 in 3 s, 30 in 32 s, 93 in 53 s and 100 in under a second. The first try of 100 named the output unit itself as the top instead of its harness and ended ``Networks are not equivalent`` at frame 3, as the harness's reason says it must. 24 and 104 are caught by their unit tests (``make mutant-tests``).
 
-Two survivors are new, both in the region engine. One is caught by a unit test and one stays open:
+Two survivors are new, both in the region engine, and unit tests catch both:
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +224,10 @@ Two survivors are new, both in the region engine. One is caught by a unit test a
      - Answer
    * - 90
      - ``deposit_region[6]`` stuck at 0, read only where a region is found to have merged without a deposit.
-     - Open. The flag only decides whether a region that merged and took the right-edge deposit also gets a merge port, and that port would write the same sum to the same entry as the deposit's port. Two regions that both need a merge port in one group need four items, and a group has three at four lanes, so no port is lost either. This was argued from the RTL. The proof at ``sdd_labeler_engine`` (``scripts/prove_mutant.sh WORK sdd_labeler_engine tests/mutants/deposit_region_stuck.patch``, with the patch reading the flag as the pair of deposit 2 and item 0) ended ``Networks are UNDECIDED`` after 570 s.
+     - Caught by the labeler's unit testbench (four lanes), whose check of the table ports follows the labeler section: a region gets a merge port only when it merged without a deposit, so no merge port may write the entry that a deposit port writes for the same group. The flag only decides whether a region that merged and took the right-edge deposit also gets a merge port, and that port writes the same sum to the same entry as the deposit's port, so the mutant changes no output. ``deposit_region_stuck.patch`` reads the flag as the pair of deposit 2 and item 0, and the testbench fails on it with ``FAIL merge port 3 and deposit port 2 both write entry 0 at cycle 9994``. It passes on the clean RTL at both lane counts, in Verilator and in the four-state simulator. Proofs of equivalence stayed undecided: ``scripts/prove_mutant.sh WORK sdd_labeler_engine tests/mutants/deposit_region_stuck.patch`` ended ``Networks are UNDECIDED`` after 570 s, and the equivalence tool (``tools/mutant_equivalence.sh``, mode replace with the registers free, 900 s budget) INCONCLUSIVE after 786 s, because the mutant's ``pending_write[3]`` differs in reachable states.
    * - 98
      - In the writes of ``entry_root``, the value after the loop over the deposits stuck at 0, which drops the root of an entry that one deposit position takes for one of the 34 entries.
-     - Caught by the labeler's unit testbench (four lanes) on its map ``shifted checkerboard``. The check's mutated netlist gates the write ``entry_root[27] <= deposit_root[0]``, so entry 27 keeps its old root when a run that ends in a group's first pair starts a region there (``entry_root_27.patch`` makes the same change). In the checkerboard the first pair's regions take even entries only. Without the pixel at row 0, column 2 the free entries fall one place later, and the pixel at row 1, column 61 takes entry 27, which held the region of row 0, column 56. The mutant then closes the new region at that old root's address, and the testbench fails on five trailer beats of tile 25, the first ``FAIL tile 25 beat 571``. It passes on the clean RTL at both lane counts. ``make mutant-tests`` runs it as the table's third row.
+     - Caught by the labeler's unit testbench (four lanes) on its map ``shifted checkerboard``. The check's mutated netlist gates the write ``entry_root[27] <= deposit_root[0]``, so entry 27 keeps its old root when a run that ends in a group's first pair starts a region there (``entry_root_27.patch`` makes the same change). In the checkerboard the first pair's regions take even entries only. Without the pixel at row 0, column 2 the free entries fall one place later, and the pixel at row 1, column 61 takes entry 27, which held the region of row 0, column 56. The mutant then closes the new region at that old root's address, and the testbench fails on five trailer beats of tile 25, the first ``FAIL tile 25 beat 571``. It passes on the clean RTL at both lane counts. ``make mutant-tests`` runs it as a row of its table.
 
 Release 1.1's draw
 ~~~~~~~~~~~~~~~~~~
@@ -305,14 +307,15 @@ With no mutant on, the run passes with all 11 tiles and prints the same figure a
 Unit tests of the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check counts only the top-level testbench, so it still lists the survivors that unit tests catch. ``make mutant-tests`` runs those unit tests from the table ``tests/mutants/tests.txt`` (``scripts/mutant_tests.sh``). For each row it runs the test on the clean RTL, which must pass, and on a copy of the RTL under ``build/`` with the row's patch applied, which must report a failure. A patch that does not apply or changes nothing, a build or a run without a result and a time-out (120 s) count as misses. ``make signoff`` and the CI script run it. On the frozen RTL of release 1.2, with the row of mutant 98 added, it printed:
+Sign-off's mutant check counts only the top-level testbench, so it still lists the survivors that unit tests catch. ``make mutant-tests`` runs those unit tests from the table ``tests/mutants/tests.txt`` (``scripts/mutant_tests.sh``). For each row it runs the test on the clean RTL, which must pass, and on a copy of the RTL under ``build/`` with the row's patch applied, which must report a failure. A patch that does not apply or changes nothing, a build or a run without a result and a time-out (120 s) count as misses. ``make signoff`` and the CI script run it. On the frozen RTL of release 1.2, with the rows of mutants 98 and 90 added, it printed:
 
 .. code-block:: text
 
-   24  caught  reduce_gate_open.patch: clean RTL PASS in 13 s, mutant FAIL in 12 s
+   24  caught  reduce_gate_open.patch: clean RTL PASS in 12 s, mutant FAIL in 12 s
    104  caught  label_first_hold.patch: clean RTL PASS in 9 s, mutant FAIL in 8 s
-   98  caught  entry_root_27.patch: clean RTL PASS in 21 s, mutant FAIL in 22 s
-   3 caught, 0 missed
+   98  caught  entry_root_27.patch: clean RTL PASS in 18 s, mutant FAIL in 18 s
+   90  caught  deposit_region_stuck.patch: clean RTL PASS in 18 s, mutant FAIL in 19 s
+   4 caught, 0 missed
 
 Release 1.1's table had a row for its mutant 100 (``engine_matched_take.patch``, a change to the orphan stage's ``os_matched``). The region table removes that code, so the row and its patch went with release 1.2. On release 1.1's RTL the table printed ``100  caught  engine_matched_take.patch: clean RTL PASS in 21 s, mutant FAIL in 20 s``.
 

@@ -117,9 +117,9 @@ A fresh clone of commit 5ede95d with an empty ``build/`` ran ``make`` (exit 0 in
    PASS  starting utilization: 62.0% against 62% +/- 1 point
    PASS  placed utilization: 65.2% (at most 80%)
    PASS  no channel mouth overflows at global route
-   3 caught, 0 missed
+   4 caught, 0 missed
 
-The record check was not applicable because the run wrote ``runs/signoff.csv`` (21 figures of each configuration). The lock check was not applicable because the clone lay where the locked limits are not beside it; ``signoff lock`` in the working tree gave ``LOCK PASS`` on the same files. The mutant tests' line is from the working tree, after the third row was added; the clone's own ``make mutant-tests`` ran the two rows of commit 5ede95d and printed ``2 caught, 0 missed``. The 145 MHz run's last check ended after 1,969 s and the 150 MHz run's after 2,070 s. Sign-off's equivalence of the RTL and the synthesized netlist left 1,383 of 56,236 compare points to 20,000 random cycles.
+The record check was not applicable because the run wrote ``runs/signoff.csv`` (21 figures of each configuration). The lock check was not applicable because the clone lay where the locked limits are not beside it; ``signoff lock`` in the working tree gave ``LOCK PASS`` on the same files. The mutant tests' line is from the working tree, after the rows of mutants 98 and 90 were added; the clone's own ``make mutant-tests`` ran the two rows of commit 5ede95d and printed ``2 caught, 0 missed``. The 145 MHz run's last check ended after 1,969 s and the 150 MHz run's after 2,070 s. Sign-off's equivalence of the RTL and the synthesized netlist left 1,383 of 56,236 compare points to 20,000 random cycles.
 
 Release 1.1 and 1.2
 -------------------
@@ -162,6 +162,6 @@ Not run or not checked
 
 - No eight-lane layout was built. The eight-lane figures of the labeler section are unit synthesis and simulation only, and the eight-lane labeler misses 6.666 ns by 0.95 ns in unit synthesis.
 - The region table's worst-case maps (the carried regions and the shifted checkerboard) run in the labeler unit testbench, not in the locked block bench, which cannot take a new map.
-- The surviving mutant 90 in the region engine is argued to change no output, and its proof stayed undecided (verification plan, Mutants).
+- The surviving mutant 90 in the region engine changes no output, by the argument of the verification plan (Mutants), and its proofs stayed undecided. The labeler unit testbench catches it at the table ports instead.
 - The kit's extra DRC rules and density were not run, and the SRAMs are black boxes to DRC and LVS.
 - The 150 MHz ECO's margins of 0.06 ns were not derived again after its extraction got the kit's via resistance.

@@ -314,6 +314,28 @@ module tb_labeler;
     end
   end
 
+  // Table ports. The labeler section gives a merge port only to a region
+  // that merged without a deposit, so no merge port may write an entry that
+  // a deposit port writes for the same group.
+  int port_failures;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_failures <= 0;
+    end else if (u_labeler.u_engine.l_take) begin
+      for (int m = sdd_labeler_pkg::PAIRS + 1; m < $bits(u_labeler.u_engine.port_write); m++) begin
+        for (int d = 0; d <= sdd_labeler_pkg::PAIRS; d++) begin
+          if (u_labeler.u_engine.port_write[m] && u_labeler.u_engine.port_write[d]
+              && u_labeler.u_engine.port_index[m] == u_labeler.u_engine.port_index[d]) begin
+            $display("FAIL merge port %0d and deposit port %0d both write entry %0d at cycle %0d", m, d,
+              u_labeler.u_engine.port_index[m], cycle);
+            port_failures <= port_failures + 1;
+          end
+        end
+      end
+    end
+  end
+
   // Region table use per tile. A tile's entries are all taken after its
   // first group arrives and freed before the next tile's first group, so
   // they count for the tile whose group arrived last.
@@ -371,7 +393,7 @@ module tb_labeler;
     if (out_tile != tile_count) begin
       end_failures = end_failures + 1;
     end
-    end_failures = end_failures + failures;
+    end_failures = end_failures + failures + port_failures;
     $display("tb_labeler %0d lanes: %0d tiles, %0d failures", LANES, out_tile, end_failures);
     if (end_failures != 0) begin
       $error("labeler testbench failed");
