@@ -188,37 +188,37 @@ Area
 
 The labeler's area is measured by synthesizing it alone (``tools/synth_labeler.tcl``) at 6.666 ns and the slow corner, with the register enables turned into clock gates as in the block's flow and with the layout estimate of synthesis. ``scripts/labeler_structures.py`` splits the flat netlist by structure. A register counts for the structure that its name gives, and a logic cell is shared in equal parts among the structures whose registers, memory pins or outputs it reaches. The six macros are not counted. ``sdd_output`` is synthesized apart and takes 581 cells.
 
-Release 1.1 kept a region's statistics in parts, one per run, so a run that ended while its region lived on left a part that had to be carried somewhere. Its arm table and orphan stage existed for that, and its region line held a 52-bit bundle for every run. Release 1.2 keeps each region whole in the region table and drops all three.
+Release 1.1 kept a region's statistics in parts, one per run, so a run that ended while its region lived on left a part that had to be carried somewhere. Its arm table and orphan stage existed for that, and its region line held a 52-bit bundle for every run. Release 1.2 keeps each region whole in the region table and drops all three. Its plan, written before the RTL, estimated the engine at about 25,000 cells and 3,700 registers, the labeler at about 40,000 cells, and the stalls at release 1.1's. The frozen RTL gives 27,336 cells and 3,726 registers in the engine's structures below, 40,794 cells in the labeler and release 1.1's stalls.
 
 =================================== ================ ================
 Structure at four lanes             Release 1.1      Release 1.2
 =================================== ================ ================
-region line                         12,407 (1,952)   2,170 (224)
+region line                         12,407 (1,952)   2,092 (224)
 arm table                           15,005 (1,647)   \-
-orphan stage, close stage           12,412 (665)     1,970 (257)
-region table                        \-               12,863 (2,074)
-engine stages one and two, carry    6,783 (1,118)    8,706 (895)
-third stage's registered inputs     1,058 (64)       1,139 (64)
-input FIFO                          4,697 (2,009)    2,759 (1,094)
-label stage                         3,905 (848)      3,806 (848)
-EQ queue                            2,631 (614)      2,529 (614)
-trailer                             2,611 (986)      2,575 (986)
+orphan stage, close stage           12,412 (665)     2,207 (257)
+region table                        \-               11,315 (2,074)
+engine stages one and two, carry    6,783 (1,118)    10,620 (1,107)
+third stage's registered inputs     1,058 (64)       1,102 (64)
+input FIFO                          4,697 (2,009)    2,780 (1,094)
+label stage                         3,905 (848)      3,815 (848)
+EQ queue                            2,631 (614)      2,538 (614)
+trailer                             2,611 (986)      2,543 (986)
 memory ports, tile state            1,103 (320)      1,055 (281)
-output register                     720 (67)         712 (67)
-total                               63,333 (10,290)  40,284 (7,404)
+output register                     720 (67)         721 (67)
+total                               63,333 (10,290)  40,788 (7,616)
 =================================== ================ ================
 
-Cells, with registers in parentheses. The release 1.1 column is the RTL of commit 1cc5432, the release 1.2 column that of commit f226b40.
+Cells, with registers in parentheses. The release 1.1 column is the RTL of commit 1cc5432, the release 1.2 column that of the freeze, commit 31d845d. The table's port registers, which write its bundles a cycle after the third stage, count with stages one and two, whose bundle reads they also feed.
 
 Synthesis meets any clock that it can reach with a few hundredths of a nanosecond to spare, because it spends the rest on area, so a unit's margin is judged by synthesizing it at a shorter period. The region engine is therefore also synthesized alone at 4.666 ns. The eight-lane figures are estimates for a later derivative, from a copy of the RTL with ``LANES`` set to 8.
 
 =============================================== ======================== ========================
 Unit synthesis                                  Release 1.1              Release 1.2
 =============================================== ======================== ========================
-labeler, four lanes, 6.666 ns                   63,339 cells (10,290)    40,290 cells (7,404)
-labeler, eight lanes, 6.666 ns                  110,342 cells (13,331)   77,076 cells (9,273)
-region engine, four lanes, 4.666 ns             55,657 cells, met        35,165 cells, missed by
-                                                                         0.89 ns
+labeler, four lanes, 6.666 ns                   63,339 cells (10,290)    40,794 cells (7,616)
+labeler, eight lanes, 6.666 ns                  110,342 cells (13,331)   78,107 cells (9,644)
+region engine, four lanes, 4.666 ns             55,657 cells, met        33,402 cells, missed by
+                                                                         0.51 ns
 =============================================== ======================== ========================
 
-The region engine's longest path at 4.666 ns runs from stage two's item flags through the regions, the area of their set of items and a table port to a table entry. At eight lanes the labeler misses 6.666 ns by 0.95 ns, on the path from the third stage's regions through the renames to stage two's root compares, because five items need two squarings of their relation where three need one. An eight-lane derivative would need that path pipelined. The layout of the block at four lanes is judged in the run record Release 1.2.
+The region engine's longest path at 4.666 ns runs from stage one's group number through the slot read and the table's read in stage two to an item's bundle, and the third stage's own paths through the regions and the area of their set of items to the table ports follow close behind. At eight lanes the labeler misses 6.666 ns by 0.93 ns, on the path from the third stage's run ends through the regions and their sums to the bundle that stage two takes for the next group, because five items need two squarings of their relation where three need one and each region sums nine parts. An eight-lane derivative would need that path pipelined. The layout of the block at four lanes is judged in the run record Release 1.2.

@@ -160,7 +160,7 @@ The netlist lost 16.0% of its cells, the die 9.7% of its area, and the power of 
 Not run or not checked
 ----------------------
 
-- No eight-lane layout was built. The eight-lane figures of the labeler section are unit synthesis and simulation only, and the eight-lane labeler misses 6.666 ns by 0.95 ns in unit synthesis.
+- No eight-lane layout was built. The eight-lane figures of the labeler section are unit synthesis and simulation only, and the eight-lane labeler misses 6.666 ns by 0.93 ns in unit synthesis.
 - The region table's worst-case maps (the carried regions and the shifted checkerboard) run in the labeler unit testbench, not in the locked block bench, which cannot take a new map.
 - The surviving mutant 90 in the region engine changes no output, by the argument of the verification plan (Mutants), and its proofs stayed undecided. The labeler unit testbench catches it at the table ports instead.
 - The kit's extra DRC rules and density were not run, and the SRAMs are black boxes to DRC and LVS.
