@@ -280,8 +280,8 @@ We tried the equivalence tool first. ``tools/mutant_equivalence.sh`` synthesizes
 
 The script was seen to fail on wrong variants of the proved mutants: a multiplier that loads on the input valid (frame 13), the same change as mutant 92 made to field T0 (frame 21), the fit-fallback event taken from the label-overflow bit (frame 17), the unmasked output harness (frame 14) and the upper bank written with a free bit 15 (frame 5).
 
-Survivors in the region engine
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors in release 1.1's region engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The check's own proofs of 6, 100 and 105 ended without a result. We repeated each mutant's run from the check's bench (``mutants/runs/NUMBER.log.cmd``, with ``+test=dense_maps``) on the case files of the new tiles below, with no mutant on as well.
 

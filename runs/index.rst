@@ -72,6 +72,8 @@ same, routed              4     GDS       +0.167          0                +0.03
 same, sign-off timing     4     sign-off  +0.243          0                +0.033 0        0   5.97    release 1.2
 150 MHz ECO, round 2      4     ECO       +0.006          0                +0.050 0        0   5.97    release 1.2
 same, sign-off timing     4     sign-off  +0.080          0                +0.067 0        0   5.97    release 1.2
+b42c2e0, make signoff     4     sign-off  +0.243          0                +0.033 0        0   5.97    release 1.2
+same, 150 MHz database    4     sign-off  +0.080          0                +0.067 0        0   5.97    release 1.2
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.

@@ -121,6 +121,19 @@ A fresh clone of commit 5ede95d with an empty ``build/`` ran ``make`` (exit 0 in
 
 The record check was not applicable because the run wrote ``runs/signoff.csv`` (21 figures of each configuration). The lock check was not applicable because the clone lay where the locked limits are not beside it; ``signoff lock`` in the working tree gave ``LOCK PASS`` on the same files. The mutant tests' line is from the working tree, after the rows of mutants 98 and 90 were added; the clone's own ``make mutant-tests`` ran the two rows of commit 5ede95d and printed ``2 caught, 0 missed``. The 145 MHz run's last check ended after 1,969 s and the 150 MHz run's after 2,070 s. Sign-off's equivalence of the RTL and the synthesized netlist left 1,383 of 56,236 compare points to 20,000 random cycles.
 
+Release runs
+------------
+
+A second fresh clone, of commit b42c2e0 with the unit tests of mutants 98 and 90 and placed beside the locked limits, ran ``make`` (exit 0 in 312 s) and then ``make signoff SIGNOFF_FLAGS=--release``, which runs ``signoff run --release`` on each configuration together with every check of our own. It ended with exit status 0 after 4,307 s, and built the same DEF files as the first clone and the working tree:
+
+.. code-block:: text
+
+   SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
+   4 caught, 0 missed
+
+Both runs passed the lock check against the locked limits and testbench and the record check against ``runs/signoff.csv`` (23 of 23 items each), and every figure equalled the first run's. The 145 MHz run's last check ended after 1,930 s and the 150 MHz run's after 1,964 s, with a CI rehearsal beside the first part of the 145 MHz run. The README's figures come from this run, and the release commit differs from b42c2e0 only in documents.
+
 Release 1.1 and 1.2
 -------------------
 
