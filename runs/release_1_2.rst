@@ -132,7 +132,172 @@ A second fresh clone, of commit b42c2e0 with the unit tests of mutants 98 and 90
    SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
    4 caught, 0 missed
 
-Both runs passed the lock check against the locked limits and testbench and the record check against ``runs/signoff.csv`` (23 of 23 items each), and every figure equalled the first run's. The 145 MHz run's last check ended after 1,930 s and the 150 MHz run's after 1,964 s, with a CI rehearsal beside the first part of the 145 MHz run. The README's figures come from this run, and the release commit differs from b42c2e0 only in documents.
+Both runs passed the lock check against the locked limits and testbench and the record check against ``runs/signoff.csv`` (23 and 24 items), and every figure equalled the first run's. The 145 MHz run's last check ended after 1,930 s and the 150 MHz run's after 1,964 s, with a CI rehearsal beside the first part of the 145 MHz run. The README's figures come from this run, and the release commit differs from b42c2e0 only in documents.
+
+The check lines of both release runs, as printed (``signoff run --release`` inside ``make signoff`` of b42c2e0):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  placement    3 of 3 items passed, 144 s
+   PASS  bench        14 of 14 items passed, 149 s
+   PASS  grid         7 of 7 items passed, 204 s
+   PASS  crossings    3 of 3 items passed, 230 s
+   PASS  antenna      1 of 1 items passed, 233 s
+   PASS  coverage     3 of 3 items passed, 262 s
+   PASS  equiv        6 of 6 items passed, 314 s
+   PASS  parasitics   3 of 3 items passed, 463 s
+   PASS  electrical   19 of 19 items passed, 464 s
+   PASS  slack        36 of 36 items passed, 468 s
+   PASS  corners      12 of 12 items passed, 473 s
+   PASS  macros       19 of 19 items passed, 617 s
+   PASS  gatesim      22 of 22 items passed, 667 s
+   PASS  exceptions   3 of 3 items passed, 772 s
+   PASS  constrained  19 of 19 items passed, 779 s
+   PASS  clocks       13 of 13 items passed, 785 s
+   PASS  mutants      2 of 2 items passed, 796 s
+   PASS  sdc          20 of 20 items passed, 798 s
+   PASS  power        3 of 3 items passed, 890 s
+   PASS  routing      6 of 6 items passed, 967 s
+   PASS  ir           2 of 2 items passed, 1260 s
+   PASS  lvs          13 of 13 items passed, 1378 s
+   PASS  drc          3 of 3 items passed, 1400 s
+   PASS  rtl          7 of 7 items passed, 1930 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  aspect 2:1: core 3384.96 x 1693.44 um
+   PASS  starting utilization: 62.0% against 62% +/- 1 point
+   PASS  every instance placed
+   PASS  placed utilization: 65.2% (at most 80%)
+   PASS  macro places and orientations
+   PASS  pin sides: 286 pins
+   PASS  every flop a scan flop: 17145 scan flops
+   PASS  chain ends near the test pins: farthest end 440 um (at most 1000)
+   PASS  no chain ends on a synchronizer's first stage
+   PASS  signal layers Metal2 to Metal5: Metal2 to Metal5
+   PASS  no signal wire above Metal5: 2648105 wire segments read
+   PASS  no supply wire on TopMetal2: 91 TopMetal1 shapes
+   PASS  nothing on TopMetal2 in rubavu_sdd
+   PASS  chain  0: 1071 flops, 66 bits compared, 0 wrong
+   PASS  chain  1: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain  2: 1071 flops, 66 bits compared, 0 wrong
+   PASS  chain  3: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain  4: 1071 flops, 66 bits compared, 0 wrong
+   PASS  chain  5: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain  6: 1071 flops, 66 bits compared, 0 wrong
+   PASS  chain  7: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain  8: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain  9: 1071 flops, 66 bits compared, 0 wrong
+   PASS  chain 10: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain 11: 1071 flops, 66 bits compared, 0 wrong
+   PASS  chain 12: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain 13: 1071 flops, 66 bits compared, 0 wrong
+   PASS  chain 14: 1072 flops, 65 bits compared, 0 wrong
+   PASS  chain 15: 1072 flops, 65 bits compared, 0 wrong
+   PASS  divider phase 0, s_axil_aclk: known throughout
+   PASS  divider phase 0, s_axis_tready: known throughout
+   PASS  divider phase 0, m_axis_tvalid: known throughout
+   PASS  divider phase 0, m_axis_tlast: known throughout
+   PASS  divider phase 0, m_axis_tuser: known throughout
+   PASS  divider phase 0, s_axil_awready: known throughout
+   PASS  divider phase 0, s_axil_wready: known throughout
+   PASS  divider phase 0, s_axil_bvalid: known throughout
+   PASS  divider phase 0, s_axil_arready: known throughout
+   PASS  divider phase 0, s_axil_rvalid: known throughout
+   PASS  divider phase 0, irq: known throughout
+   PASS  divider phase 1, s_axil_aclk: known throughout
+   PASS  divider phase 1, s_axis_tready: known throughout
+   PASS  divider phase 1, m_axis_tvalid: known throughout
+   PASS  divider phase 1, m_axis_tlast: known throughout
+   PASS  divider phase 1, m_axis_tuser: known throughout
+   PASS  divider phase 1, s_axil_awready: known throughout
+   PASS  divider phase 1, s_axil_wready: known throughout
+   PASS  divider phase 1, s_axil_bvalid: known throughout
+   PASS  divider phase 1, s_axil_arready: known throughout
+   PASS  divider phase 1, s_axil_rvalid: known throughout
+   PASS  divider phase 1, irq: known throughout
+   PASS  divider phase 0, s_axil_aclk: known throughout
+   PASS  divider phase 0, s_axis_tready: known throughout
+   PASS  divider phase 0, m_axis_tvalid: known throughout
+   PASS  divider phase 0, m_axis_tlast: known throughout
+   PASS  divider phase 0, m_axis_tuser: known throughout
+   PASS  divider phase 0, s_axil_awready: known throughout
+   PASS  divider phase 0, s_axil_wready: known throughout
+   PASS  divider phase 0, s_axil_bvalid: known throughout
+   PASS  divider phase 0, s_axil_arready: known throughout
+   PASS  divider phase 0, s_axil_rvalid: known throughout
+   PASS  divider phase 0, irq: known throughout
+   PASS  divider phase 1, s_axil_aclk: known throughout
+   PASS  divider phase 1, s_axis_tready: known throughout
+   PASS  divider phase 1, m_axis_tvalid: known throughout
+   PASS  divider phase 1, m_axis_tlast: known throughout
+   PASS  divider phase 1, m_axis_tuser: known throughout
+   PASS  divider phase 1, s_axil_awready: known throughout
+   PASS  divider phase 1, s_axil_wready: known throughout
+   PASS  divider phase 1, s_axil_bvalid: known throughout
+   PASS  divider phase 1, s_axil_arready: known throughout
+   PASS  divider phase 1, s_axil_rvalid: known throughout
+   PASS  divider phase 1, irq: known throughout
+   PASS  starting utilization 62.0% against 62% +/- 1 points
+   PASS  session func: exit status 0
+   PASS  sdc func: 0 messages in reading the SDC, 0 unmatched names in 16 stage logs
+   PASS  unconstrained func: 0 endpoints without a check, 2 bounded by a path delay, 1 clock ports, 3 of 3 listed names read
+   PASS  session shift: exit status 0
+   PASS  sdc shift: 0 messages in reading the SDC
+   PASS  unconstrained shift: 0 endpoints without a check, 0 bounded by a path delay, 0 clock ports, 0 of 0 listed names read
+   PASS  setup func slow: worst slack 0.167 ns
+   PASS  setup func fast: worst slack 1.210 ns
+   PASS  hold func slow: worst slack 0.179 ns
+   PASS  hold func fast: worst slack 0.034 ns
+   PASS  setup shift slow: worst slack 4.227 ns
+   PASS  setup shift fast: worst slack 4.554 ns
+   PASS  hold shift slow: worst slack 0.202 ns
+   PASS  hold shift fast: worst slack 0.053 ns
+   PASS  no channel mouth overflows at global route
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  placement    3 of 3 items passed, 76 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  bench        14 of 14 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 140 s
+   PASS  antenna      1 of 1 items passed, 155 s
+   PASS  crossings    3 of 3 items passed, 202 s
+   PASS  equiv        6 of 6 items passed, 266 s
+   PASS  coverage     3 of 3 items passed, 272 s
+   PASS  parasitics   3 of 3 items passed, 381 s
+   PASS  electrical   19 of 19 items passed, 386 s
+   PASS  slack        36 of 36 items passed, 394 s
+   PASS  corners      12 of 12 items passed, 394 s
+   PASS  macros       19 of 19 items passed, 498 s
+   PASS  gatesim      22 of 22 items passed, 596 s
+   PASS  exceptions   3 of 3 items passed, 627 s
+   PASS  clocks       13 of 13 items passed, 627 s
+   PASS  constrained  19 of 19 items passed, 627 s
+   PASS  sdc          20 of 20 items passed, 628 s
+   PASS  mutants      2 of 2 items passed, 689 s
+   PASS  frozen       6 of 6 items passed, 692 s
+   PASS  power        3 of 3 items passed, 705 s
+   PASS  routing      6 of 6 items passed, 1095 s
+   PASS  ir           2 of 2 items passed, 1125 s
+   PASS  lvs          13 of 13 items passed, 1421 s
+   PASS  drc          3 of 3 items passed, 1457 s
+   PASS  rtl          7 of 7 items passed, 1964 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 1.1 and 1.2
 -------------------
