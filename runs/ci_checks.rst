@@ -116,3 +116,5 @@ A seventh rehearsal, on commit ``d888531`` of the 62% layout, with the channel m
 An eighth rehearsal, on commit ``1a6ab93`` of release 1.1, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``9 passed, 0 failed`` and exit status 0 after 1,065 s: sources 553 s, survivors' unit tests 95 s, flow 187 s, route checks 45 s, equivalence 49 s, early sign-off 123 s, floorplan targets 6 s and channel mouths 4 s. The commits after it change only the release record.
 
 A ninth rehearsal, on commit ``b42c2e0`` of release 1.2 (the region table, frozen at ``31d845d``, in its own 62% core), ran in a fresh clone with ``HOME= CI=true bash .ci/run`` beside the release's ``make signoff``, and ended with ``9 passed, 0 failed`` and exit status 0 after 1,103 s: sources 532 s, survivors' unit tests 142 s (four rows), flow 204 s, route checks 40 s, equivalence 87 s, early sign-off 89 s, floorplan targets 4 s and channel mouths 3 s. Its mouths check read ``global-route overflow: 0 tracks over the die, 0 at the worst mouth`` from the router's final congestion table, since the router wrote no congestion report.
+
+A tenth rehearsal, on commit ``ab2faa9`` (release 1.2 with its records), ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``9 passed, 0 failed`` and exit status 0 after 959 s. The commits after it change only this record.
