@@ -47,9 +47,7 @@ proc scaled_spef {source target factor} {
 proc extract {name} {
   set scale $::env(ECO_RC_SCALE)
   # The platform's RC script gives the vias a tenth of the LEF's resistance
-  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
+  source $::env(FLOW_SCRIPTS)/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $name.spef

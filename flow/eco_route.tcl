@@ -24,9 +24,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # and the fast corner with 12% less, so the SPEF is read at each corner
 # with its capacitance unit scaled by that much.
 proc read_routed_parasitics {} {
-  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
+  source flow/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(ECO_SPEF)

@@ -17,9 +17,7 @@ set spef_file $out/rubavu_sdd_$corner.spef
 if {$::env(MODE) eq "func" && $::env(VIEW_PART) eq "views"} {
   set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
   # The platform's RC script gives the vias a tenth of the LEF's resistance
-  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
+  source flow/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/nominal_$corner.spef

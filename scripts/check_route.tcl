@@ -166,9 +166,7 @@ puts "check_route unconstrained done"
 # slow, 12% less at fast.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$mode eq "func"} {
-  foreach {layer ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
+  source flow/via_resistance.tcl
   define_process_corner -ext_model_index 0 X
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     puts "check_route extraction ERROR $message"
