@@ -14,9 +14,12 @@ RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 SDC = constraints/rubavu_sdd.sdc
 # The ECO and view scripts work on the routed database and are no input of its layout.
+# The via resistance is read from the route ECO on, so its script is a
+# prerequisite of those rules rather than of the whole layout.
 ECO_TCL = $(wildcard flow/eco_150*.tcl)
 VIEWS_TCL = flow/write_views.tcl
-FLOW_TCL = $(filter-out $(ECO_TCL) $(VIEWS_TCL),$(wildcard flow/*.tcl))
+VIA_TCL = flow/via_resistance.tcl
+FLOW_TCL = $(filter-out $(ECO_TCL) $(VIEWS_TCL) $(VIA_TCL),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 
