@@ -63,7 +63,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 # The flow's route ends in 5_3_fillcell.odb; the ECO of flow/eco_route.tcl
 # takes it from there to 5_route.odb, which the final stage reads, with a
 # pass in each mode because shift times the ports against core_clk.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_route.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/eco_route.tcl $(VIA_TCL)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call route_eco,func,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_4_eco_func.odb)
 	$(call route_eco,shift,$(RESULTS)/5_4_eco_func.odb,$@)
@@ -182,7 +182,7 @@ eco_session = MODE=$(1) ECO_STEP=$(2) ECO_ROUND=$(3) ECO_INPUT=$(4) ECO_OUTPUT=$
   $(LAYPNR) -exit flow/eco_150.tcl > $(ECO_DIR)/round_$(3)_$(1)_$(2).log 2>&1 \
   || { tail -20 $(ECO_DIR)/round_$(3)_$(1)_$(2).log; exit 1; }; grep '^eco' $(ECO_DIR)/round_$(3)_$(1)_$(2).log
 
-$(RESULTS_150)/5_route.odb: $(RESULTS)/6_final.gds $(ECO_TCL) $(SDC) flow/keep_port_buffers.tcl flow/fastroute.tcl tools/eco_rounds.py
+$(RESULTS_150)/5_route.odb: $(RESULTS)/6_final.gds $(ECO_TCL) $(VIA_TCL) $(SDC) flow/keep_port_buffers.tcl flow/fastroute.tcl tools/eco_rounds.py
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR) $(RESULTS_150)
 	cp $(RESULTS)/6_final.odb $(ECO_DIR)/round_0.odb
@@ -229,7 +229,7 @@ view_readback = VIEW_CORNER=$(2) VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_DIR=$(VIEWS_
 
 # $(call views_rule,TAG,RESULTS,PERIOD)
 define views_rule
-$(VIEWS_DIR)/$(1)/readback.txt: $(2)/6_final.gds $(VIEWS_TCL) scripts/read_views.tcl $(SDC)
+$(VIEWS_DIR)/$(1)/readback.txt: $(2)/6_final.gds $(VIEWS_TCL) $(VIA_TCL) scripts/read_views.tcl $(SDC)
 	rm -rf $(VIEWS_DIR)/$(1)
 	mkdir -p $(VIEWS_DIR)/$(1)
 	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/rubavu_sdd.gds
