@@ -184,7 +184,9 @@ Both release runs gave the figures of the ``make signoff`` runs, with setup +0.1
 Sign-off excerpts
 -----------------
 
-The check lines of the two sign-off runs of the ``make signoff`` of 46126b5 in the fresh clone, as printed, 145 MHz first and 150 MHz second (the full reports are ``build/flow/signoff/report.json`` and ``build/flow/signoff_150/report.json`` of that clone, not committed):
+The check lines of the two sign-off runs of the ``make signoff`` of 46126b5 in the fresh clone follow as printed (the full reports are ``build/flow/signoff/report.json`` and ``build/flow/signoff_150/report.json`` of that clone, not committed).
+
+Sign-off of the 145 MHz database (``signoff run signoff/rubavu_sdd.toml``):
 
 ::
 
@@ -223,6 +225,11 @@ The check lines of the two sign-off runs of the ``make signoff`` of 46126b5 in t
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off of the 150 MHz database (``signoff run signoff/rubavu_sdd_150.toml``):
+
+::
+
     PASS  lock         1 of 1 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s

@@ -108,15 +108,32 @@ Hand-off views
 make signoff from a fresh clone
 -------------------------------
 
-A fresh clone of commit 5ede95d with an empty ``build/`` ran ``make`` (exit 0 in 315 s) and then ``make signoff SIGNOFF_FLAGS=--record`` (exit 0 in 4,427 s). The clone built the same 145 MHz and 150 MHz DEF files as the working tree, byte for byte. Both configurations gave SIGNOFF PASS, and every check of our own passed on both databases:
+A fresh clone of commit 5ede95d with an empty ``build/`` ran ``make`` (exit 0 in 315 s) and then ``make signoff SIGNOFF_FLAGS=--record`` (exit 0 in 4,427 s). The clone built the same 145 MHz and 150 MHz DEF files as the working tree, byte for byte. Both configurations gave SIGNOFF PASS, and every check of our own passed on both databases.
+
+Sign-off of the 145 MHz database (``signoff run signoff/rubavu_sdd.toml --record``) and of the 150 MHz database (``signoff run signoff/rubavu_sdd_150.toml --record``), one verdict line each:
 
 .. code-block:: text
 
    SIGNOFF PASS rubavu_sdd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF PASS rubavu_sdd_150: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Floorplan and scan check of the 145 MHz database (``scripts/check_floorplan.py`` on ``6_final.def``):
+
+.. code-block:: text
+
    PASS  starting utilization: 62.0% against 62% +/- 1 point
    PASS  placed utilization: 65.2% (at most 80%)
+
+Channel mouths of the 145 MHz database at global route (``make mouths``):
+
+.. code-block:: text
+
    PASS  no channel mouth overflows at global route
+
+Unit tests of the surviving mutants on patched copies of the RTL (``make mutant-tests``, in the working tree as said below):
+
+.. code-block:: text
+
    4 caught, 0 missed
 
 The record check was not applicable because the run wrote ``runs/signoff.csv`` (21 figures of each configuration). The lock check was not applicable because the clone lay where the locked limits are not beside it; ``signoff lock`` in the working tree gave ``LOCK PASS`` on the same files. The mutant tests' line is from the working tree, after the rows of mutants 98 and 90 were added; the clone's own ``make mutant-tests`` ran the two rows of commit 5ede95d and printed ``2 caught, 0 missed``. The 145 MHz run's last check ended after 1,969 s and the 150 MHz run's after 2,070 s. Sign-off's equivalence of the RTL and the synthesized netlist left 1,383 of 56,236 compare points to 20,000 random cycles.
@@ -124,17 +141,26 @@ The record check was not applicable because the run wrote ``runs/signoff.csv`` (
 Release runs
 ------------
 
-A second fresh clone, of commit b42c2e0 with the unit tests of mutants 98 and 90 and placed beside the locked limits, ran ``make`` (exit 0 in 312 s) and then ``make signoff SIGNOFF_FLAGS=--release``, which runs ``signoff run --release`` on each configuration together with every check of our own. It ended with exit status 0 after 4,307 s, and built the same DEF files as the first clone and the working tree:
+A second fresh clone, of commit b42c2e0 with the unit tests of mutants 98 and 90 and placed beside the locked limits, ran ``make`` (exit 0 in 312 s) and then ``make signoff SIGNOFF_FLAGS=--release``, which runs ``signoff run --release`` on each configuration together with every check of our own. It ended with exit status 0 after 4,307 s, and built the same DEF files as the first clone and the working tree.
+
+Sign-off of the 145 MHz database (``signoff run signoff/rubavu_sdd.toml --release``) and of the 150 MHz database (``signoff run signoff/rubavu_sdd_150.toml --release``), one verdict line each:
 
 .. code-block:: text
 
    SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS rubavu_sdd_150: 31 passed; not applicable: rebuilt, levels, faults
+
+Unit tests of the surviving mutants on patched copies of the RTL (``make mutant-tests``):
+
+.. code-block:: text
+
    4 caught, 0 missed
 
 Both runs passed the lock check against the locked limits and testbench and the record check against ``runs/signoff.csv`` (23 and 24 items), and every figure equalled the first run's. The 145 MHz run's last check ended after 1,930 s and the 150 MHz run's after 1,964 s, with a CI rehearsal beside the first part of the 145 MHz run. The README's figures come from this run, and the release commit differs from b42c2e0 only in documents.
 
-The check lines of both release runs, as printed (``signoff run --release`` inside ``make signoff`` of b42c2e0):
+Excerpts of the check lines of the release run follow, as printed by the ``make signoff SIGNOFF_FLAGS=--release`` of b42c2e0 and in its order, each under the database and the check that printed it. Notes, tables, timings and some verdict lines are left out, and so are the 150 MHz database's own checks.
+
+Sign-off of the 145 MHz database, ``signoff run signoff/rubavu_sdd.toml --release``:
 
 .. code-block:: text
 
@@ -174,6 +200,10 @@ The check lines of both release runs, as printed (``signoff run --release`` insi
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS rubavu_sdd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Floorplan and scan check of the 145 MHz database (``scripts/check_floorplan.py`` on ``6_final.def``):
+
+.. code-block:: text
+
    PASS  aspect 2:1: core 3384.96 x 1693.44 um
    PASS  starting utilization: 62.0% against 62% +/- 1 point
    PASS  every instance placed
@@ -186,7 +216,17 @@ The check lines of both release runs, as printed (``signoff run --release`` insi
    PASS  signal layers Metal2 to Metal5: Metal2 to Metal5
    PASS  no signal wire above Metal5: 2648105 wire segments read
    PASS  no supply wire on TopMetal2: 91 TopMetal1 shapes
+
+TopMetal2 check of the 145 MHz database's GDS (``scripts/check_topmetal2.py``):
+
+.. code-block:: text
+
    PASS  nothing on TopMetal2 in rubavu_sdd
+
+Scan flush of the 145 MHz database's final netlist (``scripts/scan_flush.py`` in ``make own-checks``):
+
+.. code-block:: text
+
    PASS  chain  0: 1071 flops, 66 bits compared, 0 wrong
    PASS  chain  1: 1072 flops, 65 bits compared, 0 wrong
    PASS  chain  2: 1071 flops, 66 bits compared, 0 wrong
@@ -203,6 +243,11 @@ The check lines of both release runs, as printed (``signoff run --release`` insi
    PASS  chain 13: 1071 flops, 66 bits compared, 0 wrong
    PASS  chain 14: 1072 flops, 65 bits compared, 0 wrong
    PASS  chain 15: 1072 flops, 65 bits compared, 0 wrong
+
+Four-state reset check of the same netlist (``scripts/reset_x_check.py --netlist``):
+
+.. code-block:: text
+
    PASS  divider phase 0, s_axil_aclk: known throughout
    PASS  divider phase 0, s_axis_tready: known throughout
    PASS  divider phase 0, m_axis_tvalid: known throughout
@@ -225,6 +270,11 @@ The check lines of both release runs, as printed (``signoff run --release`` insi
    PASS  divider phase 1, s_axil_arready: known throughout
    PASS  divider phase 1, s_axil_rvalid: known throughout
    PASS  divider phase 1, irq: known throughout
+
+Four-state reset check of the frozen RTL (``scripts/reset_x_check.py --rtl``):
+
+.. code-block:: text
+
    PASS  divider phase 0, s_axil_aclk: known throughout
    PASS  divider phase 0, s_axis_tready: known throughout
    PASS  divider phase 0, m_axis_tvalid: known throughout
@@ -247,7 +297,17 @@ The check lines of both release runs, as printed (``signoff run --release`` insi
    PASS  divider phase 1, s_axil_arready: known throughout
    PASS  divider phase 1, s_axil_rvalid: known throughout
    PASS  divider phase 1, irq: known throughout
+
+Utilization check of the 145 MHz database (``scripts/check_utilization.py`` on ``3_place.def`` and ``1_synth.v``):
+
+.. code-block:: text
+
    PASS  starting utilization 62.0% against 62% +/- 1 points
+
+Route checks of the 145 MHz database at 6.896 ns (``make check-route``):
+
+.. code-block:: text
+
    PASS  session func: exit status 0
    PASS  sdc func: 0 messages in reading the SDC, 0 unmatched names in 16 stage logs
    PASS  unconstrained func: 0 endpoints without a check, 2 bounded by a path delay, 1 clock ports, 3 of 3 listed names read
@@ -262,7 +322,17 @@ The check lines of both release runs, as printed (``signoff run --release`` insi
    PASS  setup shift fast: worst slack 4.554 ns
    PASS  hold shift slow: worst slack 0.202 ns
    PASS  hold shift fast: worst slack 0.053 ns
+
+Channel mouths of the 145 MHz database at global route (``make mouths``):
+
+.. code-block:: text
+
    PASS  no channel mouth overflows at global route
+
+Sign-off of the 150 MHz database, ``signoff run signoff/rubavu_sdd_150.toml --release``:
+
+.. code-block:: text
+
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 1 s
    PASS  design       14 of 14 items passed, 2 s
