@@ -391,3 +391,28 @@ Not run or not checked
 - The capacitance difference was broken down by net size, not by layer or coupling.
 - The cause of the ends that the router's timer reads worse than sign-off on sign-off's own SPEF (scan pins, scan outputs, east output hold) was not looked into.
 - The 150 MHz ECO's margins were not derived again from the comparison at 6.666 ns.
+
+Via resistance from the technology LEF
+--------------------------------------
+
+The route ECO, the 150 MHz ECO, the views and the route checks had the via resistance typed into each script. They now source ``flow/via_resistance.tcl``, which reads the ``RESISTANCE`` line of every ``LAYER`` block in the kit's technology LEF (``sg13g2_tech.lef`` under ``PLATFORM_DIR``) and sets it on each cut layer of the database. A cut layer without a value in the LEF stops the session. The LEF gives the values that were typed in, 20 ohm a cut on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2. It also gives 22 ohm on Cont, which the database already held, since the platform's RC script leaves Cont alone.
+
+Each session was run at four threads on release 1.2's databases, once with the scripts before the change and once after, with the outputs written outside that build:
+
+=========================================== ======================== ===============================================
+Session                                     Database                 Before and after the change
+=========================================== ======================== ===============================================
+route checks, func and shift, 6.896 ns      145 MHz, ``5_route.odb`` same SPEF, same slack lines and verdicts (setup
+                                                                     +0.167, fast hold +0.034 ns in func)
+route ECO, func pass                        145 MHz,                 same SPEF and output database, byte for byte
+                                            ``5_3_fillcell.odb``     (setup +0.243 before, +0.167 after)
+150 MHz ECO, report steps of round 0,       150 MHz, ``6_final.odb`` same figures, end, path and instance files
+shift and func, 6.666 ns                                             (setup +0.006, fast hold +0.071 ns)
+views, func at the slow corner              145 MHz, ``6_final.odb`` same SPEF, SDC, netlists and abstract
+=========================================== ======================== ===============================================
+
+The comparison does see a wrong value. With the via layers left at the RC script's tenth, the route checks wrote a different SPEF and read setup +0.1867 ns and fast hold +0.0341 ns in func, against +0.1666 and +0.0339 ns.
+
+On a copy of the LEF with the ``RESISTANCE`` line of Via3 taken out (its commented-out line stays), a session that read the 145 MHz routed database and sourced the script stopped with exit status 1 and ``via resistance: no RESISTANCE for cut layer Via3``.
+
+``make`` was not run with the change. The edit of ``flow/eco_route.tcl`` changes the layout stamp, so a build folder of release 1.2 lays the block out again at its next ``make``. ``flow/via_resistance.tcl`` itself is left out of the stamp and is a prerequisite of the route stage, the 150 MHz ECO and the views.
