@@ -36,7 +36,7 @@ def read_lefs(paths):
 
 
 def read_def(path):
-    """Units, rows and the master of every component."""
+    """Units, rows and the name and master of every component."""
     dbu = None
     rows = []
     components = []
@@ -61,7 +61,7 @@ def read_def(path):
                 break
             if in_components and stripped.startswith("- "):
                 fields = stripped.split()
-                components.append(fields[2])
+                components.append((fields[1], fields[2]))
     return dbu, rows, components
 
 
@@ -74,19 +74,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--synth", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--spares", help="DEF whose spare_* cells count at the start (default: the placed DEF)")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--target", type=float, default=0.62)
     parser.add_argument("--tolerance", type=float, default=0.01)
     args = parser.parse_args()
 
-    inputs = [args.def_file] + args.lef + ([args.synth] if args.synth else [])
+    inputs = [args.def_file] + args.lef + ([args.synth] if args.synth else []) + ([args.spares] if args.spares else [])
     missing = [path for path in inputs if not Path(path).exists()]
     if missing:
         print(f"FAIL  missing {', '.join(missing)}")
         print("0 passed, 1 failed")
         return 1
     masters, sites = read_lefs(args.lef)
-    dbu, rows, components = read_def(args.def_file)
+    dbu, rows, placed = read_def(args.def_file)
+    components = [master for name, master in placed]
     if dbu is None or not rows or not components:
         print(f"FAIL  {args.def_file} has no units, rows or components")
         print("0 passed, 1 failed")
@@ -135,15 +137,27 @@ def main():
             print("0 passed, 1 failed")
             return 1
         start_cells = sum(masters[SCAN_TWIN.get(m, m)]["area"] for m in synth if masters[SCAN_TWIN.get(m, m)]["class"] != "BLOCK")
+
+        # Spare cells are placed in the layout and never pass synthesis, yet take their room from the start.
+        spares = [master for name, master in (read_def(args.spares)[2] if args.spares else placed) if name.startswith("spare_")]
+        unknown = sorted({master for master in spares if master not in masters})
+        if unknown:
+            print(f"FAIL  spare cells: no LEF view of {', '.join(unknown[:5])}")
+            print("0 passed, 1 failed")
+            return 1
+        spare_area = sum(masters[master]["area"] for master in spares)
+        print(f"spares: {len(spares)} cells of {spare_area / 1e6:.4f} mm2 in {args.spares or args.def_file}, "
+              f"{100 * spare_area / start_cells:.2f}% of the synthesized cells, counted at the start")
+        start_cells += spare_area
         start_macros = sum(masters[m]["area"] for m in synth if masters[m]["class"] == "BLOCK")
         start_total = (start_cells + start_macros) / core_area
         start_free = start_cells / (core_area - start_macros)
-        print(f"synthesized: cells {start_cells / 1e6:.4f} mm2 with scan flops, "
+        print(f"synthesized and spare: cells {start_cells / 1e6:.4f} mm2 with scan flops, "
               f"cells over core less macros {100 * start_free:.1f}%, cells and macros over core {100 * start_total:.1f}%")
         # The core is sized at the target from the netlist, or pinned to the
         # frozen netlist's, so the start lies within the tolerance both ways
         ok = abs(start_total - args.target) <= args.tolerance
-        print(f"{'PASS' if ok else 'FAIL'}  starting utilization {100 * start_total:.1f}% against "
+        print(f"{'PASS' if ok else 'FAIL'}  starting utilization {100 * start_total:.2f}% against "
               f"{100 * args.target:.0f}% +/- {100 * args.tolerance:.0f} points")
         failed += not ok
         print(f"placement added {(cell_area - start_cells) / 1e6:.4f} mm2 of cells, "
