@@ -152,11 +152,15 @@ def main():
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     result.check("aspect 2:1", abs(core_width / core_height - 2.0) < 0.02, f"core {core_width:.2f} x {core_height:.2f} um")
-    start = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (core_width * core_height)
+    # Spare cells never pass synthesis, so the floorplan's netlist area lacks them.
+    spares = [item[0] for name, item in layout["components"].items() if name.startswith("spare_")]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares if master in sizes)
+    start = (plan["cell_area_um2"] + spare_area + plan["macro_area_um2"]) / (core_width * core_height)
     # The core is sized at the target from the netlist, or pinned to the
     # frozen netlist's, so the start lies within a point of it both ways
     result.check("starting utilization", abs(start - plan["utilization"]) <= 0.01,
-                 f"{100 * start:.1f}% against {100 * plan['utilization']:.0f}% +/- 1 point")
+                 f"{100 * start:.2f}% against {100 * plan['utilization']:.0f}% +/- 1 point, "
+                 f"{len(spares)} spare cells of {spare_area:.0f} um2 among the cells")
 
     cell_area = 0.0
     macro_area = 0.0
@@ -320,12 +324,15 @@ def main():
             net = driver_net.get((instance, "Q"))
         chains.append(chain)
     lengths = [len(chain) for chain in chains]
-    missing = scan_flops - visited
+    # Spare flops stay off the chains until a patch stitches one in.
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    missing = scan_flops - visited - spare_flops
     flops = [name for name, item in layout["components"].items() if re.match(r"sg13g2_(s?)df", item[0])]
     unscanned = [name for name in flops if name not in scan_flops]
     result.check("every flop a scan flop", not unscanned, f"{len(unscanned)} plain flops" if unscanned else f"{len(scan_flops)} scan flops")
     result.check("16 whole chains", not problems and not missing,
-                 "; ".join(problems[:3]) + (f"; {len(missing)} flops on no chain" if missing else ""))
+                 "; ".join(problems[:3]) + (f"; {len(missing)} flops on no chain" if missing else "")
+                 + f"{'; ' if problems or missing else ''}{len(spare_flops & visited)} of {len(spare_flops)} spare flops on them")
     if lengths and min(lengths) > 0:
         spread = max(lengths) - min(lengths)
         result.check("near-equal chain lengths", spread <= max(2, 0.02 * max(lengths)), f"{min(lengths)} to {max(lengths)} flops")
