@@ -137,6 +137,8 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the frozen layout")
     parser.add_argument("--final", required=True, help="DEF of the layout after the ECO")
     parser.add_argument("--lef", action="append", default=[], help="LEF files; their CLASS BLOCK macros are compared")
+    parser.add_argument("--patched", action="store_true",
+                        help="a metal-only patch, whose chains may hold spare_* flops that the start's do not")
     args = parser.parse_args()
 
     macro_masters = set()
@@ -187,15 +189,26 @@ def main():
     failures += [f"start {fault}" for fault in faults_start] + [f"after {fault}" for fault in faults_final]
     if not chains_start:
         failures.append("no scan chain in the start layout")
+    # A patch stitches spare flops in, which leaves the start's order otherwise unchanged.
+    inserted = []
     for port, order in chains_start.items():
-        if chains_final.get(port) != order:
-            failures.append(f"chain {port}: {len(order)} stops in the start, order differs after")
-    flops = sum(1 for master in start[1].values() if SCAN_FLOP.match(master))
+        after = chains_final.get(port) or []
+        added = [stop for stop in after if stop.startswith("spare_") and stop not in order]
+        if args.patched:
+            after = [stop for stop in after if stop not in added]
+            inserted += added
+        if after != order:
+            failures.append(f"chain {port}: {len(order)} stops in the start, order differs after"
+                            + (f" ({len(added)} spare flops inserted)" if added and not args.patched else ""))
+    used_spares = {stop for order in chains_start.values() for stop in order if stop.startswith("spare_")}
+    flops = sum(1 for name, master in start[1].items()
+                if SCAN_FLOP.match(master) and (not name.startswith("spare_") or name in used_spares))
     on_chains = sum(len(order) - 1 for order in chains_start.values())
     if on_chains != flops:
-        failures.append(f"{on_chains} of the start's {flops} scan flops lie on the chains")
+        failures.append(f"{on_chains} of the start's {flops} scan flops outside the unused spares lie on the chains")
     lengths = sorted(len(order) - 1 for order in chains_start.values())
-    print(f"scan chains: {len(chains_start)}, {lengths[0] if lengths else 0} to {lengths[-1] if lengths else 0} flops")
+    print(f"scan chains: {len(chains_start)}, {lengths[0] if lengths else 0} to {lengths[-1] if lengths else 0} flops"
+          + (f", {len(inserted)} spare flops inserted" + (f" ({', '.join(inserted)})" if inserted else "") if args.patched else ""))
 
     for failure in failures:
         print(f"FAIL  {failure}")
