@@ -88,11 +88,7 @@ def summary(faults, limit=4):
 def read_used(args):
     used = set(args.used or [])
     if args.used_file:
-        text = Path(args.used_file).read_text()
-        try:
-            used |= set(json.loads(text))
-        except ValueError:
-            used |= {line.split("#")[0].strip() for line in text.splitlines()} - {""}
+        used |= {line.split("#")[0].strip() for line in Path(args.used_file).read_text().splitlines()} - {""}
     return used
 
 
@@ -110,7 +106,7 @@ def main():
     parser.add_argument("--share", type=float, nargs=2, default=(0.01, 0.02), metavar=("LOW", "HIGH"))
     parser.add_argument("--axi-reach", type=float, default=300.0, help="um from the control port within which islands clock on axi_clk")
     parser.add_argument("--used", action="append", help="spare instance that a patch connected (repeatable)")
-    parser.add_argument("--used-file", help="file of the spare instances that a patch connected, one a line or a JSON list")
+    parser.add_argument("--used-file", help="file of the spare instances that a patch connected, one a line")
     args = parser.parse_args()
 
     result = Result()
