@@ -120,10 +120,11 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the testbench, file list and log")
     parser.add_argument("--margin", type=int, default=64, help="cycles shifted beyond the longest chain")
     parser.add_argument("--simulator", default=str(ROOT / "tools/sim_netlist.sh"))
+    parser.add_argument("--used-file", help="spare instances that a patch connected, one a line; its flops must be on the chains")
     args = parser.parse_args()
 
     start = time.time()
-    needed = [Path(args.netlist)] + netlist_trace.MODEL_FILES
+    needed = [Path(args.netlist)] + netlist_trace.MODEL_FILES + ([Path(args.used_file)] if args.used_file else [])
     missing = [str(path) for path in needed if not path.exists()]
     if missing:
         print(f"FAIL  missing {', '.join(missing)}")
@@ -140,6 +141,22 @@ def main():
         return 1
     lengths = [len(chain["flops"]) for chain in chains]
     print(f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} flops in all")
+
+    # Every scan flop on a chain, but the spares that no patch has stitched in
+    on_chains = {name for chain in chains for name in chain["flops"]}
+    scan_flops = {name for name, (cell, _) in instances.items() if netlist_trace.SCAN_FLOP.match(cell)}
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    off = sorted(scan_flops - on_chains - spares)
+    used = set()
+    if args.used_file:
+        used = {line.split("#")[0].strip() for line in Path(args.used_file).read_text().splitlines()} & spares
+    unstitched = sorted(used - on_chains)
+    print(f"spare flops: {len(spares & on_chains)} on the chains and flushed with them, {len(spares - on_chains)} left out unused")
+    if off or unstitched:
+        for name in off[:8] + unstitched[:8]:
+            print(f"FAIL  {name} is on no chain")
+        print(f"FAIL  {len(off)} scan flops and {len(unstitched)} of the patch's {len(used)} spare flops on no chain")
+        return 1
 
     # Testbench
     out = Path(args.out)
