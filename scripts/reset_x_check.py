@@ -127,12 +127,12 @@ def testbench(phase_target, phase):
                             phase_target=phase_target, phase=phase)
 
 
-def rtl_files(file_list):
+def rtl_files(file_list, root):
     files = []
     for line in Path(file_list).read_text().splitlines():
         line = re.sub(r"//.*|#.*", "", line).strip()
         if line:
-            files.append(str((ROOT / line).resolve()))
+            files.append(str((root / line).resolve()))
     return files
 
 
@@ -189,7 +189,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist", help="gate-level netlist")
-    source.add_argument("--rtl", help="RTL file list, paths from the repository root")
+    source.add_argument("--rtl", help="RTL file list, paths from the root of its tree")
+    parser.add_argument("--root", help="root of the RTL tree (default: the folder above the list's, so that "
+                                       "the patched copy's list names the copy's files)")
     parser.add_argument("--out", required=True, help="folder for the testbenches, file lists and logs")
     parser.add_argument("--simulator", default=str(ROOT / "tools/sim_netlist.sh"))
     args = parser.parse_args()
@@ -200,7 +202,9 @@ def main():
         if not Path(args.rtl).exists():
             print(f"FAIL  missing {args.rtl}")
             return 1
-        design = rtl_files(args.rtl)
+        root = Path(args.root) if args.root else Path(args.rtl).resolve().parent.parent
+        design = rtl_files(args.rtl, root)
+        print(f"RTL: {len(design)} files of {args.rtl} under {root.resolve()}")
     missing = [str(path) for path in list(netlist_trace.MODEL_FILES) + design if not Path(path).exists()]
     if missing:
         print(f"FAIL  missing {', '.join(missing)}")
