@@ -25,7 +25,7 @@ SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-spares check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
 
 all: gds eco
 
@@ -135,6 +135,7 @@ signoff-150: $(RESULTS_150)/6_final.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS_150)/6_final.gds || status=1; \
 	$(MAKE) clock-report STAGE=6_final $(CHECKS_150) || status=1; \
 	$(MAKE) netlist-checks $(CHECKS_150) || status=1; \
+	$(MAKE) check-spares $(CHECKS_150) || status=1; \
 	$(MAKE) check-route $(CHECKS_150) || status=1; \
 	$(MAKE) equivalence $(CHECKS_150) || status=1; \
 	exit $$status
@@ -154,9 +155,10 @@ OWN_CHECKS = $(FLOW_DIR)/own_checks$(CHECK_TAG)
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	python3 scripts/reset_x_check.py --rtl $(RTL_LIST) --out $(OWN_CHECKS)/reset_x_rtl || status=1; \
 	python3 scripts/check_utilization.py --def $(CHECK_RESULTS)/3_place.def --synth $(CHECK_RESULTS)/1_synth.v \
-	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
+	  --spares $(CHECK_RESULTS)/6_final.def --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
 	if grep -q -- '-clock_path' $(SDC); then \
 	  echo "FAIL  $(SDC) limits clock-path slew, which no own check measures yet"; status=1; \
 	else \
@@ -164,10 +166,18 @@ own-checks:
 	fi; \
 	exit $$status
 
+# Spare islands of the final layout. A database that a patch made names
+# the spares it connected in SPARES_USED, one a line.
+SPARES_USED ?=
+check-spares:
+	python3 scripts/check_spares.py --def $(CHECK_RESULTS)/6_final.def --floorplan $(FLOOR)/floorplan.json \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef)) $(if $(SPARES_USED),--used-file $(SPARES_USED))
+
 # Scan flush and four-state start of the final netlist
 netlist-checks:
 	@status=0; \
-	python3 scripts/scan_flush.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/scan_flush || status=1; \
+	python3 scripts/scan_flush.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/scan_flush \
+	  $(if $(SPARES_USED),--used-file $(SPARES_USED)) || status=1; \
 	python3 scripts/reset_x_check.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/reset_x_netlist || status=1; \
 	exit $$status
 
