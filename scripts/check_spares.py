@@ -321,10 +321,13 @@ def main():
 
     # Island places
     centers = {}
+    extents = {}
     for key, names in islands.items():
         boxes = [box_of(components[name], masters, dbu) for name in names]
-        centers[key] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
-                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        left, bottom = min(b[0] for b in boxes), min(b[1] for b in boxes)
+        right, top = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        centers[key] = ((left + right) / 2, (bottom + top) / 2)
+        extents[key] = (right - left, top - bottom)
 
     # Clock by place: axi_clk near the control port, core_clk elsewhere, with half a pitch either way
     control = [(pin["x"] / dbu, pin["y"] / dbu) for name, pin in layout["pins"].items()
@@ -371,7 +374,8 @@ def main():
     pitch_ok = abs(median - args.pitch) <= args.pitch_tolerance * args.pitch and not outliers
     result.check(ITEMS[9], pitch_ok,
                  f"nearest island {values[0]:.0f} to {values[-1]:.0f} um, median {median:.0f} um against {args.pitch:.0f} um "
-                 f"+/- {100 * args.pitch_tolerance:.0f}%, each within half to one and a half pitches"
+                 f"+/- {100 * args.pitch_tolerance:.0f}%, each within half to one and a half pitches; "
+                 f"islands up to {max(w for w, h in extents.values()):.0f} by {max(h for w, h in extents.values()):.0f} um"
                  + (f"; outside: {summary(outliers)}" if outliers else ""))
 
     # Mouths, macros and keep-outs
