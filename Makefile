@@ -25,7 +25,7 @@ SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
 
 all: gds eco
 
@@ -180,6 +180,47 @@ mutant-tests:
 
 lint:
 	bash scripts/lint.sh
+
+# Version 2 as a patched copy of the sources in build/v2. The frozen files
+# are never patched in place. scripts/patched_design.py writes the copy's
+# design.json, whose paths begin with build/v2/.
+V2_DIR := $(ROOT)/build/v2
+V2_COPIED = rtl tb model tests doc
+V2_PATCHES = $(sort $(wildcard eco/v2/*.patch))
+V2_INPUTS = $(sort $(shell find $(V2_COPIED) -type f -not -path '*/__pycache__/*')) design.json \
+  $(V2_PATCHES) scripts/patched_design.py
+
+$(STAMPS)/v2_source.sha: FORCE | $(FLOW_DIR)
+	@mkdir -p $(STAMPS)
+	@draft=$$(mktemp $@.XXXXXX); \
+	sha256sum $(V2_INPUTS) > $$draft; \
+	if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
+
+v2-source: $(V2_DIR)/design.json
+
+# Patches apply in name order and without fuzz, so a patch whose context
+# has moved stops the build instead of landing in the wrong place.
+$(V2_DIR)/design.json: $(STAMPS)/v2_source.sha
+	rm -rf $(V2_DIR) $(V2_DIR).new
+	mkdir -p $(V2_DIR).new
+	cp -r $(V2_COPIED) design.json $(V2_DIR).new/
+	@for patch in $(V2_PATCHES); do \
+	  echo "applying $$patch"; \
+	  if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(V2_DIR).new -i $(ROOT)/$$patch; then \
+	    echo "FAIL v2-source: $$patch does not apply to the copy"; exit 1; \
+	  fi; \
+	done
+	python3 scripts/patched_design.py --copy $(V2_DIR).new --prefix build/v2
+	mv $(V2_DIR).new $(V2_DIR)
+
+v2-lint: v2-source
+	SOURCE_ROOT=$(V2_DIR) BUILD_DIR=$(ROOT)/build/v2_lint bash scripts/lint.sh
+
+# make v2-bench BENCH_FLAGS='--only registers' or BENCH_FLAGS=--simulator
+BENCH_FLAGS ?=
+v2-bench: v2-source
+	SOURCE_ROOT=$(V2_DIR) BENCH_BUILD=$(ROOT)/build/v2_bench BENCH_SIMULATOR=$(ROOT)/tools/four_state.sh \
+	  bash scripts/run_bench.sh $(BENCH_FLAGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -2,7 +2,7 @@
 # Verilator lint of the whole RTL at both lane counts, with the kit's SRAM models
 set -euo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+root=${SOURCE_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
 build=${BUILD_DIR:-$root/build/lint}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"

@@ -2,10 +2,10 @@
 # Builds the top-level testbench in Verilator and runs each of its runs
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+root=${SOURCE_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
 cd "$root"
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 period=6.896
 only=""
 simulator=0
