@@ -214,13 +214,12 @@ $(V2_DIR)/design.json: $(STAMPS)/v2_source.sha
 	mv $(V2_DIR).new $(V2_DIR)
 
 v2-lint: v2-source
-	SOURCE_ROOT=$(V2_DIR) BUILD_DIR=$(ROOT)/build/v2_lint bash scripts/lint.sh
+	SOURCE_DIR=build/v2 BUILD_DIR=$(ROOT)/build/v2_lint bash scripts/lint.sh
 
 # make v2-bench BENCH_FLAGS='--only registers' or BENCH_FLAGS=--simulator
 BENCH_FLAGS ?=
 v2-bench: v2-source
-	SOURCE_ROOT=$(V2_DIR) BENCH_BUILD=$(ROOT)/build/v2_bench BENCH_SIMULATOR=$(ROOT)/tools/four_state.sh \
-	  bash scripts/run_bench.sh $(BENCH_FLAGS)
+	SOURCE_DIR=build/v2 BENCH_BUILD=build/v2_bench bash scripts/run_bench.sh $(BENCH_FLAGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

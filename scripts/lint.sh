@@ -2,11 +2,13 @@
 # Verilator lint of the whole RTL at both lane counts, with the kit's SRAM models
 set -euo pipefail
 
-root=${SOURCE_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
+root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/lint}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
-cd "$root"
+
+# A patched copy (SOURCE_DIR=build/v2) is linted in its own folder
+cd "$root/${SOURCE_DIR:-}"
 
 mapfile -t files < <(sed -e 's|//.*||' -e 's|#.*||' -e '/^[[:space:]]*$/d' rtl/files.f)
 for file in "${files[@]}"; do

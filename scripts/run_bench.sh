@@ -2,9 +2,16 @@
 # Builds the top-level testbench in Verilator and runs each of its runs
 set -uo pipefail
 
-root=${SOURCE_ROOT:-$(cd "$(dirname "$0")/.." && pwd)}
+root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+# A patched copy (SOURCE_DIR=build/v2) is built from its own files but run
+# from the project root, as sign-off runs it, so the bench reads the root's
+# tests/cases.
+source=""
+if [ -n "${SOURCE_DIR:-}" ]; then
+  source=${SOURCE_DIR%/}/
+fi
 build=${BENCH_BUILD:-build/bench}
 period=6.896
 only=""
@@ -20,10 +27,10 @@ done
 
 # Runs, from design.json once it exists
 runs=()
-if [ -f design.json ]; then
+if [ -f "${source}design.json" ]; then
   while IFS= read -r line; do
     runs+=("$line")
-  done < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+  done < <(python3 -c 'import json; [print(p) for p in json.load(open("'"${source}"'design.json"))["bench"]["plusargs"]]')
 else
   runs=("+test=workload" "+test=backpressure" "+test=registers" "+test=malformed" "+test=labels"
         "+test=fallback" "+test=events" "+test=reset_core" "+test=reset_control" "+test=reset_both"
@@ -43,10 +50,10 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
     echo "$sram/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
   done
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "tests/models/sg13g2_slgcp_1.sv"
-  echo "tests/models/sg13g2_mux2_1.sv"
-  grep -v '^ *//' rtl/files.f | grep -v '^ *$'
-  echo "tb/rubavu_sdd_tb.sv"
+  echo "${source}tests/models/sg13g2_slgcp_1.sv"
+  echo "${source}tests/models/sg13g2_mux2_1.sv"
+  grep -v '^ *//' "${source}rtl/files.f" | grep -v '^ *$' | sed "s|^|${source}|"
+  echo "${source}tb/rubavu_sdd_tb.sv"
 } > "$build/files.f"
 while read -r file; do
   case "$file" in
