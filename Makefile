@@ -28,7 +28,7 @@ SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-spares check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
+.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-spares check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
 
 all: gds eco
 
@@ -124,6 +124,7 @@ signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) mouths || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) mutant-tests || status=1; \
+	$(MAKE) v2-mutant-tests || status=1; \
 	$(MAKE) signoff-150 || status=1; \
 	exit $$status
 
@@ -233,6 +234,10 @@ v2-lint: v2-source
 BENCH_FLAGS ?=
 v2-bench: v2-source
 	SOURCE_DIR=build/v2 BENCH_BUILD=build/v2_bench bash scripts/run_bench.sh $(BENCH_FLAGS)
+
+# The survivors' unit tests on the version-2 RTL, with the same table and patches
+v2-mutant-tests: v2-source
+	bash scripts/mutant_tests.sh --rtl build/v2/rtl --build build/v2_mutant_tests
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -4,8 +4,18 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-table=${1:-tests/mutants/tests.txt}
+
+# RTL folder, scratch folder and table
+rtl=$root/rtl
 scratch=$root/build/mutant_tests
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) rtl=$(realpath "$2"); shift 2 ;;
+    --build) scratch=$(realpath -m "$2"); shift 2 ;;
+    *) break ;;
+  esac
+done
+table=${1:-tests/mutants/tests.txt}
 run_limit=${RUN_TIMEOUT:-120}
 export JOBS=${THREADS:-4}
 
@@ -14,6 +24,12 @@ if [ ! -f "$table" ]; then
   echo "0 caught, 0 missed"
   exit 2
 fi
+if [ ! -f "$rtl/files.f" ]; then
+  echo "no files.f in $rtl"
+  echo "0 caught, 0 missed"
+  exit 2
+fi
+echo "RTL $rtl"
 
 # One test run: its exit status, or 124 on a time-out
 run_test() {
@@ -51,7 +67,7 @@ while read -r number patch_file command; do
   fi
 
   # Patched copy of the RTL
-  cp -r rtl "$folder/rtl"
+  cp -r "$rtl" "$folder/rtl"
   if [ ! -f "$patch_file" ]; then
     echo "$number  missed  no patch $patch_file"
     missed=$((missed + 1))
@@ -62,14 +78,14 @@ while read -r number patch_file command; do
     missed=$((missed + 1))
     continue
   fi
-  if diff -r -q rtl "$folder/rtl" > /dev/null; then
+  if diff -r -q "$rtl" "$folder/rtl" > /dev/null; then
     echo "$number  missed  $patch_file changes nothing"
     missed=$((missed + 1))
     continue
   fi
 
   start=$SECONDS
-  run_test "$root/rtl" "$folder/clean" "$command" "$folder/clean.log"
+  run_test "$rtl" "$folder/clean" "$command" "$folder/clean.log"
   clean_status=$?
   clean_time=$((SECONDS - start))
   start=$SECONDS
