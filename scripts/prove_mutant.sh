@@ -1,6 +1,11 @@
 #!/usr/bin/env bash
-# Proof that a mutant changes no output of its unit: prove_mutant.sh WORK TOP PATCH [HARNESS...]
+# Proof that a mutant changes no output of its unit: prove_mutant.sh [--rtl DIR] WORK TOP PATCH [HARNESS...]
 set -u
+rtl=$(pwd)/rtl
+if [ "${1:-}" = "--rtl" ]; then
+  rtl=$(realpath "$2")
+  shift 2
+fi
 work=$1
 top=$2
 patch_file=$(realpath "$3")
@@ -17,9 +22,9 @@ rm -rf "$work"
 mkdir -p "$work/mutant"
 work=$(realpath "$work")
 
-cp -r rtl "$work/mutant/rtl"
+cp -r "$rtl" "$work/mutant/rtl"
 patch -s -p1 -d "$work/mutant" < "$patch_file" || { echo "the patch does not apply"; exit 1; }
-if diff -rq rtl "$work/mutant/rtl" > /dev/null; then
+if diff -rq "$rtl" "$work/mutant/rtl" > /dev/null; then
   echo "the patch changes nothing"
   exit 1
 fi
@@ -31,8 +36,8 @@ for macro in 256x64 64x64 256x16 256x48; do
   kit="$kit $sram/RM_IHPSG13_1P_${macro}_c2_bm_bist.v"
 done
 models="$root/tests/models/sg13g2_slgcp_1.sv $root/tests/models/sg13g2_mux2_1.sv$harness"
-sources=$(sed -e 's|//.*||' -e 's|#.*||' rtl/files.f)
-original=$(for file in $sources; do printf "%s " "$root/$file"; done)
+sources=$(sed -e 's|//.*||' -e 's|#.*||' "$rtl/files.f")
+original=$(for file in $sources; do printf "%s " "$rtl/${file#rtl/}"; done)
 mutant=$(for file in $sources; do printf "%s " "$work/mutant/$file"; done)
 
 # Miter of the two copies
