@@ -7,10 +7,11 @@ cd "$root"
 
 # RTL folder, scratch folder and table
 rtl=$root/rtl
+rtl_name=rtl
 scratch=$root/build/mutant_tests
 while [ $# -gt 0 ]; do
   case $1 in
-    --rtl) rtl=$(realpath "$2"); shift 2 ;;
+    --rtl) rtl=$(realpath "$2"); rtl_name=$2; shift 2 ;;
     --build) scratch=$(realpath -m "$2"); shift 2 ;;
     *) break ;;
   esac
@@ -29,7 +30,7 @@ if [ ! -f "$rtl/files.f" ]; then
   echo "0 caught, 0 missed"
   exit 2
 fi
-echo "RTL $rtl"
+echo "RTL $rtl_name"
 
 # One test run: its exit status, or 124 on a time-out
 run_test() {
