@@ -199,6 +199,37 @@ Mutants
 
 The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. The region engine is mutated like every other unit (see Part-selects in the mutant bench below).
 
+Draw on the version-2 copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Version 2 changes three files of the RTL in the copy that ``make v2-source`` builds: the top level, the register file and the output unit. The mutant check of the version-2 configuration ran on that copy, together with the lock, design, bench and coverage checks, and passed both bars:
+
+======= ========== ========= ==================================================================
+Draw    caught     bar       survivors
+======= ========== ========= ==================================================================
+all     27 of 30   26 of 30  14, 24, 30 (one more proved equivalent by the check and replaced)
+control 15 of 20   14 of 20  90, 93, 98, 100, 104 (one more replaced)
+======= ========== ========= ==================================================================
+
+The survivors are the changes of the draw on the release 1.2 freeze, under the same numbers. Only 100 lies in a file that version 2 changes, and it is the same change as before, the fit-fallback event flop without its reset. We answered each survivor again on the copy's RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Mutant
+     - Answer on the copy
+   * - 14, 30, 93
+     - Proved equal with the same tops, patches and harness as on the frozen RTL, now with ``scripts/prove_mutant.sh --rtl build/v2/rtl``. The files of the three units are the same in the copy. 14 ended ``Networks are equivalent`` in 3 s, 30 ``UNSATISFIABLE`` in 36 s (34 s of it building the miter) and 93 ``Networks are equivalent`` in 56 s. The same commands on the frozen RTL took 3, 31 and 57 s and ended the same way.
+   * - 24, 90, 98, 104
+     - Caught by their unit tests on the copy's RTL (``make v2-mutant-tests``, see Unit tests of the survivors). Every patch of the table applies to the copy.
+   * - 100
+     - Caught by the output unit's testbench below, on the copy and on the frozen RTL (row 100 of the table). The proof of release 1.1's 99 also holds on the copy: ``fit_fallback_no_reset.patch`` in the harness ``tests/mutants/output_events.sv`` ended ``Networks are equivalent`` in under a second. The harness leaves the new ``event_defect_found`` port open. On the copy the fit-fallback flop taken from bit 8 fails at frame 17, and the harness without its reset mask at frame 14, as on the frozen RTL.
+
+The change to mutant 100 is hidden at the block's ports, because the register file takes the events into flops that the same core reset holds cleared. With the change, the output unit itself sends a fit-fallback pulse in the first cycle of a core reset when the edge at which the reset acts takes a summary beat with the flag set. The testbench in ``tests/unit/output`` (``run.py --rtl DIR``) puts the unit behind the core reset synchronizer, as in the block, and runs it in Verilator from four start states of every flop: all ones, and random two-state values from seeds 1 to 3. Each run sends 36 tiles of 512 label beats, 32 map beats, 0 to 255 records and a summary beat, with random gaps and back-pressure, and asserts the core reset 33 to 42 times for 4 to 10 cycles. Most resets are aimed at a summary beat with all three flags or at a tile's 512th label beat. The sink then holds ready low until the synchronizer's warning, so that the edge at which the unit's reset falls takes that beat (19 to 24 resets of a run). While the unit is in reset no pulse and no ``m_axis_tvalid`` may leave it. Every pulse must follow its beat by one cycle, and beats must leave in order and stay unchanged while stalled. On the version-2 unit, which the runner tells by its port list, ``event_defect_found`` is checked too.
+
+The testbench passes on the frozen RTL and on the copy. ``fit_fallback_no_reset.patch`` moves the flop into a process of its own without the reset, and applies to both. The check's note says only that the flop is never reset, and the variant that holds its value through the reset, among the scratch variants below, covers the other reading. ``output_fallback_reset.patch`` of release 1.1 makes the same change, but its context holds lines that version 2 changes, so it does not apply to the copy and stays with the earlier proofs. The testbench fails on the mutant in every start on both, with 17 to 21 failures a run, and from all ones the first is ``FAIL cycle 4: event_fit_fallback is 1 in reset``. It also failed on scratch variants that were not kept: the flop holding its value through the reset, the event taken from bit 8, ``labels_done`` one beat early, the label-overflow flop without its reset, a tile-done pulse that stays high under back-pressure, the slice sending the input beat instead of its spare, and, on the copy, ``event_defect_found`` taken from bits 7:1. A folder without the unit ends with status 2. The four-state simulator ran the testbench once on each RTL from an unknown start: both passed, and the mutant failed on both with 19 failures.
+
 Draw on the release 1.2 freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -248,7 +279,7 @@ The ``make signoff`` of release 1.0 gave 28 of 30 and 16 of 20 with the same sur
 Survivors outside the region engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each survivor is kept as a patch in ``tests/mutants/`` that makes the same change in the RTL. ``scripts/prove_mutant.sh WORK TOP PATCH [HARNESS]`` proves the patched unit equal to the unpatched one. It reads both copies with Yosys, together with the kit's SRAM models and the clock gate model, and turns clocks, gated clocks, latches and asynchronous resets into logic of one global clock, so the clock inputs toggle freely. Every flop, latch and memory word starts at zero, which is the sign-off's own rule for replacing a mutant, and ABC's ``dprove`` decides the miter. A harness file gives a unit the surroundings that it has in the block, where the unit alone would show a difference that the block hides.
+Each survivor is kept as a patch in ``tests/mutants/`` that makes the same change in the RTL. ``scripts/prove_mutant.sh [--rtl DIR] WORK TOP PATCH [HARNESS]`` proves the patched unit equal to the unpatched one, in the RTL folder ``rtl`` or the one that ``--rtl`` names. It reads both copies with Yosys, together with the kit's SRAM models and the clock gate model, and turns clocks, gated clocks, latches and asynchronous resets into logic of one global clock, so the clock inputs toggle freely. Every flop, latch and memory word starts at zero, which is the sign-off's own rule for replacing a mutant, and ABC's ``dprove`` decides the miter. A harness file gives a unit the surroundings that it has in the block, where the unit alone would show a difference that the block hides.
 
 We tried the equivalence tool first. ``tools/mutant_equivalence.sh`` synthesizes the patched RTL with every register kept and proves that netlist against the unpatched RTL. On the multiplier of mutant 15, with its reset named, it ended INCONCLUSIVE after 532 s at a budget of 600 s, with 62 compare points open. On the whole block with mutant 99 and both resets named (``tools/mutant_equivalence_top.yaml``) it ended INCONCLUSIVE after 828 s at a budget of 900 s. The open tools therefore stand in for these proofs.
 
@@ -316,6 +347,20 @@ Sign-off's mutant check counts only the top-level testbench, so it still lists t
    98  caught  entry_root_27.patch: clean RTL PASS in 18 s, mutant FAIL in 18 s
    90  caught  deposit_region_stuck.patch: clean RTL PASS in 18 s, mutant FAIL in 19 s
    4 caught, 0 missed
+
+With row 100 added (the output unit's testbench), ``make mutant-tests`` on the frozen RTL and ``make v2-mutant-tests`` on the version-2 copy (``scripts/mutant_tests.sh --rtl build/v2/rtl``) both caught every row. The copy's run printed:
+
+.. code-block:: text
+
+   RTL build/v2/rtl
+   24  caught  reduce_gate_open.patch: clean RTL PASS in 13 s, mutant FAIL in 13 s
+   104  caught  label_first_hold.patch: clean RTL PASS in 8 s, mutant FAIL in 10 s
+   98  caught  entry_root_27.patch: clean RTL PASS in 20 s, mutant FAIL in 22 s
+   90  caught  deposit_region_stuck.patch: clean RTL PASS in 22 s, mutant FAIL in 22 s
+   100  caught  fit_fallback_no_reset.patch: clean RTL PASS in 6 s, mutant FAIL in 5 s
+   5 caught, 0 missed
+
+The runs took 174 s on the frozen RTL and 142 s on the copy, at 4 threads and one at a time. ``make signoff`` runs both. With ``--rtl`` on a folder without ``files.f`` the script ends with status 2, and a scratch row with ``output_fallback_reset.patch`` is a miss on the copy, where the patch does not apply, and a catch on the frozen RTL.
 
 Release 1.1's table had a row for its mutant 100 (``engine_matched_take.patch``, a change to the orphan stage's ``os_matched``). The region table removes that code, so the row and its patch went with release 1.2. On release 1.1's RTL the table printed ``100  caught  engine_matched_take.patch: clean RTL PASS in 21 s, mutant FAIL in 20 s``.
 
