@@ -68,6 +68,27 @@ TRACK_SLACK = 2 * PIN_PITCH_X
 BACK_GAP_ROWS = 1
 
 
+# Spare cells
+# Every island holds what a typical late change needs: decode gates, small
+# muxes, two scan flops with reset for a new register bit, a repeater and two
+# of the route ECO's hold delay cells. Its rows are listed from the bottom,
+# with the tie cells in the middle row next to most of their loads.
+SPARE_ROWS = (
+    ("sg13g2_sdfrbpq_1", "sg13g2_nand2_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_nor2_1", "sg13g2_inv_1"),
+    ("sg13g2_tielo", "sg13g2_tiehi", "sg13g2_inv_1", "sg13g2_and2_1", "sg13g2_or2_1", "sg13g2_xor2_1",
+     "sg13g2_mux2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1"),
+    ("sg13g2_sdfrbpq_1", "sg13g2_buf_2", "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd1_1"),
+)
+# Islands stand one to a cell of a grid over the core, clear of macros, their
+# halos and the channel mouths. A 150 um grid would put 2.4% of the cell area
+# into spares, over the 2% that the plan allows, so the grid is 180 um. A cell
+# whose centre lies on a macro or keep-out gets an island only where logic
+# would otherwise lie farther than SPARE_REACH from every island's centre
+# (Manhattan distance), which puts islands into the macro channels.
+SPARE_PITCH = 180.0
+SPARE_REACH = 200.0
+SPARE_RASTER = 10.0
+
 # The layout swaps every flop for its scan twin, so the outline is sized with the twin's area.
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -314,6 +335,101 @@ def subtract(box, hole):
     return [tuple(round(value, 3) for value in part) for part in parts if part[2] - part[0] > 0.01 and part[3] - part[1] > 0.01]
 
 
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def inside(x, y, boxes):
+    return any(a <= x < c and b <= y < d for a, b, c, d in boxes)
+
+
+def spare_islands(core_width, core_height, blocked, holes, size, site_width, row_height):
+    """Lower-left corners of the spare islands by grid cell, and the reach over the logic area, in core coordinates."""
+    width, height = size
+    columns = max(1, round(core_width / SPARE_PITCH))
+    rows = max(1, round(core_height / SPARE_PITCH))
+    pitch = (core_width / columns, core_height / rows)
+
+    def corners(column, row, step_x, step_y):
+        """Free corners inside a grid cell, on the site and row grid."""
+        x_low = snap(column * pitch[0], site_width, up=True)
+        x_high = min((column + 1) * pitch[0], core_width) - width
+        y_low = snap(row * pitch[1], row_height, up=True)
+        y_high = min((row + 1) * pitch[1], core_height) - height
+        found = []
+        y = y_low
+        while y <= y_high + 1e-6:
+            x = x_low
+            while x <= x_high + 1e-6:
+                if not any(overlaps((x, y, x + width, y + height), box) for box in blocked):
+                    found.append((round(x, 3), round(y, 3)))
+                x = round(x + step_x, 3)
+            y = round(y + step_y, 3)
+        return found
+
+    # Logic area as raster points
+    points = []
+    y = SPARE_RASTER / 2
+    while y < core_height:
+        row_holes = [box for box in holes if box[1] <= y < box[3]]
+        x = SPARE_RASTER / 2
+        while x < core_width:
+            if not inside(x, y, row_holes):
+                points.append((x, y))
+            x += SPARE_RASTER
+        y += SPARE_RASTER
+    distance = [float("inf")] * len(points)
+
+    islands = {}
+
+    def add(cell, corner):
+        islands[cell] = corner
+        cx, cy = corner[0] + width / 2, corner[1] + height / 2
+        for index, (x, y) in enumerate(points):
+            way = abs(x - cx) + abs(y - cy)
+            if way < distance[index]:
+                distance[index] = way
+
+    # Grid cells whose centre lies in the logic area, nearest the centre
+    empty = []
+    for column in range(columns):
+        for row in range(rows):
+            cx, cy = (column + 0.5) * pitch[0], (row + 0.5) * pitch[1]
+            if inside(cx, cy, holes):
+                empty.append((column, row))
+                continue
+            free = corners(column, row, 10 * site_width, row_height)
+            if free:
+                add((column, row), min(free, key=lambda c: abs(c[0] + width / 2 - cx) + abs(c[1] + height / 2 - cy)))
+
+    # Empty cells, where the most logic is out of reach first
+    near = {}
+    for column, row in empty:
+        box = (column * pitch[0] - SPARE_REACH, row * pitch[1] - SPARE_REACH,
+               (column + 1) * pitch[0] + SPARE_REACH, (row + 1) * pitch[1] + SPARE_REACH)
+        near[(column, row)] = [index for index, (x, y) in enumerate(points) if box[0] <= x < box[2] and box[1] <= y < box[3]]
+
+    def out_of_reach(cell):
+        return [points[index] for index in near[cell] if distance[index] > SPARE_REACH]
+
+    pending = list(empty)
+    while pending:
+        pending.sort(key=lambda cell: len(out_of_reach(cell)))
+        cell = pending.pop()
+        far = out_of_reach(cell)
+        if not far:
+            break
+        best = None
+        for corner in corners(cell[0], cell[1], 20 * site_width, 3 * row_height):
+            cx, cy = corner[0] + width / 2, corner[1] + height / 2
+            gain = sum(1 for x, y in far if abs(x - cx) + abs(y - cy) <= SPARE_REACH)
+            if gain and (best is None or gain > best[0]):
+                best = (gain, corner)
+        if best:
+            add(cell, best[1])
+    return islands, pitch, max(distance) if points else 0.0
+
+
 def placement_regions(places, sizes_by_name, groups, outline):
     """Boxes of the units that global placement keeps together, by the data flow."""
     regions = []
@@ -420,7 +536,6 @@ def main():
         if abs(sized_width - core_width) > site_width + 0.001 or abs(sized_height - core_height) > row_height + 0.001:
             raise SystemExit(f"this netlist sizes the core {sized_width} x {sized_height} um at {100 * UTILIZATION:.0f}%, "
                              f"not the frozen {core_width} x {core_height} um of FROZEN_CORE in {args.config}")
-    start_utilization = (cell_area + macro_area) / (core_width * core_height)
     margin_x = snap(CORE_MARGIN_X, site_width, up=True)
     margin_y = snap(CORE_MARGIN_Y, row_height, up=True)
     die_width = round(core_width + 2 * margin_x, 3)
@@ -435,6 +550,27 @@ def main():
         raise SystemExit(f"core of {core_width} um is too narrow for the macro columns")
     if outline["tb_north_bottom"] - outline["tb_south_top"] < 200:
         raise SystemExit(f"core of {core_height} um is too low for the lane array")
+
+    # Spare islands
+    # The spares are no part of the netlist, so the core is sized and
+    # compared with FROZEN_CORE without them, and the start counts them.
+    blockages = halo_blockages(places, sizes_by_name, core_width, core_height)
+    channels = channel_regions(places, sizes_by_name, groups, outline, core_width)
+    mouth_zones = [{"name": channel["name"], "box": list(box)}
+                   for channel in channels for box, kind in split_mouths(channel, core_width) if kind == "mouth"]
+    macro_boxes = [(place["x"], place["y"], place["x"] + sizes_by_name[name][0], place["y"] + sizes_by_name[name][1])
+                   for name, place in places.items()]
+    island_size = (snap(max(sum(masters[cell]["width"] for cell in row) for row in SPARE_ROWS), site_width, up=True),
+                   len(SPARE_ROWS) * row_height)
+    blocked = [(a - HALO, b - HALO, c + HALO, d + HALO) for a, b, c, d in macro_boxes] + [tuple(zone["box"]) for zone in mouth_zones]
+    holes = macro_boxes + [tuple(blockage["box"]) for blockage in blockages]
+    islands, spare_pitch, spare_reach = spare_islands(core_width, core_height, blocked, holes, island_size, site_width, row_height)
+    spare_cells = {}
+    for row in SPARE_ROWS:
+        for cell in row:
+            spare_cells[cell] = spare_cells.get(cell, 0) + len(islands)
+    spare_area = sum(count * masters[cell]["width"] * masters[cell]["height"] for cell, count in spare_cells.items())
+    start_utilization = (cell_area + spare_area + macro_area) / (core_width * core_height)
 
     # Pins by edge, in die coordinates
     def bits(*names):
@@ -507,20 +643,27 @@ def main():
         y = round(place["y"] + margin_y, 3)
         lines.append(f"place_macro -macro_name {{{name}}} -location {{{x} {y}}} -orientation {place['orient']}")
     lines.append("")
-    blockages = halo_blockages(places, sizes_by_name, core_width, core_height)
     for blockage in blockages:
         a, b, c, d = blockage["box"]
         lines.append(f"odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}")
-    channels = channel_regions(places, sizes_by_name, groups, outline, core_width)
     lines.append("")
-    mouth_zones = []
     for channel in channels:
         for (a, b, c, d), kind in split_mouths(channel, core_width):
-            if kind == "mouth":
-                mouth_zones.append({"name": channel["name"], "box": [a, b, c, d]})
             lines.append(f"set channel [odb::dbBlockage_create $block {to_dbu(a + margin_x)} {to_dbu(b + margin_y)} {to_dbu(c + margin_x)} {to_dbu(d + margin_y)}]")
             lines.append(f"$channel setMaxDensity {MOUTH_DENSITY if kind == 'mouth' else channel['density']}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
+
+    # Spare islands, which flow/spares.tcl builds after global placement
+    island_boxes = {}
+    for (column, row), (x, y) in sorted(islands.items()):
+        island_boxes[(column, row)] = (round(x + margin_x, 3), round(y + margin_y, 3),
+                                       round(x + margin_x + island_size[0], 3), round(y + margin_y + island_size[1], 3))
+    lines = ["# Generated by flow/floorplan.py", "set spare_rows {"]
+    lines += [f"  {{{' '.join(row)}}}" for row in SPARE_ROWS]
+    lines += ["}", "set spare_islands {"]
+    lines += [f"  {{{column} {row} {box[0]} {box[1]} {box[2]} {box[3]}}}" for (column, row), box in island_boxes.items()]
+    lines += ["}"]
+    (out / "islands.tcl").write_text("\n".join(lines) + "\n")
 
     # Placement regions, which the global placement stage creates and removes
     regions = placement_regions(places, sizes_by_name, groups, outline)
@@ -554,6 +697,7 @@ def main():
         "start_utilization": round(start_utilization, 4),
         "sized_core": [sized_width, sized_height],
         "cell_area_um2": round(cell_area, 1),
+        "spare_area_um2": round(spare_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "flops": flops,
         "die": [0.0, 0.0, die_width, die_height],
@@ -578,12 +722,22 @@ def main():
         "regions": [{**region, "boxes": [shift(box, margin_x, margin_y) for box in region["boxes"]]} for region in regions],
         "pin_windows": {side: [round(low, 3), round(high, 3)] for side, (low, high) in windows.items()},
         "pins": {name: pin["side"] for name, pin in pins.items()},
+        "spares": {
+            "pitch_um": [round(value, 3) for value in spare_pitch],
+            "reach_um": spare_reach,
+            "island_size_um": list(island_size),
+            "cells": spare_cells,
+            "islands": [{"name": f"spare_{column}_{row}", "box": list(box)} for (column, row), box in island_boxes.items()],
+        },
     }
     (out / "floorplan.json").write_text(json.dumps(record, indent=1) + "\n")
 
     print(f"cells {cell_area / 1e6:.3f} mm2 ({flops} flops as scan flops), macros {macro_area / 1e6:.3f} mm2")
     print(f"core {core_width} x {core_height} um ({core_width * core_height / 1e6:.3f} mm2), die {die_width} x {die_height} um")
-    print(f"starting utilization {100 * start_utilization:.1f}%, "
+    print(f"spares {len(islands)} islands of {sum(len(row) for row in SPARE_ROWS)} cells on a "
+          f"{spare_pitch[0]:.1f} x {spare_pitch[1]:.1f} um grid, {spare_area:.0f} um2 "
+          f"({100 * spare_area / cell_area:.2f}% of the cells), reach {spare_reach:.0f} um")
+    print(f"starting utilization {100 * start_utilization:.2f}% with the spares, "
           f"{'core pinned by FROZEN_CORE' if frozen else 'core sized from this netlist'}")
 
 

@@ -1,4 +1,4 @@
-# After global placement: regions off, SRAM capture flops, then the scan chains
+# After global placement: regions off, SRAM capture flops, the scan chains, then the spares
 
 # The regions serve global placement alone, so that repair, the clock tree
 # and legalization may put cells anywhere.
@@ -11,3 +11,4 @@ foreach region [[ord::get_db_block] getRegions] {
 
 source $::env(FLOW_SCRIPTS)/capture_place.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/spares.tcl

@@ -1,5 +1,24 @@
 # Timing repair against the built tree
 
+# Spare flops
+# They stay free up to here, because the tree builder refuses held sinks,
+# and are held from here on, so that no repair sizes, moves or removes them.
+set spare_flops 0
+set spare_leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  incr spare_flops
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      incr spare_leaves
+    }
+  }
+}
+puts "Spare flops held: $spare_flops, $spare_leaves of them behind a buffer of the tree"
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once the tree stands.
 set ::clock_tree_built 1

@@ -57,9 +57,10 @@ proc ::scan_output_sink {block port} {
 }
 
 # Scan flops and the first stages of the reset synchronizers
+# Spare flops stay out of the chains, since a late change may take any of them.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }
