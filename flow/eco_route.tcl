@@ -110,7 +110,8 @@ puts "eco port buffers: $count"
 # Setup
 # The flow's repair sees no need on paths with 0.3 ns to spare, where the
 # labeler's X1 gates drive up to 95 fF. Every X1 driver on a path inside
-# the margin gets the next size up. With the parasitics above, this script
+# the margin gets the next size up, unless it is held, as the spares and
+# port buffers are. With the parasitics above, this script
 # read the routed layout of release 1.1 7 to 50 ps below sign-off at its
 # 20 worst setup ends, and at most 0.095 ns above it at any end with under
 # 0.5 ns of sign-off slack, so the margin is 0.4 ns plus 0.1 ns.
@@ -124,6 +125,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin 
     }
     set inst [get_property $pin instance]
     set cell [get_property $inst ref_name]
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      continue
+    }
     if {[regexp {^(sg13g2_[a-z0-9]+)_1$} $cell -> base] && [llength [get_lib_cells -quiet ${base}_2]] > 0} {
       dict set resize [get_full_name $inst] ${base}_2
     }
