@@ -344,7 +344,7 @@ def inside(x, y, boxes):
 
 
 def spare_islands(core_width, core_height, blocked, holes, size, site_width, row_height):
-    """Lower-left corners of the spare islands by grid cell, and the reach over the logic area, in core coordinates."""
+    """Lower-left corners of the spare islands by grid cell, and the grid's pitch, in core coordinates."""
     width, height = size
     columns = max(1, round(core_width / SPARE_PITCH))
     rows = max(1, round(core_height / SPARE_PITCH))
@@ -427,7 +427,30 @@ def spare_islands(core_width, core_height, blocked, holes, size, site_width, row
                 best = (gain, corner)
         if best:
             add(cell, best[1])
-    return islands, pitch, max(distance) if points else 0.0
+    return islands, pitch
+
+
+def spare_reach(centres, holes, core_width, core_height, step=2.0):
+    """Longest Manhattan distance from a point of the logic area to its nearest island centre, on a fine raster."""
+    columns = int(core_width / step)
+    reach = 0.0
+    y = step / 2
+    while y < core_height:
+        # Distance along the row, by a forward and a backward sweep from each island's column
+        way = [float("inf")] * columns
+        for cx, cy in centres:
+            column = min(columns - 1, max(0, int(cx / step)))
+            way[column] = min(way[column], abs(y - cy) + abs(cx - (column + 0.5) * step))
+        for column in range(1, columns):
+            way[column] = min(way[column], way[column - 1] + step)
+        for column in range(columns - 2, -1, -1):
+            way[column] = min(way[column], way[column + 1] + step)
+        row_holes = [box for box in holes if box[1] <= y < box[3]]
+        for column in range(columns):
+            if way[column] > reach and not inside((column + 0.5) * step, y, row_holes):
+                reach = way[column]
+        y += step
+    return reach
 
 
 def placement_regions(places, sizes_by_name, groups, outline):
@@ -564,7 +587,9 @@ def main():
                    len(SPARE_ROWS) * row_height)
     blocked = [(a - HALO, b - HALO, c + HALO, d + HALO) for a, b, c, d in macro_boxes] + [tuple(zone["box"]) for zone in mouth_zones]
     holes = macro_boxes + [tuple(blockage["box"]) for blockage in blockages]
-    islands, spare_pitch, spare_reach = spare_islands(core_width, core_height, blocked, holes, island_size, site_width, row_height)
+    islands, spare_pitch = spare_islands(core_width, core_height, blocked, holes, island_size, site_width, row_height)
+    reach = spare_reach([(x + island_size[0] / 2, y + island_size[1] / 2) for x, y in islands.values()],
+                        holes, core_width, core_height)
     spare_cells = {}
     for row in SPARE_ROWS:
         for cell in row:
@@ -724,7 +749,7 @@ def main():
         "pins": {name: pin["side"] for name, pin in pins.items()},
         "spares": {
             "pitch_um": [round(value, 3) for value in spare_pitch],
-            "reach_um": spare_reach,
+            "reach_um": round(reach, 1),
             "island_size_um": list(island_size),
             "cells": spare_cells,
             "islands": [{"name": f"spare_{column}_{row}", "box": list(box)} for (column, row), box in island_boxes.items()],
@@ -736,7 +761,7 @@ def main():
     print(f"core {core_width} x {core_height} um ({core_width * core_height / 1e6:.3f} mm2), die {die_width} x {die_height} um")
     print(f"spares {len(islands)} islands of {sum(len(row) for row in SPARE_ROWS)} cells on a "
           f"{spare_pitch[0]:.1f} x {spare_pitch[1]:.1f} um grid, {spare_area:.0f} um2 "
-          f"({100 * spare_area / cell_area:.2f}% of the cells), reach {spare_reach:.0f} um")
+          f"({100 * spare_area / cell_area:.2f}% of the cells), reach {reach:.0f} um")
     print(f"starting utilization {100 * start_utilization:.2f}% with the spares, "
           f"{'core pinned by FROZEN_CORE' if frozen else 'core sized from this netlist'}")
 
