@@ -199,7 +199,7 @@ Both resets are active low and asserted and released synchronously. Each goes th
 
 Events from the core (tile done, malformed tile, label overflow, fit fallback) set sticky bits in the core domain, which the control domain reads and clears with a one-shot command that core_clk edge-detects once. Register bits that the core samples are reset on an axi_clk edge, and no tile starts while the control reset is asserted.
 
-The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1, resets held inactive). Every flop is a scan flop on one of 16 chains of near-equal length, stitched by placement, beginning and ending within about 1 mm of the south test pins. No chain ends on a synchronizer's first stage.
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1, resets held inactive). Every flop of the design is a scan flop on one of 16 chains of near-equal length, stitched by placement, beginning and ending within about 1 mm of the south test pins. No chain ends on a synchronizer's first stage. The spare flops (Floorplan, Spare cells) are on no chain.
 
 Schedule and budgets
 --------------------
@@ -227,11 +227,11 @@ The offset is the same for every tile. The loader holds a tile's last beat until
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with its long edges north and south. The floorplan script sizes the core to 62% utilization of the netlist that it reads, with its scan flops and macros. At the RTL freeze the core is pinned by ``FROZEN_CORE`` in the flow settings, and a netlist that sizes another core by more than a row or a site column then stops the floorplan. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
+The outline is a 2:1 rectangle with its long edges north and south. The floorplan script sizes the core to 62% utilization of the netlist that it reads, with its scan flops and macros. At the RTL freeze the core is pinned by ``FROZEN_CORE`` in the flow settings, and a netlist that sizes another core by more than a row or a site column then stops the floorplan. The spare cells are no part of the netlist, so they take no part in sizing the core or in that comparison, but the starting utilization counts them. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
 
 The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is the synthesized netlist of the release 1.2 freeze at four lanes: 137,393 standard cells, 17,145 of them registers, and the 19 SRAMs. This is sign-off's count (``synth_cells``); the synthesis log counts 137,412 cells, the same cells with the 19 SRAMs. The difference from the plan is still mostly the labeler, whose region table and line take about 15,000 cells and whose unit synthesis gives 40,794 cells (labeler section, Area). Release 1.1's netlist had 163,579 standard cells, 26,186 more, most of them in the labeler's arm table, orphan stage and region line.
 
-The die follows from that count. The 2.214 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.73 mm2, which at 2:1 is 3384.96 x 1693.44 um on the site and row grid (62.0% at the start). The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3465.6 x 1723.68 um, 5.97 mm2, inside the die goal of 6.75 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
+The die follows from that count. The 2.214 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.73 mm2, which at 2:1 is 3384.96 x 1693.44 um on the site and row grid (62.0% at the start, before the spare cells below). The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3465.6 x 1723.68 um, 5.97 mm2, inside the die goal of 6.75 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
 
 The floorplan of release 1.2 was planned again from the data flow for the smaller core, not scaled from release 1.1's:
 
@@ -242,6 +242,55 @@ The floorplan of release 1.2 was planned again from the data flow for the smalle
 - The last 80 um of every channel before a mouth takes cells only to 20% of its area.
 
 Review finding R5 asks for no global-route overflow at any channel mouth. ``make mouths`` counts the nets and tracks across each mouth from the route guides and the overflow from the global router's congestion report, and fails if any mouth overflows; ``make signoff`` and the CI script run it.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a functional change after the base masks can be made in metal alone. They stand in islands of 19 cells spread over the standard-cell area. Every spare is named after the column and row of its island on the grid below, as ``spare_C_R_KIND_I`` (for example ``spare_7_4_nand2_0``), where the kind is the cell's name without the ``sg13g2_`` prefix and the drive strength. The tie cells are ``spare_C_R_tiehi`` and ``spare_C_R_tielo``, and they drive the nets ``spare_C_R_hi`` and ``spare_C_R_lo``.
+
+We took the island's cells from the logic that a typical late change needs. A new status or enable bit needs a register with asynchronous reset and scan, decode in front of it, a set and clear term and a select, and perhaps a compare or a toggle. A new net across the die needs a repeater, and a change that lands beside a thin hold end needs the delay cell that the route ECO uses for hold. Two flops per island let a bit and its edge detect, or two bits, come from one island. A clock-gate enable that a change would widen is built as a mux in front of a flop's D instead, since an island holds no clock gate.
+
+==================== ===== ========================================================
+Cell                 Count Use
+==================== ===== ========================================================
+sg13g2_sdfrbpq_1     2     register bit with asynchronous reset and scan
+sg13g2_nand2_1       2     decode
+sg13g2_nor2_1        2     decode
+sg13g2_inv_1         2     polarity
+sg13g2_and2_1        1     decode
+sg13g2_or2_1         1     decode
+sg13g2_a21oi_1       1     set and clear term
+sg13g2_o21ai_1       1     set and clear term
+sg13g2_mux2_1        1     select, or an enable held in front of a flop
+sg13g2_xor2_1        1     compare or toggle
+sg13g2_buf_2         1     repeater on a long new net
+sg13g2_dlygate4sd1_1 2     hold delay
+sg13g2_tiehi         1     ties the flops' reset inactive
+sg13g2_tielo         1     ties every other input low
+==================== ===== ========================================================
+
+An island takes 288.5 um2 of cells in three rows of a box of 26.88 x 11.34 um, with the tie cells in the middle row. Each flop's ``RESET_B`` is on the island's high net, and every other input, the flops' ``D``, ``SCD`` and ``SCE`` included, is on its low net, 34 pins in all. Every output is open. A change cuts the tie connection of each pin that it uses.
+
+The floorplan script (``flow/floorplan.py``) lays a grid of 19 by 9 cells of 178.2 x 188.2 um over the core and plans one island for each grid cell whose centre lies in the logic area, on the free site nearest that centre. A site is free where the island stays clear of every macro with a 20 um halo on all four sides, and of the channel mouths. A grid cell whose centre lies on a macro or its keep-out gets an island only where logic would otherwise lie more than 200 um from every island's centre, in Manhattan distance, at the place in the cell that brings the most of it within that distance. This is how the tile-buffer, partial-sum and RS channels get their islands. The spares may take 1 to 2% of the cell area. A grid of 150 um would give them about 2.4%, so the grid is 180 um. The script writes the islands into ``islands.tcl`` and ``floorplan.json`` beside the other floorplan files.
+
+``flow/spares.tcl`` builds the islands after global placement and the scan stitch, on the planned sites, each cell in the orientation of its row and fixed. The detailed placer then moves the cells that global placement had left there. The sites are not reserved before global placement, because a reservation changes the placement as a whole. In a trial build with the sites held free, the tree met 6.666 ns with +0.006 ns instead of +0.291 ns. Gates, tie cells and tie nets are set dont_touch as they are built. Without it, placement repair would share out the 34 pins of a low net among new tie cells.
+
+Spare flops are clocked from the start, so that the tree builder takes them as sinks. Each sits on core_clk's root net, or, in the islands within 300 um (Manhattan) of a pin of the control port, on the net of the divider's gate output where the constraints define axi_clk. They are set dont_touch only once the tree stands (``flow/post_cts.tcl``), because the tree builder refuses a held sink. The scan stitch leaves every ``spare_*`` instance out, so the chains hold the design's 17,145 flops as before. No repair step sizes, moves, buffers or removes a spare. We checked this by comparing the master, place, orientation, status and connections of every spare in the database after each stage, from global placement to the final database and through the 150 MHz ECO. Nothing changed but the flops' clock nets, which the tree rebuilt, and their dont_touch.
+
+The layout of ``make gds`` at commit e2b60b3 gives these figures:
+
+================================================ ============================================
+Figure                                           Value
+================================================ ============================================
+islands                                          144 (8 of them on axi_clk)
+spare cells                                      2,736, with 288 flops (16 on axi_clk)
+spare area                                       41,543 um2, 1.88% of the netlist's 2.214 mm2
+starting utilization with spares (without)       62.68% (61.96%)
+reach, farthest point of logic to an island      208 um, Manhattan, on a 2 um raster
+sinks of core_clk in the tree builder's log      17,453, 288 more than without spares
+================================================ ============================================
+
+Every spare flop's clock pin is on a leaf net of the tree. The spares cost the tree 251 buffers (4,200 against release 1.2's 3,949) and 52 mm of wire (442 against 390 mm), because an island's two flops seldom share a leaf with the gated registers around them.
 
 Power grid
 ----------
@@ -269,6 +318,6 @@ Timing ECO to 150 MHz
 
 The 150 MHz database is made from the routed 145 MHz database by timing ECO, after netlist freeze. ``make eco`` copies the 145 MHz database and works on the copy in rounds, and the result goes to ``build/flow/results_150`` beside the 145 MHz one in ``build/flow/results``. Both are delivered. The constraints are the same file read with ``CORE_PERIOD`` at 6.666 ns, which puts ``axi_clk`` and ``axi_clk_fwd`` at 13.332 ns. The port budgets stay the same in ns, and so do the uncertainties, derates, modes and corners.
 
-The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of release 1.2's frozen RTL in its 62% core the basis is 159,282 instances (19 macros, 17,145 scan flops, ties and antenna diodes included), so 6,371 may be touched. Release 1.1's layout had 188,671 and release 1.0's 188,673. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
+The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of release 1.2's frozen RTL with the spare cells of release 1.3 the basis is 163,911 instances (19 macros, 17,145 scan flops, the 2,736 spares, ties and antenna diodes included), so 6,556 may be touched. Release 1.2's layout without spares had 159,282, release 1.1's 188,671 and release 1.0's 188,673. Every spare is held in the database that the ECO starts from, so the ECO leaves the spares as they are. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
 
 Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.06 ns, which is the widest gap seen between its reading and sign-off's on the 145 MHz layout (run record Timing ECO rounds to 150 MHz). A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.

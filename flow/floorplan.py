@@ -81,7 +81,7 @@ SPARE_ROWS = (
 )
 # Islands stand one to a cell of a grid over the core, clear of macros, their
 # halos and the channel mouths. A 150 um grid would put 2.4% of the cell area
-# into spares, over the 2% that the plan allows, so the grid is 180 um. A cell
+# into spares, over the 2% that they may take, so the grid is 180 um. A cell
 # whose centre lies on a macro or keep-out gets an island only where logic
 # would otherwise lie farther than SPARE_REACH from every island's centre
 # (Manhattan distance), which puts islands into the macro channels.
