@@ -26,14 +26,84 @@ close $in
 # which keeps the new wires as far from them as the rule asks.
 set shape_iterator [odb::new_dbWireShapeItr]
 set shape [odb::new_dbShape]
+
+# Pins of the new connections
+# A spare's output was open when the layout was routed, so other nets may
+# run over it on Metal2 and leave the router no way in. A net with Metal1,
+# Via1 or Metal2 within 0.3 um of a newly connected pin is not held: it
+# keeps its wires as plain routing, which the router may move aside.
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {10 * $dbu}]
+set margin [expr {round(0.3 * $dbu)}]
+set pin_boxes {}
+set in [open $::env(ECO_PINS) r]
+while {[gets $in line] >= 0} {
+  lassign [split $line \t] name pin
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "no pin $pin on $name"
+  }
+  set box [[$inst findITerm $pin] getBBox]
+  set near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $near x0 y0 x1 y1
+  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+      dict lappend pin_boxes $i,$j $near
+    }
+  }
+}
+close $in
+
+proc near_new_pin {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    if {[[$via getBottomLayer] getRoutingLevel] > 1} {
+      return 0
+    }
+  } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
+    return 0
+  }
+  set box [$shape getBox]
+  set i [expr {[$box xMin] / $::tile}]
+  set j [expr {[$box yMin] / $::tile}]
+  foreach key [list $i,$j [expr {$i + 1}],$j $i,[expr {$j + 1}] [expr {$i + 1}],[expr {$j + 1}]] {
+    if {![dict exists $::pin_boxes $key]} {
+      continue
+    }
+    foreach near [dict get $::pin_boxes $key] {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set held_nets 0
 set held_shapes 0
+set released {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
   }
   set wire [$net getWire]
   set rule [$net getNonDefaultRule]
+  if {$wire ne "NULL" && [$net getSigType] ne "CLOCK"} {
+    set near 0
+    $shape_iterator begin $wire
+    while {!$near && [$shape_iterator next $shape]} {
+      set near [near_new_pin $shape]
+    }
+    if {$near} {
+      dict set released [$net getName] 1
+      continue
+    }
+  }
   $net setSpecial
   incr held_nets
   if {$wire eq "NULL"} {
@@ -66,11 +136,19 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
 }
-puts "eco route: $held_nets nets held with $held_shapes shapes, [dict size $changed] nets to route"
+puts "eco route: $held_nets nets held with $held_shapes shapes, [dict size $changed] nets to route,\
+  [dict size $released] nets beside new pins left movable"
+set out [open $::env(ECO_RELEASED) w]
+foreach name [dict keys $released] {
+  puts $out $name
+}
+close $out
+set routed [dict merge $changed $released]
 
 # Changed nets
 # They have lost their wires in the patched DEF, so global routing takes
-# only them, and detailed routing routes them between the held shapes.
+# only them and the movable nets, and detailed routing routes them between
+# the held shapes.
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(ECO_CONGESTION_REPORT)
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
@@ -78,9 +156,9 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 
 # Violations
 # The widened clock copies overlap or crowd some held wires, which the
-# router reports but never touches. Only a violation with a changed net
-# among its sources counts here; the rule check of the read-back layout
-# judges the real shapes.
+# router reports but never touches. Only a violation with a changed or
+# movable net among its sources counts here; the rule check of the
+# read-back layout judges the real shapes.
 if {![file exists $::env(ECO_DRC_REPORT)]} {
   error "no violation report in $::env(ECO_DRC_REPORT)"
 }
@@ -98,7 +176,7 @@ set counted 0
 foreach sources $violations {
   set own [expr {[llength $sources] == 0}]
   foreach source $sources {
-    if {![string match net:* $source] || [dict exists $changed [string range $source 4 end]]} {
+    if {![string match net:* $source] || [dict exists $routed [string range $source 4 end]]} {
       set own 1
     }
   }
@@ -109,9 +187,9 @@ foreach sources $violations {
   }
 }
 close $in
-puts "eco route: $counted violations on changed nets, $held_only between held shapes alone"
+puts "eco route: $counted violations on changed or movable nets, $held_only between held shapes alone"
 if {$counted > 0} {
-  error "$counted violations on changed nets, see $::env(ECO_DRC_REPORT)"
+  error "$counted violations on changed or movable nets, see $::env(ECO_DRC_REPORT)"
 }
 
 # Antennas
@@ -119,20 +197,20 @@ if {$counted > 0} {
 # here, since no cell may be added.
 proc changed_antennas {} {
   set count 0
-  dict for {name _} $::changed {
+  dict for {name _} $::routed {
     incr count [check_antennas -net $name]
   }
   return $count
 }
 set antennas [changed_antennas]
 if {$antennas > 0} {
-  puts "eco route: $antennas antenna violations on changed nets, mended by bridges"
+  puts "eco route: $antennas antenna violations on changed or movable nets, mended by bridges"
   repair_antennas sg13g2_antennanp -jumper_only
   set antennas [changed_antennas]
 }
-puts "eco route: $antennas antenna violations on changed nets"
+puts "eco route: $antennas antenna violations on changed or movable nets"
 if {$antennas > 0} {
-  error "$antennas antenna violations on changed nets"
+  error "$antennas antenna violations on changed or movable nets"
 }
 
 # Result

@@ -41,7 +41,7 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--changed", required=True, help="file of the changed nets' names, one a line")
-    parser.add_argument("--report", help="file that gets the list of differences")
+    parser.add_argument("--report", help="file that gets the differences and the changed nets with other text")
     args = parser.parse_args()
 
     with open(args.changed) as lines:
@@ -66,12 +66,14 @@ def main():
         else:
             held[section] += 1
 
-    rerouted = sum(1 for name in changed if ("NETS", name) in after and after[("NETS", name)] != before.get(("NETS", name)))
-    print(f"wiring: {held['NETS']} nets kept to the byte, {len(changed)} changed ({rerouted} with other text), "
+    rerouted = sorted(name for name in changed
+                      if ("NETS", name) in after and after[("NETS", name)] != before.get(("NETS", name)))
+    print(f"wiring: {held['NETS']} nets kept to the byte, {len(changed)} changed ({len(rerouted)} with other text), "
           f"{held['COMPONENTS']} components, {held['PINS']} pins, {held['SPECIALNETS']} supply nets kept")
     if args.report:
         with open(args.report, "w") as out:
             out.writelines(line + "\n" for line in differences)
+            out.writelines(f"rerouted {name}\n" for name in rerouted)
     for line in differences[:20]:
         print(f"wiring: {line}")
     if differences:
