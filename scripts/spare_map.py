@@ -1,0 +1,636 @@
+#!/usr/bin/env python3
+"""Maps a metal-only patch onto the free spare cells of a routed layout, and plans its repeaters."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+CLOCK_REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+REPEATER_CELL = "sg13g2_buf_2"
+
+
+class MapError(Exception):
+    pass
+
+
+def plain(name):
+    """A name without DEF's escapes, as synthesis and the patch write it."""
+    return name.replace("\\", "")
+
+
+# Library and layout
+
+def read_lef(paths):
+    """Size and pin directions of every macro."""
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lines:
+            for line in lines:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = {"size": (0.0, 0.0), "pins": {}}
+                    macros[words[1]] = macro
+                elif macro is None:
+                    continue
+                elif words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macro["pins"][pin] = "INPUT"
+                elif words[0] == "DIRECTION" and pin is not None:
+                    macro["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return macros
+
+
+def statements(path):
+    """Yields (section, text) for COMPONENTS, PINS and NETS."""
+    wanted = {"COMPONENTS", "PINS", "NETS"}
+    section = None
+    statement = []
+    with open(path) as lines:
+        for line in lines:
+            word = line.split(None, 1)[0] if line.strip() else ""
+            if section is None:
+                if word in wanted:
+                    section = word
+                elif word == "UNITS":
+                    yield "UNITS", line
+                continue
+            if word == "END":
+                section = None
+                statement = []
+                continue
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                yield section, "".join(statement)
+                statement = []
+
+
+class Layout:
+    def __init__(self, def_path, macros):
+        self.macros = macros
+        self.masters = {}
+        self.places = {}
+        self.ports = {}
+        self.port_directions = {}
+        self.nets = {}
+        self.pin_net = {}
+        self.dbu = 1000.0
+        place = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+        for section, text in statements(def_path):
+            if section == "UNITS":
+                self.dbu = float(text.split()[3])
+            elif section == "COMPONENTS":
+                fields = text.split()
+                name, master = fields[1], fields[2]
+                self.masters[name] = master
+                found = place.search(text)
+                if found:
+                    width, height = macros.get(master, {"size": (0.0, 0.0)})["size"]
+                    self.places[name] = (int(found.group(1)) / self.dbu + width / 2,
+                                         int(found.group(2)) / self.dbu + height / 2)
+            elif section == "PINS":
+                name = text.split()[1]
+                direction = re.search(r"\+\s+DIRECTION\s+(\S+)", text)
+                self.port_directions[name] = direction.group(1) if direction else "INPUT"
+                found = place.search(text)
+                if found:
+                    self.ports[name] = (int(found.group(1)) / self.dbu, int(found.group(2)) / self.dbu)
+            elif section == "NETS":
+                head = re.split(r"\s\+\s", text, maxsplit=1)[0]
+                name = head.split()[1]
+                pins = set()
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                    if inst == "PIN":
+                        pins.add(("PIN", pin))
+                    else:
+                        pins.add((inst, pin))
+                self.nets[name] = pins
+                for key in pins:
+                    self.pin_net[key] = name
+        self.plain_insts = {plain(name): name for name in self.masters}
+        self.plain_nets = {plain(name): name for name in self.nets}
+
+    def direction(self, inst, pin):
+        """Direction seen from the net: a port that brings a signal in drives it."""
+        if inst == "PIN":
+            return "INPUT" if self.port_directions.get(pin) == "OUTPUT" else "OUTPUT"
+        return self.macros[self.masters[inst]]["pins"].get(pin, "INPUT")
+
+    def output_pins(self, master):
+        return [pin for pin, direction in self.macros[master]["pins"].items() if direction == "OUTPUT"]
+
+    def input_pins(self, master):
+        return [pin for pin, direction in self.macros[master]["pins"].items() if direction == "INPUT"]
+
+    def inst(self, name, what):
+        if name in self.masters:
+            return name
+        if plain(name) in self.plain_insts:
+            return self.plain_insts[plain(name)]
+        raise MapError(f"{what}: no instance {name} in the layout")
+
+    def net(self, name):
+        if name in self.nets:
+            return name
+        return self.plain_nets.get(plain(name))
+
+    def driver(self, net):
+        for inst, pin in self.nets.get(net, ()):
+            if inst == "PIN" or self.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def clock_path(self, inst):
+        """Root port and clock gates on the way from a flop's clock pin up the tree."""
+        gates = []
+        net = self.pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None, gates
+            driver = self.driver(net)
+            if driver is None:
+                return None, gates
+            name, pin = driver
+            if name == "PIN":
+                return pin, gates
+            master = self.masters[name]
+            if CLOCK_REPEATER.match(master):
+                net = self.pin_net.get((name, "A"))
+            elif CLOCK_GATE.match(master):
+                gates.append(name)
+                net = self.pin_net.get((name, "CLK"))
+            else:
+                return None, gates
+        return None, gates
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def tree_length(points):
+    """Rectilinear minimum spanning tree, an upper bound of the Steiner length."""
+    points = list(points)
+    if len(points) < 2:
+        return 0.0
+    rest = points[1:]
+    best = [distance(points[0], p) for p in rest]
+    total = 0.0
+    while rest:
+        index = min(range(len(rest)), key=best.__getitem__)
+        total += best[index]
+        point = rest.pop(index)
+        best.pop(index)
+        best = [min(old, distance(point, p)) for old, p in zip(best, rest)]
+    return total
+
+
+def box_length(points):
+    points = list(points)
+    if len(points) < 2:
+        return 0.0
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+# Mapping
+
+class Mapper:
+    def __init__(self, layout, patch, max_length, divider_gate):
+        self.layout = layout
+        self.patch = patch
+        self.max_length = max_length
+        self.divider_gate = divider_gate
+        self.nets = {name: set(pins) for name, pins in layout.nets.items()}
+        self.where = dict(layout.pin_net)
+        self.new_nets = []
+        self.spare_of = {}
+        self.report = {"gates": [], "flops": [], "repeaters": [], "rewires": [], "nets": []}
+        self.free = {}
+        self.tie_nets = set()
+        # A spare is free while its outputs drive nothing.
+        for name, master in layout.masters.items():
+            if not name.startswith("spare_"):
+                continue
+            outputs = [layout.pin_net.get((name, pin)) for pin in layout.output_pins(master)]
+            if TIE.match(master):
+                self.tie_nets.update(net for net in outputs if net)
+            elif all(net is None or len(layout.nets[net]) == 1 for net in outputs) and name in layout.places:
+                self.free.setdefault(master, []).append(name)
+        self.free_at_start = {master: len(names) for master, names in self.free.items()}
+
+    # Net edits
+
+    def net_name(self, name, what):
+        found = self.layout.net(name)
+        if found is not None:
+            return found
+        if name in self.new_nets:
+            return name
+        raise MapError(f"{what}: net {name} is neither in the layout nor among the new nets")
+
+    def add_net(self, name):
+        if name in self.nets or name in self.new_nets:
+            raise MapError(f"new net {name} already exists")
+        self.new_nets.append(name)
+        self.nets[name] = set()
+
+    def connect(self, inst, pin, net):
+        old = self.where.get((inst, pin))
+        if old is not None:
+            self.nets[old].discard((inst, pin))
+        self.nets[net].add((inst, pin))
+        self.where[(inst, pin)] = net
+
+    def place(self, inst, pin=None):
+        if inst == "PIN":
+            return self.layout.ports[pin]
+        return self.layout.places[inst]
+
+    def take_spare(self, master, target, what, domain=None):
+        candidates = self.free.get(master, [])
+        if domain is not None:
+            candidates = [name for name in candidates if self.clock_domain(name) == domain]
+        if not candidates:
+            raise MapError(f"{what}: no free spare {master}" + (f" on {domain}" if domain else ""))
+        best = min(candidates, key=lambda name: (distance(self.place(name), target), name))
+        self.free[master].remove(best)
+        return best
+
+    def clock_domain(self, inst):
+        root, gates = self.layout.clock_path(inst)
+        if root is None:
+            return None
+        if gates == [self.divider_gate]:
+            return "axi_clk"
+        if not gates:
+            return root
+        return None
+
+    # Steps
+
+    def run(self):
+        patch = self.patch
+        for name in patch.get("new_nets", []):
+            self.add_net(name)
+        for rewire in patch.get("rewires", []):
+            inst = self.layout.inst(rewire["inst"], "rewire")
+            source = self.net_name(rewire["from"], f"rewire of {inst}/{rewire['pin']}")
+            target = self.net_name(rewire["to"], f"rewire of {inst}/{rewire['pin']}")
+            if (inst, rewire["pin"]) not in self.nets[source]:
+                raise MapError(f"rewire: {inst}/{rewire['pin']} is not on {rewire['from']}")
+            self.connect(inst, rewire["pin"], target)
+            self.report["rewires"].append({"pin": f"{inst}/{rewire['pin']}", "from": source, "to": target})
+        for flop in patch.get("flops", []):
+            self.map_flop(flop)
+        self.map_gates(patch.get("gates", []))
+        for net in [net for net in self.new_nets if not self.nets[net]]:
+            self.new_nets.remove(net)
+            del self.nets[net]
+        self.check_inputs()
+        self.plan_repeaters()
+        self.count_nets()
+
+    def map_flop(self, flop):
+        layout = self.layout
+        what = f"flop {flop['name']}"
+        sibling = layout.inst(flop["sibling"], what)
+        if not SCAN_FLOP.match(layout.masters[sibling]):
+            raise MapError(f"{what}: sibling {sibling} is no scan flop")
+        root, gates = layout.clock_path(sibling)
+        sibling_domain = "axi_clk" if self.divider_gate in gates else root
+        if sibling_domain != flop["clock"]:
+            raise MapError(f"{what}: the patch names {flop['clock']}, its sibling {sibling} is on {sibling_domain}")
+        spare = self.take_spare(flop["cell"], self.place(sibling), what, domain=flop["clock"])
+        reset_source = layout.inst(flop["reset_from"], what)
+        reset_net = layout.pin_net.get((reset_source, "RESET_B"))
+        scan_in = self.pin_now(sibling, "SCD")
+        scan_enable = self.pin_now(sibling, "SCE")
+        if reset_net is None or scan_in is None or scan_enable is None:
+            raise MapError(f"{what}: reset, scan input or scan enable of the sibling is open")
+        for pin in ("D", "Q"):
+            if pin not in flop["pins"]:
+                raise MapError(f"{what}: no {pin} net")
+        q_net = self.net_name(flop["pins"]["Q"], what)
+        self.connect(spare, "D", self.net_name(flop["pins"]["D"], what))
+        self.connect(spare, "Q", q_net)
+        self.connect(spare, "RESET_B", reset_net)
+        self.connect(spare, "SCE", scan_enable)
+        self.connect(spare, "SCD", scan_in)
+        self.connect(sibling, "SCD", q_net)
+        self.spare_of[flop["name"]] = spare
+        self.report["flops"].append({
+            "name": flop["name"], "spare": spare, "sibling": sibling, "clock": flop["clock"],
+            "distance_um": round(distance(self.place(spare), self.place(sibling)), 1),
+            "spare_clock_net": layout.pin_net.get((spare, "CLK")),
+            "sibling_clock_net": layout.pin_net.get((sibling, "CLK")),
+            "sibling_clock_gates": gates,
+            "reset_net": reset_net, "scan_in": scan_in, "scan_enable": scan_enable})
+
+    def pin_now(self, inst, pin):
+        return self.where.get((inst, pin))
+
+    def map_gates(self, gates):
+        layout = self.layout
+        pending = {}
+        for gate in gates:
+            cell = gate["cell"]
+            if cell not in layout.macros:
+                raise MapError(f"gate {gate['name']}: no cell {cell} in the library")
+            outputs = layout.output_pins(cell)
+            if len(outputs) != 1 or outputs[0] not in gate["pins"]:
+                raise MapError(f"gate {gate['name']}: output pin of {cell} not given")
+            for pin in layout.input_pins(cell):
+                if pin not in gate["pins"]:
+                    raise MapError(f"gate {gate['name']}: input {pin} of {cell} not given")
+            pending[gate["name"]] = gate
+        output_net = {name: self.net_name(gate["pins"][layout.output_pins(gate["cell"])[0]], f"gate {name}")
+                      for name, gate in pending.items()}
+        pin_nets = {name: {pin: self.net_name(net, f"gate {name}") for pin, net in gate["pins"].items()}
+                    for name, gate in pending.items()}
+        targets = self.gate_targets({name: nets for name, nets in pin_nets.items() if not TIE.match(pending[name]["cell"])})
+
+        # The gates go in from the loads back, each onto the free spare of
+        # its kind nearest its target, once every gate that it feeds is in.
+        while pending:
+            ready = []
+            for name in pending:
+                net = output_net[name]
+                if not any(other != name and net in pin_nets[other].values() for other in pending):
+                    ready.append(name)
+            if not ready:
+                raise MapError(f"gates {sorted(pending)} form a loop")
+            for name in sorted(ready):
+                gate = pending.pop(name)
+                net = output_net[name]
+                loads = self.sinks(net)
+                if not loads:
+                    raise MapError(f"gate {name}: its output net {net} has no load")
+                if TIE.match(gate["cell"]):
+                    points = [self.place(*load) for load in loads]
+                    middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                    self.map_tie(name, gate["cell"], net, middle, len(points))
+                    continue
+                spare = self.take_spare(gate["cell"], targets[name], f"gate {name}")
+                for pin, pin_net in pin_nets[name].items():
+                    self.connect(spare, pin, pin_net)
+                self.spare_of[name] = spare
+                self.report["gates"].append({
+                    "name": name, "cell": gate["cell"], "spare": spare, "loads": len(loads),
+                    "target": [round(value, 1) for value in targets[name]],
+                    "distance_um": round(distance(self.place(spare), targets[name]), 1)})
+
+    def gate_targets(self, pin_nets):
+        """Places for the gates that shorten the patch's wire: each gate goes to
+        the median of the other pins on its nets, placed cells and the other
+        gates alike, in rounds until nothing moves. A cone fed from one side
+        so gathers there, and a single net carries the distance."""
+        pins_of_net = {}
+        for name, nets in pin_nets.items():
+            for net in set(nets.values()):
+                pins_of_net.setdefault(net, []).append(name)
+        fixed = {net: [self.place(*pin) for pin in self.nets[net]] for net in pins_of_net}
+        everything = [point for points in fixed.values() for point in points]
+        if not everything:
+            raise MapError("no net of the patch's gates reaches a placed pin")
+        targets = {}
+        for name, nets in pin_nets.items():
+            points = [point for net in set(nets.values()) for point in fixed[net]] or everything
+            targets[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        for _ in range(50):
+            moved = 0.0
+            for name, nets in sorted(pin_nets.items()):
+                points = []
+                for net in set(nets.values()):
+                    points += fixed[net] + [targets[other] for other in pins_of_net[net] if other != name]
+                xs = sorted(p[0] for p in points)
+                ys = sorted(p[1] for p in points)
+                middle = (xs[len(xs) // 2] + xs[(len(xs) - 1) // 2]) / 2, (ys[len(ys) // 2] + ys[(len(ys) - 1) // 2]) / 2
+                moved += distance(middle, targets[name])
+                targets[name] = middle
+            if moved < 1.0:
+                break
+        return targets
+
+    def map_tie(self, name, cell, net, target, loads):
+        """A constant of the patch joins the nearest island's tie net of its kind."""
+        ties = [inst for inst, master in self.layout.masters.items()
+                if inst.startswith("spare_") and master == cell and inst in self.layout.places]
+        if not ties:
+            raise MapError(f"gate {name}: no spare {cell}")
+        tie = min(ties, key=lambda inst: (distance(self.place(inst), target), inst))
+        tie_net = self.where.get((tie, self.layout.output_pins(cell)[0]))
+        if tie_net is None:
+            raise MapError(f"gate {name}: {tie} drives no net")
+        for inst, pin in self.sinks(net):
+            self.connect(inst, pin, tie_net)
+        self.report["gates"].append({"name": name, "cell": cell, "spare": f"{tie} (its net {tie_net})",
+                                     "loads": loads, "distance_um": round(distance(self.place(tie), target), 1)})
+
+    def sinks(self, net):
+        """Loads of a net: input pins of cells and output ports."""
+        return [(inst, pin) for inst, pin in self.nets[net] if self.layout.direction(inst, pin) == "INPUT"]
+
+    def source(self, net):
+        for inst, pin in self.nets[net]:
+            if self.layout.direction(inst, pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def check_inputs(self):
+        """Every input of a used spare has a net of the patch, and every new net has a driver."""
+        for spare in self.spare_of.values():
+            for pin in self.layout.input_pins(self.layout.masters[spare]):
+                if self.pin_now(spare, pin) is None:
+                    raise MapError(f"{spare}/{pin} is open")
+        for net in self.new_nets:
+            if self.source(net) is None:
+                raise MapError(f"new net {net} has no driver")
+
+    # Repeaters
+
+    def plan_repeaters(self):
+        """Spare buf_2 repeaters on every new stretch of wire over the length limit."""
+        original = self.layout.nets
+        for net in list(self.new_nets) + sorted(n for n in original if self.nets[n] != original[n]):
+            if net in self.tie_nets:
+                continue
+            source = self.source(net)
+            if source is None:
+                continue
+            old_pins = original.get(net, set()) & self.nets[net]
+            fresh = source not in old_pins
+            if fresh:
+                if tree_length(self.place(*pin) for pin in self.nets[net]) <= self.max_length:
+                    continue
+                # Sinks near the driver stay on it, the others go behind repeaters.
+                far = [sink for sink in self.sinks(net)
+                       if distance(self.place(*source), self.place(*sink)) > self.max_length / 2]
+                for group in self.groups(far):
+                    self.chain(net, self.place(*source), group)
+            else:
+                added = [sink for sink in self.sinks(net) if sink not in old_pins]
+                far = []
+                anchors = {}
+                for sink in added:
+                    nearest = min(old_pins, key=lambda pin: distance(self.place(*pin), self.place(*sink)))
+                    if distance(self.place(*nearest), self.place(*sink)) > self.max_length:
+                        far.append(sink)
+                        anchors[sink] = nearest
+                for group in self.groups(far):
+                    anchor = anchors[group[0]]
+                    self.chain(net, self.place(*anchor), group)
+
+    def groups(self, sinks):
+        """Sinks in clusters whose members lie within half the limit of each other."""
+        clusters = []
+        for sink in sinks:
+            point = self.place(*sink)
+            joined = [c for c in clusters if any(distance(point, self.place(*s)) <= self.max_length / 2 for s in c)]
+            merged = [sink]
+            for cluster in joined:
+                merged.extend(cluster)
+                clusters.remove(cluster)
+            clusters.append(merged)
+        return clusters
+
+    def chain(self, net, start, group):
+        points = [self.place(*sink) for sink in group]
+        middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        here = start
+        current = net
+        added = []
+        while tree_length([here] + points) > self.max_length:
+            left = distance(here, middle)
+            if left <= self.max_length / 3:
+                break
+            # Each hop takes the free repeater that gets nearest the sinks
+            # within the length limit, and gains a third of it at least.
+            candidates = [name for name in self.free.get(REPEATER_CELL, [])
+                          if distance(self.place(name), middle) < left - self.max_length / 3
+                          and distance(here, self.place(name)) <= self.max_length]
+            if not candidates:
+                raise MapError(f"net {net}: no free {REPEATER_CELL} within {self.max_length:.0f} um on the way "
+                               f"from ({here[0]:.0f}, {here[1]:.0f}) to ({middle[0]:.0f}, {middle[1]:.0f})")
+            spare = min(candidates, key=lambda name: (distance(self.place(name), middle), name))
+            self.free[REPEATER_CELL].remove(spare)
+            output = f"eco_v2_repeater_{len(self.report['repeaters']) + 1}"
+            self.add_net(output)
+            self.connect(spare, "A", current)
+            self.connect(spare, "X", output)
+            self.report["repeaters"].append({"spare": spare, "net": current, "output": output,
+                                             "hop_um": round(distance(here, self.place(spare)), 1)})
+            added.append(spare)
+            here = self.place(spare)
+            current = output
+        for sink in group:
+            self.connect(sink[0], sink[1], current)
+        return added
+
+    # Results
+
+    def count_nets(self):
+        original = self.layout.nets
+        self.changed = sorted(set(self.new_nets) | {n for n in original if self.nets[n] != original[n]})
+        for net in self.changed:
+            points = [self.place(*pin) for pin in self.nets[net]]
+            self.report["nets"].append({
+                "net": net, "new": net in self.new_nets, "pins": len(self.nets[net]),
+                "tie": net in self.tie_nets,
+                "box_um": round(box_length(points), 1), "tree_um": round(tree_length(points), 1),
+                "before_tree_um": round(tree_length(self.place(*pin) for pin in original.get(net, ())), 1)})
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF of the routed start database")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--patch", required=True, help="patch description (JSON)")
+    parser.add_argument("--start", help="netlist that the patch must have been derived against")
+    parser.add_argument("--max-length", type=float, default=300.0, help="longest new wire without a repeater, um")
+    parser.add_argument("--divider-gate", required=True, help="clock gate whose output is axi_clk")
+    parser.add_argument("--out", required=True, help="folder for the edits, the changed nets and the map")
+    args = parser.parse_args()
+
+    with open(args.patch) as source:
+        patch = json.load(source)
+    if args.start and os.path.realpath(patch.get("start", "")) != os.path.realpath(args.start):
+        sys.exit(f"spare map: the patch was derived against {patch.get('start')}, not {args.start}")
+
+    layout = Layout(args.def_path, read_lef(args.lef))
+    mapper = Mapper(layout, patch, args.max_length, args.divider_gate)
+    try:
+        mapper.run()
+    except MapError as error:
+        sys.exit(f"spare map: {error}")
+
+    # Edits in the order that the layout session makes them
+    os.makedirs(args.out, exist_ok=True)
+    original = layout.nets
+    with open(os.path.join(args.out, "edits.txt"), "w") as out:
+        for net in mapper.new_nets:
+            out.write(f"net\t{net}\n")
+        for net in mapper.changed:
+            for inst, pin in sorted(original.get(net, set()) - mapper.nets[net]):
+                if inst != "PIN" and not any((inst, pin) in mapper.nets[other] for other in mapper.changed):
+                    out.write(f"disconnect\t{inst}\t{pin}\n")
+        for net in mapper.changed:
+            for inst, pin in sorted(mapper.nets[net] - original.get(net, set())):
+                if inst == "PIN":
+                    sys.exit(f"spare map: port {pin} would change its net")
+                out.write(f"connect\t{inst}\t{pin}\t{net}\n")
+    with open(os.path.join(args.out, "new_pins.txt"), "w") as out:
+        for net in mapper.changed:
+            out.writelines(f"{inst}\t{pin}\n" for inst, pin in sorted(mapper.nets[net] - original.get(net, set())))
+    with open(os.path.join(args.out, "changed_nets.txt"), "w") as out:
+        out.writelines(f"{net}\n" for net in mapper.changed)
+    with open(os.path.join(args.out, "expected_pins.txt"), "w") as out:
+        for net in mapper.changed:
+            out.write("\t".join([net] + sorted(f"{inst}/{pin}" for inst, pin in mapper.nets[net])) + "\n")
+    with open(os.path.join(args.out, "flops.txt"), "w") as out:
+        out.writelines(f"{flop['spare']}\t{flop['sibling']}\n" for flop in mapper.report["flops"])
+
+    used = {}
+    for spare in list(mapper.spare_of.values()) + [r["spare"] for r in mapper.report["repeaters"]]:
+        used[layout.masters[spare]] = used.get(layout.masters[spare], 0) + 1
+    mapper.report["spares_used"] = used
+    mapper.report["spares_free_at_start"] = mapper.free_at_start
+    mapper.report["changed_nets"] = len(mapper.changed)
+    mapper.report["new_nets"] = len(mapper.new_nets)
+    mapper.report["max_length_um"] = args.max_length
+    with open(os.path.join(args.out, "map.json"), "w") as out:
+        json.dump(mapper.report, out, indent=1)
+
+    for gate in mapper.report["gates"]:
+        print(f"spare map: gate {gate['name']} ({gate['cell']}) on {gate['spare']}, "
+              f"{gate['distance_um']} um from the middle of its {gate['loads']} loads")
+    for flop in mapper.report["flops"]:
+        print(f"spare map: flop {flop['name']} on {flop['spare']} ({flop['clock']}), {flop['distance_um']} um "
+              f"from its sibling {flop['sibling']}, clock nets {flop['spare_clock_net']} and {flop['sibling_clock_net']}")
+    for repeater in mapper.report["repeaters"]:
+        print(f"spare map: repeater {repeater['spare']} on {repeater['net']}, {repeater['hop_um']} um hop")
+    for net in mapper.report["nets"]:
+        if net["tree_um"] > args.max_length and not net["tie"]:
+            print(f"spare map: net {net['net']} is still {net['tree_um']} um by its tree estimate "
+                  f"({net['before_tree_um']} um before the patch)")
+    longest = max(mapper.report["nets"], key=lambda n: n["tree_um"], default=None)
+    print(f"spare map: spares used {', '.join(f'{k} {v}' for k, v in sorted(used.items()))}; "
+          f"{len(mapper.changed)} nets changed, {len(mapper.new_nets)} new"
+          + (f"; longest tree estimate {longest['net']} {longest['tree_um']} um" if longest else ""))
+
+
+if __name__ == "__main__":
+    main()
