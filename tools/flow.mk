@@ -248,3 +248,5 @@ $(VIEWS_DIR)/$(1)/readback.txt: $(2)/6_final.gds $(VIEWS_TCL) scripts/read_views
 endef
 $(eval $(call views_rule,145,$(RESULTS),6.896))
 $(eval $(call views_rule,150,$(RESULTS_150),$(ECO_PERIOD)))
+
+include tools/eco_v2.mk

@@ -1,0 +1,86 @@
+# Metal-only ECO of version 2 on the spare cells, by laypnr
+# Each database's patch is mapped onto its free spares, timed before it is
+# built, routed with every other net held, spliced into the start's DEF and
+# read back, then finished and streamed by the flow like the others.
+
+RESULTS_V2 := $(FLOW_DIR)/results_v2
+RESULTS_150_V2 := $(FLOW_DIR)/results_150_v2
+ECO_V2_PATCH_145 ?= $(FLOW_DIR)/v2/patch_145.json
+ECO_V2_PATCH_150 ?= $(FLOW_DIR)/v2/patch_150.json
+ECO_V2_THREADS ?= 4
+# New wire longer than this, in um, gets spare repeaters. It is about
+# 300 um, and lets one hop reach the island after next at the 150 um pitch
+# with a cell's place inside its island.
+ECO_V2_MAX_LENGTH ?= 320
+DIVIDER_GATE = u_clock_divider.u_gate.u_icg
+ECO_V2_SCRIPTS = scripts/spare_map.py scripts/splice_def.py scripts/compare_wiring.py scripts/eco_v2_summary.py \
+  $(ECO_V2_TCL) $(VIA_TCL) \
+  flow/fastroute.tcl tools/wiring_check.tcl tools/route_drc.tcl
+ECO_V2_ENV = NUM_CORES=$(ECO_V2_THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
+  FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
+  SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FASTROUTE_TCL=$(ROOT)/flow/fastroute.tcl \
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)"
+
+# One session: $(call eco_v2_session,WORK,LOG,SCRIPT,VARIABLES)
+eco_v2_session = $(4) $(ECO_V2_ENV) $(LAYPNR) -exit $(3) > $(1)/$(2).log 2>&1 \
+  || { tail -20 $(1)/$(2).log; exit 1; }; grep -e '^eco' -e '^wiring' $(1)/$(2).log || true
+
+# Timing of the touched endpoints: $(call eco_v2_timing,WORK,STAGE,ODB,MODE,PERIOD,JUDGE,PARASITICS)
+# The shift mode's constraints set their own period of 20 ns.
+eco_v2_timing = $(call eco_v2_session,$(1),$(2)_$(4)_$(5),flow/eco_v2_timing.tcl,MODE=$(4) CORE_PERIOD=$(5) \
+  TIMING_JUDGE=$(6) TIMING_PARASITICS=$(7) TIMING_ODB=$(3) TIMING_SPEF=$(if $(filter estimate,$(7)),$(1)/start.spef,$(1)/$(2).spef) \
+  ECO_NETS=$(1)/changed_nets.txt ECO_FLOPS=$(1)/flops.txt TIMING_REPORT=$(1)/$(2)_$(4)_$(5).tsv)
+
+# Final stage and GDS in a results folder of its own: $(call orfs_v2,RESULTS,TAG)
+orfs_v2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_DIR) RESULTS_DIR=$(1) LOG_DIR=$(FLOW_DIR)/logs_$(2) REPORTS_DIR=$(FLOW_DIR)/reports_$(2) \
+  OBJECTS_DIR=$(FLOW_DIR)/objects_$(2) FLOOR_DIR=$(FLOOR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_V2_THREADS)
+
+# $(call eco_v2_rule,TAG,START,RESULTS,PATCH,PERIOD,OTHER_PERIOD,JUDGE_OTHER)
+define eco_v2_rule
+$(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
+	rm -rf $(FLOW_DIR)/eco_$(1) $(3)
+	mkdir -p $(FLOW_DIR)/eco_$(1) $(3)
+	python3 scripts/spare_map.py --def $(2)/6_final.def --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+	  --patch $(4) --start $(2)/6_final.v --divider-gate $(DIVIDER_GATE) --max-length $(ECO_V2_MAX_LENGTH) \
+	  --out $(FLOW_DIR)/eco_$(1) > $(FLOW_DIR)/eco_$(1)/map.log 2>&1 || { cat $(FLOW_DIR)/eco_$(1)/map.log; exit 1; }
+	cat $(FLOW_DIR)/eco_$(1)/map.log
+	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),patch,flow/eco_v2_patch.tcl,ECO_INPUT=$(2)/6_final.odb \
+	  ECO_EDITS=$(FLOW_DIR)/eco_$(1)/edits.txt ECO_EXPECTED=$(FLOW_DIR)/eco_$(1)/expected_pins.txt \
+	  ECO_SPEF=$(FLOW_DIR)/eco_$(1)/start.spef ECO_OUTPUT=$(FLOW_DIR)/eco_$(1)/patched.odb)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),1,estimate)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(6),$(7),estimate)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,shift,20,1,estimate)
+	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),route,flow/eco_v2_route.tcl,ECO_DEF=$(FLOW_DIR)/eco_$(1)/patched.def \
+	  ECO_NETS=$(FLOW_DIR)/eco_$(1)/changed_nets.txt ECO_PINS=$(FLOW_DIR)/eco_$(1)/new_pins.txt \
+	  ECO_RELEASED=$(FLOW_DIR)/eco_$(1)/movable_nets.txt ECO_ROUTED_DEF=$(FLOW_DIR)/eco_$(1)/routed.def \
+	  ECO_DRC_REPORT=$(FLOW_DIR)/eco_$(1)/route_drc.rpt ECO_CONGESTION_REPORT=$(FLOW_DIR)/eco_$(1)/congestion.rpt)
+	cat $(FLOW_DIR)/eco_$(1)/changed_nets.txt $(FLOW_DIR)/eco_$(1)/movable_nets.txt > $(FLOW_DIR)/eco_$(1)/routed_nets.txt
+	python3 scripts/splice_def.py --base $(FLOW_DIR)/eco_$(1)/patched.def --routed $(FLOW_DIR)/eco_$(1)/routed.def \
+	  --nets $(FLOW_DIR)/eco_$(1)/routed_nets.txt --out $(FLOW_DIR)/eco_$(1)/spliced.def
+	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),readback,flow/eco_v2_readback.tcl,ECO_DEF=$(FLOW_DIR)/eco_$(1)/spliced.def \
+	  ECO_NETS=$(FLOW_DIR)/eco_$(1)/routed_nets.txt ECO_LENGTHS=$(FLOW_DIR)/eco_$(1)/lengths.txt ECO_OUTPUT=$(FLOW_DIR)/eco_$(1)/spliced.odb)
+	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),wiring_check,tools/wiring_check.tcl,ROUTE_ODB=$(FLOW_DIR)/eco_$(1)/spliced.odb)
+	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),drc_check,tools/route_drc.tcl,ROUTE_ODB=$(FLOW_DIR)/eco_$(1)/spliced.odb \
+	  DRC_REPORT=$(FLOW_DIR)/eco_$(1)/drc_check.rpt)
+	test -f $(FLOW_DIR)/eco_$(1)/drc_check.rpt && test ! -s $(FLOW_DIR)/eco_$(1)/drc_check.rpt \
+	  || { echo "FAIL  the router's rule check found violations, see $(FLOW_DIR)/eco_$(1)/drc_check.rpt"; exit 1; }
+	cp $(2)/6_final.sdc $(3)/5_route.sdc
+	cp $(FLOW_DIR)/eco_$(1)/spliced.odb $$@
+
+$(3)/6_final.gds: $(3)/5_route.odb
+	$$(call orfs_v2,$(3),$(1)) do-finish
+	$$(call orfs_v2,$(3),$(1)) do-gds
+	python3 scripts/compare_wiring.py --before $(2)/6_final.def --after $(3)/6_final.def \
+	  --changed $(FLOW_DIR)/eco_$(1)/routed_nets.txt --report $(FLOW_DIR)/eco_$(1)/wiring_differences.txt \
+	  > $(FLOW_DIR)/eco_$(1)/wiring.log 2>&1; status=$$$$?; cat $(FLOW_DIR)/eco_$(1)/wiring.log; exit $$$$status
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(5),1,extract)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(6),$(7),extract)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,shift,20,1,extract)
+	python3 scripts/eco_v2_summary.py --work $(FLOW_DIR)/eco_$(1) --period $(5) --out $(FLOW_DIR)/eco_$(1)/summary.rst
+endef
+
+# The 150 MHz database is judged at 6.896 ns as well, the longer period;
+# the 145 MHz one at 6.666 ns only for the record.
+$(eval $(call eco_v2_rule,v2,$(RESULTS),$(RESULTS_V2),$(ECO_V2_PATCH_145),6.896,$(ECO_PERIOD),0))
+$(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH_150),$(ECO_PERIOD),6.896,1))
