@@ -14,9 +14,13 @@ RTL_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 SDC = constraints/rubavu_sdd.sdc
 # The ECO and view scripts work on the routed database and are no input of its layout.
+# The via resistance is read from the route ECO on, so its script is a
+# prerequisite of those rules rather than of the whole layout.
 ECO_TCL = $(wildcard flow/eco_150*.tcl)
+ECO_V2_TCL = $(wildcard flow/eco_v2_*.tcl)
 VIEWS_TCL = flow/write_views.tcl
-FLOW_TCL = $(filter-out $(ECO_TCL) $(VIEWS_TCL),$(wildcard flow/*.tcl))
+VIA_TCL = flow/via_resistance.tcl
+FLOW_TCL = $(filter-out $(ECO_TCL) $(ECO_V2_TCL) $(VIEWS_TCL) $(VIA_TCL),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 
@@ -25,7 +29,7 @@ SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
 
 all: gds eco
 
@@ -77,6 +81,9 @@ gds: $(RESULTS)/6_final.gds
 
 # The 150 MHz database, by timing ECO on a copy of the routed 145 MHz one
 eco: $(RESULTS_150)/6_final.gds
+
+# Version 2 of both databases, by metal-only ECO on their spare cells
+eco-v2: $(RESULTS_V2)/6_final.gds $(RESULTS_150_V2)/6_final.gds
 
 # Hand-off views of both databases, each read back once
 views: $(VIEWS_DIR)/145/readback.txt $(VIEWS_DIR)/150/readback.txt
