@@ -26,10 +26,12 @@ eco_v2_session = $(4) $(ECO_V2_ENV) $(LAYPNR) -exit $(3) > $(1)/$(2).log 2>&1 \
   || { tail -20 $(1)/$(2).log; exit 1; }; grep -e '^eco' -e '^wiring' $(1)/$(2).log || true
 
 # Timing of the touched endpoints: $(call eco_v2_timing,WORK,STAGE,ODB,MODE,PERIOD,JUDGE,PARASITICS)
-# The shift mode's constraints set their own period of 20 ns.
+# The shift mode's constraints set their own period of 20 ns. After routing,
+# the neighbours that the router moved aside count as touched too.
 eco_v2_timing = $(call eco_v2_session,$(1),$(2)_$(4)_$(5),flow/eco_v2_timing.tcl,MODE=$(4) CORE_PERIOD=$(5) \
   TIMING_JUDGE=$(6) TIMING_PARASITICS=$(7) TIMING_ODB=$(3) TIMING_SPEF=$(if $(filter estimate,$(7)),$(1)/start.spef,$(1)/$(2).spef) \
-  ECO_NETS=$(1)/changed_nets.txt ECO_FLOPS=$(1)/flops.txt TIMING_REPORT=$(1)/$(2)_$(4)_$(5).tsv)
+  ECO_NETS=$(1)/$(if $(filter estimate,$(7)),changed_nets.txt,timed_nets.txt) ECO_FLOPS=$(1)/flops.txt \
+  TIMING_REPORT=$(1)/$(2)_$(4)_$(5).tsv)
 
 # Final stage and GDS in a results folder of its own: $(call orfs_v2,RESULTS,TAG)
 orfs_v2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -74,6 +76,8 @@ $(3)/6_final.gds: $(3)/5_route.odb
 	python3 scripts/compare_wiring.py --before $(2)/6_final.def --after $(3)/6_final.def \
 	  --changed $(FLOW_DIR)/eco_$(1)/routed_nets.txt --report $(FLOW_DIR)/eco_$(1)/wiring_differences.txt \
 	  > $(FLOW_DIR)/eco_$(1)/wiring.log 2>&1; status=$$$$?; cat $(FLOW_DIR)/eco_$(1)/wiring.log; exit $$$$status
+	sed -n 's/^rerouted //p' $(FLOW_DIR)/eco_$(1)/wiring_differences.txt | sort -u - $(FLOW_DIR)/eco_$(1)/changed_nets.txt \
+	  > $(FLOW_DIR)/eco_$(1)/timed_nets.txt
 	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(5),1,extract)
 	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(6),$(7),extract)
 	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,shift,20,1,extract)
