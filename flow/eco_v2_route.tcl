@@ -155,10 +155,10 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 
 # Violations
-# The widened clock copies overlap or crowd some held wires, which the
-# router reports but never touches. Only a violation with a changed or
-# movable net among its sources counts here; the rule check of the
-# read-back layout judges the real shapes.
+# The widened clock copies overlap or crowd some held wires and blockages,
+# which the router reports but never touches. Only a violation with a
+# changed or movable net among its sources counts here; the rule check of
+# the read-back layout judges the real shapes.
 if {![file exists $::env(ECO_DRC_REPORT)]} {
   error "no violation report in $::env(ECO_DRC_REPORT)"
 }
@@ -176,7 +176,7 @@ set counted 0
 foreach sources $violations {
   set own [expr {[llength $sources] == 0}]
   foreach source $sources {
-    if {![string match net:* $source] || [dict exists $routed [string range $source 4 end]]} {
+    if {[string match net:* $source] && [dict exists $routed [string range $source 4 end]]} {
       set own 1
     }
   }
