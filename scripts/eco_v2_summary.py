@@ -10,7 +10,7 @@ import re
 import sys
 
 
-def timing_tables(work, stage):
+def timing_tables(work, stage, required=True):
     """Rows of every timing report of a stage, by (mode, period)."""
     tables = {}
     for path in sorted(glob.glob(os.path.join(work, f"{stage}_*.tsv"))):
@@ -19,7 +19,7 @@ def timing_tables(work, stage):
         if not rows:
             raise SystemExit(f"summary: {path} holds no rows")
         tables[(rows[0]["mode"], rows[0]["period"])] = rows
-    if not tables:
+    if not tables and required:
         raise SystemExit(f"summary: no timing reports of the {stage} stage in {work}")
     return tables
 
@@ -102,23 +102,52 @@ def main():
                           "Clock early, spare / sibling (ns)"], lines))
         out.append("")
 
+    # The patch's own ends before and after routing, then the ends of the
+    # neighbours that the router moved, on the start and after.
+    checks = (("setup", "slow"), ("setup", "fast"), ("hold", "slow"), ("hold", "fast"))
+    pre = timing_tables(args.work, "pre")
+    post = timing_tables(args.work, "post")
     lines = []
     failed = 0
-    for stage in ("pre", "post"):
-        for (mode, period), rows in sorted(timing_tables(args.work, stage).items()):
-            for check, corner in (("setup", "slow"), ("setup", "fast"), ("hold", "slow"), ("hold", "fast")):
-                found, count = worst(rows, check, corner)
-                if found is None:
-                    lines.append([stage, mode, period, check, corner, 0, "-", "-"])
-                    continue
-                slack, end = found
-                negative = sum(1 for row in rows if row["check"] == check and row["corner"] == corner
-                               and float(row["slack"]) < 0)
-                if negative and (mode == "shift" or float(period) >= float(args.period)):
-                    failed += 1
-                lines.append([stage, mode, period, check, corner, count, f"{slack:.3f}", end])
-    out.append(table(["Stage", "Mode", "Period (ns)", "Check", "Corner", "Ends", "Worst slack (ns)", "Endpoint"], lines))
+    for (mode, period), rows in sorted(post.items()):
+        for check, corner in checks:
+            if any(float(row["slack"]) < 0 for row in rows if row["check"] == check and row["corner"] == corner) \
+                    and (mode == "shift" or float(period) >= float(args.period)):
+                failed += 1
+    for (mode, period), rows in sorted(pre.items()):
+        for check, corner in checks:
+            ends = {row["endpoint"] for row in rows if row["check"] == check and row["corner"] == corner}
+            after = [row for row in post.get((mode, period), []) if row["endpoint"] in ends]
+            for stage, stage_rows in (("before routing", rows), ("after routing", after)):
+                found, count = worst(stage_rows, check, corner)
+                slack, end = found if found else ("-", "-")
+                lines.append([stage, mode, period, check, corner, count,
+                              f"{slack:.3f}" if found else slack, end])
+    out.append(table(["Patch's ends", "Mode", "Period (ns)", "Check", "Corner", "Ends", "Worst slack (ns)", "Endpoint"],
+                     lines))
     out.append("")
+
+    base = timing_tables(args.work, "base", required=False)
+    lines = []
+    for (mode, period), rows in sorted(base.items()):
+        for check, corner in checks:
+            before = {row["endpoint"]: float(row["slack"]) for row in rows
+                      if row["check"] == check and row["corner"] == corner}
+            after = {row["endpoint"]: float(row["slack"]) for row in post.get((mode, period), [])
+                     if row["check"] == check and row["corner"] == corner}
+            if not before:
+                continue
+            later = {end: after[end] for end in before if end in after}
+            loss = max(((before[end] - later[end], end) for end in later), default=(None, "-"))
+            lines.append([mode, period, check, corner, len(before), f"{min(before.values()):.3f}",
+                          f"{min(later.values()):.3f}" if later else "-",
+                          f"{loss[0]:.3f} at {loss[1]}" if loss[0] is not None else "-"])
+    if lines:
+        out.append("Ends of the neighbours that the router moved aside, on the start and after:")
+        out.append("")
+        out.append(table(["Mode", "Period (ns)", "Check", "Corner", "Ends", "Worst on the start (ns)",
+                          "Worst after (ns)", "Largest loss at one end (ns)"], lines))
+        out.append("")
 
     electrical = []
     for (mode, period), rows in sorted(timing_tables(args.work, "post").items()):
