@@ -25,13 +25,12 @@ ECO_V2_ENV = NUM_CORES=$(ECO_V2_THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
 eco_v2_session = $(4) $(ECO_V2_ENV) $(LAYPNR) -exit $(3) > $(1)/$(2).log 2>&1 \
   || { tail -20 $(1)/$(2).log; exit 1; }; grep -e '^eco' -e '^wiring' $(1)/$(2).log || true
 
-# Timing of the touched endpoints: $(call eco_v2_timing,WORK,STAGE,ODB,MODE,PERIOD,JUDGE,PARASITICS)
-# The shift mode's constraints set their own period of 20 ns. After routing,
-# the neighbours that the router moved aside count as touched too.
+# Timing of the touched endpoints:
+# $(call eco_v2_timing,WORK,STAGE,ODB,MODE,PERIOD,JUDGE,PARASITICS,NETS,FLOPS)
+# The shift mode's constraints set their own period of 20 ns.
 eco_v2_timing = $(call eco_v2_session,$(1),$(2)_$(4)_$(5),flow/eco_v2_timing.tcl,MODE=$(4) CORE_PERIOD=$(5) \
   TIMING_JUDGE=$(6) TIMING_PARASITICS=$(7) TIMING_ODB=$(3) TIMING_SPEF=$(if $(filter estimate,$(7)),$(1)/start.spef,$(1)/$(2).spef) \
-  ECO_NETS=$(1)/$(if $(filter estimate,$(7)),changed_nets.txt,timed_nets.txt) ECO_FLOPS=$(1)/flops.txt \
-  TIMING_REPORT=$(1)/$(2)_$(4)_$(5).tsv)
+  ECO_NETS=$(strip $(8)) ECO_FLOPS=$(strip $(9)) TIMING_REPORT=$(1)/$(2)_$(4)_$(5).tsv)
 
 # Final stage and GDS in a results folder of its own: $(call orfs_v2,RESULTS,TAG)
 orfs_v2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -50,9 +49,12 @@ $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),patch,flow/eco_v2_patch.tcl,ECO_INPUT=$(2)/6_final.odb \
 	  ECO_EDITS=$(FLOW_DIR)/eco_$(1)/edits.txt ECO_EXPECTED=$(FLOW_DIR)/eco_$(1)/expected_pins.txt \
 	  ECO_SPEF=$(FLOW_DIR)/eco_$(1)/start.spef ECO_OUTPUT=$(FLOW_DIR)/eco_$(1)/patched.odb)
-	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),1,estimate)
-	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(6),$(7),estimate)
-	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,shift,20,1,estimate)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),1,estimate,\
+	  $(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(6),$(7),estimate,\
+	  $(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,shift,20,1,estimate,\
+	  $(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt)
 	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),route,flow/eco_v2_route.tcl,ECO_DEF=$(FLOW_DIR)/eco_$(1)/patched.def \
 	  ECO_NETS=$(FLOW_DIR)/eco_$(1)/changed_nets.txt ECO_PINS=$(FLOW_DIR)/eco_$(1)/new_pins.txt \
 	  ECO_RELEASED=$(FLOW_DIR)/eco_$(1)/movable_nets.txt ECO_ROUTED_DEF=$(FLOW_DIR)/eco_$(1)/routed.def \
@@ -70,6 +72,8 @@ $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	cp $(2)/6_final.sdc $(3)/5_route.sdc
 	cp $(FLOW_DIR)/eco_$(1)/spliced.odb $$@
 
+# After routing, the neighbours that the router moved aside count as
+# touched too, and their ends are also timed on the start for comparison.
 $(3)/6_final.gds: $(3)/5_route.odb
 	$$(call orfs_v2,$(3),$(1)) do-finish
 	$$(call orfs_v2,$(3),$(1)) do-gds
@@ -78,9 +82,19 @@ $(3)/6_final.gds: $(3)/5_route.odb
 	  > $(FLOW_DIR)/eco_$(1)/wiring.log 2>&1; status=$$$$?; cat $(FLOW_DIR)/eco_$(1)/wiring.log; exit $$$$status
 	sed -n 's/^rerouted //p' $(FLOW_DIR)/eco_$(1)/wiring_differences.txt | sort -u - $(FLOW_DIR)/eco_$(1)/changed_nets.txt \
 	  > $(FLOW_DIR)/eco_$(1)/timed_nets.txt
-	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(5),1,extract)
-	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(6),$(7),extract)
-	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,shift,20,1,extract)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(5),1,extract,\
+	  $(FLOW_DIR)/eco_$(1)/timed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,func,$(6),$(7),extract,\
+	  $(FLOW_DIR)/eco_$(1)/timed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt)
+	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),post,$(3)/6_final.odb,shift,20,1,extract,\
+	  $(FLOW_DIR)/eco_$(1)/timed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt)
+	sed -n 's/^rerouted //p' $(FLOW_DIR)/eco_$(1)/wiring_differences.txt | grep -F -x -f $(FLOW_DIR)/eco_$(1)/movable_nets.txt \
+	  > $(FLOW_DIR)/eco_$(1)/moved_nets.txt || true
+	if [ -s $(FLOW_DIR)/eco_$(1)/moved_nets.txt ]; then \
+	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),base,$(2)/6_final.odb,func,$(5),0,extract,$(FLOW_DIR)/eco_$(1)/moved_nets.txt,/dev/null); \
+	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),base,$(2)/6_final.odb,func,$(6),0,extract,$(FLOW_DIR)/eco_$(1)/moved_nets.txt,/dev/null); \
+	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),base,$(2)/6_final.odb,shift,20,0,extract,$(FLOW_DIR)/eco_$(1)/moved_nets.txt,/dev/null); \
+	fi
 	python3 scripts/eco_v2_summary.py --work $(FLOW_DIR)/eco_$(1) --period $(5) --out $(FLOW_DIR)/eco_$(1)/summary.rst
 endef
 
