@@ -2,6 +2,7 @@
 """Maps a metal-only patch onto the free spare cells of a routed layout, and plans its repeaters."""
 
 import argparse
+import heapq
 import json
 import os
 import re
@@ -12,6 +13,9 @@ CLOCK_REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 REPEATER_CELL = "sg13g2_buf_2"
+DELAY_CELL = "sg13g2_dlygate4sd1_1"
+# Wire, in um, that one repeater's delay is worth when a chain is chosen
+REPEATER_COST = 100.0
 
 
 class MapError(Exception):
@@ -209,16 +213,17 @@ def box_length(points):
 # Mapping
 
 class Mapper:
-    def __init__(self, layout, patch, max_length, divider_gate):
+    def __init__(self, layout, patch, max_length, divider_gate, delays=()):
         self.layout = layout
         self.patch = patch
         self.max_length = max_length
         self.divider_gate = divider_gate
+        self.delays = delays
         self.nets = {name: set(pins) for name, pins in layout.nets.items()}
         self.where = dict(layout.pin_net)
         self.new_nets = []
         self.spare_of = {}
-        self.report = {"gates": [], "flops": [], "repeaters": [], "rewires": [], "nets": []}
+        self.report = {"gates": [], "flops": [], "repeaters": [], "delays": [], "rewires": [], "nets": [], "unrepeated": []}
         self.free = {}
         self.tie_nets = set()
         # A spare is free while its outputs drive nothing.
@@ -302,6 +307,7 @@ class Mapper:
             del self.nets[net]
         self.check_inputs()
         self.plan_repeaters()
+        self.insert_delays()
         self.count_nets()
 
     def map_flop(self, flop):
@@ -365,6 +371,8 @@ class Mapper:
 
         # The gates go in from the loads back, each onto the free spare of
         # its kind nearest its target, once every gate that it feeds is in.
+        chosen = {}
+        order = []
         while pending:
             ready = []
             for name in pending:
@@ -375,23 +383,82 @@ class Mapper:
                 raise MapError(f"gates {sorted(pending)} form a loop")
             for name in sorted(ready):
                 gate = pending.pop(name)
-                net = output_net[name]
-                loads = self.sinks(net)
-                if not loads:
-                    raise MapError(f"gate {name}: its output net {net} has no load")
-                if TIE.match(gate["cell"]):
-                    points = [self.place(*load) for load in loads]
-                    middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-                    self.map_tie(name, gate["cell"], net, middle, len(points))
-                    continue
-                spare = self.take_spare(gate["cell"], targets[name], f"gate {name}")
-                for pin, pin_net in pin_nets[name].items():
-                    self.connect(spare, pin, pin_net)
-                self.spare_of[name] = spare
-                self.report["gates"].append({
-                    "name": name, "cell": gate["cell"], "spare": spare, "loads": len(loads),
-                    "target": [round(value, 1) for value in targets[name]],
-                    "distance_um": round(distance(self.place(spare), targets[name]), 1)})
+                order.append((name, gate))
+                if not TIE.match(gate["cell"]):
+                    chosen[name] = self.take_spare(gate["cell"], targets[name], f"gate {name}")
+        self.improve(chosen, {name: gate["cell"] for name, gate in order}, pin_nets)
+
+        for name, gate in order:
+            net = output_net[name]
+            if TIE.match(gate["cell"]):
+                continue
+            spare = chosen[name]
+            for pin, pin_net in pin_nets[name].items():
+                self.connect(spare, pin, pin_net)
+            self.spare_of[name] = spare
+        for name, gate in order:
+            net = output_net[name]
+            loads = self.sinks(net)
+            if not loads:
+                raise MapError(f"gate {name}: its output net {net} has no load")
+            if TIE.match(gate["cell"]):
+                points = [self.place(*load) for load in loads]
+                middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                self.map_tie(name, gate["cell"], net, middle, len(points))
+                continue
+            spare = chosen[name]
+            self.report["gates"].append({
+                "name": name, "cell": gate["cell"], "spare": spare, "loads": len(loads),
+                "target": [round(value, 1) for value in targets[name]],
+                "distance_um": round(distance(self.place(spare), targets[name]), 1)})
+
+    def improve(self, chosen, cells, pin_nets):
+        """Moves and swaps of gates between spares of their kind while the
+        patch's wire gets shorter, each length over the limit counted four
+        times over, since it costs repeaters. Spares within 600 um are tried."""
+        gates_on = {}
+        for name in chosen:
+            for net in set(pin_nets[name].values()):
+                gates_on.setdefault(net, []).append(name)
+        fixed = {net: [self.place(*pin) for pin in self.nets[net]] for net in gates_on}
+
+        def cost(nets):
+            total = 0.0
+            for net in nets:
+                length = tree_length(fixed[net] + [self.place(chosen[name]) for name in gates_on[net]])
+                total += length + 4 * max(0.0, length - self.max_length)
+            return total
+
+        for _ in range(20):
+            gained = 0.0
+            for name in sorted(chosen):
+                kind = cells[name]
+                here = self.place(chosen[name])
+                mates = [other for other in chosen if other != name and cells[other] == kind
+                         and distance(self.place(chosen[other]), here) <= 600]
+                spares = [spare for spare in self.free.get(kind, []) if distance(self.place(spare), here) <= 600]
+                for candidate in mates + spares:
+                    own = chosen[name]
+                    nets = set(pin_nets[name].values())
+                    if candidate in chosen:
+                        nets |= set(pin_nets[candidate].values())
+                    before = cost(nets)
+                    if candidate in chosen:
+                        chosen[name], chosen[candidate] = chosen[candidate], own
+                    else:
+                        chosen[name] = candidate
+                    after = cost(nets)
+                    if after < before - 0.5:
+                        gained += before - after
+                        if candidate not in chosen:
+                            self.free[kind].remove(candidate)
+                            self.free[kind].append(own)
+                    elif candidate in chosen:
+                        chosen[candidate], chosen[name] = chosen[name], own
+                    else:
+                        chosen[name] = own
+            if gained < 1.0:
+                break
 
     def gate_targets(self, pin_nets):
         """Places for the gates that shorten the patch's wire: each gate goes to
@@ -463,8 +530,10 @@ class Mapper:
     # Repeaters
 
     def plan_repeaters(self):
-        """Spare buf_2 repeaters on every new stretch of wire over the length limit."""
+        """Spare buf_2 repeaters on every new stretch of wire over the length
+        limit, the longest stretches first, since the islands hold few."""
         original = self.layout.nets
+        stretches = []
         for net in list(self.new_nets) + sorted(n for n in original if self.nets[n] != original[n]):
             if net in self.tie_nets:
                 continue
@@ -472,15 +541,14 @@ class Mapper:
             if source is None:
                 continue
             old_pins = original.get(net, set()) & self.nets[net]
-            fresh = source not in old_pins
-            if fresh:
+            if source not in old_pins:
                 if tree_length(self.place(*pin) for pin in self.nets[net]) <= self.max_length:
                     continue
                 # Sinks near the driver stay on it, the others go behind repeaters.
                 far = [sink for sink in self.sinks(net)
                        if distance(self.place(*source), self.place(*sink)) > self.max_length / 2]
                 for group in self.groups(far):
-                    self.chain(net, self.place(*source), group)
+                    stretches.append((net, self.place(*source), group))
             else:
                 added = [sink for sink in self.sinks(net) if sink not in old_pins]
                 far = []
@@ -491,8 +559,10 @@ class Mapper:
                         far.append(sink)
                         anchors[sink] = nearest
                 for group in self.groups(far):
-                    anchor = anchors[group[0]]
-                    self.chain(net, self.place(*anchor), group)
+                    stretches.append((net, self.place(*anchors[group[0]]), group))
+        stretches.sort(key=lambda item: -tree_length([item[1]] + [self.place(*sink) for sink in item[2]]))
+        for net, start, group in stretches:
+            self.chain(net, start, group)
 
     def groups(self, sinks):
         """Sinks in clusters whose members lie within half the limit of each other."""
@@ -508,24 +578,50 @@ class Mapper:
         return clusters
 
     def chain(self, net, start, group):
+        """Repeaters from a point of the net to a group of its sinks: the
+        shortest way over free buf_2 spares with no hop over the limit, each
+        repeater counted as REPEATER_COST of wire, so that the chain goes
+        round macros and takes few cells."""
         points = [self.place(*sink) for sink in group]
-        middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        free = sorted(self.free.get(REPEATER_CELL, []))
+        places = [start] + [self.place(name) for name in free]
+        finish = len(places)
+        best = {0: 0.0}
+        before = {}
+        heap = [(0.0, 0)]
+        done = set()
+        while heap:
+            cost, node = heapq.heappop(heap)
+            if node in done:
+                continue
+            done.add(node)
+            if node == finish:
+                break
+            here = places[node]
+            last = tree_length([here] + points)
+            steps = [(finish, last)] if last <= self.max_length else []
+            steps += [(other, distance(here, places[other]) + REPEATER_COST) for other in range(1, finish)
+                      if other not in done and distance(here, places[other]) <= self.max_length]
+            for other, step in steps:
+                if cost + step < best.get(other, float("inf")):
+                    best[other] = cost + step
+                    before[other] = node
+                    heapq.heappush(heap, (cost + step, other))
+        if finish not in done:
+            # Where the islands on the way have no repeater left, the stretch
+            # stays as it is, listed, and the timing and limits of its net decide.
+            self.report["unrepeated"].append({"net": net, "um": round(tree_length([start] + points), 1)})
+            return
+        way = []
+        node = before[finish]
+        while node != 0:
+            way.append(free[node - 1])
+            node = before[node]
+        way.reverse()
+
         here = start
         current = net
-        added = []
-        while tree_length([here] + points) > self.max_length:
-            left = distance(here, middle)
-            if left <= self.max_length / 3:
-                break
-            # Each hop takes the free repeater that gets nearest the sinks
-            # within the length limit, and gains a third of it at least.
-            candidates = [name for name in self.free.get(REPEATER_CELL, [])
-                          if distance(self.place(name), middle) < left - self.max_length / 3
-                          and distance(here, self.place(name)) <= self.max_length]
-            if not candidates:
-                raise MapError(f"net {net}: no free {REPEATER_CELL} within {self.max_length:.0f} um on the way "
-                               f"from ({here[0]:.0f}, {here[1]:.0f}) to ({middle[0]:.0f}, {middle[1]:.0f})")
-            spare = min(candidates, key=lambda name: (distance(self.place(name), middle), name))
+        for spare in way:
             self.free[REPEATER_CELL].remove(spare)
             output = f"eco_v2_repeater_{len(self.report['repeaters']) + 1}"
             self.add_net(output)
@@ -533,12 +629,31 @@ class Mapper:
             self.connect(spare, "X", output)
             self.report["repeaters"].append({"spare": spare, "net": current, "output": output,
                                              "hop_um": round(distance(here, self.place(spare)), 1)})
-            added.append(spare)
             here = self.place(spare)
             current = output
         for sink in group:
             self.connect(sink[0], sink[1], current)
-        return added
+
+    # Hold
+
+    def insert_delays(self):
+        """Spare delay cells in a row before each pin that the timing found
+        under the hold margin, each the free one nearest the pin."""
+        for end, count in self.delays:
+            name, pin = end.rsplit("/", 1)
+            inst = self.layout.inst(name, "delay cells")
+            current = self.where.get((inst, pin))
+            if current is None:
+                raise MapError(f"delay cells: {end} is open")
+            for _ in range(count):
+                spare = self.take_spare(DELAY_CELL, self.place(inst), f"delay cells before {end}")
+                output = f"eco_v2_delay_{len(self.report['delays']) + 1}"
+                self.add_net(output)
+                self.connect(spare, "A", current)
+                self.connect(spare, "X", output)
+                self.report["delays"].append({"spare": spare, "before": end, "net": current, "output": output})
+                current = output
+            self.connect(inst, pin, current)
 
     # Results
 
@@ -562,6 +677,7 @@ def main():
     parser.add_argument("--start", help="netlist that the patch must have been derived against")
     parser.add_argument("--max-length", type=float, default=300.0, help="longest new wire without a repeater, um")
     parser.add_argument("--divider-gate", required=True, help="clock gate whose output is axi_clk")
+    parser.add_argument("--delays", help="file of endpoint pins and the number of delay cells before each")
     parser.add_argument("--out", required=True, help="folder for the edits, the changed nets and the map")
     args = parser.parse_args()
 
@@ -571,7 +687,14 @@ def main():
         sys.exit(f"spare map: the patch was derived against {patch.get('start')}, not {args.start}")
 
     layout = Layout(args.def_path, read_lef(args.lef))
-    mapper = Mapper(layout, patch, args.max_length, args.divider_gate)
+    delays = []
+    if args.delays and os.path.exists(args.delays):
+        with open(args.delays) as source:
+            for line in source:
+                if line.strip():
+                    end, count = line.rstrip("\n").split("\t")
+                    delays.append((end, int(count)))
+    mapper = Mapper(layout, patch, args.max_length, args.divider_gate, delays)
     try:
         mapper.run()
     except MapError as error:
@@ -604,7 +727,9 @@ def main():
         out.writelines(f"{flop['spare']}\t{flop['sibling']}\n" for flop in mapper.report["flops"])
 
     used = {}
-    for spare in list(mapper.spare_of.values()) + [r["spare"] for r in mapper.report["repeaters"]]:
+    cells = list(mapper.spare_of.values())
+    cells += [item["spare"] for item in mapper.report["repeaters"] + mapper.report["delays"]]
+    for spare in cells:
         used[layout.masters[spare]] = used.get(layout.masters[spare], 0) + 1
     mapper.report["spares_used"] = used
     mapper.report["spares_free_at_start"] = mapper.free_at_start
@@ -620,8 +745,13 @@ def main():
     for flop in mapper.report["flops"]:
         print(f"spare map: flop {flop['name']} on {flop['spare']} ({flop['clock']}), {flop['distance_um']} um "
               f"from its sibling {flop['sibling']}, clock nets {flop['spare_clock_net']} and {flop['sibling_clock_net']}")
+    for delay in mapper.report["delays"]:
+        print(f"spare map: delay cell {delay['spare']} before {delay['before']}")
     for repeater in mapper.report["repeaters"]:
         print(f"spare map: repeater {repeater['spare']} on {repeater['net']}, {repeater['hop_um']} um hop")
+    for stretch in mapper.report["unrepeated"]:
+        print(f"spare map: net {stretch['net']} left with a stretch of {stretch['um']} um, "
+              f"no free {REPEATER_CELL} on its way")
     for net in mapper.report["nets"]:
         if net["tree_um"] > args.max_length and not net["tie"]:
             print(f"spare map: net {net['net']} is still {net['tree_um']} um by its tree estimate "
