@@ -13,7 +13,7 @@ ECO_V2_THREADS ?= 4
 # with a cell's place inside its island.
 ECO_V2_MAX_LENGTH ?= 320
 DIVIDER_GATE = u_clock_divider.u_gate.u_icg
-ECO_V2_SCRIPTS = scripts/spare_map.py scripts/splice_def.py scripts/compare_wiring.py scripts/eco_v2_summary.py \
+ECO_V2_SCRIPTS = scripts/spare_map.py scripts/eco_v2_hold.py scripts/splice_def.py scripts/compare_wiring.py scripts/eco_v2_summary.py \
   $(ECO_V2_TCL) $(VIA_TCL) \
   flow/fastroute.tcl tools/wiring_check.tcl tools/route_drc.tcl
 ECO_V2_ENV = NUM_CORES=$(ECO_V2_THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
@@ -37,18 +37,37 @@ orfs_v2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
   WORK_HOME=$(FLOW_DIR) RESULTS_DIR=$(1) LOG_DIR=$(FLOW_DIR)/logs_$(2) REPORTS_DIR=$(FLOW_DIR)/reports_$(2) \
   OBJECTS_DIR=$(FLOW_DIR)/objects_$(2) FLOOR_DIR=$(FLOOR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(ECO_V2_THREADS)
 
+# Mapping of the patch: $(call eco_v2_map,WORK,START,PATCH)
+eco_v2_map = python3 scripts/spare_map.py --def $(2)/6_final.def --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+  --patch $(3) --start $(2)/6_final.v --divider-gate $(DIVIDER_GATE) --max-length $(ECO_V2_MAX_LENGTH) \
+  --delays $(1)/delays.txt --out $(1) > $(1)/map.log 2>&1 || { cat $(1)/map.log; exit 1; }; cat $(1)/map.log
+
+# Before routing, rounds of mapping and timing give each end under the
+# hold margin one more spare delay cell, where setup has room, until none
+# does or ECO_V2_HOLD_ROUNDS have run; then the patch is timed and judged.
+ECO_V2_HOLD_ROUNDS ?= 3
+
 # $(call eco_v2_rule,TAG,START,RESULTS,PATCH,PERIOD,OTHER_PERIOD,JUDGE_OTHER)
 define eco_v2_rule
 $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	rm -rf $(FLOW_DIR)/eco_$(1) $(3)
 	mkdir -p $(FLOW_DIR)/eco_$(1) $(3)
-	python3 scripts/spare_map.py --def $(2)/6_final.def --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
-	  --patch $(4) --start $(2)/6_final.v --divider-gate $(DIVIDER_GATE) --max-length $(ECO_V2_MAX_LENGTH) \
-	  --out $(FLOW_DIR)/eco_$(1) > $(FLOW_DIR)/eco_$(1)/map.log 2>&1 || { cat $(FLOW_DIR)/eco_$(1)/map.log; exit 1; }
-	cat $(FLOW_DIR)/eco_$(1)/map.log
-	$$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),patch,flow/eco_v2_patch.tcl,ECO_INPUT=$(2)/6_final.odb \
-	  ECO_EDITS=$(FLOW_DIR)/eco_$(1)/edits.txt ECO_EXPECTED=$(FLOW_DIR)/eco_$(1)/expected_pins.txt \
-	  ECO_SPEF=$(FLOW_DIR)/eco_$(1)/start.spef ECO_OUTPUT=$(FLOW_DIR)/eco_$(1)/patched.odb)
+	: > $(FLOW_DIR)/eco_$(1)/delays.txt
+	round=0; \
+	while :; do \
+	  $$(call eco_v2_map,$(FLOW_DIR)/eco_$(1),$(2),$(4)); \
+	  $$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),patch,flow/eco_v2_patch.tcl,ECO_INPUT=$(2)/6_final.odb \
+	    ECO_EDITS=$(FLOW_DIR)/eco_$(1)/edits.txt ECO_EXPECTED=$(FLOW_DIR)/eco_$(1)/expected_pins.txt \
+	    ECO_SPEF=$(FLOW_DIR)/eco_$(1)/start.spef ECO_OUTPUT=$(FLOW_DIR)/eco_$(1)/patched.odb); \
+	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),0,estimate,$(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt); \
+	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,shift,20,0,estimate,$(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt); \
+	  if [ $$$$round -ge $(ECO_V2_HOLD_ROUNDS) ]; then break; fi; \
+	  cp $(FLOW_DIR)/eco_$(1)/delays.txt $(FLOW_DIR)/eco_$(1)/delays_round_$$$$round.txt; \
+	  python3 scripts/eco_v2_hold.py --timing $(FLOW_DIR)/eco_$(1)/pre_func_$(5).tsv $(FLOW_DIR)/eco_$(1)/pre_shift_20.tsv \
+	    --delays $(FLOW_DIR)/eco_$(1)/delays.txt || exit 1; \
+	  if cmp -s $(FLOW_DIR)/eco_$(1)/delays.txt $(FLOW_DIR)/eco_$(1)/delays_round_$$$$round.txt; then break; fi; \
+	  round=$$$$((round + 1)); \
+	done
 	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),1,estimate,\
 	  $(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt)
 	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(6),$(7),estimate,\
