@@ -80,6 +80,14 @@ def main():
                f"(of {len(movable)} left movable beside new pins).")
     out.append(f"Longest changed net: {longest[1]}, {longest[0]:.1f} um of wire, {longest[2]} pins; "
                f"longest new net: {longest_new[1]}, {longest_new[0]:.1f} um.")
+    unrepeated = mapping.get("unrepeated", [])
+    if unrepeated:
+        longest_stretch = max(unrepeated, key=lambda stretch: stretch["um"])
+        out.append(f"Stretches over {mapping['max_length_um']:.0f} um left without repeaters, none being free on "
+                   f"their way: {len(unrepeated)}, the longest {longest_stretch['um']} um on {longest_stretch['net']}.")
+    delays = mapping.get("delays", [])
+    if delays:
+        out.append(f"Delay cells for hold: {len(delays)} before {len({item['before'] for item in delays})} pins.")
     out.append(f"Router's rule check over the whole layout: {violations} violations.")
     out += wiring
     out.append("")
