@@ -109,6 +109,9 @@ foreach pin [get_fanout -from $sta_nets -endpoints_only] {
 }
 set end_pins [dict values $ends]
 puts "eco timing: [dict size $ends] touched endpoints"
+if {![dict size $ends]} {
+  error "no changed net reaches an endpoint"
+}
 
 set report [open $::env(TIMING_REPORT) w]
 puts $report "mode\tperiod\tcheck\tcorner\tslack\tendpoint\tstartpoint"
