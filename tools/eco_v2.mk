@@ -8,14 +8,12 @@ RESULTS_150_V2 := $(FLOW_DIR)/results_150_v2
 ECO_V2_PATCH_145 ?= $(FLOW_DIR)/v2/patch_145.json
 ECO_V2_PATCH_150 ?= $(FLOW_DIR)/v2/patch_150.json
 ECO_V2_THREADS ?= 4
-# New wire longer than this, in um, gets spare repeaters. It is about
-# 300 um, and lets one hop reach the island after next at the 150 um pitch
-# with a cell's place inside its island.
+# New wire longer than this, in um, gets spare repeaters: about 300 um,
+# with 20 um for a cell's place inside its island.
 ECO_V2_MAX_LENGTH ?= 320
 DIVIDER_GATE = u_clock_divider.u_gate.u_icg
-ECO_V2_SCRIPTS = scripts/spare_map.py scripts/eco_v2_hold.py scripts/splice_def.py scripts/compare_wiring.py scripts/eco_v2_summary.py \
-  $(ECO_V2_TCL) $(VIA_TCL) \
-  flow/fastroute.tcl tools/wiring_check.tcl tools/route_drc.tcl
+ECO_V2_SCRIPTS = scripts/spare_map.py scripts/eco_v2_hold.py scripts/splice_def.py scripts/compare_wiring.py \
+  scripts/eco_v2_summary.py $(ECO_V2_TCL) $(VIA_TCL) flow/fastroute.tcl tools/wiring_check.tcl tools/route_drc.tcl
 ECO_V2_ENV = NUM_CORES=$(ECO_V2_THREADS) SLOW_LIBS="$(SYNTH_LIBS)" \
   FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)" \
   SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FASTROUTE_TCL=$(ROOT)/flow/fastroute.tcl \
