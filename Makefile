@@ -29,7 +29,7 @@ SIGNOFF_150 = signoff/rubavu_sdd_150.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 views early check-floorplan check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image
+.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 views early check-floorplan check-spares check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
 
 all: gds eco
 
@@ -142,6 +142,7 @@ signoff-150: $(RESULTS_150)/6_final.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS_150)/6_final.gds || status=1; \
 	$(MAKE) clock-report STAGE=6_final $(CHECKS_150) || status=1; \
 	$(MAKE) netlist-checks $(CHECKS_150) || status=1; \
+	$(MAKE) check-spares $(CHECKS_150) || status=1; \
 	$(MAKE) check-route $(CHECKS_150) || status=1; \
 	$(MAKE) equivalence $(CHECKS_150) || status=1; \
 	exit $$status
@@ -161,9 +162,10 @@ OWN_CHECKS = $(FLOW_DIR)/own_checks$(CHECK_TAG)
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory netlist-checks || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	python3 scripts/reset_x_check.py --rtl $(RTL_LIST) --out $(OWN_CHECKS)/reset_x_rtl || status=1; \
 	python3 scripts/check_utilization.py --def $(CHECK_RESULTS)/3_place.def --synth $(CHECK_RESULTS)/1_synth.v \
-	  --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
+	  --spares $(CHECK_RESULTS)/6_final.def --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
 	if grep -q -- '-clock_path' $(SDC); then \
 	  echo "FAIL  $(SDC) limits clock-path slew, which no own check measures yet"; status=1; \
 	else \
@@ -171,10 +173,18 @@ own-checks:
 	fi; \
 	exit $$status
 
+# Spare islands of the final layout. A database that a patch made names
+# the spares it connected in SPARES_USED, one a line.
+SPARES_USED ?=
+check-spares:
+	python3 scripts/check_spares.py --def $(CHECK_RESULTS)/6_final.def --floorplan $(FLOOR)/floorplan.json \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(lef)) $(if $(SPARES_USED),--used-file $(SPARES_USED))
+
 # Scan flush and four-state start of the final netlist
 netlist-checks:
 	@status=0; \
-	python3 scripts/scan_flush.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/scan_flush || status=1; \
+	python3 scripts/scan_flush.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/scan_flush \
+	  $(if $(SPARES_USED),--used-file $(SPARES_USED)) || status=1; \
 	python3 scripts/reset_x_check.py --netlist $(CHECK_RESULTS)/6_final.v --out $(OWN_CHECKS)/reset_x_netlist || status=1; \
 	exit $$status
 
@@ -187,6 +197,46 @@ mutant-tests:
 
 lint:
 	bash scripts/lint.sh
+
+# Version 2 as a patched copy of the sources in build/v2. The frozen files
+# are never patched in place. scripts/patched_design.py writes the copy's
+# design.json, whose paths begin with build/v2/.
+V2_DIR := $(ROOT)/build/v2
+V2_COPIED = rtl tb model tests doc
+V2_PATCHES = $(sort $(wildcard eco/v2/*.patch))
+V2_INPUTS = $(sort $(shell find $(V2_COPIED) -type f -not -path '*/__pycache__/*')) design.json \
+  $(V2_PATCHES) scripts/patched_design.py
+
+$(STAMPS)/v2_source.sha: FORCE | $(FLOW_DIR)
+	@mkdir -p $(STAMPS)
+	@draft=$$(mktemp $@.XXXXXX); \
+	sha256sum $(V2_INPUTS) > $$draft; \
+	if cmp -s $$draft $@; then rm $$draft; else mv $$draft $@; fi
+
+v2-source: $(V2_DIR)/design.json
+
+# Patches apply in name order and without fuzz, so a patch whose context
+# has moved stops the build instead of landing in the wrong place.
+$(V2_DIR)/design.json: $(STAMPS)/v2_source.sha
+	rm -rf $(V2_DIR) $(V2_DIR).new
+	mkdir -p $(V2_DIR).new
+	cp -r $(V2_COPIED) design.json $(V2_DIR).new/
+	@for patch in $(V2_PATCHES); do \
+	  echo "applying $$patch"; \
+	  if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(V2_DIR).new -i $(ROOT)/$$patch; then \
+	    echo "FAIL v2-source: $$patch does not apply to the copy"; exit 1; \
+	  fi; \
+	done
+	python3 scripts/patched_design.py --copy $(V2_DIR).new --prefix build/v2
+	mv $(V2_DIR).new $(V2_DIR)
+
+v2-lint: v2-source
+	SOURCE_DIR=build/v2 BUILD_DIR=$(ROOT)/build/v2_lint bash scripts/lint.sh
+
+# make v2-bench BENCH_FLAGS='--only registers' or BENCH_FLAGS=--simulator
+BENCH_FLAGS ?=
+v2-bench: v2-source
+	SOURCE_DIR=build/v2 BENCH_BUILD=build/v2_bench bash scripts/run_bench.sh $(BENCH_FLAGS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
