@@ -731,6 +731,8 @@ def main():
     cells += [item["spare"] for item in mapper.report["repeaters"] + mapper.report["delays"]]
     for spare in cells:
         used[layout.masters[spare]] = used.get(layout.masters[spare], 0) + 1
+    with open(os.path.join(args.out, "spares_used.txt"), "w") as out:
+        out.writelines(f"{spare}\n" for spare in sorted(cells))
     mapper.report["spares_used"] = used
     mapper.report["spares_free_at_start"] = mapper.free_at_start
     mapper.report["changed_nets"] = len(mapper.changed)
