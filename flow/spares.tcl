@@ -7,23 +7,29 @@ source $::env(FLOOR_DIR)/islands.tcl
 
 # Clock nets
 # Spare flops hang on the clock from the start, so that the tree builder
-# takes them as sinks. Islands near the control port get axi_clk, whose net
-# is the one that the constraints name as its source.
+# takes them as sinks. The control registers are placed well away from the
+# control pins, so the islands within 300 um of the axi_clk registers' middle
+# hold one flop on each clock, and every other island two on core_clk.
 set core_clock [[$block findBTerm core_clk] getNet]
 set axi_source [lindex [get_property [get_clocks axi_clk] sources] 0]
 set axi_clock [[sta::sta_to_db_pin $axi_source] getNet]
 set axi_reach [expr {300 * $dbu}]
 
-set control_pins {}
-foreach bterm [$block getBTerms] {
-  if {[string match s_axil_* [$bterm getName]] || [$bterm getName] eq "irq"} {
-    set box [$bterm getBBox]
-    lappend control_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+set axi_x {}
+set axi_y {}
+foreach iterm [$axi_clock getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential] && [$iterm isInputSignal]} {
+    lassign [$inst getLocation] x y
+    lappend axi_x $x
+    lappend axi_y $y
   }
 }
-if {![llength $control_pins]} {
-  error "no pin of the control port found"
+if {![llength $axi_x]} {
+  error "no register on [$axi_clock getName]"
 }
+set axi_middle_x [lindex [lsort -integer $axi_x] [expr {[llength $axi_x] / 2}]]
+set axi_middle_y [lindex [lsort -integer $axi_y] [expr {[llength $axi_y] / 2}]]
 
 # Rows by height, for the legality check
 set rows {}
@@ -48,12 +54,7 @@ foreach island $spare_islands {
 
   set center_x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
   set center_y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-  set clock $core_clock
-  foreach pin $control_pins {
-    if {abs([lindex $pin 0] - $center_x) + abs([lindex $pin 1] - $center_y) <= $axi_reach} {
-      set clock $axi_clock
-    }
-  }
+  set near_axi [expr {abs($axi_middle_x - $center_x) + abs($axi_middle_y - $center_y) <= $axi_reach}]
 
   # Cells, row by row from the bottom
   set counts {}
@@ -88,6 +89,10 @@ foreach island $spare_islands {
       $inst setOrient $orient
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
+      set clock $core_clock
+      if {$near_axi && [$master isSequential] && [string match *_0 $name]} {
+        set clock $axi_clock
+      }
 
       # Every input is tied low and a flop's reset pin high, so that each
       # output holds a level. Outputs stay open for the change that takes the cell.

@@ -37,7 +37,6 @@ SPARE_FLOP = "sg13g2_sdfrbpq_1"
 FLOP_LOW = ("D", "SCD", "SCE")
 FLOP_HIGH = ("RESET_B",)
 CLOCK_REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
-CONTROL_PORT = re.compile(r"^s_axil_")
 SAMPLE_UM = 10.0
 ITEMS = ["spare cells present", "island names", "island count", "island kinds and counts", "gate ties",
          "flop ties", "flop clocks", "flop clock by place", "tie nets within their island", "pitch",
@@ -97,14 +96,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan script")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--pitch", type=float, default=150.0, help="grid pitch in um")
+    parser.add_argument("--pitch", type=float, default=180.0, help="grid pitch in um")
     parser.add_argument("--pitch-tolerance", type=float, default=0.10,
                         help="share of the pitch by which the median nearest-island distance may differ from it")
     parser.add_argument("--islands", type=int, help="exact island count; by default about one per pitch squared")
     parser.add_argument("--count-tolerance", type=float, default=0.15)
     parser.add_argument("--max-reach", type=float, default=225.0, help="um from any standard-cell point to its nearest island")
     parser.add_argument("--share", type=float, nargs=2, default=(0.01, 0.02), metavar=("LOW", "HIGH"))
-    parser.add_argument("--axi-reach", type=float, default=300.0, help="um from the control port within which islands clock on axi_clk")
+    parser.add_argument("--axi-reach", type=float, default=300.0, help="um from the axi_clk registers' middle within which islands hold an axi_clk flop")
     parser.add_argument("--used", action="append", help="spare instance that a patch connected (repeatable)")
     parser.add_argument("--used-file", help="file of the spare instances that a patch connected, one a line")
     args = parser.parse_args()
@@ -272,11 +271,14 @@ def main():
             outputs = [pin for pin, way in pins.items() if way == "OUTPUT"]
             loaded = [pin for pin in outputs if loads_besides(pin_net.get((name, pin)), name)]
 
-            # A patch's spare: every input off the tie nets and its output loaded
+            # A patch's spare drives a load, and an input that a constant
+            # holds stays on its own island's tie net
             if name in used:
-                tied = [pin for pin in inputs if pin_net.get((name, pin)) in all_tie_nets or not pin_net.get((name, pin))]
-                if tied or not loaded:
-                    used_faults.append(f"{name} " + ("has " + ", ".join(tied) + " tied or open" if tied else "drives nothing"))
+                foreign = [pin for pin in inputs if not pin_net.get((name, pin))
+                           or (pin_net.get((name, pin)) in all_tie_nets and pin_net.get((name, pin)) not in (high, low))]
+                if foreign or not loaded:
+                    used_faults.append(f"{name} " + ("has " + ", ".join(foreign) + " open or on another island's tie net"
+                                                     if foreign else "drives nothing"))
             elif master == SPARE_FLOP:
                 wrong = [describe(name, pin) for pin in FLOP_LOW if not low or pin_net.get((name, pin)) != low]
                 wrong += [describe(name, pin) for pin in FLOP_HIGH if not high or pin_net.get((name, pin)) != high]
@@ -317,7 +319,7 @@ def main():
                   f"{len(flop_names)} flops on tree nets, islands on core_clk {domains['core_clk']}, on axi_clk {domains['axi_clk']}"))
     if used or args.used_file:
         result.check("patch's spares connected", not used_faults,
-                     summary(used_faults) if used_faults else f"{len(used)} spares with every input off the tie nets and an output loaded")
+                     summary(used_faults) if used_faults else f"{len(used)} spares with an output loaded and no input open")
 
     # Island places
     centers = {}
@@ -329,24 +331,29 @@ def main():
         centers[key] = ((left + right) / 2, (bottom + top) / 2)
         extents[key] = (right - left, top - bottom)
 
-    # Clock by place: axi_clk near the control port, core_clk elsewhere, with half a pitch either way
-    control = [(pin["x"] / dbu, pin["y"] / dbu) for name, pin in layout["pins"].items()
-               if CONTROL_PORT.match(name) and pin["x"] is not None]
-    misplaced = []
-    for key, clocks in sorted(island_clocks.items()):
-        if len(clocks) > 1:
-            misplaced.append(f"island {key[0]}_{key[1]} on both clocks")
+    # Clock by place: the islands within the reach of the axi_clk registers'
+    # middle hold a flop on each clock, every other island two on core_clk,
+    # with half a pitch either way
+    axi_places = []
+    for instance, item in components.items():
+        if instance.startswith("spare_") or not masters.get(item[0], {}).get("pins", {}).get("CLK"):
             continue
-        distance = min(math.dist(centers[key], point) for point in control) if control else math.inf
-        domain = next(iter(clocks))
-        if domain == "axi_clk" and distance > args.axi_reach + args.pitch / 2:
-            misplaced.append(f"island {key[0]}_{key[1]} on axi_clk {distance:.0f} um from the control port")
-        if domain == "core_clk" and distance < args.axi_reach - args.pitch / 2:
-            misplaced.append(f"island {key[0]}_{key[1]} on core_clk {distance:.0f} um from the control port")
-    result.check(ITEMS[7], bool(control) and not misplaced,
-                 "no control port pin in the DEF" if not control else summary(misplaced) if misplaced else
-                 f"axi_clk within {args.axi_reach:.0f} um of the control port's pins, core_clk elsewhere, "
-                 f"+/- {args.pitch / 2:.0f} um")
+        clock_net = pin_net.get((instance, "CLK"))
+        if clock_net and roots.get(trace_root(clock_net)[0]) == "axi_clk":
+            axi_places.append(box_of(item, masters, dbu)[:2])
+    misplaced = []
+    if axi_places:
+        middle = (statistics.median(p[0] for p in axi_places), statistics.median(p[1] for p in axi_places))
+        for key, clocks in sorted(island_clocks.items()):
+            distance = abs(centers[key][0] - middle[0]) + abs(centers[key][1] - middle[1])
+            if "axi_clk" in clocks and (distance > args.axi_reach + args.pitch / 2 or "core_clk" not in clocks):
+                misplaced.append(f"island {key[0]}_{key[1]} on {'+'.join(sorted(clocks))} {distance:.0f} um from the axi_clk registers")
+            if "axi_clk" not in clocks and distance < args.axi_reach - args.pitch / 2:
+                misplaced.append(f"island {key[0]}_{key[1]} on core_clk alone {distance:.0f} um from the axi_clk registers")
+    result.check(ITEMS[7], bool(axi_places) and not misplaced,
+                 "no register on axi_clk found" if not axi_places else summary(misplaced) if misplaced else
+                 f"a flop on each clock within {args.axi_reach:.0f} um of the {len(axi_places)} axi_clk registers' middle "
+                 f"({middle[0]:.0f}, {middle[1]:.0f}), core_clk alone elsewhere, +/- {args.pitch / 2:.0f} um")
 
     # Tie nets reach their own island alone
     foreign = []
@@ -370,11 +377,12 @@ def main():
     values = sorted(nearest.values())
     median = statistics.median(values) if values else math.inf
     outliers = [f"island {key[0]}_{key[1]} {distance:.0f} um" for key, distance in sorted(nearest.items(), key=lambda item: item[1])
-                if not 0.5 * args.pitch <= distance <= 1.5 * args.pitch]
+                if distance > 1.5 * args.pitch]
     pitch_ok = abs(median - args.pitch) <= args.pitch_tolerance * args.pitch and not outliers
     result.check(ITEMS[9], pitch_ok,
                  f"nearest island {values[0]:.0f} to {values[-1]:.0f} um, median {median:.0f} um against {args.pitch:.0f} um "
-                 f"+/- {100 * args.pitch_tolerance:.0f}%, each within half to one and a half pitches; "
+                 f"+/- {100 * args.pitch_tolerance:.0f}%, none more than one and a half pitches from its nearest "
+                 f"(the channels' islands stand closer); "
                  f"islands up to {max(w for w, h in extents.values()):.0f} by {max(h for w, h in extents.values()):.0f} um"
                  + (f"; outside: {summary(outliers)}" if outliers else ""))
 
