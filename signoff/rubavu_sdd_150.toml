@@ -35,12 +35,12 @@ keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 figure = "period_ns"
 max = 6.666
 
-# At most 4% of the 145 MHz database's 163,911 instances, fill cells aside
+# At most 4% of the 145 MHz database's 161,964 instances, fill cells aside
 # and the 2,736 spare cells in, may be added, resized or moved.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 6556
+max = 6478
 
 # The power check runs the workload at the period that func signs off.
 [power]
