@@ -275,7 +275,7 @@ The floorplan script (``flow/floorplan.py``) lays a grid of 19 by 9 cells of 178
 
 ``flow/spares.tcl`` builds the islands after global placement and the scan stitch, on the planned sites, each cell in the orientation of its row and fixed. The detailed placer then moves the cells that global placement had left there. The sites are not reserved before global placement, because a reservation changes the placement as a whole. In a trial build with the sites held free, the tree met 6.666 ns with +0.006 ns instead of +0.291 ns. Gates, tie cells and tie nets are set dont_touch as they are built. Without it, placement repair would share out the 34 pins of a low net among new tie cells.
 
-Spare flops are clocked from the start, so that the tree builder takes them as sinks. Each sits on core_clk's root net, or, in the islands within 300 um (Manhattan) of a pin of the control port, on the net of the divider's gate output where the constraints define axi_clk. They are set dont_touch only once the tree stands (``flow/post_cts.tcl``), because the tree builder refuses a held sink. The scan stitch leaves every ``spare_*`` instance out, so the chains hold the design's 17,145 flops as before. No repair step sizes, moves, buffers or removes a spare. We checked this by comparing the master, place, orientation, status and connections of every spare in the database after each stage, from global placement to the final database and through the 150 MHz ECO. Nothing changed but the flops' clock nets, which the tree rebuilt, and their dont_touch.
+Spare flops are clocked from the start, so that the tree builder takes them as sinks. Each sits on core_clk's root net, except that in the islands within 300 um (Manhattan) of the middle of the axi_clk registers the first flop sits on the net of the divider's gate output, where the constraints define axi_clk. The control registers are placed about 900 um from the control pins, so islands picked by their distance from the pins would hold axi_clk flops that no change to those registers could use. They are set dont_touch only once the tree stands (``flow/post_cts.tcl``), because the tree builder refuses a held sink. The scan stitch leaves every ``spare_*`` instance out, so the chains hold the design's 17,145 flops as before. No repair step sizes, moves, buffers or removes a spare. We checked this by comparing the master, place, orientation, status and connections of every spare in the database after each stage, from global placement to the final database and through the 150 MHz ECO. Nothing changed but the flops' clock nets, which the tree rebuilt, and their dont_touch.
 
 The layout of ``make gds`` at commit e2b60b3 gives these figures:
 
