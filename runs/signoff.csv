@@ -4,22 +4,22 @@ rubavu_sdd,bench_lanes,4
 rubavu_sdd,bench_output_latency_cycles,3640
 rubavu_sdd,bench_solve_cycles,168
 rubavu_sdd,bench_tile_interval_cycles,4665
-rubavu_sdd,cell_area_um2,2.39715e+06
+rubavu_sdd,cell_area_um2,2.43681e+06
 rubavu_sdd,core_area_um2,5.73223e+06
 rubavu_sdd,dense_map_interval_excess_cycles,-106
 rubavu_sdd,die_area_um2,5.97359e+06
 rubavu_sdd,excepted_endpoints,10
 rubavu_sdd,exceptions,4
-rubavu_sdd,hold_slack_ns,0.032992
+rubavu_sdd,hold_slack_ns,0.043504
 rubavu_sdd,max_delays_ns,6.896
 rubavu_sdd,output_latency_excess_cycles,-246
 rubavu_sdd,period_ns,6.896
-rubavu_sdd,power_mw,107.318
-rubavu_sdd,setup_slack_ns,0.243409
+rubavu_sdd,power_mw,112.123
+rubavu_sdd,setup_slack_ns,0.30384
 rubavu_sdd,synth_cells,137393
 rubavu_sdd,tile_interval_excess_cycles,-233
 rubavu_sdd,timed_endpoints,77064
-rubavu_sdd,wire_length_um,8.99845e+06
+rubavu_sdd,wire_length_um,9.02583e+06
 rubavu_sdd_150,bench_dense_tile_interval_cycles,4792
 rubavu_sdd_150,bench_lanes,4
 rubavu_sdd_150,bench_output_latency_cycles,3640
