@@ -23,13 +23,15 @@ VIA_TCL = flow/via_resistance.tcl
 FLOW_TCL = $(filter-out $(ECO_TCL) $(ECO_V2_TCL) $(VIEWS_TCL) $(VIA_TCL),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG = signoff/rubavu_sdd.toml
 SIGNOFF_150 = signoff/rubavu_sdd_150.toml
+SIGNOFF_V2 = signoff/rubavu_sdd_v2.toml
+SIGNOFF_150_V2 = signoff/rubavu_sdd_150_v2.toml
 
 # Database of the own checks, the 145 MHz one unless a call names another.
 # CHECK_TAG keeps each database's check folders apart.
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 views early check-floorplan check-spares check-route equivalence signoff signoff-150 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
+.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 views early check-floorplan check-spares check-route equivalence signoff signoff-150 signoff-v2 signoff-150-v2 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
 
 all: gds eco
 
@@ -130,6 +132,8 @@ signoff: gds $(RESULTS)/6_final.def
 	$(MAKE) mutant-tests || status=1; \
 	$(MAKE) v2-mutant-tests || status=1; \
 	$(MAKE) signoff-150 || status=1; \
+	$(MAKE) signoff-v2 || status=1; \
+	$(MAKE) signoff-150-v2 || status=1; \
 	exit $$status
 
 # The 150 MHz configuration, what its frozen table leaves to us, and our
@@ -147,6 +151,35 @@ signoff-150: $(RESULTS_150)/6_final.gds
 	$(MAKE) check-route $(CHECKS_150) || status=1; \
 	$(MAKE) equivalence $(CHECKS_150) || status=1; \
 	exit $$status
+
+# Version 2 of each database: its configuration, the frozen parts against
+# the database it started from, and our own checks of the patched layout.
+# The cells and their places are the start's, so the utilization is judged
+# on the start's placement with the patched layout's spares.
+# $(call signoff_v2,TAG,START,RESULTS,CONFIG,PERIOD)
+define signoff_v2
+	$(SIGNOFF_RUN) $(4) $(SIGNOFF_FLAGS) --out $(FLOW_DIR)/signoff_$(1); status=$$$$?; \
+	python3 scripts/compare_frozen.py --start $(2)/6_final.def --final $(3)/6_final.def --patched \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(3)/6_final.gds || status=1; \
+	$(MAKE) clock-report STAGE=6_final $(call checks_v2,$(1),$(3),$(5)) || status=1; \
+	$(MAKE) netlist-checks $(call checks_v2,$(1),$(3),$(5)) || status=1; \
+	$(MAKE) check-spares $(call checks_v2,$(1),$(3),$(5)) || status=1; \
+	$(MAKE) check-route $(call checks_v2,$(1),$(3),$(5)) || status=1; \
+	$(MAKE) equivalence-v2 V2_TAG=$(1) V2_RESULTS=$(3) || status=1; \
+	python3 scripts/reset_x_check.py --rtl build/v2/rtl/files.f --root build/v2 --out $(FLOW_DIR)/own_checks_$(1)/reset_x_rtl || status=1; \
+	python3 scripts/check_utilization.py --def $(RESULTS)/3_place.def --synth $(RESULTS)/1_synth.v \
+	  --spares $(3)/6_final.def --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
+	exit $$$$status
+endef
+checks_v2 = CHECK_RESULTS=$(2) CHECK_TAG=_$(1) PERIOD=$(3) SPARES_USED=$(FLOW_DIR)/eco_$(1)/spares_used.txt \
+  ROUTE_CHECK_LOGS=$(FLOW_DIR)/eco_$(1) ROUTE_CHECK_STAGE_LOGS='*.log' ROUTE_CHECK_WHOLE_DRC=1
+
+signoff-v2: $(RESULTS_V2)/6_final.gds v2-source
+	$(call signoff_v2,v2,$(RESULTS),$(RESULTS_V2),$(SIGNOFF_V2),6.896)
+
+signoff-150-v2: $(RESULTS_150_V2)/6_final.gds v2-source
+	$(call signoff_v2,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(SIGNOFF_150_V2),$(ECO_PERIOD))
 
 # Macro places, supply shapes and scan chain order of the two databases
 compare-frozen: $(RESULTS)/6_final.def $(RESULTS_150)/6_final.gds

@@ -202,3 +202,43 @@ The area recovery of release 1.2 replaced the region line's bundles, the arm tab
      - labeler unit testbench (combs, full tile, long runs)
 
 The review found no fault in the merges across groups, the straddling slot at a row's first group, a region that closes in the group in which two of its entries merge (which cannot happen), a new region that goes on into the carry, the blank row after row 63, the 255-label overflow, output back-pressure or the FIFO of 16 groups. It did not simulate the RTL, estimate the third stage's timing or search exhaustively for a map above the table bound.
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+Release 1.3 puts spare cells into the base layout and carries version 2 of the function (the DEFECT_FOUND event and ID version 2) to both databases as a metal-only ECO. The plan was read against the requirements, the documents of release 1.2, its scan and ECO scripts and the sign-off command's notes, looking for faults that show in a concrete case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - About 360 spare scan flops set dont_touch before the clock tree stop the tree builder (ODB-0370). The scan stitch takes every ``sg13g2_sdfrbp*`` instance, so flops with tied clocks land in the chains and scan flush fails on every chain. Added after the tree, they fail the floorplan check's chain count and the frozen-parts comparison.
+     - high
+     - Spare flops are named ``spare_*``, placed before the tree with their clock pins on core_clk or axi_clk, and held only after it. The stitch, the chain count, scan flush and the comparison leave unused spares out.
+     - floorplan check (16 whole chains, spare flops on none), ``make netlist-checks`` scan flush on the base, the tree builder's log (sinks with the spare flops)
+   * - M2
+     - Synthesis with the whole library maps the read-mux cones to a221oi, a22oi, nand4 and nor4, which no island holds. The summary event's net from the output unit at the east pins to the events register runs about 2.5 mm, which one flop's Q pin cannot drive within its limits.
+     - high
+     - The patched RTL is synthesized with the library limited to the island kinds. New nets over about 300 um get spare repeaters, and the patch is timed at both periods and corners before it is built.
+     - the metal-only ECO's timing before routing (``make eco-v2``), sign-off's electrical checks on both version-2 databases
+   * - M3
+     - Widening the event vector changes the enables of the core-side clock gate and of the output unit's gate, which are not registers. With only the new event arriving, the patched RTL sets EVENTS bit 4 while an ECO netlist that keeps both gates closed does not.
+     - medium
+     - The enable of every clock gate that clocks a changed or new register is a compare point of the patch. The version-2 RTL leaves both enables as they are, because DEFECT_FOUND only ever arrives with TILE_DONE, and the compare finds them unchanged.
+     - compare points of ``make eco-v2``, equivalence of both version-2 netlists against the patched RTL
+   * - M4
+     - The router moves neighbouring nets and clock trunks round the patch, which lands beside the control registers, where the 145 MHz database's thinnest hold end is. A detour of tens of picoseconds misses hold, and a metal-only change cannot add a delay cell.
+     - medium
+     - The changed nets are routed in a session that holds every other net's wiring, and each island holds two delay cells.
+     - hold at both corners on both version-2 databases, sign-off's ``nets_rerouted`` against the nets that the patch changed
+   * - M5
+     - Tree leaves hold up to 8 sinks within 60 um, so a spare joined to a full leaf is a ninth load. A spare on another branch than its register's sibling meets a scan hop with 0.12 to 0.17 ns of fast-corner clock-to-output against a 0.25 ns skew bound.
+     - medium
+     - Spare flops are sinks of the base's tree from the start. Each new flop takes a spare flop near its sibling on the same clock, with a clock-gate enable built as a spare mux2 before D, and is stitched next to that sibling.
+     - sign-off's fan-out check and shift-mode hold on both version-2 databases

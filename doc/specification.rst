@@ -321,3 +321,20 @@ The 150 MHz database is made from the routed 145 MHz database by timing ECO, aft
 The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of release 1.2's frozen RTL with the spare cells of release 1.3 the basis is 161,964 instances (19 macros, 17,145 scan flops, the 2,736 spares, ties and antenna diodes included), so 6,478 may be touched. Release 1.2's layout without spares had 159,282, release 1.1's 188,671 and release 1.0's 188,673. Every spare is held in the database that the ECO starts from, so the ECO leaves the spares as they are. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
 
 Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.06 ns, which is the widest gap seen between its reading and sign-off's on the 145 MHz layout (run record Timing ECO rounds to 150 MHz). A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.
+
+Metal-only change to version 2
+------------------------------
+
+Version 2 of the function (interface specification, Version 2) reaches both delivered databases as a metal-only ECO on the spare cells. The RTL, model, testbench and document changes stand as patches in ``eco/v2/``. ``make v2-source`` applies them to a copy in ``build/v2``, and the frozen files are never edited. ``make eco-v2`` builds ``build/flow/results_v2`` from the 145 MHz base and ``build/flow/results_150_v2`` from the 150 MHz database. No cell is added, removed, resized or moved, and the base layers and fill stay as they are, so only the metal and via masks change.
+
+The ECO runs these steps on each database:
+
+1. The patched RTL is synthesized by the same synthesis script, with every logic cell barred except the island kinds. This netlist is version 2's reference for equivalence and sign-off.
+2. The compare points that change are found against the database's netlist by simulating both netlists' logic on random words with shared register outputs and inputs (``scan_en`` at 0). Registers are matched by name. New registers, registers whose next state changes and the enable of every clock gate that clocks a changed or new register are compare points (review finding M3).
+3. Each changed point's cone is taken from the reference netlist and cut at every net that equals a net of the database, so that only the new logic is built. A new register takes a spare flop on its sibling's clock near the sibling. Where the sibling's clock passes a clock gate, a spare mux2 before D holds the flop while the gate's enable is low.
+4. The cone's gates are mapped onto free spares near the points they feed, and every new stretch of wire over about 300 um gets a spare buf_2 repeater. Each new flop takes the reset net of its sibling's domain and the scan chain place next to its sibling, and each used spare's tie connections are cut.
+5. The patch is timed before it is built, at 6.896 and 6.666 ns in both modes and at both corners, with the start's extraction for every other net and a global route for the changed ones. A hold end under 0.06 ns takes a spare delay cell where setup has room. A negative end at the database's own period stops the build.
+6. The changed nets are routed in a session that holds every other net's wiring as fixed shapes (review finding M4). Their wiring is spliced into the patched DEF and read back, and the router's rule check runs over the whole layout. Every other net's wiring, every component and every pin are then compared with the start's DEF.
+7. The final stage and GDS are written by the flow as for the other databases.
+
+Each version-2 configuration freezes its start database's base layers, ports, pins, pin order, outline and clock tree, and its goals hold added, removed, resized and moved cells at 0.
