@@ -13,6 +13,8 @@ CLOCK_REPEATER = re.compile(r"^sg13g2_(buf|inv)_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 REPEATER_CELL = "sg13g2_buf_2"
+INVERTER_CELL = "sg13g2_inv_1"
+GATE_REPEATERS = ("sg13g2_and2_1", "sg13g2_or2_1")
 DELAY_CELL = "sg13g2_dlygate4sd1_1"
 # Wire, in um, that one repeater's delay is worth when a chain is chosen
 REPEATER_COST = 100.0
@@ -201,6 +203,18 @@ def tree_length(points):
     return total
 
 
+def island(spare):
+    """Island of a spare cell, from its name spare_COLUMN_ROW_KIND_INDEX."""
+    return "_".join(spare.split("_")[1:3])
+
+
+def median(points):
+    xs = sorted(p[0] for p in points)
+    ys = sorted(p[1] for p in points)
+    middle = len(points) // 2, (len(points) - 1) // 2
+    return (xs[middle[0]] + xs[middle[1]]) / 2, (ys[middle[0]] + ys[middle[1]]) / 2
+
+
 def box_length(points):
     points = list(points)
     if len(points) < 2:
@@ -213,8 +227,10 @@ def box_length(points):
 # Mapping
 
 class Mapper:
-    def __init__(self, layout, patch, max_length, divider_gate, delays=()):
+    def __init__(self, layout, patch, max_length, divider_gate, delays=(), max_fanout=8, hop_length=None):
         self.layout = layout
+        self.hop_length = hop_length or max_length
+        self.max_fanout = max_fanout
         self.patch = patch
         self.max_length = max_length
         self.divider_gate = divider_gate
@@ -223,7 +239,7 @@ class Mapper:
         self.where = dict(layout.pin_net)
         self.new_nets = []
         self.spare_of = {}
-        self.report = {"gates": [], "flops": [], "repeaters": [], "delays": [], "rewires": [], "nets": [], "unrepeated": []}
+        self.report = {"gates": [], "flops": [], "repeaters": [], "delays": [], "rewires": [], "nets": [], "unrepeated": [], "moved_loads": []}
         self.free = {}
         self.tie_nets = set()
         # A spare is free while its outputs drive nothing.
@@ -306,6 +322,7 @@ class Mapper:
             self.new_nets.remove(net)
             del self.nets[net]
         self.check_inputs()
+        self.spread_loads()
         self.plan_repeaters()
         self.insert_delays()
         self.count_nets()
@@ -367,11 +384,12 @@ class Mapper:
                       for name, gate in pending.items()}
         pin_nets = {name: {pin: self.net_name(net, f"gate {name}") for pin, net in gate["pins"].items()}
                     for name, gate in pending.items()}
-        targets = self.gate_targets({name: nets for name, nets in pin_nets.items() if not TIE.match(pending[name]["cell"])})
-
-        # The gates go in from the loads back, each onto the free spare of
-        # its kind nearest its target, once every gate that it feeds is in.
+        # The gates go in from the loads back: once every gate that a gate
+        # feeds has its spare, it takes the free spare of its kind nearest
+        # the middle of its loads, so a cone gathers at its endpoint and
+        # its long wires are its inputs, which the repeaters then drive.
         chosen = {}
+        targets = {}
         order = []
         while pending:
             ready = []
@@ -384,9 +402,41 @@ class Mapper:
             for name in sorted(ready):
                 gate = pending.pop(name)
                 order.append((name, gate))
-                if not TIE.match(gate["cell"]):
-                    chosen[name] = self.take_spare(gate["cell"], targets[name], f"gate {name}")
-        self.improve(chosen, {name: gate["cell"] for name, gate in order}, pin_nets)
+                if TIE.match(gate["cell"]):
+                    continue
+                net = output_net[name]
+                points = [self.place(*load) for load in self.sinks(net)]
+                points += [self.place(chosen[other]) for other in chosen if net in pin_nets[other].values()]
+                if not points:
+                    raise MapError(f"gate {name}: its output net {net} has no load")
+                targets[name] = median(points)
+                chosen[name] = self.take_spare(gate["cell"], targets[name], f"gate {name}")
+
+        # A gate whose inputs all come from one far spot moves there, from
+        # the inputs forward, so that one wire runs the distance rather than
+        # one for each input.
+        for name, gate in reversed(order):
+            if name not in chosen:
+                continue
+            points = []
+            for pin, net in pin_nets[name].items():
+                if net == output_net[name]:
+                    continue
+                feeders = [other for other in chosen if output_net[other] == net]
+                if feeders:
+                    points.append(self.place(chosen[feeders[0]]))
+                elif net in self.tie_nets:
+                    continue
+                elif self.source(net) is not None:
+                    points.append(self.place(*self.source(net)))
+            if not points or box_length(points) > self.max_length / 2:
+                continue
+            middle = median(points)
+            if distance(middle, self.place(chosen[name])) <= self.max_length:
+                continue
+            self.free[gate["cell"]].append(chosen[name])
+            chosen[name] = self.take_spare(gate["cell"], middle, f"gate {name}")
+            targets[name] = middle
 
         for name, gate in order:
             net = output_net[name]
@@ -411,86 +461,6 @@ class Mapper:
                 "name": name, "cell": gate["cell"], "spare": spare, "loads": len(loads),
                 "target": [round(value, 1) for value in targets[name]],
                 "distance_um": round(distance(self.place(spare), targets[name]), 1)})
-
-    def improve(self, chosen, cells, pin_nets):
-        """Moves and swaps of gates between spares of their kind while the
-        patch's wire gets shorter, each length over the limit counted four
-        times over, since it costs repeaters. Spares within 600 um are tried."""
-        gates_on = {}
-        for name in chosen:
-            for net in set(pin_nets[name].values()):
-                gates_on.setdefault(net, []).append(name)
-        fixed = {net: [self.place(*pin) for pin in self.nets[net]] for net in gates_on}
-
-        def cost(nets):
-            total = 0.0
-            for net in nets:
-                length = tree_length(fixed[net] + [self.place(chosen[name]) for name in gates_on[net]])
-                total += length + 4 * max(0.0, length - self.max_length)
-            return total
-
-        for _ in range(20):
-            gained = 0.0
-            for name in sorted(chosen):
-                kind = cells[name]
-                here = self.place(chosen[name])
-                mates = [other for other in chosen if other != name and cells[other] == kind
-                         and distance(self.place(chosen[other]), here) <= 600]
-                spares = [spare for spare in self.free.get(kind, []) if distance(self.place(spare), here) <= 600]
-                for candidate in mates + spares:
-                    own = chosen[name]
-                    nets = set(pin_nets[name].values())
-                    if candidate in chosen:
-                        nets |= set(pin_nets[candidate].values())
-                    before = cost(nets)
-                    if candidate in chosen:
-                        chosen[name], chosen[candidate] = chosen[candidate], own
-                    else:
-                        chosen[name] = candidate
-                    after = cost(nets)
-                    if after < before - 0.5:
-                        gained += before - after
-                        if candidate not in chosen:
-                            self.free[kind].remove(candidate)
-                            self.free[kind].append(own)
-                    elif candidate in chosen:
-                        chosen[candidate], chosen[name] = chosen[name], own
-                    else:
-                        chosen[name] = own
-            if gained < 1.0:
-                break
-
-    def gate_targets(self, pin_nets):
-        """Places for the gates that shorten the patch's wire: each gate goes to
-        the median of the other pins on its nets, placed cells and the other
-        gates alike, in rounds until nothing moves. A cone fed from one side
-        so gathers there, and a single net carries the distance."""
-        pins_of_net = {}
-        for name, nets in pin_nets.items():
-            for net in set(nets.values()):
-                pins_of_net.setdefault(net, []).append(name)
-        fixed = {net: [self.place(*pin) for pin in self.nets[net]] for net in pins_of_net}
-        everything = [point for points in fixed.values() for point in points]
-        if not everything:
-            raise MapError("no net of the patch's gates reaches a placed pin")
-        targets = {}
-        for name, nets in pin_nets.items():
-            points = [point for net in set(nets.values()) for point in fixed[net]] or everything
-            targets[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        for _ in range(50):
-            moved = 0.0
-            for name, nets in sorted(pin_nets.items()):
-                points = []
-                for net in set(nets.values()):
-                    points += fixed[net] + [targets[other] for other in pins_of_net[net] if other != name]
-                xs = sorted(p[0] for p in points)
-                ys = sorted(p[1] for p in points)
-                middle = (xs[len(xs) // 2] + xs[(len(xs) - 1) // 2]) / 2, (ys[len(ys) // 2] + ys[(len(ys) - 1) // 2]) / 2
-                moved += distance(middle, targets[name])
-                targets[name] = middle
-            if moved < 1.0:
-                break
-        return targets
 
     def map_tie(self, name, cell, net, target, loads):
         """A constant of the patch joins the nearest island's tie net of its kind."""
@@ -530,39 +500,103 @@ class Mapper:
     # Repeaters
 
     def plan_repeaters(self):
-        """Spare buf_2 repeaters on every new stretch of wire over the length
-        limit, the longest stretches first, since the islands hold few."""
+        """Repeaters on every new stretch of wire over the length limit, the
+        longest stretches first, since the islands hold few. A stretch starts
+        at its net's driver, or at the old pin of the net nearest its loads,
+        where an existing net is tapped close to a load of its own."""
         original = self.layout.nets
         stretches = []
+        fanout = set()
         for net in list(self.new_nets) + sorted(n for n in original if self.nets[n] != original[n]):
             if net in self.tie_nets:
                 continue
             source = self.source(net)
             if source is None:
                 continue
+            here = self.place(*source)
             old_pins = original.get(net, set()) & self.nets[net]
             if source not in old_pins:
                 if tree_length(self.place(*pin) for pin in self.nets[net]) <= self.max_length:
                     continue
                 # Sinks near the driver stay on it, the others go behind repeaters.
-                far = [sink for sink in self.sinks(net)
-                       if distance(self.place(*source), self.place(*sink)) > self.max_length / 2]
+                far = [sink for sink in self.sinks(net) if distance(here, self.place(*sink)) > self.max_length / 2]
                 for group in self.groups(far):
-                    stretches.append((net, self.place(*source), group))
+                    stretches.append((net, source, group))
+                continue
+            added = [sink for sink in self.sinks(net) if sink not in old_pins]
+            far = []
+            for sink in added:
+                nearest = min(old_pins, key=lambda pin: distance(self.place(*pin), self.place(*sink)))
+                if distance(self.place(*nearest), self.place(*sink)) > self.max_length:
+                    far.append(sink)
+            near = [sink for sink in added if sink not in far]
+            # A net that the new loads would take over its fan-out limit
+            # feeds them all through one repeater at its driver.
+            loads = len(self.sinks(net)) - len(far) + (1 if far else 0)
+            if near and loads > self.max_fanout:
+                far = added
+                fanout.add(net)
+            for group in self.groups(far):
+                stretches.append((net, source, group))
+        # Nets over their fan-out limit go first, as no routing helps them.
+        stretches.sort(key=lambda item: (item[0] not in fanout,
+                                         -tree_length([self.place(*item[1])] + [self.place(*sink) for sink in item[2]])))
+        # Every group of a net's loads hangs on the net's first repeater, so
+        # that the net itself gains one load.
+        first = {}
+        for net, source, group in stretches:
+            if net in first:
+                self.chain(*first[net], group, 0)
             else:
-                added = [sink for sink in self.sinks(net) if sink not in old_pins]
-                far = []
-                anchors = {}
-                for sink in added:
-                    nearest = min(old_pins, key=lambda pin: distance(self.place(*pin), self.place(*sink)))
-                    if distance(self.place(*nearest), self.place(*sink)) > self.max_length:
-                        far.append(sink)
-                        anchors[sink] = nearest
-                for group in self.groups(far):
-                    stretches.append((net, self.place(*anchors[group[0]]), group))
-        stretches.sort(key=lambda item: -tree_length([item[1]] + [self.place(*sink) for sink in item[2]]))
-        for net, start, group in stretches:
-            self.chain(net, start, group)
+                found = self.chain(net, self.place(*source), group, 1)
+                if found:
+                    first[net] = found
+
+    def spread_loads(self):
+        """New loads of a net at its fan-out limit move to a net that carries
+        the same signal through the start's buffers and inverter pairs and
+        has room, the one nearest them."""
+        original = self.layout.nets
+        for net in sorted(n for n in original if self.nets[n] != original[n]):
+            added = sorted(sink for sink in self.sinks(net) if sink not in original[net])
+            if not added or len(self.sinks(net)) <= self.max_fanout or net in self.tie_nets:
+                continue
+            middle = median([self.place(*sink) for sink in added])
+            for sink in added:
+                room = [other for other in self.equal_nets(net)
+                        if len(self.sinks(other)) < self.max_fanout and self.source(other) is not None]
+                if not room:
+                    break
+                best = min(room, key=lambda other: (min(distance(self.place(*pin), middle) for pin in self.nets[other]), other))
+                self.connect(sink[0], sink[1], best)
+                self.report["moved_loads"].append({"pin": f"{sink[0]}/{sink[1]}", "from": net, "to": best})
+                if len(self.sinks(net)) <= self.max_fanout:
+                    break
+
+    def equal_nets(self, net):
+        """Nets of the start with the same signal, up and down its tree of
+        buffers and inverters."""
+        layout = self.layout
+        seen = {net: 0}
+        queue = [net]
+        while queue:
+            here = queue.pop(0)
+            parity = seen[here]
+            steps = []
+            driver = layout.driver(here)
+            if driver and driver[0] != "PIN":
+                master = layout.masters[driver[0]]
+                if CLOCK_REPEATER.match(master):
+                    steps.append((layout.pin_net.get((driver[0], "A")), parity ^ master.startswith("sg13g2_inv")))
+            for inst, pin in layout.nets[here]:
+                if inst != "PIN" and pin == "A" and CLOCK_REPEATER.match(layout.masters[inst]):
+                    output = layout.output_pins(layout.masters[inst])[0]
+                    steps.append((layout.pin_net.get((inst, output)), parity ^ layout.masters[inst].startswith("sg13g2_inv")))
+            for other, flipped in steps:
+                if other is not None and other not in seen and len(seen) < 200:
+                    seen[other] = int(flipped)
+                    queue.append(other)
+        return sorted(other for other, parity in seen.items() if parity == 0 and other != net)
 
     def groups(self, sinks):
         """Sinks in clusters whose members lie within half the limit of each other."""
@@ -577,14 +611,38 @@ class Mapper:
             clusters.append(merged)
         return clusters
 
-    def chain(self, net, start, group):
-        """Repeaters from a point of the net to a group of its sinks: the
-        shortest way over free buf_2 spares with no hop over the limit, each
-        repeater counted as REPEATER_COST of wire, so that the chain goes
-        round macros and takes few cells."""
+    def repeater_sites(self):
+        """Free buf_2 spares, and islands with two free inverters where the
+        buf_2 is taken, each with its place."""
+        sites = [(self.place(name), (name,)) for name in sorted(self.free.get(REPEATER_CELL, []))]
+        islands = {}
+        for name in sorted(self.free.get(INVERTER_CELL, [])):
+            islands.setdefault(island(name), []).append(name)
+        buffered = {island(name) for name in self.free.get(REPEATER_CELL, [])}
+        for key, names in sorted(islands.items()):
+            if key not in buffered and len(names) >= 2:
+                buffered.add(key)
+                sites.append((self.place(names[0]), tuple(names[:2])))
+        # Last, an and2 or or2 with both inputs on the signal
+        for cell in GATE_REPEATERS:
+            for name in sorted(self.free.get(cell, [])):
+                if island(name) not in buffered:
+                    buffered.add(island(name))
+                    sites.append((self.place(name), (name,)))
+        return sites
+
+    def chain(self, net, start, group, least):
+        """Repeaters from the driver of a net to a group of its loads: the
+        shortest way over free sites with no hop over the hop limit and a
+        last stretch within the length limit, each repeater counted as
+        REPEATER_COST of wire (an inverter pair as twice that) and the wire
+        before the first counted twice, so that the first sits near the
+        driver, the chain goes round macros and takes few cells."""
         points = [self.place(*sink) for sink in group]
-        free = sorted(self.free.get(REPEATER_CELL, []))
-        places = [start] + [self.place(name) for name in free]
+        sites = self.repeater_sites()
+        # A gate repeater takes two pins of the net.
+        roomy = len(self.sinks(net)) - len(group) + 2 <= self.max_fanout
+        places = [start] + [site[0] for site in sites]
         finish = len(places)
         best = {0: 0.0}
         before = {}
@@ -598,10 +656,17 @@ class Mapper:
             if node == finish:
                 break
             here = places[node]
-            last = tree_length([here] + points)
-            steps = [(finish, last)] if last <= self.max_length else []
-            steps += [(other, distance(here, places[other]) + REPEATER_COST) for other in range(1, finish)
-                      if other not in done and distance(here, places[other]) <= self.max_length]
+            weight = 2.0 if node == 0 else 1.0
+            steps = []
+            if node or not least:
+                # A last stretch over the limit is taken where the islands
+                # near the loads have no site left, at four times its excess.
+                last = tree_length([here] + points)
+                steps.append((finish, last + 4 * max(0.0, last - self.max_length)))
+            steps += [(other, weight * distance(here, places[other]) + REPEATER_COST * len(sites[other - 1][1]))
+                      for other in range(1, finish)
+                      if other not in done and distance(here, places[other]) <= self.hop_length
+                      and (node or roomy or self.layout.masters[sites[other - 1][1][0]] not in GATE_REPEATERS)]
             for other, step in steps:
                 if cost + step < best.get(other, float("inf")):
                     best[other] = cost + step
@@ -615,24 +680,31 @@ class Mapper:
         way = []
         node = before[finish]
         while node != 0:
-            way.append(free[node - 1])
+            way.append(sites[node - 1][1])
             node = before[node]
         way.reverse()
 
         here = start
         current = net
-        for spare in way:
-            self.free[REPEATER_CELL].remove(spare)
-            output = f"eco_v2_repeater_{len(self.report['repeaters']) + 1}"
-            self.add_net(output)
-            self.connect(spare, "A", current)
-            self.connect(spare, "X", output)
-            self.report["repeaters"].append({"spare": spare, "net": current, "output": output,
-                                             "hop_um": round(distance(here, self.place(spare)), 1)})
-            here = self.place(spare)
-            current = output
+        found = None
+        for cells in way:
+            hop = round(distance(here, self.place(cells[0])), 1)
+            for cell in cells:
+                self.free[self.layout.masters[cell]].remove(cell)
+                output = f"eco_v2_repeater_{len(self.report['repeaters']) + 1}"
+                self.add_net(output)
+                for pin in self.layout.input_pins(self.layout.masters[cell]):
+                    self.connect(cell, pin, current)
+                self.connect(cell, self.layout.output_pins(self.layout.masters[cell])[0], output)
+                self.report["repeaters"].append({"spare": cell, "net": current, "output": output, "hop_um": hop})
+                hop = 0.0
+                current = output
+            here = self.place(cells[0])
+            if found is None:
+                found = current, here
         for sink in group:
             self.connect(sink[0], sink[1], current)
+        return found
 
     # Hold
 
@@ -676,6 +748,8 @@ def main():
     parser.add_argument("--patch", required=True, help="patch description (JSON)")
     parser.add_argument("--start", help="netlist that the patch must have been derived against")
     parser.add_argument("--max-length", type=float, default=300.0, help="longest new wire without a repeater, um")
+    parser.add_argument("--hop-length", type=float, help="longest hop between repeaters, um (the length limit if not given)")
+    parser.add_argument("--max-fanout", type=int, default=8, help="fan-out limit of a net")
     parser.add_argument("--divider-gate", required=True, help="clock gate whose output is axi_clk")
     parser.add_argument("--delays", help="file of endpoint pins and the number of delay cells before each")
     parser.add_argument("--out", required=True, help="folder for the edits, the changed nets and the map")
@@ -694,7 +768,7 @@ def main():
                 if line.strip():
                     end, count = line.rstrip("\n").split("\t")
                     delays.append((end, int(count)))
-    mapper = Mapper(layout, patch, args.max_length, args.divider_gate, delays)
+    mapper = Mapper(layout, patch, args.max_length, args.divider_gate, delays, args.max_fanout, args.hop_length)
     try:
         mapper.run()
     except MapError as error:
@@ -749,6 +823,8 @@ def main():
               f"from its sibling {flop['sibling']}, clock nets {flop['spare_clock_net']} and {flop['sibling_clock_net']}")
     for delay in mapper.report["delays"]:
         print(f"spare map: delay cell {delay['spare']} before {delay['before']}")
+    for moved in mapper.report["moved_loads"]:
+        print(f"spare map: load {moved['pin']} on {moved['to']}, which carries the signal of {moved['from']}")
     for repeater in mapper.report["repeaters"]:
         print(f"spare map: repeater {repeater['spare']} on {repeater['net']}, {repeater['hop_um']} um hop")
     for stretch in mapper.report["unrepeated"]:
