@@ -11,6 +11,8 @@ ECO_V2_THREADS ?= 4
 # New wire longer than this, in um, gets spare repeaters: about 300 um,
 # with 20 um for a cell's place inside its island.
 ECO_V2_MAX_LENGTH ?= 320
+# Islands stand about 180 um apart, so a hop between repeaters may span two.
+ECO_V2_HOP_LENGTH ?= 400
 DIVIDER_GATE = u_clock_divider.u_gate.u_icg
 ECO_V2_SCRIPTS = scripts/spare_map.py scripts/eco_v2_hold.py scripts/splice_def.py scripts/compare_wiring.py \
   scripts/eco_v2_summary.py $(ECO_V2_TCL) $(VIA_TCL) flow/fastroute.tcl tools/wiring_check.tcl tools/route_drc.tcl
@@ -37,7 +39,7 @@ orfs_v2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 
 # Mapping of the patch: $(call eco_v2_map,WORK,START,PATCH)
 eco_v2_map = python3 scripts/spare_map.py --def $(2)/6_final.def --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
-  --patch $(3) --start $(2)/6_final.v --divider-gate $(DIVIDER_GATE) --max-length $(ECO_V2_MAX_LENGTH) \
+  --patch $(3) --start $(2)/6_final.v --divider-gate $(DIVIDER_GATE) --max-length $(ECO_V2_MAX_LENGTH) --hop-length $(ECO_V2_HOP_LENGTH) \
   --delays $(1)/delays.txt --out $(1) > $(1)/map.log 2>&1 || { cat $(1)/map.log; exit 1; }; cat $(1)/map.log
 
 # Before routing, rounds of mapping and timing give each end under the
