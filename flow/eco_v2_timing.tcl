@@ -117,6 +117,11 @@ set report [open $::env(TIMING_REPORT) w]
 puts $report "mode\tperiod\tcheck\tcorner\tslack\tendpoint\tstartpoint"
 set worst {}
 set negative 0
+
+# Nets on setup paths within the margin go back to the mapping, which then
+# gives them their repeaters first.
+set critical {}
+set critical_margin 0.1
 foreach {check corner} {setup slow setup fast hold slow hold fast} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
   set timed {}
@@ -132,6 +137,16 @@ foreach {check corner} {setup slow setup fast hold slow hold fast} {
     }
     if {$slack < 0} {
       incr negative
+    }
+    if {$check eq "setup" && $slack < $critical_margin} {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          foreach net [get_nets -quiet -of_objects $pin] {
+            dict set critical [get_full_name $net] 1
+          }
+        }
+      }
     }
   }
   dict set timed_ends "$check $corner" $timed
@@ -219,6 +234,14 @@ dict for {name net} $changed {
   puts $report [join [list $mode $period electrical slow [format %.4f $capacitance] $name [join $limits_text {, }]] \t]
 }
 close $report
+if {[info exists ::env(TIMING_CRITICAL)]} {
+  set out [open $::env(TIMING_CRITICAL) w]
+  foreach name [lsort [dict keys $critical]] {
+    puts $out $name
+  }
+  close $out
+  puts "eco timing $mode $period: [dict size $critical] nets on setup paths under $critical_margin ns"
+}
 puts "eco timing $mode $period: $negative negative slacks, $missing flop pins untimed, $limits electrical violations"
 
 if {$::env(TIMING_JUDGE) && ($negative || $missing || $limits)} {

@@ -227,8 +227,9 @@ def box_length(points):
 # Mapping
 
 class Mapper:
-    def __init__(self, layout, patch, max_length, divider_gate, delays=(), max_fanout=8, hop_length=None):
+    def __init__(self, layout, patch, max_length, divider_gate, delays=(), max_fanout=8, hop_length=None, critical=()):
         self.layout = layout
+        self.critical = {plain(net) for net in critical}
         self.hop_length = hop_length or max_length
         self.max_fanout = max_fanout
         self.patch = patch
@@ -538,8 +539,9 @@ class Mapper:
                 fanout.add(net)
             for group in self.groups(far):
                 stretches.append((net, source, group))
-        # Nets over their fan-out limit go first, as no routing helps them.
-        stretches.sort(key=lambda item: (item[0] not in fanout,
+        # Nets on the paths that the last timing found short go first, then
+        # nets over their fan-out limit, as no routing helps them.
+        stretches.sort(key=lambda item: (plain(item[0]) not in self.critical, item[0] not in fanout,
                                          -tree_length([self.place(*item[1])] + [self.place(*sink) for sink in item[2]])))
         # Every group of a net's loads hangs on the net's first repeater, so
         # that the net itself gains one load.
@@ -567,11 +569,20 @@ class Mapper:
                         if len(self.sinks(other)) < self.max_fanout and self.source(other) is not None]
                 if not room:
                     break
-                best = min(room, key=lambda other: (min(distance(self.place(*pin), middle) for pin in self.nets[other]), other))
+                # A net of a start's repeater drives better than one of a _1 gate.
+                best = min(room, key=lambda other: (min(distance(self.place(*pin), middle) for pin in self.nets[other])
+                                                    + (0 if self.strong(other) else 300), other))
                 self.connect(sink[0], sink[1], best)
                 self.report["moved_loads"].append({"pin": f"{sink[0]}/{sink[1]}", "from": net, "to": best})
                 if len(self.sinks(net)) <= self.max_fanout:
                     break
+
+    def strong(self, net):
+        source = self.source(net)
+        if source is None or source[0] == "PIN":
+            return True
+        master = self.layout.masters[source[0]]
+        return bool(CLOCK_REPEATER.match(master)) and not master.endswith("_1")
 
     def equal_nets(self, net):
         """Nets of the start with the same signal, up and down its tree of
@@ -631,6 +642,12 @@ class Mapper:
                     sites.append((self.place(name), (name,)))
         return sites
 
+    def site_cost(self, cells):
+        """An inverter pair counts as two repeaters, a gate as one and a half."""
+        if self.layout.masters[cells[0]] in GATE_REPEATERS:
+            return 1.5 * REPEATER_COST
+        return REPEATER_COST * len(cells)
+
     def chain(self, net, start, group, least):
         """Repeaters from the driver of a net to a group of its loads: the
         shortest way over free sites with no hop over the hop limit and a
@@ -663,7 +680,7 @@ class Mapper:
                 # near the loads have no site left, at four times its excess.
                 last = tree_length([here] + points)
                 steps.append((finish, last + 4 * max(0.0, last - self.max_length)))
-            steps += [(other, weight * distance(here, places[other]) + REPEATER_COST * len(sites[other - 1][1]))
+            steps += [(other, weight * distance(here, places[other]) + self.site_cost(sites[other - 1][1]))
                       for other in range(1, finish)
                       if other not in done and distance(here, places[other]) <= self.hop_length
                       and (node or roomy or self.layout.masters[sites[other - 1][1][0]] not in GATE_REPEATERS)]
@@ -749,6 +766,7 @@ def main():
     parser.add_argument("--start", help="netlist that the patch must have been derived against")
     parser.add_argument("--max-length", type=float, default=300.0, help="longest new wire without a repeater, um")
     parser.add_argument("--hop-length", type=float, help="longest hop between repeaters, um (the length limit if not given)")
+    parser.add_argument("--critical", help="file of nets on short setup paths, which get their repeaters first")
     parser.add_argument("--max-fanout", type=int, default=8, help="fan-out limit of a net")
     parser.add_argument("--divider-gate", required=True, help="clock gate whose output is axi_clk")
     parser.add_argument("--delays", help="file of endpoint pins and the number of delay cells before each")
@@ -768,7 +786,11 @@ def main():
                 if line.strip():
                     end, count = line.rstrip("\n").split("\t")
                     delays.append((end, int(count)))
-    mapper = Mapper(layout, patch, args.max_length, args.divider_gate, delays, args.max_fanout, args.hop_length)
+    critical = []
+    if args.critical and os.path.exists(args.critical):
+        with open(args.critical) as source:
+            critical = [line.strip() for line in source if line.strip()]
+    mapper = Mapper(layout, patch, args.max_length, args.divider_gate, delays, args.max_fanout, args.hop_length, critical)
     try:
         mapper.run()
     except MapError as error:
