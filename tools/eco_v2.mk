@@ -28,7 +28,7 @@ eco_v2_session = $(4) $(ECO_V2_ENV) $(LAYPNR) -exit $(3) > $(1)/$(2).log 2>&1 \
 # Timing of the touched endpoints:
 # $(call eco_v2_timing,WORK,STAGE,ODB,MODE,PERIOD,JUDGE,PARASITICS,NETS,FLOPS)
 # The shift mode's constraints set their own period of 20 ns.
-eco_v2_timing = $(call eco_v2_session,$(1),$(2)_$(4)_$(5),flow/eco_v2_timing.tcl,MODE=$(4) CORE_PERIOD=$(5) \
+eco_v2_timing = $(call eco_v2_session,$(1),$(2)_$(4)_$(5),flow/eco_v2_timing.tcl,$(10) MODE=$(4) CORE_PERIOD=$(5) \
   TIMING_JUDGE=$(6) TIMING_PARASITICS=$(7) TIMING_ODB=$(3) TIMING_SPEF=$(if $(filter estimate,$(7)),$(1)/start.spef,$(1)/$(2).spef) \
   ECO_NETS=$(strip $(8)) ECO_FLOPS=$(strip $(9)) TIMING_REPORT=$(1)/$(2)_$(4)_$(5).tsv)
 
@@ -40,11 +40,13 @@ orfs_v2 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 # Mapping of the patch: $(call eco_v2_map,WORK,START,PATCH)
 eco_v2_map = python3 scripts/spare_map.py --def $(2)/6_final.def --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
   --patch $(3) --start $(2)/6_final.v --divider-gate $(DIVIDER_GATE) --max-length $(ECO_V2_MAX_LENGTH) --hop-length $(ECO_V2_HOP_LENGTH) \
-  --delays $(1)/delays.txt --out $(1) > $(1)/map.log 2>&1 || { cat $(1)/map.log; exit 1; }; cat $(1)/map.log
+  --delays $(1)/delays.txt --critical $(1)/critical.txt --out $(1) > $(1)/map.log 2>&1 || { cat $(1)/map.log; exit 1; }; cat $(1)/map.log
 
 # Before routing, rounds of mapping and timing give each end under the
-# hold margin one more spare delay cell, where setup has room, until none
-# does or ECO_V2_HOLD_ROUNDS have run; then the patch is timed and judged.
+# hold margin one more spare delay cell, where setup has room, and hand the
+# nets of short setup paths back to the mapping, which repeats them first,
+# until neither changes or ECO_V2_HOLD_ROUNDS have run; then the patch is
+# timed and judged.
 ECO_V2_HOLD_ROUNDS ?= 3
 
 # $(call eco_v2_rule,TAG,START,RESULTS,PATCH,PERIOD,OTHER_PERIOD,JUDGE_OTHER)
@@ -53,19 +55,24 @@ $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	rm -rf $(FLOW_DIR)/eco_$(1) $(3)
 	mkdir -p $(FLOW_DIR)/eco_$(1) $(3)
 	: > $(FLOW_DIR)/eco_$(1)/delays.txt
+	: > $(FLOW_DIR)/eco_$(1)/critical.txt
 	round=0; \
 	while :; do \
 	  $$(call eco_v2_map,$(FLOW_DIR)/eco_$(1),$(2),$(4)); \
 	  $$(call eco_v2_session,$(FLOW_DIR)/eco_$(1),patch,flow/eco_v2_patch.tcl,ECO_INPUT=$(2)/6_final.odb \
 	    ECO_EDITS=$(FLOW_DIR)/eco_$(1)/edits.txt ECO_EXPECTED=$(FLOW_DIR)/eco_$(1)/expected_pins.txt \
 	    ECO_SPEF=$(FLOW_DIR)/eco_$(1)/start.spef ECO_OUTPUT=$(FLOW_DIR)/eco_$(1)/patched.odb); \
-	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),0,estimate,$(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt); \
+	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),0,estimate,$(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt,\
+	    TIMING_CRITICAL=$(FLOW_DIR)/eco_$(1)/critical_round.txt); \
 	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,shift,20,0,estimate,$(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt); \
 	  if [ $$$$round -ge $(ECO_V2_HOLD_ROUNDS) ]; then break; fi; \
 	  cp $(FLOW_DIR)/eco_$(1)/delays.txt $(FLOW_DIR)/eco_$(1)/delays_round_$$$$round.txt; \
 	  python3 scripts/eco_v2_hold.py --timing $(FLOW_DIR)/eco_$(1)/pre_func_$(5).tsv $(FLOW_DIR)/eco_$(1)/pre_shift_20.tsv \
 	    --delays $(FLOW_DIR)/eco_$(1)/delays.txt || exit 1; \
-	  if cmp -s $(FLOW_DIR)/eco_$(1)/delays.txt $(FLOW_DIR)/eco_$(1)/delays_round_$$$$round.txt; then break; fi; \
+	  cp $(FLOW_DIR)/eco_$(1)/critical.txt $(FLOW_DIR)/eco_$(1)/critical_before.txt; \
+	  sort -u $(FLOW_DIR)/eco_$(1)/critical_before.txt $(FLOW_DIR)/eco_$(1)/critical_round.txt > $(FLOW_DIR)/eco_$(1)/critical.txt; \
+	  if cmp -s $(FLOW_DIR)/eco_$(1)/delays.txt $(FLOW_DIR)/eco_$(1)/delays_round_$$$$round.txt \
+	    && cmp -s $(FLOW_DIR)/eco_$(1)/critical.txt $(FLOW_DIR)/eco_$(1)/critical_before.txt; then break; fi; \
 	  round=$$$$((round + 1)); \
 	done
 	$$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),1,estimate,\
