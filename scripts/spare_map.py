@@ -43,7 +43,8 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    macro = {"size": (0.0, 0.0), "pins": {}}
+                    macro = {"size": (0.0, 0.0), "pins": {}, "spans": {}}
+                    layer = None
                     macros[words[1]] = macro
                 elif macro is None:
                     continue
@@ -54,6 +55,12 @@ def read_lef(paths):
                     macro["pins"][pin] = "INPUT"
                 elif words[0] == "DIRECTION" and pin is not None:
                     macro["pins"][pin] = words[1]
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None and layer == "Metal1":
+                    left, right = float(words[1]), float(words[3])
+                    low, high = macro["spans"].get(pin, (left, right))
+                    macro["spans"][pin] = (min(low, left), max(high, right))
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return macros
@@ -92,7 +99,10 @@ class Layout:
         self.port_directions = {}
         self.nets = {}
         self.pin_net = {}
+        self.orients = {}
+        self.clock_metal = {}
         self.dbu = 1000.0
+        segment = re.compile(r"(Metal2|Via1\S*)\s+\(\s*(-?\d+)\s+(-?\d+)(?:\s+-?\d+)?\s*\)(?:\s+\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\))?")
         place = re.compile(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
         for section, text in statements(def_path):
             if section == "UNITS":
@@ -102,6 +112,8 @@ class Layout:
                 name, master = fields[1], fields[2]
                 self.masters[name] = master
                 found = place.search(text)
+                orient = re.search(r"\)\s+(N|S|FN|FS|E|W|FE|FW)\b", text)
+                self.orients[name] = orient.group(1) if orient else "N"
                 if found:
                     width, height = macros.get(master, {"size": (0.0, 0.0)})["size"]
                     self.places[name] = (int(found.group(1)) / self.dbu + width / 2,
@@ -125,6 +137,13 @@ class Layout:
                 self.nets[name] = pins
                 for key in pins:
                     self.pin_net[key] = name
+                if "USE CLOCK" in text:
+                    for found in segment.finditer(text):
+                        ax, ay = int(found.group(2)), int(found.group(3))
+                        bx = ax if found.group(4) in (None, "*") else int(found.group(4))
+                        by = ay if found.group(5) in (None, "*") else int(found.group(5))
+                        box = (min(ax, bx) / self.dbu, min(ay, by) / self.dbu, max(ax, bx) / self.dbu, max(ay, by) / self.dbu)
+                        self.clock_metal.setdefault(int(box[0] // 20), []).append(box)
         self.plain_insts = {plain(name): name for name in self.masters}
         self.plain_nets = {plain(name): name for name in self.nets}
 
@@ -133,6 +152,26 @@ class Layout:
         if inst == "PIN":
             return "INPUT" if self.port_directions.get(pin) == "OUTPUT" else "OUTPUT"
         return self.macros[self.masters[inst]]["pins"].get(pin, "INPUT")
+
+    def shut_in(self, inst, pin, margin=0.4):
+        """An output pin with clock wiring on Metal2 or Via1 over it, which
+        the changed nets' routing holds, so that no via can reach it."""
+        master = self.masters[inst]
+        span = self.macros[master]["spans"].get(pin)
+        if span is None or inst not in self.places:
+            return False
+        width, height = self.macros[master]["size"]
+        x, y = self.places[inst]
+        left, right = span
+        if self.orients.get(inst) in ("FN", "S"):
+            left, right = width - right, width - left
+        x0, x1 = x - width / 2 + left - margin, x - width / 2 + right + margin
+        y0, y1 = y - height / 2, y + height / 2
+        for key in range(int(x0 // 20) - 1, int(x1 // 20) + 1):
+            for box in self.clock_metal.get(key, ()):
+                if box[0] <= x1 and box[2] >= x0 and box[1] <= y1 and box[3] >= y0:
+                    return True
+        return False
 
     def output_pins(self, master):
         return [pin for pin, direction in self.macros[master]["pins"].items() if direction == "OUTPUT"]
@@ -240,7 +279,7 @@ class Mapper:
         self.where = dict(layout.pin_net)
         self.new_nets = []
         self.spare_of = {}
-        self.report = {"gates": [], "flops": [], "repeaters": [], "delays": [], "rewires": [], "nets": [], "unrepeated": [], "moved_loads": []}
+        self.report = {"gates": [], "flops": [], "repeaters": [], "delays": [], "rewires": [], "nets": [], "unrepeated": [], "moved_loads": [], "shut_in": []}
         self.free = {}
         self.tie_nets = set()
         # A spare is free while its outputs drive nothing.
@@ -250,6 +289,8 @@ class Mapper:
             outputs = [layout.pin_net.get((name, pin)) for pin in layout.output_pins(master)]
             if TIE.match(master):
                 self.tie_nets.update(net for net in outputs if net)
+            elif any(layout.shut_in(name, pin) for pin in layout.output_pins(master)):
+                self.report["shut_in"].append(name)
             elif all(net is None or len(layout.nets[net]) == 1 for net in outputs) and name in layout.places:
                 self.free.setdefault(master, []).append(name)
         self.free_at_start = {master: len(names) for master, names in self.free.items()}
@@ -845,6 +886,7 @@ def main():
               f"from its sibling {flop['sibling']}, clock nets {flop['spare_clock_net']} and {flop['sibling_clock_net']}")
     for delay in mapper.report["delays"]:
         print(f"spare map: delay cell {delay['spare']} before {delay['before']}")
+    print(f"spare map: {len(mapper.report['shut_in'])} spares left out, clock wiring covers their outputs")
     for moved in mapper.report["moved_loads"]:
         print(f"spare map: load {moved['pin']} on {moved['to']}, which carries the signal of {moved['from']}")
     for repeater in mapper.report["repeaters"]:
