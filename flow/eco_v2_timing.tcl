@@ -119,9 +119,10 @@ set worst {}
 set negative 0
 
 # Nets on setup paths within the margin go back to the mapping, which then
-# gives them their repeaters first.
+# gives them their spares first. The margin covers the detours that the
+# routing between held wires adds to the global route's estimate.
 set critical {}
-set critical_margin 0.1
+set critical_margin 0.4
 foreach {check corner} {setup slow setup fast hold slow hold fast} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
   set timed {}

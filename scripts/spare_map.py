@@ -441,7 +441,8 @@ class Mapper:
                     ready.append(name)
             if not ready:
                 raise MapError(f"gates {sorted(pending)} form a loop")
-            for name in sorted(ready):
+            # Gates on the short paths of the last timing choose first.
+            for name in sorted(ready, key=lambda name: (plain(output_net[name]) not in self.critical, name)):
                 gate = pending.pop(name)
                 order.append((name, gate))
                 if TIE.match(gate["cell"]):
@@ -683,10 +684,11 @@ class Mapper:
                     sites.append((self.place(name), (name,)))
         return sites
 
-    def site_cost(self, cells):
-        """An inverter pair counts as two repeaters, a gate as one and a half."""
+    def site_cost(self, cells, critical=False):
+        """An inverter pair counts as two repeaters, a gate as one and a half,
+        or as four on a short path, since an and2 or or2 is slow."""
         if self.layout.masters[cells[0]] in GATE_REPEATERS:
-            return 1.5 * REPEATER_COST
+            return (4.0 if critical else 1.5) * REPEATER_COST
         return REPEATER_COST * len(cells)
 
     def chain(self, net, start, group, least):
@@ -698,6 +700,7 @@ class Mapper:
         driver, the chain goes round macros and takes few cells."""
         points = [self.place(*sink) for sink in group]
         sites = self.repeater_sites()
+        critical = plain(net) in self.critical
         # A gate repeater takes two pins of the net.
         roomy = len(self.sinks(net)) - len(group) + 2 <= self.max_fanout
         places = [start] + [site[0] for site in sites]
@@ -721,7 +724,7 @@ class Mapper:
                 # near the loads have no site left, at four times its excess.
                 last = tree_length([here] + points)
                 steps.append((finish, last + 4 * max(0.0, last - self.max_length)))
-            steps += [(other, weight * distance(here, places[other]) + self.site_cost(sites[other - 1][1]))
+            steps += [(other, weight * distance(here, places[other]) + self.site_cost(sites[other - 1][1], critical))
                       for other in range(1, finish)
                       if other not in done and distance(here, places[other]) <= self.hop_length
                       and (node or roomy or self.layout.masters[sites[other - 1][1][0]] not in GATE_REPEATERS)]
