@@ -430,9 +430,12 @@ class Mapper:
         # feeds has its spare, it takes the free spare of its kind nearest
         # the middle of its loads, so a cone gathers at its endpoint and
         # its long wires are its inputs, which the repeaters then drive.
+        # Gates on the short paths of the last timing choose first, all of
+        # them before any other gate.
         chosen = {}
         targets = {}
         order = []
+        first = {name for name in pending if plain(output_net[name]) in self.critical}
         while pending:
             ready = []
             for name in pending:
@@ -441,8 +444,12 @@ class Mapper:
                     ready.append(name)
             if not ready:
                 raise MapError(f"gates {sorted(pending)} form a loop")
-            # Gates on the short paths of the last timing choose first.
-            for name in sorted(ready, key=lambda name: (plain(output_net[name]) not in self.critical, name)):
+            later = [name for name in pending if name not in first]
+            early = [name for name in first if name in pending and not any(
+                other != name and output_net[name] in pin_nets[other].values() for other in first if other in pending)]
+            if early and later:
+                ready = sorted(early)
+            for name in sorted(ready, key=lambda name: (name not in first, name)):
                 gate = pending.pop(name)
                 order.append((name, gate))
                 if TIE.match(gate["cell"]):
@@ -597,27 +604,37 @@ class Mapper:
                     first[net] = found
 
     def spread_loads(self):
-        """New loads of a net at its fan-out limit move to a net that carries
-        the same signal through the start's buffers and inverter pairs and
-        has room, the one nearest them."""
+        """Each new load of a start's net taps the net of the start's buffer
+        tree that carries the same signal nearest it, where that net has room
+        under the fan-out limit, so that a load far from the net's driver
+        takes a copy near it. A net of a start's repeater drives better than
+        one of a _1 gate, which counts 300 um farther here."""
         original = self.layout.nets
         for net in sorted(n for n in original if self.nets[n] != original[n]):
-            added = sorted(sink for sink in self.sinks(net) if sink not in original[net])
-            if not added or len(self.sinks(net)) <= self.max_fanout or net in self.tie_nets:
+            if net in self.tie_nets or self.layout.driver(net) is None:
                 continue
-            middle = median([self.place(*sink) for sink in added])
+            added = sorted(sink for sink in self.sinks(net) if sink not in original[net])
+            if not added:
+                continue
+            others = self.equal_nets(net)
             for sink in added:
-                room = [other for other in self.equal_nets(net)
-                        if len(self.sinks(other)) < self.max_fanout and self.source(other) is not None]
+                point = self.place(*sink)
+
+                def reach(other):
+                    pins = [pin for pin in self.nets[other] if pin != sink]
+                    return min(distance(self.place(*pin), point) for pin in pins) + (0 if self.strong(other) else 300)
+
+                full = len(self.sinks(net)) > self.max_fanout
+                # An output port's net keeps its load, which lies outside.
+                room = [other for other in others
+                        if len(self.sinks(other)) < self.max_fanout and self.source(other) is not None
+                        and not any(inst == "PIN" for inst, _ in self.nets[other])]
                 if not room:
-                    break
-                # A net of a start's repeater drives better than one of a _1 gate.
-                best = min(room, key=lambda other: (min(distance(self.place(*pin), middle) for pin in self.nets[other])
-                                                    + (0 if self.strong(other) else 300), other))
-                self.connect(sink[0], sink[1], best)
-                self.report["moved_loads"].append({"pin": f"{sink[0]}/{sink[1]}", "from": net, "to": best})
-                if len(self.sinks(net)) <= self.max_fanout:
-                    break
+                    continue
+                best = min(room, key=lambda other: (reach(other), other))
+                if full or reach(best) < reach(net) - self.max_length / 2:
+                    self.connect(sink[0], sink[1], best)
+                    self.report["moved_loads"].append({"pin": f"{sink[0]}/{sink[1]}", "from": net, "to": best})
 
     def strong(self, net):
         source = self.source(net)
@@ -717,7 +734,7 @@ class Mapper:
             if node == finish:
                 break
             here = places[node]
-            weight = 2.0 if node == 0 else 1.0
+            weight = (4.0 if critical else 2.0) if node == 0 else 1.0
             steps = []
             if node or not least:
                 # A last stretch over the limit is taken where the islands
