@@ -31,7 +31,7 @@ SIGNOFF_150_V2 = signoff/rubavu_sdd_150_v2.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 views early check-floorplan check-spares check-route equivalence signoff signoff-150 signoff-v2 signoff-150-v2 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
+.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 equivalence-v2 views early check-floorplan check-spares check-route equivalence signoff signoff-150 signoff-v2 signoff-150-v2 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
 
 all: gds eco
 

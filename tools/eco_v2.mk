@@ -128,3 +128,54 @@ endef
 # the 145 MHz one at 6.666 ns only for the record.
 $(eval $(call eco_v2_rule,v2,$(RESULTS),$(RESULTS_V2),$(ECO_V2_PATCH_145),6.896,$(ECO_PERIOD),0))
 $(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH_150),$(ECO_PERIOD),6.896,1))
+
+# Logic of the metal-only change
+# The patched copy's RTL is synthesized by the flow's script with the logic
+# kinds of the spare islands. Each database's patch is found against its own
+# netlist, and the frozen synthesized netlist with the same patch is the
+# version-2 netlist that sign-off's equivalence starts from.
+V2_WORK := $(FLOW_DIR)/v2
+ISLAND_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
+               sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2
+ECO_V2_LIBERTY = $(foreach lib,$(SYNTH_LIBS),--liberty $(lib))
+ECO_V2_LOGIC = scripts/eco_patch.py scripts/eco_points.py scripts/netlist_logic.py
+
+$(V2_WORK)/island/1_2_yosys.v: $(V2_DIR)/design.json $(SDC) tools/synth.tcl
+	rm -rf $(V2_WORK)/island
+	mkdir -p $(V2_WORK)/island
+	cd $(V2_DIR) && DESIGN_NAME=rubavu_sdd SYNTH_RESULTS=$(V2_WORK)/island NUM_CORES=$(THREADS) \
+	SYNTH_FILE_LIST=rtl/files.f SDC_FILE=$(ROOT)/$(SDC) SYNTH_EFFORT=$(SYNTH_EFFORT) CORE_PERIOD=$(SYNTH_PERIOD) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" SYNTH_LOGIC_CELLS="$(ISLAND_CELLS)" \
+	$(GATESYN) $(ROOT)/tools/synth.tcl > $(V2_WORK)/island/synth.log 2>&1 \
+	  || { tail -20 $(V2_WORK)/island/synth.log; exit 1; }
+
+# $(call eco_v2_patch,NAME,NETLIST)
+define eco_v2_patch
+$(V2_WORK)/patch_$(1).json: $(V2_WORK)/island/1_2_yosys.v $(2) $(ECO_V2_LOGIC)
+	python3 scripts/eco_patch.py --frozen $(2) --new $(V2_WORK)/island/1_2_yosys.v $(ECO_V2_LIBERTY) \
+	  --domain $(DIVIDER_GATE)=axi_clk --out $$@ --summary $(V2_WORK)/patch_$(1).txt > $(V2_WORK)/patch_$(1).log 2>&1 \
+	  || { tail -20 $(V2_WORK)/patch_$(1).log; exit 1; }
+	head -2 $(V2_WORK)/patch_$(1).txt
+endef
+$(eval $(call eco_v2_patch,145,$(RESULTS)/6_final.v))
+$(eval $(call eco_v2_patch,150,$(RESULTS_150)/6_final.v))
+$(eval $(call eco_v2_patch,synth,$(RESULTS)/1_synth.v))
+
+$(RESULTS)/6_final.v $(RESULTS_150)/6_final.v: %/6_final.v: %/6_final.gds
+
+$(V2_WORK)/1_synth.v: $(V2_WORK)/patch_synth.json $(RESULTS)/1_synth.v scripts/eco_apply.py scripts/eco_register_names.py
+	python3 scripts/eco_apply.py $< $(RESULTS)/1_synth.v $(V2_WORK)/1_synth_patched.v $(ECO_V2_LIBERTY)
+	python3 scripts/eco_register_names.py $(V2_WORK)/1_synth_patched.v $@ --patch $<
+	rm $(V2_WORK)/1_synth_patched.v
+
+$(V2_WORK)/rtl_files.f: $(V2_DIR)/design.json
+	sed -e 's|^rtl/|build/v2/rtl/|' $(V2_DIR)/rtl/files.f > $@
+
+# Equivalence of a version-2 database: make equivalence-v2 V2_TAG=v2|150_v2
+V2_TAG ?= v2
+V2_RESULTS = $(if $(filter v2,$(V2_TAG)),$(RESULTS_V2),$(RESULTS_150_V2))
+V2_PATCH = $(V2_WORK)/patch_$(if $(filter v2,$(V2_TAG)),145,150).json
+equivalence-v2: $(V2_WORK)/rtl_files.f $(V2_WORK)/1_synth.v $(V2_WORK)/island/1_2_yosys.v
+	THREADS=$(THREADS) bash tools/eqcheck_v2.sh $(FLOW_DIR)/eqcheck_$(V2_TAG) $(V2_WORK)/rtl_files.f "$(SYNTH_LIBS)" \
+	  $(V2_WORK)/island/1_2_yosys.v $(V2_WORK)/island/synth_stages $(V2_WORK)/1_synth.v $(RESULTS)/synth_stages \
+	  $(V2_RESULTS)/6_final.v $(V2_PATCH)

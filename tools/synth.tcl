@@ -26,6 +26,24 @@ set_dont_use {
 unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
+# Logic kinds of a metal-only change
+# The netlist of a change on spare cells takes its logic only from the kinds
+# that the spare islands hold. Flops, latches, ties and clock gates stay as
+# above.
+if {[info exists ::env(SYNTH_LOGIC_CELLS)]} {
+  set barred {}
+  foreach cell [get_lib_cells sg13g2_*] {
+    set name [get_name $cell]
+    if {[regexp {^sg13g2_(dfr|sdf|dl[hl]|slgcp|lgcp|tie|fill|decap|antenna|sighold)} $name]} {
+      continue
+    }
+    if {[lsearch -exact $::env(SYNTH_LOGIC_CELLS) $name] < 0} {
+      lappend barred $name
+    }
+  }
+  set_dont_use $barred
+}
+
 # Sources
 set sources {}
 set list_file [open $::env(SYNTH_FILE_LIST)]
