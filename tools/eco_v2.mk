@@ -135,6 +135,7 @@ $(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH
 # netlist, and the frozen synthesized netlist with the same patch is the
 # version-2 netlist that sign-off's equivalence starts from.
 V2_WORK := $(FLOW_DIR)/v2
+V2_DIR := $(ROOT)/build/v2
 ISLAND_CELLS = sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 \
                sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2
 ECO_V2_LIBERTY = $(foreach lib,$(SYNTH_LIBS),--liberty $(lib))
