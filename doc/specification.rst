@@ -332,9 +332,9 @@ The ECO runs these steps on each database:
 1. The patched RTL is synthesized by the same synthesis script, with every logic cell barred except the island kinds. This netlist is version 2's reference for equivalence and sign-off.
 2. The compare points that change are found against the database's netlist by simulating both netlists' logic on random words with shared register outputs and inputs (``scan_en`` at 0). Registers are matched by name. New registers, registers whose next state changes and the enable of every clock gate that clocks a changed or new register are compare points (review finding M3).
 3. Each changed point's cone is taken from the reference netlist and cut at every net that equals a net of the database, so that only the new logic is built. A new register takes a spare flop on its sibling's clock near the sibling. Where the sibling's clock passes a clock gate, a spare mux2 before D holds the flop while the gate's enable is low.
-4. The cone's gates are mapped onto free spares near the points they feed, and every new stretch of wire over about 300 um gets a spare buf_2 repeater. Each new flop takes the reset net of its sibling's domain and the scan chain place next to its sibling, and each used spare's tie connections are cut.
+4. The cone's gates are mapped onto free spares from the loads back, each on the free spare of its kind nearest the gate or flop that it feeds, so that a cone sits beside its end point and its inputs are the long wires. Each long input gets a repeater at its driver and then one about every 400 um, two island pitches. A repeater is a spare buf_2, or where none is free a pair of spare inverters or an and2 or or2 with its inputs joined. A new load of an existing net takes the copy of that signal in the base's buffer tree nearest it where that copy has room under the fan-out limit of 8. Spares whose output pin lies under clock wiring are left out, since the held clock wiring leaves no way in. Each new flop takes the reset net of its sibling's domain and the scan chain place next to its sibling, and each used spare's tie connections are cut. The nets on setup paths within 0.4 ns of the limit go back to the mapping for another round, which places them first.
 5. The patch is timed before it is built, at 6.896 and 6.666 ns in both modes and at both corners, with the start's extraction for every other net and a global route for the changed ones. A hold end under 0.06 ns takes a spare delay cell where setup has room. A negative end at the database's own period stops the build.
-6. The changed nets are routed in a session that holds every other net's wiring as fixed shapes (review finding M4). Their wiring is spliced into the patched DEF and read back, and the router's rule check runs over the whole layout. Every other net's wiring, every component and every pin are then compared with the start's DEF.
+6. The changed nets are routed in a session that holds every other net's wiring as fixed shapes (review finding M4). Only nets with wiring within 0.3 um of a newly connected pin stay movable, because the base routed other nets over the spares' open outputs, and the router may move them aside. Those nets are counted and their end points timed before and after. Their wiring is spliced into the patched DEF and read back, and the router's rule check runs over the whole layout. Every other net's wiring, every component and every pin are then compared with the start's DEF.
 7. The final stage and GDS are written by the flow as for the other databases.
 
 Each version-2 configuration freezes its start database's base layers, ports, pins, pin order, outline and clock tree, and its goals hold added, removed, resized and moved cells at 0.

@@ -1,6 +1,8 @@
 # Version 2 of the 150 MHz database: the metal-only ECO of make eco-v2 on
-# the timing ECO's database. The design is the patched copy that make v2-source builds,
-# and the reference is that RTL synthesized with the spare cells' kinds.
+# the timing ECO's database. The design is the patched copy that make
+# v2-source builds. The reference is the frozen synthesized netlist with the
+# patch that make eco-v2 takes from the patched RTL's synthesis on the island
+# kinds; our own equivalence proves it against the patched RTL.
 include = ["signoff/rubavu_sdd.limits.toml", "signoff/power_sources.toml"]
 design = "build/v2/design.json"
 patience = 3
