@@ -25,20 +25,20 @@ rubavu_sdd_150,bench_lanes,4
 rubavu_sdd_150,bench_output_latency_cycles,3640
 rubavu_sdd_150,bench_solve_cycles,168
 rubavu_sdd_150,bench_tile_interval_cycles,4665
-rubavu_sdd_150,cell_area_um2,2.39718e+06
+rubavu_sdd_150,cell_area_um2,2.43686e+06
 rubavu_sdd_150,core_area_um2,5.73223e+06
 rubavu_sdd_150,dense_map_interval_excess_cycles,-106
 rubavu_sdd_150,die_area_um2,5.97359e+06
-rubavu_sdd_150,eco_touched_cells,10
+rubavu_sdd_150,eco_touched_cells,8
 rubavu_sdd_150,excepted_endpoints,10
 rubavu_sdd_150,exceptions,4
-rubavu_sdd_150,hold_slack_ns,0.067311
+rubavu_sdd_150,hold_slack_ns,0.059885
 rubavu_sdd_150,max_delays_ns,6.666
 rubavu_sdd_150,output_latency_excess_cycles,-246
 rubavu_sdd_150,period_ns,6.666
-rubavu_sdd_150,power_mw,111.02
-rubavu_sdd_150,setup_slack_ns,0.079582
+rubavu_sdd_150,power_mw,115.99
+rubavu_sdd_150,setup_slack_ns,0.136678
 rubavu_sdd_150,synth_cells,137393
 rubavu_sdd_150,tile_interval_excess_cycles,-233
 rubavu_sdd_150,timed_endpoints,77064
-rubavu_sdd_150,wire_length_um,8.99834e+06
+rubavu_sdd_150,wire_length_um,9.02588e+06
