@@ -87,7 +87,9 @@ flow's timer on sign-off's own SPEF files    -0.001 (-0.002 to +0.000) +0.000 (-
 
 The last row settles where the gap lies. Given sign-off's parasitics, the flow's timer reproduces sign-off's slack within 2 ps at all 40 ends, so the cell models, the derates, clock latency and reconvergence pessimism, and the port budgets are read alike. The whole gap is in the parasitics, and it has two causes in the flow's scripts and one in the extraction itself.
 
-The first and largest is the extraction corner. Sign-off extracts the layout once with the kit's rules and writes each corner's SPEF with the capacitance unit scaled, 12% up for the slow corner and 12% down for the fast one. The flow reads its nominal SPEF into both corners, so it times setup with 12% less wire capacitance than sign-off. The headers of sign-off's three files:
+The first and largest is the extraction corner. Sign-off extracts the layout once with the kit's rules and writes each corner's SPEF with the capacitance unit scaled, 12% up for the slow corner and 12% down for the fast one. The flow reads its nominal SPEF into both corners, so it times setup with 12% less wire capacitance than sign-off.
+
+Headers of the three SPEF files that sign-off's slack check wrote for the 145 MHz database of release 1.1:
 
 .. code-block:: text
 
@@ -95,7 +97,9 @@ The first and largest is the extraction corner. Sign-off extracts the layout onc
    typ_1p20V_25C.spef     *C_UNIT 1 PF
    fast_1p32V_m40C.spef   *C_UNIT 0.88 PF
 
-The 150 MHz ECO and the hand-off views already scale the flow's SPEF in this way (run record Timing ECO rounds to 150 MHz, Timing against sign-off), but the route ECO and the landing check do not. On the worst path the clock tree and the data path both slow down. In sign-off the launch clock reaches ``r1_item_straddle[1]`` 0.16 ns later than in the flow, against 0.12 ns later at the capture register, and the data path from the clock pin to D is 0.23 ns longer, where each size-1 and size-2 driver of the long fan-out nets adds 13 to 45 ps:
+The 150 MHz ECO and the hand-off views already scale the flow's SPEF in this way (run record Timing ECO rounds to 150 MHz, Timing against sign-off), but the route ECO and the landing check do not. On the worst path the clock tree and the data path both slow down. In sign-off the launch clock reaches ``r1_item_straddle[1]`` 0.16 ns later than in the flow, against 0.12 ns later at the capture register, and the data path from the clock pin to D is 0.23 ns longer, where each size-1 and size-2 driver of the long fan-out nets adds 13 to 45 ps.
+
+Worst setup path of the 145 MHz database of release 1.1 at 6.896 ns, as the flow read it before and after the mend and as sign-off read it:
 
 .. code-block:: text
 
@@ -209,13 +213,22 @@ Method
 
 Sign-off's figures come from the two slack checks that had already been run on this layout, ``signoff run signoff/rubavu_sdd.toml --only slack,electrical`` at 6.896 ns and ``--only slack`` at 6.666 ns. Both read ``6_final.def`` with the same hash as the flow's results, and their timing tables give the slack of every end. No further sign-off run was needed.
 
+Slack check of the release 1.2 candidate's 145 MHz database at 6.896 ns (``signoff run signoff/rubavu_sdd.toml --only slack,electrical``):
+
 .. code-block:: text
 
    setup/func/slow_1p08V_125C: 0.24341 ns (at least 0), u_labeler.u_engine.slot_index[17][4]$_DFFE_PP_/Q to u_labeler.u_engine.r2_root_below[0][2]$_DFFE_PP_/D
    figures: period_ns=6.896 setup_slack_ns=0.24341 hold_slack_ns=0.032992
+
+Slack check of the same database at 6.666 ns (``--only slack``):
+
+.. code-block:: text
+
    figures: period_ns=6.666 setup_slack_ns=0.013409 hold_slack_ns=0.032992
 
-The flow's reading comes from router sessions on ``6_final.odb`` that use the earlier study's timing script with new inputs. Each session reads both corners' Liberty, the constraints and the platform's RC script. It then sets the via resistance that ``scripts/check_route.tcl`` and ``flow/eco_route.tcl`` now set, extracts once with the platform's rules, and reads the SPEF with its capacitance unit scaled by 1.12 into the slow corner and by 0.88 into the fast one. This session reads the same worst slack as the landing check's own run on ``5_route.odb``, and the landing check's own SPEF, read the same way, gives the same slack to the last digit at all 40 ends:
+The flow's reading comes from router sessions on ``6_final.odb`` that use the earlier study's timing script with new inputs. Each session reads both corners' Liberty, the constraints and the platform's RC script. It then sets the via resistance that ``scripts/check_route.tcl`` and ``flow/eco_route.tcl`` now set, extracts once with the platform's rules, and reads the SPEF with its capacitance unit scaled by 1.12 into the slow corner and by 0.88 into the fast one. This session reads the same worst slack as the landing check's own run on ``5_route.odb``, and the landing check's own SPEF, read the same way, gives the same slack to the last digit at all 40 ends.
+
+Route checks of the release 1.2 candidate's 145 MHz database on ``5_route.odb`` at 6.896 ns (``make check-route``), func mode:
 
 .. code-block:: text
 
@@ -326,7 +339,9 @@ capture clock            13.0              12.0              +4.1               
 slack                                                        -28.6                -72.5
 ======================== ================= ================= ==================== ====================
 
-The table covers 16 of release 1.1's 20 paths and 18 of the candidate's, because the other paths take a different route through the logic in the two sessions. On release 1.1 the worst paths drove about four long nets each, which the flow reads about 1% light, and that took back 8 ps. The candidate's worst paths have 31 data stages on nets under 50 fF against 24, nearly twice as many of them on nets of 5 to 20 fF, and almost no long nets. Most stages are size-1 and size-2 gates, so each surplus femtofarad costs several picoseconds. The worst path shows it stage by stage:
+The table covers 16 of release 1.1's 20 paths and 18 of the candidate's, because the other paths take a different route through the logic in the two sessions. On release 1.1 the worst paths drove about four long nets each, which the flow reads about 1% light, and that took back 8 ps. The candidate's worst paths have 31 data stages on nets under 50 fF against 24, nearly twice as many of them on nets of 5 to 20 fF, and almost no long nets. Most stages are size-1 and size-2 gates, so each surplus femtofarad costs several picoseconds.
+
+Worst setup path of the release 1.2 candidate's 145 MHz database at 6.896 ns, stage by stage, from router sessions on the flow's and on sign-off's SPEF:
 
 .. code-block:: text
 
@@ -366,7 +381,9 @@ Margins
 
 The setup margin is 0.4 ns of sign-off slack plus 0.1 ns for ends that the flow reads too well. On the candidate no end under 0.5 ns of sign-off slack reads too well at all. All 23 read 0.041 to 0.084 ns too badly, so the 0.5 ns margin covers them with more than 0.1 ns to spare. The allowance is still needed. On release 1.1 ends between 0.25 and 0.50 ns read up to 0.095 ns too well, and on this layout the long-net path above reads 0.135 ns too well at 0.83 ns. The setup margin of 0.5 ns therefore stands. The flow's pessimism makes the ECO take in more ends than it needs to, but few at this layout's slack. In the flow 39 ends read under 0.5 ns, against 12 under 0.4 ns at sign-off, far from the 200 paths that the ECO takes in each group.
 
-The hold margin is 0.06 ns plus 0.01 ns. The largest over-read at an end under 0.10 ns of sign-off hold slack is 9 ps (``u_reduce.u_ps2.u_macro/A_DIN[40]``, +0.094 ns at sign-off), so 0.07 ns still fits, with 1 ps to spare. The thinnest ends lie below the 0.06 ns that the margin aims at (``s_axil_rvalid`` +0.033 ns, ``s_axil_rdata[30]`` +0.046 ns, ``s_axil_rdata[31]`` +0.054 ns), but the flow reads all three within 2 ps, so the gap is not what left them there. A session on the database that the route ECO's func pass wrote reads these outputs at +0.075 to +0.097 ns. The shift pass then put a hold buffer ahead of the port buffer of the forwarded clock ``s_axil_aclk``, which these outputs are timed against, and all three lost about 42 ps of hold in that pass:
+The hold margin is 0.06 ns plus 0.01 ns. The largest over-read at an end under 0.10 ns of sign-off hold slack is 9 ps (``u_reduce.u_ps2.u_macro/A_DIN[40]``, +0.094 ns at sign-off), so 0.07 ns still fits, with 1 ps to spare. The thinnest ends lie below the 0.06 ns that the margin aims at (``s_axil_rvalid`` +0.033 ns, ``s_axil_rdata[30]`` +0.046 ns, ``s_axil_rdata[31]`` +0.054 ns), but the flow reads all three within 2 ps, so the gap is not what left them there. A session on the database that the route ECO's func pass wrote reads these outputs at +0.075 to +0.097 ns. The shift pass then put a hold buffer ahead of the port buffer of the forwarded clock ``s_axil_aclk``, which these outputs are timed against, and all three lost about 42 ps of hold in that pass.
+
+Log lines of the route ECO on the release 1.2 candidate's 145 MHz database (``flow/eco_route.tcl`` in ``make route``), func and shift passes:
 
 .. code-block:: text
 
