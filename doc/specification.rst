@@ -320,7 +320,7 @@ The 150 MHz database is made from the routed 145 MHz database by timing ECO, aft
 
 The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of release 1.2's frozen RTL with the spare cells of release 1.3 the basis is 161,964 instances (19 macros, 17,145 scan flops, the 2,736 spares, ties and antenna diodes included), so 6,478 may be touched. Release 1.2's layout without spares had 159,282, release 1.1's 188,671 and release 1.0's 188,673. Every spare is held in the database that the ECO starts from, so the ECO leaves the spares as they are. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
 
-Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.02 ns. Each margin is the widest gap by which its reading exceeds sign-off's at the ends near it, with a small allowance (run record Flow and sign-off timing). The 150 MHz database of release 1.3 was built with a hold margin of 0.06 ns, and 0.02 ns applies from the next build. A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.
+Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.06 ns. Each margin is the widest gap by which its reading exceeds sign-off's at the ends near it, with a small allowance. Derived again on the 150 MHz database of release 1.3, the setup margin stays at 0.06 ns and the hold margin comes down to 0.02 ns, which the flow takes with the next rebuild of that database (run record Flow and sign-off timing). A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.
 
 Metal-only change to version 2
 ------------------------------

@@ -178,5 +178,5 @@ V2_RESULTS = $(if $(filter v2,$(V2_TAG)),$(RESULTS_V2),$(RESULTS_150_V2))
 V2_PATCH = $(V2_WORK)/patch_$(if $(filter v2,$(V2_TAG)),145,150).json
 equivalence-v2: $(V2_WORK)/rtl_files.f $(V2_WORK)/1_synth.v $(V2_WORK)/island/1_2_yosys.v
 	THREADS=$(THREADS) bash tools/eqcheck_v2.sh $(FLOW_DIR)/eqcheck_$(V2_TAG) $(V2_WORK)/rtl_files.f "$(SYNTH_LIBS)" \
-	  $(V2_WORK)/island/1_2_yosys.v $(V2_WORK)/island/synth_stages $(V2_WORK)/1_synth.v $(RESULTS)/synth_stages \
+	  $(V2_WORK)/island/1_2_yosys.v $(V2_WORK)/island/synth_stages $(V2_WORK)/1_synth.v \
 	  $(V2_RESULTS)/6_final.v $(V2_PATCH)
