@@ -87,8 +87,8 @@ eco: $(RESULTS_150)/6_final.gds
 # Version 2 of both databases, by metal-only ECO on their spare cells
 eco-v2: $(RESULTS_V2)/6_final.gds $(RESULTS_150_V2)/6_final.gds
 
-# Hand-off views of both databases, each read back once
-views: $(VIEWS_DIR)/145/readback.txt $(VIEWS_DIR)/150/readback.txt
+# Hand-off views of all four databases, each read back once
+views: $(VIEWS_DIR)/145/readback.txt $(VIEWS_DIR)/150/readback.txt $(VIEWS_DIR)/145_v2/readback.txt $(VIEWS_DIR)/150_v2/readback.txt
 
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/early

@@ -180,3 +180,7 @@ equivalence-v2: $(V2_WORK)/rtl_files.f $(V2_WORK)/1_synth.v $(V2_WORK)/island/1_
 	THREADS=$(THREADS) bash tools/eqcheck_v2.sh $(FLOW_DIR)/eqcheck_$(V2_TAG) $(V2_WORK)/rtl_files.f "$(SYNTH_LIBS)" \
 	  $(V2_WORK)/island/1_2_yosys.v $(V2_WORK)/island/synth_stages $(V2_WORK)/1_synth.v \
 	  $(V2_RESULTS)/6_final.v $(V2_PATCH)
+
+# Hand-off views of both version-2 databases
+$(eval $(call views_rule,145_v2,$(RESULTS_V2),6.896))
+$(eval $(call views_rule,150_v2,$(RESULTS_150_V2),$(ECO_PERIOD)))
