@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's source checks, the survivors' unit tests, the flow at full size with its route checks and equivalence, early sign-off and the floorplan targets
+# Landing checks: sign-off's source checks, the survivors' unit tests, version 2's bench and survivors' tests, the flow at full size with its route checks and equivalence, early sign-off and the floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,12 +28,17 @@ step() {
 
 # A signoff run passes only with the verdict that its scope allows, where
 # OPEN means that every failure is listed in signoff/pending.
-signoff_partial() {
-  local out=$1
-  shift
-  signoff run signoff/rubavu_sdd.toml --out "$out" "$@" | tee "$out.log"
+# signoff_partial_config CONFIG OUT FLAGS...
+signoff_partial_config() {
+  local config=$1 out=$2
+  shift 2
+  signoff run "$config" --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -qE '^SIGNOFF (PARTIAL|OPEN)'
+}
+
+signoff_partial() {
+  signoff_partial_config signoff/rubavu_sdd.toml "$@"
 }
 
 mkdir -p build/ci
@@ -43,6 +48,12 @@ step signoff-sources signoff_partial build/ci/sources --only lock,design,bench,c
 
 # Unit tests of the surviving mutants
 step mutant-tests make mutant-tests
+
+# Version 2 as the patched copy: its bench with the new run, and the
+# survivors' unit tests on its RTL
+step v2-source make v2-source
+step v2-sources signoff_partial_config signoff/rubavu_sdd_v2.toml build/ci/v2_sources --only lock,design,bench -j 8
+step v2-mutant-tests make v2-mutant-tests
 
 # Layout flow at full size, through detailed routing
 step flow make route
