@@ -93,6 +93,19 @@ Runs
      - The worst defect maps of the labeler's stall table, back to back between two realistic tiles, with the source always valid and the sink always ready: forking bands, 255 single pixels followed by a strong scratch, the worst merge map within 255 labels, combs, nested arches, a full tile, fifteen nested arches whose left arms all end in row 47, and single pixels on every other column of rows 60 and 62. Labels, map beats, records and summaries are compared as in every run, and the offset is checked for every tile. Each tile's interval is printed, and the longest as ``FIGURE dense_tile_interval_cycles``. The run fails when any interval exceeds 16384/LANES + 802 cycles.
      - interval limit for every legal map, labeler stalls
 
+Version 2 adds one run, in the patched copy's testbench (``eco/v2/tb.patch``). It was written from the interface specification's version-2 section without the RTL patch, and the patch also moves the eleven runs' expectations to ID version 2 and five-bit ``EVENTS`` and ``IRQ_ENABLE``. ``make v2-bench`` runs the twelve runs on the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - What it drives and checks
+     - Covers
+   * - ``defect_event``
+     - Tiles with weak defects and no region, and tiles of 1 to 32 regions. ``DEFECT_FOUND`` must set with ``TILE_DONE`` only when a summary beat with regions is accepted, not while it is held, and raise ``irq`` only with ``IRQ_ENABLE`` bit 4 set. Bits 31 to 5 of both registers read 0 and ignore writes. Summary beats are accepted at chosen cycles around a write-1-to-clear of bit 4, and the set must win in the cycle where both fall. A core reset with a summary held clears the bit, a control reset in mid-tile keeps it and clears ``IRQ_ENABLE``, both resets together clear it, and ``ID`` reads 0x5344_02nn.
+     - interface specification, Version 2
+
 Running
 -------
 
