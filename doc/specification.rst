@@ -277,20 +277,20 @@ The floorplan script (``flow/floorplan.py``) lays a grid of 19 by 9 cells of 178
 
 Spare flops are clocked from the start, so that the tree builder takes them as sinks. Each sits on core_clk's root net, except that in the islands within 300 um (Manhattan) of the middle of the axi_clk registers the first flop sits on the net of the divider's gate output, where the constraints define axi_clk. The control registers are placed about 900 um from the control pins, so islands picked by their distance from the pins would hold axi_clk flops that no change to those registers could use. They are set dont_touch only once the tree stands (``flow/post_cts.tcl``), because the tree builder refuses a held sink. The scan stitch leaves every ``spare_*`` instance out, so the chains hold the design's 17,145 flops as before. No repair step sizes, moves, buffers or removes a spare. We checked this by comparing the master, place, orientation, status and connections of every spare in the database after each stage, from global placement to the final database and through the 150 MHz ECO. Nothing changed but the flops' clock nets, which the tree rebuilt, and their dont_touch.
 
-The layout of ``make gds`` at commit e2b60b3 gives these figures:
+The layout of ``make gds`` at commit 26d510b gives these figures:
 
 ================================================ ============================================
 Figure                                           Value
 ================================================ ============================================
-islands                                          144 (8 of them on axi_clk)
-spare cells                                      2,736, with 288 flops (16 on axi_clk)
+islands                                          144 (3 of them with an axi_clk flop)
+spare cells                                      2,736, with 288 flops (6 on axi_clk)
 spare area                                       41,543 um2, 1.88% of the netlist's 2.214 mm2
 starting utilization with spares (without)       62.68% (61.96%)
 reach, farthest point of logic to an island      208 um, Manhattan, on a 2 um raster
 sinks of core_clk in the tree builder's log      17,453, 288 more than without spares
 ================================================ ============================================
 
-Every spare flop's clock pin is on a leaf net of the tree. The spares cost the tree 251 buffers (4,200 against release 1.2's 3,949) and 52 mm of wire (442 against 390 mm), because an island's two flops seldom share a leaf with the gated registers around them.
+Every spare flop's clock pin is on a leaf net of the tree. The tree has 4,215 buffers against release 1.2's 3,949, because an island's two flops seldom share a leaf with the gated registers around them.
 
 Power grid
 ----------
