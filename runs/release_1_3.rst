@@ -1,0 +1,129 @@
+Release 1.3
+===========
+
+Release 1.3 puts spare cells into the base layout of the frozen RTL (31d845d), rebuilds both version-1 databases with them, and carries version 2 of the function (EVENTS bit 4 DEFECT_FOUND, IRQ_ENABLE bit 4 and ID version 2) to both databases as a metal-only ECO. The RTL, constraints and locked testbench of the base are release 1.2's. Release 1.2 stays buildable from its own commit (cc9149b).
+
+.. image:: routed_layout.png
+   :width: 600
+
+Spare cells
+-----------
+
+The plan (specification, Spare cells) asks for islands at a pitch of about 150 um that take 1 to 2% of the cell area. An island of the planned 19 cells takes 288.5 um2, so a 150 um grid over the 4.2 mm2 of logic area gives about 187 islands and 2.4% of the cells, with a starting utilization near 62.9%. The grid is therefore 178 x 188 um, which keeps the share under 2%. Grid cells whose centre lies on a macro or its keep-out get an island only where logic would otherwise be more than 200 um from every island, which puts islands into the macro channels.
+
+The first build placed the axi_clk spare flops in the islands near the control pins. The control registers lie about 900 um from those pins, at (1405, 1108) um, so the nearest axi_clk spare was 750 to 950 um from the registers that a change to the control port would touch. The islands within 300 um of the axi_clk registers' middle now hold one flop on each clock.
+
+Figures of the base of this release (``make gds`` at commit 26d510b, ``make check-spares``, ``make check-floorplan``):
+
+============================================ ===========================================
+Figure                                       Value
+============================================ ===========================================
+islands                                      144 (3 with an axi_clk flop)
+spare cells                                  2,736, 288 of them flops (6 on axi_clk)
+spare area                                   41,543 um2, 1.88% of the netlist's 2.214 mm2
+share of the placed cell area                1.70% of 2.437 mm2
+nearest island, median                       178 um (42 to 255 um)
+reach, farthest logic to its nearest island  169 um on a 10 um raster (208 um on 2 um)
+sinks of core_clk in the tree builder's log  17,453 (release 1.2: 17,165)
+============================================ ===========================================
+
+Spare cells by kind: 288 each of sdfrbpq_1, nand2_1, nor2_1, inv_1 and dlygate4sd1_1, and 144 each of and2_1, or2_1, xor2_1, mux2_1, a21oi_1, o21ai_1, buf_2, tiehi and tielo.
+
+The island check was seen to fail on a copy of this DEF with island 7_4 moved onto the tb_south mouth, one xor2 removed and a nand2 input opened:
+
+.. code-block:: text
+
+   FAIL  island kinds and counts: island 10_6: 1 sg13g2_xor2_1 missing
+   FAIL  gate ties: spare_13_5_nand2_0: B open
+   FAIL  flop clock by place: island 7_4 on axi_clk+core_clk 1347 um from the axi_clk registers
+   FAIL  clear of mouths, macros and keep-outs: island 7_4 on mouth tb_south (19 cells)
+   9 passed, 4 failed
+
+The utilization check was seen to fail on a share that breaks it (three islands at each grid point of a scratch DEF: ``FAIL  starting utilization 65.19% against 62% +/- 1 points``), and it passes on the base at 62.68%.
+
+Base with spares
+----------------
+
+=========================================== ====================== ======================
+Figure                                      Release 1.2            Release 1.3
+=========================================== ====================== ======================
+standard cells of the netlist               137,393                137,393
+starting utilization                        62.0%                  62.68% with spares
+placed utilization, routed layout           65.2%                  64.5% (65.8% in sign-off)
+global-route overflow, die / worst mouth    0 / 0                  2 tracks / 0
+setup after the tree at 6.666 ns            +0.254 ns              +0.175 ns
+setup / hold at 6.896 ns (sign-off)         +0.243 / +0.033 ns     +0.304 / +0.044 ns
+power at 145 MHz (sign-off)                 107.3 mW               112.1 mW
+IR drop VDD / VSS                           0.084 / 0.082%         0.078 / 0.089%
+=========================================== ====================== ======================
+
+Global route of this build ends with 2 tracks of overflow on two gcell edges inside the region engine (Metal3 and Metal5, 21 wires on 20 tracks at x = 2578 um, y = 914 and 943 um), and none at any mouth. A trial build with the axi_clk flops near the pins had none. Detailed routing of the base has no violation. The overflow is listed as open.
+
+The tree has 4,215 clock buffers against release 1.2's 3,949, because an island's two flops seldom share a leaf with the gated registers around them. Sign-off gives 30.3 mW of the 112.1 mW to the clock network. The clock power of release 1.2 was not recorded, so the share of the 4.8 mW added that the spare flops' leaves take was not measured.
+
+150 MHz timing ECO
+------------------
+
+``make eco`` ran on a copy of the new base with the margins of release 1.2 (0.06 ns for setup and hold). Its basis is 161,964 instances with the fill cells aside and the 2,736 spare cells in, so 4% allows 6,478. Every spare is held in the start database, and the ECO left each one as it was. Rounds, with the ECO's own extraction at 6.666 ns:
+
+========= ============== ============== =============== ============= ============= ===================== ========= === ========
+Round     Setup WNS func Setup TNS func Setup WNS shift Hold WNS slow Hold WNS fast Added/Removed/Resized Touched   DRC Overflow
+========= ============== ============== =============== ============= ============= ===================== ========= === ========
+0 (start) +0.016         0              +4.123          +0.200        +0.044        0/0/0                 0 of 6478 \-  \-
+1         +0.070         0              +4.123          +0.215        +0.061        4/0/4                 8 of 6478 0   0
+========= ============== ============== =============== ============= ============= ===================== ========= === ========
+
+Round 0 found four setup ends of the region engine and one of the reducer under the margin, and four control-port outputs under the hold margin (``s_axil_rdata[29]``, ``s_axil_wready``, ``s_axil_awready``, ``s_axil_rdata[18]``, +0.044 to +0.060 ns), which took a delay cell each before their output buffer. Round 1 found nothing under the margins. The run took 212 s.
+
+Version 2
+---------
+
+The interface specification's version-2 section, the RTL, the model and the testbench change are four patches in ``eco/v2/``. The testbench patch was written from the specification's section alone, without the RTL patch. On version 1's RTL its new run ``defect_event`` fails with 74 checks in Verilator and in the four-state simulator, and on the patched copy all twelve runs pass in both, with the eleven runs' figures unchanged (4,665, 4,792, 3,640 and 168 cycles). Sign-off's source checks of the version-2 configuration (``--only lock,design,bench,coverage,mutants``) passed, with mutants at 27 of 30 and 15 of 20. The survivors are the same changes as in release 1.2's draw. Survivor 100, the fit-fallback event flop without reset, now has a unit test of the output unit that fails on it, and ``make mutant-tests`` and ``make v2-mutant-tests`` each give 5 caught, 0 missed. Mutants 14, 30 and 93 were proved equal again on the patched copy.
+
+The changed compare points, found against each database's netlist on 8,192 random words and the same on both databases, are ``u_regs.irq``, ``u_regs.s_axil_rdata[4]``, ``[8]`` and ``[9]``, and the new registers ``u_output.event_defect_found``, ``u_regs.events[4]``, ``event_arrived[4]``, ``irq_enable[4]`` and ``clear_mask[4]``. The enables of the three clock gates that clock them (``u_regs.u_core_gate``, ``u_output.u_clock_gate`` and the divider's gate) are unchanged, because the patched RTL keeps version 1's enables (review finding M3). Taking each point's new cone alone gave 65 gates. Building a point as a small function of its old D net where that is cheaper gave 47 gates and 5 flops: a21oi 6, and2 9, inv 3, mux2 6, nand2 5, nor2 10, o21ai 1, or2 7.
+
+Metal-only ECO
+--------------
+
+The first mapping put each gate at the middle of its pins, in a chain up the die, and the patch's timing before routing stopped it with -1.363 ns of setup at ``s_axil_rdata[4]`` (func, 6.896 ns, slow corner). A nand2_1 at island 8_6 drove 0.159 pF with a 1.5 ns slew, and the last mux2 stood 400 um north of the flop it fed. Mapping from the loads back, with repeaters at the drivers of the long inputs and taps on the base's buffer trees, took that end to +1.97 ns after routing.
+
+Both databases took the same 86 spares for the patch: a21oi 6, and2 9, buf_2 20, inv 17, mux2 6, nand2 5, nor2 10, o21ai 1, or2 7 and 5 flops, with 34 repeaters among them. No delay cell was needed.
+
+============================================ ======================== ========================
+Figure                                       145 MHz, version 2       150 MHz, version 2
+============================================ ======================== ========================
+nets changed (new, tie nets)                 176 (86, 27)             176 (86, 27)
+nets routed again                            174                      174
+neighbours moved aside (of those left free)  19 (of 66)               19 (of 66)
+longest new net                              733 um                   734 um
+longest changed net                          2,434 um (``net14964``)  2,430 um
+router violations over the whole layout      0                        0
+other nets' wiring against the start         160,532 kept to the byte kept to the byte
+time of ``make`` for the database            771 s                    479 s
+============================================ ======================== ========================
+
+The longest new net is a repeater's output across a macro channel, which routes longer than the 400 um hop that the mapping allows. The longest changed net is an existing read-address net that now also feeds the patch.
+
+The new flops sit 72 to 133 um from their siblings, on the same clock, with their clock arriving within 0.05 ns of the sibling's. Slack of the patch's own end points in ns, func mode, before routing with a global route for the changed nets and after routing on the database's extraction:
+
+===================== ================ ================ ================ ================ ==============
+End point             Setup 6.896 ns   Setup 6.666 ns   Setup 6.666 ns   Hold, fast       Hold, fast
+                      145 MHz          145 MHz          150 MHz          145 MHz          150 MHz
+===================== ================ ================ ================ ================ ==============
+``s_axil_rdata[4]``   +2.669 / +1.971  +2.209 / +1.511  +2.209 / +1.519  +0.579 / +0.573  +0.579 / +0.551
+``s_axil_rdata[8]``   +3.231 / +2.806  +2.771 / +2.346  +2.771 / +2.318  +0.415 / +0.409  +0.415 / +0.416
+``s_axil_rdata[9]``   +2.874 / +2.420  +2.414 / +1.960  +2.414 / +1.952  +0.465 / +0.443  +0.465 / +0.448
+``irq``               +4.978 / +4.919  +4.748 / +4.689  +4.748 / +4.691  +0.303 / +0.296  +0.303 / +0.296
+``event_defect_found`` +1.302 / +1.100 +1.072 / +0.870  +1.072 / +0.870  +0.300 / +0.290  +0.300 / +0.290
+``events[4]``         +1.294 / +0.878  +1.064 / +0.648  +1.064 / +0.819  +0.490 / +0.517  +0.490 / +0.518
+``event_arrived[4]``  +1.608 / +1.238  +1.378 / +1.008  +1.378 / +1.176  +0.426 / +0.446  +0.426 / +0.447
+``clear_mask[4]``     +9.556 / +9.615  +9.096 / +9.155  +9.096 / +9.138  +0.299 / +0.283  +0.299 / +0.283
+``irq_enable[4]``     +8.867 / +8.788  +8.407 / +8.328  +8.407 / +8.325  +0.344 / +0.330  +0.344 / +0.330
+===================== ================ ================ ================ ================ ==============
+
+Every touched end, the moved neighbours' ends included, passes after routing at both periods and corners in both modes. The worst of them are base ends that only a tapped net reaches (setup +0.247 ns at 6.896 ns and +0.017 ns at 6.666 ns on the 145 MHz database, at ``u_labeler.u_engine.r2_root_equal[0][1]``).
+
+Equivalence
+-----------
+
+``make equivalence-v2`` proves the patched RTL against its island-kind synthesis (EQUIVALENT in 128 s) and the frozen synthesized netlist with the patch against each routed version-2 netlist, register by register with the new flops' mux read as their clock gate's enable. Sign-off's equiv check of each version-2 configuration compares the same two netlists. The patched RTL against the frozen synthesized netlist with the patch, and the routed version-2 netlist against the island-kind synthesis, stayed undecided in the lanes' ``square_product`` registers after 30 minutes, because those two syntheses build the lanes' multipliers differently and the frozen synthesis stages no longer lead from the patched RTL. That link rests on sign-off's rtl check, which proves what it can and runs the rest as random simulation, and is listed as open.
