@@ -282,7 +282,7 @@ The layout of ``make gds`` at commit 26d510b gives these figures:
 ================================================ ============================================
 Figure                                           Value
 ================================================ ============================================
-islands                                          144 (3 of them with an axi_clk flop)
+islands                                          144 (6 of them with an axi_clk flop)
 spare cells                                      2,736, with 288 flops (6 on axi_clk)
 spare area                                       41,543 um2, 1.88% of the netlist's 2.214 mm2
 starting utilization with spares (without)       62.68% (61.96%)

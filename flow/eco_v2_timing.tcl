@@ -200,6 +200,10 @@ foreach name $flop_pins {
 }
 
 # Electrical limits of the changed nets at the slow corner
+# Slew and load count against 90% of their limits, because this extraction
+# reads a few percent under sign-off's, which failed a tapped enable net at
+# 2.513 ns of slew that this session had read as 2.442 ns against 2.507.
+set limit_share 0.9
 set limits 0
 dict for {name net} $changed {
   set sta_net [sta::db_to_sta_net $net]
@@ -216,6 +220,9 @@ dict for {name net} $changed {
       continue
     }
     if {$check ne "" && [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $row -> pin limit value slack state]} {
+      if {$check ne "fanout" && $value > $limit_share * $limit} {
+        set state VIOLATED
+      }
       dict set values $check [list $value $limit $state]
       if {$state eq "VIOLATED"} {
         incr limits

@@ -18,7 +18,7 @@ Figures of the base of this release (``make gds`` at commit 26d510b, ``make chec
 ============================================ ===========================================
 Figure                                       Value
 ============================================ ===========================================
-islands                                      144 (3 with an axi_clk flop)
+islands                                      144 (6 with an axi_clk flop)
 spare cells                                  2,736, 288 of them flops (6 on axi_clk)
 spare area                                   41,543 um2, 1.88% of the netlist's 2.214 mm2
 share of the placed cell area                1.70% of 2.437 mm2
@@ -143,3 +143,30 @@ Hand-off views
    150 MHz, version 2: readback fast netlist rubavu_sdd.v: 342697 instances, 160778 nets, 286 ports
 
 Each version-2 netlist has the same instances as its start, 86 more nets and the same ports.
+
+Sign-off
+--------
+
+Each configuration ran whole with ``--record``, one at a time, on the databases above (``signoff run signoff/NAME.toml --record``). The project's own checks of each database ran beside them as ``make signoff`` runs them.
+
+=============================== ============ ============ ============ ============ =========== ==========
+Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW)   IR VDD/VSS  Wall time
+=============================== ============ ============ ============ ============ =========== ==========
+145 MHz base                    PASS, 29     +0.304       +0.044       112.1        0.078/0.089% 2,057 s
+150 MHz                         PASS, 30     +0.137       +0.060       116.0        0.081/0.092% 2,410 s
+145 MHz, version 2, attempt 1   FAIL         \-           \-           \-           \-          stopped
+=============================== ============ ============ ============ ============ =========== ==========
+
+The first whole sign-off of the 145 MHz base was stopped by the kernel's out-of-memory killer when another sign-off ran beside it, and so was the first of the 150 MHz database. Both were run again alone.
+
+Version 2, attempt 1. The sign-off of the 145 MHz version 2 passed 27 checks, its frozen check among them (base layers, ports, pins, pin order, outline and clock tree as the start's), and failed electrical:
+
+.. code-block:: text
+
+   signoff run signoff/rubavu_sdd_v2.toml --record, 145 MHz version 2 of commit 379479b's mapping:
+   FAIL  electrical   16 of 19 items passed, 679 s
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst u_regs.u_core_gate.u_icg/GATE 2.513 ns (at most 2.507), spare_9_5_or2_0/A 2.513 ns (at most 2.507)
+           fail slew/shift/slow_1p08V_125C: 4 pins over; worst u_regs.u_core_gate.u_icg/GATE 2.513 ns (at most 2.507), spare_9_5_or2_0/A 2.513 ns (at most 2.507)
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: s_axil_araddr[4], s_axil_araddr[5]
+
+Both faults are the mapping's. The new flops' hold mux reads the core-side clock gate's enable, whose net ``_042180_`` is driven by a _1 gate. The mapping tapped it 350 um away without a repeater, because it put repeaters only on stretches over 400 um, and the ECO's own timing read the slew as 2.442 ns against 2.507 and passed it. The patch also took two read-address bits from the ports' own nets, where a port may meet only its buffer. The mapping now puts a repeater on any new load more than 100 um from a _1 gate of the start, hangs every new load of a port's net on a copy behind the port's buffer or on a repeater, and the ECO's timing counts a slew or load over 90% of its limit as a violation. The sign-off of the 145 MHz version 2 was stopped once electrical had failed, and the 150 MHz version 2, which took the same mapping, was not run on it. Both version-2 databases were built again with the mended mapping.

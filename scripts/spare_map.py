@@ -574,10 +574,14 @@ class Mapper:
                     stretches.append((net, source, group))
                 continue
             added = [sink for sink in self.sinks(net) if sink not in old_pins]
+            # A _1 gate of the start drives little wire, so its new loads
+            # go behind a repeater from a quarter of the limit on.
+            reach = self.max_length if self.strong(net) else self.max_length / 4
             far = []
             for sink in added:
                 nearest = min(old_pins, key=lambda pin: distance(self.place(*pin), self.place(*sink)))
-                if distance(self.place(*nearest), self.place(*sink)) > self.max_length:
+                # Loads that stay on a port's net reach it through a repeater.
+                if source[0] == "PIN" or distance(self.place(*nearest), self.place(*sink)) > reach:
                     far.append(sink)
             near = [sink for sink in added if sink not in far]
             # A net that the new loads would take over its fan-out limit
@@ -625,6 +629,9 @@ class Mapper:
                     return min(distance(self.place(*pin), point) for pin in pins) + (0 if self.strong(other) else 300)
 
                 full = len(self.sinks(net)) > self.max_fanout
+                # A port meets its buffer alone, so new loads of a port's
+                # net move to a copy behind the buffer.
+                port = any(inst == "PIN" for inst, _ in self.nets[net])
                 # An output port's net keeps its load, which lies outside.
                 room = [other for other in others
                         if len(self.sinks(other)) < self.max_fanout and self.source(other) is not None
@@ -632,7 +639,7 @@ class Mapper:
                 if not room:
                     continue
                 best = min(room, key=lambda other: (reach(other), other))
-                if full or reach(best) < reach(net) - self.max_length / 2:
+                if full or port or reach(best) < reach(net) - self.max_length / 2:
                     self.connect(sink[0], sink[1], best)
                     self.report["moved_loads"].append({"pin": f"{sink[0]}/{sink[1]}", "from": net, "to": best})
 
