@@ -729,6 +729,9 @@ class Mapper:
         roomy = len(self.sinks(net)) - len(group) + 2 <= self.max_fanout
         places = [start] + [site[0] for site in sites]
         finish = len(places)
+        # A _1 gate of the start drives its first repeater from half the
+        # length limit at most, or its slew runs over the kit's limit.
+        first_hop = self.hop_length if self.strong(net) else self.max_length / 2
         best = {0: 0.0}
         before = {}
         heap = [(0.0, 0)]
@@ -750,7 +753,7 @@ class Mapper:
                 steps.append((finish, last + 4 * max(0.0, last - self.max_length)))
             steps += [(other, weight * distance(here, places[other]) + self.site_cost(sites[other - 1][1], critical))
                       for other in range(1, finish)
-                      if other not in done and distance(here, places[other]) <= self.hop_length
+                      if other not in done and distance(here, places[other]) <= (self.hop_length if node else first_hop)
                       and (node or roomy or self.layout.masters[sites[other - 1][1][0]] not in GATE_REPEATERS)]
             for other, step in steps:
                 if cost + step < best.get(other, float("inf")):
