@@ -123,6 +123,9 @@ set negative 0
 # routing between held wires adds to the global route's estimate.
 set critical {}
 set critical_margin 0.4
+if {[info exists ::env(TIMING_CRITICAL_MARGIN)]} {
+  set critical_margin $::env(TIMING_CRITICAL_MARGIN)
+}
 foreach {check corner} {setup slow setup fast hold slow hold fast} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
   set timed {}

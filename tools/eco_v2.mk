@@ -49,7 +49,10 @@ eco_v2_map = python3 scripts/spare_map.py --def $(2)/6_final.def --lef $(SC_LEF)
 # timed and judged.
 ECO_V2_HOLD_ROUNDS ?= 3
 
-# $(call eco_v2_rule,TAG,START,RESULTS,PATCH,PERIOD,OTHER_PERIOD,JUDGE_OTHER)
+# $(call eco_v2_rule,TAG,START,RESULTS,PATCH,PERIOD,OTHER_PERIOD,JUDGE_OTHER,CRITICAL_MARGIN)
+# The mapping takes the nets of setup paths within CRITICAL_MARGIN ns first.
+# Routing with every other net held took up to 0.86 ns off a patch end that
+# the 150 MHz database's period leaves thin, so that database uses 0.8 ns.
 define eco_v2_rule
 $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	rm -rf $(FLOW_DIR)/eco_$(1) $(3)
@@ -63,7 +66,7 @@ $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	    ECO_EDITS=$(FLOW_DIR)/eco_$(1)/edits.txt ECO_EXPECTED=$(FLOW_DIR)/eco_$(1)/expected_pins.txt \
 	    ECO_SPEF=$(FLOW_DIR)/eco_$(1)/start.spef ECO_OUTPUT=$(FLOW_DIR)/eco_$(1)/patched.odb); \
 	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,func,$(5),0,estimate,$(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt,\
-	    TIMING_CRITICAL=$(FLOW_DIR)/eco_$(1)/critical_round.txt); \
+	    TIMING_CRITICAL=$(FLOW_DIR)/eco_$(1)/critical_round.txt TIMING_CRITICAL_MARGIN=$(8)); \
 	  $$(call eco_v2_timing,$(FLOW_DIR)/eco_$(1),pre,$(FLOW_DIR)/eco_$(1)/patched.odb,shift,20,0,estimate,$(FLOW_DIR)/eco_$(1)/changed_nets.txt,$(FLOW_DIR)/eco_$(1)/flops.txt); \
 	  if [ $$$$round -ge $(ECO_V2_HOLD_ROUNDS) ]; then break; fi; \
 	  cp $(FLOW_DIR)/eco_$(1)/delays.txt $(FLOW_DIR)/eco_$(1)/delays_round_$$$$round.txt; \
@@ -126,8 +129,8 @@ endef
 
 # The 150 MHz database is judged at 6.896 ns as well, the longer period;
 # the 145 MHz one at 6.666 ns only for the record.
-$(eval $(call eco_v2_rule,v2,$(RESULTS),$(RESULTS_V2),$(ECO_V2_PATCH_145),6.896,$(ECO_PERIOD),0))
-$(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH_150),$(ECO_PERIOD),6.896,1))
+$(eval $(call eco_v2_rule,v2,$(RESULTS),$(RESULTS_V2),$(ECO_V2_PATCH_145),6.896,$(ECO_PERIOD),0,0.4))
+$(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH_150),$(ECO_PERIOD),6.896,1,0.8))
 
 # Logic of the metal-only change
 # The patched copy's RTL is synthesized by the flow's script with the logic
