@@ -1,49 +1,49 @@
 Rubavu-SDD integration notes
 ============================
 
-``rubavu_sdd`` is delivered as one hard block of 3465.6 um by 1723.68 um, with its long edges north and south. It uses Metal1 to Metal5 for signals and TopMetal1 for its power grid, and draws nothing on TopMetal2, which is left to the chip. This note gives what the chip must provide around the block: supplies, clocks, resets, scan and the placement of the pins. The ports and registers themselves are specified in the Rubavu-SDD interface specification.
+``rubavu_sdd`` is delivered as one hard block of 3465.6 um by 1723.68 um, with its long edges north and south. It uses Metal1 to Metal5 for signals and TopMetal1 for its power grid, and draws nothing on TopMetal2, which is left to the chip. This note gives what the chip must provide around the block: supplies, clocks, resets, scan and the placement of the pins. The ports and registers themselves are specified in the Rubavu-SDD interface specification, and version 2's registers in its section Version 2.
 
-Every figure below names the layout and run that gave it. The figures are from release 1.2, whose RTL is frozen at commit 31d845d and laid out in the outline that 62% starting utilization gives for its smaller netlist, and from the 150 MHz database that the timing ECO makes from it, both built by ``make``. The section Changes from release 1.1 lists what moved for the chip's floorplan.
+Every figure below names the layout and run that gave it. The figures are from release 1.3. Its base layout holds release 1.2's RTL, frozen at commit 31d845d, in release 1.2's outline, with spare cells added so that a later change can be made in metal. The 150 MHz database is made from the base by timing ECO, and version 2 of each by a metal-only ECO, all four built by ``make`` and its ECO targets. The section Changes from release 1.2 lists what moved for the chip.
 
-The two databases
------------------
+The four databases
+------------------
 
-Two databases of the same design are delivered. They have the same outline, pins, macros, power grid, clock tree and scan chains, so either one fits the same place in the chip.
+Four databases are delivered, version 1 and version 2 of the function, each at 145 MHz and at 150 MHz:
 
-======== ======== ========================== =================== ============ ============
-Database Period   Results                    Views               Setup slack  Hold slack
-======== ======== ========================== =================== ============ ============
-145 MHz  6.896 ns ``build/flow/results``     ``build/views/145`` +0.243 ns    +0.033 ns
-150 MHz  6.666 ns ``build/flow/results_150`` ``build/views/150`` +0.080 ns    +0.067 ns
-======== ======== ========================== =================== ============ ============
+================== ======== ============================= ====================== ========================== ========================== ==========================================
+Database           Period   Results                       Views                  Setup slack                Hold slack                 Made by
+================== ======== ============================= ====================== ========================== ========================== ==========================================
+145 MHz            6.896 ns ``build/flow/results``        ``build/views/145``    +0.304 ns                  +0.044 ns                  ``make``, the base
+150 MHz            6.666 ns ``build/flow/results_150``    ``build/views/150``    +0.137 ns                  +0.060 ns                  ``make eco``, from the 145 MHz database
+145 MHz, version 2 6.896 ns ``build/flow/results_v2``     ``build/views/145_v2`` see run record Release 1.3 see run record Release 1.3 ``make eco-v2``, from the 145 MHz database
+150 MHz, version 2 6.666 ns ``build/flow/results_150_v2`` ``build/views/150_v2`` see run record Release 1.3 see run record Release 1.3 ``make eco-v2``, from the 150 MHz database
+================== ======== ============================= ====================== ========================== ========================== ==========================================
 
-The slack is sign-off's worst over both modes and the slow, typical and fast corners, from its slack and electrical checks of each database at its own period (``signoff run`` with ``--only slack,electrical``), in which every item passes. The power and IR drop of both databases come from the ``make signoff`` of release 1.2 (section IR drop).
+The slack is sign-off's worst over both modes and the slow, typical and fast corners, at each database's own period, from the whole sign-off of that database with ``--record`` (run record Release 1.3). Both version-1 sign-offs gave SIGNOFF PASS. The version-2 rows' sign-off figures are in the run record.
 
-The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). Sign-off's slack check of the 145 MHz database at 6.666 ns read +0.013 ns of setup. The ECO's own extraction reads the region engine's paths worse and found 11 ends there under its margin, so the ECO resized seven cells on the paths to the engine's stage-two registers, added three hold delay cells before outputs of the control port, and moved no cell (run record Release 1.2, Timing ECO to 150 MHz). The instance names are those of the ECO's round logs, and the cells those of the two DEF files:
+All four databases have the same outline, pins, macros, power grid and clock tree, so any one of them fits the same place in the chip. The 288 spare flops are sinks of that tree in all four. The 150 MHz database differs from the base in the eight cells below. Each version-2 database differs from its start only in metal and vias. No cell is added, removed, resized or moved, and the base layers and the fill are its start's (specification, Metal-only change to version 2). ``make eco-v2`` compared every other net's wiring, every component and every pin of each version-2 database with its start's DEF and found no other difference. Sign-off's frozen check of the 150 MHz database against the base found no change to its logic, ports, pins, pin order, outline or clock tree.
 
-======================== ==================== ======================== ==========================================================
-Instance                 145 MHz              150 MHz                  Place
-======================== ==================== ======================== ==========================================================
-``eco_hold_r0_159014``   none                 ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_rvalid``
-``eco_hold_r0_259015``   none                 ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_rdata[30]``
-``eco_hold_r0_359016``   none                 ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_rdata[31]``
-``_209113_``             ``sg13g2_and3_2``    ``sg13g2_and3_1``        region engine, to ``r2_item_bundle`` and ``r2_item_index``
-``_225842_``             ``sg13g2_and3_2``    ``sg13g2_and3_1``        region engine, to ``r2_item_index``
-``_233710_``             ``sg13g2_nor2_2``    ``sg13g2_nor2_1``        region engine, to ``r2_item_root``, ``r2_root_equal`` and ``r2_root_below``
-``_241054_``             ``sg13g2_a21oi_2``   ``sg13g2_a21oi_1``       region engine, to ``r2_root_equal`` and ``r2_root_below``
-``_241148_``             ``sg13g2_a21o_2``    ``sg13g2_a21o_1``        region engine, to ``r2_root_below``
-``_241157_``             ``sg13g2_nand2_2``   ``sg13g2_nand2_1``       region engine, to ``r2_root_equal`` and ``r2_root_below``
-``_241506_``             ``sg13g2_nor2_2``    ``sg13g2_nor2_1``        region engine, to ``r2_root_equal``
-======================== ==================== ======================== ==========================================================
+The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). At 6.666 ns the ECO's own extraction read +0.016 ns of setup on the copy, with four ends of the region engine and one of the moment reducer under its setup margin of 0.06 ns and four outputs of the control port under its hold margin of 0.06 ns. Its one round resized four cells down one drive strength and added four hold delay cells before the output buffers of those outputs. It moved no cell and left every spare and the 4,242 clock nets as they were (``make eco`` on the base of this release, run record Release 1.3). The instance names are those of the ECO's round logs, and the cells those of the two DEF files:
 
-The registers in the last column are those of the engine that each resized cell drives through its logic cone in the 150 MHz netlist. Each resized cell keeps its place. Apart from these ten cells, the two DEF files differ only in the wires of the changed nets and in the fill around the cells, where 43 fill cells take the place of 39, so the 150 MHz database has 343,308 instances with the fill against 343,301.
+====================== ================= ======================== ====================================================
+Instance               145 MHz           150 MHz                  Place
+====================== ================= ======================== ====================================================
+``eco_hold_r0_156705`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_rdata[29]``
+``eco_hold_r0_256706`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_wready``
+``eco_hold_r0_356707`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_awready``
+``eco_hold_r0_456708`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_rdata[18]``
+``_234718_``           ``sg13g2_and2_2`` ``sg13g2_and2_1``        moment reducer, to ``group_terms[130]`` to ``[142]``
+``_241148_``           ``sg13g2_a21o_2`` ``sg13g2_a21o_1``        region engine, to ``r2_root_below``
+``_241521_``           ``sg13g2_and3_2`` ``sg13g2_and3_1``        region engine, to ``r2_root_equal``
+``remap52762``         ``sg13g2_nor2_2`` ``sg13g2_nor2_1``        region engine, to ``r2_item_bundle``
+====================== ================= ======================== ====================================================
 
-The two sets of views carry the same cell and library names, and their abstracts are the same file. They are told apart by their folder and by the period in their SDC files (``create_clock -period 6.8960`` or ``6.6660``).
+The registers in the last column are those that each resized cell drives through its logic cone in the 150 MHz netlist. Each resized cell keeps its place. Sign-off's frozen check of the 150 MHz database counts 4 cells added, 4 resized, none removed or moved and 19 nets routed again. In the DEF files, 180,729 fill cells take the place of 180,732 around the new cells, so the 150 MHz database has 342,697 instances with the fill against 342,696.
 
 Pins
 ----
 
-All signal pins sit on the die edge, on Metal2 on the north and south edges and on Metal3 on the east and west edges. The positions are the pin centres in the DEF of the 145 MHz database, measured from the die's south-west corner. The DEF of the 150 MHz database has every pin, the supply pins included, in the same place and with the same shape:
+All signal pins sit on the die edge, on Metal2 on the north and south edges and on Metal3 on the east and west edges. The positions are the pin centres in the DEF of the 145 MHz database, measured from the die's south-west corner. Sign-off's frozen check of the 150 MHz database and ``make eco-v2``'s comparison of each version-2 database with its start found every pin, the supply pins included, in the same place and with the same shape:
 
 ============ ============================================== ======== =================================== ========
 Edge         Ports                                          Pins     Position                            Pitch
@@ -81,26 +81,26 @@ Net      Strap centres             Straps on each stripe        Feed points
 ``VSS``  y = 75 um + n x 100 um    17, and 1 on the short one   766
 ======== ========================= ============================ ============
 
-A chip grid with a coarser pitch, or one shifted against these positions, must be checked again with its own feed points. The feed points are generated from the routed DEF by ``scripts/power_sources.py`` into ``signoff/power_sources.toml``, which both sign-off configurations include, and the strap width, pitch and positions above are the script's defaults. The script gives the same points from the DEF of either database.
+A chip grid with a coarser pitch, or one shifted against these positions, must be checked again with its own feed points. The feed points are generated from the routed DEF by ``scripts/power_sources.py`` into ``signoff/power_sources.toml``, which all four sign-off configurations include, and the strap width, pitch and positions above are the script's defaults. The stripes in the DEF of the 145 MHz database of this release are release 1.2's, so the points are the same.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
 
-The kit's rule TM2.bR asks for 5 um between two TopMetal2 lines where one of them is wider than 5 um and they run side by side for over 50 um. It binds the chip's straps and rings over and around the block, because every strap is wider than 5 um and crosses the whole block. With the straps above, neighbouring VDD and VSS straps are 40 um apart. The block itself has no TopMetal2 shape, which ``scripts/check_topmetal2.py`` checks on the GDS of each database (it passes on both), so the chip has only its own straps to measure against the rule.
+The kit's rule TM2.bR asks for 5 um between two TopMetal2 lines where one of them is wider than 5 um and they run side by side for over 50 um. It binds the chip's straps and rings over and around the block, because every strap is wider than 5 um and crosses the whole block. With the straps above, neighbouring VDD and VSS straps are 40 um apart. The block itself has no TopMetal2 shape, so the chip has only its own straps to measure against the rule. ``scripts/check_topmetal2.py`` found none on the GDS of the 145 MHz version 2 (the project's checks of ``make signoff``), and sign-off measured no TopMetal2 wire on the 145 and 150 MHz databases.
 
 IR drop
 ~~~~~~~
 
 The specification allows a static drop of 3% on each rail, and the drops of the chip's grid and of the block add. We judge the block's share from the TopMetal2 crossings down to the cells, with every feed point held at the ideal supply. The power is that of the testbench's workload run at the typical corner.
 
-============ ================ ================ ================ ==========================================
-Database     Power            VDD              VSS              Run
-============ ================ ================ ================ ==========================================
-145 MHz      107.3 mW         0.084% (1.01 mV) 0.082% (0.98 mV) ``make signoff`` of commit 5ede95d
-150 MHz      111.0 mW         0.087% (1.04 mV) 0.085% (1.02 mV) ``make signoff`` of commit 5ede95d
-============ ================ ================ ================ ==========================================
+======== ======== ================ ================ ==========================================
+Database Power    VDD              VSS              Run
+======== ======== ================ ================ ==========================================
+145 MHz  112.1 mW 0.078% (0.94 mV) 0.089% (1.07 mV) sign-off of the database with ``--record``
+150 MHz  116.0 mW 0.081% (0.97 mV) 0.092% (1.11 mV) sign-off of the database with ``--record``
+======== ======== ================ ================ ==========================================
 
-We claim for the block 0.1% of each rail, which covers both databases, and leave the rest of the 3% to the chip's grid down to the crossings. Release 1.1 claimed the same 0.1% against drops of 0.068% to 0.074%. The worst drop of both nets sits at about (1051, 1113) um from the die's south-west corner. The block now has 45 stripes of each net against 47 and 765 and 766 feed points against 846, and its drops are about 0.015 points above release 1.1's.
+We claim for the block 0.1% of each rail, which covers both version-1 databases, and leave the rest of the 3% to the chip's grid down to the crossings. Release 1.2 claimed the same 0.1% against drops of 0.082% to 0.087%. The worst drop sits at about (897, 1259) um from the die's south-west corner on VDD and at about (1051, 1119) um on VSS, on both databases. The version-2 sign-offs give their own figures in the run record Release 1.3.
 
 Clocks
 ------
@@ -114,17 +114,17 @@ Port               Side  Connection
 
 Inside the block a clock gate passes every second core_clk pulse. The divided clock, ``axi_clk`` in the constraints, shares the core tree and is synchronous to core_clk, at 13.792 ns or 13.332 ns. It leaves the block on ``s_axil_aclk``, where the constraints define it again as the forwarded clock ``axi_clk_fwd``. The control port is timed against that output, so the AXI4-Lite master must run on ``s_axil_aclk`` and not on a divider of its own. Its rising edge follows the divider's, and either phase against core_clk is valid, because the divider's toggle has no reset. The clock keeps running through both resets, since the master's reset is released on it.
 
-The models of the 145 MHz database give the delay from ``core_clk`` to ``s_axil_aclk`` at their smallest input slew and load as 2.229 ns at the slow corner, 1.422 ns at the typical and 0.961 ns at the fast, and those of the 150 MHz database 2.229, 1.422 and 0.962 ns (``make views`` of release 1.2). Release 1.1's models gave 2.348, 1.474 and 0.991 ns. The tree's latency to the register clock pins is:
+The models of the 145 MHz database give the delay from ``core_clk`` to ``s_axil_aclk`` at their smallest input slew and load as 2.399 ns at the slow corner, 1.533 ns at the typical and 1.036 ns at the fast (``make views`` of release 1.3). Those of the 150 MHz database give the same. The models of the two version-2 databases differ from their start's by at most 0.002 ns. Release 1.2's models gave 2.229, 1.422 and 0.961 ns. The tree's latency to the register clock pins is:
 
 =================== ====== ========== ========== ========== ==========
 Group               pins   slow mean  slow range fast mean  fast range
 =================== ====== ========== ========== ========== ==========
-core_clk flops      16,984 1.780      0.175      0.790      0.088
-core_clk SRAMs      19     1.605      0.145      0.716      0.062
-axi_clk flops       161    1.783      0.062      0.785      0.032
+core_clk flops      17,266 1.850      0.186      0.816      0.078
+core_clk SRAMs      19     1.664      0.075      0.742      0.038
+axi_clk flops       167    1.862      0.092      0.817      0.038
 =================== ====== ========== ========== ========== ==========
 
-These are in ns, from ``make clock-report STAGE=6_final`` on the 145 MHz layout of release 1.2. The tree of release 1.1 was 0.14 to 0.21 ns longer at the slow corner and 0.07 to 0.09 ns at the fast, since its core was larger. The 150 MHz database has the same tree, because the ECO keeps it. Its DEF holds the same 3,976 clock nets as the 145 MHz one, with the same connections and wires, and none of the ECO's ten cells is on them. The clock report itself was run on the 145 MHz layout only.
+These are in ns, from ``make clock-report STAGE=6_final`` on the 145 MHz database of release 1.3. The flop pins include the 288 spare flops, 282 on core_clk and 6 on axi_clk. In release 1.2 the tree reached 16,984 and 161 flop pins, and its mean latency was 0.06 to 0.08 ns shorter at the slow corner and 0.03 ns at the fast. The 150 MHz database has the same tree, because the ECO holds the clock nets, and sign-off's frozen check of it found no change to the tree. The patch of version 2 changes no clock net. The clock report of the 145 MHz version 2 (``make clock-report`` on its final stage) gives every group's mean within 0.006 ns and its range within 0.007 ns of the figures above. The clock report itself was run on the 145 MHz database and its version 2 only.
 
 Resets
 ------
@@ -151,7 +151,7 @@ The core reset alone clears the data path, the event bits and the counters. The 
 Scan
 ----
 
-The block contains 16 scan chains of 1,071 to 1,072 flops, 17,145 flops in all, with every flop on a chain. The scan flush of ``make netlist-checks`` shifted through every chain of the 145 MHz netlist without a mismatch, and ``scripts/compare_frozen.py`` finds the chains of both databases in the same order. Their ports are at the south edge, just east of its centre:
+The version-1 databases contain 16 scan chains of 1,071 to 1,072 flops, 17,145 flops in all, with every flop of the design on a chain and no spare flop on any (``make check-floorplan`` on the 145 MHz database). The scan flush of ``make netlist-checks`` shifted through every chain of the 145 MHz netlist without a mismatch. The 150 MHz ECO adds no flop and keeps the chains (specification, Timing ECO to 150 MHz), and the scan flush was not run on it. Version 2 puts five more flops on three chains (section Version 2). The ports are at the south edge, just east of its centre:
 
 ============== ======================================================
 Port           Shift setting
@@ -167,7 +167,7 @@ In shift both reset pins must be held high, and core_clk runs at 50 MHz (20 ns).
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's registers. The delays outside the block stay the same in ns at both frequencies, so the raise to 150 MHz takes its 0.23 ns (0.46 ns on the control port) from the paths inside. The time inside is the period less the delay outside, before the clock uncertainty of 0.2 ns for setup (0.05 ns for hold) comes off it. The minimum delay outside is 0 ns everywhere.
+Every budget counts from the mean clock arrival at the block's registers. The delays outside the block stay the same in ns at both frequencies, so the raise to 150 MHz takes its 0.23 ns (0.46 ns on the control port) from the paths inside. The time inside is the period less the delay outside, before the clock uncertainty of 0.2 ns for setup (0.05 ns for hold) comes off it. The minimum delay outside is 0 ns everywhere. Version 2 has the same budgets.
 
 =================================== =============== ======= ================== ==================
 Ports                               Clock           Outside Inside at 145 MHz  Inside at 150 MHz
@@ -184,42 +184,84 @@ every port in shift                 core_clk        5.0 ns  15.0 ns            1
 
 The east output budget is larger than the west one because the report DMA sits far away. Every input has an ``sg13g2_buf_4`` as its driver and every output a load of 20 fF in the constraints.
 
+Spare cells
+-----------
+
+Every database carries 2,736 spare cells, so that a later change to the function can be made in metal alone. They stand in 144 islands of 19 cells on a grid of 178.2 x 188.2 um over the standard-cell area, clear of the macros, their keep-outs and the channel mouths, with further islands in the tile-buffer, partial-sum and RS channels (specification, Spare cells). The farthest point of logic lies 169 um from its nearest island, measured on a 10 um raster, and the spares take 41,543 um2, 1.70% of the placed standard-cell area (island check of the 145 MHz database in ``make own-checks``).
+
+Each island holds two scan flops with asynchronous reset (``sg13g2_sdfrbpq_1``), two each of ``nand2_1``, ``nor2_1``, ``inv_1`` and the hold delay cell ``dlygate4sd1_1``, one each of ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1`` and ``buf_2``, and a ``tiehi`` and a ``tielo`` cell. A spare is named after the column and row of its island, as ``spare_C_R_KIND_I`` (for example ``spare_7_4_nand2_0``), and the island's tie nets are ``spare_C_R_hi`` and ``spare_C_R_lo``.
+
+An unused spare has every input tied and its output open. Each flop's ``RESET_B`` is on the island's high net, and every other input, the flops' ``D``, ``SCD`` and ``SCE`` included, is on its low net. The flops' clock pins are on leaf nets of the clock tree. They are on core_clk except in the six islands around the control registers at about (1405, 1108) um, where the first flop is on axi_clk (DEF of the 145 MHz database). In the version-1 databases the spare flops are on no scan chain, and no spare takes part in the function. The spares add leakage and the flops' clock pins add load to the tree, which is why the tree has more buffers than in release 1.2.
+
+A later change is made in metal by ``make eco-v2``, the way version 2 was made (specification, Metal-only change to version 2). The changed RTL is synthesized with the island kinds alone, and its new logic is mapped onto free spares near the loads. The used spares' ties are cut, each new flop is stitched into the scan chain next to its sibling, and only the changed nets are routed again, with every other net's wiring held. No cell is added, removed, resized or moved, so only the metal and via masks change. Version 2 used 86 of the spares, which leaves 2,650 free for the next change, 283 flops among them and 4 of those on axi_clk.
+
+After such a change the block's outline, pins, power grid and clock tree stay as they were, and so do the abstract's pins, shapes and obstructions. The chip's floorplan, its straps and its routing to the pins therefore need nothing. The abstract's antenna figures change on the input pins whose nets the change extends, ``s_axil_araddr[4]`` and ``[5]`` in version 2, so the chip's antenna check of those nets is run again with the new abstract. The timing views change, since the netlist, the SPEF and the model's arcs through the changed logic are new, so the chip's timing must be run again with the new views. The GDS changes in its metal and via layers, so the chip's DRC and LVS must be run again on the merged GDS and the metal masks made from it.
+
+Version 2
+---------
+
+Version 2 adds one event to the function. EVENTS bit 4, DEFECT_FOUND, is set when a tile's summary beat is accepted with its ``regions`` field at 1 or more, in the same cycle as that tile's TILE_DONE. It is write-1-to-clear like bits 0 to 3, lives in the core domain and is cleared by a core reset. Bit 4 of IRQ_ENABLE enables it into ``irq``. ID reads 0x5344_02nn, which is 0x5344_0204 with the block's four lanes against version 1's 0x5344_0104, so software tells the two apart by ID bits 15:8. The interface specification (Version 2) gives the exact behaviour. Every port, pin, stream format, schedule, reset behaviour and port budget is version 1's, so the chip connects version 2 as it connects version 1.
+
+In the layout, version 2 is five new registers on spare flops beside their version-1 siblings and 81 spare gates, 34 of them repeaters, the same 86 spares on both databases (run record Release 1.3, Metal-only ECO). The new registers are ``u_output.event_defect_found`` and ``u_regs.events[4]``, ``event_arrived[4]``, ``irq_enable[4]`` and ``clear_mask[4]``, and the registers whose next state changes are ``u_regs.irq`` and ``u_regs.s_axil_rdata[4]``, ``[8]`` and ``[9]``, which drive the ports of those names. Each new flop is on its sibling's clock and reset.
+
+The five new flops are stitched into the chains next to their siblings, so three chains grow:
+
+=================================== =========== ===========
+Chain                               Version 1   Version 2
+=================================== =========== ===========
+``scan_in[6]`` to ``scan_out[6]``   1,071 flops 1,074 flops
+``scan_in[7]`` to ``scan_out[7]``   1,072 flops 1,073 flops
+``scan_in[11]`` to ``scan_out[11]`` 1,071 flops 1,072 flops
+=================================== =========== ===========
+
+These are the lengths that the scan flush of ``make netlist-checks`` shifted through on the 145 MHz database and its version 2, without a mismatch on either. The other 13 chains keep their lengths, and version 2 holds 17,150 scan flops against 17,145. A full shift takes 1,074 cycles instead of 1,072, and test patterns must come from version 2's netlist.
+
+A chip that uses DEFECT_FOUND takes the version-2 database of its clock, and a chip that has no use for it may stay on version 1, which stays delivered. The 145 MHz version 2 is made from the 145 MHz database and the 150 MHz version 2 from the 150 MHz database. A chip whose base masks were made from a version-1 database can therefore move to the version 2 of the same period with new metal and via masks alone. The two version-2 databases differ from each other in the timing ECO's eight cells, as the version-1 ones do.
+
 Timing views
 ------------
 
-``make views`` writes the views of both databases under ``build/views/145`` and ``build/views/150``, never committed: the GDS, a LEF abstract with ``VDD`` and ``VSS`` on TopMetal1, a Liberty model and a SPEF at the slow, typical and fast corners, the SDC of each mode at the database's period, and the netlist with and without supply pins. Each corner's SPEF and SDC come from a session of their own, with only that corner's Liberty loaded, and its model from one more session, so no model carries another corner's delays. The model session reads the constraints without the ports' driving cells, because the model would otherwise count the driver of ``core_clk`` into every arc. The SDC views keep the driving cells. The SPEF is the nominal extraction with the capacitance 12% higher at the slow corner and 12% lower at the fast one, as sign-off reads its corners. The model counts from the clock port with no source latency. OpenROAD read every view back into a fresh session and timed it against its SPEF (``make views`` of release 1.2):
+``make views`` writes the views of each database into its folder under ``build/views`` (table The four databases), never committed: the GDS, a LEF abstract with ``VDD`` and ``VSS`` on TopMetal1, a Liberty model and a SPEF at the slow, typical and fast corners, the SDC of each mode at the database's period, and the netlist with and without supply pins. Each corner's SPEF and SDC come from a session of their own, with only that corner's Liberty loaded, and its model from one more session, so no model carries another corner's delays. The model session reads the constraints without the ports' driving cells, because the model would otherwise count the driver of ``core_clk`` into every arc. The SDC views keep the driving cells. The SPEF is the nominal extraction with the capacitance 12% higher at the slow corner and 12% lower at the fast one, as sign-off reads its corners. The model counts from the clock port with no source latency. OpenROAD read every view back into a fresh session and timed it against its SPEF (``make views`` of release 1.3):
 
-======== ============ ============ ============ ============
-Database slow setup   slow hold    fast setup   fast hold
-======== ============ ============ ============ ============
-145 MHz  +0.167 ns    +0.164 ns    +1.210 ns    +0.019 ns
-150 MHz  +0.006 ns    +0.201 ns    +0.980 ns    +0.047 ns
-======== ============ ============ ============ ============
+================== ========== ========= ========== =========
+Database           slow setup slow hold fast setup fast hold
+================== ========== ========= ========== =========
+145 MHz            +0.247 ns  +0.137 ns +1.217 ns  +0.016 ns
+150 MHz            +0.070 ns  +0.188 ns +0.987 ns  +0.035 ns
+145 MHz, version 2 +0.247 ns  +0.138 ns +1.216 ns  +0.016 ns
+150 MHz, version 2 +0.070 ns  +0.187 ns +0.987 ns  +0.034 ns
+================== ========== ========= ========== =========
 
-The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns. Both read-backs found an abstract of 3465.60 x 1723.68 um with 286 signal pins, the same number as the model's pins and the netlist's signal ports. The read-back extracts with the router's rules, which read the region engine's setup paths 0.045 to 0.084 ns worse than sign-off on this layout (run record Flow and sign-off timing, release 1.2 candidate). That is why the 150 MHz views show +0.006 ns of setup where sign-off reads +0.080 ns. Sign-off, which extracts the layout with its own tool, is the reference for both.
+The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns, and each version 2 at its start's period. Every read-back found an abstract of 3465.60 x 1723.68 um with 286 signal pins, the same number as the model's pins and the netlist's signal ports. The read-back extracts with the router's rules, which read the region engine's setup paths up to 0.072 ns worse than sign-off on the 150 MHz database (run record Flow and sign-off timing). That is why the 150 MHz views show +0.070 ns of setup where sign-off reads +0.137 ns. The read-back's fast hold is also 0.025 to 0.028 ns below sign-off's on both version-1 databases, and that difference was not traced. Sign-off, which extracts the layout with its own tool, is the reference for all four.
+
+The abstracts of the four databases have the same pins, shapes and obstructions. Each version-2 abstract differs from its start's only in the antenna figures of ``s_axil_araddr[4]`` and ``[5]``, whose nets now also feed the patch. The four sets of views carry the same cell and library names and are told apart by their folder, by the period in their SDC files (``create_clock -period 6.8960`` or ``6.6660``), and for version 2 by the netlist and the model.
 
 The corners are slow 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C (the SRAMs' fast view is at -55 C).
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-Release 1.2 lays a smaller netlist out in a smaller outline, so the chip's floorplan must move its connections:
+Release 1.3 keeps release 1.2's RTL, outline, pins and power grid and adds spare cells to the layout, so the chip's floorplan stays as it was:
 
-- The block shrinks from 3645.6 x 1814.4 um (6.61 mm2) to 3465.6 x 1723.68 um (5.97 mm2). It is 180.0 um narrower and 90.72 um lower, which takes 0.64 mm2 (9.7%) off its area. The core is 3384.96 x 1693.44 um at (40.32, 15.12) um from the die's south-west corner, against 3564.96 x 1784.16 um at the same offset.
-- Every pin stays on its side and in its order, with the same 286 signal pins at the same pitch. The windows moved with the new floorplan. The west and east pins moved 45.36 um south, the north pins 89.76 um west and the south pins 225.12 um west (table Pins).
-- The two equivalence-table SRAMs now stand side by side on the south edge, from x = 2100.42 um to 2614.18 um and east of the test pins. In release 1.1 they stood one above the other in the south-east. The abstract still obstructs Metal1 to TopMetal1 over the whole block, so the chip sees this change only in the south pins and in the short VSS stripe between the two SRAMs.
-- The TopMetal1 stripes keep their width, pitch and first positions. Two fewer of each net cover the narrower core (45 each), and they end 90.72 um further south. The short VSS stripe is new (table Power). With the assumed TopMetal2 straps, each long stripe now has 17 crossings instead of 18, which gives 765 feed points on VDD and 766 on VSS, against 846 on each.
-- The clock tree's latency to the registers is 0.14 to 0.21 ns shorter at the slow corner and 0.07 to 0.09 ns at the fast, and the models' delay from ``core_clk`` to ``s_axil_aclk`` is 0.12 ns shorter at the slow corner (section Clocks). A chip that balanced its tree to release 1.1's views must balance it again to these.
-- Each scan chain holds 1,071 or 1,072 flops instead of 1,238 or 1,239, so a full shift takes 1,072 cycles instead of 1,239.
-- The timing views, abstract and GDS of both databases are new, and those of release 1.1 do not fit the new outline.
+- The block is 3465.6 x 1723.68 um as in release 1.2, with the same 286 signal pins in the same places (table Pins, from the DEF of the 145 MHz database) and the same TopMetal1 stripes and feed points (table Power).
+- The layout holds 2,736 spare cells in 144 islands inside the same core (section Spare cells). With them the starting utilization is 62.68% against 62.0% (``make check-floorplan`` on the 145 MHz database).
+- The clock tree has 4,215 buffers against release 1.2's 3,949, because the 288 spare flops are sinks of it (run record Release 1.3, Base with spares). Its mean latency to the registers is 0.06 to 0.08 ns longer at the slow corner and 0.03 ns at the fast, and the models' delay from ``core_clk`` to ``s_axil_aclk`` at the slow corner is 2.399 ns against 2.229 ns (section Clocks). A chip that balanced its tree to release 1.2's views must balance it again to these.
+- The power at the testbench's workload is 112.1 mW at 145 MHz against 107.3 mW, and 116.0 mW at 150 MHz against 111.0 mW (table IR drop). The clock network takes 30.3 mW of the 145 MHz figure (sign-off of the 145 MHz database).
+- The timing ECO to 150 MHz now touches eight cells instead of release 1.2's ten, four hold delay cells before outputs of the control port and four resized cells (section The four databases).
+- Version 2 is new. Its ID and event registers differ, and three of its scan chains hold five more flops, so a full shift takes 1,074 cycles (section Version 2). The version-1 chains keep release 1.2's lengths.
+- The timing views, abstract and GDS of all four databases are new.
 
 Known misses
 ------------
 
 These are open on the databases above, and the chip should plan around them:
 
-- Our own equivalence proofs (``make equivalence``) run with the control rule off, so glitches on clocks and resets are not checked.
-- The kit's extra DRC rules and density are not run, since both sign-off configurations leave them off, and the SRAMs are black boxes to DRC and LVS.
+- Global routing of the base ends with 2 tracks of overflow on two gcell edges inside the region engine, where the plan asks for none, and with none at any channel mouth. Detailed routing has no violation (run record Release 1.3, Base with spares). The other three databases keep this routing apart from their changed nets.
+- The equivalence of version 2 rests in part on random simulation. Our own proofs show the patched RTL equal to its synthesis with the island kinds alone, and the frozen synthesized netlist with the patch equal to each routed version-2 netlist. The link from the patched RTL to that reference netlist stayed undecided in the lanes' products, so it rests on sign-off's RTL check, which runs what it cannot prove as random simulation (run record Release 1.3, Equivalence).
+- Sign-off's RTL check of the version-1 databases leaves 1,393 of 56,236 compare points to 20,000 random cycles. Our own equivalence proofs (``make equivalence`` and ``make equivalence-v2``) run with the control rule off, so glitches on clocks and resets are not checked.
+- The kit's extra DRC rules and density are not run, since every sign-off configuration leaves them off, and the SRAMs are black boxes to DRC and LVS.
+- The power leaves glitch power out, because sign-off's activity comes from a run without cell delays.
 - The feed points and the TopMetal2 spacing rest on the assumed strap pitch above. No chip grid was drawn, and no view was tried in a chip-level integration or against flat timing at a top level.
+- The read-back of the views reads fast hold 0.025 to 0.028 ns below sign-off on the version-1 databases, and the cause was not traced (section Timing views).
 - The netlist with supply pins has no ``VDD`` or ``VSS`` on the fill cells and antenna diodes, whose Liberty has none. The read-back of ``make views`` warned of these cells alone until its message limit.
-- The clock report, the scan flush and the proof of the routed netlist against the synthesized one were run on the 145 MHz database only. The 150 MHz database's tree and chains are compared with it through the DEF files (sections Clocks and Scan).
+- The clock report and the scan flush were run on the 145 MHz database and its version 2 only. The 150 MHz databases' trees and chains are compared with their starts through sign-off's frozen check and the version-2 ECO's comparison of the DEF files.
