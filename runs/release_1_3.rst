@@ -85,43 +85,43 @@ The changed compare points, found against each database's netlist on 8,192 rando
 Metal-only ECO
 --------------
 
-The first mapping put each gate at the middle of its pins, in a chain up the die, and the patch's timing before routing stopped it with -1.363 ns of setup at ``s_axil_rdata[4]`` (func, 6.896 ns, slow corner). A nand2_1 at island 8_6 drove 0.159 pF with a 1.5 ns slew, and the last mux2 stood 400 um north of the flop it fed. Mapping from the loads back, with repeaters at the drivers of the long inputs and taps on the base's buffer trees, took that end to +1.97 ns after routing.
-
-Both databases took the same 86 spares for the patch: a21oi 6, and2 9, buf_2 20, inv 17, mux2 6, nand2 5, nor2 10, o21ai 1, or2 7 and 5 flops, with 34 repeaters among them. No delay cell was needed.
+The first mapping put each gate at the middle of its pins, in a chain up the die, and the patch's timing before routing stopped it with -1.363 ns of setup at ``s_axil_rdata[4]`` (func, 6.896 ns, slow corner). A nand2_1 at island 8_6 drove 0.159 pF with a 1.5 ns slew, and the last mux2 stood 400 um north of the flop it fed. Mapping from the loads back, with repeaters at the drivers of the long inputs and taps on the base's buffer trees, passed the timing before and after routing, and those databases went to sign-off, which failed them on electrical (section Sign-off). After the mend the 150 MHz version 2 missed setup after routing at 6.666 ns, by 0.037 ns at ``s_axil_rdata[4]`` and 0.0001 ns at the new defect flop, and the 150 MHz database now gives the nets on setup paths within 0.8 ns the first spares, where the 145 MHz one keeps 0.4 ns. These are the databases signed off:
 
 ============================================ ======================== ========================
 Figure                                       145 MHz, version 2       150 MHz, version 2
 ============================================ ======================== ========================
-nets changed (new, tie nets)                 176 (86, 27)             176 (86, 27)
-nets routed again                            174                      174
-neighbours moved aside (of those left free)  19 (of 66)               19 (of 66)
-longest new net                              733 um                   734 um
-longest changed net                          2,434 um (``net14964``)  2,430 um
+spares used                                  95                       96
+of them repeaters                            43                       44
+nets changed (new, tie nets)                 187 (95, 29)             192 (96, 33)
+nets routed again                            185                      190
+neighbours moved aside (of those left free)  21 (of 71)               21 (of 77)
+longest new net                              728 um                   899 um
+longest changed net                          2,433 um (``net14964``)  2,433 um
+stretches over 320 um without a repeater     32, up to 1,108 um       33, up to 1,114 um
 router violations over the whole layout      0                        0
-other nets' wiring against the start         160,532 kept to the byte kept to the byte
-time of ``make`` for the database            771 s                    479 s
+other nets' wiring against the start         kept to the byte         kept to the byte
+time of ``make`` for the database            424 s                    718 s
 ============================================ ======================== ========================
 
-The longest new net is a repeater's output across a macro channel, which routes longer than the 400 um hop that the mapping allows. The longest changed net is an existing read-address net that now also feeds the patch.
+Spares by kind on the 145 MHz version 2: a21oi 6, and2 11, buf_2 22, inv 21, mux2 6, nand2 5, nor2 10, o21ai 1, or2 8 and 5 flops (150 MHz: buf_2 25 and inv 19). No delay cell was needed. The longest new nets are repeaters' outputs across macro channels, which route longer than the 400 um hop that the mapping allows. The stretches without a repeater are those where no spare repeater was free within the first hop of 200 um from a _1 gate, mostly the read-address nets behind the ports' buffers, and the timing and electrical checks judge them. The longest changed net is an existing read-address net that now also feeds the patch.
 
-The new flops sit 72 to 133 um from their siblings, on the same clock, with their clock arriving within 0.05 ns of the sibling's. Slack of the patch's own end points in ns, func mode, before routing with a global route for the changed nets and after routing on the database's extraction:
+The new flops sit 72 to 133 um from their siblings, on the same clock, with their clock arriving within 0.05 ns of the sibling's. Setup slack of the patch's own end points in ns at the slow corner, func mode, before routing (a global route for the changed nets) and after (the database's extraction), and hold at the fast corner after routing:
 
-===================== ================ ================ ================ ================ ==============
-End point             Setup 6.896 ns   Setup 6.666 ns   Setup 6.666 ns   Hold, fast       Hold, fast
-                      145 MHz          145 MHz          150 MHz          145 MHz          150 MHz
-===================== ================ ================ ================ ================ ==============
-``s_axil_rdata[4]``   +2.669 / +1.971  +2.209 / +1.511  +2.209 / +1.519  +0.579 / +0.573  +0.579 / +0.551
-``s_axil_rdata[8]``   +3.231 / +2.806  +2.771 / +2.346  +2.771 / +2.318  +0.415 / +0.409  +0.415 / +0.416
-``s_axil_rdata[9]``   +2.874 / +2.420  +2.414 / +1.960  +2.414 / +1.952  +0.465 / +0.443  +0.465 / +0.448
-``irq``               +4.978 / +4.919  +4.748 / +4.689  +4.748 / +4.691  +0.303 / +0.296  +0.303 / +0.296
-``event_defect_found`` +1.302 / +1.100 +1.072 / +0.870  +1.072 / +0.870  +0.300 / +0.290  +0.300 / +0.290
-``events[4]``         +1.294 / +0.878  +1.064 / +0.648  +1.064 / +0.819  +0.490 / +0.517  +0.490 / +0.518
-``event_arrived[4]``  +1.608 / +1.238  +1.378 / +1.008  +1.378 / +1.176  +0.426 / +0.446  +0.426 / +0.447
-``clear_mask[4]``     +9.556 / +9.615  +9.096 / +9.155  +9.096 / +9.138  +0.299 / +0.283  +0.299 / +0.283
-``irq_enable[4]``     +8.867 / +8.788  +8.407 / +8.328  +8.407 / +8.325  +0.344 / +0.330  +0.344 / +0.330
-===================== ================ ================ ================ ================ ==============
+======================== ======================== ======================== ================ ================
+End point                145 MHz at 6.896 ns      150 MHz at 6.666 ns      Hold, 145 MHz    Hold, 150 MHz
+======================== ======================== ======================== ================ ================
+``s_axil_rdata[4]``      +1.434 / +0.483          +1.696 / +0.927          +0.553           +0.429
+``s_axil_rdata[8]``      +2.352 / +1.604          +2.011 / +1.382          +0.411           +0.411
+``s_axil_rdata[9]``      +1.790 / +1.120          +1.763 / +1.056          +0.446           +0.533
+``irq``                  +4.975 / +4.922          +4.751 / +4.553          +0.299           +0.357
+``event_defect_found``   +0.680 / +0.230          +0.605 / +0.242          +0.290           +0.290
+``events[4]``            +1.311 / +1.105          +1.655 / +0.900          +0.505           +0.486
+``event_arrived[4]``     +1.617 / +1.401          +1.739 / +0.900          +0.482           +0.533
+``clear_mask[4]``        +9.558 / +9.535          +8.260 / +8.079          +0.290           +0.281
+``irq_enable[4]``        +8.864 / +8.718          +8.407 / +8.326          +0.365           +0.303
+======================== ======================== ======================== ================ ================
 
-Every touched end, the moved neighbours' ends included, passes after routing at both periods and corners in both modes. The worst of them are base ends that only a tapped net reaches (setup +0.247 ns at 6.896 ns and +0.017 ns at 6.666 ns on the 145 MHz database, at ``u_labeler.u_engine.r2_root_equal[0][1]``).
+Routing with every other net held took 0.2 to 0.95 ns off these ends, more than the base's own routing does, because the changed nets go round the held wiring. Every touched end, the moved neighbours' ends included, passes after routing at its database's period at both corners in both modes. At 6.666 ns, which it does not have to meet, the 145 MHz version 2 reads -0.0004 ns at the new defect flop.
 
 Equivalence
 -----------
