@@ -193,7 +193,7 @@ Each island holds two scan flops with asynchronous reset (``sg13g2_sdfrbpq_1``),
 
 An unused spare has every input tied and its output open. Each flop's ``RESET_B`` is on the island's high net, and every other input, the flops' ``D``, ``SCD`` and ``SCE`` included, is on its low net. The flops' clock pins are on leaf nets of the clock tree. They are on core_clk except in the six islands around the control registers at about (1405, 1108) um, where the first flop is on axi_clk (DEF of the 145 MHz database). In the version-1 databases the spare flops are on no scan chain, and no spare takes part in the function. The spares add leakage and the flops' clock pins add load to the tree, which is why the tree has more buffers than in release 1.2.
 
-A later change is made in metal by ``make eco-v2``, the way version 2 was made (specification, Metal-only change to version 2). The changed RTL is synthesized with the island kinds alone, and its new logic is mapped onto free spares near the loads. The used spares' ties are cut, each new flop is stitched into the scan chain next to its sibling, and only the changed nets are routed again, with every other net's wiring held. No cell is added, removed, resized or moved, so only the metal and via masks change. Version 2 used 86 of the spares, which leaves 2,650 free for the next change, 283 flops among them and 4 of those on axi_clk.
+A later change is made in metal by ``make eco-v2``, the way version 2 was made (specification, Metal-only change to version 2). The changed RTL is synthesized with the island kinds alone, and its new logic is mapped onto free spares near the loads. The used spares' ties are cut, each new flop is stitched into the scan chain next to its sibling, and only the changed nets are routed again, with every other net's wiring held. No cell is added, removed, resized or moved, so only the metal and via masks change. Version 2 used 95 of the spares on the 145 MHz database and 96 on the 150 MHz one, which leaves 2,641 and 2,640 free for the next change, 283 flops among them and 4 of those on axi_clk.
 
 After such a change the block's outline, pins, power grid and clock tree stay as they were, and so do the abstract's pins, shapes and obstructions. The chip's floorplan, its straps and its routing to the pins therefore need nothing. The abstract's antenna figures change on the input pins whose nets the change extends, ``s_axil_araddr[4]`` and ``[5]`` in version 2, so the chip's antenna check of those nets is run again with the new abstract. The timing views change, since the netlist, the SPEF and the model's arcs through the changed logic are new, so the chip's timing must be run again with the new views. The GDS changes in its metal and via layers, so the chip's DRC and LVS must be run again on the merged GDS and the metal masks made from it.
 
@@ -202,7 +202,7 @@ Version 2
 
 Version 2 adds one event to the function. EVENTS bit 4, DEFECT_FOUND, is set when a tile's summary beat is accepted with its ``regions`` field at 1 or more, in the same cycle as that tile's TILE_DONE. It is write-1-to-clear like bits 0 to 3, lives in the core domain and is cleared by a core reset. Bit 4 of IRQ_ENABLE enables it into ``irq``. ID reads 0x5344_02nn, which is 0x5344_0204 with the block's four lanes against version 1's 0x5344_0104, so software tells the two apart by ID bits 15:8. The interface specification (Version 2) gives the exact behaviour. Every port, pin, stream format, schedule, reset behaviour and port budget is version 1's, so the chip connects version 2 as it connects version 1.
 
-In the layout, version 2 is five new registers on spare flops beside their version-1 siblings and 81 spare gates, 34 of them repeaters, the same 86 spares on both databases (run record Release 1.3, Metal-only ECO). The new registers are ``u_output.event_defect_found`` and ``u_regs.events[4]``, ``event_arrived[4]``, ``irq_enable[4]`` and ``clear_mask[4]``, and the registers whose next state changes are ``u_regs.irq`` and ``u_regs.s_axil_rdata[4]``, ``[8]`` and ``[9]``, which drive the ports of those names. Each new flop is on its sibling's clock and reset.
+In the layout, version 2 is five new registers on spare flops beside their version-1 siblings and 90 or 91 spare gates, 43 or 44 of them repeaters (run record Release 1.3, Metal-only ECO). The new registers are ``u_output.event_defect_found`` and ``u_regs.events[4]``, ``event_arrived[4]``, ``irq_enable[4]`` and ``clear_mask[4]``, and the registers whose next state changes are ``u_regs.irq`` and ``u_regs.s_axil_rdata[4]``, ``[8]`` and ``[9]``, which drive the ports of those names. Each new flop is on its sibling's clock and reset.
 
 The five new flops are stitched into the chains next to their siblings, so three chains grow:
 
