@@ -149,13 +149,13 @@ Sign-off
 
 Each configuration ran whole with ``--record``, one at a time, on the databases above (``signoff run signoff/NAME.toml --record``). The project's own checks of each database ran beside them as ``make signoff`` runs them.
 
-=============================== ============ ============ ============ ============ =========== ==========
-Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW)   IR VDD/VSS  Wall time
-=============================== ============ ============ ============ ============ =========== ==========
-145 MHz base                    PASS, 29     +0.304       +0.044       112.1        0.078/0.089% 2,057 s
-150 MHz                         PASS, 30     +0.137       +0.060       116.0        0.081/0.092% 2,410 s
-145 MHz, version 2, attempt 1   FAIL         \-           \-           \-           \-          stopped
-=============================== ============ ============ ============ ============ =========== ==========
+=============================== ============ ============ ============ ============ ============== ==========
+Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW)   IR VDD/VSS     Wall time
+=============================== ============ ============ ============ ============ ============== ==========
+145 MHz base                    PASS, 29     +0.304       +0.044       112.1        0.078/0.089%   2,057 s
+150 MHz                         PASS, 30     +0.137       +0.060       116.0        0.081/0.092%   2,410 s
+145 MHz, version 2, attempt 1   FAIL         \-           \-           \-           \-             stopped
+=============================== ============ ============ ============ ============ ============== ==========
 
 The first whole sign-off of the 145 MHz base was stopped by the kernel's out-of-memory killer when another sign-off ran beside it, and so was the first of the 150 MHz database. Both were run again alone.
 
@@ -170,3 +170,46 @@ Version 2, attempt 1. The sign-off of the 145 MHz version 2 passed 27 checks, it
            fail port_buffers: 2 ports meet logic with no buffer or pad between: s_axil_araddr[4], s_axil_araddr[5]
 
 Both faults are the mapping's. The new flops' hold mux reads the core-side clock gate's enable, whose net ``_042180_`` is driven by a _1 gate. The mapping tapped it 350 um away without a repeater, because it put repeaters only on stretches over 400 um, and the ECO's own timing read the slew as 2.442 ns against 2.507 and passed it. The patch also took two read-address bits from the ports' own nets, where a port may meet only its buffer. The mapping now puts a repeater on any new load more than 100 um from a _1 gate of the start, hangs every new load of a port's net on a copy behind the port's buffer or on a repeater, and the ECO's timing counts a slew or load over 90% of its limit as a violation. The sign-off of the 145 MHz version 2 was stopped once electrical had failed, and the 150 MHz version 2, which took the same mapping, was not run on it. Both version-2 databases were built again with the mended mapping.
+
+Own checks
+----------
+
+The project's own checks ran on each database as ``make signoff`` runs them, with the version-2 databases' used spares named for the island check and scan flush. Every check passed on all four (the version-2 lines are those of the databases built again after the mapping's mend):
+
+============================================== ============ ============ ============ ============
+Check                                          145 MHz      150 MHz      145 MHz, v2  150 MHz, v2
+============================================== ============ ============ ============ ============
+route checks, setup at the period (func, slow) +0.246 ns    +0.070 ns    +0.249 ns    +0.070 ns
+route checks, hold (func, fast)                +0.044 ns    +0.061 ns    +0.044 ns    +0.061 ns
+router violations over the whole layout        0            0            0            0
+scan flush, 16 chains                          PASS         PASS         PASS         PASS
+spare flops on the chains                      0            0            5            5
+four-state reset check of the netlist          PASS         PASS         PASS         PASS
+SRAM input hold at both corners                met          met          met          met
+spare islands (``make check-spares``)          13 passed    13 passed    14 passed    14 passed
+utilization at the start                       62.68%       62.68%       62.68%       62.68%
+frozen parts against the start                 \-           PASS         PASS         PASS
+nothing on TopMetal2                           PASS         PASS         PASS         PASS
+equivalence                                    EQUIVALENT   EQUIVALENT   EQUIVALENT   EQUIVALENT
+============================================== ============ ============ ============ ============
+
+Equivalence of the base and the 150 MHz database is ``make equivalence`` (the RTL against the synthesized netlist, and that against the routed one). For version 2 it is ``make equivalence-v2``, whose two proofs are named in section Equivalence. The four-state reset check of the patched RTL passed as well. Lines as the checks printed them:
+
+.. code-block:: text
+
+   145 MHz version 2, frozen-parts comparison against the 145 MHz base:
+   scan chains: 16, 1071 to 1072 flops, 5 spare flops inserted (spare_14_5_sdfrbpq_1, spare_7_6_sdfrbpq_0, spare_7_5_sdfrbpq_0, spare_7_5_sdfrbpq_1, spare_8_5_sdfrbpq_1)
+   frozen parts: PASS
+   145 MHz version 2, island check:
+   PASS  patch's spares connected: 95 spares with an output loaded and no input open
+   150 MHz version 2, island check:
+   PASS  patch's spares connected: 96 spares with an output loaded and no input open
+   145 MHz version 2, make equivalence-v2:
+   eqcheck rtl_island: exit 0 in 37 s
+   eqcheck route: exit 0 in 6 s
+   150 MHz version 2, make equivalence-v2:
+   eqcheck rtl_island: exit 0 in 43 s
+   eqcheck route: exit 0 in 5 s
+   150 MHz database, make equivalence:
+   eqcheck rtl: exit 0 in 44 s
+   eqcheck route: exit 0 in 4 s
