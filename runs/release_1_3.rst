@@ -131,18 +131,18 @@ Equivalence
 Hand-off views
 --------------
 
-``make views`` wrote and read back the views of all four databases in 946 s at four threads, each corner in a session of its own (``build/views/145``, ``150``, ``145_v2`` and ``150_v2``). Every read-back found an abstract of 3465.60 x 1723.68 um with 286 signal pins and ``VDD`` and ``VSS`` on TopMetal1, and a Liberty model with 286 pins. Lines of the read-back and of the writing sessions at the slow and fast corners (func mode, ns):
+``make views`` wrote and read back the views of all four databases in 946 s at four threads, each corner in a session of its own (``build/views/145``, ``150``, ``145_v2`` and ``150_v2``), and those of the version-2 databases again in 479 s once they were built again after the mapping's mend. Every read-back found an abstract of 3465.60 x 1723.68 um with 286 signal pins and ``VDD`` and ``VSS`` on TopMetal1, and a Liberty model with 286 pins. Lines of the read-back and of the writing sessions at the slow and fast corners (func mode, ns):
 
 .. code-block:: text
 
    145 MHz:            views slow: setup 0.246 hold 0.200    views fast: setup 1.217 hold 0.044
    150 MHz:            views slow: setup 0.070 hold 0.215    views fast: setup 0.987 hold 0.061
-   145 MHz, version 2: views slow: setup 0.247 hold 0.200    views fast: setup 1.216 hold 0.044
-   150 MHz, version 2: views slow: setup 0.070 hold 0.215    views fast: setup 0.986 hold 0.061
-   145 MHz, version 2: readback fast netlist rubavu_sdd.v: 342696 instances, 160774 nets, 286 ports
-   150 MHz, version 2: readback fast netlist rubavu_sdd.v: 342697 instances, 160778 nets, 286 ports
+   145 MHz, version 2: views slow: setup 0.230 hold 0.200    views fast: setup 1.216 hold 0.044
+   150 MHz, version 2: views slow: setup 0.070 hold 0.210    views fast: setup 0.986 hold 0.061
+   145 MHz, version 2: readback fast netlist rubavu_sdd.v: 342696 instances, 160783 nets, 286 ports
+   150 MHz, version 2: readback fast netlist rubavu_sdd.v: 342697 instances, 160788 nets, 286 ports
 
-Each version-2 netlist has the same instances as its start, 86 more nets and the same ports.
+Each version-2 netlist has the same instances as its start, one more net for each spare that the patch used (95 and 96), and the same ports.
 
 Sign-off
 --------
