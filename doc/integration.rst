@@ -228,8 +228,8 @@ Database           slow setup slow hold fast setup fast hold
 ================== ========== ========= ========== =========
 145 MHz            +0.247 ns  +0.137 ns +1.217 ns  +0.016 ns
 150 MHz            +0.070 ns  +0.188 ns +0.987 ns  +0.035 ns
-145 MHz, version 2 +0.247 ns  +0.138 ns +1.216 ns  +0.016 ns
-150 MHz, version 2 +0.070 ns  +0.187 ns +0.987 ns  +0.034 ns
+145 MHz, version 2 +0.249 ns  +0.138 ns +1.216 ns  +0.016 ns
+150 MHz, version 2 +0.070 ns  +0.189 ns +0.986 ns  +0.035 ns
 ================== ========== ========= ========== =========
 
 The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns, and each version 2 at its start's period. Every read-back found an abstract of 3465.60 x 1723.68 um with 286 signal pins, the same number as the model's pins and the netlist's signal ports. The read-back extracts with the router's rules, which read the region engine's setup paths up to 0.072 ns worse than sign-off on the 150 MHz database (run record Flow and sign-off timing). That is why the 150 MHz views show +0.070 ns of setup where sign-off reads +0.137 ns. The read-back's fast hold is also 0.025 to 0.028 ns below sign-off's on both version-1 databases, and that difference was not traced. Sign-off, which extracts the layout with its own tool, is the reference for all four.
