@@ -155,6 +155,7 @@ Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW
 145 MHz base                    PASS, 29     +0.304       +0.044       112.1        0.078/0.089%   2,057 s
 150 MHz                         PASS, 30     +0.137       +0.060       116.0        0.081/0.092%   2,410 s
 145 MHz, version 2, attempt 1   FAIL         \-           \-           \-           \-             stopped
+145 MHz, version 2               PASS, 30     +0.279       +0.044       112.2        0.078/0.089%   2,154 s
 =============================== ============ ============ ============ ============ ============== ==========
 
 The first whole sign-off of the 145 MHz base was stopped by the kernel's out-of-memory killer when another sign-off ran beside it, and so was the first of the 150 MHz database. Both were run again alone.
@@ -213,3 +214,13 @@ Equivalence of the base and the 150 MHz database is ``make equivalence`` (the RT
    150 MHz database, make equivalence:
    eqcheck rtl: exit 0 in 44 s
    eqcheck route: exit 0 in 4 s
+
+The 145 MHz version 2 built again gave SIGNOFF PASS, 30 passed. Its frozen check kept the base layers, ports, pins, pin order, outline and clock tree of the 145 MHz base with 0 changes each, with 0 cells added, removed, resized or moved. Sign-off counts 208 nets rerouted, the 187 nets that the patch changed and the 21 neighbours that the router moved aside beside new pins. Its rtl check proved 15,767 of the 17,177 registers' next states, every output, clock, reset and macro input equal to the patched RTL, and found no difference in 64 random runs of 20,000 cycles for the rest. A first attempt at this sign-off was stopped in its gate-level simulation, because a ``make`` of our own checks copied the patched sources again while it ran (``no tiles in build/v2/tests/cases/workload/tiles.hex``), and it was run again with the copy left alone.
+
+.. code-block:: text
+
+   signoff run signoff/rubavu_sdd_v2.toml --record, 145 MHz version 2 built again:
+   PASS  frozen       6 of 6 items passed, 644 s
+   PASS  electrical   19 of 19 items passed, 466 s
+   PASS  rtl          7 of 7 items passed, 2154 s
+   SIGNOFF PASS rubavu_sdd_v2: 30 passed; not applicable: rebuilt, levels, faults, record
