@@ -242,3 +242,5 @@ Release 1.3 puts spare cells into the base layout and carries version 2 of the f
      - medium
      - Spare flops are sinks of the base's tree from the start. Each new flop takes a spare flop near its sibling on the same clock, with a clock-gate enable built as a spare mux2 before D, and is stitched next to that sibling.
      - sign-off's fan-out check and shift-mode hold on both version-2 databases
+
+Sign-off's electrical check of the first version-2 database found two faults of the same kind as M2's case in the mapping that the review had not named: a tapped clock-gate enable of a _1 gate reached 2.513 ns of slew at a new load 350 um away, and two read-address ports met patch logic without their buffer. The mapping now puts a repeater on any new load more than 100 um from a _1 gate, keeps a port's net to its buffer, and counts slew and load over 90% of their limits as violations in the patch's own timing (run record Release 1.3, Sign-off).
