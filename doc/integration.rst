@@ -16,10 +16,10 @@ Database           Period   Results                       Views                 
 145 MHz            6.896 ns ``build/flow/results``        ``build/views/145``    +0.304 ns                  +0.044 ns                  ``make``, the base
 150 MHz            6.666 ns ``build/flow/results_150``    ``build/views/150``    +0.137 ns                  +0.060 ns                  ``make eco``, from the 145 MHz database
 145 MHz, version 2 6.896 ns ``build/flow/results_v2``     ``build/views/145_v2`` +0.279 ns                  +0.044 ns                  ``make eco-v2``, from the 145 MHz database
-150 MHz, version 2 6.666 ns ``build/flow/results_150_v2`` ``build/views/150_v2`` see run record Release 1.3 see run record Release 1.3 ``make eco-v2``, from the 150 MHz database
+150 MHz, version 2 6.666 ns ``build/flow/results_150_v2`` ``build/views/150_v2`` +0.137 ns                  +0.060 ns                  ``make eco-v2``, from the 150 MHz database
 ================== ======== ============================= ====================== ========================== ========================== ==========================================
 
-The slack is sign-off's worst over both modes and the slow, typical and fast corners, at each database's own period, from the whole sign-off of that database with ``--record`` (run record Release 1.3). Both version-1 sign-offs and that of the 145 MHz version 2 gave SIGNOFF PASS. The 150 MHz version 2's sign-off is in the run record.
+The slack is sign-off's worst over both modes and the slow, typical and fast corners, at each database's own period, from the whole sign-off of that database with ``--record`` (run record Release 1.3). All four sign-offs gave SIGNOFF PASS.
 
 All four databases have the same outline, pins, macros, power grid and clock tree, so any one of them fits the same place in the chip. The 288 spare flops are sinks of that tree in all four. The 150 MHz database differs from the base in the eight cells below. Each version-2 database differs from its start only in metal and vias. No cell is added, removed, resized or moved, and the base layers and the fill are its start's (specification, Metal-only change to version 2). ``make eco-v2`` compared every other net's wiring, every component and every pin of each version-2 database with its start's DEF and found no other difference. Sign-off's frozen check of the 150 MHz database against the base found no change to its logic, ports, pins, pin order, outline or clock tree.
 

@@ -81,6 +81,8 @@ same, sign-off timing     4     sign-off  +0.304          0                +0.04
 same, sign-off timing     4     sign-off  +0.137          0                +0.060 0        0   5.97    release 1.3
 version 2, 145 MHz        4     ECO       +0.247          0                +0.044 \-       0   5.97    release 1.3
 version 2, 150 MHz        4     ECO       +0.070          0                +0.061 \-       0   5.97    release 1.3
+version 2, 145, sign-off  4     sign-off  +0.279          0                +0.044 \-       0   5.97    release 1.3
+version 2, 150, sign-off  4     sign-off  +0.137          0                +0.060 \-       0   5.97    release 1.3
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.

@@ -156,6 +156,7 @@ Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW
 150 MHz                         PASS, 30     +0.137       +0.060       116.0        0.081/0.092%   2,410 s
 145 MHz, version 2, attempt 1   FAIL         \-           \-           \-           \-             stopped
 145 MHz, version 2               PASS, 30     +0.279       +0.044       112.2        0.078/0.089%   2,154 s
+150 MHz, version 2               PASS, 30     +0.137       +0.060       116.0        0.081/0.092%   2,065 s
 =============================== ============ ============ ============ ============ ============== ==========
 
 The first whole sign-off of the 145 MHz base was stopped by the kernel's out-of-memory killer when another sign-off ran beside it, and so was the first of the 150 MHz database. Both were run again alone.
@@ -224,3 +225,22 @@ The 145 MHz version 2 built again gave SIGNOFF PASS, 30 passed. Its frozen check
    PASS  electrical   19 of 19 items passed, 466 s
    PASS  rtl          7 of 7 items passed, 2154 s
    SIGNOFF PASS rubavu_sdd_v2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The 150 MHz version 2 built again gave SIGNOFF PASS, 30 passed, with 0 cells added, removed, resized or moved and its frozen check unchanged against the 150 MHz database. Sign-off counts 213 nets rerouted, the 192 nets that the patch changed and the 21 neighbours moved aside. Its rtl check proved 15,789 of the 17,177 next states and found no difference in 64 random runs of 20,000 cycles for the rest. Version 2 of the 150 MHz database took three builds: the first mapping, whose faults the 145 MHz version 2's sign-off found, the second, which missed by 0.037 ns after routing, and this one.
+
+.. code-block:: text
+
+   signoff run signoff/rubavu_sdd_150_v2.toml --record, 150 MHz version 2 built again:
+   PASS  rtl          7 of 7 items passed, 2065 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS rubavu_sdd_150_v2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Not run or not checked
+----------------------
+
+- The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty ``build/``, was not run for release 1.3, and no ``make signoff`` ran as one command. Its parts ran one at a time in the working tree as written above.
+- The base's global route ends with 2 tracks of overflow inside the region engine, where the plan asks for none over the die. It was not mended, because the base was signed off before the overflow was read.
+- The proof of the patched RTL against the frozen synthesized netlist with the patch, and of each routed version-2 netlist against the island-kind netlist, stayed undecided in the lanes' products.
+- The router moved about 20 neighbouring nets aside beside the spares' new pins on each version-2 database, and 32 and 33 stretches of new wire over 320 um have no repeater.
+- The 150 MHz ECO's derived hold margin of 0.02 ns was not tried in an ECO run.
+- The kit's extra DRC rules and density were not run, and the SRAMs are black boxes to DRC and LVS.
