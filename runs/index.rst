@@ -100,4 +100,4 @@ The release 1.1 record has the layout runs in the outline of 62% starting utiliz
 
 The release 1.2 record has the trial layouts of the first region-table RTL (commit 992b259) and the layout of the release 1.2 freeze (commit 31d845d), with its ECO and sign-off runs. Its run 4 and run 6 rows are timed as the other rows, run 6 by sign-off's slack check at 6.896 ns, and its ECO rows at 6.666 ns. The record Flow and sign-off timing compares the flow's routed timing with sign-off's on the layouts of releases 1.1 and 1.2.
 
-The release 1.3 record has the base with spare cells (the route check at 6.896 ns and the tree at 6.666 ns), the 150 MHz ECO on it, the metal-only ECO of version 2 on both databases and the whole sign-off of the four databases with ``--record``. The version-2 rows are the route checks of the project's own checks at each database's period. Their global-route overflow is left blank, since only the changed nets were routed again.
+The release 1.3 record has the base with spare cells (the route check at 6.896 ns and the tree at 6.666 ns), the 150 MHz ECO on it, the metal-only ECO of version 2 on both databases and the whole sign-off of the four databases with ``--record``. The base and 150 MHz rows were built from commit 26d510b, the 145 MHz version-2 rows from commit de7d76a and the 150 MHz version-2 rows from commit 55eec34. The version-2 ECO rows are the route checks of the project's own checks at each database's period. Their global-route overflow is left blank, since only the changed nets were routed again.

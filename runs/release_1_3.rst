@@ -85,7 +85,7 @@ The changed compare points, found against each database's netlist on 8,192 rando
 Metal-only ECO
 --------------
 
-The first mapping put each gate at the middle of its pins, in a chain up the die, and the patch's timing before routing stopped it with -1.363 ns of setup at ``s_axil_rdata[4]`` (func, 6.896 ns, slow corner). A nand2_1 at island 8_6 drove 0.159 pF with a 1.5 ns slew, and the last mux2 stood 400 um north of the flop it fed. Mapping from the loads back, with repeaters at the drivers of the long inputs and taps on the base's buffer trees, passed the timing before and after routing, and those databases went to sign-off, which failed them on electrical (section Sign-off). After the mend the 150 MHz version 2 missed setup after routing at 6.666 ns, by 0.037 ns at ``s_axil_rdata[4]`` and 0.0001 ns at the new defect flop, and the 150 MHz database now gives the nets on setup paths within 0.8 ns the first spares, where the 145 MHz one keeps 0.4 ns. These are the databases signed off:
+The first mapping put each gate at the middle of its pins, in a chain up the die, and the patch's timing before routing stopped it with -1.363 ns of setup at ``s_axil_rdata[4]`` (func, 6.896 ns, slow corner). A nand2_1 at island 8_6 drove 0.159 pF with a 1.5 ns slew, and the last mux2 stood 400 um north of the flop it fed. Mapping from the loads back, with repeaters at the drivers of the long inputs and taps on the base's buffer trees, passed the timing before and after routing, and those databases went to sign-off, which failed them on electrical (section Sign-off). After the mend the 150 MHz version 2 missed setup after routing at 6.666 ns, by 0.037 ns at ``s_axil_rdata[4]`` and 0.0001 ns at the new defect flop, and the 150 MHz database now gives the nets on setup paths within 0.8 ns the first spares, where the 145 MHz one keeps 0.4 ns. These are the databases signed off, the 145 MHz version 2 built from commit de7d76a and the 150 MHz version 2 from commit 55eec34:
 
 ============================================ ======================== ========================
 Figure                                       145 MHz, version 2       150 MHz, version 2
@@ -147,7 +147,24 @@ Each version-2 netlist has the same instances as its start, one more net for eac
 Sign-off
 --------
 
-Each configuration ran whole with ``--record``, one at a time, on the databases above (``signoff run signoff/NAME.toml --record``). The project's own checks of each database ran beside them as ``make signoff`` runs them.
+Each configuration ran whole with ``--record``, one at a time, on the databases above (``signoff run signoff/NAME.toml --record``). The base and the 150 MHz database were built from the files of commit 26d510b, the 145 MHz version 2 that was signed off from those of commit de7d76a, and the 150 MHz version 2 from those of commit 55eec34. The project's own checks of each database ran beside them as ``make signoff`` runs them.
+
+.. code-block:: text
+
+   signoff run signoff/rubavu_sdd.toml --record, 145 MHz base of 26d510b:
+   PASS  electrical   19 of 19 items passed, 620 s
+   PASS  slack        36 of 36 items passed, 630 s
+   PASS  ir           2 of 2 items passed, 1392 s
+   PASS  lvs          13 of 13 items passed, 1510 s
+   PASS  drc          3 of 3 items passed, 1549 s
+   SIGNOFF PASS rubavu_sdd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff run signoff/rubavu_sdd_150.toml --record, 150 MHz database of 26d510b:
+   PASS  electrical   19 of 19 items passed, 580 s
+   PASS  slack        36 of 36 items passed, 589 s
+   PASS  frozen       6 of 6 items passed, 1160 s
+   PASS  lvs          13 of 13 items passed, 1863 s
+   PASS  drc          3 of 3 items passed, 1866 s
+   SIGNOFF PASS rubavu_sdd_150: 30 passed; not applicable: rebuilt, levels, faults, record
 
 =============================== ============ ============ ============ ============ ============== ==========
 Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW)   IR VDD/VSS     Wall time
@@ -220,7 +237,7 @@ The 145 MHz version 2 built again gave SIGNOFF PASS, 30 passed. Its frozen check
 
 .. code-block:: text
 
-   signoff run signoff/rubavu_sdd_v2.toml --record, 145 MHz version 2 built again:
+   signoff run signoff/rubavu_sdd_v2.toml --record, 145 MHz version 2 of de7d76a:
    PASS  frozen       6 of 6 items passed, 644 s
    PASS  electrical   19 of 19 items passed, 466 s
    PASS  rtl          7 of 7 items passed, 2154 s
@@ -230,7 +247,7 @@ The 150 MHz version 2 built again gave SIGNOFF PASS, 30 passed, with 0 cells add
 
 .. code-block:: text
 
-   signoff run signoff/rubavu_sdd_150_v2.toml --record, 150 MHz version 2 built again:
+   signoff run signoff/rubavu_sdd_150_v2.toml --record, 150 MHz version 2 of 55eec34:
    PASS  rtl          7 of 7 items passed, 2065 s
    PASS  goals        12 of 12 items passed, 0 s
    SIGNOFF PASS rubavu_sdd_150_v2: 30 passed; not applicable: rebuilt, levels, faults, record
