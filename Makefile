@@ -158,7 +158,7 @@ signoff-150: $(RESULTS_150)/6_final.gds
 # on the start's placement with the patched layout's spares.
 # $(call signoff_v2,TAG,START,RESULTS,CONFIG,PERIOD)
 define signoff_v2
-	$(SIGNOFF_RUN) $(4) $(SIGNOFF_FLAGS) --out $(FLOW_DIR)/signoff_$(1); status=$$$$?; \
+	$(SIGNOFF_RUN) $(4) $(SIGNOFF_FLAGS) --out $(FLOW_DIR)/signoff_$(1); status=$$?; \
 	python3 scripts/compare_frozen.py --start $(2)/6_final.def --final $(3)/6_final.def --patched \
 	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(3)/6_final.gds || status=1; \
@@ -170,7 +170,7 @@ define signoff_v2
 	python3 scripts/reset_x_check.py --rtl build/v2/rtl/files.f --root build/v2 --out $(FLOW_DIR)/own_checks_$(1)/reset_x_rtl || status=1; \
 	python3 scripts/check_utilization.py --def $(RESULTS)/3_place.def --synth $(RESULTS)/1_synth.v \
 	  --spares $(3)/6_final.def --lef $(TECH_LEF) --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) || status=1; \
-	exit $$$$status
+	exit $$status
 endef
 checks_v2 = CHECK_RESULTS=$(2) CHECK_TAG=_$(1) PERIOD=$(3) SPARES_USED=$(FLOW_DIR)/eco_$(1)/spares_used.txt \
   ROUTE_CHECK_LOGS=$(FLOW_DIR)/eco_$(1) ROUTE_CHECK_STAGE_LOGS='*.log' ROUTE_CHECK_WHOLE_DRC=1
