@@ -175,10 +175,12 @@ endef
 checks_v2 = CHECK_RESULTS=$(2) CHECK_TAG=_$(1) PERIOD=$(3) SPARES_USED=$(FLOW_DIR)/eco_$(1)/spares_used.txt \
   ROUTE_CHECK_LOGS=$(FLOW_DIR)/eco_$(1) ROUTE_CHECK_STAGE_LOGS='*.log' ROUTE_CHECK_WHOLE_DRC=1
 
-signoff-v2: $(RESULTS_V2)/6_final.gds v2-source
+# The reference netlist is the configurations' files.synth, which the ECO
+# itself never writes.
+signoff-v2: $(RESULTS_V2)/6_final.gds v2-source $(V2_WORK)/1_synth.v
 	$(call signoff_v2,v2,$(RESULTS),$(RESULTS_V2),$(SIGNOFF_V2),6.896)
 
-signoff-150-v2: $(RESULTS_150_V2)/6_final.gds v2-source
+signoff-150-v2: $(RESULTS_150_V2)/6_final.gds v2-source $(V2_WORK)/1_synth.v
 	$(call signoff_v2,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(SIGNOFF_150_V2),$(ECO_PERIOD))
 
 # Macro places, supply shapes and scan chain order of the two databases
