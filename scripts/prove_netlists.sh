@@ -8,7 +8,7 @@ candidate=$(realpath "$3")
 liberty=$4
 threads=${THREADS:-4}
 sweep_conflicts=${SWEEP_CONFLICTS:-1000}
-group_budget=${GROUP_BUDGET_S:-1800}
+group_budget=${GROUP_BUDGET_S:-600}
 root=$(pwd)
 start=$SECONDS
 
@@ -83,8 +83,30 @@ if grep -q " SATISFIABLE" groups.sorted; then
   grep " SATISFIABLE" groups.sorted | head -5
   verdict "NOT EQUIVALENT"
 fi
+
+# Registers still open
+# Each is proved again case by case on the state bits that the cases table
+# gives for it, or else bit by bit. A case or bit that times out leaves the
+# register undecided.
+grep " UNSATISFIABLE$" groups.sorted > registers.result
+while read -r first count name _; do
+  python3 "$root/scripts/prove_register.py" swept.aig points.txt miter.map "$root/scripts/prove_netlists_cases.txt" \
+    "$first" "$count" "$name" --work "registers/$first" --threads "$threads" \
+    --case-budget "${CASE_BUDGET_S:-900}" --bit-budget "${BIT_BUDGET_S:-300}" > "registers.$first.log" 2>&1
+  last=$(tail -1 "registers.$first.log")
+  [[ $last =~ ^"$first $count $name "(UNSATISFIABLE|SATISFIABLE|UNDECIDED) ]] \
+    || last="$first $count $name UNDECIDED (see registers.$first.log)"
+  echo "$last" | tee -a registers.result
+done < <(grep -v " UNSATISFIABLE$" groups.sorted)
+
+proved=$(grep -c " UNSATISFIABLE" registers.result)
+echo "open registers proved: $proved of $total"
+if grep -q " SATISFIABLE" registers.result; then
+  grep " SATISFIABLE" registers.result | head -5
+  verdict "NOT EQUIVALENT"
+fi
 if [ "$proved" -ne "$total" ]; then
-  grep -v " UNSATISFIABLE$" groups.sorted | head -5
+  grep -v " UNSATISFIABLE" registers.result | head -5
   verdict "UNDECIDED"
 fi
 verdict "EQUIVALENT"
