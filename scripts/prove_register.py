@@ -7,6 +7,7 @@ import itertools
 import re
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
@@ -60,22 +61,18 @@ def iprove(prepare, stem, budget):
 
 def run_in_order(jobs):
     """Run the jobs on the threads, first ones first; stop taking new ones after a SAT or an undecided job."""
-    results = []
-    stop = False
+    stop = threading.Event()
 
     def guarded(job):
-        if stop:
+        if stop.is_set():
             return None
-        return job()
+        result = job()
+        if result[1] != "UNSATISFIABLE":
+            stop.set()
+        return result
 
     with ThreadPoolExecutor(args.threads) as pool:
-        for result in pool.map(guarded, jobs):
-            if result is None:
-                continue
-            results.append(result)
-            if result[1] != "UNSATISFIABLE":
-                stop = True
-    return results
+        return [result for result in pool.map(guarded, jobs) if result is not None]
 
 
 # Split variables
