@@ -125,9 +125,9 @@ if split_bits:
 else:
     bits = []
     for index in range(args.first, args.first + args.count):
-        match = re.fullmatch(re.escape(args.name) + r"\[(\d+)\]", points[index])
+        match = re.fullmatch(re.escape(args.name) + r"(\[(\d+)\])?", points[index])
         if match:
-            bits.append((int(match.group(1)), index))
+            bits.append((int(match.group(2) or 0), index))
     bits.sort()
 
     def bit_job(bit, index):
@@ -149,7 +149,7 @@ failing = [point for _, verdict, point in results if verdict == "SATISFIABLE"]
 if failing:
     print(f"{args.first} {args.count} {args.name} SATISFIABLE at {failing[0]} ({summary})")
     sys.exit(1)
-if proved == total:
+if proved == total and total > 0:
     print(f"{args.first} {args.count} {args.name} UNSATISFIABLE ({summary})")
     sys.exit(0)
 print(f"{args.first} {args.count} {args.name} UNDECIDED ({summary})")
