@@ -31,7 +31,7 @@ SIGNOFF_150_V2 = signoff/rubavu_sdd_150_v2.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 equivalence-v2 views early check-floorplan check-spares check-route equivalence signoff signoff-150 signoff-v2 signoff-150-v2 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
+.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 equivalence-v2 views early check-floorplan check-spares check-route equivalence equivalence-v2-link signoff signoff-150 signoff-v2 signoff-150-v2 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
 
 all: gds eco
 
@@ -182,6 +182,13 @@ signoff-v2: $(RESULTS_V2)/6_final.gds v2-source $(V2_WORK)/1_synth.v
 
 signoff-150-v2: $(RESULTS_150_V2)/6_final.gds v2-source $(V2_WORK)/1_synth.v
 	$(call signoff_v2,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(SIGNOFF_150_V2),$(ECO_PERIOD))
+
+# Version 2's reference against its island-kind netlist, registers paired by
+# name. It ends UNDECIDED in u_reduce.group_terms from bit 80 (run record
+# Release 1.3, Equivalence), so make signoff leaves it out.
+equivalence-v2-link: $(V2_WORK)/1_synth.v $(V2_WORK)/island/1_2_yosys.v
+	THREADS=$(ECO_V2_THREADS) bash scripts/prove_netlists.sh $(FLOW_DIR)/equivalence_v2_link \
+	  $(V2_WORK)/1_synth.v $(V2_WORK)/island/1_2_yosys.v "$(SYNTH_LIBS)"
 
 # Macro places, supply shapes and scan chain order of the two databases
 compare-frozen: $(RESULTS)/6_final.def $(RESULTS_150)/6_final.gds
