@@ -257,7 +257,7 @@ Known misses
 These are open on the databases above, and the chip should plan around them:
 
 - Global routing of the base ends with 2 tracks of overflow on two gcell edges inside the region engine, where the plan asks for none, and with none at any channel mouth. Detailed routing has no violation (run record Release 1.3, Base with spares). The other three databases keep this routing apart from their changed nets.
-- The equivalence of version 2 rests in part on random simulation. Our own proofs show the patched RTL equal to its synthesis with the island kinds alone, and the frozen synthesized netlist with the patch equal to each routed version-2 netlist. The link from the patched RTL to that reference netlist stayed undecided in the lanes' products, so it rests on sign-off's RTL check, which runs what it cannot prove as random simulation (run record Release 1.3, Equivalence).
+- The equivalence of version 2 rests in part on random simulation. Our own proofs show the patched RTL equal to its synthesis with the island kinds alone, and the frozen synthesized netlist with the patch equal to each routed version-2 netlist. The link between the two netlists is proved for every register but the reduce unit's group terms, whose upper bits stayed undecided, so it rests on sign-off's RTL check, which runs what it cannot prove as random simulation (run record Release 1.3, Equivalence).
 - Sign-off's RTL check of the version-1 databases leaves 1,393 of 56,236 compare points to 20,000 random cycles. Our own equivalence proofs (``make equivalence`` and ``make equivalence-v2``) run with the control rule off, so glitches on clocks and resets are not checked.
 - The kit's extra DRC rules and density are not run, since every sign-off configuration leaves them off, and the SRAMs are black boxes to DRC and LVS.
 - The power leaves glitch power out, because sign-off's activity comes from a run without cell delays.

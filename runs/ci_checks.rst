@@ -122,3 +122,5 @@ A tenth rehearsal, on commit ``ab2faa9`` (release 1.2 with its records), ran in 
 An eleventh rehearsal, on commit ``a8298c5`` of release 1.3's work (the base with spare cells, version 2's patched copy and its checks), ran in a fresh clone with ``HOME= CI=true bash .ci/run`` while a whole sign-off ran on the same machine, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,327 s: sources 511 s, survivors' unit tests 129 s, version 2's copy 1 s, its lock, design and bench checks 190 s, its survivors' unit tests 144 s, the flow through detailed routing 182 s, route checks 39 s, equivalence 32 s, early sign-off 89 s, floorplan targets 4 s and channel mouths 4 s. The commits after it up to the landing change the metal-only ECO's mapping and timing scripts, which no CI step runs, and documents.
 
 A twelfth rehearsal, on commit ``1c74306`` with all four databases' records, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,320 s: sources 505 s, survivors' unit tests 131 s, version 2's copy 1 s, its lock, design and bench checks 195 s, its survivors' unit tests 134 s, the flow through detailed routing 179 s, route checks 42 s, equivalence 38 s, early sign-off 86 s, floorplan targets 4 s and channel mouths 3 s. The commits after it change only this record.
+
+A thirteenth rehearsal, on commit ``6906c2b``, the commit of release 1.3's release run, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` while the release run's sign-offs ran on the same machine, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,742 s: sources 631 s, survivors' unit tests 225 s, version 2's copy 1 s, its lock, design and bench checks 223 s, its survivors' unit tests 177 s, the flow through detailed routing 226 s, route checks 48 s, equivalence 98 s, early sign-off 100 s, floorplan targets 4 s and channel mouths 4 s. The steps took longer than in the twelfth rehearsal because of the sign-off beside them. The commits after it give the version-2 sign-off targets their reference netlist as a prerequisite, add the open-tool proof of version 2's link as a target of its own and change documents, and no CI step runs any of those.

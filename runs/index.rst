@@ -77,12 +77,20 @@ same, 150 MHz database    4     sign-off  +0.080          0                +0.06
 spares, after the tree    4     CTS       +0.175          0                +0.099 \-       \-  5.97    release 1.3
 spares, routed            4     GDS       +0.246          0                +0.044 2        0   5.97    release 1.3
 same, sign-off timing     4     sign-off  +0.304          0                +0.044 2        0   5.97    release 1.3
-150 MHz ECO, round 1      4     ECO       +0.070          0                +0.061 0        0   5.97    release 1.3
-same, sign-off timing     4     sign-off  +0.137          0                +0.060 0        0   5.97    release 1.3
+150 MHz ECO, round 1      4     ECO       +0.070          0                +0.061 2        0   5.97    release 1.3
+same, sign-off timing     4     sign-off  +0.137          0                +0.060 2        0   5.97    release 1.3
 version 2, 145 MHz        4     ECO       +0.247          0                +0.044 \-       0   5.97    release 1.3
 version 2, 150 MHz        4     ECO       +0.070          0                +0.061 \-       0   5.97    release 1.3
 version 2, 145, sign-off  4     sign-off  +0.279          0                +0.044 \-       0   5.97    release 1.3
 version 2, 150, sign-off  4     sign-off  +0.137          0                +0.060 \-       0   5.97    release 1.3
+6906c2b, release run      4     sign-off  +0.304          0                +0.044 2        0   5.97    release 1.3
+same, 150 MHz database    4     sign-off  +0.137          0                +0.060 2        0   5.97    release 1.3
+same, 145 v2 (no ref.)    4     sign-off  +0.279          0                +0.044 \-       0   5.97    release 1.3
+same, 150 MHz version 2   4     sign-off  +0.137          0                +0.060 \-       0   5.97    release 1.3
+f01a441, 145 v2 again     4     sign-off  +0.279          0                +0.044 \-       0   5.97    release 1.3
+trial base, after tree    4     CTS       +0.159          0                +0.048 \-       \-  5.97    release 1.3
+trial base, routed        4     GDS       +0.170          0                +0.042 0        0   5.97    release 1.3
+trial 150 MHz ECO, rd 2   4     ECO       +0.064          0                +0.042 0        0   5.97    release 1.3
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
@@ -101,3 +109,5 @@ The release 1.1 record has the layout runs in the outline of 62% starting utiliz
 The release 1.2 record has the trial layouts of the first region-table RTL (commit 992b259) and the layout of the release 1.2 freeze (commit 31d845d), with its ECO and sign-off runs. Its run 4 and run 6 rows are timed as the other rows, run 6 by sign-off's slack check at 6.896 ns, and its ECO rows at 6.666 ns. The record Flow and sign-off timing compares the flow's routed timing with sign-off's on the layouts of releases 1.1 and 1.2.
 
 The release 1.3 record has the base with spare cells (the route check at 6.896 ns and the tree at 6.666 ns), the 150 MHz ECO on it, the metal-only ECO of version 2 on both databases and the whole sign-off of the four databases with ``--record``. The base and 150 MHz rows were built from commit 26d510b, the 145 MHz version-2 rows from commit de7d76a and the 150 MHz version-2 rows from commit 55eec34. The version-2 ECO rows are the route checks of the project's own checks at each database's period. Their global-route overflow is left blank, since only the changed nets were routed again.
+
+The rows from ``6906c2b, release run`` on are the release run in a fresh clone of that commit and the second fresh clone that ran the 145 MHz version 2 again. The trial rows are the trial flow without global-route overflow, which was not signed off: the tree row is timed with placement estimates at 6.666 ns, and the routed and ECO rows are the route checks at 6.896 and 6.666 ns.

@@ -126,7 +126,20 @@ Routing with every other net held took 0.2 to 0.95 ns off these ends, more than 
 Equivalence
 -----------
 
-``make equivalence-v2`` proves the patched RTL against its island-kind synthesis (EQUIVALENT in 128 s) and the frozen synthesized netlist with the patch against each routed version-2 netlist, register by register with the new flops' mux read as their clock gate's enable. Sign-off's equiv check of each version-2 configuration compares the same two netlists. The patched RTL against the frozen synthesized netlist with the patch, and the routed version-2 netlist against the island-kind synthesis, stayed undecided in the lanes' ``square_product`` registers after 30 minutes, because those two syntheses build the lanes' multipliers differently and the frozen synthesis stages no longer lead from the patched RTL. That link rests on sign-off's rtl check, which proves what it can and runs the rest as random simulation, and is listed as open.
+``make equivalence-v2`` proves the patched RTL against its island-kind synthesis (EQUIVALENT in 128 s) and the frozen synthesized netlist with the patch against each routed version-2 netlist, register by register with the new flops' mux read as their clock gate's enable. Sign-off's equiv check of each version-2 configuration compares the same two netlists. The patched RTL against the frozen synthesized netlist with the patch, and the routed version-2 netlist against the island-kind synthesis, stayed undecided in the lanes' ``square_product`` registers after 30 minutes, because those two syntheses build the lanes' multipliers differently and the frozen synthesis stages no longer lead from the patched RTL.
+
+The missing link is the reference, the frozen synthesized netlist with the patch, against the island-kind netlist. With registers paired by name, clock gates taken as enables and both syntheses' stages as hints, the equivalence checker ended INCONCLUSIVE after 2,694 s at three threads, with 195 compare points of the lanes' square products open. Since the equivalence checker failed at this step, an open-tool proof stands in for it (``make equivalence-v2-link``, ``scripts/prove_netlists.sh``). It cuts both netlists at their registers, folds each clock gate's enable into its flops' next state, compares the 19 SRAM macros at their pins, builds the miter in Yosys and proves it with ABC. A register that the sweep and its own proof leave open is proved again case by case on the state bits that a small table names, or else bit by bit, and any timeout leaves it undecided. The full-library synthesis of the patched RTL builds the lanes' adder trees differently from the frozen one too (11,853 full adders against 10,852 at its cell stage), so few inner nodes match and the multipliers are hard for a sweep.
+
+================================================ ======= ====== =============================================
+Run                                              Wall    Memory Verdict
+================================================ ======= ====== =============================================
+equivalence checker, registers paired, 3 threads 2,694 s 5.1 GB INCONCLUSIVE, 195 points open
+open-tool proof, whole-register proofs only      2,241 s 6.0 GB UNDECIDED, 39 of the 42 open registers proved
+open-tool proof with cases and bits, 3 threads   2,508 s 6.0 GB UNDECIDED, 41 of the 42 open registers proved
+same, one patch gate changed (and2 to or2)       544 s   \-     NOT EQUIVALENT at ``u_regs.irq``
+================================================ ======= ====== =============================================
+
+The sweep settles all but 770 of the 39,109 compare points, the five new flops among them. The square products of lanes 1 and 2 are proved in 16 of 16 cases of the pixel group ``u_tile_store.pixel_tag[5:2]``, which turns each into a product with a constant. ``u_reduce.group_terms`` is proved bit by bit up to bit 79, and bits 80 to 83 stayed undecided after 300 s each, so the proof ends UNDECIDED and ``make signoff`` leaves it out. Its products multiply the lanes' sums by the group centre's powers, which are free registers here, so no small split turns them into constants. The changed-gate run used the first version of the script. Its later versions were run on that run's miter, where the register ``u_regs.irq`` came out SATISFIABLE bit by bit and case by case, and the latest version was not run end to end. The link therefore still rests on sign-off's rtl check and is listed as open.
 
 Hand-off views
 --------------
@@ -224,14 +237,14 @@ Equivalence of the base and the 150 MHz database is ``make equivalence`` (the RT
    150 MHz version 2, island check:
    PASS  patch's spares connected: 96 spares with an output loaded and no input open
    145 MHz version 2, make equivalence-v2:
-   eqcheck rtl_island: exit 0 in 37 s
-   eqcheck route: exit 0 in 6 s
+   RTL against island-kind netlist: exit 0 in 37 s
+   reference against routed netlist: exit 0 in 6 s
    150 MHz version 2, make equivalence-v2:
-   eqcheck rtl_island: exit 0 in 43 s
-   eqcheck route: exit 0 in 5 s
+   RTL against island-kind netlist: exit 0 in 43 s
+   reference against routed netlist: exit 0 in 5 s
    150 MHz database, make equivalence:
-   eqcheck rtl: exit 0 in 44 s
-   eqcheck route: exit 0 in 4 s
+   RTL against synthesized netlist: exit 0 in 44 s
+   synthesized against routed netlist: exit 0 in 4 s
 
 The 145 MHz version 2 built again gave SIGNOFF PASS, 30 passed. Its frozen check kept the base layers, ports, pins, pin order, outline and clock tree of the 145 MHz base with 0 changes each, with 0 cells added, removed, resized or moved. Sign-off counts 208 nets rerouted, the 187 nets that the patch changed and the 21 neighbours that the router moved aside beside new pins. Its rtl check proved 15,767 of the 17,177 registers' next states, every output, clock, reset and macro input equal to the patched RTL, and found no difference in 64 random runs of 20,000 cycles for the rest. A first attempt at this sign-off was stopped in its gate-level simulation, because a ``make`` of our own checks copied the patched sources again while it ran (``no tiles in build/v2/tests/cases/workload/tiles.hex``), and it was run again with the copy left alone.
 
@@ -252,11 +265,89 @@ The 150 MHz version 2 built again gave SIGNOFF PASS, 30 passed, with 0 cells add
    PASS  goals        12 of 12 items passed, 0 s
    SIGNOFF PASS rubavu_sdd_150_v2: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Release run
+-----------
+
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``6906c2b`` beside the project's folder, with no ``build/``, run as a new user would. A CI rehearsal and equivalence proofs of at most four threads ran beside it for part of the time. It synthesized and laid out the base, ran the 150 MHz ECO and both version-2 ECOs, and ran each configuration's whole sign-off with the release bars, followed by the project's own checks of its database. It took 12,259 s in all and exited with status 2, because the 145 MHz version 2's sign-off failed.
+
+=============================== ============================= ============ ============ ============ ============== ==========
+Configuration                   Verdict                       Setup (ns)   Hold (ns)    Power (mW)   IR VDD/VSS     Wall time
+=============================== ============================= ============ ============ ============ ============== ==========
+145 MHz base                    PASS, 30                      +0.304       +0.044       112.1        0.078/0.089%   2,076 s
+150 MHz                         PASS, 31                      +0.137       +0.060       116.0        0.081/0.092%   2,452 s
+145 MHz, version 2              FAIL, 27 passed               +0.279       +0.044       112.2        0.078/0.089%   2,520 s
+150 MHz, version 2              PASS, 31                      +0.137       +0.060       116.0        0.081/0.092%   2,398 s
+=============================== ============================= ============ ============ ============ ============== ==========
+
+The figures of the three passing configurations equal their records, which the release bars compare, and so do the 145 MHz version 2's slack and power. Each own check passed on every database: floorplan and scan targets, TopMetal2, clock report, scan flush through 16 chains, four-state reset of the netlist and the RTL, utilization, spare islands, route checks, the mouths, equivalence, the survivors' unit tests of both RTL copies, and the frozen parts.
+
+The 145 MHz version 2's sign-off found no reference netlist:
+
+.. code-block:: text
+
+   signoff run signoff/rubavu_sdd_v2.toml --release, fresh clone of 6906c2b:
+   ERROR size         0 of 1 items passed, 0 s
+           error run: files.synth: there is no file build/flow/v2/1_synth.v
+   ERROR equiv        0 of 1 items passed, 114 s
+   ERROR gatesim      12 of 13 items passed, 935 s
+   FAIL  record       21 of 22 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: synth_cells
+   SIGNOFF FAIL rubavu_sdd_v2 (not signed off): 27 passed; failed: gatesim, size, equiv, record; not applicable: rebuilt, levels, faults
+
+The reference, the frozen synthesized netlist with the patch, is built by ``make equivalence-v2``, which ``make signoff-v2`` ran only after the sign-off. In the working tree it had been built before every sign-off of version 2, so the missing prerequisite stayed hidden until a clean build. Its other checks passed, the frozen check and the electrical, slack and layout checks among them. ``make signoff-150-v2`` found the file that the 145 MHz version 2's own checks had built in the meantime. Commit ``f01a441`` makes both targets build the reference first.
+
+The 145 MHz version 2 then ran again in a second fresh clone, of ``f01a441``, with no ``build/``: ``make eco-v2`` built the base, the 150 MHz database and both version-2 databases (1,935 s, with the build held for four minutes while the first run's layout checks needed the memory), and ``make signoff-v2 SIGNOFF_FLAGS=--release``, started once the first run had ended, built the reference before the sign-off and exited with status 0 after 2,510 s. The sign-off took 2,214 s, and every own check of the database passed.
+
+.. code-block:: text
+
+   signoff run signoff/rubavu_sdd_v2.toml --release, fresh clone of f01a441:
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  equiv        6 of 6 items passed, 302 s
+   PASS  gatesim      24 of 24 items passed, 724 s
+   PASS  rtl          7 of 7 items passed, 2213 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS rubavu_sdd_v2: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal the record: setup +0.279 ns, hold +0.044 ns, 112.2 mW, 208 nets rerouted, 0 cells added, removed, resized or moved, and 137,448 synthesized cells. Because the four verdicts come from two commits, no commit is named release 1.3. A whole release run on ``f01a441`` or a later commit that differs from it only in documents is the remaining step of the release.
+
+The release trial also found that ``make signoff-v2`` and ``make signoff-150-v2`` could never end with status 0. Their recipe is expanded once, so ``$$$$`` gave the shell the process number, and both ended with ``exit: Illegal number`` whatever the checks said. That was mended in ``6906c2b`` before the run above, after the trial base's own checks showed it. A first release attempt, on commit ``5f7986f`` with ``--release --record``, stopped at once: sign-off refuses ``--record`` with the release bars, because a release compares its figures with the record.
+
+Trial base without global-route overflow
+----------------------------------------
+
+After the sign-offs, the base's 2 tracks of overflow were traced. Both edges lie in the region engine at x = 2578 um, on Metal3 and Metal5, with 21 wires on 20 tracks, while no layer is above 35% in use and detailed routing leaves no violation there. Global routing alone on the same database after the tree, with 30 and with 100 iterations, ended with one track over at another edge, near the EQ row, so the residue moves with the route rather than marking one crowded spot. The adjustments were 0.5 on Metal2 and 0.4 on Metal3. At 0.45 and 0.35, which leave the global router a tenth more of both layers, the base ends global routing with no overflow over the die and none at any mouth. The mouth check now judges the last global route of the stage's log, reads that route's own congestion report, and fails on overflow anywhere over the die. It failed on the signed-off base's log:
+
+.. code-block:: text
+
+   last global route: global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   global-route overflow: 2 tracks over the die, 0 at the worst mouth
+   FAIL  global route ends with 2 tracks of overflow over the die
+
+The trial rebuilt all four databases from that flow (``make gds eco eco-v2``). With 8 threads for the layout and 4 for the ECOs, the layout took 97 s to global route and 81 s more to GDS, the 150 MHz ECO about 4 minutes and both version-2 ECOs 15 minutes. The layout and the 150 MHz ECO were built a second time after a comment in the global-route settings changed, and both final DEFs came out byte-identical.
+
+============================================ ====================== ======================
+Figure                                       Signed-off base        Trial base
+============================================ ====================== ======================
+global-route overflow, die / worst mouth     2 tracks / 0           0 / 0
+setup after the tree at 6.666 ns             +0.175 ns              +0.159 ns
+route check, setup / hold at 6.896 ns        +0.246 / +0.044 ns     +0.170 / +0.042 ns
+150 MHz ECO rounds, touched                  1, 8 of 6,478          2, 22 of 6,477
+150 MHz route check, setup / hold            +0.070 / +0.061 ns     +0.064 / +0.042 ns
+version 2 spares used (145 MHz)              95                     117
+version 2 nets changed / routed again        187 / 185              212 / 210
+stretches over 320 um without a repeater     32, up to 1,108 um     25, up to 361 um
+145 MHz v2 route check, setup / hold         +0.249 / +0.044 ns     +0.170 / +0.042 ns
+150 MHz v2 route check, setup / hold         +0.070 / +0.061 ns     +0.033 / +0.042 ns
+============================================ ====================== ======================
+
+The first version-2 mapping on the trial base stopped before it was built. A nor2_1 near the control registers drives ``_005644_``, which the patch taps 345 um away, and the only island within the 160 um that a _1 driver may reach had no free repeater left, since the patch's other nets there had taken its buffer, inverters, and2 and or2. The ECO's timing read 2.376 ns of slew against the bar of 90% of 2.507 ns and stopped the build. The mapping now also takes a pair of nand2 or nor2 with their inputs joined, and off the short paths a delay cell, as a repeater, and it plans the nets of _1 drivers first. On the trial base ``_005644_`` then takes ``spare_8_6_dlygate4sd1_1`` 76 um from its driver, and both version-2 databases pass the ECO's timing before and after routing with no electrical violation and 0 router violations.
+
+The project's own checks passed on all four trial databases as ``make signoff`` runs them, with the sign-off command itself skipped: route checks, scan flush through the 16 chains, four-state reset, utilization (62.68%), the island check, TopMetal2, frozen parts, ``make equivalence`` and ``make equivalence-v2``. The trial databases were not signed off, because their four sign-offs with ``--record`` and a release run take longer than this release's schedule had left, and the release went ahead on the signed-off databases. The trial's changes to the flow, the mouth check and the mapping are kept out of release 1.3, on the branch ``work-ovf`` (commits bda437f, f1b2cd4, ee85a6f and a5a2ca2).
+
 Not run or not checked
 ----------------------
 
-- The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone with an empty ``build/``, was not run for release 1.3, and no ``make signoff`` ran as one command. Its parts ran one at a time in the working tree as written above.
-- The base's global route ends with 2 tracks of overflow inside the region engine, where the plan asks for none over the die. It was not mended, because the base was signed off before the overflow was read.
+- The base's global route ends with 2 tracks of overflow inside the region engine, where the plan asks for none over the die. The trial flow that ends with none (section Trial base without global-route overflow) was not signed off and is not part of this release.
 - The proof of the patched RTL against the frozen synthesized netlist with the patch, and of each routed version-2 netlist against the island-kind netlist, stayed undecided in the lanes' products.
 - The router moved about 20 neighbouring nets aside beside the spares' new pins on each version-2 database, and 32 and 33 stretches of new wire over 320 um have no repeater.
 - The 150 MHz ECO's derived hold margin of 0.02 ns was not tried in an ECO run.
