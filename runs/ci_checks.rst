@@ -124,3 +124,5 @@ An eleventh rehearsal, on commit ``a8298c5`` of release 1.3's work (the base wit
 A twelfth rehearsal, on commit ``1c74306`` with all four databases' records, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,320 s: sources 505 s, survivors' unit tests 131 s, version 2's copy 1 s, its lock, design and bench checks 195 s, its survivors' unit tests 134 s, the flow through detailed routing 179 s, route checks 42 s, equivalence 38 s, early sign-off 86 s, floorplan targets 4 s and channel mouths 3 s. The commits after it change only this record.
 
 A thirteenth rehearsal, on commit ``6906c2b``, the commit of release 1.3's release run, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` while the release run's sign-offs ran on the same machine, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,742 s: sources 631 s, survivors' unit tests 225 s, version 2's copy 1 s, its lock, design and bench checks 223 s, its survivors' unit tests 177 s, the flow through detailed routing 226 s, route checks 48 s, equivalence 98 s, early sign-off 100 s, floorplan targets 4 s and channel mouths 4 s. The steps took longer than in the twelfth rehearsal because of the sign-off beside them. The commits after it give the version-2 sign-off targets their reference netlist as a prerequisite, add the open-tool proof of version 2's link as a target of its own and change documents, and no CI step runs any of those.
+
+A fourteenth rehearsal, on commit ``dde4b31`` with the release run's records, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,428 s: sources 544 s, survivors' unit tests 138 s, version 2's copy 0 s, its lock, design and bench checks 197 s, its survivors' unit tests 147 s, the flow through detailed routing 196 s, route checks 46 s, equivalence 45 s, early sign-off 104 s, floorplan targets 4 s and channel mouths 4 s. The commits after it change only this record and the README.
