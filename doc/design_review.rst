@@ -134,9 +134,9 @@ The change that replaced the labeler's arm register and orphan step by an arm ta
      - As L1: an entry that a group pays in is freed in that group's own cycle.
      - labeler unit testbench, map ``paid_twice`` (the case tiled every 12 columns and 6 rows)
    * - L4
-     - The eight-lane margin was given as 233 cycles. The eight-lane workload interval is 2,619 cycles, so the margin is 231.
+     - The eight-lane margin was given as 231 cycles, from an interval of 2,619 cycles that the eight-lane RTL does not give at the ports.
      - low
-     - Corrected in the labeler section and the interface specification. The bound of 191 cycles at eight lanes stays inside it.
+     - The eight-lane workload interval is 2,617 cycles at the ports, as in Schedule and budgets, so the margin is 233 cycles, which the labeler section and the interface specification give. The bound of 191 cycles at eight lanes stays inside it.
      - labeler section, Stalls
 
 The review recomputed the bound of 127 cycles at four lanes and 191 at eight from the section's argument and found no map above it. It did not search exhaustively for a map that fills the table, and the one to three cycles by which the top-level intervals exceed the unit testbench's stalls were not traced. The table has 27 entries at four lanes, an assertion in the engine fails when a group finds no free one, and the unit testbench fails a tile that uses more than 24. The highest use seen is 16, on sixteen nested arches that end in one row.

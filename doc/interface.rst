@@ -39,14 +39,14 @@ Height-map input
 
 A tile is 1024 beats. Beat ``b`` carries row ``b / 16``, columns ``4 (b mod 16)`` to ``4 (b mod 16) + 3``, sample ``i`` in bits ``16i+15:16i``, and ``s_axis_tlast`` must be high on beat 1023 and only there.
 
-``s_axis_tready`` is low while the core is in reset and while ``CTRL.ENABLE`` is 0. Otherwise beats 0 to 1022 of a tile are taken without stalls, and the last beat is held (``tready`` low) until the engine is free, which is when the previous tile's last label beat has been accepted at the east port. Clearing ``CTRL.ENABLE`` pauses the input at the next beat and loses nothing.
+``s_axis_tready`` is low while the core is in reset and while ``CTRL.ENABLE`` is 0. Otherwise beats 0 to 1022 of a tile are taken without stalls, and beat 1023 is held (``tready`` low) until the engine is free, which is when the previous tile's last label beat has been accepted at the east port. Beat 1023 is held in this way whether or not it carries ``tlast``. Clearing ``CTRL.ENABLE`` pauses the input at the next beat and loses nothing.
 
 Malformed tiles:
 
 - ``tlast`` on beat ``k`` below 1023 (early): beats 0 to ``k`` are discarded and the next beat is beat 0 of a new tile.
 - no ``tlast`` on beat 1023 (late or missing): the 1024 beats are discarded, and so is every following beat up to and including the next beat with ``tlast``. The beat after that is beat 0 of a new tile.
 
-Each discarded tile sets ``EVENTS.MALFORMED`` and counts in ``TILES_DROPPED``. A discarded tile produces no output.
+A discarded tile produces no output. It sets ``EVENTS.MALFORMED`` and counts in ``TILES_DROPPED`` at the beat that makes it malformed, which is the early ``tlast`` or beat 1023 without ``tlast``.
 
 Result output
 -------------
@@ -82,24 +82,24 @@ Bits    Field            Meaning
 8       label_overflow   a defect pixel got label 0 because 255 labels were in use
 9       fit_fallback     a fit pass kept the previous pass's coefficients
 15:10   zero
-31:16   tile             tile number, counting accepted tiles from 0 after the core reset, modulo 65536
+31:16   tile             tile number, counting the processed tiles from 0 after the core reset (discarded tiles do not count), modulo 65536
 63:32   zero
 ======= ================ =======================================================
 
 Output timing and back-pressure
 -------------------------------
 
-The first label beat of a tile is presented (``m_axis_tvalid`` rises) a fixed number of core_clk cycles after the tile's last input beat is accepted, as long as ``m_axis_tready`` has been high since the previous tile's last label beat. The offset is given, with the schedule it comes from, in the specification's section Schedule and budgets, and it is the same for every tile. Low ``m_axis_tready`` stalls the final pass and the labeler. It never changes a label or a record, and delays only the tile that it stalls and those behind it.
+The first label beat of a tile is presented (``m_axis_tvalid`` rises) a fixed number of core_clk cycles after the tile's last input beat is accepted, as long as ``m_axis_tready`` has been high since the previous tile's last label beat. The offset is given, with the schedule it comes from, in the specification's section Schedule and budgets, and it is the same for every tile except one whose start waits for a control reset (see Resets). Low ``m_axis_tready`` stalls the final pass and the labeler. It never changes a label or a record, and delays only the tile that it stalls and those behind it.
 
 Labeler stalls
 --------------
 
-The labeler writes its equivalence and statistics tables only when labels merge or regions close, one write of each a cycle, and when several come from one group it stalls the final pass, which lengthens that tile's interval. Labels and records never change. Every provisional label is written to the equivalence table or closes a region once, so the stall of a tile is bounded by its label count: at most 127 cycles at four lanes and 191 at eight, for any map within the 255 labels. The interval has 233 cycles of margin at four lanes and 231 at eight, so every tile meets the interval limit while ``m_axis_tready`` stays high. The bound, the map that reaches it (a checkerboard of 255 single pixels) and the stalls measured for other maps are in the specification's labeler section.
+The labeler writes its equivalence and statistics tables only when labels merge or regions close, one write of each a cycle, and when several come from one group it stalls the final pass, which lengthens that tile's interval. Labels and records never change. Every provisional label is written to the equivalence table or closes a region once, so the stall of a tile is bounded by its label count: at most 127 cycles at four lanes and 191 at eight, for any map within the 255 labels. The interval has 233 cycles of margin at either lane count, so every tile meets the interval limit while ``m_axis_tready`` stays high. The bound, the map that reaches it (a checkerboard of 255 single pixels) and the stalls measured for other maps are in the specification's labeler section.
 
 Registers
 ---------
 
-Registers are 32 bits wide, on ``s_axil_aclk``. Unmapped addresses read as 0 and ignore writes. Every response is OKAY. Byte strobes apply to every writable field.
+Registers are 32 bits wide, on ``s_axil_aclk``. Address bits 1:0 are ignored. Unmapped addresses, and bits outside a register's fields, read as 0 and ignore writes. Every response is OKAY. Byte strobes apply to every writable field.
 
 ======= ==================== ====== ============ ===========================================================
 Offset  Name                 Access Reset        Fields
@@ -119,19 +119,19 @@ Offset  Name                 Access Reset        Fields
 0x030   SOLVE_CYCLES_MAX     RO     0            longest solve since the core reset, in core_clk cycles
 ======= ==================== ====== ============ ===========================================================
 
-``irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is 1. An event is set when its tile's summary beat is accepted (TILE_DONE, LABEL_OVERFLOW, FIT_FALLBACK) or when a malformed tile is discarded (MALFORMED). The event bits and counters live in the core domain, so they keep their values through a control reset alone and are cleared by a core reset.
+Events are set by beats on the streams. A tile's summary beat sets TILE_DONE, with LABEL_OVERFLOW and FIT_FALLBACK where the summary reports them, and the beat that makes a tile malformed sets MALFORMED. The event bit and the count in TILES_DONE or TILES_DROPPED change at the second core_clk edge after the edge at which that beat transfers. For example, a summary beat that transfers at edge ``n`` sets TILE_DONE at edge ``n+2``, and a read returns it only if its address is accepted after edge ``n+2``. ``irq`` is high while any bit of ``EVENTS & IRQ_ENABLE`` is 1. It is a register on ``s_axil_aclk``, so it follows a change of either register at the next edge of that clock. The event bits and counters live in the core domain, so they keep their values through a control reset alone and are cleared by a core reset.
 
 Where requests meet:
 
 - Writes to TUKEY_CUTOFF and the thresholds take effect for the next tile whose last beat is accepted. The snapshot is taken in the cycle after that acceptance, and the tile keeps it to its end.
 - An event set in the same core_clk cycle as a write of 1 that clears it stays set.
-- The slave serves one read and one write at a time. A write needs both its address and data, and is answered once both have arrived. When a read and a write arrive in the same cycle the read is served first, so it returns the value from before the write.
+- The slave serves one read and one write at a time. A write needs both its address and data, and is answered once both have arrived. It takes effect at the ``s_axil_aclk`` edge at which ``s_axil_bvalid`` rises. A read whose address is accepted at that edge or before returns the value from before the write, and a later read returns the new value. This holds for a write-1-to-clear of EVENTS too.
 - A write to a read-only register is accepted and ignored.
 
 Resets
 ------
 
-Both resets are active low. Each is synchronized on its own clock, so a change at the pin acts at that domain's third clock edge after it. The core sees the control reset one axi_clk cycle before it acts, and from then until its release no tile's last beat is accepted and no tile starts.
+Both resets are active low. Each is synchronized on its own clock, so a change at the pin acts at that domain's third clock edge after it. The core sees the control reset one axi_clk cycle before it acts, and from then until its release no tile's last beat is accepted and no tile starts. The last beat of a tile can still be accepted at the edge where the core sees the control reset. That tile starts once the core sees the release, and its first label beat comes later than the fixed offset by the cycles between those two edges.
 
 ============================ ============== ============================================================================
 Reset                        Minimum length What it does

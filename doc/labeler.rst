@@ -99,7 +99,7 @@ Arm ends and the straddling slot at the start of a row never hold it.
 
 Because ``final_ready`` only counts the reads in flight and not a wait for them, a single bubble in the label stage costs at most one issue cycle.
 
-The worst case follows from the label count. Every provisional label either loses a merge once, which writes it to EQ, or stays a root until its region closes, once, so the EQ writes ``W`` and the closes ``C`` of a tile add up to at most 255. A group holds at most ``LANES/2`` orphans, so at most that many regions close in it, and each beyond the first costs a cycle. The closes therefore cost at most ``C/2`` cycles at four lanes and ``3C/4`` at eight. A group also gives at most ``LANES/2`` EQ writes, and the queue writes one a cycle. It holds the label stage back only while it holds more than 28 words at four lanes (24 at eight), and only a group with more than one write fills it, by at most one word beyond the one written in that cycle at four lanes (three at eight). So the EQ stalls are at most the number of groups with two writes less 28, which is at most ``W/2 - 28``, and at most ``3W/4 - 24`` at eight lanes. Together the stalls are at most ``(W + C)/2``, or 127 cycles, at four lanes, and ``3 (W + C)/4``, or 191 cycles, at eight. The interval leaves 233 cycles of margin at four lanes (4,898 less 4,665) and 231 at eight (2,850 less 2,619, as Verilator measures it).
+The worst case follows from the label count. Every provisional label either loses a merge once, which writes it to EQ, or stays a root until its region closes, once, so the EQ writes ``W`` and the closes ``C`` of a tile add up to at most 255. A group holds at most ``LANES/2`` orphans, so at most that many regions close in it, and each beyond the first costs a cycle. The closes therefore cost at most ``C/2`` cycles at four lanes and ``3C/4`` at eight. A group also gives at most ``LANES/2`` EQ writes, and the queue writes one a cycle. It holds the label stage back only while it holds more than 28 words at four lanes (24 at eight), and only a group with more than one write fills it, by at most one word beyond the one written in that cycle at four lanes (three at eight). So the EQ stalls are at most the number of groups with two writes less 28, which is at most ``W/2 - 28``, and at most ``3W/4 - 24`` at eight lanes. Together the stalls are at most ``(W + C)/2``, or 127 cycles, at four lanes, and ``3 (W + C)/4``, or 191 cycles, at eight. The interval leaves 233 cycles of margin at both lane counts (4,898 less 4,665 at four lanes, 2,850 less 2,617 at eight).
 
 A checkerboard of eight rows reaches the bound. Its 255 single pixels lie two to a group of four columns (four to a group of eight), and each closes in the row below it, so every group of those rows closes two regions at four lanes and four at eight. That gives 127 groups with two closes and one with one, or 127 cycles, at four lanes, and 191 cycles at eight. A map never stalls the final pass when no group closes two regions and the merges outnumber the cycles of any span of the pass by at most 28. Forking bands, combs, nested arches, stripes and grooves of any width, and full or empty tiles are all of this kind.
 

@@ -1,7 +1,7 @@
 Solver
 ======
 
-The solver turns a fit pass's 64 row records into the six surface coefficients. While the pass runs it folds each row record into 21 exact integer sums with powers of ``yc``. After the last row it converts the sums into a small floating format, factorizes the 6x6 normal matrix as LDL^T with the right-hand side carried along as a seventh row, substitutes back, and converts the result to Q19.20. The solve is a fixed program of 167 cycles on one multiplier and one adder, so it takes the same number of cycles whatever the data. This section is the contract between ``sdd_solver`` and the reference model ``model/sdd_solver.py``, which reproduces every result bit for bit.
+The solver turns a fit pass's 64 row records into the six surface coefficients. While the pass runs it folds each row record into 21 exact integer sums with powers of ``yc``. After the last row it converts the sums into a small floating format, factorizes the 6x6 normal matrix as LDL^T with the right-hand side carried along as a seventh row, substitutes back, and converts the result to Q19.20. The solve is a fixed program of 167 cycles on one multiplier and one adder, and one more cycle copies the result to ``coefficients``, so a solve takes 168 cycles whatever the data and ``SOLVE_CYCLES_MAX`` reads 168 once a solve has run. This section is the contract between ``sdd_solver`` and the reference model ``model/sdd_solver.py``, which reproduces every result bit for bit.
 
 Ports
 -----

@@ -222,7 +222,7 @@ solve                           168          240          168
 
 Labeler stalls add to the interval of the tile that causes them. The labeler section bounds them by the label count, at 127 cycles at four lanes, against a margin of 233 cycles.
 
-The offset is the same for every tile. The loader holds a tile's last beat until the engine is free, the engine then runs a fixed schedule whose solve takes the same number of cycles whatever the data, and the first label beat is presented a fixed number of cycles after the final pass starts. Output back-pressure stalls the final pass and the labeler, and moves only the tiles behind it.
+The offset is the same for every tile whose start does not wait for a control reset (interface specification, Resets). The loader holds a tile's last beat until the engine is free, the engine then runs a fixed schedule whose solve takes the same number of cycles whatever the data, and the first label beat is presented a fixed number of cycles after the final pass starts. Output back-pressure stalls the final pass and the labeler, and moves only the tiles behind it.
 
 Floorplan
 ---------
