@@ -31,7 +31,7 @@ SIGNOFF_150_V2 = signoff/rubavu_sdd_150_v2.toml
 CHECK_RESULTS ?= $(RESULTS)
 CHECK_TAG ?=
 
-.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 equivalence-v2 views early check-floorplan check-spares check-route equivalence equivalence-v2-link signoff signoff-150 signoff-v2 signoff-150-v2 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
+.PHONY: FORCE all synth floorplan place cts grt route gds eco eco-v2 equivalence-v2 views early check-floorplan check-spares check-route equivalence equivalence-v2-link signoff signoff-150 signoff-v2 signoff-150-v2 compare-frozen own-checks netlist-checks power-sources bench mutant-tests v2-mutant-tests fault-tests v2-fault-tests lint clean-flow timing clock-report mouths image v2-source v2-lint v2-bench
 
 all: gds eco
 
@@ -238,6 +238,10 @@ bench:
 mutant-tests:
 	bash scripts/mutant_tests.sh
 
+# Port tests of the reset and status faults, each on its patched copy of the RTL
+fault-tests:
+	bash scripts/mutant_tests.sh --build build/fault_tests tests/faults/tests.txt
+
 lint:
 	bash scripts/lint.sh
 
@@ -284,6 +288,10 @@ v2-bench: v2-source
 # The survivors' unit tests on the version-2 RTL, with the same table and patches
 v2-mutant-tests: v2-source
 	bash scripts/mutant_tests.sh --rtl build/v2/rtl --build build/v2_mutant_tests
+
+# The same fault tests on the version-2 RTL
+v2-fault-tests: v2-source
+	bash scripts/mutant_tests.sh --rtl build/v2/rtl --build build/v2_fault_tests tests/faults/tests.txt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -51,9 +51,24 @@ module rubavu_sdd
 
   logic test_enable;
   logic axi_clk;
-  logic core_rst_n_sync;
+  // Core reset, one copy for each unit
+  localparam int RESET_LOADER = 0;
+  localparam int RESET_STORE = 1;
+  localparam int RESET_SEQUENCER = 2;
+  localparam int RESET_SURFACE = 3;
+  localparam int RESET_REDUCE = 4;
+  localparam int RESET_SOLVER = 5;
+  localparam int RESET_LABELER = 6;
+  localparam int RESET_OUTPUT = 7;
+  localparam int RESET_REGS = 8;
+  localparam int RESET_LANE = 9;
+  localparam int UNIT_RESETS = RESET_LANE + LANES;
+
+  logic [UNIT_RESETS-1:0] core_rst_n_sync;
+  logic core_rst_n_ahead;
   logic axi_rst_n_sync;
   logic axi_rst_n_ahead;
+  logic input_port_rst_n;
   logic accept_enable;
 
   // Control
@@ -129,6 +144,7 @@ module rubavu_sdd
   logic label_user;
   logic label_last;
   logic labeler_busy;
+  logic output_pending;
   logic labels_done;
   logic event_tile_done;
   logic event_label_overflow;
@@ -146,11 +162,13 @@ module rubavu_sdd
 
   assign s_axil_aclk = axi_clk;
 
-  sdd_reset_sync u_core_reset_sync (
+  sdd_reset_sync #(
+    .COPIES(UNIT_RESETS)
+  ) u_core_reset_sync (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_ahead(),
+    .rst_n_ahead(core_rst_n_ahead),
     .rst_n_out(core_rst_n_sync)
   );
 
@@ -169,10 +187,17 @@ module rubavu_sdd
   assign control_reset_active = ~axi_rst_n_ahead | ~axi_rst_n_sync;
   assign accept_enable = ctrl_enable & ~control_reset_active;
 
+  // Stream port resets
+  // The port flops are cleared by the warnings, at the edge where a reset is
+  // first seen, because a beat that transferred one edge later would be lost
+  // in flops that the reset clears. The input stops for either reset.
+  assign input_port_rst_n = core_rst_n_ahead & axi_rst_n_ahead;
+
   // Input
   sdd_tile_loader u_loader (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_LOADER]),
+    .port_rst_n(input_port_rst_n),
     .test_enable(test_enable),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -192,7 +217,7 @@ module rubavu_sdd
 
   sdd_tile_store u_tile_store (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_STORE]),
     .test_enable(test_enable),
     .write_valid(write_valid),
     .write_set(write_set),
@@ -208,7 +233,7 @@ module rubavu_sdd
 
   sdd_sequencer u_sequencer (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_SEQUENCER]),
     .test_enable(test_enable),
     .control_reset_active(control_reset_active),
     .tukey_cutoff(tukey_cutoff),
@@ -244,7 +269,7 @@ module rubavu_sdd
   // Fit
   sdd_row_surface u_row_surface (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_SURFACE]),
     .test_enable(test_enable),
     .read_valid(read_valid),
     .read_tag(read_tag),
@@ -261,7 +286,7 @@ module rubavu_sdd
       .LANE_INDEX(lane)
     ) u_lane (
       .clk(core_clk),
-      .rst_n(core_rst_n_sync),
+      .rst_n(core_rst_n_sync[RESET_LANE + lane]),
       .test_enable(test_enable),
       .pixel_valid(pixel_valid),
       .pixel_tag(pixel_tag),
@@ -286,7 +311,7 @@ module rubavu_sdd
 
   sdd_moment_reduce u_reduce (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_REDUCE]),
     .test_enable(test_enable),
     .moment_valid(moment_valid[0]),
     .moment_tag(moment_tag[0]),
@@ -301,7 +326,7 @@ module rubavu_sdd
 
   sdd_solver u_solver (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_SOLVER]),
     .test_enable(test_enable),
     .pass_start(pass_start),
     .pass(pass),
@@ -320,7 +345,7 @@ module rubavu_sdd
   // Final pass and output
   sdd_labeler u_labeler (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_LABELER]),
     .test_enable(test_enable),
     .class_valid(class_valid[0]),
     .class_tag(class_tag[0]),
@@ -339,7 +364,8 @@ module rubavu_sdd
 
   sdd_output u_output (
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_OUTPUT]),
+    .port_rst_n(core_rst_n_ahead),
     .test_enable(test_enable),
     .in_valid(label_valid),
     .in_ready(label_ready),
@@ -352,6 +378,7 @@ module rubavu_sdd
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tuser(m_axis_tuser),
     .labels_done(labels_done),
+    .pending(output_pending),
     .event_tile_done(event_tile_done),
     .event_label_overflow(event_label_overflow),
     .event_fit_fallback(event_fit_fallback)
@@ -362,7 +389,7 @@ module rubavu_sdd
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_n_sync),
     .clk(core_clk),
-    .rst_n(core_rst_n_sync),
+    .rst_n(core_rst_n_sync[RESET_REGS]),
     .test_enable(test_enable),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awprot(s_axil_awprot),
@@ -396,8 +423,8 @@ module rubavu_sdd
     .event_fit_fallback(event_fit_fallback),
     .solve_done(solve_done),
     .solve_cycles(solve_cycles),
-    .busy(sequencer_busy | labeler_busy),
-    .core_in_reset(~core_rst_n_sync)
+    .busy(sequencer_busy | labeler_busy | output_pending),
+    .core_in_reset(~core_rst_n_sync[RESET_REGS])
   );
 
 endmodule

@@ -1,7 +1,11 @@
 // East stream register slice, label-beat count and summary events
 module sdd_output (
   input  logic clk,
+  // The port flops also read the reset as data.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic port_rst_n,
   input  logic test_enable,
 
   input  logic in_valid,
@@ -17,6 +21,7 @@ module sdd_output (
   output logic m_axis_tuser,
 
   output logic labels_done,
+  output logic pending,
   output logic event_tile_done,
   output logic event_label_overflow,
   output logic event_fit_fallback
@@ -54,12 +59,20 @@ module sdd_output (
   assign port_taken = m_axis_tvalid && m_axis_tready;
   assign port_free = !m_axis_tvalid || m_axis_tready;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign pending = m_axis_tvalid || spare_valid;
+
+  // Port register
+  // Cleared a cycle ahead of the unit by the core reset's warning, and held
+  // low until the unit's own reset is released.
+  always_ff @(posedge gated_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
-      spare_valid <= 1'b0;
+    end else if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else begin
       if (port_free) begin
         m_axis_tvalid <= spare_valid || accept;
@@ -71,6 +84,13 @@ module sdd_output (
         m_axis_tuser <= in_user;
         m_axis_tlast <= in_last;
       end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else begin
       if (port_free) begin
         spare_valid <= 1'b0;
       end else if (accept) begin

@@ -10,7 +10,11 @@ module sdd_tile_loader
   import sdd_pkg::*;
 (
   input  logic clk,
+  // The port flops also read the reset as data.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic port_rst_n,
   input  logic test_enable,
 
   input  logic [63:0] s_axis_tdata,
@@ -92,7 +96,6 @@ module sdd_tile_loader
       discarding <= 1'b0;
       tile_waiting <= 1'b0;
       load_set <= 1'b0;
-      s_axis_tready <= 1'b0;
     end else begin
       if (tile_complete || tile_early || tile_late) begin
         beat <= '0;
@@ -111,7 +114,18 @@ module sdd_tile_loader
       if (tile_complete) begin
         load_set <= ~load_set;
       end
+    end
+  end
 
+  // Port ready
+  // Cleared a cycle ahead of the loader by the reset warnings, and held low
+  // until the loader's own reset is released.
+  always_ff @(posedge gated_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else if (!rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
       s_axis_tready <= tready_next;
     end
   end

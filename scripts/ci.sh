@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: sign-off's source checks, the survivors' unit tests, version 2's bench and survivors' tests, the flow at full size with its route checks and equivalence, early sign-off and the floorplan targets
+# Landing checks: sign-off's source checks, the survivors' unit tests, the reset and status fault tests, version 2's bench, survivors' tests and fault tests, the flow at full size with its route checks and equivalence, early sign-off and the floorplan targets
 set -u
 cd "$(dirname "$0")/.."
 
@@ -48,12 +48,14 @@ step signoff-sources signoff_partial build/ci/sources --only lock,design,bench,c
 
 # Unit tests of the surviving mutants
 step mutant-tests make mutant-tests
+step fault-tests make fault-tests
 
 # Version 2 as the patched copy: its bench with the new run, and the
 # survivors' unit tests on its RTL
 step v2-source make v2-source
 step v2-sources signoff_partial_config signoff/rubavu_sdd_v2.toml build/ci/v2_sources --only lock,design,bench -j 8
 step v2-mutant-tests make v2-mutant-tests
+step v2-fault-tests make v2-fault-tests
 
 # Layout flow at full size, through detailed routing
 step flow make route

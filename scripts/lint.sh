@@ -28,8 +28,6 @@ lint_off -file "*/tests/models/*"
 lint_off -rule UNUSEDPARAM -file "*/sdd_pkg.sv" -match "*COEF_FRACTION*"
 // The labeler counts rows and groups itself and has no use for row_last
 lint_off -rule UNUSEDSIGNAL -file "*/sdd_labeler_input.sv" -match "*class_tag*"
-// The core reset has no other domain to warn, so its early output stays open
-lint_off -rule PINCONNECTEMPTY -file "*/rubavu_sdd.sv" -match "*rst_n_ahead*"
 EOF
 
 # The kit's cell model uses unnamed primitive instances, which Verilator

@@ -1,8 +1,8 @@
 diff --git a/rtl/rubavu_sdd.sv b/rtl/rubavu_sdd.sv
-index 2fc4e7b..7f38a15 100644
+index ade4108..87331f9 100644
 --- a/rtl/rubavu_sdd.sv
 +++ b/rtl/rubavu_sdd.sv
-@@ -133,6 +133,7 @@ module rubavu_sdd
+@@ -140,6 +140,7 @@ module rubavu_sdd
    logic event_tile_done;
    logic event_label_overflow;
    logic event_fit_fallback;
@@ -10,8 +10,8 @@ index 2fc4e7b..7f38a15 100644
  
    assign test_enable = test_mode | scan_en;
    assign scan_out = '0;
-@@ -354,7 +355,8 @@ module rubavu_sdd
-     .labels_done(labels_done),
+@@ -370,7 +371,8 @@ module rubavu_sdd
+     .pending(output_pending),
      .event_tile_done(event_tile_done),
      .event_label_overflow(event_label_overflow),
 -    .event_fit_fallback(event_fit_fallback)
@@ -20,14 +20,14 @@ index 2fc4e7b..7f38a15 100644
    );
  
    // Control
-@@ -394,6 +396,7 @@ module rubavu_sdd
+@@ -410,6 +412,7 @@ module rubavu_sdd
      .event_malformed(malformed),
      .event_label_overflow(event_label_overflow),
      .event_fit_fallback(event_fit_fallback),
 +    .event_defect_found(event_defect_found),
      .solve_done(solve_done),
      .solve_cycles(solve_cycles),
-     .busy(sequencer_busy | labeler_busy),
+     .busy(sequencer_busy | labeler_busy | output_pending),
 diff --git a/rtl/sdd_axil_regs.sv b/rtl/sdd_axil_regs.sv
 index 8d5bae2..3bf9997 100644
 --- a/rtl/sdd_axil_regs.sv
@@ -130,11 +130,11 @@ index 8d5bae2..3bf9997 100644
  
        if (event_arrived[0]) begin
 diff --git a/rtl/sdd_output.sv b/rtl/sdd_output.sv
-index dbb7d11..4b255c0 100644
+index 570e0e8..b96b5ca 100644
 --- a/rtl/sdd_output.sv
 +++ b/rtl/sdd_output.sv
-@@ -19,7 +19,8 @@ module sdd_output (
-   output logic labels_done,
+@@ -21,7 +21,8 @@ module sdd_output (
+   output logic pending,
    output logic event_tile_done,
    output logic event_label_overflow,
 -  output logic event_fit_fallback
@@ -143,7 +143,7 @@ index dbb7d11..4b255c0 100644
  );
  
    // Unit clock gate
-@@ -28,6 +29,8 @@ module sdd_output (
+@@ -30,6 +31,8 @@ module sdd_output (
    logic pulse_pending;
    logic clock_enable;
  
@@ -152,7 +152,7 @@ index dbb7d11..4b255c0 100644
    assign pulse_pending = labels_done || event_tile_done || event_label_overflow || event_fit_fallback;
    // The gate stays open in reset, because a reset that is low from power-up
    // has no falling edge and would otherwise never reach the gated flops.
-@@ -110,6 +113,7 @@ module sdd_output (
+@@ -127,6 +130,7 @@ module sdd_output (
        event_tile_done <= 1'b0;
        event_label_overflow <= 1'b0;
        event_fit_fallback <= 1'b0;
@@ -160,7 +160,7 @@ index dbb7d11..4b255c0 100644
      end else begin
        if (label_taken) begin
          label_beats <= label_beats + 9'd1;
-@@ -118,6 +122,7 @@ module sdd_output (
+@@ -135,6 +139,7 @@ module sdd_output (
        event_tile_done <= summary_taken;
        event_label_overflow <= summary_taken && m_axis_tdata[8];
        event_fit_fallback <= summary_taken && m_axis_tdata[9];

@@ -20,6 +20,7 @@ module output_events (
 );
 
   logic rst_n;
+  logic rst_n_ahead;
   logic event_tile_done;
   logic event_label_overflow;
   logic event_fit_fallback;
@@ -28,13 +29,14 @@ module output_events (
     .clk(clk),
     .rst_n_in(core_rst_n),
     .test_mode(1'b0),
-    .rst_n_ahead(),
+    .rst_n_ahead(rst_n_ahead),
     .rst_n_out(rst_n)
   );
 
   sdd_output u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n_ahead),
     .test_enable(1'b0),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -47,6 +49,7 @@ module output_events (
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tuser(m_axis_tuser),
     .labels_done(labels_done),
+    .pending(),
     .event_tile_done(event_tile_done),
     .event_label_overflow(event_label_overflow),
     .event_fit_fallback(event_fit_fallback)

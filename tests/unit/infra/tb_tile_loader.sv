@@ -1,8 +1,9 @@
-// Loader framing: good, early, late and missing tlast, hold, pause, reset
+// Loader framing: good, early, late and missing tlast, hold, pause, resets
 module tb_tile_loader;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic port_rst_n = 1'b0;
 
   logic [63:0] s_axis_tdata;
   logic s_axis_tvalid;
@@ -22,6 +23,7 @@ module tb_tile_loader;
   sdd_tile_loader dut (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(1'b0),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -146,7 +148,9 @@ module tb_tile_loader;
     s_axis_tdata = '0;
     accept_enable = 1'b1;
     engine_free = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (3) @(negedge clk);
+    port_rst_n = 1'b1;
+    @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
@@ -213,18 +217,32 @@ module tb_tile_loader;
     join
     check_good_tile(16'd10, 5);
 
-    // Core reset mid-tile, then the source finishes that tile
+    // Core reset mid-tile, its warning a cycle ahead, then the source
+    // finishes that tile
     fork
       send_tile(16'd11, 1024, 1023);
       begin
         repeat (500) @(negedge clk);
+        port_rst_n = 1'b0;
+        #1;
+        if (s_axis_tready) begin
+          $error("tready high after the reset's warning");
+          errors++;
+        end
+        @(negedge clk);
         rst_n = 1'b0;
         @(negedge clk);
         if (s_axis_tready) begin
           $error("tready high in reset");
           errors++;
         end
-        repeat (3) @(negedge clk);
+        repeat (2) @(negedge clk);
+        port_rst_n = 1'b1;
+        @(negedge clk);
+        if (s_axis_tready) begin
+          $error("tready high before the loader's reset is released");
+          errors++;
+        end
         rst_n = 1'b1;
       end
     join
@@ -232,6 +250,40 @@ module tb_tile_loader;
     expect_counts("reset mid-tile", 6, 4);
     send_tile(16'd12, 1024, 1023);
     check_good_tile(16'd12, 6);
+
+    // Port reset alone mid-tile, as for a control reset, nothing lost
+    fork
+      send_tile(16'd13, 1024, 1023);
+      begin
+        repeat (300) @(negedge clk);
+        port_rst_n = 1'b0;
+        repeat (50) begin
+          @(negedge clk);
+          if (s_axis_tready) begin
+            $error("tready high while port_rst_n is low");
+            errors++;
+          end
+        end
+        port_rst_n = 1'b1;
+      end
+    join
+    check_good_tile(16'd13, 7);
+
+    // Port reset alone from the cycle in which the last beat is offered
+    fork
+      send_tile(16'd14, 1024, 1023);
+      begin
+        @(negedge clk iff (tile_waiting && s_axis_tvalid));
+        port_rst_n = 1'b0;
+        repeat (10) @(negedge clk);
+        if (loaded_count != 8 || s_axis_tready) begin
+          $error("last beat taken while port_rst_n is low");
+          errors++;
+        end
+        port_rst_n = 1'b1;
+      end
+    join
+    check_good_tile(16'd14, 8);
 
     if (errors == 0) begin
       $display("TEST PASS tb_tile_loader");

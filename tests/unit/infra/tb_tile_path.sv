@@ -60,9 +60,12 @@ module tb_tile_path;
 
   always #5 clk = ~clk;
 
+  // The port reset follows the core reset alone, so that a last beat can
+  // still meet the rising control reset and the sequencer must defer the tile
   sdd_tile_loader u_loader (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
     .test_enable(1'b0),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),

@@ -42,6 +42,7 @@ module tb_labeler;
   logic m_axis_tlast;
   logic m_axis_tuser;
   logic labels_done;
+  logic pending;
   logic event_tile_done;
   logic event_label_overflow;
   logic event_fit_fallback;
@@ -68,6 +69,7 @@ module tb_labeler;
   sdd_output u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
     .test_enable(1'b0),
     .in_valid(label_valid),
     .in_ready(label_ready),
@@ -80,6 +82,7 @@ module tb_labeler;
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tuser(m_axis_tuser),
     .labels_done(labels_done),
+    .pending(pending),
     .event_tile_done(event_tile_done),
     .event_label_overflow(event_label_overflow),
     .event_fit_fallback(event_fit_fallback)
@@ -125,6 +128,7 @@ module tb_labeler;
   logic expect_tile_done;
   logic expect_overflow;
   logic expect_fallback;
+  logic trailer_open;
   int ready_mode;
 
   initial begin
@@ -262,6 +266,7 @@ module tb_labeler;
       expect_tile_done <= 1'b0;
       expect_overflow <= 1'b0;
       expect_fallback <= 1'b0;
+      trailer_open <= 1'b0;
     end else begin
       expect_labels_done <= 1'b0;
       expect_tile_done <= 1'b0;
@@ -280,6 +285,14 @@ module tb_labeler;
       if (labels_done) begin
         labels_done_count <= labels_done_count + 1;
       end
+
+      // From the last label beat to the summary beat, the labeler's busy or
+      // the output's pending must hold STATUS.BUSY
+      if (trailer_open && busy !== 1'b1 && pending !== 1'b1) begin
+        $display("FAIL busy and pending low with the trailer of tile %0d pending at cycle %0d", out_tile, cycle);
+        failures <= failures + 1;
+      end
+
       if (m_axis_tvalid && m_axis_tready) begin
         logic [65:0] expected;
         expected = beats[beat_index];
@@ -295,10 +308,12 @@ module tb_labeler;
         end
         if (!m_axis_tuser && tile_beat == 511) begin
           expect_labels_done <= 1'b1;
+          trailer_open <= 1'b1;
         end
         beat_index <= beat_index + 1;
         tile_beat <= tile_beat + 1;
         if (m_axis_tlast) begin
+          trailer_open <= 1'b0;
           expect_tile_done <= 1'b1;
           expect_overflow <= m_axis_tdata[8];
           expect_fallback <= m_axis_tdata[9];

@@ -1,7 +1,7 @@
 // Output unit behind the core reset synchronizer, from any start state
 module tb_output;
 
-  localparam int TILES = 36;
+  localparam int TILES = 54;
   localparam int POWER_UP = 10;
   localparam int WATCHDOG = 200000;
 
@@ -9,6 +9,8 @@ module tb_output;
   logic core_rst_n = 1'b0;
   logic rst_n_ahead;
   logic rst_n;
+  logic port_rst_n;
+  logic port_warned = 1'b0;
 
   always #5 clk = !clk;
 
@@ -23,6 +25,7 @@ module tb_output;
   logic m_axis_tlast;
   logic m_axis_tuser;
   logic labels_done;
+  logic pending;
   logic event_tile_done;
   logic event_label_overflow;
   logic event_fit_fallback;
@@ -36,9 +39,14 @@ module tb_output;
     .rst_n_out(rst_n)
   );
 
+  // Port flops cleared by the synchronizer's warning, as in the block, or
+  // by the unit's reset itself, chosen afresh for every reset
+  assign port_rst_n = port_warned ? rst_n_ahead : rst_n;
+
   sdd_output u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(port_rst_n),
     .test_enable(1'b0),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -51,6 +59,7 @@ module tb_output;
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tuser(m_axis_tuser),
     .labels_done(labels_done),
+    .pending(pending),
     .event_tile_done(event_tile_done),
     .event_label_overflow(event_label_overflow),
 `ifdef DEFECT_FOUND
@@ -63,8 +72,10 @@ module tb_output;
   assign event_defect_found = 1'b0;
 `endif
 
-  // Random numbers of the testbench's own
+  // Random numbers of the testbench's own, and a second sequence for the
+  // port reset's source that leaves the first one as it was
   logic [31:0] random_state = 32'h1357_9bdf;
+  logic [31:0] port_state = 32'h2468_ace1;
 
   function automatic logic [31:0] next_random(logic [31:0] state);
     logic [31:0] value;
@@ -169,12 +180,30 @@ module tb_output;
       if (m_axis_tvalid !== 1'b0) begin
         fail($sformatf("m_axis_tvalid is %b in reset", m_axis_tvalid));
       end
+      if (m_axis_tlast !== 1'b0 || m_axis_tuser !== 1'b0) begin
+        fail($sformatf("m_axis_tlast and m_axis_tuser are %b%b in reset", m_axis_tlast, m_axis_tuser));
+      end
+      if (pending !== 1'b0) begin
+        fail($sformatf("pending is %b in reset", pending));
+      end
       label_count = '0;
       last_label_taken = 1'b0;
       summary_taken = 1'b0;
       stalled = 1'b0;
       held_count = 0;
     end else if (checking) begin
+      // Port cleared by the reset's warning, which drops the beat that it
+      // held. Otherwise pending shows every beat held.
+      if (!port_rst_n) begin
+        if ({m_axis_tvalid, m_axis_tlast, m_axis_tuser} !== 3'b000) begin
+          fail($sformatf("m_axis_tvalid, tlast and tuser are %b%b%b after the reset's warning", m_axis_tvalid,
+                         m_axis_tlast, m_axis_tuser));
+        end
+        stalled = 1'b0;
+      end else if (pending !== (held_count != 0)) begin
+        fail($sformatf("pending is %b with %0d beats held", pending, held_count));
+      end
+
       // Pulses one cycle after their beat
       expected[0] = last_label_taken;
       expected[1] = summary_taken;
@@ -271,10 +300,11 @@ module tb_output;
   endtask
 
   // Reset pin and sink
-  // Every reset takes the beat at the port at the very edge at which the
-  // unit's reset falls, so a pulse that it sets would show in the reset's
-  // first cycle. The sink holds ready low until the synchronizer's warning
-  // and then takes one beat.
+  // A reset whose port flops follow the unit's reset takes the beat at the
+  // port at the very edge at which that reset falls, so a pulse that it sets
+  // would show in the reset's first cycle. The sink holds ready low until the
+  // synchronizer's warning and then takes one beat, which the warning has
+  // already withdrawn when the port flops follow it.
   int reset_left = POWER_UP;
   int source_percent = 100;
   int sink_percent = 100;
@@ -317,6 +347,8 @@ module tb_output;
     end else if (core_rst_n && rst_n && (label_target || summary_target || draw(4000) == 0)) begin
       core_rst_n = 1'b0;
       reset_left = 4 + draw(7);
+      port_state = next_random(port_state);
+      port_warned = port_state[7];
     end
 
     // Sink
@@ -350,6 +382,8 @@ module tb_output;
     int seed;
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = random_state ^ 32'(seed);
+      port_state = port_state ^ 32'(seed);
+      port_warned = seed % 2 == 0;
     end
     flags = tile_flags(0);
   end
