@@ -64,6 +64,8 @@ extract $prefix
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/reset_receivers.tcl
+time_reset_assertion
 
 # Instances by unit
 # The unit is the first level of the flattened name, or the lane.

@@ -14,6 +14,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+source flow/reset_receivers.tcl
+time_reset_assertion
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics of the routed wires

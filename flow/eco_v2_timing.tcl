@@ -94,6 +94,8 @@ if {$estimate} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+source flow/reset_receivers.tcl
+time_reset_assertion
 
 # Touched endpoints
 # Every end that a changed net reaches, its clock pins aside

@@ -24,6 +24,8 @@ puts "Spare flops held: $spare_flops, $spare_leaves of them behind a buffer of t
 set ::clock_tree_built 1
 source $::env(SDD_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/reset_receivers.tcl
+time_reset_assertion
 estimate_parasitics -placement
 
 # Forwarded clock

@@ -134,6 +134,64 @@ def check_slack(result, mode, lines, key):
                          key=f"{key}.slack.{kind}.{mode}.{corner}")
 
 
+RESET_CLASSES = ("held", "core_data", "scan", "domain", "macro", "port", "other")
+# Receivers whose capture during the reset does not matter, with the reason
+RESET_EXEMPT = {
+    "held": "cleared by the same synchronizer, whose clear overrides the capture until the release",
+    "core_data": "core_clk flops without a reset and clock-gate latches, unknown after every core reset as after power-up",
+    "scan": "scan data pins, which func mode never selects",
+}
+
+
+def check_reset_assertion(result, lines, key):
+    """Receivers of a reset's assertion through the flops' clear and preset arcs, func mode."""
+    counts = [line.split()[-1] for line in lines if line.startswith("check_route reset_clear_pins ")]
+    if len(counts) != 1 or not counts[0].isdigit() or int(counts[0]) == 0:
+        result.check("reset assertion", False, "no clear or preset pins found in the session log")
+        return
+    known = (r"check_route reset_clear_pins \d+$",
+             r"check_route reset_source_missing \w+$",
+             r"check_route reset_assertion (setup|hold) \w+ \w+ \d+ \d+ (none|-?\d+\.\d+)$",
+             r"check_route reset_receiver (setup|hold) \w+ \w+ -?\d+\.\d+ \S+ \S+$")
+    unparsed = [line for line in lines if line.startswith("check_route reset_")
+                and not any(re.match(pattern, line) for pattern in known)]
+    if unparsed:
+        result.check("reset assertion", False, f"{len(unparsed)} unparsed lines, first: {unparsed[0]}")
+        return
+    missing = [line.split()[-1] for line in lines if line.startswith("check_route reset_source_missing ")]
+    if missing:
+        result.check("reset assertion", False, f"no synchronizer flops found for {' '.join(missing)}")
+        return
+    for kind in ("setup", "hold"):
+        for corner in CORNERS:
+            name = f"reset assertion {kind} {corner}"
+            table = {}
+            for line in lines:
+                match = re.match(rf"check_route reset_assertion {kind} {corner} (\w+) (\d+) (\d+) (\S+)$", line)
+                if match:
+                    table[match.group(1)] = (int(match.group(2)), int(match.group(3)), match.group(4))
+            missing = [cls for cls in RESET_CLASSES if cls not in table]
+            if missing or sum(row[0] for row in table.values()) == 0:
+                result.check(name, False, f"no receivers in the session log (classes missing: {' '.join(missing) or 'none'})")
+                continue
+            for cls in RESET_CLASSES:
+                for line in lines:
+                    match = re.match(rf"check_route reset_receiver {kind} {corner} {cls} (\S+) (\S+) (\S+)$", line)
+                    if match and float(match.group(1)) < 0.0 and cls not in RESET_EXEMPT:
+                        print(f"      {match.group(1)} ns at {match.group(2)} from {match.group(3)}")
+            for cls, reason in RESET_EXEMPT.items():
+                count, negative, worst = table[cls]
+                print(f"note  {name}, {cls}: {count} receivers, {negative} below 0, worst {worst} ns, not judged: {reason}")
+            judged = [table[cls] for cls in RESET_CLASSES if cls not in RESET_EXEMPT]
+            negative = sum(row[1] for row in judged)
+            worsts = [float(row[2]) for row in judged if row[2] != "none"]
+            figure = ", ".join(f"{cls} {table[cls][0]} ({table[cls][1]} below 0, worst {table[cls][2]})"
+                               for cls in RESET_CLASSES if cls not in RESET_EXEMPT)
+            result.check(name, negative == 0 and all(value >= 0.0 for value in worsts),
+                         f"{figure}, {counts[0]} clear and preset pins",
+                         key=f"{key}.reset_assertion.{kind}.{corner}")
+
+
 def check_macros(result, lines, floorplan):
     planned = {name: entry for name, entry in floorplan["macros"].items()}
     placement = section(lines, "check_route placement begin", "check_route placement end")
@@ -265,6 +323,7 @@ def main():
     check_drc(result, Path(args.route_log) if args.route_log else logs / "5_2_route.log", Path(args.drc_report), args.key)
     for mode in MODES:
         check_slack(result, mode, sessions[mode], args.key)
+    check_reset_assertion(result, func, args.key)
 
     for row in result.pending:
         if row.startswith(f"{args.key}.") and row not in result.used:

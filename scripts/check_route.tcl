@@ -204,3 +204,103 @@ foreach corner {slow fast} {
   puts [format "check_route slack hold %s %s %.4f" $mode $corner [worst_slack -min -corner $corner]]
 }
 
+
+# Reset assertion
+# Every receiver of a reset's assertion, through the flops' clear and preset
+# arcs, by kind (flow/reset_receivers.tcl). The slack above leaves those
+# arcs out and holds the release alone.
+# Rows of slack, class, receiver and start for the paths of one query, read
+# before the next query, which invalidates them. Paths from a synchronizer
+# are left to the queries from it when others is set.
+proc reset_rows {paths others} {
+  global reset_kinds
+  set rows {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set receiver [get_full_name $pin]
+    if {[regexp {/(RESET_B|SET_B)$} $receiver]} {
+      continue
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    set launch other
+    regexp {^u_(core|control)_reset_sync\.} $start -> launch
+    if {$others && $launch ne "other"} {
+      continue
+    }
+    if {[get_property $pin is_port]} {
+      set class port
+    } elseif {[regexp {/SCD$} $receiver]} {
+      set class scan
+    } else {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set class macro
+      } elseif {![[$inst getMaster] isSequential] || $launch eq "other"} {
+        set class other
+      } else {
+        set name [$inst getName]
+        if {![info exists reset_kinds($name)]} {
+          set reset_kinds($name) [list [instance_resets $inst] [instance_clock $inst]]
+        }
+        lassign $reset_kinds($name) resets clock
+        set class [reset_receiver_kind $launch $resets $clock]
+      }
+    }
+    lappend rows [list [get_property $path slack] $class $receiver $start]
+  }
+  return $rows
+}
+
+if {$mode eq "func"} {
+  source flow/reset_receivers.tcl
+  set ::sta_preset_clear_arcs_enabled 1
+  set clear_pins [get_pins -quiet {*/RESET_B */SET_B}]
+  puts "check_route reset_clear_pins [llength $clear_pins]"
+  foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+      # The worst path to each receiver from each synchronizer, so that a
+      # receiver that one reset holds is still judged for the other, and
+      # from anywhere else through a clear pin.
+      set rows {}
+      foreach source {core control} {
+        set from [get_cells -quiet u_${source}_reset_sync.*]
+        if {![llength $from]} {
+          puts "check_route reset_source_missing $source"
+          continue
+        }
+        lappend rows {*}[reset_rows [find_timing_paths -from $from -through $clear_pins -path_delay $delay \
+                                      -corner $corner -group_path_count 1000000 -endpoint_path_count 1] 0]
+      }
+      lappend rows {*}[reset_rows [find_timing_paths -through $clear_pins -path_delay $delay -corner $corner \
+                                    -group_path_count 1000000 -endpoint_path_count 1] 1]
+      set rows [lsort -real -index 0 $rows]
+      foreach class {held core_data scan domain macro port other} {
+        set count 0
+        set negative 0
+        set worst none
+        foreach row $rows {
+          if {[lindex $row 1] ne $class} {
+            continue
+          }
+          if {$worst eq "none"} {
+            set worst [format %.4f [lindex $row 0]]
+          }
+          incr count
+          if {[lindex $row 0] < 0.0} {
+            incr negative
+          }
+        }
+        puts "check_route reset_assertion $kind $corner $class $count $negative $worst"
+      }
+      set listed {}
+      foreach row $rows {
+        lassign $row slack class receiver start
+        if {[dict exists $listed $class] && [dict get $listed $class] >= 5} {
+          continue
+        }
+        dict incr listed $class
+        puts [format "check_route reset_receiver %s %s %s %.4f %s %s" $kind $corner $class $slack $receiver $start]
+      }
+    }
+  }
+}
