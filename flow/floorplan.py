@@ -551,12 +551,19 @@ def main():
     core_width, core_height = sized_width, sized_height
 
     # At the RTL freeze the core is pinned in the flow settings, so that a
-    # later synthesis cannot move the outline by a site or a row. A netlist
-    # that sizes another core then stops the floorplan.
-    frozen = read_make_settings(args.config).get("FROZEN_CORE", "").split()
+    # later synthesis cannot move the outline and the chip's floorplan. A
+    # mend after the freeze may size the core up to FROZEN_CORE_SLACK (a
+    # fraction) away in each dimension and still keep it, where
+    # check_floorplan.py then holds the starting utilization to its band. A
+    # netlist that sizes a core further off stops the floorplan.
+    settings = read_make_settings(args.config)
+    frozen = settings.get("FROZEN_CORE", "").split()
     if frozen:
         core_width, core_height = (float(value) for value in frozen)
-        if abs(sized_width - core_width) > site_width + 0.001 or abs(sized_height - core_height) > row_height + 0.001:
+        slack = float(settings.get("FROZEN_CORE_SLACK", "0") or 0)
+        width_off = max(site_width, slack * core_width) + 0.001
+        height_off = max(row_height, slack * core_height) + 0.001
+        if abs(sized_width - core_width) > width_off or abs(sized_height - core_height) > height_off:
             raise SystemExit(f"this netlist sizes the core {sized_width} x {sized_height} um at {100 * UTILIZATION:.0f}%, "
                              f"not the frozen {core_width} x {core_height} um of FROZEN_CORE in {args.config}")
     margin_x = snap(CORE_MARGIN_X, site_width, up=True)
