@@ -207,10 +207,39 @@ Each check of the runner was seen to fail once:
 - on altered tile lines, with a peak of 34, a peak below the model, a stall above its bound, a missing tile line and the release 1.1 wording,
 - with the model's module missing, which exits with 2.
 
+Reset and status port tests
+---------------------------
+
+Three testbenches in ``tests/unit/ports`` (``run.sh [--rtl DIR] [TEST ...]``, Verilator) drive the whole RTL at its ports and check the interface specification's rules on resets and on ``STATUS.BUSY``. They were written from the interface specification's Resets and Registers sections.
+
+- ``tb_core_reset_ports`` loads flat tiles back to back with ``s_axis_tvalid`` high in every cycle and asserts ``core_rst_n`` alone for 4 cycles, in 32 runs with the sink ready, the reset falling 0 to 31 cycles after a trailer beat, and in two with the sink stalled on a trailer beat and on the summary beat. ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` must be low from the second core_clk edge after the assertion until the first edge after the synchronized release.
+- ``tb_control_reset_tile`` holds a tile at its last beat and asserts ``s_axil_aresetn`` alone, with the last beat offered from one core cycle later in each run, from A0 + 1 to A2 + 12. A beat offered up to the edge at which the core sees the reset (A2, four core edges after A0) must be taken at once, and a later one must be refused, through the release and while ``CTRL.ENABLE`` is back at 0 after it.
+- ``tb_status_busy`` processes one tile and takes ``m_axis_tready`` low with one, two, three or four trailer beats left, and reads STATUS 40 cycles later: BUSY must be 1 while any beat of the trailer is pending, and 0 after the summary beat.
+
+``make fault-tests`` (and ``make v2-fault-tests`` on the version-2 copy) runs each on the RTL, where it must pass, and on a copy with one patch of ``tests/faults/`` that puts its fault back, where it must fail (``scripts/mutant_tests.sh`` with the table ``tests/faults/tests.txt``): ``port_reset_late.patch`` clears the port flops by the units' own resets, ``input_without_control_warning.patch`` leaves the control reset's warning out of ``s_axis_tready``, and ``busy_without_output.patch`` drives BUSY from the sequencer and the labeler alone. On the RTL of commit db9000c both targets printed ``3 caught, 0 missed``, each test passing on the RTL in 22 to 27 s and failing on its patch. CI runs both.
+
+The loader's unit testbench (``tests/unit/infra``) drives its port reset on its own, as the warnings do, and checks that ``s_axis_tready`` is low from it, that no last beat is taken while it is low and that a tile interrupted only by it is loaded whole. The output's (``tests/unit/output``, section Mutants) checks the port and ``pending``.
+
+The AXI4-Lite slave's ready and valid outputs are not cleared by the control reset's warning: they fall at the edge at which the reset acts (interface specification, Resets: low during the reset), so an address or data beat can still be taken at the edge where the core sees the reset and is then lost with the slave's state. The AXI4-Lite master shares ``s_axil_aresetn`` and abandons its transfers at the same reset, and no test checks these outputs between the warning and the reset edge.
+
 Mutants
 -------
 
 The sign-off's mutant check (``--only mutants -j 4``) mutates the RTL as Yosys reads it and runs every testbench run on each mutant in Verilator. The region engine is mutated like every other unit (see Part-selects in the mutant bench below).
+
+Draw on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+The draw on the RTL of commit db9000c, with the mends of the reset and status faults at the ports, gave these results in ``signoff run signoff/rubavu_sdd.toml --only lock,design,bench,coverage,mutants -j 6`` in the working tree:
+
+======= ========== ========= ==================================================================
+Draw    caught     bar       survivors
+======= ========== ========= ==================================================================
+all     27 of 30   26 of 30  13, 23, 30 (one more proved equivalent by the check and replaced)
+control 15 of 20   14 of 20  90, 93, 98, 100, 104 (one more replaced)
+======= ========== ========= ==================================================================
+
+The survivors are those of the draw on the release 1.2 freeze below. The general draw has one new mutant ahead of them (27, the control synchronizer's last stage inverted, caught by the registers run), so that draw's 14 (the multiplier's stage valid) is now 13 and its 24 (the reducer's clock gate) is now 23, and the mutant table numbers that row 23. Only 100 lies in a file that the mend changed. The proofs were run again on this RTL with the same commands and harnesses, and each ended equal: 13 in 2 s, 30 in 5 s, 93 in 76 s and 100 (in ``tests/mutants/output_events.sv``, which now drives the unit's port reset from the synchronizer's warning) in under a second. ``make mutant-tests`` caught all five rows, 23, 90, 98, 100 and 104, and ``make v2-mutant-tests`` all five on the copy.
 
 Draw on the version-2 copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,9 +268,9 @@ The survivors are the changes of the draw on the release 1.2 freeze, under the s
    * - 100
      - Caught by the output unit's testbench below, on the copy and on the frozen RTL (row 100 of the table). The proof of release 1.1's 99 also holds on the copy: ``fit_fallback_no_reset.patch`` in the harness ``tests/mutants/output_events.sv`` ended ``Networks are equivalent`` in under a second. The harness leaves the new ``event_defect_found`` port open. On the copy the fit-fallback flop taken from bit 8 fails at frame 17, and the harness without its reset mask at frame 14, as on the frozen RTL.
 
-The change to mutant 100 is hidden at the block's ports, because the register file takes the events into flops that the same core reset holds cleared. With the change, the output unit itself sends a fit-fallback pulse in the first cycle of a core reset when the edge at which the reset acts takes a summary beat with the flag set. The testbench in ``tests/unit/output`` (``run.py --rtl DIR``) puts the unit behind the core reset synchronizer, as in the block, and runs it in Verilator from four start states of every flop: all ones, and random two-state values from seeds 1 to 3. Each run sends 36 tiles of 512 label beats, 32 map beats, 0 to 255 records and a summary beat, with random gaps and back-pressure, and asserts the core reset 33 to 42 times for 4 to 10 cycles. Most resets are aimed at a summary beat with all three flags or at a tile's 512th label beat. The sink then holds ready low until the synchronizer's warning, so that the edge at which the unit's reset falls takes that beat (19 to 24 resets of a run). While the unit is in reset no pulse and no ``m_axis_tvalid`` may leave it. Every pulse must follow its beat by one cycle, and beats must leave in order and stay unchanged while stalled. On the version-2 unit, which the runner tells by its port list, ``event_defect_found`` is checked too.
+The change to mutant 100 is hidden at the block's ports, because the register file takes the events into flops that the same core reset holds cleared. With the change, the output unit itself sends a fit-fallback pulse in the first cycle of a core reset when the edge at which the reset acts takes a summary beat with the flag set. The testbench in ``tests/unit/output`` (``run.py --rtl DIR``) puts the unit behind the core reset synchronizer, as in the block, and runs it in Verilator from four start states of every flop: all ones, and random two-state values from seeds 1 to 3. Each run sends 54 tiles of 512 label beats, 32 map beats, 0 to 255 records and a summary beat, with random gaps and back-pressure, and asserts the core reset 70 to 85 times for 4 to 10 cycles. Most resets are aimed at a summary beat with all three flags or at a tile's 512th label beat, and the sink then holds ready low until the synchronizer's warning (17 to 25 resets of a run). For each reset the port flops are cleared either by that warning, as in the block, or by the unit's own reset, chosen at random; in the second case the edge at which the unit's reset falls takes the beat. While the unit is in reset no pulse, no ``m_axis_tvalid``, ``m_axis_tlast`` or ``m_axis_tuser`` and no ``pending`` may leave it, the port must be quiet from the warning on, and otherwise ``pending`` must be high exactly while a beat is held. Every pulse must follow its beat by one cycle, and beats must leave in order and stay unchanged while stalled. On the version-2 unit, which the runner tells by its port list, ``event_defect_found`` is checked too.
 
-The testbench passes on the frozen RTL and on the copy. ``fit_fallback_no_reset.patch`` moves the flop into a process of its own without the reset, and applies to both. The check's note says only that the flop is never reset, and the variant that holds its value through the reset, among the scratch variants below, covers the other reading. ``output_fallback_reset.patch`` of release 1.1 makes the same change, but its context holds lines that version 2 changes, so it does not apply to the copy and stays with the earlier proofs. The testbench fails on the mutant in every start on both, with 17 to 21 failures a run, and from all ones the first is ``FAIL cycle 4: event_fit_fallback is 1 in reset``. It also failed on scratch variants that were not kept: the flop holding its value through the reset, the event taken from bit 8, ``labels_done`` one beat early, the label-overflow flop without its reset, a tile-done pulse that stays high under back-pressure, the slice sending the input beat instead of its spare, and, on the copy, ``event_defect_found`` taken from bits 7:1. A folder without the unit ends with status 2. The four-state simulator ran the testbench once on each RTL from an unknown start: both passed, and the mutant failed on both with 19 failures.
+The testbench passes on the frozen RTL and on the copy. ``fit_fallback_no_reset.patch`` moves the flop into a process of its own without the reset, and applies to both. The check's note says only that the flop is never reset, and the variant that holds its value through the reset, among the scratch variants below, covers the other reading. ``output_fallback_reset.patch`` of release 1.1 makes the same change, but its context holds lines that version 2 changes, so it does not apply to the copy and stays with the earlier proofs. The testbench fails on the mutant in every start on both, with 13 to 20 failures a run, and from all ones the first is ``FAIL cycle 4: event_fit_fallback is 1 in reset``. It also failed on scratch variants that were not kept: the flop holding its value through the reset, the event taken from bit 8, ``labels_done`` one beat early, the label-overflow flop without its reset, a tile-done pulse that stays high under back-pressure, the slice sending the input beat instead of its spare, and, on the copy, ``event_defect_found`` taken from bits 7:1. A folder without the unit ends with status 2. The four-state simulator ran the testbench once on each RTL from an unknown start: both passed, and the mutant failed on both with 19 failures.
 
 Draw on the release 1.2 freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
