@@ -1,6 +1,9 @@
 # Rubavu-SDD build
 
 ROOT := $(abspath .)
+# A recipe that fails after writing its target removes it, so that a
+# result whose checks failed is never taken as up to date.
+.DELETE_ON_ERROR:
 PYTHON_EXE ?= python3
 FLOW_DIR := $(ROOT)/build/flow
 RESULTS := $(FLOW_DIR)/results

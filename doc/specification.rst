@@ -152,7 +152,7 @@ Each unit gates its own clock with an ``sdd_clock_gate`` while it is idle, and e
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
-All units but ``sdd_axil_regs`` run on ``core_clk`` and take the synchronized core reset ``core_rst_n_sync``. The pass tag that travels with every group of pixels is ``sdd_pkg::pixel_tag_t``: the pass (1 to 4), the row ``y``, the group ``g`` within the row, and flags for the last group of a row and the last group of a pass.
+All units but ``sdd_axil_regs`` run on ``core_clk`` and take their own copy of the synchronized core reset ``core_rst_n_sync`` (Clocks, resets and modes). The pass tag that travels with every group of pixels is ``sdd_pkg::pixel_tag_t``: the pass (1 to 4), the row ``y``, the group ``g`` within the row, and flags for the last group of a row and the last group of a pass.
 
 Loader to sequencer. The loader raises ``tile_waiting`` once beats 0 to 1022 of a tile are stored and holds the last beat back (``s_axis_tready`` low). The sequencer raises ``engine_free`` when the engine can take a tile. The loader then accepts the last beat, and if it carries ``tlast`` it pulses ``tile_loaded`` with the set it wrote. The sequencer drops ``engine_free`` on ``tile_loaded``.
 
@@ -195,7 +195,9 @@ Clock           Source                                                func      
 
 The divider is a clock gate whose enable toggles every core_clk cycle, so axi_clk shares the core tree and is synchronous to it. Its toggle flop has no reset, because the divider must run through every reset: the AXI4-Lite master's reset is released on ``s_axil_aclk``, so stopping that clock while both resets are asserted could keep both asserted forever. Either phase is valid. In ``shift`` mode the gate's test enable passes core_clk.
 
-Both resets are active low and asserted and released synchronously. Each goes through ``sdd_reset_sync`` on its own clock, a two-flop synchronizer and one more flop, whose output drives the reset pins of that domain's flops. The synchronizer's own output (``rst_n_ahead``) leads the domain's reset by one cycle, so the core sees a control reset coming and refuses a tile's last beat before the registers return to their reset values. A change at the pin therefore reaches the domain's flops just after a clock edge of that domain, never inside another domain's capture window (an asynchronous assertion of the core reset would otherwise clear core flops that the control domain samples, at any point of its cycle). The minimum lengths are 4 core_clk cycles for ``core_rst_n`` and 4 axi_clk cycles (8 core_clk cycles) for ``s_axil_aresetn``. What each reset does alone is in the interface specification. In ``test_mode`` the synchronizers are bypassed.
+Both resets are active low and asserted and released synchronously. Each goes through ``sdd_reset_sync`` on its own clock: a two-flop synchronizer and one more flop, whose output drives the reset pins of that domain's flops. In the core that last flop comes in one copy for each unit and each lane, each with its own test bypass, so that each unit's reset tree starts beside the unit. The synchronizer's own output (``rst_n_ahead``) leads the domain's reset by one cycle. The stream ports' flops are cleared by these warnings: ``s_axis_tready`` by the core's and the control reset's, and ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` by the core's. Each of them holds its D low until its unit's own reset is released, so its release is synchronous too. The ports therefore go low at the edge where the core first sees a reset, no beat transfers into flops that the reset then clears, and no tile's last beat is accepted once the core has seen a control reset, so no configuration snapshot is taken at the edge where the control registers are reset. A change at the pin reaches the domain's flops just after a clock edge of that domain, never inside another domain's capture window (an asynchronous assertion of the core reset would otherwise clear core flops that the control domain samples, at any point of its cycle). The minimum lengths are 4 core_clk cycles for ``core_rst_n`` and 4 axi_clk cycles (8 core_clk cycles) for ``s_axil_aresetn``. What each reset does alone is in the interface specification. In ``test_mode`` the synchronizers are bypassed.
+
+The assertion is timed like data in ``func`` mode: the flow's repairs and the route check switch on the flops' clear and preset arcs and time each synchronizer's path through them to every receiver against its next capture edge, at the slow and fast corners (Timing sign-off). Three kinds of receiver are left out, because what they capture during a reset does not matter: a flop that the same synchronizer clears, since its own clear, which comes down the same tree whose release recovery times, holds it until the release; behind the core reset, a core_clk flop without a reset or a clock gate's latch, whose value is unknown after every core reset as after power-up (the four-state reset check starts them unknown); and a scan flop's scan data pin, which ``func`` mode does not select. The rest (flops of the other domain or without that reset, SRAM pins and output ports) must meet.
 
 Events from the core (tile done, malformed tile, label overflow, fit fallback) set sticky bits in the core domain, which the control domain reads and clears with a one-shot command that core_clk edge-detects once. Register bits that the core samples are reset on an axi_clk edge, and no tile starts while the control reset is asserted.
 
@@ -300,7 +302,7 @@ Standard-cell rails run on Metal1. TopMetal1 stripes 2.2 um wide at a 75.6 um pi
 Timing sign-off
 ---------------
 
-The block is one flat level, so sign-off's timing is the flat timing of the whole block, and no timing view of a lower level enters it. Setup and hold are judged in both modes at the slow and fast corners with extracted parasitics, 5% derates and the uncertainties above.
+The block is one flat level, so sign-off's timing is the flat timing of the whole block, and no timing view of a lower level enters it. Setup and hold are judged in both modes at the slow and fast corners with extracted parasitics, 5% derates and the uncertainties above. The release of a reset is timed by recovery and removal. The route check (``make check-route``) also times the assertion as above and fails on a negative slack at a receiver that must meet; its setup and hold figures leave the clear and preset arcs off.
 
 RTL freeze
 ----------
@@ -332,7 +334,7 @@ The ECO runs these steps on each database:
 1. The patched RTL is synthesized by the same synthesis script, with every logic cell barred except the island kinds. This netlist is version 2's reference for equivalence and sign-off.
 2. The compare points that change are found against the database's netlist by simulating both netlists' logic on random words with shared register outputs and inputs (``scan_en`` at 0). Registers are matched by name. New registers, registers whose next state changes and the enable of every clock gate that clocks a changed or new register are compare points (review finding M3).
 3. Each changed point's cone is taken from the reference netlist and cut at every net that equals a net of the database, so that only the new logic is built. A new register takes a spare flop on its sibling's clock near the sibling. Where the sibling's clock passes a clock gate, a spare mux2 before D holds the flop while the gate's enable is low.
-4. The cone's gates are mapped onto free spares from the loads back, each on the free spare of its kind nearest the gate or flop that it feeds, so that a cone sits beside its end point and its inputs are the long wires. Each long input gets a repeater at its driver and then one about every 400 um, two island pitches. A repeater is a spare buf_2, or where none is free a pair of spare inverters or an and2 or or2 with its inputs joined. A new load of an existing net takes the copy of that signal in the base's buffer tree nearest it where that copy has room under the fan-out limit of 8. Spares whose output pin lies under clock wiring are left out, since the held clock wiring leaves no way in. Each new flop takes the reset net of its sibling's domain and the scan chain place next to its sibling, and each used spare's tie connections are cut. The nets on setup paths within 0.4 ns of the limit go back to the mapping for another round, which places them first.
+4. The cone's gates are mapped onto free spares from the loads back, each on the free spare of its kind nearest the gate or flop that it feeds, so that a cone sits beside its end point and its inputs are the long wires. Each long input gets a repeater at its driver, or, where the existing net already runs nearer the new loads than its driver, at the net's old pin nearest them, and then one about every 400 um, two island pitches. A repeater is a spare buf_2, or where none is free a pair of spare inverters or an and2 or or2 with its inputs joined. A new load of an existing net takes the copy of that signal in the base's buffer tree nearest it where that copy has room under the fan-out limit of 8. Spares whose output pin lies under clock wiring are left out, since the held clock wiring leaves no way in. Each new flop takes the reset net of its sibling's domain and the scan chain place next to its sibling, and each used spare's tie connections are cut. The nets on setup paths within 0.4 ns of the limit go back to the mapping for another round, which places them first.
 5. The patch is timed before it is built, at 6.896 and 6.666 ns in both modes and at both corners, with the start's extraction for every other net and a global route for the changed ones. A hold end under 0.06 ns takes a spare delay cell where setup has room. A negative end at the database's own period stops the build.
 6. The changed nets are routed in a session that holds every other net's wiring as fixed shapes (review finding M4). Only nets with wiring within 0.3 um of a newly connected pin stay movable, because the base routed other nets over the spares' open outputs, and the router may move them aside. Those nets are counted and their end points timed before and after. Their wiring is spliced into the patched DEF and read back, and the router's rule check runs over the whole layout. Every other net's wiring, every component and every pin are then compared with the start's DEF.
 7. The final stage and GDS are written by the flow as for the other databases.

@@ -67,17 +67,18 @@ proc near_new_pin {shape} {
   } elseif {[[$shape getTechLayer] getRoutingLevel] > 2} {
     return 0
   }
+  # Every tile that the shape covers, since a long wire crosses several
   set box [$shape getBox]
-  set i [expr {[$box xMin] / $::tile}]
-  set j [expr {[$box yMin] / $::tile}]
-  foreach key [list $i,$j [expr {$i + 1}],$j $i,[expr {$j + 1}] [expr {$i + 1}],[expr {$j + 1}]] {
-    if {![dict exists $::pin_boxes $key]} {
-      continue
-    }
-    foreach near [dict get $::pin_boxes $key] {
-      lassign $near x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        return 1
+  for {set i [expr {[$box xMin] / $::tile}]} {$i <= [$box xMax] / $::tile} {incr i} {
+    for {set j [expr {[$box yMin] / $::tile}]} {$j <= [$box yMax] / $::tile} {incr j} {
+      if {![dict exists $::pin_boxes $i,$j]} {
+        continue
+      }
+      foreach near [dict get $::pin_boxes $i,$j] {
+        lassign $near x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          return 1
+        }
       }
     }
   }

@@ -279,7 +279,7 @@ class Mapper:
         self.where = dict(layout.pin_net)
         self.new_nets = []
         self.spare_of = {}
-        self.report = {"gates": [], "flops": [], "repeaters": [], "delays": [], "rewires": [], "nets": [], "unrepeated": [], "moved_loads": [], "shut_in": []}
+        self.report = {"gates": [], "flops": [], "repeaters": [], "delays": [], "rewires": [], "nets": [], "unrepeated": [], "long_first_hops": [], "moved_loads": [], "shut_in": []}
         self.free = {}
         self.tie_nets = set()
         # A spare is free while its outputs drive nothing.
@@ -552,8 +552,8 @@ class Mapper:
     def plan_repeaters(self):
         """Repeaters on every new stretch of wire over the length limit, the
         longest stretches first, since the islands hold few. A stretch starts
-        at its net's driver, or at the old pin of the net nearest its loads,
-        where an existing net is tapped close to a load of its own."""
+        at its net's driver, or, for new loads of an existing net that lie
+        nearer one of its old pins than its driver, at that old pin."""
         original = self.layout.nets
         stretches = []
         fanout = set()
@@ -591,7 +591,15 @@ class Mapper:
                 far = added
                 fanout.add(net)
             for group in self.groups(far):
-                stretches.append((net, source, group))
+                # A group that the net already runs past, nearer than its
+                # driver, taps the net at the old pin nearest it, so that a
+                # new stretch does not run back along the old wire.
+                middle = median([self.place(*sink) for sink in group])
+                tap = min(old_pins, key=lambda pin: distance(self.place(*pin), middle))
+                if (source[0] == "PIN" or net in fanout
+                        or distance(self.place(*tap), middle) >= distance(here, middle)):
+                    tap = source
+                stretches.append((net, tap, group))
         # Nets on the paths that the last timing found short go first, then
         # nets over their fan-out limit, as no routing helps them.
         stretches.sort(key=lambda item: (plain(item[0]) not in self.critical, item[0] not in fanout,
@@ -730,36 +738,44 @@ class Mapper:
         places = [start] + [site[0] for site in sites]
         finish = len(places)
         # A _1 gate of the start drives its first repeater from half the
-        # length limit at most, or its slew runs over the kit's limit.
-        first_hop = self.hop_length if self.strong(net) else self.max_length / 2
-        best = {0: 0.0}
-        before = {}
-        heap = [(0.0, 0)]
-        done = set()
-        while heap:
-            cost, node = heapq.heappop(heap)
-            if node in done:
-                continue
-            done.add(node)
-            if node == finish:
+        # length limit at most, or its slew runs over the kit's limit. Where
+        # the islands within that reach have no repeater left, the first hop
+        # may take the whole hop limit, which still drives less wire than
+        # the stretch left unrepeated.
+        first_hops = [self.hop_length] if self.strong(net) else [self.max_length / 2, self.hop_length]
+        for first_hop in first_hops:
+            best = {0: 0.0}
+            before = {}
+            heap = [(0.0, 0)]
+            done = set()
+            while heap:
+                cost, node = heapq.heappop(heap)
+                if node in done:
+                    continue
+                done.add(node)
+                if node == finish:
+                    break
+                here = places[node]
+                weight = (4.0 if critical else 2.0) if node == 0 else 1.0
+                steps = []
+                if node or not least:
+                    # A last stretch over the limit is taken where the islands
+                    # near the loads have no site left, at four times its excess.
+                    last = tree_length([here] + points)
+                    steps.append((finish, last + 4 * max(0.0, last - self.max_length)))
+                steps += [(other, weight * distance(here, places[other]) + self.site_cost(sites[other - 1][1], critical))
+                          for other in range(1, finish)
+                          if other not in done and distance(here, places[other]) <= (self.hop_length if node else first_hop)
+                          and (node or roomy or self.layout.masters[sites[other - 1][1][0]] not in GATE_REPEATERS)]
+                for other, step in steps:
+                    if cost + step < best.get(other, float("inf")):
+                        best[other] = cost + step
+                        before[other] = node
+                        heapq.heappush(heap, (cost + step, other))
+            if finish in done:
+                if first_hop != first_hops[0]:
+                    self.report["long_first_hops"].append({"net": net, "first_hop_limit_um": first_hop})
                 break
-            here = places[node]
-            weight = (4.0 if critical else 2.0) if node == 0 else 1.0
-            steps = []
-            if node or not least:
-                # A last stretch over the limit is taken where the islands
-                # near the loads have no site left, at four times its excess.
-                last = tree_length([here] + points)
-                steps.append((finish, last + 4 * max(0.0, last - self.max_length)))
-            steps += [(other, weight * distance(here, places[other]) + self.site_cost(sites[other - 1][1], critical))
-                      for other in range(1, finish)
-                      if other not in done and distance(here, places[other]) <= (self.hop_length if node else first_hop)
-                      and (node or roomy or self.layout.masters[sites[other - 1][1][0]] not in GATE_REPEATERS)]
-            for other, step in steps:
-                if cost + step < best.get(other, float("inf")):
-                    best[other] = cost + step
-                    before[other] = node
-                    heapq.heappush(heap, (cost + step, other))
         if finish not in done:
             # Where the islands on the way have no repeater left, the stretch
             # stays as it is, listed, and the timing and limits of its net decide.
@@ -921,6 +937,9 @@ def main():
         print(f"spare map: load {moved['pin']} on {moved['to']}, which carries the signal of {moved['from']}")
     for repeater in mapper.report["repeaters"]:
         print(f"spare map: repeater {repeater['spare']} on {repeater['net']}, {repeater['hop_um']} um hop")
+    for stretch in mapper.report["long_first_hops"]:
+        print(f"spare map: net {stretch['net']} reaches its first repeater over up to {stretch['first_hop_limit_um']} um, "
+              f"no free repeater nearer its _1 driver")
     for stretch in mapper.report["unrepeated"]:
         print(f"spare map: net {stretch['net']} left with a stretch of {stretch['um']} um, "
               f"no free {REPEATER_CELL} on its way")
