@@ -52,7 +52,8 @@ ECO_V2_HOLD_ROUNDS ?= 3
 # $(call eco_v2_rule,TAG,START,RESULTS,PATCH,PERIOD,OTHER_PERIOD,JUDGE_OTHER,CRITICAL_MARGIN)
 # The mapping takes the nets of setup paths within CRITICAL_MARGIN ns first.
 # Routing with every other net held took up to 0.86 ns off a patch end that
-# the 150 MHz database's period leaves thin, so that database uses 0.8 ns.
+# the 150 MHz database's period leaves thin, and 0.80 ns off one of the
+# 145 MHz database (run record Reset and status faults), so both use 0.8 ns.
 define eco_v2_rule
 $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	rm -rf $(FLOW_DIR)/eco_$(1) $(3)
@@ -129,7 +130,7 @@ endef
 
 # The 150 MHz database is judged at 6.896 ns as well, the longer period;
 # the 145 MHz one at 6.666 ns only for the record.
-$(eval $(call eco_v2_rule,v2,$(RESULTS),$(RESULTS_V2),$(ECO_V2_PATCH_145),6.896,$(ECO_PERIOD),0,0.4))
+$(eval $(call eco_v2_rule,v2,$(RESULTS),$(RESULTS_V2),$(ECO_V2_PATCH_145),6.896,$(ECO_PERIOD),0,0.8))
 $(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH_150),$(ECO_PERIOD),6.896,1,0.8))
 
 # Logic of the metal-only change
