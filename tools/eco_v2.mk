@@ -51,9 +51,13 @@ ECO_V2_HOLD_ROUNDS ?= 3
 
 # $(call eco_v2_rule,TAG,START,RESULTS,PATCH,PERIOD,OTHER_PERIOD,JUDGE_OTHER,CRITICAL_MARGIN)
 # The mapping takes the nets of setup paths within CRITICAL_MARGIN ns first.
-# Routing with every other net held took up to 0.86 ns off a patch end that
-# the 150 MHz database's period leaves thin, and 0.80 ns off one of the
-# 145 MHz database (run record Reset and status faults), so both use 0.8 ns.
+# Routing with every other net held took up to 0.86 ns off a patch end, and
+# 0.80 ns off u_regs.event_arrived[4] on the 145 MHz database (run record
+# Reset and status faults), which uses 0.8 ns. The 150 MHz database uses
+# 0.6 ns, about the same paths at its shorter period: with 0.8 ns so many
+# nets came first that the islands beside u_regs ran out, and that flop
+# ended at -0.087 ns after routing; with 0.6 ns it maps as the 145 MHz
+# database does and ends at +0.336 ns.
 define eco_v2_rule
 $(3)/5_route.odb: $(2)/6_final.gds $(4) $(ECO_V2_SCRIPTS) $(SDC)
 	rm -rf $(FLOW_DIR)/eco_$(1) $(3)
@@ -131,7 +135,7 @@ endef
 # The 150 MHz database is judged at 6.896 ns as well, the longer period;
 # the 145 MHz one at 6.666 ns only for the record.
 $(eval $(call eco_v2_rule,v2,$(RESULTS),$(RESULTS_V2),$(ECO_V2_PATCH_145),6.896,$(ECO_PERIOD),0,0.8))
-$(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH_150),$(ECO_PERIOD),6.896,1,0.8))
+$(eval $(call eco_v2_rule,150_v2,$(RESULTS_150),$(RESULTS_150_V2),$(ECO_V2_PATCH_150),$(ECO_PERIOD),6.896,1,0.6))
 
 # Logic of the metal-only change
 # The patched copy's RTL is synthesized by the flow's script with the logic
