@@ -77,22 +77,30 @@ def main():
     if not Path(args.guides).exists():
         print(f"FAIL  no route guides at {args.guides}")
         return 1
-    # The router writes its congestion report only where edges overflow, so
-    # a missing report passes only on a final table of no overflow
-    if Path(args.congestion).exists():
-        overflow = read_overflow(args.congestion)
-    else:
-        if not Path(args.grt_log).exists():
-            print(f"FAIL  no congestion report at {args.congestion} and no global-route log at {args.grt_log}")
-            return 1
-        total = final_total(args.grt_log)
-        if total is None:
-            print(f"FAIL  no congestion report at {args.congestion} and no final congestion table in {args.grt_log}")
-            return 1
-        if total != 0:
-            print(f"FAIL  {args.grt_log} ends with {total} tracks of overflow but no congestion report was written")
-            return 1
+    # The router writes its congestion report only where edges overflow, and
+    # leaves an earlier route's report in place when none does, so the final
+    # table of the global-route log decides, and the report must agree with it.
+    if not Path(args.grt_log).exists():
+        print(f"FAIL  no global-route log at {args.grt_log}")
+        return 1
+    total = final_total(args.grt_log)
+    if total is None:
+        print(f"FAIL  no final congestion table in {args.grt_log}")
+        return 1
+    if total == 0:
         overflow = []
+        if Path(args.congestion).exists() and read_overflow(args.congestion):
+            print(f"note  {args.congestion} is from an earlier global route: {args.grt_log} ends with no overflow")
+    elif not Path(args.congestion).exists():
+        print(f"FAIL  {args.grt_log} ends with {total} tracks of overflow but no congestion report was written")
+        return 1
+    else:
+        overflow = read_overflow(args.congestion)
+        reported = sum(cell[4] for cell in overflow)
+        if reported != total:
+            print(f"FAIL  {args.congestion} holds {reported} tracks of overflow and {args.grt_log} ends with {total}: "
+                  "the report is from another global route")
+            return 1
     guides = read_guides(args.guides)
     core = plan["core"]
 
