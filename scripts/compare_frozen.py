@@ -10,6 +10,7 @@ import sys
 REPEATERS = [(re.compile(r"^sg13g2_(buf|dlygate4sd\d)_\d+$"), "A", "X"),
              (re.compile(r"^sg13g2_inv_\d+$"), "A", "Y")]
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d+$")
+GATE_REPEATER = re.compile(r"^sg13g2_(and2|or2)_\d+$")
 
 
 def sections(path):
@@ -73,11 +74,14 @@ def scan_chains(masters, port_nets, pins):
     for net, connections in pins.items():
         for inst, pin in connections:
             loads.setdefault(net, []).append((inst, pin))
-    output_pins = {"Q"} | {out for _, _, out in REPEATERS}
+    output_pins = {"Q", "X"} | {out for _, _, out in REPEATERS}
+    net_of_input = {}
     for net, connections in pins.items():
         for inst, pin in connections:
             if inst != "PIN" and pin in output_pins:
                 net_of_output[(inst, pin)] = net
+            if inst != "PIN" and pin == "B":
+                net_of_input[(inst, pin)] = net
 
     def repeater(inst):
         for pattern, input_pin, output_pin in REPEATERS:
@@ -104,6 +108,12 @@ def scan_chains(masters, port_nets, pins):
                     pins_of = repeater(inst)
                     if pins_of and pin == pins_of[0] and (inst, pins_of[1]) in net_of_output:
                         pending.append(net_of_output[(inst, pins_of[1])])
+                    elif (GATE_REPEATER.match(masters.get(inst, "")) and pin == "A"
+                          and (inst, "B") in net_of_input and net_of_input[(inst, "B")] == current
+                          and (inst, "X") in net_of_output):
+                        # An and2 or or2 with both inputs on one net, as a
+                        # metal-only change uses for a repeater
+                        pending.append(net_of_output[(inst, "X")])
         return stops
 
     chains = {}

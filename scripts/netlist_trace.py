@@ -10,6 +10,7 @@ PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbp")
 PASS_THROUGH = {"buf": ("A", "X", False), "dlygate": ("A", "X", False), "inv": ("A", "Y", True)}
+GATE_REPEATER = re.compile(r"sg13g2_(and2|or2)_\d+$")
 CHAIN_COUNT = 16
 
 # Kit models for simulation, referenced where the kit is installed
@@ -69,6 +70,10 @@ def trace_chains(instances, loads, chain_count=CHAIN_COUNT):
                     through = pass_through(cell)
                     if through and pin == through[0] and through[1] in pins:
                         pending.append((pins[through[1]], flip ^ through[2]))
+                    elif GATE_REPEATER.match(cell) and pin == "A" and pins.get("B") == current and "X" in pins:
+                        # An and2 or or2 with both inputs on one net, as a
+                        # metal-only change uses for a repeater
+                        pending.append((pins["X"], flip))
             if len(reached) != 1:
                 problems.append(f"{len(reached)} scan successors after {len(flops)} flops")
                 break
