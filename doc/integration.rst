@@ -3,7 +3,7 @@ Rubavu-SDD integration notes
 
 ``rubavu_sdd`` is delivered as one hard block of 3465.6 um by 1723.68 um, with its long edges north and south. It uses Metal1 to Metal5 for signals and TopMetal1 for its power grid, and draws nothing on TopMetal2, which is left to the chip. This note gives what the chip must provide around the block: supplies, clocks, resets, scan and the placement of the pins. The ports and registers themselves are specified in the Rubavu-SDD interface specification, and version 2's registers in its section Version 2.
 
-Every figure below names the layout and run that gave it. The figures are from release 1.3. Its base layout holds release 1.2's RTL, frozen at commit 31d845d, in release 1.2's outline, with spare cells added so that a later change can be made in metal. The 150 MHz database is made from the base by timing ECO, and version 2 of each by a metal-only ECO, all four built by ``make`` and its ECO targets. The section Changes from release 1.2 lists what moved for the chip.
+Every figure below names the layout and run that gave it. The figures are from the work of release 1.3 with the mends of the reset and status faults at the ports (run record Reset and status faults). Its base layout holds release 1.2's RTL with those mends (commit db9000c) in release 1.2's outline, with spare cells so that a later change can be made in metal. The 150 MHz database is made from the base by timing ECO, and version 2 of each by a metal-only ECO, all four built by ``make`` and its ECO targets. The section Changes from release 1.2 lists what moved for the chip.
 
 The four databases
 ------------------
@@ -13,32 +13,37 @@ Four databases are delivered, version 1 and version 2 of the function, each at 1
 ================== ======== ============================= ====================== ========================== ========================== ==========================================
 Database           Period   Results                       Views                  Setup slack                Hold slack                 Made by
 ================== ======== ============================= ====================== ========================== ========================== ==========================================
-145 MHz            6.896 ns ``build/flow/results``        ``build/views/145``    +0.304 ns                  +0.044 ns                  ``make``, the base
-150 MHz            6.666 ns ``build/flow/results_150``    ``build/views/150``    +0.137 ns                  +0.060 ns                  ``make eco``, from the 145 MHz database
-145 MHz, version 2 6.896 ns ``build/flow/results_v2``     ``build/views/145_v2`` +0.279 ns                  +0.044 ns                  ``make eco-v2``, from the 145 MHz database
-150 MHz, version 2 6.666 ns ``build/flow/results_150_v2`` ``build/views/150_v2`` +0.137 ns                  +0.060 ns                  ``make eco-v2``, from the 150 MHz database
+145 MHz            6.896 ns ``build/flow/results``        ``build/views/145``    +0.261 ns                  +0.038 ns                  ``make``, the base
+150 MHz            6.666 ns ``build/flow/results_150``    ``build/views/150``    +0.092 ns                  +0.062 ns                  ``make eco``, from the 145 MHz database
+145 MHz, version 2 6.896 ns ``build/flow/results_v2``     ``build/views/145_v2`` +0.258 ns                  +0.038 ns                  ``make eco-v2``, from the 145 MHz database
+150 MHz, version 2 6.666 ns ``build/flow/results_150_v2`` ``build/views/150_v2`` running                    running                    ``make eco-v2``, from the 150 MHz database
 ================== ======== ============================= ====================== ========================== ========================== ==========================================
 
-The slack is sign-off's worst over both modes and the slow, typical and fast corners, at each database's own period, from the whole sign-off of that database with ``--record`` (run record Release 1.3). All four sign-offs gave SIGNOFF PASS.
+The slack is sign-off's worst over both modes and the slow, typical and fast corners, at each database's own period, from the whole sign-off of that database with ``--record`` (run record Reset and status faults). The sign-offs of the base, the 150 MHz database and the 145 MHz version 2 gave SIGNOFF PASS; that of the 150 MHz version 2 was running when this was written, and it is not yet signed off.
 
-All four databases have the same outline, pins, macros, power grid and clock tree, so any one of them fits the same place in the chip. The 288 spare flops are sinks of that tree in all four. The 150 MHz database differs from the base in the eight cells below. Each version-2 database differs from its start only in metal and vias. No cell is added, removed, resized or moved, and the base layers and the fill are its start's (specification, Metal-only change to version 2). ``make eco-v2`` compared every other net's wiring, every component and every pin of each version-2 database with its start's DEF and found no other difference. Sign-off's frozen check of the 150 MHz database against the base found no change to its logic, ports, pins, pin order, outline or clock tree.
+All four databases have the same outline, pins, macros, power grid and clock tree, so any one of them fits the same place in the chip. The 288 spare flops are sinks of that tree in all four. The 150 MHz database differs from the base in the 13 cells below. Each version-2 database differs from its start only in metal and vias. No cell is added, removed, resized or moved, and the base layers and the fill are its start's (specification, Metal-only change to version 2). ``make eco-v2`` compared every other net's wiring, every component and every pin of each version-2 database with its start's DEF and found no other difference. Sign-off's frozen check of the 150 MHz database against the base found no change to its logic, ports, pins, pin order, outline or clock tree.
 
-The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). At 6.666 ns the ECO's own extraction read +0.016 ns of setup on the copy, with four ends of the region engine and one of the moment reducer under its setup margin of 0.06 ns and four outputs of the control port under its hold margin of 0.06 ns. Its one round resized four cells down one drive strength and added four hold delay cells before the output buffers of those outputs. It moved no cell and left every spare and the 4,242 clock nets as they were (``make eco`` on the base of this release, run record Release 1.3). The instance names are those of the ECO's round logs, and the cells those of the two DEF files:
+The 145 MHz database ships first. The 150 MHz database is made from a copy of it by timing ECO (specification, Timing ECO to 150 MHz). At 6.666 ns the ECO's own extraction read -0.046 ns of setup on the copy, with eight ends of the region engine and two of the moment reducer under its setup margin of 0.06 ns, and two outputs of the control port, ``s_axil_rdata[17]`` and ``s_axil_rvalid``, under its hold margin of 0.06 ns. Its one round resized eleven cells, moved two of them by a site or a row, and added two hold delay cells before the output buffers of those outputs. It left every spare and every clock net as they were (``make eco``, run record Reset and status faults). The instance names are those of the ECO's round logs, the cells and places those of the two databases (the place in um from the die's south-west corner):
 
-====================== ================= ======================== ====================================================
-Instance               145 MHz           150 MHz                  Place
-====================== ================= ======================== ====================================================
-``eco_hold_r0_156705`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_rdata[29]``
-``eco_hold_r0_256706`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_wready``
-``eco_hold_r0_356707`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_awready``
-``eco_hold_r0_456708`` none              ``sg13g2_dlygate4sd1_1`` before the output buffer of ``s_axil_rdata[18]``
-``_234718_``           ``sg13g2_and2_2`` ``sg13g2_and2_1``        moment reducer, to ``group_terms[130]`` to ``[142]``
-``_241148_``           ``sg13g2_a21o_2`` ``sg13g2_a21o_1``        region engine, to ``r2_root_below``
-``_241521_``           ``sg13g2_and3_2`` ``sg13g2_and3_1``        region engine, to ``r2_root_equal``
-``remap52762``         ``sg13g2_nor2_2`` ``sg13g2_nor2_1``        region engine, to ``r2_item_bundle``
-====================== ================= ======================== ====================================================
+====================== ======================== ======================== =============================
+Instance               145 MHz                  150 MHz                  Place in the 150 MHz database
+====================== ======================== ======================== =============================
+``eco_hold_r0_158163`` none                     ``sg13g2_dlygate4sd1_1`` (2182.08, 1183.14)
+``eco_hold_r0_258164`` none                     ``sg13g2_dlygate4sd1_1`` (2493.60, 1704.78)
+``_124303_``           ``sg13g2_nand2b_2``      ``sg13g2_nand2b_1``      (2268.96, 1500.66)
+``_243373_``           ``sg13g2_or4_2``         ``sg13g2_or4_1``         (2595.36, 960.12)
+``_243578_``           ``sg13g2_a21oi_2``       ``sg13g2_a21oi_1``       (2490.72, 918.54)
+``_243630_``           ``sg13g2_and4_2``        ``sg13g2_and4_1``        (2481.60, 914.76)
+``fanout41982``        ``sg13g2_buf_2``         ``sg13g2_buf_4``         (2142.24, 899.64)
+``fanout42105``        ``sg13g2_buf_2``         ``sg13g2_buf_4``         (2182.56, 824.04)
+``fanout42131``        ``sg13g2_buf_2``         ``sg13g2_buf_4``         (2273.28, 816.48), moved 0.48
+``fanout42135``        ``sg13g2_buf_2``         ``sg13g2_buf_4``         (2197.44, 820.26)
+``rebuffer39861``      ``sg13g2_inv_4``         ``sg13g2_inv_1``         (2347.20, 895.86)
+``rebuffer40773``      ``sg13g2_buf_2``         ``sg13g2_buf_4``         (2682.24, 941.22)
+``rebuffer49614``      ``sg13g2_inv_2``         ``sg13g2_inv_4``         (2503.20, 929.88), moved 13.7
+====================== ======================== ======================== =============================
 
-The registers in the last column are those that each resized cell drives through its logic cone in the 150 MHz netlist. Each resized cell keeps its place. Sign-off's frozen check of the 150 MHz database counts 4 cells added, 4 resized, none removed or moved and 19 nets routed again. In the DEF files, 180,729 fill cells take the place of 180,732 around the new cells, so the 150 MHz database has 342,697 instances with the fill against 342,696.
+The ECO counts 15 touches of the 6,546 it may make (2 added, 11 resized, 2 moved), and so does sign-off's frozen check of the 150 MHz database (``eco_touched_cells``), which found no change to its logic, ports, pins, pin order, outline or clock tree.
 
 Pins
 ----
@@ -96,11 +101,11 @@ The specification allows a static drop of 3% on each rail, and the drops of the 
 ======== ======== ================ ================ ==========================================
 Database Power    VDD              VSS              Run
 ======== ======== ================ ================ ==========================================
-145 MHz  112.1 mW 0.078% (0.94 mV) 0.089% (1.07 mV) sign-off of the database with ``--record``
-150 MHz  116.0 mW 0.081% (0.97 mV) 0.092% (1.11 mV) sign-off of the database with ``--record``
+145 MHz  111.7 mW 0.077% (0.93 mV) 0.078% (0.94 mV) sign-off of the database with ``--record``
+150 MHz  115.6 mW 0.080% (0.96 mV) 0.081% (0.97 mV) sign-off of the database with ``--record``
 ======== ======== ================ ================ ==========================================
 
-We claim for the block 0.1% of each rail, which covers both version-1 databases, and leave the rest of the 3% to the chip's grid down to the crossings. Release 1.2 claimed the same 0.1% against drops of 0.082% to 0.087%. The worst drop sits at about (897, 1259) um from the die's south-west corner on VDD and at about (1051, 1119) um on VSS, on both databases. The version-2 sign-offs give their own figures in the run record Release 1.3.
+We claim for the block 0.1% of each rail, which covers both version-1 databases, and leave the rest of the 3% to the chip's grid down to the crossings. Release 1.2 claimed the same 0.1% against drops of 0.082% to 0.087%. The worst drop sits at about (2613, 1236) um from the die's south-west corner on VDD, at a clock buffer, and at about (953, 923) um on VSS, on both databases. The version-2 sign-offs give their own figures in the run record Reset and status faults.
 
 Clocks
 ------
@@ -114,17 +119,17 @@ Port               Side  Connection
 
 Inside the block a clock gate passes every second core_clk pulse. The divided clock, ``axi_clk`` in the constraints, shares the core tree and is synchronous to core_clk, at 13.792 ns or 13.332 ns. It leaves the block on ``s_axil_aclk``, where the constraints define it again as the forwarded clock ``axi_clk_fwd``. The control port is timed against that output, so the AXI4-Lite master must run on ``s_axil_aclk`` and not on a divider of its own. Its rising edge follows the divider's, and either phase against core_clk is valid, because the divider's toggle has no reset. The clock keeps running through both resets, since the master's reset is released on it.
 
-The models of the 145 MHz database give the delay from ``core_clk`` to ``s_axil_aclk`` at their smallest input slew and load as 2.399 ns at the slow corner, 1.533 ns at the typical and 1.036 ns at the fast (``make views`` of release 1.3). Those of the 150 MHz database give the same. The models of the two version-2 databases differ from their start's by at most 0.002 ns. Release 1.2's models gave 2.229, 1.422 and 0.961 ns. The tree's latency to the register clock pins is:
+The models of the 145 MHz database give the delay from ``core_clk`` to ``s_axil_aclk`` at their smallest input slew and load as 2.586 ns at the slow corner, 1.640 ns at the typical and 1.100 ns at the fast (``make views`` of these databases). Those of the 150 MHz database give the same. The models of the two version-2 databases differ from their start's by at most 0.002 ns. Release 1.3's first layout gave 2.399, 1.533 and 1.036 ns, and release 1.2's 2.229, 1.422 and 0.961 ns. The tree's latency to the register clock pins is:
 
 =================== ====== ========== ========== ========== ==========
 Group               pins   slow mean  slow range fast mean  fast range
 =================== ====== ========== ========== ========== ==========
-core_clk flops      17,266 1.850      0.186      0.816      0.078
-core_clk SRAMs      19     1.664      0.075      0.742      0.038
-axi_clk flops       167    1.862      0.092      0.817      0.038
+core_clk flops      17,278 2.010      0.206      0.873      0.087
+core_clk SRAMs      19     1.833      0.108      0.800      0.051
+axi_clk flops       167    2.058      0.073      0.899      0.033
 =================== ====== ========== ========== ========== ==========
 
-These are in ns, from ``make clock-report STAGE=6_final`` on the 145 MHz database of release 1.3. The flop pins include the 288 spare flops, 282 on core_clk and 6 on axi_clk. In release 1.2 the tree reached 16,984 and 161 flop pins, and its mean latency was 0.06 to 0.08 ns shorter at the slow corner and 0.03 ns at the fast. The 150 MHz database has the same tree, because the ECO holds the clock nets, and sign-off's frozen check of it found no change to the tree. The patch of version 2 changes no clock net. The clock report of the 145 MHz version 2 (``make clock-report`` on its final stage) gives every group's mean within 0.006 ns and its range within 0.007 ns of the figures above. The clock report itself was run on the 145 MHz database and its version 2 only.
+These are in ns, from ``make clock-report STAGE=6_final`` on the 145 MHz database. The flop pins include the 288 spare flops, 282 on core_clk and 6 on axi_clk, and the 13 copies of the core reset's last stage. The mean latency is 0.16 to 0.20 ns longer at the slow corner than on release 1.3's first layout and 0.06 to 0.08 ns at the fast; in release 1.2 the tree reached 16,984 and 161 flop pins, with a mean latency 0.22 to 0.28 ns shorter at the slow corner than here. The 150 MHz database has the same tree, because the ECO holds the clock nets: its clock report gives the same figures, and sign-off's frozen check of it found no change to the tree. The patch of version 2 changes no clock net. The clock report of the 145 MHz version 2 (``make clock-report`` on its final stage) gives every group's mean within 0.004 ns and its range within 0.007 ns of the figures above.
 
 Resets
 ------
@@ -136,7 +141,7 @@ Port               Side  Connection
 ``s_axil_aresetn`` north control reset, active low, released on ``s_axil_aclk`` by the master's reset logic
 ================== ===== ========================================================================
 
-Both reset pins pass a two-flop synchronizer inside the block, so the chip needs no synchronizer of its own. A change at a pin acts at its domain's third clock edge. The minimum lengths are:
+Both reset pins pass a two-flop synchronizer inside the block, so the chip needs no synchronizer of its own. A change at a pin acts at its domain's third clock edge. The stream ports go low one edge earlier, where the core first sees the reset, at the second core_clk edge after ``core_rst_n`` falls or the second axi_clk edge after ``s_axil_aresetn`` falls: ``s_axis_tready`` for either reset, and ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` for the core reset. So no beat transfers into flops that the reset then clears, and no tile's last beat is taken once the core has seen a control reset. The minimum lengths are:
 
 ======================== ============== =========== ===========
 Reset                    Cycles         145 MHz     150 MHz
@@ -146,12 +151,12 @@ Reset                    Cycles         145 MHz     150 MHz
 both together            4 axi_clk      55.2 ns     53.3 ns
 ======================== ============== =========== ===========
 
-The core reset alone clears the data path, the event bits and the counters. The input stops taking beats, a tile in flight and any output in progress are lost, and the output stream can end without ``tlast``, while the control port keeps working. The control reset alone returns the AXI4-Lite slave and the registers to their reset values. ``CTRL.ENABLE`` goes to 0, so the input pauses, a running tile completes, and no new tile starts until the reset is released. The interface specification (Resets) gives exactly what each reset does and when each output settles. Both reset pins are timed as asynchronous inputs with a bound of one core_clk period and no hold check.
+The core reset alone clears the data path, the event bits and the counters. The input stops taking beats, a tile in flight and any output in progress are lost, and the output stream can end without ``tlast``, while the control port keeps working. The control reset alone returns the AXI4-Lite slave and the registers to their reset values. ``CTRL.ENABLE`` goes to 0, so the input pauses, a running tile completes, and no new tile starts until the reset is released. The interface specification (Resets) gives exactly what each reset does and when each output settles. ``STATUS.BUSY`` stays 1 until the summary beat of the last tile has been accepted, so software that polls it before a core reset or before it stops its DMA loses no beat. Both reset pins are timed as asynchronous inputs with a bound of one core_clk period and no hold check. Inside the block the assertion of each synchronized reset is timed like data in func mode, from the synchronizer through the flops' clear arcs to every receiver that must see it before its next capture edge, the output ports among them (specification, Clocks, resets and modes).
 
 Scan
 ----
 
-The version-1 databases contain 16 scan chains of 1,071 to 1,072 flops, 17,145 flops in all, with every flop of the design on a chain and no spare flop on any (``make check-floorplan`` on the 145 MHz database). The scan flush of ``make netlist-checks`` shifted through every chain of the 145 MHz netlist without a mismatch. The 150 MHz ECO adds no flop and keeps the chains (specification, Timing ECO to 150 MHz), and the scan flush was not run on it. Version 2 puts five more flops on three chains (section Version 2). The ports are at the south edge, just east of its centre:
+The version-1 databases contain 16 scan chains of 1,072 to 1,073 flops, 17,157 flops in all, with every flop of the design on a chain and no spare flop on any (``make check-floorplan`` on the 145 MHz database). The scan flush of ``make netlist-checks`` shifted through every chain of the 145 MHz and the 150 MHz netlists without a mismatch. The 150 MHz ECO adds no flop and keeps the chains (specification, Timing ECO to 150 MHz). Version 2 puts five more flops on three chains (section Version 2). The ports are at the south edge, just east of its centre:
 
 ============== ======================================================
 Port           Shift setting
@@ -193,30 +198,30 @@ Each island holds two scan flops with asynchronous reset (``sg13g2_sdfrbpq_1``),
 
 An unused spare has every input tied and its output open. Each flop's ``RESET_B`` is on the island's high net, and every other input, the flops' ``D``, ``SCD`` and ``SCE`` included, is on its low net. The flops' clock pins are on leaf nets of the clock tree. They are on core_clk except in the six islands around the control registers at about (1405, 1108) um, where the first flop is on axi_clk (DEF of the 145 MHz database). In the version-1 databases the spare flops are on no scan chain, and no spare takes part in the function. The spares add leakage and the flops' clock pins add load to the tree, which is why the tree has more buffers than in release 1.2.
 
-A later change is made in metal by ``make eco-v2``, the way version 2 was made (specification, Metal-only change to version 2). The changed RTL is synthesized with the island kinds alone, and its new logic is mapped onto free spares near the loads. The used spares' ties are cut, each new flop is stitched into the scan chain next to its sibling, and only the changed nets are routed again, with every other net's wiring held. No cell is added, removed, resized or moved, so only the metal and via masks change. Version 2 used 95 of the spares on the 145 MHz database and 96 on the 150 MHz one, which leaves 2,641 and 2,640 free for the next change, 283 flops among them and 4 of those on axi_clk.
+A later change is made in metal by ``make eco-v2``, the way version 2 was made (specification, Metal-only change to version 2). The changed RTL is synthesized with the island kinds alone, and its new logic is mapped onto free spares near the loads. The used spares' ties are cut, each new flop is stitched into the scan chain next to its sibling, and only the changed nets are routed again, with every other net's wiring held. No cell is added, removed, resized or moved, so only the metal and via masks change. Version 2 used 144 of the spares on each database, which leaves 2,592 free for the next change, 283 flops among them and 4 of those on axi_clk.
 
-After such a change the block's outline, pins, power grid and clock tree stay as they were, and so do the abstract's pins, shapes and obstructions. The chip's floorplan, its straps and its routing to the pins therefore need nothing. The abstract's antenna figures change on the input pins whose nets the change extends, ``s_axil_araddr[4]`` and ``[5]`` in version 2, so the chip's antenna check of those nets is run again with the new abstract. The timing views change, since the netlist, the SPEF and the model's arcs through the changed logic are new, so the chip's timing must be run again with the new views. The GDS changes in its metal and via layers, so the chip's DRC and LVS must be run again on the merged GDS and the metal masks made from it.
+After such a change the block's outline, pins, power grid and clock tree stay as they were, and so do the abstract's pins, shapes and obstructions. The chip's floorplan, its straps and its routing to the pins therefore need nothing. The abstract's antenna figures can change on an input pin whose net the change extends, so the chip's antenna check is run again with the new abstract; version 2 hangs its new loads of port nets behind the ports' buffers and changed none. The timing views change, since the netlist, the SPEF and the model's arcs through the changed logic are new, so the chip's timing must be run again with the new views. The GDS changes in its metal and via layers, so the chip's DRC and LVS must be run again on the merged GDS and the metal masks made from it.
 
 Version 2
 ---------
 
 Version 2 adds one event to the function. EVENTS bit 4, DEFECT_FOUND, is set when a tile's summary beat is accepted with its ``regions`` field at 1 or more, in the same cycle as that tile's TILE_DONE. It is write-1-to-clear like bits 0 to 3, lives in the core domain and is cleared by a core reset. Bit 4 of IRQ_ENABLE enables it into ``irq``. ID reads 0x5344_02nn, which is 0x5344_0204 with the block's four lanes against version 1's 0x5344_0104, so software tells the two apart by ID bits 15:8. The interface specification (Version 2) gives the exact behaviour. Every port, pin, stream format, schedule, reset behaviour and port budget is version 1's, so the chip connects version 2 as it connects version 1.
 
-In the layout, version 2 is five new registers on spare flops beside their version-1 siblings and 90 or 91 spare gates, 43 or 44 of them repeaters (run record Release 1.3, Metal-only ECO). The new registers are ``u_output.event_defect_found`` and ``u_regs.events[4]``, ``event_arrived[4]``, ``irq_enable[4]`` and ``clear_mask[4]``, and the registers whose next state changes are ``u_regs.irq`` and ``u_regs.s_axil_rdata[4]``, ``[8]`` and ``[9]``, which drive the ports of those names. Each new flop is on its sibling's clock and reset.
+In the layout, version 2 is five new registers on spare flops beside their version-1 siblings and 139 spare gates on each database, 92 of them repeaters (run record Reset and status faults). The new registers are ``u_output.event_defect_found`` and ``u_regs.events[4]``, ``event_arrived[4]``, ``irq_enable[4]`` and ``clear_mask[4]``, and the registers whose next state changes are ``u_regs.irq`` and ``u_regs.s_axil_rdata[4]``, ``[8]`` and ``[9]``, which drive the ports of those names. Each new flop is on its sibling's clock and reset.
 
-The five new flops are stitched into the chains next to their siblings, so three chains grow:
+The five new flops are stitched into the chains next to their siblings, so three chains grow (from ``make netlist-checks`` of the 145 MHz version 2):
 
 =================================== =========== ===========
 Chain                               Version 1   Version 2
 =================================== =========== ===========
-``scan_in[6]`` to ``scan_out[6]``   1,071 flops 1,074 flops
-``scan_in[7]`` to ``scan_out[7]``   1,072 flops 1,073 flops
-``scan_in[11]`` to ``scan_out[11]`` 1,071 flops 1,072 flops
+``scan_in[6]`` to ``scan_out[6]``   1,073 flops 1,075 flops
+``scan_in[7]`` to ``scan_out[7]``   1,072 flops 1,074 flops
+``scan_in[10]`` to ``scan_out[10]`` 1,072 flops 1,073 flops
 =================================== =========== ===========
 
-These are the lengths that the scan flush of ``make netlist-checks`` shifted through on the 145 MHz database and its version 2, without a mismatch on either. The other 13 chains keep their lengths, and version 2 holds 17,150 scan flops against 17,145. A full shift takes 1,074 cycles instead of 1,072, and test patterns must come from version 2's netlist.
+These are the lengths that the scan flush of ``make netlist-checks`` shifted through on the 145 MHz database and its version 2, without a mismatch on either. The other 13 chains keep their lengths, and version 2 holds 17,162 scan flops against 17,157. A full shift takes 1,075 cycles instead of 1,073, and test patterns must come from version 2's netlist. The new defect flop's scan input is reached through a spare and2 with both inputs joined, which the mapping used as a repeater.
 
-A chip that uses DEFECT_FOUND takes the version-2 database of its clock, and a chip that has no use for it may stay on version 1, which stays delivered. The 145 MHz version 2 is made from the 145 MHz database and the 150 MHz version 2 from the 150 MHz database. A chip whose base masks were made from a version-1 database can therefore move to the version 2 of the same period with new metal and via masks alone. The two version-2 databases differ from each other in the timing ECO's eight cells, as the version-1 ones do.
+A chip that uses DEFECT_FOUND takes the version-2 database of its clock, and a chip that has no use for it may stay on version 1, which stays delivered. The 145 MHz version 2 is made from the 145 MHz database and the 150 MHz version 2 from the 150 MHz database. A chip whose base masks were made from a version-1 database can therefore move to the version 2 of the same period with new metal and via masks alone. The two version-2 databases differ from each other in the timing ECO's 13 cells, as the version-1 ones do.
 
 Timing views
 ------------
@@ -226,29 +231,30 @@ Timing views
 ================== ========== ========= ========== =========
 Database           slow setup slow hold fast setup fast hold
 ================== ========== ========= ========== =========
-145 MHz            +0.247 ns  +0.137 ns +1.217 ns  +0.016 ns
-150 MHz            +0.070 ns  +0.188 ns +0.987 ns  +0.035 ns
-145 MHz, version 2 +0.249 ns  +0.138 ns +1.216 ns  +0.016 ns
-150 MHz, version 2 +0.070 ns  +0.189 ns +0.986 ns  +0.035 ns
+145 MHz            +0.184 ns  +0.165 ns +1.213 ns  +0.007 ns
+150 MHz            +0.062 ns  +0.209 ns +0.983 ns  +0.035 ns
+145 MHz, version 2 +0.182 ns  +0.164 ns +1.211 ns  +0.007 ns
+150 MHz, version 2 +0.061 ns  +0.209 ns +0.982 ns  +0.034 ns
 ================== ========== ========= ========== =========
 
-The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns, and each version 2 at its start's period. Every read-back found an abstract of 3465.60 x 1723.68 um with 286 signal pins, the same number as the model's pins and the netlist's signal ports. The read-back extracts with the router's rules, which read the region engine's setup paths up to 0.072 ns worse than sign-off on the 150 MHz database (run record Flow and sign-off timing). That is why the 150 MHz views show +0.070 ns of setup where sign-off reads +0.137 ns. The read-back's fast hold is also 0.025 to 0.028 ns below sign-off's on both version-1 databases, and that difference was not traced. Sign-off, which extracts the layout with its own tool, is the reference for all four.
+The 145 MHz views are timed at 6.896 ns and the 150 MHz views at 6.666 ns, and each version 2 at its start's period. Every read-back found an abstract of 3465.60 x 1723.68 um with 286 signal pins, the same number as the model's pins and the netlist's signal ports. The read-back extracts with the router's rules, which read the region engine's setup paths up to 0.072 ns worse than sign-off on release 1.3's first 150 MHz database (run record Flow and sign-off timing), so the views' setup lies below sign-off's (table The four databases). The read-back's fast hold is also below sign-off's, by 0.027 to 0.031 ns on the version-1 databases, and that difference was not traced. Sign-off, which extracts the layout with its own tool, is the reference for all four.
 
-The abstracts of the four databases have the same pins, shapes and obstructions. Each version-2 abstract differs from its start's only in the antenna figures of ``s_axil_araddr[4]`` and ``[5]``, whose nets now also feed the patch. The four sets of views carry the same cell and library names and are told apart by their folder, by the period in their SDC files (``create_clock -period 6.8960`` or ``6.6660``), and for version 2 by the netlist and the model.
+The abstracts of the four databases are the same, pin by pin with their shapes and antenna figures, and in their obstructions (compared by parsing the four LEF files). The four sets of views carry the same cell and library names and are told apart by their folder, by the period in their SDC files (``create_clock -period 6.8960`` or ``6.6660``), and for version 2 by the netlist and the model.
 
 The corners are slow 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C (the SRAMs' fast view is at -55 C).
 
 Changes from release 1.2
 ------------------------
 
-Release 1.3 keeps release 1.2's RTL, outline, pins and power grid and adds spare cells to the layout, so the chip's floorplan stays as it was:
+These databases keep release 1.2's outline, pins and power grid, add spare cells to the layout and mend the reset and status faults at the ports, so the chip's floorplan stays as it was:
 
 - The block is 3465.6 x 1723.68 um as in release 1.2, with the same 286 signal pins in the same places (table Pins, from the DEF of the 145 MHz database) and the same TopMetal1 stripes and feed points (table Power).
-- The layout holds 2,736 spare cells in 144 islands inside the same core (section Spare cells). With them the starting utilization is 62.68% against 62.0% (``make check-floorplan`` on the 145 MHz database).
-- The clock tree has 4,215 buffers against release 1.2's 3,949, because the 288 spare flops are sinks of it (run record Release 1.3, Base with spares). Its mean latency to the registers is 0.06 to 0.08 ns longer at the slow corner and 0.03 ns at the fast, and the models' delay from ``core_clk`` to ``s_axil_aclk`` at the slow corner is 2.399 ns against 2.229 ns (section Clocks). A chip that balanced its tree to release 1.2's views must balance it again to these.
-- The power at the testbench's workload is 112.1 mW at 145 MHz against 107.3 mW, and 116.0 mW at 150 MHz against 111.0 mW (table IR drop). The clock network takes 30.3 mW of the 145 MHz figure (sign-off of the 145 MHz database).
-- The timing ECO to 150 MHz now touches eight cells instead of release 1.2's ten, four hold delay cells before outputs of the control port and four resized cells (section The four databases).
-- Version 2 is new. Its ID and event registers differ, and three of its scan chains hold five more flops, so a full shift takes 1,074 cycles (section Version 2). The version-1 chains keep release 1.2's lengths.
+- The stream ports go quiet at the reset warnings, one edge earlier than before, and ``STATUS.BUSY`` stays 1 while the trailer is pending (section Resets). The core reset comes in one copy for each unit, 12 more flops, all on the scan chains.
+- The layout holds 2,736 spare cells in 144 islands inside the same core (section Spare cells). With them the starting utilization is 62.82% against 62.0% (``make check-floorplan`` on the 145 MHz database).
+- The clock tree has 4,226 buffers against release 1.2's 3,949, mostly because the 288 spare flops are sinks of it. The models' delay from ``core_clk`` to ``s_axil_aclk`` at the slow corner is 2.586 ns against 2.229 ns (section Clocks). A chip that balanced its tree to release 1.2's views must balance it again to these.
+- The power at the testbench's workload is 111.7 mW at 145 MHz against 107.3 mW, and 115.6 mW at 150 MHz against 111.0 mW (table IR drop).
+- The timing ECO to 150 MHz touches 13 cells (section The four databases).
+- Version 2 is new. Its ID and event registers differ, and three of its scan chains hold five more flops (section Version 2).
 - The timing views, abstract and GDS of all four databases are new.
 
 Known misses
@@ -256,7 +262,7 @@ Known misses
 
 These are open on the databases above, and the chip should plan around them:
 
-- Global routing of the base ends with 2 tracks of overflow on two gcell edges inside the region engine, where the plan asks for none, and with none at any channel mouth. Detailed routing has no violation (run record Release 1.3, Base with spares). The other three databases keep this routing apart from their changed nets.
+- The AXI4-Lite slave's ready and valid outputs fall at the edge where the control reset acts, one axi_clk edge after the core sees it, so a beat that the master offers at that edge can be taken and is then lost with the slave's state. The master shares ``s_axil_aresetn`` and abandons its transfers at the same reset.
 - The equivalence of version 2 rests in part on random simulation. Our own proofs show the patched RTL equal to its synthesis with the island kinds alone, and the frozen synthesized netlist with the patch equal to each routed version-2 netlist. The link between the two netlists is proved for every register but the reduce unit's group terms, whose upper bits stayed undecided, so it rests on sign-off's RTL check, which runs what it cannot prove as random simulation (run record Release 1.3, Equivalence).
 - Sign-off's RTL check of the version-1 databases leaves 1,393 of 56,236 compare points to 20,000 random cycles. Our own equivalence proofs (``make equivalence`` and ``make equivalence-v2``) run with the control rule off, so glitches on clocks and resets are not checked.
 - The kit's extra DRC rules and density are not run, since every sign-off configuration leaves them off, and the SRAMs are black boxes to DRC and LVS.
@@ -264,4 +270,3 @@ These are open on the databases above, and the chip should plan around them:
 - The feed points and the TopMetal2 spacing rest on the assumed strap pitch above. No chip grid was drawn, and no view was tried in a chip-level integration or against flat timing at a top level.
 - The read-back of the views reads fast hold 0.025 to 0.028 ns below sign-off on the version-1 databases, and the cause was not traced (section Timing views).
 - The netlist with supply pins has no ``VDD`` or ``VSS`` on the fill cells and antenna diodes, whose Liberty has none. The read-back of ``make views`` warned of these cells alone until its message limit.
-- The clock report and the scan flush were run on the 145 MHz database and its version 2 only. The 150 MHz databases' trees and chains are compared with their starts through sign-off's frozen check and the version-2 ECO's comparison of the DEF files.

@@ -231,7 +231,7 @@ Floorplan
 
 The outline is a 2:1 rectangle with its long edges north and south. The floorplan script sizes the core to 62% utilization of the netlist that it reads, with its scan flops and macros. At the RTL freeze the core is pinned by ``FROZEN_CORE`` in the flow settings, and a netlist that sizes another core by more than a row or a site column then stops the floorplan. The spare cells are no part of the netlist, so they take no part in sizing the core or in that comparison, but the starting utilization counts them. Macros block Metal1 to Metal4, so signals cross them on Metal5, which runs east-west. The tile buffers sit in the west half in two sets of sandwiches around the lane array, the partial-sum memories in a column in the north-east beside the solver, and the RS and EQ macros in the south-east, each pair on a channel facing its pins. The loader is at the west pins, the output formatter at the east pins, the AXI4-Lite slave at the north center and the test pins at the south center. The floorplan script places every macro by query from the LEF sizes and the core.
 
-The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is the synthesized netlist of the release 1.2 freeze at four lanes: 137,393 standard cells, 17,145 of them registers, and the 19 SRAMs. This is sign-off's count (``synth_cells``); the synthesis log counts 137,412 cells, the same cells with the 19 SRAMs. The difference from the plan is still mostly the labeler, whose region table and line take about 15,000 cells and whose unit synthesis gives 40,794 cells (labeler section, Area). Release 1.1's netlist had 163,579 standard cells, 26,186 more, most of them in the labeler's arm table, orphan stage and region line.
+The plan put the block at 105,000 cells, 17,000 of them in the labeler. The corrected plan is the synthesized netlist of the release 1.2 freeze at four lanes: 137,393 standard cells, 17,145 of them registers, and the 19 SRAMs. With the mends of the reset and status faults at the ports (commit db9000c) sign-off counts 138,442 standard cells, 17,157 of them registers. This is sign-off's count (``synth_cells``); the synthesis log counts 137,412 cells, the same cells with the 19 SRAMs. The difference from the plan is still mostly the labeler, whose region table and line take about 15,000 cells and whose unit synthesis gives 40,794 cells (labeler section, Area). Release 1.1's netlist had 163,579 standard cells, 26,186 more, most of them in the labeler's arm table, orphan stage and region line.
 
 The die follows from that count. The 2.214 mm2 of cells (scan flops included) and 1.338 mm2 of macros at 62% need a core of 5.73 mm2, which at 2:1 is 3384.96 x 1693.44 um on the site and row grid (62.0% at the start, before the spare cells below). The 40 um routing corridors on the east and west sides and 15 um margins north and south give a die of 3465.6 x 1723.68 um, 5.97 mm2, inside the die goal of 6.75 mm2. Each macro has a 20 um keep-out on its three sides without pins. Cell rows stay 2.5 um off each pin edge and its corners, because the macro's NWell reaches 0.225 um past that edge and a facing row's NWell 0.39 um past the row, which would leave less than the 1.8 um of PWell that rule NW.b1 allows.
 
@@ -279,20 +279,20 @@ The floorplan script (``flow/floorplan.py``) lays a grid of 19 by 9 cells of 178
 
 Spare flops are clocked from the start, so that the tree builder takes them as sinks. Each sits on core_clk's root net, except that in the islands within 300 um (Manhattan) of the middle of the axi_clk registers the first flop sits on the net of the divider's gate output, where the constraints define axi_clk. The control registers are placed about 900 um from the control pins, so islands picked by their distance from the pins would hold axi_clk flops that no change to those registers could use. They are set dont_touch only once the tree stands (``flow/post_cts.tcl``), because the tree builder refuses a held sink. The scan stitch leaves every ``spare_*`` instance out, so the chains hold the design's 17,145 flops as before. No repair step sizes, moves, buffers or removes a spare. We checked this by comparing the master, place, orientation, status and connections of every spare in the database after each stage, from global placement to the final database and through the 150 MHz ECO. Nothing changed but the flops' clock nets, which the tree rebuilt, and their dont_touch.
 
-The layout of ``make gds`` at commit 26d510b gives these figures:
+The layout of ``make gds`` of the mended RTL in release 1.3's core (commit 39ced61 on) gives these figures:
 
 ================================================ ============================================
 Figure                                           Value
 ================================================ ============================================
 islands                                          144 (6 of them with an axi_clk flop)
 spare cells                                      2,736, with 288 flops (6 on axi_clk)
-spare area                                       41,543 um2, 1.88% of the netlist's 2.214 mm2
-starting utilization with spares (without)       62.68% (61.96%)
+spare area                                       41,543 um2, 1.87% of the netlist's cell area
+starting utilization with spares                 62.82% (release 1.3's first layout: 62.68%)
 reach, farthest point of logic to an island      208 um, Manhattan, on a 2 um raster
-sinks of core_clk in the tree builder's log      17,453, 288 more than without spares
+sinks of core_clk in the tree builder's log      17,465 (release 1.3's first layout: 17,453)
 ================================================ ============================================
 
-Every spare flop's clock pin is on a leaf net of the tree. The tree has 4,215 buffers against release 1.2's 3,949, because an island's two flops seldom share a leaf with the gated registers around them.
+Every spare flop's clock pin is on a leaf net of the tree. The tree has 4,226 buffers against release 1.2's 3,949, because an island's two flops seldom share a leaf with the gated registers around them.
 
 Power grid
 ----------
@@ -320,9 +320,9 @@ Timing ECO to 150 MHz
 
 The 150 MHz database is made from the routed 145 MHz database by timing ECO, after netlist freeze. ``make eco`` copies the 145 MHz database and works on the copy in rounds, and the result goes to ``build/flow/results_150`` beside the 145 MHz one in ``build/flow/results``. Both are delivered. The constraints are the same file read with ``CORE_PERIOD`` at 6.666 ns, which puts ``axi_clk`` and ``axi_clk_fwd`` at 13.332 ns. The port budgets stay the same in ns, and so do the uncertainties, derates, modes and corners.
 
-The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of release 1.2's frozen RTL with the spare cells of release 1.3 the basis is 161,964 instances (19 macros, 17,145 scan flops, the 2,736 spares, ties and antenna diodes included), so 6,478 may be touched. Release 1.2's layout without spares had 159,282, release 1.1's 188,671 and release 1.0's 188,673. Every spare is held in the database that the ECO starts from, so the ECO leaves the spares as they are. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
+The ECO keeps the macros, the pins, the power grid, the clock tree and the scan chains as they are, adds or removes no flop and keeps the frozen netlist's function. It may size cells, insert or remove buffers (delay cells for hold included), move cells to other legal sites and swap like pins. Flops and clock gates are not resized. At most 4% of the frozen database's instances, counted with the fill cells aside, may be added, resized or moved. For the layout of the mended RTL (commit db9000c) with the spare cells of release 1.3 the basis is 163,666 instances (19 macros, 17,157 scan flops, the 2,736 spares, ties and antenna diodes included), so 6,546 may be touched. Release 1.3's first layout had 161,964, release 1.2's layout without spares 159,282, release 1.1's 188,671 and release 1.0's 188,673. Every spare is held in the database that the ECO starts from, so the ECO leaves the spares as they are. The basis is counted again whenever the 145 MHz database is rebuilt, by the ECO's rounds table at the end of ``make eco``.
 
-Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.06 ns. Each margin is the widest gap by which its reading exceeds sign-off's at the ends near it, with a small allowance. Derived again on the 150 MHz database of release 1.3, the setup margin stays at 0.06 ns and the hold margin comes down to 0.02 ns, which the flow takes with the next rebuild of that database (run record Flow and sign-off timing). A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.
+Each round times both modes at 6.666 ns on its own extraction, read at the slow corner with the capacitance 12% above the rules' nominal values and at the fast corner 12% below. It repairs every setup end under 0.06 ns and every hold end under 0.06 ns. Each margin is the widest gap by which its reading exceeds sign-off's at the ends near it, with a small allowance. Derived again on the 150 MHz database of release 1.3's first layout, the setup margin stays at 0.06 ns and the hold margin could come down to 0.02 ns (run record Flow and sign-off timing); the flow keeps 0.06 ns for both. A round names the cause of each group of failing ends, applies the fixes, routes the changed nets incrementally and hands the database to the next round. The rounds end when nothing lies under the margins, when no fix can be applied, or after four rounds.
 
 Metal-only change to version 2
 ------------------------------
@@ -334,7 +334,7 @@ The ECO runs these steps on each database:
 1. The patched RTL is synthesized by the same synthesis script, with every logic cell barred except the island kinds. This netlist is version 2's reference for equivalence and sign-off.
 2. The compare points that change are found against the database's netlist by simulating both netlists' logic on random words with shared register outputs and inputs (``scan_en`` at 0). Registers are matched by name. New registers, registers whose next state changes and the enable of every clock gate that clocks a changed or new register are compare points (review finding M3).
 3. Each changed point's cone is taken from the reference netlist and cut at every net that equals a net of the database, so that only the new logic is built. A new register takes a spare flop on its sibling's clock near the sibling. Where the sibling's clock passes a clock gate, a spare mux2 before D holds the flop while the gate's enable is low.
-4. The cone's gates are mapped onto free spares from the loads back, each on the free spare of its kind nearest the gate or flop that it feeds, so that a cone sits beside its end point and its inputs are the long wires. Each long input gets a repeater at its driver, or, where the existing net already runs nearer the new loads than its driver, at the net's old pin nearest them, and then one about every 400 um, two island pitches. A repeater is a spare buf_2, or where none is free a pair of spare inverters or an and2 or or2 with its inputs joined. A new load of an existing net takes the copy of that signal in the base's buffer tree nearest it where that copy has room under the fan-out limit of 8. Spares whose output pin lies under clock wiring are left out, since the held clock wiring leaves no way in. Each new flop takes the reset net of its sibling's domain and the scan chain place next to its sibling, and each used spare's tie connections are cut. The nets on setup paths within 0.4 ns of the limit go back to the mapping for another round, which places them first.
+4. The cone's gates are mapped onto free spares from the loads back, each on the free spare of its kind nearest the gate or flop that it feeds, so that a cone sits beside its end point and its inputs are the long wires. Each long input gets a repeater at its driver, or, where the existing net already runs nearer the new loads than its driver, at the net's old pin nearest them, and then one about every 400 um, two island pitches. A repeater is a spare buf_2, or where none is free a pair of spare inverters or an and2 or or2 with its inputs joined. A new load of an existing net takes the copy of that signal in the base's buffer tree nearest it where that copy has room under the fan-out limit of 8. Spares whose output pin lies under clock wiring are left out, since the held clock wiring leaves no way in. Each new flop takes the reset net of its sibling's domain and the scan chain place next to its sibling, and each used spare's tie connections are cut. The nets on setup paths within 0.8 ns of the limit (0.6 ns on the 150 MHz database) go back to the mapping for another round, which places them first.
 5. The patch is timed before it is built, at 6.896 and 6.666 ns in both modes and at both corners, with the start's extraction for every other net and a global route for the changed ones. A hold end under 0.06 ns takes a spare delay cell where setup has room. A negative end at the database's own period stops the build.
 6. The changed nets are routed in a session that holds every other net's wiring as fixed shapes (review finding M4). Only nets with wiring within 0.3 um of a newly connected pin stay movable, because the base routed other nets over the spares' open outputs, and the router may move them aside. Those nets are counted and their end points timed before and after. Their wiring is spliced into the patched DEF and read back, and the router's rule check runs over the whole layout. Every other net's wiring, every component and every pin are then compared with the start's DEF.
 7. The final stage and GDS are written by the flow as for the other databases.

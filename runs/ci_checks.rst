@@ -126,3 +126,7 @@ A twelfth rehearsal, on commit ``1c74306`` with all four databases' records, ran
 A thirteenth rehearsal, on commit ``6906c2b``, the commit of release 1.3's release run, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` while the release run's sign-offs ran on the same machine, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,742 s: sources 631 s, survivors' unit tests 225 s, version 2's copy 1 s, its lock, design and bench checks 223 s, its survivors' unit tests 177 s, the flow through detailed routing 226 s, route checks 48 s, equivalence 98 s, early sign-off 100 s, floorplan targets 4 s and channel mouths 4 s. The steps took longer than in the twelfth rehearsal because of the sign-off beside them. The commits after it give the version-2 sign-off targets their reference netlist as a prerequisite, add the open-tool proof of version 2's link as a target of its own and change documents, and no CI step runs any of those.
 
 A fourteenth rehearsal, on commit ``dde4b31`` with the release run's records, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``12 passed, 0 failed`` and exit status 0 after 1,428 s: sources 544 s, survivors' unit tests 138 s, version 2's copy 0 s, its lock, design and bench checks 197 s, its survivors' unit tests 147 s, the flow through detailed routing 196 s, route checks 46 s, equivalence 45 s, early sign-off 104 s, floorplan targets 4 s and channel mouths 4 s. The commits after it change only this record and the README.
+
+A fifteenth rehearsal, on commit ``3ab6e96`` with the mends of the reset and status faults at the ports and all four new databases' flows, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` beside the whole sign-offs of the base and the 150 MHz database, and ended with ``13 passed, 1 failed`` and exit status 1 after 2,762 s: sources 886 s, survivors' unit tests 259 s, fault tests 185 s, version 2's copy 1 s, version 2's sources 319 s (FAILED), version 2's survivors' tests 232 s and fault tests 164 s, flow 307 s, route checks 91 s, equivalence 120 s, early sign-off 185 s, floorplan targets 6 s and channel mouths 7 s. The failed step was sign-off's bench check of the version-2 configuration, whose run ``defect_event`` held a beat into a core reset (run record Reset and status faults, Version 2's testbench). Its route checks read the working tree's slack and reset assertion figures to the picosecond, and its channel mouths check 0 tracks over the die.
+
+A sixteenth rehearsal, on commit ``1e673b7`` with the version-2 testbench patch's mend, ran the same way beside the whole sign-off of the 145 MHz version 2, and ended with ``14 passed, 0 failed`` and exit status 0 after 2,584 s: sources 805 s, survivors' unit tests 246 s, fault tests 158 s, version 2's sources 309 s, survivors' tests 242 s and fault tests 148 s, flow 292 s, route checks 80 s, equivalence 117 s, early sign-off 175 s, floorplan targets 7 s and channel mouths 5 s.

@@ -91,6 +91,13 @@ f01a441, 145 v2 again     4     sign-off  +0.279          0                +0.04
 trial base, after tree    4     CTS       +0.159          0                +0.048 \-       \-  5.97    release 1.3
 trial base, routed        4     GDS       +0.170          0                +0.042 0        0   5.97    release 1.3
 trial 150 MHz ECO, rd 2   4     ECO       +0.064          0                +0.042 0        0   5.97    release 1.3
+unit copies, 2042a22      4     GDS       +0.258          0                +0.045 5        0   5.99    reset faults
+39ced61, frozen core      4     GDS       +0.184          0                +0.036 0        0   5.97    reset faults
+150 MHz ECO, round 1      4     ECO       +0.062          0                +0.062 0        0   5.97    reset faults
+3ab6e96, base sign-off    4     sign-off  +0.261          0                +0.038 0        0   5.97    reset faults
+same, 150 MHz database    4     sign-off  +0.092          0                +0.062 0        0   5.97    reset faults
+version 2, 145 MHz        4     ECO       +0.181          0                +0.036 \-       0   5.97    reset faults
+version 2, 145, sign-off  4     sign-off  +0.258          0                +0.038 \-       0   5.97    reset faults
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.
@@ -111,3 +118,5 @@ The release 1.2 record has the trial layouts of the first region-table RTL (comm
 The release 1.3 record has the base with spare cells (the route check at 6.896 ns and the tree at 6.666 ns), the 150 MHz ECO on it, the metal-only ECO of version 2 on both databases and the whole sign-off of the four databases with ``--record``. The base and 150 MHz rows were built from commit 26d510b, the 145 MHz version-2 rows from commit de7d76a and the 150 MHz version-2 rows from commit 55eec34. The version-2 ECO rows are the route checks of the project's own checks at each database's period. Their global-route overflow is left blank, since only the changed nets were routed again.
 
 The rows from ``6906c2b, release run`` on are the release run in a fresh clone of that commit and the second fresh clone that ran the 145 MHz version 2 again. The trial rows are the trial flow without global-route overflow, which was not signed off: the tree row is timed with placement estimates at 6.666 ns, and the routed and ECO rows are the route checks at 6.896 and 6.666 ns.
+
+The reset faults record has the layouts of the RTL with the mends of the reset and status faults at the ports (commit db9000c). The row of commit 2042a22 is a trial in a core sized from the new netlist, not kept; the others are in release 1.3's core. The GDS rows are the route checks at 6.896 ns and the ECO row the ECO's own extraction at 6.666 ns; the sign-off rows are timed at each database's period, and their overflow is the base's global route. The route checks also time the resets' assertion, whose figures are in the record.
