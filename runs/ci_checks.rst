@@ -130,3 +130,5 @@ A fourteenth rehearsal, on commit ``dde4b31`` with the release run's records, ra
 A fifteenth rehearsal, on commit ``3ab6e96`` with the mends of the reset and status faults at the ports and all four new databases' flows, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` beside the whole sign-offs of the base and the 150 MHz database, and ended with ``13 passed, 1 failed`` and exit status 1 after 2,762 s: sources 886 s, survivors' unit tests 259 s, fault tests 185 s, version 2's copy 1 s, version 2's sources 319 s (FAILED), version 2's survivors' tests 232 s and fault tests 164 s, flow 307 s, route checks 91 s, equivalence 120 s, early sign-off 185 s, floorplan targets 6 s and channel mouths 7 s. The failed step was sign-off's bench check of the version-2 configuration, whose run ``defect_event`` held a beat into a core reset (run record Reset and status faults, Version 2's testbench). Its route checks read the working tree's slack and reset assertion figures to the picosecond, and its channel mouths check 0 tracks over the die.
 
 A sixteenth rehearsal, on commit ``1e673b7`` with the version-2 testbench patch's mend, ran the same way beside the whole sign-off of the 145 MHz version 2, and ended with ``14 passed, 0 failed`` and exit status 0 after 2,584 s: sources 805 s, survivors' unit tests 246 s, fault tests 158 s, version 2's sources 309 s, survivors' tests 242 s and fault tests 148 s, flow 292 s, route checks 80 s, equivalence 117 s, early sign-off 175 s, floorplan targets 7 s and channel mouths 5 s.
+
+A seventeenth rehearsal, on commit ``ef6150e`` with the channel mouths' mend, ran the same way beside the 145 MHz version 2's own checks and the 150 MHz version 2's rebuild and sign-off, and ended with ``14 passed, 0 failed`` and exit status 0 after 2,681 s: sources 764 s, survivors' unit tests 253 s, fault tests 165 s, version 2's sources 366 s, survivors' tests 255 s and fault tests 164 s, flow 312 s, route checks 93 s, equivalence 120 s, early sign-off 174 s, floorplan targets 8 s and channel mouths 7 s. The commits after it change the scan tracers of the own checks, which CI does not run, and records and documents.
