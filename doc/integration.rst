@@ -16,10 +16,10 @@ Database           Period   Results                       Views                 
 145 MHz            6.896 ns ``build/flow/results``        ``build/views/145``    +0.261 ns                  +0.038 ns                  ``make``, the base
 150 MHz            6.666 ns ``build/flow/results_150``    ``build/views/150``    +0.092 ns                  +0.062 ns                  ``make eco``, from the 145 MHz database
 145 MHz, version 2 6.896 ns ``build/flow/results_v2``     ``build/views/145_v2`` +0.258 ns                  +0.038 ns                  ``make eco-v2``, from the 145 MHz database
-150 MHz, version 2 6.666 ns ``build/flow/results_150_v2`` ``build/views/150_v2`` running                    running                    ``make eco-v2``, from the 150 MHz database
+150 MHz, version 2 6.666 ns ``build/flow/results_150_v2`` ``build/views/150_v2`` +0.091 ns                  +0.062 ns                  ``make eco-v2``, from the 150 MHz database
 ================== ======== ============================= ====================== ========================== ========================== ==========================================
 
-The slack is sign-off's worst over both modes and the slow, typical and fast corners, at each database's own period, from the whole sign-off of that database with ``--record`` (run record Reset and status faults). The sign-offs of the base, the 150 MHz database and the 145 MHz version 2 gave SIGNOFF PASS; that of the 150 MHz version 2 was running when this was written, and it is not yet signed off.
+The slack is sign-off's worst over both modes and the slow, typical and fast corners, at each database's own period, from the whole sign-off of that database with ``--record`` (run record Reset and status faults). All four sign-offs gave SIGNOFF PASS.
 
 All four databases have the same outline, pins, macros, power grid and clock tree, so any one of them fits the same place in the chip. The 288 spare flops are sinks of that tree in all four. The 150 MHz database differs from the base in the 13 cells below. Each version-2 database differs from its start only in metal and vias. No cell is added, removed, resized or moved, and the base layers and the fill are its start's (specification, Metal-only change to version 2). ``make eco-v2`` compared every other net's wiring, every component and every pin of each version-2 database with its start's DEF and found no other difference. Sign-off's frozen check of the 150 MHz database against the base found no change to its logic, ports, pins, pin order, outline or clock tree.
 
@@ -209,7 +209,7 @@ Version 2 adds one event to the function. EVENTS bit 4, DEFECT_FOUND, is set whe
 
 In the layout, version 2 is five new registers on spare flops beside their version-1 siblings and 139 spare gates on each database, 92 of them repeaters (run record Reset and status faults). The new registers are ``u_output.event_defect_found`` and ``u_regs.events[4]``, ``event_arrived[4]``, ``irq_enable[4]`` and ``clear_mask[4]``, and the registers whose next state changes are ``u_regs.irq`` and ``u_regs.s_axil_rdata[4]``, ``[8]`` and ``[9]``, which drive the ports of those names. Each new flop is on its sibling's clock and reset.
 
-The five new flops are stitched into the chains next to their siblings, so three chains grow (from ``make netlist-checks`` of the 145 MHz version 2):
+The five new flops are stitched into the chains next to their siblings, so three chains grow (from ``make netlist-checks`` of the version-2 databases):
 
 =================================== =========== ===========
 Chain                               Version 1   Version 2
@@ -219,7 +219,7 @@ Chain                               Version 1   Version 2
 ``scan_in[10]`` to ``scan_out[10]`` 1,072 flops 1,073 flops
 =================================== =========== ===========
 
-These are the lengths that the scan flush of ``make netlist-checks`` shifted through on the 145 MHz database and its version 2, without a mismatch on either. The other 13 chains keep their lengths, and version 2 holds 17,162 scan flops against 17,157. A full shift takes 1,075 cycles instead of 1,073, and test patterns must come from version 2's netlist. The new defect flop's scan input is reached through a spare and2 with both inputs joined, which the mapping used as a repeater.
+These are the lengths that the scan flush of ``make netlist-checks`` shifted through on both version-2 databases, without a mismatch. The other 13 chains keep their lengths, and version 2 holds 17,162 scan flops against 17,157. A full shift takes 1,075 cycles instead of 1,073, and test patterns must come from version 2's netlist. The new defect flop's scan input is reached through a spare and2 with both inputs joined, which the mapping used as a repeater.
 
 A chip that uses DEFECT_FOUND takes the version-2 database of its clock, and a chip that has no use for it may stay on version 1, which stays delivered. The 145 MHz version 2 is made from the 145 MHz database and the 150 MHz version 2 from the 150 MHz database. A chip whose base masks were made from a version-1 database can therefore move to the version 2 of the same period with new metal and via masks alone. The two version-2 databases differ from each other in the timing ECO's 13 cells, as the version-1 ones do.
 

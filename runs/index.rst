@@ -97,7 +97,9 @@ unit copies, 2042a22      4     GDS       +0.258          0                +0.04
 3ab6e96, base sign-off    4     sign-off  +0.261          0                +0.038 0        0   5.97    reset faults
 same, 150 MHz database    4     sign-off  +0.092          0                +0.062 0        0   5.97    reset faults
 version 2, 145 MHz        4     ECO       +0.181          0                +0.036 \-       0   5.97    reset faults
+version 2, 150 MHz        4     ECO       +0.061          0                +0.062 \-       0   5.97    reset faults
 version 2, 145, sign-off  4     sign-off  +0.258          0                +0.038 \-       0   5.97    reset faults
+version 2, 150, sign-off  4     sign-off  +0.091          0                +0.062 \-       0   5.97    reset faults
 ========================= ===== ========= =============== ================ ====== ======== === ======= ================
 
 The two rows of the 150 MHz ECO are timed at 6.666 ns, the first with the ECO's own extraction. Their overflow is that of the 145 MHz layout's global route, because the ECO's routes added none. The first-synthesis WNS is synthesis's own estimate of the miss at 6.896 ns. The first layout's hold is the routed figure timed with placement estimates. Two decisions came from a development netlist of the 19 SRAMs, before the RTL was complete, and from the RTL with stand-ins for the labeler: they are in the SRAM capture and routing corridor records.

@@ -159,6 +159,12 @@ Each configuration ran whole with ``--record``, one at a time, on the databases 
    PASS  frozen       6 of 6 items passed, 1551 s
    PASS  rtl          7 of 7 items passed, 3596 s
    SIGNOFF PASS rubavu_sdd_v2: 30 passed; not applicable: rebuilt, levels, faults, record
+   signoff run signoff/rubavu_sdd_150_v2.toml --record
+   PASS  crossings    3 of 3 items passed, 371 s
+   PASS  mutants      2 of 2 items passed, 1516 s
+   PASS  frozen       6 of 6 items passed, 1657 s
+   PASS  rtl          7 of 7 items passed, 3616 s
+   SIGNOFF PASS rubavu_sdd_150_v2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 =============================== ============ ============ ============ ============ ============== ==========
 Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW)   IR VDD/VSS     Wall time
@@ -166,10 +172,10 @@ Database                        Verdict      Setup (ns)   Hold (ns)    Power (mW
 145 MHz base                    PASS, 29     +0.261       +0.038       111.7        0.077/0.078%   3,270 s
 150 MHz                         PASS, 30     +0.092       +0.062       115.6        0.080/0.081%   3,636 s
 145 MHz, version 2              PASS, 30     +0.258       +0.038       111.8        0.077/0.078%   3,596 s
-150 MHz, version 2              running      \-           \-           \-           \-             \-
+150 MHz, version 2              PASS, 30     +0.091       +0.062       115.6        0.080/0.081%   3,617 s
 =============================== ============ ============ ============ ============ ============== ==========
 
-Setup and hold are sign-off's worst over both modes and all corners at each database's period. The sign-off of the 150 MHz version 2 and its own checks were running when this was committed. The wall times are longer than release 1.3's (2,057 and 2,410 s) because other runs shared the machine: the version-2 ECO and views beside the base, and the CI rehearsal beside the 150 MHz database. Sign-off's RTL check of the base left 1,394 of 56,278 compare points to 20,000 random cycles. Its mutant draw gave the survivors of the verification plan's Draw on the mended RTL.
+Setup and hold are sign-off's worst over both modes and all corners at each database's period. The wall times are longer than release 1.3's (2,057 to 2,410 s) because other runs shared the machine: the version-2 ECO and views beside the base, and CI rehearsals beside the others. Sign-off's RTL check of the base left 1,394 of 56,278 compare points to 20,000 random cycles. Its mutant draw gave the survivors of the verification plan's Draw on the mended RTL.
 
 Own checks
 ----------
@@ -177,19 +183,19 @@ Own checks
 ============================================== ============ ============ ============ ============
 Check                                          145 MHz      150 MHz      145 MHz, v2  150 MHz, v2
 ============================================== ============ ============ ============ ============
-route checks, setup at the period (func, slow) +0.184 ns    +0.062 ns    +0.181 ns    running
-route checks, hold (func, fast)                +0.036 ns    +0.062 ns    +0.036 ns    running
-reset assertion, worst receiver that must meet +0.536 ns    +0.306 ns    +0.441 ns    running
+route checks, setup at the period (func, slow) +0.184 ns    +0.062 ns    +0.181 ns    +0.061 ns
+route checks, hold (func, fast)                +0.036 ns    +0.062 ns    +0.036 ns    +0.062 ns
+reset assertion, worst receiver that must meet +0.536 ns    +0.306 ns    +0.441 ns    +0.196 ns
 (setup, slow corner: a port in each)
-reset assertion, worst in hold (fast corner)   +0.496 ns    +0.496 ns    +0.518 ns    running
-router violations over the whole layout        0            0            0            running
-scan flush, 16 chains                          PASS         PASS         PASS         running
-four-state reset check of the netlist          PASS         PASS         PASS         running
-SRAM input hold at both corners                met          met          met          running
-spare islands (``make check-spares``)          13 passed    13 passed    14 passed    running
-frozen parts against the start                 \-           PASS         PASS         running
-nothing on TopMetal2                           PASS         PASS         PASS         running
-equivalence                                    EQUIVALENT   EQUIVALENT   EQUIVALENT   running
+reset assertion, worst in hold (fast corner)   +0.496 ns    +0.496 ns    +0.518 ns    +0.519 ns
+router violations over the whole layout        0            0            0            0
+scan flush, 16 chains                          PASS         PASS         PASS         PASS
+four-state reset check of the netlist          PASS         PASS         PASS         PASS
+SRAM input hold at both corners                met          met          met          met
+spare islands (``make check-spares``)          13 passed    13 passed    14 passed    14 passed
+frozen parts against the start                 \-           PASS         PASS         PASS
+nothing on TopMetal2                           PASS         PASS         PASS         PASS
+equivalence                                    EQUIVALENT   EQUIVALENT   EQUIVALENT   EQUIVALENT
 ============================================== ============ ============ ============ ============
 
 The version-2 own checks ran after ``make signoff-v2``'s sign-off, and twice. In the first run the sub-makes of the checks rebuilt the 145 MHz version 2 from its island-kind synthesis, because the version-2 copy had been made again for document changes, and removed its final database before the equivalence and utilization checks read it; the scan flush and the frozen-parts comparison also failed on that database, at the and2 repeater of the new defect flop's scan input, which their tracers did not follow (commit da8a3f9). The rebuilt database gave the same patch figures to the picosecond (after routing +0.592 ns at 6.896 ns and +0.256 ns at 6.666 ns) and its route check the same slack; the second run of every own check, on it and with the mended tracers, passed (table above). The clock report of the version 2 gives every group's mean within 0.004 ns and its range within 0.007 ns of the base's. The 150 MHz version 2 was built again the same way before its sign-off, with the same patch figures (+0.336 ns and +0.566 ns).

@@ -47,22 +47,22 @@ rubavu_sdd_150_v2,bench_lanes,4
 rubavu_sdd_150_v2,bench_output_latency_cycles,3640
 rubavu_sdd_150_v2,bench_solve_cycles,168
 rubavu_sdd_150_v2,bench_tile_interval_cycles,4665
-rubavu_sdd_150_v2,cell_area_um2,2.43686e+06
+rubavu_sdd_150_v2,cell_area_um2,2.46063e+06
 rubavu_sdd_150_v2,core_area_um2,5.73223e+06
 rubavu_sdd_150_v2,dense_map_interval_excess_cycles,-106
 rubavu_sdd_150_v2,die_area_um2,5.97359e+06
-rubavu_sdd_150_v2,excepted_endpoints,10
+rubavu_sdd_150_v2,excepted_endpoints,36
 rubavu_sdd_150_v2,exceptions,4
-rubavu_sdd_150_v2,hold_slack_ns,0.060155
+rubavu_sdd_150_v2,hold_slack_ns,0.062215
 rubavu_sdd_150_v2,max_delays_ns,6.666
 rubavu_sdd_150_v2,output_latency_excess_cycles,-246
 rubavu_sdd_150_v2,period_ns,6.666
-rubavu_sdd_150_v2,power_mw,116.035
-rubavu_sdd_150_v2,setup_slack_ns,0.137007
-rubavu_sdd_150_v2,synth_cells,137448
+rubavu_sdd_150_v2,power_mw,115.61
+rubavu_sdd_150_v2,setup_slack_ns,0.091481
+rubavu_sdd_150_v2,synth_cells,138496
 rubavu_sdd_150_v2,tile_interval_excess_cycles,-233
-rubavu_sdd_150_v2,timed_endpoints,77089
-rubavu_sdd_150_v2,wire_length_um,9.04997e+06
+rubavu_sdd_150_v2,timed_endpoints,77150
+rubavu_sdd_150_v2,wire_length_um,9.22419e+06
 rubavu_sdd_v2,bench_dense_tile_interval_cycles,4792
 rubavu_sdd_v2,bench_lanes,4
 rubavu_sdd_v2,bench_output_latency_cycles,3640
