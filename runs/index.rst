@@ -121,4 +121,4 @@ The release 1.3 record has the base with spare cells (the route check at 6.896 n
 
 The rows from ``6906c2b, release run`` on are the release run in a fresh clone of that commit and the second fresh clone that ran the 145 MHz version 2 again. The trial rows are the trial flow without global-route overflow, which was not signed off: the tree row is timed with placement estimates at 6.666 ns, and the routed and ECO rows are the route checks at 6.896 and 6.666 ns.
 
-The reset faults record has the layouts of the RTL with the mends of the reset and status faults at the ports (commit db9000c). The row of commit 2042a22 is a trial in a core sized from the new netlist, not kept; the others are in release 1.3's core. The GDS rows are the route checks at 6.896 ns and the ECO row the ECO's own extraction at 6.666 ns; the sign-off rows are timed at each database's period, and their overflow is the base's global route. The route checks also time the resets' assertion, whose figures are in the record.
+The reset faults record has the layouts of the RTL with the mends of the reset and status faults at the ports (commit db9000c). The row of commit 2042a22 is a trial in a core sized from the new netlist, not kept; the others are in release 1.3's core, built from the files of commit 3ab6e96 (the layout flow of 39ced61, the version-2 ECO of 3ab6e96), and the version-2 sign-off rows read the testbench patch of commit 1e673b7. The GDS rows are the route checks at 6.896 ns and the ECO row the ECO's own extraction at 6.666 ns; the sign-off rows are timed at each database's period, and their overflow is the base's global route. The route checks also time the resets' assertion, whose figures are in the record.

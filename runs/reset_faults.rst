@@ -83,7 +83,7 @@ wall time of ``make gds`` (synthesis kept)  about 7 minutes at 8 threads
 
 The message of commit 39ced61 gives 5 tracks of overflow for this route. That figure came from a congestion report that the trial layout in the larger core had left in the build folder: the router writes no report where no edge overflows, and ``make mouths`` read the old one. The CI rehearsal of commit 3ab6e96, in a fresh clone, read none, and the router's final table of this route shows none. ``make mouths`` now takes the total from the log's final table and fails when a report disagrees with it; on a copy of the log with a total of 3 it printed ``FAIL  build/flow/reports/congestion.rpt holds 5 tracks of overflow and /tmp/grt_bad.log ends with 3: the report is from another global route``.
 
-The worst port receivers are ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tvalid`` from the core synchronizer's second stage, whose output is now the core warning; the worst domain receiver is ``u_regs.s_axil_rdata[1]`` on axi_clk from the registers' copy of the core reset, and the worst macro pin ``A_MEN`` of a partial-sum SRAM from the reducer's copy. The picture of the routed base is ``routed_layout.png``.
+The worst port receivers are ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tvalid`` from the core synchronizer's second stage, whose output is now the core warning; the worst domain receiver is ``u_regs.s_axil_rdata[1]`` on axi_clk from the registers' copy of the core reset, and the worst macro pin ``A_MEN`` of a partial-sum SRAM from the reducer's copy. The picture of the routed base, ``routed_layout.png``, is ``make image STAGE=6_final IMAGE=runs/routed_layout.png`` of this layout (built from the files of commit 3ab6e96, whose layout flow is that of 39ced61).
 
 150 MHz timing ECO
 ------------------
@@ -197,5 +197,20 @@ frozen parts against the start                 \-           PASS         PASS   
 nothing on TopMetal2                           PASS         PASS         PASS         PASS
 equivalence                                    EQUIVALENT   EQUIVALENT   EQUIVALENT   EQUIVALENT
 ============================================== ============ ============ ============ ============
+
+Lines of the route checks as they printed them, on the base at 6.896 ns and on the 150 MHz version 2 at 6.666 ns (receiver counts, then the worst slack of each class that must meet):
+
+.. code-block:: text
+
+   make check-route, 145 MHz base:
+   PASS  setup func slow: worst slack 0.184 ns
+   PASS  hold func fast: worst slack 0.036 ns
+   PASS  reset assertion setup slow: domain 272 (0 below 0, worst 1.1339), macro 87 (0 below 0, worst 1.3094), port 11 (0 below 0, worst 0.5361), other 0 (0 below 0, worst none), 17445 clear and preset pins
+   PASS  reset assertion hold fast: domain 272 (0 below 0, worst 0.4964), macro 87 (0 below 0, worst 0.6862), port 11 (0 below 0, worst 0.7018), other 0 (0 below 0, worst none), 17445 clear and preset pins
+   make signoff-150-v2, its route checks:
+   PASS  setup func slow: worst slack 0.061 ns
+   PASS  hold func fast: worst slack 0.062 ns
+   PASS  reset assertion setup slow: domain 274 (0 below 0, worst 0.5999), macro 87 (0 below 0, worst 1.0367), port 11 (0 below 0, worst 0.1963), other 0 (0 below 0, worst none), 17445 clear and preset pins
+   PASS  reset assertion hold fast: domain 274 (0 below 0, worst 0.5190), macro 87 (0 below 0, worst 0.6817), port 11 (0 below 0, worst 0.7275), other 0 (0 below 0, worst none), 17445 clear and preset pins
 
 The version-2 own checks ran after ``make signoff-v2``'s sign-off, and twice. In the first run the sub-makes of the checks rebuilt the 145 MHz version 2 from its island-kind synthesis, because the version-2 copy had been made again for document changes, and removed its final database before the equivalence and utilization checks read it; the scan flush and the frozen-parts comparison also failed on that database, at the and2 repeater of the new defect flop's scan input, which their tracers did not follow (commit da8a3f9). The rebuilt database gave the same patch figures to the picosecond (after routing +0.592 ns at 6.896 ns and +0.256 ns at 6.666 ns) and its route check the same slack; the second run of every own check, on it and with the mended tracers, passed (table above). The clock report of the version 2 gives every group's mean within 0.004 ns and its range within 0.007 ns of the base's. The 150 MHz version 2 was built again the same way before its sign-off, with the same patch figures (+0.336 ns and +0.566 ns).
