@@ -39,7 +39,7 @@ Height-map input
 
 A tile is 1024 beats. Beat ``b`` carries row ``b / 16``, columns ``4 (b mod 16)`` to ``4 (b mod 16) + 3``, sample ``i`` in bits ``16i+15:16i``, and ``s_axis_tlast`` must be high on beat 1023 and only there.
 
-``s_axis_tready`` is low while the core is in reset and while ``CTRL.ENABLE`` is 0. Otherwise beats 0 to 1022 of a tile are taken without stalls, and beat 1023 is held (``tready`` low) until the engine is free, which is when the previous tile's last label beat has been accepted at the east port. Beat 1023 is held in this way whether or not it carries ``tlast``. Clearing ``CTRL.ENABLE`` pauses the input at the next beat and loses nothing.
+``s_axis_tready`` is low while the core is in reset, from the edge at which the core sees a control reset (Resets), and while ``CTRL.ENABLE`` is 0. Otherwise beats 0 to 1022 of a tile are taken without stalls, and beat 1023 is held (``tready`` low) until the engine is free, which is when the previous tile's last label beat has been accepted at the east port. Beat 1023 is held in this way whether or not it carries ``tlast``. Clearing ``CTRL.ENABLE`` pauses the input at the next beat and loses nothing.
 
 Malformed tiles:
 
@@ -124,8 +124,8 @@ Events are set by beats on the streams. A tile's summary beat sets TILE_DONE, wi
 Where requests meet:
 
 - Writes to TUKEY_CUTOFF and the thresholds take effect for the next tile whose last beat is accepted. The snapshot is taken in the cycle after that acceptance, and the tile keeps it to its end.
-- An event set in the same core_clk cycle as a write of 1 that clears it stays set.
-- The slave serves one read and one write at a time. A write needs both its address and data, and is answered once both have arrived. It takes effect at the ``s_axil_aclk`` edge at which ``s_axil_bvalid`` rises. A read whose address is accepted at that edge or before returns the value from before the write, and a later read returns the new value. This holds for a write-1-to-clear of EVENTS too.
+- An event set at the core_clk edge at which a write of 1 clears it stays set.
+- The slave serves one read and one write at a time. A write needs both its address and data, and is answered once both have arrived. It takes effect at the ``s_axil_aclk`` edge at which ``s_axil_bvalid`` rises. A read whose address is accepted at that edge or before returns the value from before the write, and a later read returns the new value. A write of 1 to EVENTS clears at the core_clk edge after the one at which ``s_axil_bvalid`` rises, and reads see the clear as they see any write.
 - A write to a read-only register is accepted and ignored.
 
 Resets

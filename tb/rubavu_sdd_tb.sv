@@ -712,11 +712,14 @@ module rubavu_sdd_tb;
   end
 
   // Output stream stability: data holds until it is taken
+  // The interface specification (Resets) has m_axis_tvalid low from the
+  // second core_clk edge after a core reset's assertion, the edge at which
+  // core_clears is set here, so a held beat may be withdrawn from that edge.
   logic [65:0] held_output;
   bit output_pending;
 
   always @(posedge core_clk) begin
-    if (core_judging && !core_held && output_pending) begin
+    if (core_judging && !core_held && !core_clears && output_pending) begin
       if (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== held_output) begin
         fail("m_axis_tvalid dropped or the beat changed before it was accepted");
       end

@@ -20,4 +20,4 @@
 +
 +DEFECT_FOUND is set when a tile's summary beat is accepted with its ``regions`` field (bits 7:0 of the summary beat) at 1 or more. It is set in the same cycle as that tile's TILE_DONE. A tile whose summary beat reports 0 regions sets TILE_DONE alone, and a discarded tile sets neither. For example, a tile with three region records sets TILE_DONE and DEFECT_FOUND together, and clearing DEFECT_FOUND by writing 0x10 to EVENTS leaves TILE_DONE set.
 +
-+Bit 4 of EVENTS behaves like bits 0 to 3. It is write-1-to-clear, and when it is set in the same core_clk cycle as a write of 1 that clears it, it stays set. It lives in the core domain, so it keeps its value through a control reset alone and is cleared by a core reset. Bit 4 of IRQ_ENABLE is reset by the control reset like bits 0 to 3, and ``irq`` is high while any bit of ``EVENTS & IRQ_ENABLE``, bits 0 to 4, is 1.
++Bit 4 of EVENTS behaves like bits 0 to 3. It is write-1-to-clear, and when it is set at the core_clk edge at which a write of 1 clears it, it stays set. It lives in the core domain, so it keeps its value through a control reset alone and is cleared by a core reset. Bit 4 of IRQ_ENABLE is reset by the control reset like bits 0 to 3, and ``irq`` is high while any bit of ``EVENTS & IRQ_ENABLE``, bits 0 to 4, is 1.
