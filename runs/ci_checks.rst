@@ -134,3 +134,5 @@ A sixteenth rehearsal, on commit ``1e673b7`` with the version-2 testbench patch'
 A seventeenth rehearsal, on commit ``ef6150e`` with the channel mouths' mend, ran the same way beside the 145 MHz version 2's own checks and the 150 MHz version 2's rebuild and sign-off, and ended with ``14 passed, 0 failed`` and exit status 0 after 2,681 s: sources 764 s, survivors' unit tests 253 s, fault tests 165 s, version 2's sources 366 s, survivors' tests 255 s and fault tests 164 s, flow 312 s, route checks 93 s, equivalence 120 s, early sign-off 174 s, floorplan targets 8 s and channel mouths 7 s. The commits after it change the scan tracers of the own checks, which CI does not run, and records and documents.
 
 An eighteenth rehearsal, on commit ``76ee4dc`` with all four databases' records, ran in a fresh clone with ``HOME= CI=true bash .ci/run`` and nothing else running, and ended with ``14 passed, 0 failed`` and exit status 0 after 2,444 s: sources 703 s, survivors' unit tests 243 s, fault tests 148 s, version 2's sources 306 s, survivors' tests 251 s and fault tests 155 s, flow 283 s, route checks 81 s, equivalence 108 s, early sign-off 153 s, floorplan targets 7 s and channel mouths 5 s. The commits after it change only records.
+
+A nineteenth rehearsal, on commit ``241b6d0`` with the corrected locked testbench and the interface specification's two corrections, ran in a fresh clone with ``bash .ci/run`` under ``env -i``, keeping only ``PATH`` and an empty ``HOME``, and nothing else running, and ended with ``14 passed, 0 failed`` and exit status 0 after about 2,255 s: sources 633 s, survivors' unit tests 219 s, fault tests 135 s, version 2's copy 1 s, its sources 281 s, survivors' tests 220 s and fault tests 138 s, flow 272 s, route checks 73 s, equivalence 113 s, early sign-off 155 s, floorplan targets 7 s and channel mouths 5 s, which read 0 tracks of global-route overflow over the die. The commits after it change only this record and the README.
